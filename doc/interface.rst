@@ -1,0 +1,348 @@
+Zigzag-IRC interface
+====================
+
+This document specifies what is seen at the ports and registers of
+``irc_top`` and of the hardened partition ``irc_part``. The function behind
+them is in ``doc/specification.rst``.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - core clock, 115 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``hclk``, ``hresetn``
+     - in
+     -
+     - AHB-Lite clock, 100 MHz, and its reset, released on an ``hclk`` edge
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
+       ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,
+       ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``tck``, ``tms``, ``tdi``, ``trst_n``
+     - in
+     - ``tck``
+     - IEEE 1149.1 test access port, ``trst_n`` asynchronous
+   * - ``tdo``
+     - out
+     - ``tck``
+     - changes on the falling edge of ``tck``
+   * - ``frame_sync``
+     - in
+     - async
+     - vertical blanking marker from the timing controller
+   * - ``sinN_tdata[59:0]``, ``sinN_tvalid``, ``sinN_tuser``, ``sinN_tlast``
+     - in
+     - ``clk``
+     - stripe N input, N = 0 to 3
+   * - ``sinN_tready``
+     - out
+     - ``clk``
+     - low only while the core is in reset
+   * - ``soutN_tdata[59:0]``, ``soutN_tvalid``, ``soutN_tuser``, ``soutN_tlast``
+     - out
+     - ``clk``
+     - stripe N output, no back-pressure
+   * - ``scan_en``, ``test_mode``
+     - in
+     - static in a mode
+     - scan shift enable and test mode
+   * - ``scan_in[68:0]``, ``scan_out[68:0]``
+     - in, out
+     - ``clk``, ``hclk``
+     - chains 16p to 16p+15 in partition p, 64 to 67 in the top's core
+       domain, 68 in the AHB domain
+
+Stripe streams
+~~~~~~~~~~~~~~
+
+A stripe input takes a beat in every cycle with ``tvalid`` and ``tready``
+high. ``tready`` is high except while the core is in reset, so the stream
+never stalls. The beat and pixel formats are in the specification. The
+corrected beat leaves ``soutN`` after the fifth rising edge of ``clk`` that
+follows the edge on which it was taken, with ``tuser`` and ``tlast`` carried
+along. A beat taken while ``tready`` is low is dropped.
+
+The timing controller must leave at least 16 idle cycles between the last beat
+of a frame on any stripe and the rising edge of ``frame_sync``, and at least
+64 between that edge and the next frame's first beat. ``frame_sync`` must be
+high for at least three ``clk`` cycles. A shorter gap gives undefined gains
+for the frames around it.
+
+AHB-Lite registers
+------------------
+
+Only word accesses (``ahb_hsize`` = 2) to word-aligned addresses are accepted.
+IDLE and BUSY transfers get a zero-wait OKAY. Any other access to an address
+below gets the two-cycle ERROR response and changes nothing, as does an access
+to an address that is not listed, a write of a value outside a register's range
+and a write to a read-only register. ``ahb_hburst`` and ``ahb_hprot`` are not
+used.
+
+``ID`` is held in the ``hclk`` domain and answers with no wait state. Every
+other register lives in the core domain and is reached through a request and
+acknowledge handshake. ``ahb_hreadyout`` stays low until the core half
+answers, typically 8 to 12 ``hclk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x49524301
+     - identification
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x00000001
+     - [0] solve enable, [5:4] partition that answers configuration reads
+   * - 0x008
+     - FRAME_SIZE
+     - RW
+     - 0x08700F00
+     - [11:0] width, a multiple of 256 from 256 to 3840; [27:16] height, 64 to
+       2176. Taken as a pair at the next ``frame_sync``.
+   * - 0x00C
+     - ACTIVE_SIZE
+     - RO
+     - 0x08700F00
+     - the committed size, same layout
+   * - 0x010
+     - LIMITS
+     - RW
+     - 0x00000480
+     - [7:0] sweep limit, 1 to 128; [10:8] pass limit, 1 to 4. Read by the
+       sequencer at the start of each solve.
+   * - 0x014
+     - STATUS
+     - RO
+     - 0x00002400
+     - [2:0] valid flags of ``u_blk0`` to ``u_blk2``, [5:3] accumulated
+       flags, [6] solving, [7] overrun, [9:8] accumulate SRAM, [11:10] solve
+       SRAM, [13:12] apply SRAM, [14] memory test busy, [15] memory test
+       done, [16] memory test failed
+   * - 0x018
+     - FLAGS
+     - W1C
+     - 0
+     - [0] overrun, sticky; writing 1 clears it
+   * - 0x01C
+     - LAST_SWEEPS
+     - RO
+     - 0
+     - [15:0] sweeps of the last completed solve, all passes together
+   * - 0x100 + 4a
+     - CFG[a]
+     - RW
+     - see below
+     - partition configuration word ``a``, a = 0x00 to 0x62
+
+Writes to ``CFG[a]`` are broadcast to all four partitions. Reads return the
+word of the partition selected in ``CTRL[5:4]``. Only the bits of each field
+are stored, and reads return them zero-extended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - a
+     - Field
+     - Bits
+     - Reset
+   * - 0x00 + 8 color + seg
+     - overdrive base
+     - 10
+     - 128 seg
+   * - 0x18 + 8 color + seg
+     - overdrive slope
+     - 8
+     - 128
+   * - 0x30 + 8 color + seg
+     - square base
+     - 12
+     - 64 seg^2
+   * - 0x48 + 8 color + seg
+     - square slope
+     - 10
+     - 64 (2 seg + 1)
+   * - 0x60
+     - ``omega``, Q1.7
+     - 8
+     - 192 (1.5)
+   * - 0x61
+     - ``rscale``
+     - 16
+     - 128
+   * - 0x62
+     - ``thresh``, Q10.6
+     - 16
+     - 4
+
+Color 0 is red, 1 green and 2 blue.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Access to a core-domain register while ``rst_n`` is asserted, or within
+       four ``hclk`` cycles of its release
+     - ERROR; no request reaches the core
+   * - ``rst_n`` asserted while a core-domain access waits
+     - the access ends with ERROR; nothing is replayed after the reset
+   * - ``hresetn`` asserted while a core-domain access waits
+     - the AHB half forgets the access; the core half completes a write that it
+       has already taken. The first access after the release waits until the
+       core half has dropped the old request, so an old acknowledge never
+       completes a new transfer.
+   * - ``FRAME_SIZE`` written during a frame
+     - the new pair is committed at the next ``frame_sync``; the last write
+       before it wins
+   * - Table word written during a frame
+     - beats estimated after the write use the new entry; the frame's moments
+       mix both tables. Software writes tables in blanking.
+   * - ``omega``, ``rscale``, ``thresh`` or ``LIMITS`` written during a solve
+     - the running solve keeps the values it started with
+   * - ``frame_sync`` during a solve
+     - overrun: the solve is aborted, only the accumulate and solve roles swap,
+       the apply SRAM keeps its gains, ``FLAGS[0]`` is set
+   * - Memory test started during traffic
+     - the solve is aborted and every flag cleared; the stripes keep flowing
+       at unity gain, and a frame that overlaps the test is not solved
+   * - ``frame_sync`` during a memory test
+     - the roles rotate, nothing is solved
+   * - ``FLAGS`` cleared in the cycle that an overrun sets it
+     - the flag stays set
+
+Test access port
+----------------
+
+The instruction register is 4 bits long and captures 0101. Test-Logic-Reset
+selects IDCODE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - IDCODE
+     - 0010
+     - 32 bits, 0x1001C001
+   * - BIST_CTRL
+     - 1000
+     - 1 bit; Update-DR with 1 starts the memory test
+   * - BIST_STATUS
+     - 1001
+     - 23 bits: [0] busy, [1] done, [2] any fail, [22:3] fail flags, SRAM k
+       of partition p in bit 3 + 5p + k, captured while done is set and zero
+       otherwise
+   * - BYPASS
+     - 1111 and every other code
+     - 1 bit
+
+The SRAM order in a partition is ``u_blk0``, ``u_blk1``, ``u_blk2``,
+``u_red``, ``u_black``. A start while the test is busy is ignored. The start
+request is held in the ``tck`` domain until the core domain acknowledges it, so
+``trst_n`` can neither lose nor repeat a start.
+
+Partition ports
+---------------
+
+All partition inputs are registered at the partition edge and all outputs
+come from registers, so each crossing of the top takes exactly one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Prefix
+     - Side
+     - Ports
+   * - ``sin_``
+     - north, west part
+     - ``tdata[59:0]``, ``tvalid``, ``tuser``, ``tlast`` in, ``tready`` out
+   * - ``sout_``
+     - south, west end
+     - ``tdata[59:0]``, ``tvalid``, ``tuser``, ``tlast`` out
+   * - ``xw_``, ``xe_``
+     - south end of the west and east edges
+     - ``tx_data[15:0]``, ``tx_row[5:0]``, ``tx_valid`` out, ``rx_`` the same in
+   * - ``cfg_``, ``seq_``, ``bist_``, ``part_id``, ``clk``, ``rst_n``
+     - west, north of ``xw_``
+     - configuration bus, sequencer commands and flags, memory test bus
+   * - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - west
+     - scan
+
+Configuration bus. ``cfg_wr`` and ``cfg_rd`` are one-cycle strobes with
+``cfg_addr[6:0]`` and ``cfg_wdata[15:0]``. After ``cfg_rd`` is sampled on edge
+``n``, ``cfg_rdata[15:0]`` holds the word from edge ``n + 3`` until the next
+read.
+
+Sequencer bus. ``seq_cmd_valid`` strobes ``seq_cmd[2:0]`` for one cycle, with
+``seq_last`` marking the last pass. ``seq_abort`` is a one-cycle strobe that
+returns every unit to idle within four cycles. ``seq_acc_sel``,
+``seq_slv_sel``, ``seq_app_sel``, ``seq_app_valid``, ``seq_ncols[3:0]``,
+``seq_nrows[5:0]`` and ``seq_last_lines[6:0]`` change only with the frame
+command. ``seq_done`` pulses once for each command other than the frame
+command, ``seq_conv`` pulses with the ``seq_done`` of a black half when the
+sweep converged, and ``seq_frame_done`` pulses once the accumulator has
+written the last record of a complete frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``seq_cmd``
+     - Command
+   * - 0
+     - frame: roles and size of the new frame take effect
+   * - 1
+     - clear the drop words
+   * - 2
+     - start of a solve: latch ``omega``, ``rscale`` and ``thresh``
+   * - 3
+     - current walk
+   * - 4
+     - red half sweep
+   * - 5
+     - black half sweep
+   * - 6
+     - gain walk
+   * - 7
+     - apply walk
+
+Memory test bus. ``bist_active`` selects partition ``bist_part[1:0]``, and
+each cycle carries one operation (``bist_op``: 0 idle, 1 write, 2 read) at
+``bist_addr[8:0]`` on port ``bist_port`` (0 A, 1 B). The data of bit ``i`` is
+``bist_val ^ (bist_bg & (bist_addr[0] ^ i[0]))``. ``bist_clear`` clears the
+sticky fail flags of every partition. ``bist_fail[4:0]`` returns them.
+
+Edge exchange. A ``tx_valid`` cycle carries a 16-bit drop or gain with its
+mesh row. The top delivers it to the neighbour's ``rx_`` ports three cycles
+later. The outer ``rx_`` ports of ``u_part0`` and ``u_part3`` are tied to zero.

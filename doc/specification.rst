@@ -1,0 +1,485 @@
+Zigzag-IRC specification
+========================
+
+Zigzag-IRC cancels the supply-mesh drop of a 3840x2160, 60 Hz OLED panel.
+The panel is cut into four vertical stripes of 960 pixels, and each stripe is
+handled by one partition, ``irc_part``. The four identical partitions sit
+under one top, ``irc_top``, in IHP SG13G2. We accumulate the load of frame N,
+solve the mesh drop during frame N+1 and apply the resulting gains to frame
+N+2.
+
+The ports and registers are specified in ``doc/interface.rst``. This document
+gives the function, the number formats that the reference model and the RTL
+share bit for bit, the clocks and resets, the floorplan and the budgets.
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Macros
+   * - partition
+     - ``irc_part``
+     - ``u_part0`` to ``u_part3`` (``g_part[0..3].u_part`` in the RTL)
+     - 20,000
+     - 3 x RM_IHPSG13_1P_512x64_c2_bm_bist, 2 x RM_IHPSG13_2P_512x32_c2_bm_bist
+   * - top
+     - ``irc_top``
+     -
+     - 12,000 of its own
+     - the four partitions
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Modes
+   * - core
+     - ``clk``
+     - 8.695 ns (115 MHz)
+     - func, bist
+   * - core and AHB in scan shift
+     - ``clk``, ``hclk``
+     - 40 ns (25 MHz)
+     - shift
+   * - AHB-Lite
+     - ``hclk``
+     - 10 ns
+     - func, bist
+   * - JTAG
+     - ``tck``
+     - 50 ns
+     - all
+
+``hclk`` and ``tck`` are asynchronous to ``clk``. Setup uncertainty is 3% of
+each period (0.261 ns for ``clk``) and hold uncertainty is 0.05 ns. The scan
+shift clock is 25 MHz with 1.2 ns of setup uncertainty.
+
+Data path of one partition
+--------------------------
+
+A stripe is 960 x 2160 pixels. It arrives as an AXI4-Stream of two 30-bit
+pixels a cycle, 480 beats a line, and a frame takes 1.917 million cycles.
+Blocks are 64 x 64 pixels, so a stripe holds 15 x 34 = 510 blocks and the last
+block row is 48 lines tall. Each block is one node of the drop mesh.
+
+Beat format
+~~~~~~~~~~~
+
+Pixel ``p`` (0 on the left) of a beat is ``tdata[30p+29:30p]``, with red in
+bits 29:20, green in 19:10 and blue in 9:0 of the pixel. Subpixel ``s`` of a
+beat (0 to 5) is ``tdata[10s+9:10s]``, so its color is ``2 - (s mod 3)``
+(0 red, 1 green, 2 blue). ``tlast`` marks the last beat of a line and
+``tuser`` the first beat of a frame. Frame boundaries are taken from
+``frame_sync``: every counter of a frame restarts at the frame command that
+follows ``frame_sync``, and ``tuser`` and ``tlast`` pass to the output
+unchanged. A line ends at the beat with ``tlast``.
+
+Geometry
+~~~~~~~~
+
+The committed frame size is ``W`` x ``H`` pixels, ``W`` a multiple of 256
+from 256 to 3840 and ``H`` from 64 to 2176. A stripe is ``W/4`` pixels wide.
+
+- ``ncols = W / 256`` block columns (1 to 15).
+- ``nrows = ceil(H / 64)`` block rows (1 to 34).
+- ``last_lines = H - 64 (nrows - 1)`` lines in the last block row (1 to 64).
+- Block ``(row, col)`` has record address ``row * 15 + col`` in every block
+  SRAM, whatever ``ncols``.
+- ``n(row) = 192 * lines(row)`` subpixels in a block, where ``lines`` is 64,
+  or ``last_lines`` in the last row.
+- Partition ``part_id`` holds global node columns ``part_id * ncols`` to
+  ``part_id * ncols + ncols - 1``. Node ``(row, col)`` is red when
+  ``(row + col + part_id * ncols)`` is even and black otherwise.
+
+Load estimator
+~~~~~~~~~~~~~~
+
+Each subpixel code ``c`` (10 bits) is mapped through two piecewise-linear
+tables of its color, each with 8 segments. The segment is ``c[9:7]`` and the
+fraction ``f = c[6:0]``.
+
+- ``x = min(1023, od_base[color][seg] + ((od_slope[color][seg] * f) >> 7))``,
+  with a 10-bit base and an 8-bit slope.
+- ``q = min(4095, sq_base[color][seg] + ((sq_slope[color][seg] * f) >> 7))``,
+  with a 12-bit base and a 10-bit slope.
+
+``x`` is the overdrive and ``q`` the scaled square (``x * x / 256`` for the
+usual tables). The reset tables are the identity ``x = c`` and the chord
+approximation of ``c * c / 256``: ``od_base = 128 seg``, ``od_slope = 128``,
+``sq_base = 64 seg * seg``, ``sq_slope = 64 (2 seg + 1)``. The estimator is two
+register stages behind the partition input register.
+
+Moment accumulator
+~~~~~~~~~~~~~~~~~~
+
+The accumulator sums ``x`` and ``q`` over the six subpixels of each beat and
+over the 32 beats of a 64-pixel line segment. Segment ``col`` of line ``y``
+(``col = beat / 32`` within the line) is added to block ``(y / 64, col)`` once
+the segment ends, with one read and one write of the accumulate SRAM. The
+first line of a block row writes the segment instead of adding it, so no clear
+pass is needed. Beats of a column at or beyond ``ncols`` and lines at or
+beyond ``H`` are dropped.
+
+The record in the accumulate and solve formats is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23:0
+     - ``S1``, sum of ``x``
+   * - 49:24
+     - ``S2``, sum of ``q``
+   * - 61:50
+     - gain ``g``, Q1.11; the accumulator writes 2048
+   * - 63:62
+     - zero
+
+The sums do not overflow: a full-white block gives ``S1`` = 12,570,624 and
+``S2`` = 50,233,344 with the reset tables. The accumulator signals a complete
+frame when the line with ``tlast`` that ends line ``H - 1`` has been written.
+
+Gain updater
+~~~~~~~~~~~~
+
+The gain updater walks the blocks of the solve SRAM in address order, row by
+row and column by column within ``ncols``. A node's drop ``d`` is 16 bits,
+Q10.6 in units of the overdrive code. All arithmetic is unsigned unless noted,
+``>>`` truncates, and every intermediate has the width needed to hold it.
+
+Current walk (``CMD_CURRENT``). For each block:
+
+- ``q2 = (g * g) >> 11``
+- ``t2 = (q2 * S2) >> 11``
+- ``gd = (g * d) >> 11``
+- ``t1 = (gd * S1) >> 13``
+- ``dd = (d * d) >> 12``
+- ``t0 = (n * dd) >> 8``
+- ``I = t2 + t0 - t1``, taken as 0 when negative and as 2^28 - 1 above it
+- ``RI = min(65535, (I * rscale) >> 28)``
+
+``RI`` is written to the current word of the node (see the drop SRAM map),
+and a node on an open partition edge sends its drop ``d`` to that neighbour,
+so that every ghost column holds the present drops before the sweeps.
+
+Gain walk (``CMD_GAIN``). For each block, with the drop that the sweeps left:
+
+- ``num = min(2048 * S1 + 32 * n * d, 2095104 * n)``
+- ``g' = 2048`` when ``S1 = 0``, else ``min(4095, num / S1)``
+
+The record is rewritten with ``g'`` and unchanged sums. The gain is
+``1 + d / mean(x)``, the drive that restores the mean overdrive of the block,
+and the second term of the minimum keeps ``mean(x) * g'`` at or below full
+code (2095104 = 1023 x 2048). A grey block can thus take a gain above one,
+while a full-white block stays at 1.0. On the last pass a block on an open
+edge sends ``g'`` (zero-extended to 16 bits) to that neighbour.
+
+Apply walk (``CMD_APPLY``), after the last gain walk. Every record is
+rewritten in the apply format:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0
+     - gain ``g``
+   * - 23:12
+     - west neighbour gain: the ghost value of the row in column 0 when the
+       west edge is open, else ``g``; zero in other columns
+   * - 35:24
+     - east neighbour gain: the same for column ``ncols - 1`` and the east edge
+   * - 63:36
+     - zero
+
+Clear (``CMD_CLEAR``) writes zero to words 0 to 135 and 256 to 391 of both
+drop SRAMs.
+
+Relaxation solver
+~~~~~~~~~~~~~~~~~
+
+The solver runs red-black successive over-relaxation on the ``ncols`` x
+``nrows`` nodes of its stripe. ``CMD_RED`` updates every red node and
+``CMD_BLACK`` every black node, each from the drops of the other color only,
+so the order within a half does not change the result. For node ``(i, j)``
+with drop ``d`` and current term ``RI``:
+
+- ``N`` is 0 when ``i = 0``, else the drop of ``(i - 1, j)``.
+- ``S`` is 0 when ``i = nrows - 1``, else the drop of ``(i + 1, j)``.
+- ``W`` is the drop of ``(i, j - 1)``; in column 0 it is the west ghost value
+  of row ``i`` when the west edge is open, else ``d``.
+- ``E`` likewise with ``(i, j + 1)``, column ``ncols - 1`` and the east edge.
+- ``avg = (N + S + W + E + RI) >> 2``
+- ``delta = avg - d``, signed
+- ``d' = clamp(d + ((delta * omega) >>> 7), 0, 65535)``, where ``>>>`` is an
+  arithmetic shift (rounding towards minus infinity) and ``omega`` is Q1.7.
+
+The panel's supply bus runs along its top and bottom edges, so the missing
+neighbours above row 0 and below the last row are supply nodes at zero drop.
+The panel's left and right edges carry no supply, so a missing neighbour
+there is open and takes the node's own drop. Between stripes the neighbour is
+the real node of the adjacent stripe, held in the ghost registers, 34 values
+of 16 bits on each side. The west edge is open when ``part_id`` is not 0 and
+the east edge when ``part_id`` is not 3.
+
+An updated node in column 0 is sent west and one in column ``ncols - 1`` is
+sent east, with its row. A ghost entry is written only in the half of its
+color and read only in the other half, so the exchange latency is hidden by
+the barrier between halves.
+
+Each half reports ``done`` once its last drop is written and sent. After
+``CMD_BLACK`` the partition also reports ``conv``: the largest ``|d' - d|``
+over both halves of the sweep is at most ``thresh``.
+
+The drop SRAMs hold, per color, four words a mesh row, two nodes a word.
+Node ``(i, j)`` is same-color index ``k = j >> 1`` in its row, word
+``4 i + (k >> 1)``, bits 15:0 for even ``k`` and 31:16 for odd ``k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Words 0 to 135
+     - Words 256 to 391
+   * - ``u_red``
+     - red drops
+     - ``RI`` of black nodes
+   * - ``u_black``
+     - black drops
+     - ``RI`` of red nodes
+
+In the red half each cycle reads one old red word (red A), writes one new red
+word (red B), streams one black word into the row window (black A) and reads
+one red current word (black B). The black half is the mirror image. All four
+ports are busy at two lanes, so ``LANES`` is 2, the largest value that the
+drop SRAMs can feed.
+
+Gain applier
+~~~~~~~~~~~~
+
+Gain nodes sit at the block centres, ``x = 64 col + 32`` and ``y = 64 row +
+32``, also in a partial last row. For line ``y`` let ``r = y >> 6`` and ``o =
+y & 63``. When ``o < 32`` the rows are ``r - 1`` and ``r`` with ``t = o +
+32``, else ``r`` and ``r + 1`` with ``t = o - 32``; a row index outside 0 to
+``nrows - 1`` is clamped. The column value of the line is
+
+``G(col) = A + floor((B - A) * t / 64)``
+
+with ``A`` and ``B`` the record gains of the two rows. The west and east
+neighbour fields of the edge columns are interpolated the same way, giving
+``G(-1)`` and ``G(ncols)``.
+
+For pixel ``x`` of the stripe let ``c = x >> 6`` and ``o = x & 63``. When
+``o < 32`` the columns are ``c - 1`` and ``c`` with ``t = o + 32``, else ``c``
+and ``c + 1`` with ``t = o - 32``, and ``g = G(a) + floor((G(b) - G(a)) * t /
+64)``. A column beyond ``ncols`` takes ``G(ncols)``. Both pixels of a beat use
+the same pair, since a beat never straddles the middle of a block. The output
+subpixel is ``min(1023, (c * g + 1024) >> 11)``.
+
+While the apply SRAM's valid flag is clear, ``g`` is 2048 and the output equals
+the input. The column values of the next line are formed during the present
+line from two record reads a column, and those of line 0 after the frame
+command, so the gain of a beat is ready when the beat arrives.
+
+Fixed-point loop and sequencing
+-------------------------------
+
+A solve is ``pass_limit`` outer passes (4 after reset). Each pass is a current
+walk, up to ``sweep_limit`` sweeps (128 after reset) of a red and a black half,
+and a gain walk. The sweeps of a pass end early after a sweep in which all
+four partitions report ``conv``. The last pass ends with the apply walk. The
+solve starts with ``CMD_START``, which latches ``omega``, ``rscale`` and
+``thresh`` in the partitions, so register writes during a solve take effect at
+the next solve.
+
+The sequencer issues each command to all four partitions in the same cycle and
+issues the next one 8 cycles after the last partition has reported ``done``;
+the 8 cycles cover the 4-cycle exchange.
+
+The drops left by a solve are the start of the next. They are cleared
+(``CMD_CLEAR``) before the first solve after reset, after a memory test and
+after an aborted solve, so that the result of every solve follows from the
+frames alone.
+
+Roles, flags and frame_sync
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three block SRAMs rotate among the accumulate, solve and apply roles on
+the frame command that follows a synchronized rising edge of ``frame_sync``.
+The interface requires at least 16 idle cycles between the last beat of a
+frame on any stripe and ``frame_sync``, and at least 64 between ``frame_sync``
+and the next frame's first beat.
+
+Each block SRAM has two flags:
+
+- accumulated: set when all four partitions have completed a frame of the
+  committed size in it while it held the accumulate role, with no memory test
+  during that frame; cleared by reset, by a memory test, by a size change and
+  when the SRAM takes the accumulate role.
+- valid: set by the apply walk of a completed solve; cleared by reset, by a
+  memory test, by a size change and when the SRAM takes the accumulate role.
+
+At ``frame_sync``, with no solve running, the roles rotate: the accumulate
+SRAM becomes the solve SRAM, the solve SRAM the apply SRAM and the apply SRAM
+the accumulate SRAM. A solve starts on the new solve SRAM only if its
+accumulated flag is set and solving is enabled. Otherwise the SRAM is left
+unsolved and its valid flag stays clear, so the applier uses unity gain when it
+takes the apply role. A ``frame_sync`` with no pixels since the previous one
+thus leaves nothing to solve.
+
+If a solve is still running at ``frame_sync`` (an overrun), the sequencer
+aborts it, only the accumulate and solve roles swap, the apply SRAM keeps its
+gains and its flag, the sticky overrun flag is set and the drops are cleared
+before the next solve.
+
+A frame size written over AHB-Lite takes effect at the next ``frame_sync``,
+width and height together. When the committed size changes, all valid and
+accumulated flags are cleared, so the engine uses unity gain until a frame of
+the new size has been solved.
+
+A memory test start aborts any solve, clears every flag and marks the drops for
+clearing. The test overwrites all SRAM contents, so the engine restarts from
+unity gain.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock domain
+     - What it does alone
+   * - ``rst_n``
+     - ``clk``
+     - Asserted asynchronously, released through ``irc_reset_sync``. Resets
+       the partitions, sequencer, memory test controller, edge exchange and
+       the core half of the registers. Flags clear, so unity gain follows.
+       ``sin*_tready`` is low while it is asserted. A core-domain AHB access
+       during it ends with ERROR and raises no request.
+   * - ``hresetn``
+     - ``hclk``
+     - Already released on an ``hclk`` edge by the AHB system, so it is used
+       directly and timed as a recovery path. Resets the AHB half of the
+       registers. A core-domain operation already handed over completes in
+       the core, and its acknowledge is discarded: the AHB half takes no new
+       request until the core half has dropped the old one.
+   * - ``trst_n``
+     - ``tck``
+     - Resets the TAP asynchronously, as IEEE 1149.1 expects. A memory test
+       that is running continues, and its result can be read afterwards.
+
+No port accepts a transfer while the logic behind it is in reset: the stripe
+inputs through ``tready``, AHB-Lite through the ERROR response while the core
+is in reset, and the TAP by holding Test-Logic-Reset.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - top input register, placed near the die's north edge
+     - 1
+   * - partition input register, with the gain formed alongside
+     - 1
+   * - subpixel times gain
+     - 2
+   * - round and clamp
+     - 1
+   * - partition output register
+     - 1
+
+A beat sampled at the stripe input on edge ``n`` leaves on ``sout`` after edge
+``n + 5``, within the 8 cycles that the formatter's line timing assumes. An
+edge drop leaves a partition output register, passes two top pipeline
+registers and is taken by the neighbour's input register, three edges after it
+was sent, within the 4 cycles of the exchange budget.
+
+Solve time
+~~~~~~~~~~
+
+A half sweep at 15 x 34 nodes is 34 x 4 = 136 word cycles plus the pipeline
+and the 8-cycle barrier, about 150 cycles, so a sweep is about 300 cycles. A
+current walk takes about 10 cycles a block and a gain walk about 14, so the
+eight walks take about 61,000 cycles. A full solve of 4 x 128 sweeps is about
+215,000 cycles, 11% of a frame.
+
+Memories and the read path
+--------------------------
+
+The SRAM clock to output is 6.42 ns (1P) and 6.56 ns (2P) at the slow corner,
+6.62 ns at a real clock slew. That leaves about 1.2 ns of an 8.695 ns cycle
+after OCV, uncertainty and the setup of a scan flop, so every SRAM output is
+captured by a register beside its pins with no logic in front. The wrappers
+``irc_sram_sp`` and ``irc_sram_tp`` hold the macro, the capture registers, the
+port multiplexers and the BIST collar, and tie A_DLY and B_DLY high. A read
+requested in cycle ``t`` is in the capture register in cycle ``t + 2``.
+
+Memory test
+-----------
+
+An IEEE 1149.1 TAP on ``tck`` holds IDCODE, BYPASS and two data registers
+for BIST control and status. The controller runs March C- at 115 MHz with a
+solid and a checkerboard background on one partition at a time, its five
+SRAMs together: the three single-port macros and port A of the two-port
+macros, then port B of the two-port macros with port A idle. The two-port
+macro has no handling for two accesses to one word, so its ports are never
+active together. A partition takes 20,480 cycles and the whole test about
+82,000 cycles (0.7 ms). The collars compare locally and return five sticky
+fail flags a partition.
+
+Floorplan
+---------
+
+The die is an L. The north arm holds, from west to east, the top's control
+column (about 300 um wide), ``u_part0``, ``u_part1`` and ``u_part2``. The leg
+holds ``u_part3`` under ``u_part2``. The notch for the formatter and its
+source-driver PHYs is the south-west rectangle under the control column,
+``u_part0`` and ``u_part1``. All four partitions are placed R0.
+
+- The north edge is the long outer edge. The stripe inputs enter above each
+  partition, and ``sin3_`` enters at the north-east corner and runs down a
+  40 um strip east of ``u_part2``. ``clk`` and ``rst_n`` enter at the middle
+  of the north edge.
+- The west edge is the short outer edge. It carries AHB-Lite, JTAG,
+  ``frame_sync`` and the scan ports.
+- A 40 um strip runs along both inner edges of the notch. It carries the
+  control buses from the control column to each partition's west pins and
+  the outputs to their pins on the inner edges.
+- Channels between partitions are at most 40 um.
+- Six VDD and six VSS taps on TopMetal2 lie along the north and east edges.
+
+Inside a partition the two drop SRAMs sit on the north edge with pins facing
+south, leaving the north-west corner for the stripe inputs. Two block SRAMs sit
+on the south edge mirrored, pins facing north, leaving the south-west corner for
+the outputs. The third block SRAM stands on the east edge, rotated so that its
+pins face west; its grid drops from the TopMetal1 straps through stacked vias
+onto its Metal4 supply stripes.
+
+Power
+-----
+
+The IR-drop limit of 2% per rail at 1.25 times peak is 1.6% at peak, shared as
+0.6% inside a partition and 1.0% in the top. Current density is held to 60% of
+the technology LEF's DC limit at 1.25 times peak in every wire and via. Clock
+trunks above the leaf level are routed at double width and spacing.
+
+Test
+----
+
+Scan chains are stitched per clock domain after placement, at most 500 flops a
+chain, with the TAP left out: 16 chains in each partition, four core chains and
+one AHB chain in the top. The clock gates open on ``scan_en``. ``test_mode``
+passes the raw ``rst_n`` around the reset synchronizer.
