@@ -125,8 +125,10 @@ over the 32 beats of a 64-pixel line segment. Segment ``col`` of line ``y``
 (``col = beat / 32`` within the line) is added to block ``(y / 64, col)`` once
 the segment ends, with one read and one write of the accumulate SRAM. The
 first line of a block row writes the segment instead of adding it, so no clear
-pass is needed. Beats of a column at or beyond ``ncols`` and lines at or
-beyond ``H`` are dropped.
+pass is needed. A segment is added when its 32nd beat arrives or when the
+line ends, whichever comes first. Beats of a column at or beyond ``ncols`` and
+lines at or beyond ``H`` are dropped. After reset the accumulator ignores beats
+until the first frame command.
 
 The record in the accumulate and solve formats is:
 
@@ -413,8 +415,8 @@ Solve time
 A half sweep at 15 x 34 nodes is 34 x 4 = 136 word cycles plus the pipeline
 and the 8-cycle barrier, about 150 cycles, so a sweep is about 300 cycles. A
 current walk takes about 10 cycles a block and a gain walk about 14, so the
-eight walks take about 61,000 cycles. A full solve of 4 x 128 sweeps is about
-215,000 cycles, 11% of a frame.
+eight walks take about 49,000 cycles. A full solve of 4 x 128 sweeps is about
+205,000 cycles, 11% of a frame.
 
 Memories and the read path
 --------------------------

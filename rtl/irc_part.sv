@@ -327,35 +327,94 @@ module irc_part
   assign slv_rdata = blk_rdata[slv_sel];
   assign app_rdata = blk_rdata[app_sel];
 
-  for (genvar index = 0; index < 3; index++) begin : g_blk
-    logic [1:0] role;
-    assign role = (acc_sel == index) ? 2'd0 : (slv_sel == index) ? 2'd1 : 2'd2;
+  logic [1:0] blk_role [3];
 
-    irc_sram_sp u_blk (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .role       (role),
-      .acc_req    (acc_req),
-      .acc_we     (acc_we),
-      .acc_addr   (acc_addr),
-      .acc_wdata  (acc_wdata),
-      .slv_req    (slv_req),
-      .slv_we     (slv_we),
-      .slv_addr   (slv_addr),
-      .slv_wdata  (slv_wdata),
-      .app_req    (app_req),
-      .app_addr   (app_addr),
-      .rdata      (blk_rdata[index]),
-      .bist_en    (bist_en),
-      .bist_op    (bist_op_q),
-      .bist_port  (bist_port_q),
-      .bist_addr  (bist_addr_q),
-      .bist_bg    (bist_bg_q),
-      .bist_val   (bist_val_q),
-      .bist_clear (bist_clear_q),
-      .bist_fail  (blk_fail[index])
-    );
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      if (acc_sel == 2'(index)) begin
+        blk_role[index] = 2'd0;
+      end else if (slv_sel == 2'(index)) begin
+        blk_role[index] = 2'd1;
+      end else begin
+        blk_role[index] = 2'd2;
+      end
+    end
   end
+
+  irc_sram_sp u_blk0 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .role       (blk_role[0]),
+    .acc_req    (acc_req),
+    .acc_we     (acc_we),
+    .acc_addr   (acc_addr),
+    .acc_wdata  (acc_wdata),
+    .slv_req    (slv_req),
+    .slv_we     (slv_we),
+    .slv_addr   (slv_addr),
+    .slv_wdata  (slv_wdata),
+    .app_req    (app_req),
+    .app_addr   (app_addr),
+    .rdata      (blk_rdata[0]),
+    .bist_en    (bist_en),
+    .bist_op    (bist_op_q),
+    .bist_port  (bist_port_q),
+    .bist_addr  (bist_addr_q),
+    .bist_bg    (bist_bg_q),
+    .bist_val   (bist_val_q),
+    .bist_clear (bist_clear_q),
+    .bist_fail  (blk_fail[0])
+  );
+
+  irc_sram_sp u_blk1 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .role       (blk_role[1]),
+    .acc_req    (acc_req),
+    .acc_we     (acc_we),
+    .acc_addr   (acc_addr),
+    .acc_wdata  (acc_wdata),
+    .slv_req    (slv_req),
+    .slv_we     (slv_we),
+    .slv_addr   (slv_addr),
+    .slv_wdata  (slv_wdata),
+    .app_req    (app_req),
+    .app_addr   (app_addr),
+    .rdata      (blk_rdata[1]),
+    .bist_en    (bist_en),
+    .bist_op    (bist_op_q),
+    .bist_port  (bist_port_q),
+    .bist_addr  (bist_addr_q),
+    .bist_bg    (bist_bg_q),
+    .bist_val   (bist_val_q),
+    .bist_clear (bist_clear_q),
+    .bist_fail  (blk_fail[1])
+  );
+
+  irc_sram_sp u_blk2 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .role       (blk_role[2]),
+    .acc_req    (acc_req),
+    .acc_we     (acc_we),
+    .acc_addr   (acc_addr),
+    .acc_wdata  (acc_wdata),
+    .slv_req    (slv_req),
+    .slv_we     (slv_we),
+    .slv_addr   (slv_addr),
+    .slv_wdata  (slv_wdata),
+    .app_req    (app_req),
+    .app_addr   (app_addr),
+    .rdata      (blk_rdata[2]),
+    .bist_en    (bist_en),
+    .bist_op    (bist_op_q),
+    .bist_port  (bist_port_q),
+    .bist_addr  (bist_addr_q),
+    .bist_bg    (bist_bg_q),
+    .bist_val   (bist_val_q),
+    .bist_clear (bist_clear_q),
+    .bist_fail  (blk_fail[2])
+  );
 
   // DROP SRAMS, shared by the solver and the gain updater, which never run together
   logic         sol_red_a_req,   upd_red_a_req;
