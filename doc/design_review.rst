@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by readers
+who had no part in it and worked concrete cases through it. A second reading
+of the plan and the requirements added cases S1 to S5. Each row gives the
+failing case, its severity, the fix now in the specification and the bench run
+(``+test=NAME``) or layout run that covers it. A run named in ``runs/`` that
+has not been made yet is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``u_part3`` under ``u_part2`` in R0 had its west pins on the die
+       boundary, ``sin3_`` could not turn into the ``u_part2``/``u_part3``
+       channel, and ``sout3_`` left on the outer south edge.
+     - high
+     - 40 um strips along both notch edges and east of ``u_part2``; exchange
+       pins at the south ends of the west and east edges; ``sin3_`` down the
+       east strip.
+     - top floorplan run (open); floorplan check in CI (pin sides, strips)
+   * - R2
+     - ``rst_n`` low with ``hresetn`` high: a core-register read raised a
+       request that was never acknowledged, and HREADYOUT stayed low for the
+       whole reset.
+     - high
+     - Synchronized core-in-reset flag in ``hclk``; ERROR while it is set; a
+       pending request ends with ERROR when the core reset arrives.
+     - ``rst_core``
+   * - R3
+     - A two-stage synchronizer on ``hresetn`` acknowledged and lost a write
+       sampled on the first edge after release; ``trst_n`` through a
+       synchronizer put the TAP out of step with TMS.
+     - high
+     - ``hresetn`` used directly and timed as recovery and removal; ``trst_n``
+       asynchronous.
+     - ``rst_ahb``, ``bist`` (``trst_n`` alone)
+   * - R4
+     - Drop judged at the workload's power: a layout passing at 70% of peak
+       drops 2.86% at 1.25 times peak.
+     - high
+     - The workload is the functional peak (full white, solver sweeping,
+       power window over the sweeps); an own script computes the scan-shift
+       and BIST cases and judges drop at 1.25 times the peak.
+     - ``workload``; power and IR runs (open)
+   * - R5
+     - The rotated block SRAM's Metal4 supply stripes run parallel to Metal5,
+       so Metal5 straps never reach them.
+     - high
+     - Its macro grid drops from TopMetal1 through stacked vias onto the
+       Metal4 stripes.
+     - partition grid stage (``check_power_grid`` on both nets); sign-off
+       ``macros`` and ``grid`` (open)
+   * - R6
+     - A ``tuser`` one cycle after the last beat rotated the roles before the
+       accumulator's last write and before the applier had its line-0 gains.
+     - medium
+     - Rotation on the synchronized ``frame_sync``, with at least 16 idle
+       cycles before it and 64 after it.
+     - ``gaps`` (minimum gaps against the model, and a bench assertion on
+       shorter gaps)
+   * - R7
+     - A 64-line frame overran the solve and half-solved records were shown;
+       2,177 to 2,240 lines wrapped onto row 0; a width of 3,072 gave the wrong
+       first color.
+     - medium
+     - Overrun swaps only accumulate and solve and sets a sticky flag; width a
+       multiple of 256 up to 3,840 and height 64 to 2,176, ERROR outside;
+       color from ``part_id`` and the block columns.
+     - ``overrun``, ``partial``, ``sizes``
+   * - R8
+     - After a memory test the records read as gain 0 and blanked the panel;
+       after ``rst_n`` stale records were used and the output was X.
+     - medium
+     - Valid flag per block SRAM, cleared by reset and memory test, set by a
+       completed solve; unity gain while clear; drops cleared before the
+       first solve.
+     - ``bist``, ``rst_core``; four-state reset simulation (open)
+   * - R9
+     - March C- on both ports of a 2P macro at once wrote one word from two
+       ports, and all 20 macros together drew 175 mW.
+     - medium
+     - One partition at a time, port A then port B.
+     - ``bist``; netlist March test and a planted port-B fault (open)
+   * - R10
+     - A 40 um channel gave 178 tracks against 171 needed between
+       ``u_part1`` and ``u_part2``.
+     - medium
+     - ``sin3_`` moved to the strip east of ``u_part2``; control buses along
+       the notch strip.
+     - top global route with its congestion map (open)
+   * - R11
+     - The cell ceilings are twice the estimates.
+     - medium, not adopted
+     - The ceiling stays; the estimates are the targets, ``LANES`` is set from
+       the first synthesis, and the outline bounds the area.
+     - cell counts of the first synthesis in ``runs/``
+   * - S1
+     - A valid flag said a solve had finished, not that its SRAM held a real
+       frame: a solve over March leftovers, power-up data or apply-format
+       words was shown.
+     - high
+     - Accumulated flag per SRAM, set only by a complete frame of the
+       committed size in the accumulate role with no memory test during it;
+       a solve starts only on an accumulated SRAM; a memory test aborts the
+       solve.
+     - ``bist`` (test during traffic), ``sizes`` (``frame_sync`` with no
+       pixels), ``rst_core``
+   * - S2
+     - A clamp that keeps a full-code subpixel at full code limits every gain
+       to 1.0.
+     - high
+     - Gain ``1 + d / mean(x)`` in Q1.11 up to 4095, limited per block so
+       that ``mean(x) * g`` stays at full code; the subpixel clamp stays in
+       the applier.
+     - ``image`` (gains above and below 1 against the model)
+   * - S3
+     - After ``hresetn`` alone, an old core acknowledge completed a new
+       transfer.
+     - high
+     - Four-phase handshake: a new request waits until the old acknowledge
+       has fallen.
+     - ``rst_ahb``
+   * - S4
+     - A frame-size change left gains of the old geometry marked valid, and
+       separate width and height writes gave a mixed size.
+     - medium
+     - Width and height in one register, committed together at
+       ``frame_sync``; a change clears every valid and accumulated flag.
+     - ``sizes``
+   * - S5
+     - The solver's boundary at the panel edges was undefined, and the two
+       readings differ twelvefold.
+     - medium
+     - Supply nodes at zero drop above the top row and below the bottom row;
+       open left and right panel edges; real neighbours between stripes.
+     - ``edges`` against the model; model self-test of the boundary
