@@ -269,8 +269,10 @@ selects IDCODE.
 
 The SRAM order in a partition is ``u_blk0``, ``u_blk1``, ``u_blk2``,
 ``u_red``, ``u_black``. A start while the test is busy is ignored. The start
-request is held in the ``tck`` domain until the core domain acknowledges it, so
-``trst_n`` can neither lose nor repeat a start.
+request is held in the ``tck`` domain until the core domain acknowledges it,
+so ``trst_n`` never repeats a start. A ``trst_n`` within three ``clk`` cycles
+of the Update-DR that raised the request can withdraw it, because the request
+register is reset with the TAP.
 
 Partition ports
 ---------------

@@ -21,4 +21,154 @@ module irc_mbist (
   output logic        done,
   output logic [19:0] fail_flags
 );
+
+  import irc_pkg::*;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    CLEAR,
+    RUN,
+    DRAIN
+  } state_t;
+
+  state_t     state;
+  logic [2:0] element;                   // March C- element, 0 to 5
+  logic       step;                      // second operation of a read-write element
+  logic [1:0] drain_count;
+
+  // START HANDSHAKE
+  logic launch;
+
+  assign launch = start_req && !start_ack && !busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_ack <= 1'b0;
+      start <= 1'b0;
+    end else begin
+      start_ack <= start_req;
+      start <= launch;
+    end
+  end
+
+  // MARCH SEQUENCE
+  logic       down;
+  logic       last_step;
+  logic       last_address;
+  logic       last_element;
+  logic       last_operation;
+  logic [2:0] element_next;
+  logic       step_next;
+  logic [8:0] address_next;
+  logic       bg_next;
+  logic       port_next;
+  logic [1:0] part_next;
+  logic       write_next;
+  logic       val_next;
+
+  assign down = (element == 3'd3) || (element == 3'd4);
+  assign last_step = step || (element == 3'd0) || (element == 3'd5);
+  assign last_address = down ? (bist_addr == 9'd0) : (bist_addr == 9'd511);
+  assign last_element = element == 3'd5;
+  assign last_operation = last_step && last_address && last_element
+                          && bist_bg && bist_port && (bist_part == 2'd3);
+
+  always_comb begin
+    element_next = element;
+    step_next = 1'b0;
+    address_next = bist_addr;
+    bg_next = bist_bg;
+    port_next = bist_port;
+    part_next = bist_part;
+    if (!last_step) begin
+      step_next = 1'b1;
+    end else if (!last_address) begin
+      address_next = down ? bist_addr - 9'd1 : bist_addr + 9'd1;
+    end else begin
+      element_next = last_element ? 3'd0 : element + 3'd1;
+      address_next = (element == 3'd2 || element == 3'd3) ? 9'd511 : 9'd0;
+      if (last_element) begin
+        bg_next = !bist_bg;
+        if (bist_bg) begin
+          port_next = !bist_port;
+          if (bist_port) begin
+            part_next = bist_part + 2'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // Elements 1 to 4 read then write the opposite value, 2 and 4 starting from ones.
+  assign write_next = (element_next == 3'd0) || (step_next && element_next != 3'd5);
+  assign val_next = step_next ^ ((element_next == 3'd2) || (element_next == 3'd4));
+
+  // CONTROL
+  // The counters wrap to zero after the last operation, ready for the next run.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      element <= '0;
+      step <= 1'b0;
+      drain_count <= '0;
+      bist_active <= 1'b0;
+      bist_part <= '0;
+      bist_op <= BIST_IDLE;
+      bist_port <= 1'b0;
+      bist_addr <= '0;
+      bist_bg <= 1'b0;
+      bist_val <= 1'b0;
+      bist_clear <= 1'b0;
+      busy <= 1'b0;
+      done <= 1'b0;
+      fail_flags <= '0;
+    end else begin
+      bist_clear <= launch;
+      case (state)
+        IDLE: begin
+          if (launch) begin
+            state <= CLEAR;
+            busy <= 1'b1;
+            done <= 1'b0;
+          end
+        end
+        CLEAR: begin
+          state <= RUN;
+          bist_active <= 1'b1;
+          bist_op <= BIST_WRITE;
+          bist_val <= 1'b0;
+        end
+        RUN: begin
+          element <= element_next;
+          step <= step_next;
+          bist_addr <= address_next;
+          bist_bg <= bg_next;
+          bist_port <= port_next;
+          bist_part <= part_next;
+          bist_val <= val_next;
+          if (last_operation) begin
+            state <= DRAIN;
+            bist_active <= 1'b0;
+            bist_op <= BIST_IDLE;
+          end else begin
+            bist_op <= write_next ? BIST_WRITE : BIST_READ;
+          end
+        end
+        // Four idle cycles cover the partition input register, the macro, the capture
+        // register and the compare, so the last read has reached its flag.
+        DRAIN: begin
+          drain_count <= drain_count + 2'd1;
+          if (drain_count == 2'd3) begin
+            state <= IDLE;
+            busy <= 1'b0;
+            done <= 1'b1;
+            // The TAP samples the flags without a synchronizer while done is set, so
+            // they change only here.
+            fail_flags <= bist_fail;
+          end
+        end
+      endcase
+    end
+  end
+
 endmodule
