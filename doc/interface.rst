@@ -191,7 +191,7 @@ are stored, and reads return them zero-extended.
    * - 0x60
      - ``omega``, Q1.7
      - 8
-     - 192 (1.5)
+     - 240 (1.875)
    * - 0x61
      - ``rscale``
      - 16

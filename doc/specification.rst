@@ -308,9 +308,15 @@ issues the next one 8 cycles after the last partition has reported ``done``;
 the 8 cycles cover the 4-cycle exchange.
 
 The drops left by a solve are the start of the next. They are cleared
-(``CMD_CLEAR``) before the first solve after reset, after a memory test and
-after an aborted solve, so that the result of every solve follows from the
-frames alone.
+(``CMD_CLEAR``) before the first solve after reset, after a memory test,
+after an aborted solve and after a size change, so that the result of every
+solve follows from the frames alone.
+
+The reset ``omega`` of 1.875 is near the optimum for 34 rows between two
+supply edges (2 / (1 + sin(pi / 35)) = 1.83). With it a full-white
+3840x2160 solve from zero drops converges in 69, 1, 28 and 3 sweeps over the
+four passes, where 1.5 reached the 128-sweep limit in the first pass (model
+runs, ``model/test_model.py``).
 
 Roles, flags and frame_sync
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

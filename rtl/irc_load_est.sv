@@ -17,4 +17,151 @@ module irc_load_est (
   output logic [59:0] est_x,             // six 10-bit overdrives, order as pix_data
   output logic [71:0] est_sq             // six 12-bit scaled squares
 );
+
+  // TABLES, entry 8 color + segment
+  logic [9:0]  od_base  [24];
+  logic [7:0]  od_slope [24];
+  logic [11:0] sq_base  [24];
+  logic [9:0]  sq_slope [24];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < 24; entry++) begin
+        od_base[entry] <= 10'(128 * (entry % 8));
+        od_slope[entry] <= 8'd128;
+        sq_base[entry] <= 12'(64 * (entry % 8) * (entry % 8));
+        sq_slope[entry] <= 10'(64 * (2 * (entry % 8) + 1));
+      end
+    end else if (cfg_wr) begin
+      for (int entry = 0; entry < 24; entry++) begin
+        if (cfg_addr == irc_pkg::CFG_OD_BASE + 7'(entry)) begin
+          od_base[entry] <= cfg_wdata[9:0];
+        end
+        if (cfg_addr == irc_pkg::CFG_OD_SLOPE + 7'(entry)) begin
+          od_slope[entry] <= cfg_wdata[7:0];
+        end
+        if (cfg_addr == irc_pkg::CFG_SQ_BASE + 7'(entry)) begin
+          sq_base[entry] <= cfg_wdata[11:0];
+        end
+        if (cfg_addr == irc_pkg::CFG_SQ_SLOPE + 7'(entry)) begin
+          sq_slope[entry] <= cfg_wdata[9:0];
+        end
+      end
+    end
+  end
+
+  // TABLE READ
+  logic [4:0]  od_slope_entry;
+  logic [4:0]  sq_base_entry;
+  logic [4:0]  sq_slope_entry;
+  logic [15:0] table_word;
+
+  assign od_slope_entry = 5'(cfg_addr - irc_pkg::CFG_OD_SLOPE);
+  assign sq_base_entry = 5'(cfg_addr - irc_pkg::CFG_SQ_BASE);
+  assign sq_slope_entry = 5'(cfg_addr - irc_pkg::CFG_SQ_SLOPE);
+
+  always_comb begin
+    if (cfg_addr < irc_pkg::CFG_OD_SLOPE) begin
+      table_word = {6'd0, od_base[cfg_addr[4:0]]};
+    end else if (cfg_addr < irc_pkg::CFG_SQ_BASE) begin
+      table_word = {8'd0, od_slope[od_slope_entry]};
+    end else if (cfg_addr < irc_pkg::CFG_SQ_SLOPE) begin
+      table_word = {4'd0, sq_base[sq_base_entry]};
+    end else if (cfg_addr < irc_pkg::CFG_OMEGA) begin
+      table_word = {6'd0, sq_slope[sq_slope_entry]};
+    end else begin
+      table_word = '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rdata <= '0;
+    end else begin
+      cfg_rdata <= table_word;
+    end
+  end
+
+  // SEGMENT LOOKUP AND SLOPE PRODUCTS
+  logic [9:0]  od_base_sel [6];
+  logic [7:0]  od_step     [6];          // (od_slope * f) >> 7
+  logic [11:0] sq_base_sel [6];
+  logic [9:0]  sq_step     [6];          // (sq_slope * f) >> 7
+
+  for (genvar sub = 0; sub < 6; sub++) begin : g_lookup
+    localparam logic [1:0] COLOR = 2'(2 - (sub % 3));
+
+    logic [4:0]  entry;
+    logic [6:0]  fraction;
+    logic [14:0] od_product;
+    logic [16:0] sq_product;
+
+    assign entry = {COLOR, pix_data[10*sub+9 -: 3]};
+    assign fraction = pix_data[10*sub+6 -: 7];
+    assign od_product = od_slope[entry] * fraction;
+    assign sq_product = sq_slope[entry] * fraction;
+    assign od_base_sel[sub] = od_base[entry];
+    assign od_step[sub] = od_product[14:7];
+    assign sq_base_sel[sub] = sq_base[entry];
+    assign sq_step[sub] = sq_product[16:7];
+  end
+
+  // STAGE 1
+  logic        stage_valid;
+  logic        stage_last;
+  logic [9:0]  stage_od_base [6];
+  logic [7:0]  stage_od_step [6];
+  logic [11:0] stage_sq_base [6];
+  logic [9:0]  stage_sq_step [6];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_last <= 1'b0;
+      for (int sub = 0; sub < 6; sub++) begin
+        stage_od_base[sub] <= '0;
+        stage_od_step[sub] <= '0;
+        stage_sq_base[sub] <= '0;
+        stage_sq_step[sub] <= '0;
+      end
+    end else begin
+      stage_valid <= pix_valid;
+      stage_last <= pix_last;
+      for (int sub = 0; sub < 6; sub++) begin
+        stage_od_base[sub] <= od_base_sel[sub];
+        stage_od_step[sub] <= od_step[sub];
+        stage_sq_base[sub] <= sq_base_sel[sub];
+        stage_sq_step[sub] <= sq_step[sub];
+      end
+    end
+  end
+
+  // STAGE 2, add and saturate
+  logic [59:0] x_next;
+  logic [71:0] sq_next;
+
+  for (genvar sub = 0; sub < 6; sub++) begin : g_sum
+    logic [10:0] od_sum;
+    logic [12:0] sq_sum;
+
+    assign od_sum = {1'b0, stage_od_base[sub]} + {3'd0, stage_od_step[sub]};
+    assign sq_sum = {1'b0, stage_sq_base[sub]} + {3'd0, stage_sq_step[sub]};
+    assign x_next[10*sub +: 10] = od_sum[10] ? 10'd1023 : od_sum[9:0];
+    assign sq_next[12*sub +: 12] = sq_sum[12] ? 12'd4095 : sq_sum[11:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_valid <= 1'b0;
+      est_last <= 1'b0;
+      est_x <= '0;
+      est_sq <= '0;
+    end else begin
+      est_valid <= stage_valid;
+      est_last <= stage_last;
+      est_x <= x_next;
+      est_sq <= sq_next;
+    end
+  end
+
 endmodule

@@ -193,10 +193,10 @@ module irc_part
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      omega_reg <= 8'd192;
+      omega_reg <= 8'd240;
       rscale_reg <= 16'd128;
       thresh_reg <= 16'd4;
-      omega <= 8'd192;
+      omega <= 8'd240;
       rscale <= 16'd128;
       thresh <= 16'd4;
     end else begin
