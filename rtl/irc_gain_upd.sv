@@ -425,14 +425,28 @@ module irc_gain_upd (
     assign east_ghost[row] = ghost_e[16 * row +: 12];
   end
 
+  logic [11:0] west_row_gain;
+  logic [11:0] east_row_gain;
+
+  always_comb begin
+    west_row_gain = apply_gain;
+    east_row_gain = apply_gain;
+    for (int row = 0; row < MAX_ROWS; row++) begin
+      if (stage_b.row == 6'(row)) begin
+        west_row_gain = west_ghost[row];
+        east_row_gain = east_ghost[row];
+      end
+    end
+  end
+
   always_comb begin
     west_gain = '0;
     east_gain = '0;
     if (stage_b.col == '0) begin
-      west_gain = west_open ? west_ghost[stage_b.row] : apply_gain;
+      west_gain = west_open ? west_row_gain : apply_gain;
     end
     if (stage_b.last_col) begin
-      east_gain = east_open ? east_ghost[stage_b.row] : apply_gain;
+      east_gain = east_open ? east_row_gain : apply_gain;
     end
   end
 

@@ -18,59 +18,62 @@ module irc_load_est (
   output logic [71:0] est_sq             // six 12-bit scaled squares
 );
 
-  // TABLES, entry 8 color + segment
-  logic [9:0]  od_base  [24];
-  logic [7:0]  od_slope [24];
-  logic [11:0] sq_base  [24];
-  logic [9:0]  sq_slope [24];
+  // TABLES, by color and segment
+  logic [9:0]  od_base  [3][8];
+  logic [7:0]  od_slope [3][8];
+  logic [11:0] sq_base  [3][8];
+  logic [9:0]  sq_slope [3][8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int entry = 0; entry < 24; entry++) begin
-        od_base[entry] <= 10'(128 * (entry % 8));
-        od_slope[entry] <= 8'd128;
-        sq_base[entry] <= 12'(64 * (entry % 8) * (entry % 8));
-        sq_slope[entry] <= 10'(64 * (2 * (entry % 8) + 1));
+      for (int color = 0; color < 3; color++) begin
+        for (int seg = 0; seg < 8; seg++) begin
+          od_base[color][seg] <= 10'(128 * seg);
+          od_slope[color][seg] <= 8'd128;
+          sq_base[color][seg] <= 12'(64 * seg * seg);
+          sq_slope[color][seg] <= 10'(64 * (2 * seg + 1));
+        end
       end
     end else if (cfg_wr) begin
-      for (int entry = 0; entry < 24; entry++) begin
-        if (cfg_addr == irc_pkg::CFG_OD_BASE + 7'(entry)) begin
-          od_base[entry] <= cfg_wdata[9:0];
-        end
-        if (cfg_addr == irc_pkg::CFG_OD_SLOPE + 7'(entry)) begin
-          od_slope[entry] <= cfg_wdata[7:0];
-        end
-        if (cfg_addr == irc_pkg::CFG_SQ_BASE + 7'(entry)) begin
-          sq_base[entry] <= cfg_wdata[11:0];
-        end
-        if (cfg_addr == irc_pkg::CFG_SQ_SLOPE + 7'(entry)) begin
-          sq_slope[entry] <= cfg_wdata[9:0];
+      for (int color = 0; color < 3; color++) begin
+        for (int seg = 0; seg < 8; seg++) begin
+          if (cfg_addr == irc_pkg::CFG_OD_BASE + 7'(8 * color + seg)) begin
+            od_base[color][seg] <= cfg_wdata[9:0];
+          end
+          if (cfg_addr == irc_pkg::CFG_OD_SLOPE + 7'(8 * color + seg)) begin
+            od_slope[color][seg] <= cfg_wdata[7:0];
+          end
+          if (cfg_addr == irc_pkg::CFG_SQ_BASE + 7'(8 * color + seg)) begin
+            sq_base[color][seg] <= cfg_wdata[11:0];
+          end
+          if (cfg_addr == irc_pkg::CFG_SQ_SLOPE + 7'(8 * color + seg)) begin
+            sq_slope[color][seg] <= cfg_wdata[9:0];
+          end
         end
       end
     end
   end
 
   // TABLE READ
-  logic [4:0]  od_slope_entry;
-  logic [4:0]  sq_base_entry;
-  logic [4:0]  sq_slope_entry;
   logic [15:0] table_word;
 
-  assign od_slope_entry = 5'(cfg_addr - irc_pkg::CFG_OD_SLOPE);
-  assign sq_base_entry = 5'(cfg_addr - irc_pkg::CFG_SQ_BASE);
-  assign sq_slope_entry = 5'(cfg_addr - irc_pkg::CFG_SQ_SLOPE);
-
   always_comb begin
-    if (cfg_addr < irc_pkg::CFG_OD_SLOPE) begin
-      table_word = {6'd0, od_base[cfg_addr[4:0]]};
-    end else if (cfg_addr < irc_pkg::CFG_SQ_BASE) begin
-      table_word = {8'd0, od_slope[od_slope_entry]};
-    end else if (cfg_addr < irc_pkg::CFG_SQ_SLOPE) begin
-      table_word = {4'd0, sq_base[sq_base_entry]};
-    end else if (cfg_addr < irc_pkg::CFG_OMEGA) begin
-      table_word = {6'd0, sq_slope[sq_slope_entry]};
-    end else begin
-      table_word = '0;
+    table_word = '0;
+    for (int color = 0; color < 3; color++) begin
+      for (int seg = 0; seg < 8; seg++) begin
+        if (cfg_addr == irc_pkg::CFG_OD_BASE + 7'(8 * color + seg)) begin
+          table_word = {6'd0, od_base[color][seg]};
+        end
+        if (cfg_addr == irc_pkg::CFG_OD_SLOPE + 7'(8 * color + seg)) begin
+          table_word = {8'd0, od_slope[color][seg]};
+        end
+        if (cfg_addr == irc_pkg::CFG_SQ_BASE + 7'(8 * color + seg)) begin
+          table_word = {4'd0, sq_base[color][seg]};
+        end
+        if (cfg_addr == irc_pkg::CFG_SQ_SLOPE + 7'(8 * color + seg)) begin
+          table_word = {6'd0, sq_slope[color][seg]};
+        end
+      end
     end
   end
 
@@ -89,20 +92,20 @@ module irc_load_est (
   logic [9:0]  sq_step     [6];          // (sq_slope * f) >> 7
 
   for (genvar sub = 0; sub < 6; sub++) begin : g_lookup
-    localparam logic [1:0] COLOR = 2'(2 - (sub % 3));
+    localparam int COLOR = 2 - (sub % 3);
 
-    logic [4:0]  entry;
+    logic [2:0]  seg;
     logic [6:0]  fraction;
     logic [14:0] od_product;
     logic [16:0] sq_product;
 
-    assign entry = {COLOR, pix_data[10*sub+9 -: 3]};
+    assign seg = pix_data[10*sub+9 -: 3];
     assign fraction = pix_data[10*sub+6 -: 7];
-    assign od_product = od_slope[entry] * fraction;
-    assign sq_product = sq_slope[entry] * fraction;
-    assign od_base_sel[sub] = od_base[entry];
+    assign od_product = od_slope[COLOR][seg] * fraction;
+    assign sq_product = sq_slope[COLOR][seg] * fraction;
+    assign od_base_sel[sub] = od_base[COLOR][seg];
     assign od_step[sub] = od_product[14:7];
-    assign sq_base_sel[sub] = sq_base[entry];
+    assign sq_base_sel[sub] = sq_base[COLOR][seg];
     assign sq_step[sub] = sq_product[16:7];
   end
 

@@ -107,6 +107,7 @@ module irc_part
   logic        rx_e_valid;
   logic [5:0]  rx_e_row;
   logic [15:0] rx_e_data;
+  logic [1:0]  part_id_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,6 +144,7 @@ module irc_part
       rx_e_valid <= 1'b0;
       rx_e_row <= '0;
       rx_e_data <= '0;
+      part_id_q <= 2'd0;
     end else begin
       sin_tready <= 1'b1;
       pix_valid <= sin_tvalid;
@@ -164,7 +166,7 @@ module irc_part
       ncols <= seq_ncols;
       nrows <= seq_nrows;
       last_lines <= seq_last_lines;
-      bist_en <= bist_active && (bist_part == part_id);
+      bist_en <= bist_active && (bist_part == part_id_q);
       bist_op_q <= bist_op;
       bist_port_q <= bist_port;
       bist_addr_q <= bist_addr;
@@ -177,6 +179,7 @@ module irc_part
       rx_e_valid <= xe_rx_valid;
       rx_e_row <= xe_rx_row;
       rx_e_data <= xe_rx_data;
+      part_id_q <= part_id;
     end
   end
 
@@ -323,9 +326,23 @@ module irc_part
     .out_data    (sout_tdata)
   );
 
-  assign acc_rdata = blk_rdata[acc_sel];
-  assign slv_rdata = blk_rdata[slv_sel];
-  assign app_rdata = blk_rdata[app_sel];
+  always_comb begin
+    case (acc_sel)
+      2'd0:    acc_rdata = blk_rdata[0];
+      2'd1:    acc_rdata = blk_rdata[1];
+      default: acc_rdata = blk_rdata[2];
+    endcase
+    case (slv_sel)
+      2'd0:    slv_rdata = blk_rdata[0];
+      2'd1:    slv_rdata = blk_rdata[1];
+      default: slv_rdata = blk_rdata[2];
+    endcase
+    case (app_sel)
+      2'd0:    app_rdata = blk_rdata[0];
+      2'd1:    app_rdata = blk_rdata[1];
+      default: app_rdata = blk_rdata[2];
+    endcase
+  end
 
   logic [1:0] blk_role [3];
 
@@ -506,7 +523,7 @@ module irc_part
     .cmd_valid     (cmd_valid),
     .cmd           (cmd),
     .abort         (abort),
-    .part_id       (part_id),
+    .part_id       (part_id_q),
     .ncols         (ncols),
     .nrows         (nrows),
     .omega         (omega),
@@ -556,7 +573,7 @@ module irc_part
     .cmd           (cmd),
     .cmd_last      (cmd_last),
     .abort         (abort),
-    .part_id       (part_id),
+    .part_id       (part_id_q),
     .ncols         (ncols),
     .nrows         (nrows),
     .last_lines    (last_lines),

@@ -266,8 +266,10 @@ module irc_solver #(
       operand_slot <= slot;
       operand_west <= (column[0] == 4'd0);
       operand_east <= east_edge;
-      west_ghost <= ghost_west[fetch_word[7:2]];
-      east_ghost <= ghost_east[fetch_word[7:2]];
+      if (fetch_word[7:2] < 6'(MAX_ROWS)) begin
+        west_ghost <= ghost_west[fetch_word[7:2]];
+        east_ghost <= ghost_east[fetch_word[7:2]];
+      end
     end
   end
 

@@ -1,0 +1,131 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+BUILD ?= build
+THREADS ?= 4
+PLACE_DENSITY ?= 0.60
+PART := $(BUILD)/irc_part
+TOP := $(BUILD)/irc_top
+
+# SOURCES
+PART_RTL := $(addprefix rtl/,irc_pkg.sv irc_sync.sv irc_clock_gate.sv irc_sram_sp.sv irc_sram_tp.sv \
+  irc_load_est.sv irc_moment_acc.sv irc_gain_upd.sv irc_solver.sv irc_gain_apply.sv irc_part.sv)
+TOP_RTL := $(addprefix rtl/,irc_pkg.sv irc_sync.sv irc_clock_gate.sv irc_reset_sync.sv irc_ahb_regs.sv \
+  irc_sequencer.sv irc_edge_xchg.sv irc_mbist.sv irc_tap.sv irc_part.sv irc_top.sv)
+PART_SDC := constraints/irc_part/func.sdc
+PART_SDC_ALL := $(wildcard constraints/irc_part/*.sdc)
+TOP_SDC := constraints/irc_top/func.sdc
+TOP_SDC_ALL := $(wildcard constraints/irc_top/*.sdc)
+FLOW_COMMON := flow/setup.tcl flow/views.tcl tools/tools.mk
+
+.PHONY: all ci synth-part synth-top place-part equivalence-part early-part clean FORCE
+all: synth-part synth-top place-part equivalence-part
+ci: synth-part place-part equivalence-part
+
+synth-part: $(PART)/synth.v
+synth-top: $(TOP)/synth.v
+place-part: $(PART)/placed.def $(PART)/place.png
+equivalence-part: $(PART)/equivalence/passed
+early-part: $(PART)/placed.def
+
+clean:
+	rm -rf $(PART) $(TOP)
+
+# CONTENT STAMPS
+# A stage depends on the stamp of its inputs, which holds their md5 sums and
+# the stage's command, and is rewritten only when these change. A file whose
+# date moves but whose content stays does not redo the stage.
+# $(call stamp,STAMP,INPUTS,COMMAND)
+define stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ md5sum $(2); echo '$(subst ','"'"',$(3))'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(call run,NAME,LOG,COMMAND): runs a step into its log and tells its time,
+# or shows the end of the log and stops.
+run = start=$$(date +%s%N); \
+  if $(3) > $(2) 2>&1; then \
+    ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+    printf '%-12s %d.%03d s\n' $(1) $$((ms / 1000)) $$((ms % 1000)) | tee -a $(dir $(2))runtime.txt; \
+  else tail -n 40 $(2); echo "$(1) failed, see $(2)"; exit 1; fi
+
+# PARTITION SYNTHESIS
+synth_part_command = $(call synthesize,irc_part,$(PART),$(PART_SDC),,rst_n,$(SYNTHESIS_ALLOW_PART),$(PART_RTL))
+$(eval $(call stamp,$(PART)/synth.md5,$(PART_RTL) $(PART_SDC_ALL) tools/synth.tcl flow/views.tcl tools/tools.mk,$(synth_part_command)))
+$(PART)/synth.v $(PART)/synth_cells.txt &: $(PART)/synth.md5
+	rm -rf $(PART)/synth && mkdir -p $(PART)/synth
+	@$(call run,synth-part,$(PART)/synth/synth.log,$(synth_part_command))
+	@cat $(PART)/synth_cells.txt
+
+# TOP SYNTHESIS
+# The partition stays a black box, hardened once and placed four times.
+synth_top_command = $(call synthesize,irc_top,$(TOP),$(TOP_SDC),irc_part,rst_n hresetn trst_n,$(SYNTHESIS_ALLOW_TOP),$(TOP_RTL))
+$(eval $(call stamp,$(TOP)/synth.md5,$(TOP_RTL) $(TOP_SDC_ALL) tools/synth.tcl flow/views.tcl tools/tools.mk,$(synth_top_command)))
+$(TOP)/synth.v $(TOP)/synth_cells.txt &: $(TOP)/synth.md5
+	rm -rf $(TOP)/synth && mkdir -p $(TOP)/synth
+	@$(call run,synth-top,$(TOP)/synth/synth.log,$(synth_top_command))
+	@cat $(TOP)/synth_cells.txt
+
+# PARTITION FLOORPLAN
+floorplan_command = DESIGN=irc_part STAGE_DIR=$(PART)/floorplan THREADS=$(THREADS) \
+  NETLIST=$(PART)/synth.v SDC=$(PART_SDC) $(call pnr,flow/floorplan.tcl)
+$(eval $(call stamp,$(PART)/floorplan.md5,$(PART)/synth.v $(PART_SDC_ALL) flow/floorplan.tcl $(FLOW_COMMON),$(floorplan_command)))
+$(PART)/floorplan/floorplan.odb: $(PART)/floorplan.md5
+	rm -rf $(@D) && mkdir -p $(@D)
+	@$(call run,floorplan,$(@D)/floorplan.log,$(floorplan_command))
+	@cat $(@D)/floorplan.txt
+
+# SCAN FLOP SWAP
+scan_command = DESIGN=irc_part STAGE_DIR=$(PART)/scan THREADS=$(THREADS) \
+  DB=$(PART)/floorplan/floorplan.odb $(call pnr,flow/scan.tcl)
+$(eval $(call stamp,$(PART)/scan.md5,$(PART)/floorplan/floorplan.odb flow/scan.tcl $(FLOW_COMMON),$(scan_command)))
+$(PART)/scan/scan.odb: $(PART)/scan.md5
+	rm -rf $(@D) && mkdir -p $(@D)
+	@$(call run,scan,$(@D)/scan.log,$(scan_command))
+	@cat $(@D)/scan.txt
+
+# POWER GRID
+grid_command = DESIGN=irc_part STAGE_DIR=$(PART)/grid THREADS=$(THREADS) \
+  DB=$(PART)/scan/scan.odb $(call pnr,flow/grid.tcl)
+$(eval $(call stamp,$(PART)/grid.md5,$(PART)/scan/scan.odb flow/grid.tcl $(FLOW_COMMON),$(grid_command)))
+$(PART)/grid/grid.odb: $(PART)/grid.md5
+	rm -rf $(@D) && mkdir -p $(@D)
+	@$(call run,grid,$(@D)/grid.log,$(grid_command))
+
+# PLACEMENT
+place_command = DESIGN=irc_part STAGE_DIR=$(PART)/place THREADS=$(THREADS) \
+  DB=$(PART)/grid/grid.odb SDC=$(PART_SDC) PLACE_DENSITY=$(PLACE_DENSITY) $(call pnr_placement,flow/place.tcl)
+$(eval $(call stamp,$(PART)/place.md5,$(PART)/grid/grid.odb $(PART_SDC_ALL) flow/place.tcl $(FLOW_COMMON),$(place_command)))
+$(PART)/place/place.odb $(PART)/place/place.v $(PART)/placed.def $(PART)/place_timing.txt &: $(PART)/place.md5
+	rm -rf $(PART)/place && mkdir -p $(PART)/place
+	@$(call run,place,$(PART)/place/place.log,$(place_command))
+	@cat $(PART)/place_timing.txt
+
+# PICTURE
+image_command = DEF=$(PART)/placed.def IMAGE=$(PART)/place.png $(call draw,flow/image.tcl)
+$(eval $(call stamp,$(PART)/image.md5,$(PART)/placed.def flow/image.tcl flow/views.tcl tools/tools.mk,$(image_command)))
+$(PART)/place.png: $(PART)/image.md5
+	rm -rf $(PART)/image && mkdir -p $(PART)/image
+	@$(call run,image,$(PART)/image/image.log,$(image_command))
+
+# EQUIVALENCE OF THE PLACED NETLIST
+# The check runs in the real folder, not through the build link, with its
+# inputs one folder below. Scan enable is held low and the scan outputs, which
+# the chains will drive, are taken off both sides.
+$(eval $(call stamp,$(PART)/equivalence.md5,$(PART)/place/place.odb $(PART)/synth.v $(PART_RTL) \
+  tools/strip_ports.tcl flow/views.tcl tools/tools.mk Makefile))
+$(PART)/equivalence/passed: $(PART)/equivalence.md5
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	cp -r $(PART)/synth/stages $(@D)/in/stages
+	@$(call run,reference,$(@D)/reference.log,$(call reference,irc_part,$(@D)/in/ref.v,scan_out,$(PART_RTL)))
+	@$(call run,netlist,$(@D)/netlist.log,$(call strip_ports,$(PART)/place/place.odb,$(@D)/in/net.v,scan_out*))
+	@cd $$(realpath $(@D)) && $(call equivalence_job,irc_part,'clk',scan_en: 0) > job.yaml
+	@cd $$(realpath $(@D)) && $(call run,equivalence,check.out,$(call equivalence,job.yaml))
+	@$(call equivalence_verdict,$(@D)/check.out) | tee $@
+include flow/top.mk

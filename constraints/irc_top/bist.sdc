@@ -1,0 +1,21 @@
+# CLOCKS
+create_clock -name clk -period 8.695 [get_ports clk]
+create_clock -name hclk -period 10.0 [get_ports hclk]
+create_clock -name tck -period 50.0 [get_ports tck]
+set_clock_uncertainty -setup 0.261 [get_clocks clk]
+set_clock_uncertainty -setup 0.3 [get_clocks hclk]
+set_clock_uncertainty -setup 1.5 [get_clocks tck]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk hclk tck}]
+
+# TEST PORTS
+# The memory test runs on the functional clocks with scan off.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] common.sdc]
+
+# SCAN PORTS
+# With scan_en low the scan inputs reach only unselected scan data pins, and
+# the scan outputs carry no function, so their port paths are not timed here.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]

@@ -1,0 +1,478 @@
+Back-end flow
+=============
+
+The partition ``irc_part`` is taken from RTL to a placed database by the
+team's own Tcl, one script a stage, run by ``make`` from the repository root.
+The top ``irc_top`` is synthesized with the partition as a black box, hardened
+once and placed four times. Tools, versions and command lines are in
+``tools/README.rst`` and ``tools/tools.mk``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Checkpoint in ``build/irc_part/``
+   * - synthesis, both levels, slow corner
+     - ``tools/synth.tcl``
+     - ``synth.v``, ``synth/stages``, ``synth_cells.txt``
+   * - floorplan: outline, macros, halos, pins
+     - ``flow/floorplan.tcl``
+     - ``floorplan/floorplan.odb``
+   * - scan flop swap
+     - ``flow/scan.tcl``
+     - ``scan/scan.odb``
+   * - power grid
+     - ``flow/grid.tcl``
+     - ``grid/grid.odb``
+   * - timing-driven global placement, design rule repair, legalization
+     - ``flow/place.tcl``
+     - ``place/place.odb``, ``placed.def``, ``place_timing.txt``
+   * - picture
+     - ``flow/image.tcl``
+     - ``place.png``
+   * - equivalence of the placed netlist against the RTL
+     - ``tools/tools.mk``
+     - ``equivalence/passed``
+
+Each stage reads the checkpoint of the one before and writes its own. A stage
+is redone when the md5 stamp of its inputs and command changes, so a file
+whose date moves with the same content redoes nothing. Synthesis keeps the
+RTL's registers under their own names, constant and equal ones too, and drops
+only those that nothing reads. It keeps the RTL's clock gates and infers none,
+keeps no register as its complement and uses no SRAM or pad cell as logic.
+
+The floorplan and placement stages stop on a constraint that matches nothing
+and on a misplaced or overlapping macro, every stage from the floorplan on
+stops on a supply pin without a net, and placement also on an unconstrained
+endpoint. The grid and placement stages stop when either supply net has a part
+cut off from its straps.
+
+After the floorplan every flip-flop becomes its scan twin with the same name
+and nets: scan enable on ``scan_en``, scan data tied low by one tie cell for
+eight flops. Stitching the chains by location follows the first global
+placement and is not part of this flow yet. The equivalence check holds
+``scan_en`` low and takes ``scan_out`` off both sides.
+
+Outline
+-------
+
+The core holds the synthesized standard cells and the five macros at 53%
+utilization, with the aspect of the planned 1660 x 1380 um partition::
+
+  core area = (cells + 3 x 150,102 um2 + 2 x 150,650 um2) / 0.53
+  width     = sqrt(core area x 1660 / 1380),   height = core area / width
+
+Where that core is too small for the macro plan, both sides grow by one factor
+until these hold:
+
+- width at least 70.48 + 2 x 784.48 + 20 = 1659.44 um: the south-west corner
+  for the 63 ``sout_`` pins at two Metal2 tracks (0.96 um) each plus a halo,
+  the two mirrored block SRAMs and the channel between them;
+- height at least 219.77 + 784.48 + 191.34 + 2 x 68.64 = 1332.87 um: a drop
+  SRAM, the turned block SRAM, a block SRAM and the gaps beside the turned one.
+  The gap below it holds the 46 ``xe_`` pins at two Metal3 tracks (0.84 um)
+  each between a pin halo and a halo, 20 + 38.64 + 10 um, and the gap above is
+  as wide.
+
+At the planned aspect the width binds, so the least outline is the planned
+1660 x 1380 um partition itself. The corner and the gap follow from the pin
+counts of the netlist.
+
+The width is rounded up to whole sites (0.48 um) and the height to whole rows
+(3.78 um). The die adds 16 sites at the sides and two rows at the top and
+bottom, so that the pins stand off the cells. For 567,379 um2 of cells, as the
+partition synthesizes at the time of writing, the core is 1730.40 x 1440.18 um
+and the die 1745.76 x 1455.30 um at 52.9%, and the macros do not make it
+grow. Scan flops, placement and repair bring the rows to 58%. The stage writes
+the figures of each run to ``floorplan/floorplan.txt``.
+
+Macros and halos
+----------------
+
+The macros are found by master and instance name and placed from the core's
+corners: the drop SRAMs ``u_red`` and ``u_black`` at the east end of the north
+edge, upright, pins south; ``u_blk0`` and ``u_blk1`` at the east end of the
+south edge, mirrored, pins north; ``u_blk2`` on the east edge turned by 270
+degrees, pins west, centred between the others. The stage checks that each
+macro's pins face the side planned for it.
+
+- A halo of 10 um on the sides without pins keeps cells off the macro edges,
+  where the supply stripes end and the straps and vias land.
+- The pin side gets 20 um free of cells: the single-port SRAM has 348 pins on
+  784 um and the two-port 376 on 685 um, about 2 um apart, and 20 um gives
+  47 Metal3 tracks to fan them out to the capture registers behind.
+- Two macros on one edge stand 20 um apart, one halo each.
+- The turned SRAM keeps at least 68.64 um to the drop SRAM above and the block
+  SRAM below, and is centred between them. About 100 pins of each of those lie
+  across its 191 um width and escape west through these gaps.
+
+Pins
+----
+
+Pins sit on the die edge by interface, north and south on Metal2, west and east
+on Metal3, two tracks apart at least.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Span
+   * - ``sin_``
+     - north
+     - from the west corner to a halo short of ``u_red``
+   * - ``sout_``
+     - south
+     - from the west corner to a halo short of ``u_blk0``
+   * - ``xw_``
+     - west
+     - 0 to 12% of the core height
+   * - ``cfg_``, ``seq_``, ``bist_``, ``part_id``, ``clk``, ``rst_n``
+     - west
+     - 12 to 62%
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - west
+     - 62 to 85%
+   * - ``xe_``
+     - east
+     - the gap between ``u_blk1`` and ``u_blk2``
+
+Layers and power grid
+---------------------
+
+Signals route on Metal1 to Metal5, Metal1, Metal3 and Metal5 across, Metal2
+and Metal4 up, with tracks on the cells' grid of 0.48 um across and 0.42 um
+up. TopMetal1 carries the partition's supply and TopMetal2 is the top's.
+
+- Metal1 rails of 0.44 um along every row.
+- TopMetal1 straps of 2.2 um, VSS and VDD in turn at a 75.6 um pitch, joined to
+  the rails by stacked vias. They are the partition's supply pins, which the
+  top meets from TopMetal2.
+- The upright SRAMs carry their VDD!, VDDARRAY! and VSS! pins on Metal4 stripes
+  that run north to south. Metal5 straps of 2 um at a 12 um pitch cross them
+  over each macro and reach the TopMetal1 straps above. The pitch puts at
+  least two straps of each net over the band next to the pins, 38.8 um deep
+  in the single-port and 47 um in the two-port SRAM, where only short VDD!
+  stripes feed the periphery.
+- The turned SRAM's Metal4 stripes run east to west, along Metal5, so the
+  TopMetal1 straps that cross it drop onto them through stacked vias, Via4 and
+  TopVia1. The strap offset is derived from the macro's place so that a VDD
+  strap runs down the middle of its periphery band; the others cross the array
+  and VSS stripes.
+
+The grid stage checks both nets for parts cut off from the straps before
+placement, and the placement stage again with the cells in place.
+
+Timing budgets
+--------------
+
+Both levels are timed at the slow corner with 5% early and late derates on
+cells and nets, a setup uncertainty of 3% of each period and 0.05 ns for hold,
+a fan-out limit of 8 and a transition limit of 1.0 ns, with the lower limits
+of the kit's Liberty, such as 0.6 ns at the SRAM inputs, where they apply.
+Ports are driven by ``sg13g2_buf_4`` and loaded with 20 fF. The top's stripe
+and AHB-Lite budgets are those of the specification, ``hresetn`` is timed like
+the AHB-Lite inputs as recovery and removal, the JTAG ports get 40% of the
+``tck`` period, and the scan ports 40% of their chain's clock in scan shift;
+with ``scan_en`` low they reach only deselected scan data pins and are not
+timed. The asynchronous inputs and the clock crossings are bounded by a delay
+limit of one core period (10 ns for ``trst_n``) and have no hold check.
+
+Every input of the partition goes to a register at its edge and every output
+comes from one, so the inside path is a clock-to-output or a setup time and a
+few buffers, about 1 to 1.5 ns at the slow corner. The top's side of each
+crossing holds a register, up to several millimetres of buffered wire through
+the control column, the notch strips and the channels, and the skew between
+the levels. The top therefore gets 60% of the period on each side:
+0.6 x 8.695 = 5.217 ns of input and output delay against ``clk`` in the
+functional and memory test modes, and 24 ns of 40 ns in scan shift, which
+leaves the partition 3.48 ns less 0.26 ns of uncertainty.
+
+Top level
+---------
+
+The top is floorplanned, gridded and placed around four copies of the placed
+partition, by ``make views-part place-top`` (``flow/top.mk``, scripts in
+``flow/top/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Checkpoint
+   * - partition views, one session each for the abstract and the slow,
+       typical and fast timing models
+     - ``flow/top/views.tcl``
+     - ``build/irc_part/views/irc_part.lef``, ``irc_part_slow.lib``,
+       ``irc_part_typ.lib``, ``irc_part_fast.lib``
+   * - floorplan: L-shaped outline, partitions, rows, pins
+     - ``flow/top/floorplan.tcl``
+     - ``build/irc_top/floorplan/floorplan.odb``
+   * - power grid and supply taps
+     - ``flow/top/grid.tcl``
+     - ``grid/grid.odb``, ``power_sources.toml``
+   * - scan flop swap, regions, timing-driven global placement, design rule
+       and setup repair, legalization, global route for congestion
+     - ``flow/top/place.tcl``, ``flow/top/scan_swap.tcl``
+     - ``place/place.odb``, ``placed.def``, ``place_timing.txt``
+   * - picture
+     - ``flow/top/image.tcl``
+     - ``place.png``
+
+Partition views
+~~~~~~~~~~~~~~~
+
+The views are written from the partition's placed database. The abstract has
+the die's size, every port as a pin on its own layer, obstructions on Metal1 to
+Metal5 over the whole outline and nothing else on TopMetal1 but the VDD and VSS
+straps, which are the partition's supply pins. The top's TopMetal2 straps land
+on them through vias, and its signals may cross the partition on TopMetal1
+between them. Each timing model is written in a session that loads only its
+own corner's libraries, so the fast model keeps the fast clock-to-output, and
+from a copy of the partition's constraints without ``set_driving_cell``, which
+would count the port's driver into every arc. The stage checks the abstract's
+size, pins, pin layers and obstructions, and that each model holds every port
+at its corner's supply voltage. The clock of the placed partition is still
+ideal, so the models carry no insertion delay.
+
+Outline
+~~~~~~~
+
+The die is the L of the specification's Floorplan section, held as a polygon
+of six corners in the database and in the DEF's ``DIEAREA``, with rows only
+inside the L. Every coordinate follows from the partition's size, read from
+its abstract, and these widths:
+
+- the control column, 300 um, rounded to whole sites;
+- channels between partitions, at most 40 um, rounded down to whole sites
+  (39.84 um) across and whole rows (37.80 um) up;
+- strips of 40 um, rounded to the nearest site (39.84 um) or row (41.58 um):
+  along the north edge for the top input registers, east of ``u_part2``, along
+  both inner edges of the notch, and under ``u_part3``;
+- margins of 16 sites at the sides and two rows at the top and bottom, as in
+  the partition.
+
+The strip under ``u_part3`` is not named in the specification. The
+partition's outputs leave its south edge near the west end and turn west to
+the notch edge, and the 7.56 um margin alone holds 36 tracks on Metal3 and
+Metal5 for their 63 wires.
+
+With the 1745.76 x 1455.30 um partition of the time of writing the die's
+bounding box is 5672.16 x 3046.68 um, and the notch below the arm and west of
+the leg is 3831.36 x 1493.10 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - x from
+     - x to
+     - y from
+     - y to
+   * - ``u_part0``
+     - 307.68
+     - 2053.44
+     - 1542.24
+     - 2997.54
+   * - ``u_part1``
+     - 2093.28
+     - 3839.04
+     - 1542.24
+     - 2997.54
+   * - ``u_part2``
+     - 3878.88
+     - 5624.64
+     - 1542.24
+     - 2997.54
+   * - ``u_part3``
+     - 3878.88
+     - 5624.64
+     - 49.14
+     - 1504.44
+   * - control column
+     - 7.68
+     - 307.68
+     - 1500.66
+     - 3039.12
+   * - north strip
+     - 7.68
+     - 5664.48
+     - 2997.54
+     - 3039.12
+   * - east strip
+     - 5624.64
+     - 5664.48
+     - 7.56
+     - 2997.54
+   * - notch strip, south
+     - 307.68
+     - 3839.04
+     - 1500.66
+     - 1542.24
+   * - notch strip, west
+     - 3839.04
+     - 3878.88
+     - 7.56
+     - 1542.24
+
+Pins
+~~~~
+
+North and notch pins are on Metal2, west and notch-west pins on Metal3, each
+the least rectangle of its layer on a track. The stripe pins take the
+partition's own pin positions, read from its abstract, so that a stripe enters
+straight above its partition's inputs and leaves straight below its outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``sin0_`` to ``sin2_``
+     - north
+     - above the ``sin_`` pins of their partition
+   * - ``sin3_``
+     - north
+     - at the north-east corner, at the partition's pin pitch
+   * - ``clk``, ``rst_n``
+     - north
+     - the middle of the edge
+   * - ``sout0_``, ``sout1_``
+     - notch, south-facing edge
+     - below the ``sout_`` pins of their partition
+   * - ``sout2_``
+     - notch, south-facing edge
+     - ending half a strip west of the inner corner
+   * - ``sout3_``
+     - notch, west-facing edge
+     - rising from half a strip above the core's south edge
+   * - AHB-Lite, JTAG, ``frame_sync``, scan
+     - west
+     - placed for wire length along the arm's west edge
+
+The stage checks that every port lies on the edge of its group and that each
+of ``sin0_`` to ``sin2_`` lies over its partition.
+
+Power grid
+~~~~~~~~~~
+
+- Metal1 rails of 0.44 um along every row.
+- TopMetal1 straps of 2.2 um at a 30 um pitch, joined to the rails by stacked
+  vias. With the width, the pitch fits under the 36 um of a vertical strip
+  left between the row halos, so every strip and channel holds a strap of each
+  net.
+- TopMetal2 straps of 4 um at a 16 um pitch, each net every 16 um, across the
+  whole die and out to its edge. They are the top's supply pins, cross the
+  TopMetal1 straps and the partitions' TopMetal1 supply pins, and drop onto both
+  through vias. A 40 um horizontal strip holds a whole strap of each net.
+- While the grid is built a TopMetal1 blockage covers each partition, since
+  the top's own TopMetal1 straps would otherwise run across it and onto its
+  pins of the other net.
+
+The stage checks both nets with ``check_power_grid``, that each partition is
+reached by vias of both nets, that the top has no TopMetal1 over a partition,
+and that each of its vias there lands on a pin of its own net alone.
+
+Six VDD and six VSS taps lie on TopMetal2 along the north and east edges. The
+four partitions are identical and draw alike, and the top's own cells are left
+out. Each partition counts on the edge it faces, ``u_part2`` half on each, and
+a tap stands at the middle of each sixth of the load along the north edge and
+down the east edge: at a third of ``u_part0``, in the channel between
+``u_part0`` and ``u_part1``, at two thirds of ``u_part1`` and of ``u_part2``
+along the north edge, and at the channel above ``u_part3`` and a third of the
+way up ``u_part3`` on the east edge. Each tap is on the nearest strap of its
+net, and ``power_sources.toml`` lists them in the form of the sign-off's
+``power.sources``.
+
+Placement
+~~~~~~~~~
+
+Every flop becomes its scan twin as in the partition, but for the 52 flops of
+the TAP, which stays out of the chains. Fences hold the top input registers of
+each stripe in the north strip under the stripe's ports, and the two register
+stages of the exchange between ``u_part2`` and ``u_part3``, whose path runs
+down the east strip, west along the channel above ``u_part3`` and down the
+strip west of it, at the thirds of that path, each on a stretch of strip that
+its cells fill to a fifth. The other exchange links cross one channel and are
+left to the placer. Placement is timing-driven at the slow corner with the
+partitions' slow models, 5% derates and the constraints' uncertainty, then
+buffering is planned anew for every net, setup is repaired and the cells are
+legalized.
+
+The stage stops on a constraint that matches nothing, a partition that is
+unfixed, overlapping, turned or outside the die, an illegal placement, a
+supply pin without a net, a supply net with a part cut off, a fenced register
+outside its fence, and an unconstrained endpoint. An input or endpoint that
+only a delay limit bounds counts as constrained. The scan outputs of the
+partitions have no arc in the partitions' models until their chains are
+stitched, so the 64 top outputs they drive are listed apart in
+``place_timing.txt`` and not failed.
+
+Results at the time of writing, with the partition placed from the same
+sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - worst setup slack, slow corner, ideal clock
+     - +0.94 ns
+   * - total negative setup slack
+     - 0
+   * - cells of the top, buffers, flops
+     - 6,305, 3,425, 877
+   * - run time, views (each), floorplan, grid, placement, picture
+     - 0.2 to 1.7, 0.3, 0.6, 20.3, 1.5 s
+
+Channels and strips
+~~~~~~~~~~~~~~~~~~~
+
+Finding R10 of the design review asks for the top's global route. The
+placement stage routes the placed top with overflow allowed and reports, for
+each strip and channel, the most nets that cross one cut across it against the
+tracks of its signal layers (Metal3 and Metal5 across, Metal2, Metal4 and
+TopMetal1 up).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Nets
+     - Tracks
+   * - notch strip, south
+     - 218
+     - 196
+   * - notch strip, west
+     - 219
+     - 177
+   * - channel ``u_part2``, ``u_part3``
+     - 177
+     - 178
+   * - channel ``u_part1``, ``u_part2``
+     - 168
+     - 177
+   * - channel ``u_part0``, ``u_part1``
+     - 162
+     - 176
+   * - north strip
+     - 120
+     - 196
+   * - east strip
+     - 81
+     - 176
+
+The channels between the partitions fit, as R10 found, with a few tracks to
+spare. Both notch strips are short of tracks: they carry the control buses
+and the 16 scan inputs and outputs of each partition from the control column,
+and the west strip also the exchange with ``u_part3`` and its fenced
+registers. The route ends with 1,585 crowded gcell edges, 1,412 of them over
+the partitions, where no track crosses, and 1,784 wires over their tracks. The
+most crowded gcell outside the partitions, at the notch's inner corner, holds
+24 wires on 20 tracks. R10 stays open.
