@@ -37,6 +37,10 @@
       "rtl/irc_mbist.sv",
       "rtl/irc_tap.sv",
       "rtl/irc_top.sv",
+      "tb/irc_tb_pkg.sv",
+      "tb/irc_tb_ahb.sv",
+      "tb/irc_tb_tap.sv",
+      "tb/irc_tb_monitor.sv",
       "tb/irc_tb.sv"
     ],
     "inc": [],
@@ -45,9 +49,19 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=image",
+      "+test=partial",
+      "+test=edges",
+      "+test=overrun",
+      "+test=sizes",
+      "+test=gaps",
+      "+test=rst_core",
+      "+test=rst_ahb",
+      "+test=bist"
     ],
-    "instance": "dut.u_part0"
+    "instance": "dut.u_part0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/irc_model.py",

@@ -58,6 +58,10 @@
   "bench": {
     "top": "irc_tb",
     "files": [
+      "tb/irc_tb_pkg.sv",
+      "tb/irc_tb_ahb.sv",
+      "tb/irc_tb_tap.sv",
+      "tb/irc_tb_monitor.sv",
       "tb/irc_tb.sv"
     ],
     "inc": [],
@@ -66,8 +70,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=image",
+      "+test=partial",
+      "+test=edges",
+      "+test=overrun",
+      "+test=sizes",
+      "+test=gaps",
+      "+test=rst_core",
+      "+test=rst_ahb",
+      "+test=bist"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/irc_model.py",

@@ -163,6 +163,7 @@ module irc_top
   assign sout3_tlast = out_last[3];
 
   // TOP INPUT REGISTERS, placed along the north edge
+  // A beat counts only with tready, which rises one cycle after the core reset.
   logic [59:0] top_data  [4];
   logic        top_valid [4];
   logic        top_user  [4];
@@ -179,7 +180,7 @@ module irc_top
     end else begin
       for (int part = 0; part < 4; part++) begin
         top_data[part] <= in_data[part];
-        top_valid[part] <= in_valid[part];
+        top_valid[part] <= in_valid[part] && in_ready[part];
         top_user[part] <= in_user[part];
         top_last[part] <= in_last[part];
       end
