@@ -24,7 +24,8 @@ FLOW_COMMON := flow/setup.tcl flow/views.tcl tools/tools.mk
 
 .PHONY: all ci synth-part synth-top place-part equivalence-part early-part clean FORCE
 all: synth-part synth-top place-part equivalence-part
-ci: synth-part place-part equivalence-part
+ci:
+	bash checks/ci.sh
 
 synth-part: $(PART)/synth.v
 synth-top: $(TOP)/synth.v

@@ -299,16 +299,17 @@ A solve is ``pass_limit`` outer passes (4 after reset). Each pass is a current
 walk, up to ``sweep_limit`` sweeps (128 after reset) of a red and a black half,
 and a gain walk. The sweeps of a pass end early after a sweep in which all
 four partitions report ``conv``. The last pass ends with the apply walk. The
-solve starts with ``CMD_START``, which latches ``omega``, ``rscale`` and
-``thresh`` in the partitions, so register writes during a solve take effect at
-the next solve.
+solve starts with ``CMD_START`` one cycle after the frame command. It latches
+``omega``, ``rscale`` and ``thresh`` in the partitions and the sweep and pass
+limits in the sequencer, so register writes during a solve take effect at the
+next solve.
 
 The sequencer issues each command to all four partitions in the same cycle and
 issues the next one 8 cycles after the last partition has reported ``done``;
 the 8 cycles cover the 4-cycle exchange.
 
 The drops left by a solve are the start of the next. They are cleared
-(``CMD_CLEAR``) before the first solve after reset, after a memory test,
+(``CMD_CLEAR``, right after ``CMD_START``) before the first solve after reset, after a memory test,
 after an aborted solve and after a size change, so that the result of every
 solve follows from the frames alone.
 

@@ -34,4 +34,270 @@ module irc_ahb_regs (
   output logic [15:0] cfg_wdata,
   input  logic [63:0] cfg_rdata          // partition p in bits 16p+15:16p
 );
+
+  // REGISTER WORDS
+  // The word address haddr[9:2] goes to the core. Words 0 to 7 are the
+  // registers below, words 0x40 to 0xA2 the configuration words.
+  localparam logic [2:0]  WORD_ID          = 3'd0;
+  localparam logic [2:0]  WORD_CTRL        = 3'd1;
+  localparam logic [2:0]  WORD_FRAME_SIZE  = 3'd2;
+  localparam logic [2:0]  WORD_ACTIVE_SIZE = 3'd3;
+  localparam logic [2:0]  WORD_LIMITS      = 3'd4;
+  localparam logic [2:0]  WORD_STATUS      = 3'd5;
+  localparam logic [2:0]  WORD_FLAGS       = 3'd6;
+  localparam logic [2:0]  WORD_LAST_SWEEPS = 3'd7;
+  localparam logic [31:0] ID_VALUE         = 32'h4952_4301;
+
+  // HCLK HALF
+
+  typedef enum logic [1:0] {
+    IDLE,                                // ready, also the second ERROR cycle
+    CHECK,                               // first data cycle of a core access
+    WAIT,                                // request handed to the core
+    ERROR                                // first ERROR cycle
+  } host_state_t;
+
+  host_state_t host_state;
+  logic [7:0]  host_addr;                // word address
+  logic        host_write;
+  logic [31:0] host_data;                // write data to the core, read data back
+  logic        host_req;
+  logic        host_ack;                 // synchronized acknowledge
+  logic        core_ready;               // core out of reset, synchronized
+
+  logic        core_ack;
+  logic [27:0] core_rdata;
+
+  // The acknowledge synchronizer resets to one, so that after hresetn a new
+  // request waits until the core has dropped the acknowledge of an old one.
+  irc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_ack_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (core_ack),
+    .q     (host_ack)
+  );
+
+  irc_sync u_core_ready_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (core_rst_n),
+    .q     (core_ready)
+  );
+
+  // ADDRESS PHASE DECODE
+  logic addr_phase;
+  logic low_word;
+  logic cfg_word;
+  logic read_only;
+  logic id_read;
+  logic addr_bad;
+
+  assign addr_phase = ahb_hsel && ahb_hready && ahb_htrans[1];
+  assign low_word = (ahb_haddr[11:5] == 7'd0);
+  assign cfg_word = (ahb_haddr[11:8] == 4'h1) || ((ahb_haddr[11:8] == 4'h2) && (ahb_haddr[7:2] <= 6'h22));
+  assign read_only = low_word && ((ahb_haddr[4:2] == WORD_ID) || (ahb_haddr[4:2] == WORD_ACTIVE_SIZE) ||
+                                  (ahb_haddr[4:2] == WORD_STATUS) || (ahb_haddr[4:2] == WORD_LAST_SWEEPS));
+  assign id_read = low_word && (ahb_haddr[4:2] == WORD_ID) && !ahb_hwrite;
+  assign addr_bad = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'd0) || !(low_word || cfg_word) ||
+                    (ahb_hwrite && read_only);
+
+  // WRITE RANGE CHECK
+  logic size_bad;
+  logic limits_bad;
+  logic value_bad;
+
+  assign size_bad = (ahb_hwdata[7:0] != 8'd0) || (ahb_hwdata[11:8] == 4'd0) ||
+                    (ahb_hwdata[27:16] < 12'd64) || (ahb_hwdata[27:16] > 12'd2176);
+  assign limits_bad = (ahb_hwdata[7:0] == 8'd0) || (ahb_hwdata[7:0] > 8'd128) ||
+                      (ahb_hwdata[10:8] == 3'd0) || (ahb_hwdata[10:8] > 3'd4);
+  assign value_bad = host_write && (((host_addr == {5'd0, WORD_FRAME_SIZE}) && size_bad) ||
+                                    ((host_addr == {5'd0, WORD_LIMITS}) && limits_bad));
+
+  // TRANSFER CONTROL
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      host_state <= IDLE;
+      host_addr <= '0;
+      host_write <= 1'b0;
+      host_data <= '0;
+      host_req <= 1'b0;
+      ahb_hresp <= 1'b0;
+    end else begin
+      case (host_state)
+        IDLE: begin
+          ahb_hresp <= 1'b0;
+          if (addr_phase) begin
+            host_addr <= ahb_haddr[9:2];
+            host_write <= ahb_hwrite;
+            if (addr_bad) begin
+              host_state <= ERROR;
+              ahb_hresp <= 1'b1;
+            end else if (id_read) begin
+              host_data <= ID_VALUE;
+            end else begin
+              host_state <= CHECK;
+            end
+          end
+        end
+        CHECK: begin
+          if (host_write) begin
+            host_data <= ahb_hwdata;
+          end
+          if (value_bad || (!core_ready && !host_ack)) begin
+            host_state <= ERROR;
+            ahb_hresp <= 1'b1;
+          end else begin
+            host_state <= WAIT;
+            host_req <= core_ready && !host_ack;
+          end
+        end
+        // An old acknowledge still high means the core is finishing an old request
+        // or both synchronizers are leaving hresetn, so wait rather than fail.
+        WAIT: begin
+          if (!core_ready && !(host_ack && !host_req)) begin
+            host_state <= ERROR;
+            host_req <= 1'b0;
+            ahb_hresp <= 1'b1;
+          end else if (host_req && host_ack) begin
+            host_state <= IDLE;
+            host_req <= 1'b0;
+            if (!host_write) begin
+              host_data <= {4'd0, core_rdata};
+            end
+          end else if (!host_ack) begin
+            host_req <= 1'b1;
+          end
+        end
+        ERROR: begin
+          host_state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign ahb_hreadyout = (host_state == IDLE);
+  assign ahb_hrdata = host_data;
+
+  // CLK HALF
+
+  logic       core_req;                  // synchronized request
+  logic       take;
+  logic [2:0] read_wait;                 // configuration read in flight
+  logic       read_dropped;              // request fell during the read
+  logic       core_cfg;
+  logic [6:0] core_cfg_addr;
+  logic [1:0] read_part;
+  logic [3:0] width_blocks;
+
+  irc_sync u_req_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (host_req),
+    .q     (core_req)
+  );
+
+  // The address, write flag and data are hclk registers, held while the request is high.
+  assign take = core_req && !core_ack && (read_wait == 3'd0);
+  assign core_cfg = host_addr[7] || host_addr[6];
+  assign core_cfg_addr = {host_addr[7], host_addr[5:0]};
+
+  // REGISTER READ
+  logic [27:0] reg_rdata;
+
+  always_comb begin
+    case (host_addr[2:0])
+      WORD_CTRL:        reg_rdata = {22'd0, read_part, 3'd0, solve_en};
+      WORD_FRAME_SIZE:  reg_rdata = {frame_height, 4'd0, width_blocks, 8'd0};
+      WORD_ACTIVE_SIZE: reg_rdata = active_size[27:0];
+      WORD_LIMITS:      reg_rdata = {17'd0, pass_limit, sweep_limit};
+      WORD_STATUS:      reg_rdata = {11'd0, status[16:0]};
+      WORD_FLAGS:       reg_rdata = {27'd0, status[7]};
+      WORD_LAST_SWEEPS: reg_rdata = {12'd0, last_sweeps};
+      default:          reg_rdata = '0;
+    endcase
+  end
+
+  // ACCESS
+  // A configuration read waits five cycles for the selected partition: its
+  // input register, three cycles to the word and one for the top wiring.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_ack <= 1'b0;
+      core_rdata <= '0;
+      read_wait <= '0;
+      read_dropped <= 1'b0;
+      solve_en <= 1'b1;
+      read_part <= 2'd0;
+      width_blocks <= 4'd15;
+      frame_height <= 12'd2160;
+      sweep_limit <= 8'd128;
+      pass_limit <= 3'd4;
+      clear_overrun <= 1'b0;
+      cfg_wr <= 1'b0;
+      cfg_rd <= 1'b0;
+      cfg_addr <= '0;
+      cfg_wdata <= '0;
+    end else begin
+      cfg_wr <= 1'b0;
+      cfg_rd <= 1'b0;
+      clear_overrun <= 1'b0;
+
+      if (read_wait != 3'd0) begin
+        read_wait <= read_wait - 3'd1;
+        // A request that falls during the read was abandoned by an AHB reset.
+        if (!core_req) begin
+          read_dropped <= 1'b1;
+        end
+        if (read_wait == 3'd1) begin
+          core_rdata <= {12'd0, cfg_rdata[16*read_part +: 16]};
+          core_ack <= core_req && !read_dropped;
+          read_dropped <= 1'b0;
+        end
+      end else if (take) begin
+        if (core_cfg) begin
+          cfg_addr <= core_cfg_addr;
+          if (host_write) begin
+            cfg_wr <= 1'b1;
+            cfg_wdata <= host_data[15:0];
+            core_ack <= 1'b1;
+          end else begin
+            cfg_rd <= 1'b1;
+            read_wait <= 3'd5;
+          end
+        end else begin
+          core_ack <= 1'b1;
+          if (host_write) begin
+            case (host_addr[2:0])
+              WORD_CTRL: begin
+                solve_en <= host_data[0];
+                read_part <= host_data[5:4];
+              end
+              WORD_FRAME_SIZE: begin
+                width_blocks <= host_data[11:8];
+                frame_height <= host_data[27:16];
+              end
+              WORD_LIMITS: begin
+                sweep_limit <= host_data[7:0];
+                pass_limit <= host_data[10:8];
+              end
+              WORD_FLAGS: begin
+                clear_overrun <= host_data[0];
+              end
+              default: begin
+              end
+            endcase
+          end else begin
+            core_rdata <= reg_rdata;
+          end
+        end
+      end else if (!core_req) begin
+        core_ack <= 1'b0;
+      end
+    end
+  end
+
+  assign frame_width = {width_blocks, 8'd0};
+
 endmodule
