@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by readers
 who had no part in it and worked concrete cases through it. A second reading
-of the plan and the requirements added cases S1 to S5. Each row gives the
+of the plan and the requirements added cases S1 to S5, and the first top
+placement added R12. Each row gives the
 failing case, its severity, the fix now in the specification and the bench run
 (``+test=NAME``) or layout run that covers it. A run named in ``runs/`` that
 has not been made yet is marked open.
@@ -102,6 +103,15 @@ has not been made yet is marked open.
      - The ceiling stays; the estimates are the targets, ``LANES`` is set from
        the first synthesis, and the outline bounds the area.
      - cell counts of the first synthesis in ``runs/``
+   * - R12
+     - At the first top placement the global route put 218 nets across the
+       southern notch strip (196 tracks at 40 um) and 219 along the western
+       one (177 tracks): the broadcast buses, per-partition returns and 32 scan
+       wires a partition.
+     - medium
+     - Both notch strips widened to 60 um; they are not channels between
+       partitions, whose 40 um limit stands.
+     - top global route after the change (open)
    * - S1
      - A valid flag said a solve had finished, not that its SRAM held a real
        frame: a solve over March leftovers, power-up data or apply-format

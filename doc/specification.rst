@@ -21,18 +21,33 @@ Levels and clocks
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells, planned
+     - Cells, first synthesis
      - Macros
    * - partition
      - ``irc_part``
-     - ``u_part0`` to ``u_part3`` (``g_part[0..3].u_part`` in the RTL)
-     - 20,000
+     - ``u_part0`` to ``u_part3``
+     - 36,000
+     - 35,559
      - 3 x RM_IHPSG13_1P_512x64_c2_bm_bist, 2 x RM_IHPSG13_2P_512x32_c2_bm_bist
    * - top
      - ``irc_top``
      -
-     - 12,000 of its own
+     - 3,000 of its own
+     - 2,838
      - the four partitions
+
+The plan began at 20,000 cells a partition and 12,000 in the top. The first
+synthesis of the full RTL, with every register kept, gave 35,559 and 2,838
+(``runs/synthesis.rst``). ``LANES`` stays at 2: the solver is 7,300 of the
+partition's cells, and one lane would save about a tenth of them while doubling
+the sweep time. The estimator's 96 table entries and twelve slope products
+(8,500 cells), the applier's six gain multipliers and two column buffers
+(7,700) and the 2 x 34 ghost registers of the exchange (3,200) make up the
+difference. The top's own share is smaller than planned because every
+partition port is registered inside the partition. The planned sizes are set
+to these counts; the locked ceilings of 40,000 and 24,000 still hold with
+margin, and the whole design is about 145,000 cells.
 
 .. list-table::
    :header-rows: 1
@@ -464,9 +479,13 @@ source-driver PHYs is the south-west rectangle under the control column,
   of the north edge.
 - The west edge is the short outer edge. It carries AHB-Lite, JTAG,
   ``frame_sync`` and the scan ports.
-- A 40 um strip runs along both inner edges of the notch. It carries the
-  control buses from the control column to each partition's west pins and
-  the outputs to their pins on the inner edges.
+- A 60 um strip runs along both inner edges of the notch. It carries the
+  control buses from the control column to each partition's west pins, the
+  partitions' scan chains and the outputs to their pins on the inner edges.
+  The first top placement's global route put 218 nets across the southern
+  strip and 219 along the western one, against 196 and 177 tracks at 40 um, so
+  both were widened (``doc/design_review.rst``, R12).
+- A 40 um strip under ``u_part3`` lets its outputs turn west to the notch.
 - Channels between partitions are at most 40 um.
 - Six VDD and six VSS taps on TopMetal2 lie along the north and east edges.
 

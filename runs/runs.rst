@@ -1,0 +1,56 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth-1
+     - 4393370, f718d25
+     - synthesis, both levels
+     -
+     -
+     -
+     -
+     -
+     - 565,954 um2 cells (partition), 59,555 um2 (top)
+     - ``synthesis.rst``
+   * - place-part-1
+     - 4393370 (before the part_id register)
+     - partition placement
+     - -0.192
+     - -1.531
+     - not judged
+     -
+     -
+     - core 1730 x 1440 um, 58.3%
+     - ``place_part.rst``
+   * - place-part-2
+     - 4393370
+     - partition placement
+     - +0.530
+     - 0
+     - -0.35 (ideal clocks)
+     -
+     -
+     - core 1730 x 1440 um, 58.0%
+     - ``place_part.rst``
+   * - place-top-1
+     - f718d25 working tree
+     - top placement and global route
+     - +0.943
+     - 0
+     - +0.196
+     - notch strips 218/196 and 219/177 nets/tracks
+     -
+     - L 5672 x 3047 um
+     - ``place_top.rst``
