@@ -41,23 +41,34 @@ module irc_edge_xchg (
   end
 
   // Data stages load only with a valid drop, so an idle link does not toggle.
-  always_ff @(posedge clk) begin
-    for (int link = 0; link < 3; link++) begin
-      if (xe_tx_valid[link]) begin
-        east_row[0][link] <= xe_tx_row[6*link +: 6];
-        east_data[0][link] <= xe_tx_data[16*link +: 16];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < 2; stage++) begin
+        for (int link = 0; link < 3; link++) begin
+          east_row[stage][link] <= '0;
+          east_data[stage][link] <= '0;
+          west_row[stage][link] <= '0;
+          west_data[stage][link] <= '0;
+        end
       end
-      if (east_valid[0][link]) begin
-        east_row[1][link] <= east_row[0][link];
-        east_data[1][link] <= east_data[0][link];
-      end
-      if (xw_tx_valid[link + 1]) begin
-        west_row[0][link] <= xw_tx_row[6*(link + 1) +: 6];
-        west_data[0][link] <= xw_tx_data[16*(link + 1) +: 16];
-      end
-      if (west_valid[0][link]) begin
-        west_row[1][link] <= west_row[0][link];
-        west_data[1][link] <= west_data[0][link];
+    end else begin
+      for (int link = 0; link < 3; link++) begin
+        if (xe_tx_valid[link]) begin
+          east_row[0][link] <= xe_tx_row[6*link +: 6];
+          east_data[0][link] <= xe_tx_data[16*link +: 16];
+        end
+        if (east_valid[0][link]) begin
+          east_row[1][link] <= east_row[0][link];
+          east_data[1][link] <= east_data[0][link];
+        end
+        if (xw_tx_valid[link + 1]) begin
+          west_row[0][link] <= xw_tx_row[6*(link + 1) +: 6];
+          west_data[0][link] <= xw_tx_data[16*(link + 1) +: 16];
+        end
+        if (west_valid[0][link]) begin
+          west_row[1][link] <= west_row[0][link];
+          west_data[1][link] <= west_data[0][link];
+        end
       end
     end
   end
