@@ -22,7 +22,8 @@ Top ports
    * - ``rst_n``
      - in
      - async
-     - core reset, active low
+     - core reset, active low, held low for at least 10 ns (one ``hclk``
+       period), so that the AHB-Lite half sees it
    * - ``hclk``, ``hresetn``
      - in
      -
@@ -312,7 +313,8 @@ Sequencer bus. ``seq_cmd_valid`` strobes ``seq_cmd[2:0]`` for one cycle, with
 returns every unit to idle within four cycles. ``seq_acc_sel``,
 ``seq_slv_sel``, ``seq_app_sel``, ``seq_app_valid``, ``seq_ncols[3:0]``,
 ``seq_nrows[5:0]`` and ``seq_last_lines[6:0]`` change only with the frame
-command. ``seq_done`` pulses once for each command other than the frame
+command, except that ``seq_app_valid`` falls as soon as a memory test starts.
+``seq_done`` pulses once for each command other than the frame
 command, ``seq_conv`` pulses with the ``seq_done`` of a black half when the
 sweep converged, and ``seq_frame_done`` pulses once the accumulator has
 written the last record of a complete frame.

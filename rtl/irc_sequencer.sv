@@ -267,6 +267,7 @@ module irc_sequencer (
       if (bist_start) begin
         valid_flags <= '0;
         accum_flags <= '0;
+        app_valid <= 1'b0;
       end
     end
   end
