@@ -36,9 +36,52 @@ synthesize = $(SYNTHESIS) --no-guess --allow $(6) --run-record $(2)/synth/run.js
 pnr = $(PNR) --no-guess -exit $(1)
 pnr_placement = $(PNR) -exit $(1)
 
+# $(call pnr_closing,SCRIPT,ALLOWED): the stages from the clock tree on, which
+# load the slow and the fast corner together. Two notes stay warnings there:
+# STA-1556, as check_setup and some reports take the first corner, the slow
+# one, and, in routing, DRT-9890 for the technology LEF's rules that the
+# router does not check (preferred enclosures, density and current density),
+# which sign-off's DRC and current checks take up.
+PNR_ALLOW_CLOCK := STA-1556
+PNR_ALLOW_ROUTE := STA-1556,DRT-9890
+# At the top, the partitions' models also warn of their pins tied to constants,
+# part_id and the outer exchange inputs, which they cannot see through
+# (STA-3793). The top's own timing check judges the lists of check_setup, the
+# inputs that only a delay limit bounds (STA-9760) and the endpoints that only
+# the untimed scan inputs reach (STA-9764).
+PNR_ALLOW_TOP_CLOCK := $(PNR_ALLOW_CLOCK),STA-3793,STA-9760,STA-9764
+# The partitions' abstract states no antenna areas for their pins (ANT-9312),
+# and the route puts diodes beside them instead.
+PNR_ALLOW_TOP_ROUTE := $(PNR_ALLOW_ROUTE),STA-3793,STA-9760,STA-9764,ANT-9312
+pnr_closing = $(PNR) --no-guess --allow $(2) -exit $(1)
+
 # PICTURES
 # $(call draw,SCRIPT), drawn offscreen by the viewer, as laypnr draws none
 draw = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit $(1)
+# $(call shrink,PNG,SMALL_PNG): a copy under 300 KB for the run records
+shrink = $(LAYOUT_VIEWER) -zz -r flow/shrink.py -rd image=$(1) -rd out=$(2)
+
+# GDS
+# $(call stream,DEF,GDS,TOP): the routed DEF merged with the cells' and the
+# SRAMs' GDS of the kit, every LEF named by its full path
+LAYOUT_VIEWER := klayout
+SRAM_NAMES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+STREAM_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach name,$(SRAM_NAMES),$(KIT)/sg13g2_sram/lef/$(name).lef)
+STREAM_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(KIT)/sg13g2_sram/gds/$(name).gds)
+stream = $(LAYOUT_VIEWER) -zz -r flow/gds.py -rd def=$(1) -rd out=$(2) -rd top=$(3) \
+  -rd map=$(PLATFORM)/sg13g2.map -rd 'lefs=$(STREAM_LEFS)' -rd 'cells=$(STREAM_CELLS)'
+# $(call stream_blocks,DEF,GDS,TOP,LEFS,CELLS,BLOCKS): a top with hardened
+# blocks, each block's own GDS taking the place of its abstract
+stream_blocks = $(LAYOUT_VIEWER) -zz -r flow/top/gds.py -rd def=$(1) -rd out=$(2) -rd top=$(3) \
+  -rd map=$(PLATFORM)/sg13g2.map -rd 'lefs=$(4)' -rd 'cells=$(5)' -rd 'blocks=$(6)'
+
+# SIGN-OFF
+# $(call signoff_run,CONFIGURATION,FOLDER): a whole run, under the machine's
+# lock, as only one may go at a time
+SIGNOFF := signoff
+SIGNOFF_LOCK := /var/cache/irc/signoff.lock
+signoff_run = flock $(SIGNOFF_LOCK) $(SIGNOFF) run $(1) --out $(2)
 
 # EQUIVALENCE
 # $(call reference,TOP,OUTPUT,REMOVED_PORTS,SOURCES)
@@ -81,3 +124,41 @@ simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# ANALYSIS CHECKS
+# $(call timer,SCRIPT): flat timing and clock figures in laypnr, which links and
+# times the whole hierarchy several times faster than sta. A netlist read
+# without its LEF draws a warning, so these run without --no-guess and the
+# scripts make their own checks.
+timer = $(PNR) -exit $(1)
+# $(call power_grid,SCRIPT): power, IR drop and current density in openroad,
+# from the sign-off's DEF
+power_grid = $(VIEWER) -no_init -exit $(1)
+# $(call analysis,ARGUMENTS): the reports and maps of the analysis checks
+analysis = python3 checks/analysis.py $(1)
+
+# SIMULATION CHECKS
+# Four-state runs on two threads, each stopped after a time limit. Netlists
+# run from X with the kit's cell models and without their timing, and the
+# SRAM models in their functional form.
+SIM_THREADS := 2
+SIM_SECONDS := 1800
+SIM_OPTIONS := --timescale 1ns/1ps +define+FUNCTIONAL -nospecify
+# $(call simulate_check,FILELIST,TOP,ARGUMENTS): one run, which fails on
+# $error, a crash or the time limit
+simulate_check = timeout $(SIM_SECONDS) $(SIMULATOR) sim $(SIM_OPTIONS) -f $(1) --top $(2) --seed 1 \
+  --threads $(SIM_THREADS) $(3)
+# $(call export_netlist,DEF,NETLIST,BLOCK_LEFS): the netlist of a layout, read
+# with the kit's LEFs and the abstracts of the blocks that it holds
+export_netlist = DEF=$(1) NETLIST=$(2) BLOCK_LEF='$(3)' THREADS=$(SIM_THREADS) $(PNR) --no-guess -exit checks/netlist.tcl
+
+# WORKLOAD ACTIVITY
+# $(call workload_activity,PERIOD,THREADS,EXTRA): the bench's workload run on
+# the RTL, with the kit's cell models for the clock gates. EXTRA adds the
+# switching activity file of a time window, which ends the run at its end.
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+workload_activity = $(SIMULATOR) sim -f tb/irc_tb.f $(addprefix -v ,$(CELL_MODELS)) --top irc_tb --seed 1 \
+  +test=workload +period_ns=$(1) --threads $(2) $(3)
+# $(call workload_window,FILE,SCOPE,FROM_PS,TO_PS): the EXTRA of one span's
+# activity, arrays included, ending the run at the span's end
+workload_window = --activity $(1) --activity-scope $(2) --activity-from $(3) -timeout $(4) +vcd_arrays
