@@ -7,6 +7,7 @@ include tools/tools.mk
 
 BUILD ?= build
 THREADS ?= 4
+ROUTE_THREADS := 8
 PLACE_DENSITY ?= 0.60
 PART := $(BUILD)/irc_part
 TOP := $(BUILD)/irc_top
@@ -22,8 +23,8 @@ TOP_SDC := constraints/irc_top/func.sdc
 TOP_SDC_ALL := $(wildcard constraints/irc_top/*.sdc)
 FLOW_COMMON := flow/setup.tcl flow/views.tcl tools/tools.mk
 
-.PHONY: all ci synth-part synth-top place-part equivalence-part early-part clean FORCE
-all: synth-part synth-top place-part equivalence-part
+.PHONY: all ci synth-part synth-top place-part equivalence-part early-part route-part gds-part signoff-part clean FORCE
+all: synth-part synth-top place-part equivalence-part route-part gds-part
 ci:
 	bash checks/ci.sh
 
@@ -32,6 +33,8 @@ synth-top: $(TOP)/synth.v
 place-part: $(PART)/placed.def $(PART)/place.png
 equivalence-part: $(PART)/equivalence/passed
 early-part: $(PART)/placed.def
+route-part: $(PART)/final.def $(PART)/chains.txt $(PART)/final.png runs/irc_part_route.png
+gds-part: $(PART)/final.gds
 
 clean:
 	rm -rf $(PART) $(TOP)
@@ -92,12 +95,12 @@ $(PART)/scan/scan.odb: $(PART)/scan.md5
 	@cat $(@D)/scan.txt
 
 # POWER GRID
-grid_command = DESIGN=irc_part STAGE_DIR=$(PART)/grid THREADS=$(THREADS) \
+part_grid_command = DESIGN=irc_part STAGE_DIR=$(PART)/grid THREADS=$(THREADS) \
   DB=$(PART)/scan/scan.odb $(call pnr,flow/grid.tcl)
-$(eval $(call stamp,$(PART)/grid.md5,$(PART)/scan/scan.odb flow/grid.tcl $(FLOW_COMMON),$(grid_command)))
+$(eval $(call stamp,$(PART)/grid.md5,$(PART)/scan/scan.odb flow/grid.tcl $(FLOW_COMMON),$(part_grid_command)))
 $(PART)/grid/grid.odb: $(PART)/grid.md5
 	rm -rf $(@D) && mkdir -p $(@D)
-	@$(call run,grid,$(@D)/grid.log,$(grid_command))
+	@$(call run,grid,$(@D)/grid.log,$(part_grid_command))
 
 # PLACEMENT
 place_command = DESIGN=irc_part STAGE_DIR=$(PART)/place THREADS=$(THREADS) \
@@ -115,18 +118,87 @@ $(PART)/place.png: $(PART)/image.md5
 	rm -rf $(PART)/image && mkdir -p $(PART)/image
 	@$(call run,image,$(PART)/image/image.log,$(image_command))
 
-# EQUIVALENCE OF THE PLACED NETLIST
+# SCAN CHAINS
+# Stitched by place after the first placement, then legalized again.
+stitch_command = DESIGN=irc_part STAGE_DIR=$(PART)/stitch THREADS=$(ROUTE_THREADS) \
+  DB=$(PART)/place/place.odb SDC=$(PART_SDC) $(call pnr,flow/stitch.tcl)
+$(eval $(call stamp,$(PART)/stitch.md5,$(PART)/place/place.odb $(PART_SDC_ALL) flow/stitch.tcl $(FLOW_COMMON),$(stitch_command)))
+$(PART)/stitch/stitch.odb: $(PART)/stitch.md5
+	rm -rf $(@D) && mkdir -p $(@D)
+	@$(call run,stitch,$(@D)/stitch.log,$(stitch_command))
+	@head -n 8 $(@D)/stitch.txt
+
+# CLOCK TREE
+# Tree, SRAM clock pins on their capture registers' leaves, double width and
+# spacing above the leaves, port buffers, setup and hold repair.
+CLOSING_FLOW := flow/closing.tcl $(FLOW_COMMON)
+clock_command = DESIGN=irc_part STAGE_DIR=$(PART)/clock THREADS=$(ROUTE_THREADS) \
+  DB=$(PART)/stitch/stitch.odb SDC=$(PART_SDC) $(call pnr_closing,flow/clock.tcl,$(PNR_ALLOW_CLOCK))
+$(eval $(call stamp,$(PART)/clock.md5,$(PART)/stitch/stitch.odb $(PART_SDC_ALL) flow/clock.tcl $(CLOSING_FLOW),$(clock_command)))
+$(PART)/clock/clock.odb $(PART)/clock_timing.txt &: $(PART)/clock.md5
+	rm -rf $(PART)/clock && mkdir -p $(PART)/clock
+	@$(call run,clock,$(PART)/clock/clock.log,$(clock_command))
+	@cat $(PART)/clock_timing.txt
+
+# ROUTING
+# Global route, repair, antennas, detailed route, fill and the final checks.
+route_command = DESIGN=irc_part STAGE_DIR=$(PART)/route THREADS=$(ROUTE_THREADS) \
+  DB=$(PART)/clock/clock.odb SDC=$(PART_SDC) $(call pnr_closing,flow/route.tcl,$(PNR_ALLOW_ROUTE))
+$(eval $(call stamp,$(PART)/route.md5,$(PART)/clock/clock.odb $(PART_SDC_ALL) flow/route.tcl $(CLOSING_FLOW),$(route_command)))
+$(PART)/final.odb $(PART)/final.def $(PART)/route_timing.txt &: $(PART)/route.md5
+	rm -rf $(PART)/route && mkdir -p $(PART)/route
+	@$(call run,route,$(PART)/route/route.log,$(route_command))
+	@cat $(PART)/route_timing.txt
+
+# CHAINS IN THE ROUTED NETLIST
+# Traced from each scan_in to its scan_out through what repair added, against
+# the stitching's listing.
+chains_command = DESIGN=irc_part STAGE_DIR=$(PART)/chains THREADS=$(ROUTE_THREADS) \
+  DB=$(PART)/final.odb CHAINS=$(PART)/stitch/chains.txt $(call pnr,flow/chains.tcl)
+$(eval $(call stamp,$(PART)/chains.md5,$(PART)/final.odb $(PART)/stitch/stitch.odb flow/chains.tcl $(FLOW_COMMON),$(chains_command)))
+$(PART)/chains.txt: $(PART)/chains.md5
+	rm -rf $(PART)/chains && mkdir -p $(PART)/chains
+	@$(call run,chains,$(PART)/chains/chains.log,$(chains_command))
+
+# GDS
+gds_command = $(call stream,$(PART)/final.def,$(PART)/final.gds,irc_part)
+$(eval $(call stamp,$(PART)/gds.md5,$(PART)/final.def flow/gds.py tools/tools.mk,$(gds_command)))
+$(PART)/final.gds: $(PART)/gds.md5
+	rm -rf $(PART)/gds && mkdir -p $(PART)/gds
+	@$(call run,gds,$(PART)/gds/gds.log,$(gds_command))
+
+# PICTURES OF THE ROUTED PARTITION
+# A full one in the build and a small copy for the run records.
+final_image_command = DEF=$(PART)/final.def IMAGE=$(PART)/final.png $(call draw,flow/image.tcl)
+$(eval $(call stamp,$(PART)/final_image.md5,$(PART)/final.def flow/image.tcl flow/views.tcl tools/tools.mk,$(final_image_command)))
+$(PART)/final.png: $(PART)/final_image.md5
+	rm -rf $(PART)/final_image && mkdir -p $(PART)/final_image
+	@$(call run,image,$(PART)/final_image/image.log,$(final_image_command))
+runs/irc_part_route.png: $(PART)/final.png flow/shrink.py
+	@$(call run,shrink,$(PART)/final_image/shrink.log,$(call shrink,$<,$@))
+
+# SIGN-OFF
+# The whole run, one at a time on this machine. The top's configuration reads
+# its result from this folder.
+signoff-part: $(PART)/synth.v $(PART)/final.def $(PART)/final.gds
+	@mkdir -p $(BUILD)/signoff
+	@$(call run,signoff-part,$(BUILD)/signoff/irc_part.log,$(call signoff_run,signoff/irc_part.toml,$(BUILD)/signoff/irc_part))
+	@tail -n 3 $(BUILD)/signoff/irc_part.log
+
+# EQUIVALENCE OF THE STITCHED NETLIST
 # The check runs in the real folder, not through the build link, with its
 # inputs one folder below. Scan enable is held low and the scan outputs, which
-# the chains will drive, are taken off both sides.
-$(eval $(call stamp,$(PART)/equivalence.md5,$(PART)/place/place.odb $(PART)/synth.v $(PART_RTL) \
+# the chains drive, are taken off both sides.
+$(eval $(call stamp,$(PART)/equivalence.md5,$(PART)/stitch/stitch.odb $(PART)/synth.v $(PART_RTL) \
   tools/strip_ports.tcl flow/views.tcl tools/tools.mk Makefile))
 $(PART)/equivalence/passed: $(PART)/equivalence.md5
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	cp -r $(PART)/synth/stages $(@D)/in/stages
 	@$(call run,reference,$(@D)/reference.log,$(call reference,irc_part,$(@D)/in/ref.v,scan_out,$(PART_RTL)))
-	@$(call run,netlist,$(@D)/netlist.log,$(call strip_ports,$(PART)/place/place.odb,$(@D)/in/net.v,scan_out*))
+	@$(call run,netlist,$(@D)/netlist.log,$(call strip_ports,$(PART)/stitch/stitch.odb,$(@D)/in/net.v,scan_out*))
 	@cd $$(realpath $(@D)) && $(call equivalence_job,irc_part,'clk',scan_en: 0) > job.yaml
 	@cd $$(realpath $(@D)) && $(call run,equivalence,check.out,$(call equivalence,job.yaml))
 	@$(call equivalence_verdict,$(@D)/check.out) | tee $@
 include flow/top.mk
+include checks/analysis.mk
+include checks/checks.mk

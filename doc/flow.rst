@@ -1,8 +1,9 @@
 Back-end flow
 =============
 
-The partition ``irc_part`` is taken from RTL to a placed database by the
-team's own Tcl, one script a stage, run by ``make`` from the repository root.
+The partition ``irc_part`` is taken from RTL to a routed database, its GDS
+and a sign-off run by the team's own Tcl, one script a stage, run by ``make``
+from the repository root.
 The top ``irc_top`` is synthesized with the partition as a black box, hardened
 once and placed four times. Tools, versions and command lines are in
 ``tools/README.rst`` and ``tools/tools.mk``.
@@ -34,9 +35,30 @@ Stages
    * - picture
      - ``flow/image.tcl``
      - ``place.png``
-   * - equivalence of the placed netlist against the RTL
+   * - scan chains stitched by place, legalization
+     - ``flow/stitch.tcl``
+     - ``stitch/stitch.odb``, ``stitch/chains.txt``
+   * - clock tree, port buffers, setup and hold repair
+     - ``flow/clock.tcl``
+     - ``clock/clock.odb``, ``clock_timing.txt``
+   * - global route, repair, antennas, detailed route, fill, final checks
+     - ``flow/route.tcl``
+     - ``final.odb``, ``final.def``, ``route_timing.txt``
+   * - scan chains traced in the routed netlist
+     - ``flow/chains.tcl``
+     - ``chains.txt``
+   * - GDS
+     - ``flow/gds.py``
+     - ``final.gds``
+   * - pictures of the routed partition
+     - ``flow/image.tcl``, ``flow/shrink.py``
+     - ``final.png``, ``runs/irc_part_route.png``
+   * - equivalence of the stitched netlist against the RTL
      - ``tools/tools.mk``
      - ``equivalence/passed``
+   * - sign-off, whole
+     - ``signoff/irc_part.toml``
+     - ``build/signoff/irc_part/``
 
 Each stage reads the checkpoint of the one before and writes its own. A stage
 is redone when the md5 stamp of its inputs and command changes, so a file
@@ -53,9 +75,70 @@ cut off from its straps.
 
 After the floorplan every flip-flop becomes its scan twin with the same name
 and nets: scan enable on ``scan_en``, scan data tied low by one tie cell for
-eight flops. Stitching the chains by location follows the first global
-placement and is not part of this flow yet. The equivalence check holds
-``scan_en`` low and takes ``scan_out`` off both sides.
+eight flops. The chains are stitched by place after the placement, and the
+equivalence check reads the stitched netlist, holds ``scan_en`` low and takes
+``scan_out`` off both sides.
+
+The stages from the clock tree on time the slow and the fast corner in one
+session, repair setup at the first and hold at the second, and run on 8
+threads. They leave ``scan_en`` and ``test_mode`` free, with the budget of the
+other ports, so that the shift paths get hold repair too. Sign-off holds them
+by case analysis in each mode. ``make route-part`` builds the routed database,
+its DEF and pictures, ``make gds-part`` the GDS, and ``make signoff-part``
+runs the whole sign-off under the machine's lock, into
+``build/signoff/irc_part``, where the top's configuration reads it.
+
+Scan chains
+-----------
+
+The scan flops are cut into 16 bands of equal count from south to north. A
+chain runs east along the lower half of its band and back west along the
+upper half, in columns of about four flops, so that both of its ends lie near
+the scan ports on the west edge, and the bands go to the chains in the order
+of their ports. No chain may end on the first stage of a synchronizer. The
+tie cells that held scan data low, and the constant that drove ``scan_out``,
+are taken out, and the buffer at each ``scan_out`` port takes the chain's last
+flop. The stage stops on a chain over 500 flops, a flop in no chain or in two,
+a scan data pin that is open or not on the flop before it, and a chain that
+ends on a synchronizer. ``stitch/chains.txt`` lists every chain in order.
+After routing, each chain is traced from ``scan_in`` to ``scan_out`` through
+the buffers, inverters and delay cells that repair added, and must pass the
+listed flops in their order. ``chains.txt`` gives each chain's length and the
+links that shift their bit inverted.
+
+Clock tree
+----------
+
+The SRAMs' clock pins leave the clock while the tree is built, since the tree
+builder would balance them apart from their capture registers, and each then
+joins the leaf of its own capture registers (``rdata``, ``a_rdata`` or
+``b_rdata``) nearest to the pin. The fan-out limit of 8 binds the tree too:
+leaves take seven registers, so that an SRAM pin still fits. The tree builder
+places its own buffers, as a set distance between them only added levels of
+repeaters (``runs/irc_part_clock.rst``), and skew is bounded at 150 ps. Clock
+nets above the leaves are routed at twice the width and spacing. The
+constraints are then read again with ``clock_tree_built`` set, every port that
+switches gets a buffer of its own, and setup and hold are repaired, hold with
+0.03 ns in hand and 0.1 ns more at the SRAMs.
+
+Routing
+-------
+
+Signals route on Metal1 to Metal5. Global routing keeps 65% of Metal1 and
+Metal2 in hand, 50% of Metal3 and 15% above, set just before the route, not
+before placement. Failing setup or hold is repaired on the global routes,
+and antenna diodes go in there too. The detailed route, with its own antenna
+cure, repeats with new diodes while antenna faults remain. Plain fill cells
+follow, without decap cells, which break a Metal1 rule of the kit. The stage
+writes the database and DEF before it extracts the wires for its timing
+report, and stops on a routing rule marker, an antenna fault, an open or other
+wiring fault, a port without a buffer, an illegal placement and a supply net
+cut off from its straps.
+
+The GDS is the DEF streamed by KLayout with each cell's layout from the kit,
+the SRAMs' too, and every LEF named by its full path. The stage fails on a
+cell without a layout, a pin shape that no metal covers and a port without
+its label, and writes no time stamps, so the same layout gives the same file.
 
 Outline
 -------
@@ -227,7 +310,7 @@ partition, by ``make views-part place-top`` (``flow/top.mk``, scripts in
 Partition views
 ~~~~~~~~~~~~~~~
 
-The views are written from the partition's placed database. The abstract has
+The views are written from the partition's routed database. The abstract has
 the die's size, every port as a pin on its own layer, obstructions on Metal1 to
 Metal5 over the whole outline and nothing else on TopMetal1 but the VDD and VSS
 straps, which are the partition's supply pins. The top's TopMetal2 straps land
@@ -237,8 +320,9 @@ own corner's libraries, so the fast model keeps the fast clock-to-output, and
 from a copy of the partition's constraints without ``set_driving_cell``, which
 would count the port's driver into every arc. The stage checks the abstract's
 size, pins, pin layers and obstructions, and that each model holds every port
-at its corner's supply voltage. The clock of the placed partition is still
-ideal, so the models carry no insertion delay.
+at its corner's supply voltage. Each model is timed on the extracted wires
+with the partition's clock tree propagated, so its arcs carry the tree's
+insertion delay.
 
 Outline
 ~~~~~~~

@@ -54,3 +54,33 @@ Runs
      -
      - L 5672 x 3047 um
      - ``place_top.rst``
+   * - part-clock-1
+     - 24cd8ef working tree, 2026-12-21
+     - partition scan chains, clock tree, repair
+     - +0.309
+     - 0
+     - +0.032 (fast)
+     -
+     -
+     - rows 59.0%
+     - ``irc_part_clock.rst``
+   * - part-route-1
+     - 24cd8ef working tree, 2026-12-21
+     - partition routed, filled, GDS
+     - +0.559 (extracted)
+     - 0
+     - +0.051 (fast)
+     - 0 (1,859 tracks at the first routes)
+     - 0 router markers
+     - cells 719,087 um2, 59.0%
+     - ``irc_part_route.rst``
+   * - part-signoff-1 to 3
+     - 24cd8ef working tree, 2026-12-21
+     - partition sign-off, whole; run 1 failed only ``record``, run 3 PASS
+     - +0.524 (func, slow)
+     - 0
+     - +0.050 (fast)
+     -
+     - 0 (KLayout, extra rules)
+     - cells 719,087 um2, 59.0%
+     - ``irc_part_signoff.rst``

@@ -40,3 +40,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode bypasses the top's reset synchronizer, and the partition, which has none, keeps the port of the interface"
+
+# No [[crossing]] entry: rst_n arrives synchronized from the top and the
+# constraints time it by recovery and removal against clk, and the partition
+# holds no synchronizer of its own.
+
+# The supplies are fed over the TopMetal1 pin shapes, the default. The top's
+# TopMetal2 straps cross every one of them through vias each 16 um, at places
+# that differ between the four copies.

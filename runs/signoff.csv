@@ -1,0 +1,16 @@
+name,figure,value
+irc_part,bench_pixels_per_cycle,8
+irc_part,bench_sweep_end_ns,831856
+irc_part,bench_sweep_start_ns,544926
+irc_part,cell_area_um2,719087
+irc_part,core_area_um2,2.4914e+06
+irc_part,die_area_um2,2.53991e+06
+irc_part,excepted_endpoints,0
+irc_part,exceptions,6
+irc_part,hold_slack_ns,0.049839
+irc_part,period_ns,8.695
+irc_part,power_mw,34.3656
+irc_part,setup_slack_ns,0.523861
+irc_part,synth_cells,35551
+irc_part,timed_endpoints,53724
+irc_part,wire_length_um,2.75956e+06
