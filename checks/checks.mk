@@ -1,0 +1,95 @@
+# SIMULATION CHECKS
+# Reset from X, scan shift and the memory test, each on the netlists of the
+# routed layouts. Every run writes its own report, and each check writes one
+# file whose first line is PASS or FAIL and fails when it is not PASS. A run
+# that ends without its report fails. The ARGS variables pass plusargs to
+# every run of a check, such as the faults that the benches can plant.
+SIM_CHECKS := $(BUILD)/checks
+SIM_PART_DEF ?= $(PART)/final.def
+SIM_TOP_DEF ?= $(TOP)/final.def
+SIM_PART_ABSTRACT ?= $(PART_VIEWS)/irc_part.lef
+SCAN_PART_REPORT ?= $(PART)/stitch/stitch.txt
+SCAN_TOP_REPORT ?= $(TOP)/place_timing.txt
+RESET_CHECK_ARGS ?=
+SCAN_CHECK_ARGS ?=
+MARCH_CHECK_ARGS ?=
+
+SIM_RTL := $(PART_RTL) $(filter-out $(PART_RTL),$(TOP_RTL))
+SIM_PART_NETLIST := $(SIM_CHECKS)/netlist/irc_part.v
+SIM_TOP_NETLIST := $(SIM_CHECKS)/netlist/irc_top.v
+SIM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
+  $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+
+.PHONY: reset-check scan-check march-check sim-checks
+sim-checks: reset-check scan-check march-check
+
+# $(call file_list,LIST,FILES)
+file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
+
+# $(call sim_run,NAME,FOLDER,FILES,TOP,ARGUMENTS): one run into FOLDER/NAME.log
+# with its report in FOLDER/NAME.txt. A failed run shows the end of its log
+# and leaves the verdict to the report.
+sim_run = rm -f $(2)/$(1).txt && $(call file_list,$(2)/$(1).f,$(3)) && \
+  ( $(call run,$(1),$(2)/$(1).log,$(call simulate_check,$(2)/$(1).f,$(4),+report=$(2)/$(1).txt $(5))) ) || true
+
+# $(call verdict,REPORT,TITLE,PARTS): one line over the runs' reports, then
+# the reports. A report that is missing or holds no single PASS or FAIL line
+# fails.
+verdict = failed=0; body=$$(mktemp); \
+  for part in $(3); do \
+    lines=$$(grep -E -c '^(PASS|FAIL) ' $$part 2>/dev/null || true); \
+    if [ "$$lines" != 1 ] || ! grep -q -E '^PASS ' $$part; then failed=$$((failed + 1)); fi; \
+    if [ -f $$part ]; then cat $$part >> $$body; else echo "FAIL $$part: no report" >> $$body; fi; \
+  done; \
+  { if [ $$failed = 0 ]; then echo "PASS $(2)"; else echo "FAIL $(2): $$failed of $(words $(3)) runs failed"; fi; \
+    cat $$body; } > $(1); rm -f $$body; \
+  head -n 1 $(1); [ $$failed = 0 ]
+
+# NETLISTS OF THE LAYOUTS
+# Written from the DEF that sign-off reads, the top with the partition's
+# abstract.
+part_netlist_command = $(call export_netlist,$(SIM_PART_DEF),$(SIM_PART_NETLIST),)
+top_netlist_command = $(call export_netlist,$(SIM_TOP_DEF),$(SIM_TOP_NETLIST),$(SIM_PART_ABSTRACT))
+$(eval $(call stamp,$(SIM_CHECKS)/netlist/irc_part.md5,$(SIM_PART_DEF) checks/netlist.tcl flow/views.tcl tools/tools.mk,$(part_netlist_command)))
+$(eval $(call stamp,$(SIM_CHECKS)/netlist/irc_top.md5,$(SIM_TOP_DEF) $(SIM_PART_ABSTRACT) checks/netlist.tcl flow/views.tcl tools/tools.mk,$(top_netlist_command)))
+$(SIM_PART_NETLIST): $(SIM_CHECKS)/netlist/irc_part.md5
+	@$(call run,netlist-part,$(SIM_CHECKS)/netlist/irc_part.log,$(part_netlist_command))
+$(SIM_TOP_NETLIST): $(SIM_CHECKS)/netlist/irc_top.md5
+	@$(call run,netlist-top,$(SIM_CHECKS)/netlist/irc_top.log,$(top_netlist_command))
+
+# RESET FROM X
+# The RTL and the top's netlist with the four partitions, all resets asserted
+# and released, and every output watched for unknown bits.
+reset-check: $(SIM_TOP_NETLIST) $(SIM_PART_NETLIST)
+	@$(call sim_run,rtl,$(SIM_CHECKS)/reset,$(SIM_RTL) $(SIM_MODELS) checks/reset_x_tb.sv,reset_x_tb,+label=rtl $(RESET_CHECK_ARGS))
+	@$(call sim_run,netlist,$(SIM_CHECKS)/reset,$(SIM_TOP_NETLIST) $(SIM_PART_NETLIST) $(SIM_MODELS) checks/reset_x_tb.sv,reset_x_tb,+label=netlist $(RESET_CHECK_ARGS))
+	@$(call verdict,$(SIM_CHECKS)/reset_check.txt,reset check: RTL and netlist of irc_top,$(SIM_CHECKS)/reset/rtl.txt $(SIM_CHECKS)/reset/netlist.txt)
+
+# SCAN SHIFT
+# Every chain of the partition alone and of the top with its partitions,
+# measured against the stitching reports: the partition's gives chains 0 to
+# 15, each partition's share of the top's 0 to 63, and the top's own report
+# chains 64 to 68. The lengths are read again at every run, since the reports
+# may be named on the command line. Chain -1 gives the scan flops of the
+# netlists, which the chains together must hold.
+scan-check: $(SIM_TOP_NETLIST) $(SIM_PART_NETLIST) $(SCAN_PART_REPORT) $(SCAN_TOP_REPORT)
+	@mkdir -p $(SIM_CHECKS)/scan
+	@awk '$$1 == "chain" { print $$2, $$3 }' $(SCAN_PART_REPORT) > $(SIM_CHECKS)/scan/part_lengths.txt
+	@for part in 0 1 2 3; do awk -v part=$$part '$$1 == "chain" { print 16 * part + $$2, $$3 }' $(SCAN_PART_REPORT); done \
+	  > $(SIM_CHECKS)/scan/top_lengths.txt
+	@awk '$$1 == "scan" && $$2 == "chain" { print $$3, $$4 }' $(SCAN_TOP_REPORT) >> $(SIM_CHECKS)/scan/top_lengths.txt
+	@part_flops=$$(grep -c -E '^ *sg13g2_sdf' $(SIM_PART_NETLIST)); top_flops=$$(grep -c -E '^ *sg13g2_sdf' $(SIM_TOP_NETLIST)); \
+	  echo "-1 $$part_flops" >> $(SIM_CHECKS)/scan/part_lengths.txt; \
+	  echo "-1 $$((4 * part_flops + top_flops))" >> $(SIM_CHECKS)/scan/top_lengths.txt
+	@$(call sim_run,part,$(SIM_CHECKS)/scan,$(SIM_PART_NETLIST) $(SIM_MODELS) checks/scan_tb.sv,scan_tb,+lengths=$(SIM_CHECKS)/scan/part_lengths.txt $(SCAN_CHECK_ARGS))
+	@$(call sim_run,top,$(SIM_CHECKS)/scan,$(SIM_TOP_NETLIST) $(SIM_PART_NETLIST) $(SIM_MODELS) checks/scan_tb.sv,scan_tb,+define+SCAN_TOP +lengths=$(SIM_CHECKS)/scan/top_lengths.txt $(SCAN_CHECK_ARGS))
+	@$(call verdict,$(SIM_CHECKS)/scan_check.txt,scan check: 16 chains of irc_part and 69 of irc_top,$(SIM_CHECKS)/scan/part.txt $(SIM_CHECKS)/scan/top.txt)
+
+# MEMORY TEST
+# The top's netlist with the partitions at the real clock periods, started and
+# read through the TAP.
+march-check: $(SIM_TOP_NETLIST) $(SIM_PART_NETLIST)
+	@$(call sim_run,netlist,$(SIM_CHECKS)/march,$(SIM_TOP_NETLIST) $(SIM_PART_NETLIST) $(SIM_MODELS) checks/march_tb.sv,march_tb,$(MARCH_CHECK_ARGS))
+	@$(call verdict,$(SIM_CHECKS)/march_check.txt,march check: 20 SRAMs through the TAP on the netlist of irc_top,$(SIM_CHECKS)/march/netlist.txt)

@@ -1,0 +1,226 @@
+`timescale 1ns / 1ps
+module march_tb;
+
+  localparam logic [3:0]  IR_BIST_CTRL = 4'b1000;
+  localparam logic [3:0]  IR_BIST_STATUS = 4'b1001;
+  localparam logic [3:0]  IR_CAPTURE = 4'b0101;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1001C001;
+  localparam logic [22:0] STATUS_PASS = 23'h000002;   // done, no fail flag
+  localparam longint      CYCLE_LIMIT = 120000;      // clk cycles from the start to done
+  localparam longint      CYCLE_LEAST = 4 * 20480;   // four partitions of March C-, two backgrounds, two ports
+
+  // CLOCKS
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic tck = 1'b0;
+
+  always #4.3475 clk = ~clk;
+  always #5.0 hclk = ~hclk;
+  always #25.0 tck = ~tck;
+
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // DESIGN
+  logic        rst_n = 1'b0;
+  logic        hresetn = 1'b0;
+  logic        trst_n = 1'b0;
+  logic        tms = 1'b1;
+  logic        tdi = 1'b0;
+  logic        tdo;
+  logic [68:0] scan_out;
+  logic [59:0] sout_data [4];
+  logic [3:0]  sout_valid;
+  logic [3:0]  sout_user;
+  logic [3:0]  sout_last;
+  logic [3:0]  tready;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+
+  irc_top dut (
+    .clk (clk), .rst_n (rst_n), .hclk (hclk), .hresetn (hresetn),
+    .ahb_hsel (1'b0), .ahb_haddr (12'd0), .ahb_htrans (2'd0), .ahb_hwrite (1'b0),
+    .ahb_hsize (3'd2), .ahb_hburst (3'd0), .ahb_hprot (4'd0), .ahb_hwdata (32'd0),
+    .ahb_hready (1'b1), .ahb_hrdata (ahb_hrdata), .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp (ahb_hresp),
+    .tck (tck), .tms (tms), .tdi (tdi), .tdo (tdo), .trst_n (trst_n),
+    .frame_sync (1'b0),
+    .sin0_tdata (60'd0), .sin0_tvalid (1'b0), .sin0_tuser (1'b0), .sin0_tlast (1'b0), .sin0_tready (tready[0]),
+    .sin1_tdata (60'd0), .sin1_tvalid (1'b0), .sin1_tuser (1'b0), .sin1_tlast (1'b0), .sin1_tready (tready[1]),
+    .sin2_tdata (60'd0), .sin2_tvalid (1'b0), .sin2_tuser (1'b0), .sin2_tlast (1'b0), .sin2_tready (tready[2]),
+    .sin3_tdata (60'd0), .sin3_tvalid (1'b0), .sin3_tuser (1'b0), .sin3_tlast (1'b0), .sin3_tready (tready[3]),
+    .sout0_tdata (sout_data[0]), .sout0_tvalid (sout_valid[0]), .sout0_tuser (sout_user[0]), .sout0_tlast (sout_last[0]),
+    .sout1_tdata (sout_data[1]), .sout1_tvalid (sout_valid[1]), .sout1_tuser (sout_user[1]), .sout1_tlast (sout_last[1]),
+    .sout2_tdata (sout_data[2]), .sout2_tvalid (sout_valid[2]), .sout2_tuser (sout_user[2]), .sout2_tlast (sout_last[2]),
+    .sout3_tdata (sout_data[3]), .sout3_tvalid (sout_valid[3]), .sout3_tuser (sout_user[3]), .sout3_tlast (sout_last[3]),
+    .scan_en (1'b0), .test_mode (1'b0), .scan_in (69'd0), .scan_out (scan_out)
+  );
+
+  // PLANTED FAULT
+  // +fault=N holds read data bit +fault_bit=B (default 0) of SRAM N at +fault_value=V
+  // (default 0), N numbered as the flags of BIST_STATUS, 5 p + k.
+  int   fault_sram = -1;
+  int   fault_bit = 0;
+  logic fault_value = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("fault=%d", fault_sram)) fault_sram = -1;
+    if (!$value$plusargs("fault_bit=%d", fault_bit)) fault_bit = 0;
+    if (!$value$plusargs("fault_value=%b", fault_value)) fault_value = 1'b0;
+    if (fault_sram >= 20 || fault_bit < 0 || fault_bit >= 32) $fatal(1, "no SRAM %0d or no read data bit %0d", fault_sram, fault_bit);
+  end
+
+// The netlist keeps each macro under its flattened RTL path as an escaped name.
+`define MARCH_FAULT(INDEX, MACRO) \
+  for (genvar b = 0; b < 32; b++) begin : g_fault_``INDEX \
+    initial begin \
+      #1; \
+      if (fault_sram == INDEX && fault_bit == b) begin \
+        force MACRO.A_DOUT[b] = fault_value; \
+        $display("fault: %s A_DOUT[%0d] stuck at %b", `"MACRO`", b, fault_value); \
+      end \
+    end \
+  end
+
+`ifdef MARCH_RTL
+  initial begin
+    #1;
+    if (fault_sram >= 0) $fatal(1, "faults are planted in the netlist only");
+  end
+`else
+  `MARCH_FAULT(0, dut.u_part0.\u_blk0.u_macro )
+  `MARCH_FAULT(1, dut.u_part0.\u_blk1.u_macro )
+  `MARCH_FAULT(2, dut.u_part0.\u_blk2.u_macro )
+  `MARCH_FAULT(3, dut.u_part0.\u_red.u_macro )
+  `MARCH_FAULT(4, dut.u_part0.\u_black.u_macro )
+  `MARCH_FAULT(5, dut.u_part1.\u_blk0.u_macro )
+  `MARCH_FAULT(6, dut.u_part1.\u_blk1.u_macro )
+  `MARCH_FAULT(7, dut.u_part1.\u_blk2.u_macro )
+  `MARCH_FAULT(8, dut.u_part1.\u_red.u_macro )
+  `MARCH_FAULT(9, dut.u_part1.\u_black.u_macro )
+  `MARCH_FAULT(10, dut.u_part2.\u_blk0.u_macro )
+  `MARCH_FAULT(11, dut.u_part2.\u_blk1.u_macro )
+  `MARCH_FAULT(12, dut.u_part2.\u_blk2.u_macro )
+  `MARCH_FAULT(13, dut.u_part2.\u_red.u_macro )
+  `MARCH_FAULT(14, dut.u_part2.\u_black.u_macro )
+  `MARCH_FAULT(15, dut.u_part3.\u_blk0.u_macro )
+  `MARCH_FAULT(16, dut.u_part3.\u_blk1.u_macro )
+  `MARCH_FAULT(17, dut.u_part3.\u_blk2.u_macro )
+  `MARCH_FAULT(18, dut.u_part3.\u_red.u_macro )
+  `MARCH_FAULT(19, dut.u_part3.\u_black.u_macro )
+`endif
+
+  // TAP MASTER
+  // TMS and TDI change 2 ns after the falling edge, TDO is taken on the rising edge.
+  task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
+    @(negedge tck);
+    #2;
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_reset();
+    logic unused;
+    repeat (5) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // From Run-Test/Idle through the IR or DR column back to Run-Test/Idle
+  task automatic tap_scan(input logic ir_column, input int length, input logic [31:0] data_in,
+                          output logic [31:0] data_out);
+    logic unused;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    if (ir_column) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], data_out[i]);
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // REPORT
+  string report_path = "march_check.txt";
+  string faults[$];
+
+  task automatic fault(input string text);
+    $display("march check: %s", text);
+    faults.push_back(text);
+  endtask
+
+  task automatic finish(input longint cycles, input logic [22:0] status);
+    int file;
+    file = $fopen(report_path, "w");
+    if (file == 0) $fatal(1, "cannot write %s", report_path);
+    $fdisplay(file, "%s march test of 20 SRAMs through the TAP", faults.size() == 0 ? "PASS" : "FAIL");
+    $fdisplay(file, "clk cycles from start to done  %0d", cycles);
+    $fdisplay(file, "BIST_STATUS                    0x%06x (busy %b, done %b, any fail %b)",
+              status, status[0], status[1], status[2]);
+    for (int sram = 0; sram < 20; sram++) begin
+      if (status[3 + sram] !== 1'b0) begin
+        $fdisplay(file, "fail flag                      SRAM %0d of u_part%0d (%s)", sram % 5, sram / 5,
+                  sram % 5 == 0 ? "u_blk0" : sram % 5 == 1 ? "u_blk1" : sram % 5 == 2 ? "u_blk2" :
+                  sram % 5 == 3 ? "u_red" : "u_black");
+      end
+    end
+    if (fault_sram >= 0) $fdisplay(file, "planted fault                  SRAM flag %0d, A_DOUT[%0d] stuck at %b",
+                                   fault_sram, fault_bit, fault_value);
+    foreach (faults[i]) $fdisplay(file, "fault                          %s", faults[i]);
+    $fclose(file);
+    if (faults.size() == 0) $display("MARCH CHECK PASS");
+    else $error("MARCH CHECK FAIL: %0d faults", faults.size());
+    $finish;
+  endtask
+
+  // SEQUENCE
+  logic [31:0] captured;
+  logic [31:0] status;
+  longint      started;
+
+  initial begin
+    void'($value$plusargs("report=%s", report_path));
+
+    // Resets with the clocks running, each released apart from the others
+    repeat (10) @(posedge clk);
+    @(negedge clk) rst_n = 1'b1;
+    @(posedge hclk) hresetn = 1'b1;
+    @(negedge tck) trst_n = 1'b1;
+    repeat (8) @(posedge tck);
+    tap_reset();
+
+    // IDCODE, selected by Test-Logic-Reset
+    tap_scan(1'b0, 32, 32'h0, captured);
+    if (captured !== IDCODE_VALUE) fault($sformatf("IDCODE reads 0x%08x", captured));
+
+    tap_scan(1'b1, 4, {28'd0, IR_BIST_CTRL}, captured);
+    if (captured[3:0] !== IR_CAPTURE) fault($sformatf("instruction register captures %b", captured[3:0]));
+    tap_scan(1'b0, 1, 32'h1, captured);
+    started = cycle;
+
+    tap_scan(1'b1, 4, {28'd0, IR_BIST_STATUS}, captured);
+    status = '0;
+    while (status[1] !== 1'b1 && cycle - started < CYCLE_LIMIT) begin
+      tap_scan(1'b0, 23, 32'h0, status);
+      if ($isunknown(status[22:0])) begin
+        fault($sformatf("BIST_STATUS holds unknown bits, %b", status[22:0]));
+        finish(cycle - started, status[22:0]);
+      end
+    end
+    if (status[1] !== 1'b1) fault($sformatf("no done within %0d clk cycles", CYCLE_LIMIT));
+    if (cycle - started < CYCLE_LEAST) fault($sformatf("done after %0d clk cycles, fewer than the %0d operations",
+                                                       cycle - started, CYCLE_LEAST));
+    if (status[22:0] !== STATUS_PASS) fault($sformatf("BIST_STATUS 0x%06x, expected 0x%06x", status[22:0], STATUS_PASS));
+
+    // The status holds while done is set
+    tap_scan(1'b0, 23, 32'h0, captured);
+    if (captured[22:0] !== status[22:0]) fault($sformatf("BIST_STATUS changes to 0x%06x after done", captured[22:0]));
+    finish(cycle - started, status[22:0]);
+  end
+
+endmodule

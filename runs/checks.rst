@@ -1,0 +1,181 @@
+Simulation checks
+=================
+
+Three checks simulate what sign-off does not: the design from an unknown
+state through its resets, the scan chains in shift, and the memory test
+through the TAP at the real clock periods. Each is a target of
+``checks/checks.mk`` and writes one file under ``build/checks/`` whose first
+line is PASS or FAIL. All runs are four-state, two threads.
+
+The netlists are written from the routed DEF files that sign-off reads,
+``build/irc_part/final.def`` of ``make route-part`` and
+``build/irc_top/final.def`` of ``make route-top``, written at 14:50 and 15:15
+on 2026-12-21, the top with the partition's abstract. The netlist of the
+partition holds 133,334 instances and that of the top 96,578, fill cells
+included. The kit's cell
+models run without their timing and the SRAM models in their functional form,
+so every flop and every SRAM word starts unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Simulated
+     - Run time
+     - Result
+   * - ``reset-check``
+     - RTL, top netlist
+     - 512 ``clk`` cycles after the resets
+     - 0.1 s, 1.5 s
+     - FAIL (netlist)
+   * - ``scan-check``
+     - partition, top
+     - 1,200 shift cycles at 40 ns
+     - 0.8 s, 2.3 s
+     - PASS
+   * - ``march-check``
+     - top netlist
+     - 82,325 ``clk`` cycles at 8.695 ns, ``tck`` at 50 ns
+     - 11.4 s
+     - PASS
+
+The whole netlist of the top runs the memory test at about 7,000 ``clk``
+cycles a second, compilation included, so no smaller stand-in was needed.
+While the top was still being routed the checks ran on its placed DEF, with
+``SIM_TOP_DEF=build/irc_top/placed.def``, and gave the same results.
+
+Reset from X
+------------
+
+``checks/reset_x_tb.sv`` holds ``rst_n``, ``hresetn`` and ``trst_n`` low for 16
+``clk`` cycles with all three clocks running and every input at a known level,
+releases ``rst_n`` on a falling ``clk`` edge, ``hresetn`` 1 ns after a rising
+``hclk`` edge and ``trst_n`` after a falling ``tck`` edge, and then watches
+every output of ``irc_top`` on each falling ``clk`` edge for 512 cycles: the
+control outputs, then the stripe data, ``ahb_hrdata`` and ``scan_out``. In the
+window it sends 48 beats on each stripe, reads IDCODE through the TAP and
+reads ``ID`` and ``STATUS`` over AHB-Lite.
+
+The RTL passes. The netlist of the routed top fails on one output::
+
+   FAIL netlist: 1 of 29 outputs unknown in 512 clk cycles after the resets
+     unknown scan_out[68:64] from cycle 0, in 512 cycles, first 5'b00x00
+
+Scan chain 66 of the top ends on ``u_edge_xchg.west_data[1][1][2]``, a data
+stage of the edge exchange that has no reset and loads only with a valid
+drop, so ``scan_out[66]`` stays unknown in functional mode until the exchange
+carries a drop. The top has 264 such flops and the chains are stitched by
+place, so another placement can move the fault to another output or remove
+it. The stitching should end each of the top's chains on a flop with a reset,
+as the partition's already do. This is open.
+
+``make reset-check RESET_CHECK_ARGS=+skip_reset=hresetn`` leaves ``hresetn``
+high from the start and fails both runs::
+
+   FAIL rtl: 3 of 29 outputs unknown in 512 clk cycles after the resets
+     unknown ahb_hreadyout from cycle 0, in 512 cycles, first 1'bx
+   FAIL netlist: 8 of 29 outputs unknown in 512 clk cycles after the resets
+     unknown scan_out[31:16] from cycle 4, in 508 cycles, first 16'b0000000111001x10
+
+With ``+skip_reset=rst_n`` the netlist shows 12 unknown outputs and with
+``trst_n`` 3, against the one of the plain run. The RTL passes both, since an
+unknown condition takes the else branch of an if statement there and lets the
+registers load known data, so only the netlist run finds a missing core or TAP
+reset.
+
+Scan shift
+----------
+
+``checks/scan_tb.sv`` holds ``test_mode`` and ``scan_en`` at 1, the resets
+released and the TAP in reset, clocks ``clk`` and ``hclk`` together at 40 ns
+and shifts a 32-bit LFSR sequence with its own seed into every chain at once.
+A chain's length is the least delay at which every bit that leaves
+``scan_out`` matches the bit sent, over at least 200 bits. It must equal the
+stitching report, ``build/irc_part/stitch/stitch.txt`` for the partition's 16
+chains and for chains 0 to 63 of the top, and ``build/irc_top/place_timing.txt``
+for chains 64 to 68, and stay within 500 flops. The chains together must hold
+every scan flop of the netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Measured length
+     - Report
+   * - ``irc_part`` 0, 10 to 14
+     - 360
+     - 360
+   * - ``irc_part`` 1 to 9, 15
+     - 361
+     - 361
+   * - ``irc_top`` 0 to 63
+     - as the partition's
+     - as the partition's
+   * - ``irc_top`` 64 to 67
+     - 194
+     - 194
+   * - ``irc_top`` 68
+     - 49
+     - 49
+
+::
+
+   PASS irc_part: 16 chains, 0 failed, 5770 flops of 5770 scan flops, 1200 shift cycles at 40 ns
+   PASS irc_top: 69 chains, 0 failed, 23905 flops of 23905 scan flops, 1200 shift cycles at 40 ns
+
+The top's 52 plain flops are those of the TAP, held in reset during the
+shift, so a TAP flop on a chain would have broken it.
+
+``make scan-check SCAN_CHECK_ARGS=+break=5`` holds chain 5 at 0 where it
+enters its flops, at the partition's pin inside the top, and fails both runs::
+
+   irc_part chain 5 length -1 FAIL, no delay returns the pattern
+   irc_top chain 5 length -1 FAIL, no delay returns the pattern
+
+A copy of the partition's report with chain 9 one flop longer, named by
+``SCAN_PART_REPORT``, fails chain 9 of the partition and chains 9, 25, 41 and
+57 of the top with ``stitching report gives 362``.
+
+Memory test
+-----------
+
+``checks/march_tb.sv`` runs the top's netlist with the four partitions at
+``clk`` 8.695 ns, ``hclk`` 10 ns and ``tck`` 50 ns. After the resets it walks
+the TAP to Test-Logic-Reset, reads IDCODE, loads BIST_CTRL, writes 1 through
+Update-DR and polls BIST_STATUS until done. It passes only with IDCODE
+0x1001C001, the capture 0101 of the instruction register, BIST_STATUS 0x000002
+(done, not busy, no fail flag), the same status read again, and done no sooner
+than the 81,920 operations of the test::
+
+   PASS march test of 20 SRAMs through the TAP
+   clk cycles from start to done  82325
+   BIST_STATUS                    0x000002 (busy 0, done 1, any fail 0)
+
+This is the memory test result of the hand-off.
+
+``+fault=N`` forces read data bit ``+fault_bit=B`` of port A of SRAM N (the
+fail flag numbering of BIST_STATUS, 5 p + k) to ``+fault_value=V`` on the
+macro's pin in the netlist. ``make march-check MARCH_CHECK_ARGS='+fault=7
++fault_bit=5'`` fails with the flag of ``u_blk2`` in ``u_part1`` and no other::
+
+   FAIL march test of 20 SRAMs through the TAP
+   BIST_STATUS                    0x000406 (busy 0, done 1, any fail 1)
+   fail flag                      SRAM 2 of u_part1 (u_blk2)
+
+``+fault=18 +fault_bit=31 +fault_value=1`` flags ``u_red`` of ``u_part3``
+(0x200006). A fault number outside 0 to 19 stops the run, and the check fails
+without a report.
+
+Not checked
+-----------
+
+- Port B read data of the two-port SRAMs takes no planted fault; the March
+  elements on port B ran only fault-free.
+- The runs use the cells' functions without delays. Timing of the memory test
+  and of the shift is sign-off's.
+- The reset check watches outputs only. An internal register left unknown
+  that reaches no output in 512 cycles is not found.
+- The top's netlist was exported from the routed DEF of this date. A later
+  layout needs the checks run again: ``make reset-check scan-check
+  march-check``.
