@@ -18,21 +18,27 @@ set step_y [um [$site_master getHeight]]
 
 # PLAN
 # Widths across the die snap to the sites and rows. A channel rounds down so
-# that it stays within its 40 um.
+# that it stays within its 40 um. The two strips along the notch carry the
+# control buses and the partitions' scan wires and are 60 um wide.
+set widths [dict create control 300.0 channel 40.0 strip 40.0 notch_strip 60.0]
 set part_width [um [$master getWidth]]
 set part_height [um [$master getHeight]]
-set control_width [snap_near 300.0 $step_x]
-set channel_x [snap_down 40.0 $step_x]
-set channel_y [snap_down 40.0 $step_y]
-set strip_x [snap_near 40.0 $step_x]
-set strip_y [snap_near 40.0 $step_y]
+set control_width [snap_near [dict get $widths control] $step_x]
+set channel_x [snap_down [dict get $widths channel] $step_x]
+set channel_y [snap_down [dict get $widths channel] $step_y]
+set strip_x [snap_near [dict get $widths strip] $step_x]
+set strip_y [snap_near [dict get $widths strip] $step_y]
+set notch_strip_x [snap_near [dict get $widths notch_strip] $step_x]
+set notch_strip_y [snap_near [dict get $widths notch_strip] $step_y]
 set halo_x [expr {4 * $step_x}]
 set halo_y $step_y
 set margin_x [expr {16 * $step_x}]
 set margin_y [expr {2 * $step_y}]
 
 # Core coordinates, west to east and south to north. The leg has a strip under
-# u_part3, where its outputs turn west towards the notch.
+# u_part3, where its outputs turn west towards the notch. The strip west of
+# u_part3 is wider than the channel above it, so the notch's inner corner lies
+# under the east end of u_part1.
 set x0 $margin_x
 set y0 $margin_y
 set part_x(0) [expr {$x0 + $control_width}]
@@ -46,8 +52,8 @@ foreach index {0 1 2} {
 }
 set x1 [expr {$part_x(2) + $part_width + $strip_x}]
 set y1 [expr {$arm_y + $part_height + $strip_y}]
-set leg_x [expr {$part_x(2) - $strip_x}]
-set notch_y [expr {$arm_y - $strip_y}]
+set leg_x [expr {$part_x(2) - $notch_strip_x}]
+set notch_y [expr {$arm_y - $notch_strip_y}]
 
 proc outline {lx ly ux uy notch_x notch_y} {
   return [list $notch_x $ly $ux $ly $ux $uy $lx $uy $lx $notch_y $notch_x $notch_y]
@@ -133,32 +139,41 @@ set sout_pins [part_pins sout_* x]
 set sin_pitch [snap_near [pitch_of $sin_pins] 0.48]
 set sout_pitch_x [snap_near [pitch_of $sout_pins] 0.48]
 set sout_pitch_y [snap_near [pitch_of $sout_pins] 0.42]
-set corner_gap [expr {$strip_x / 2}]
+set corner_gap [expr {$notch_strip_x / 2}]
+set east_gap [expr {$strip_x / 2}]
+set leg_gap [expr {$strip_y / 2}]
 
 # A pin is the least rectangle that its layer allows, inside the die with one
 # end on the edge. The placer's snap to the boundary goes to the bounding box
-# of the die, not to the notch, so it is not used.
+# of the die, not to the notch, so it is not used. The router takes the notch
+# for an obstruction and a pin that touches it for a short, so a pin on a
+# notch edge stands the layer's spacing inside it.
 proc pin_at {name layer x y inward} {
+  global notch_setback
   set shape [[[ord::get_db] getTech] findLayer $layer]
   set width [um [$shape getWidth]]
   set area [expr {[$shape getArea] / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}]
   set length [expr {ceil(max(2 * $width, $area / $width) / 0.01) * 0.01}]
+  set setback [um [$shape getSpacing]]
+  set notch_setback [expr {max($notch_setback, $setback)}]
   switch $inward {
     south {
       set centre [list $x [expr {$y - $length / 2}]]
       set size [list $width $length]
     }
     north {
-      set centre [list $x [expr {$y + $length / 2}]]
+      set centre [list $x [expr {$y + $setback + $length / 2}]]
       set size [list $width $length]
     }
     east {
-      set centre [list [expr {$x + $length / 2}] $y]
+      set centre [list [expr {$x + $setback + $length / 2}] $y]
       set size [list $length $width]
     }
   }
   place_pin -pin_name $name -layer $layer -location $centre -pin_size $size
 }
+
+set notch_setback 0.0
 
 # Stripes 0 to 2 enter straight above their partition's inputs, and outputs 0
 # and 1 leave straight below their partition onto the notch edge.
@@ -177,21 +192,21 @@ foreach index {0 1} {
 
 # Stripe 3 enters at the north-east corner, in the partition's order from the
 # west.
-set x [expr {$die_x1 - $corner_gap - ([llength $sin_pins] - 1) * $sin_pitch}]
+set x [expr {$die_x1 - $east_gap - ([llength $sin_pins] - 1) * $sin_pitch}]
 foreach pin $sin_pins {
   pin_at [top_port [lindex $pin 0] 3] Metal2 $x $die_y1 south
   set x [expr {$x + $sin_pitch}]
 }
 
-# Output 2 leaves on the notch edge just west of the inner corner, and output 3
-# rises along the notch's inner edge from the south end of the strip west of
-# u_part3.
+# Output 2 leaves on the notch edge half a notch strip west of the inner
+# corner, and output 3 rises along the notch's inner edge from the middle of
+# the strip under u_part3.
 set x [expr {$die_leg_x - $corner_gap - ([llength $sout_pins] - 1) * $sout_pitch_x}]
 foreach pin $sout_pins {
   pin_at [top_port [lindex $pin 0] 2] Metal2 $x $die_notch_y north
   set x [expr {$x + $sout_pitch_x}]
 }
-set y [snap_near [expr {$y0 + $corner_gap}] 0.42]
+set y [snap_near [expr {$y0 + $leg_gap}] 0.42]
 foreach pin $sout_pins {
   pin_at [top_port [lindex $pin 0] 3] Metal3 $die_leg_x $y east
   set y [expr {$y + $sout_pitch_y}]
@@ -221,12 +236,12 @@ proc pin_box {name} {
 }
 
 proc pin_edge {box} {
-  global die_leg_x die_x1 die_y1 die_notch_y
+  global die_leg_x die_x1 die_y1 die_notch_y notch_setback
   lassign $box lx ly ux uy
   if {abs($uy - $die_y1) < 1e-6} { return north }
   if {abs($lx) < 1e-6} { return west }
-  if {abs($ly - $die_notch_y) < 1e-6 && $ux <= $die_leg_x + 1e-6} { return notch_south }
-  if {abs($lx - $die_leg_x) < 1e-6 && $uy <= $die_notch_y + 1e-6} { return notch_west }
+  if {$ly > $die_notch_y && $ly - $die_notch_y < $notch_setback + 1e-6 && $ux <= $die_leg_x} { return notch_south }
+  if {$lx > $die_leg_x && $lx - $die_leg_x < $notch_setback + 1e-6 && $uy <= $die_notch_y} { return notch_west }
   return other
 }
 
@@ -319,6 +334,7 @@ puts $report [format "%-28s %10.2f x %.2f um" "partition" $part_width $part_heig
 puts $report [format "%-28s %10.2f um" "control column" $control_width]
 puts $report [format "%-28s %10.2f x %.2f um" "channels" $channel_x $channel_y]
 puts $report [format "%-28s %10.2f x %.2f um" "strips" $strip_x $strip_y]
+puts $report [format "%-28s %10.2f x %.2f um" "notch strips" $notch_strip_x $notch_strip_y]
 foreach index {0 1 2 3} {
   set box [[$block findInst u_part$index] getBBox]
   puts $report [format "%-28s %10.2f %10.2f %10.2f %10.2f %s" u_part$index \

@@ -21,7 +21,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 30.0 -offset 4.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 16.0 -offset 2.0 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# A stack of vias from a rail to a TopMetal1 strap is one cut wide and on the
+# tracks. At the strap's width it would close five tracks of each of Metal2 to
+# Metal5 along every strip and channel, where the top's buses need them, and a
+# rail there feeds only a few cells.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 1 -ongrid {Metal2 Metal3 Metal4 Metal5}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # PARTITIONS

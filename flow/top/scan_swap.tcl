@@ -68,7 +68,7 @@ proc swap_scan_flops {enable_name keep_patterns} {
     [$inst findITerm SCE] connect $enable
     if {$count % $loads_per_tie == 0} {
       set tie [odb::dbInst_create $block $tie_master scan_tie_$ties]
-      set low [odb::dbNet_create $block scan_tie_$ties]
+      set low [odb::dbNet_create $block scan_tie_low_$ties]
       [$tie findITerm L_LO] connect $low
       incr ties
     }

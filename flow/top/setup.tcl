@@ -45,6 +45,163 @@ proc read_top_views {{timed 1}} {
   }
 }
 
+# TOP VIEWS BY CORNER
+# From the clock tree on, setup is repaired at the slow corner and hold at the
+# fast one in one session, with the partition's model of each corner.
+proc read_top_corners {corners} {
+  global lef_files part part_views corner_suffix
+  foreach file $lef_files {
+    read_lef $file
+  }
+  read_lef $part_views/$part.lef
+  define_corners {*}$corners
+  foreach corner $corners {
+    set cells [dict get $corner_suffix $corner cells]
+    read_liberty -corner $corner [corner_library sg13g2_stdcell_$cells sg13g2_stdcell]
+    read_liberty -corner $corner $part_views/${part}_$corner.lib
+  }
+}
+
+# The latch-based clock gates belong to the RTL alone, and the scan flop with
+# set and reset has no use here.
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+
+# PORT BUFFERS
+# An input that drives anything drives one buffer alone, and an output comes
+# from a buffer that drives nothing else. The clock ports are left to the tree
+# and antenna diodes do not count.
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc unbuffered_ports {{skip {}}} {
+  set missing {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$bterm getName] in $skip} {
+      continue
+    }
+    set loads {}
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } elseif {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {[llength $loads] && ([llength $loads] != 1 || ![is_buffer [lindex $loads 0]])} {
+        lappend missing [$bterm getName]
+      }
+    } elseif {[llength $drivers] != 1 || [llength $loads] || [llength [$net getBTerms]] != 1 || ![is_buffer [lindex $drivers 0]]} {
+      lappend missing [$bterm getName]
+    }
+  }
+  return $missing
+}
+
+# Ports under case analysis, which the buffering of ports leaves out, get a
+# buffer by hand.
+proc buffer_all_ports {clocks} {
+  buffer_ports -inputs -outputs
+  buffer_remaining_ports $clocks
+}
+
+proc buffer_remaining_ports {clocks} {
+  foreach name [unbuffered_ports $clocks] {
+    set base [string map {[ _ ] {}} $name]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $name -buffer_name ${base}_port -net_name ${base}_port_net
+  }
+  set missing [unbuffered_ports $clocks]
+  if {[llength $missing]} {
+    error "ports without a buffer: [lrange $missing 0 19]"
+  }
+}
+
+# The buffers of the ports and the wires from the pins to them are held as
+# they are, so that hold repair adds its delay behind them and neither turns
+# them into delay cells nor puts one in front of them.
+proc hold_port_buffers {clocks} {
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$bterm getName] in $clocks} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[is_buffer [$iterm getInst]]} {
+        [$iterm getInst] setDoNotTouch 1
+        incr held
+      }
+    }
+    $net setDoNotTouch 1
+  }
+  return $held
+}
+
+# FENCE MEMBERS
+# A cell that the steps add inside a fence, a buffer of a tree or of a repair,
+# joins the fence if it drives only cells of that fence, so that legalizing
+# does not push it out and draw its wires across the stretch that the fence
+# holds. A cell that drives a cell that joined does so in turn. A diode, which
+# drives nothing, joins the fence of the cell that drives its net.
+proc inside_region {inst region} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach bound [$region getBoundaries] {
+    if {$x >= [$bound xMin] && $x <= [$bound xMax] && $y >= [$bound yMin] && $y <= [$bound yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set joined 0
+  while 1 {
+    set added 0
+    foreach inst [$block getInsts] {
+      if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+      }
+      set regions {}
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        if {[llength [[$iterm getNet] getBTerms]]} {
+          lappend regions NULL
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {$load ne $iterm} {
+            lappend regions [[$load getInst] getRegion]
+          }
+        }
+      }
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        set net [[$inst findITerm A] getNet]
+        foreach driver [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+          if {[$driver isOutputSignal]} {
+            lappend regions [[$driver getInst] getRegion]
+          }
+        }
+      }
+      set regions [lsort -unique $regions]
+      if {[llength $regions] == 1 && $regions ne "NULL" && [inside_region $inst $regions]} {
+        $regions addInst $inst
+        incr added
+      }
+    }
+    incr joined $added
+    if {!$added} {
+      return $joined
+    }
+  }
+}
+
 proc part_instances {} {
   global part
   set found {}
@@ -124,8 +281,9 @@ proc check_inside_die {} {
 # by a path exception, and an unconstrained endpoint counts as timed only if an
 # exception bounds a path to it. An output port that a partition pin drives
 # without any arc in the partition's view is listed apart. Such are the
-# partitions' scan outputs until their chains are stitched. Every other warning
-# of the check fails.
+# partitions' scan outputs until their chains are stitched. So is an endpoint
+# that only inputs reach whose paths the constraints cut, such as a partition's
+# scan inputs in the functional mode. Every other warning of the check fails.
 proc escape {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
@@ -133,6 +291,9 @@ proc escape {name} {
 # The block pin, without an arc in its view, that alone feeds an output port,
 # through buffers if any.
 proc driven_by_open_block_pin {port} {
+  if {[string first / $port] >= 0} {
+    return {}
+  }
   set starts [get_fanin -to [get_ports [escape $port]] -startpoints_only]
   if {[llength $starts] != 1} {
     return {}
@@ -146,6 +307,26 @@ proc driven_by_open_block_pin {port} {
     return {}
   }
   return $pin
+}
+
+# The input ports, none of them timed, that alone feed a pin, such as the scan
+# inputs that the functional constraints leave untimed on their way to the
+# partitions' scan pins. Empty if any other start reaches the pin.
+proc untimed_input_starts {pin} {
+  set starts [get_fanin -to $pin -startpoints_only]
+  if {![llength $starts]} {
+    return {}
+  }
+  set names {}
+  foreach start $starts {
+    set name [get_full_name $start]
+    if {[string first / $name] >= 0 || ![llength [get_ports -quiet [escape $name]]] ||
+        [llength [find_timing_paths -from [get_ports [escape $name]] -path_delay max]]} {
+      return {}
+    }
+    lappend names $name
+  }
+  return $names
 }
 
 proc check_timing_setup {log} {
@@ -168,6 +349,8 @@ proc check_timing_setup {log} {
       set items {}
     } elseif {$kind ne "" && [regexp {^\s+(\S.*)$} $line -> item]} {
       lappend items [string trim $item]
+    } elseif {[regexp {^\[WARNING STA-\d+\] check_setup: } $line]} {
+      continue
     } elseif {[regexp -nocase {^\[?(warning|error)} $line]} {
       lappend sections $line {}
     }
@@ -179,6 +362,7 @@ proc check_timing_setup {log} {
   set faults {}
   set bounded {}
   set open_pins {}
+  set untimed {}
   foreach {kind items} $sections {
     if {[string match "input port* missing set_input_delay" $kind]} {
       foreach name $items {
@@ -201,6 +385,8 @@ proc check_timing_setup {log} {
           lappend bounded $name
         } elseif {[set pin [driven_by_open_block_pin $name]] ne ""} {
           lappend open_pins "$name from $pin"
+        } elseif {[llength [untimed_input_starts $object]]} {
+          lappend untimed $name
         } else {
           lappend faults "endpoint $name is unconstrained"
         }
@@ -213,5 +399,5 @@ proc check_timing_setup {log} {
     puts [join [lrange $faults 0 39] \n]
     error "[llength $faults] gaps in the timing setup, see $log"
   }
-  return [dict create bounded $bounded open_pins $open_pins]
+  return [dict create bounded $bounded open_pins $open_pins untimed $untimed]
 }

@@ -179,11 +179,15 @@ if {$view eq "abstract"} {
   check_abstract $lef
   puts "wrote $lef"
 } else {
+  # The routed partition is timed on its extracted wires, with its clock tree
+  # propagated, so the models carry its insertion delay.
   read_corner_libraries $view
   read_db $::env(DB)
-  read_constraints [copy_constraints $::env(SDC) $out/constraints]
   read_wire_values
-  estimate_parasitics -placement
+  set_extraction_rules_file $platform/IHP_rcx_patterns.rules
+  extract_parasitics -for_timing
+  set ::clock_tree_built 1
+  read_constraints [copy_constraints $::env(SDC) $out/constraints]
   set lib $views/${design}_$view.lib
   write_timing_model -library_name ${design}_$view -cell_name $design $lib
   check_model $lib $view

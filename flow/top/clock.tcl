@@ -1,0 +1,133 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] closing.tcl]
+
+read_top_corners {slow fast}
+# The run ends with the checks of placement, supplies, clocks, slack and
+# limits. Untimed ends are judged below, as the partitions' scan inputs are
+# untimed on purpose.
+check_run {placement power_grid clocked setup hold limits}
+read_db $::env(DB)
+read_constraints $::env(SDC)
+read_wire_values
+set_routing_layers -signal Metal2-TopMetal1
+set_dont_use $dont_use
+check_macros
+check_inside_die
+set block [ord::get_db_block]
+
+# FENCES
+# The fences have placed their registers. From here on they would push the
+# buffers of the trees and of the repairs out of the fenced stretch, away from
+# the registers they serve, so they go.
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# PORT BUFFERS
+# They are held as they are from here on, so that hold repair adds its delay
+# behind them and does not turn them into delay cells.
+set clocks {clk hclk tck}
+hold_port_buffers $clocks
+
+# TREES
+# clk enters at the middle of the north edge and reaches the four partition
+# clock pins, whose models give the tree inside each partition, and the top's
+# register groups in the strips, channels and the control column. The builder
+# balances the partition pins against the registers by that inner delay. The
+# fan-out limit of 8 binds the tree, and skew is held to 150 ps, within the 2%
+# of the period that sign-off allows the registers at the ports around their
+# mean. The tree is built for balance alone, without regard to the data
+# paths, and the repairs meet timing on it. hclk and tck get trees of their
+# own in the control column.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -no_timing -apply_ndr none
+
+# A clock of a few registers can be left without a tree, which sign-off takes
+# for an ideal clock. Its port then gets one buffer for all its registers.
+foreach clock $clocks {
+  set net [[$block findBTerm $clock] getNet]
+  if {[llength [sinks_of $net]]} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -buffer_name ${clock}_root -net_name ${clock}_root_net
+  }
+}
+detailed_placement
+
+# TRUNKS
+# Every clock net above the leaves, from the port on, is routed at twice the
+# width and spacing.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunks [dict create]
+foreach clock $clocks {
+  dict set trunks $clock 0
+  foreach net [clock_nets [[$block findBTerm $clock] getNet]] {
+    if {![llength [sinks_of $net]]} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      dict incr trunks $clock
+    }
+  }
+}
+
+# CONSTRAINTS BEHIND THE TREES
+# The port budgets count from the mean arrival of each clock at its
+# registers, which is known only now.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints $::env(SDC)
+
+# REPAIR
+# Limits on all nets, those of the held test ports too, setup at the slow
+# corner and hold at the fast one with a little in hand for the extracted
+# wires, then the cells are legalized.
+repair_design -case_ports
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+connect_supplies
+check_placement -verbose
+
+# CHECKS
+check_macros
+check_inside_die
+check_supplies
+foreach clock $clocks {
+  set net [[$block findBTerm $clock] getNet]
+  if {[llength [sinks_of $net]]} {
+    error "the port $clock drives [llength [sinks_of $net]] clock pins without a tree"
+  }
+}
+set missing [unbuffered_ports $clocks]
+if {[llength $missing]} {
+  error "ports without a buffer: [lrange $missing 0 19]"
+}
+estimate_parasitics -placement
+set coverage [check_timing_setup $out/setup.log]
+
+# REPORTS
+write_closing_figures $out/../clock_timing.txt {slow fast} $clocks
+set report [open $out/../clock_timing.txt a]
+dict for {clock count} $trunks {
+  puts $report [format "%-44s %9d" "$clock nets at double width and spacing" $count]
+}
+foreach corner {slow fast} {
+  foreach entry [sink_group_latency clk $corner] {
+    lassign $entry group count early late
+    puts $report [format "%-44s %4d pins %7.3f %7.3f ns" "clk at $group, $corner" $count $early $late]
+  }
+}
+close $report
+show $out/../clock_timing.txt
+log_begin $out/reports.txt
+report_cts
+foreach corner {slow fast} {
+  report_clock_latency -scenes $corner
+  report_clock_skew -scenes $corner
+  report_clock_skew -scenes $corner -include_internal_latency
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -scenes slow
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -scenes fast
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes {slow fast}
+report_design_area
+report_cell_usage
+log_end
+
+write_db $out/clock.odb

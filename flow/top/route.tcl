@@ -1,0 +1,220 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] closing.tcl]
+
+read_top_corners {slow fast}
+# The run ends with the checks of placement, supplies, routing, antennas,
+# clocks, slack and limits. Untimed ends are judged by the stage itself, as
+# the partitions' scan inputs are untimed on purpose.
+check_run {placement power_grid routed route_violations antennas clocked setup hold limits}
+read_db $::env(DB)
+read_wire_values
+
+# The port budgets count from the clocks' mean arrival, which needs a timed
+# design, so the constraints are read once as before the trees, the design is
+# timed, and the constraints are read again.
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+worst_slack -max
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_routing_layers -signal Metal2-TopMetal1
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set parts [part_instances]
+set clocks {clk hclk tck}
+set diode sg13g2_antennanp
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# DIODES AT THE PARTITIONS
+# The partition's abstract states no gate or diffusion area, so the antenna
+# check cannot see the gates behind its inputs nor the drivers behind its
+# outputs. A diode stands beside each of its inputs, just outside its edge,
+# and beside each gate that one of its outputs drives.
+proc add_diode {net x y index} {
+  global diode
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $diode] partition_diode_$index]
+  # A net of the trees is held, and takes its diode all the same.
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$inst findITerm A] connect $net
+  $net setDoNotTouch $held
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+set diodes 0
+foreach part $parts {
+  set box [$part getBBox]
+  set lx [um [$box xMin]]
+  set ly [um [$box yMin]]
+  set ux [um [$box xMax]]
+  set uy [um [$box yMax]]
+  foreach iterm [$part getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lassign [center_of_iterm $iterm] x y
+      set step 4.0
+      set x [expr {$x <= $lx + 1e-3 ? $lx - $step : ($x >= $ux - 1e-3 ? $ux + $step : $x)}]
+      set y [expr {$y <= $ly + 1e-3 ? $ly - $step : ($y >= $uy - 1e-3 ? $uy + $step : $y)}]
+      add_diode $net $x $y $diodes
+      incr diodes
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lassign [center_of_iterm $load] x y
+          add_diode $net $x $y $diodes
+          incr diodes
+        }
+      }
+    }
+  }
+}
+connect_supplies
+detailed_placement
+check_placement -verbose
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $out/congestion.rpt -verbose
+estimate_parasitics -global_routing
+write_closing_figures $out/global_route_timing.txt {slow fast} $clocks
+show $out/global_route_timing.txt
+
+# REPAIR AT GLOBAL ROUTE
+# Limits on the routed lengths, the held test ports' nets too, and what fails
+# of setup and hold, and the changed nets are routed again.
+global_route -start_incremental
+# The trees were built on straight estimates, and the routes round the
+# partitions lengthen some branches: on the global routes the skew of clk
+# grows from about 0.15 to 0.65 ns. The trees are evened out on these routes,
+# and new nets above the leaves take the trunk rule.
+repair_clock_tree -no_timing -max_skew 0.15
+foreach clock $clocks {
+  foreach net [clock_nets [[$block findBTerm $clock] getNet]] {
+    if {![llength [sinks_of $net]] && [$net getNonDefaultRule] eq "NULL"} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+  }
+}
+repair_design -case_ports
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+write_closing_figures $out/global_route_repaired.txt {slow fast} $clocks
+show $out/global_route_repaired.txt
+
+# ANTENNAS
+# Diodes go in on the global routes, where the long wires are known.
+repair_antennas $diode -ratio_margin 30
+detailed_placement
+connect_supplies
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+set antennas [check_antennas -report_file $out/antenna.rpt]
+for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+  repair_antennas $diode -ratio_margin 30
+    detailed_placement
+  connect_supplies
+  detailed_route -output_drc $out/route_drc.rpt -verbose 1
+  set antennas [check_antennas -report_file $out/antenna.rpt]
+}
+
+# ROUTED TREES
+# The detailed routes leave the skew of clk at about 0.45 ns; the trees are
+# evened out once more on the extracted routes, which are routed again.
+set_extraction_rules_file $platform/IHP_rcx_patterns.rules
+repair_clock_tree -no_timing -max_skew 0.15
+
+# FILL
+# Plain fill cells only, as decap cells break a Metal1 rule of the kit.
+filler_placement $fillers
+connect_supplies
+
+# FINAL CHECKS
+check_placement -verbose
+check_macros
+check_inside_die
+check_supplies
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file $out/grid_$net.rpt} result] || $result == 0} {
+    error "cells on $net are cut off from the power grid, see $out/grid_$net.rpt"
+  }
+}
+detailed_route -check_only -output_drc $out/final_drc.rpt
+set markers [count_lines $out/final_drc.rpt {^\s*violation type}]
+set antennas [check_antennas -report_file $out/antenna.rpt]
+lassign [wiring_faults] opens loops
+set faults {}
+if {$markers > 0} {
+  lappend faults "$markers routing rule markers, see $out/final_drc.rpt"
+}
+if {$antennas > 0} {
+  lappend faults "$antennas antenna violations, see $out/antenna.rpt"
+}
+if {$opens > 0} {
+  lappend faults "$opens wiring faults"
+}
+set missing [unbuffered_ports $clocks]
+if {[llength $missing]} {
+  lappend faults "ports without a buffer: [lrange $missing 0 19]"
+}
+set trunks 0
+foreach clock $clocks {
+  set net [[$block findBTerm $clock] getNet]
+  if {[llength [sinks_of $net]]} {
+    lappend faults "the port $clock drives clock pins without a tree"
+  }
+  foreach net [clock_nets $net] {
+    if {[llength [sinks_of $net]]} {
+      continue
+    }
+    incr trunks
+    if {[$net getNonDefaultRule] eq "NULL" || [[$net getNonDefaultRule] getName] ne "clock_trunk"} {
+      lappend faults "the clock net [$net getName] above the leaves is not at double width and spacing"
+    }
+  }
+}
+
+# The database and the DEF are written before extraction, which would drop
+# the router's patches.
+write_db $out/../final.odb
+write_def $out/../final.def
+write_verilog $out/final.v
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -for_timing
+set coverage [check_timing_setup $out/setup.log]
+write_closing_figures $out/../route_timing.txt {slow fast} $clocks
+set report [open $out/../route_timing.txt a]
+puts $report [format "%-44s %9d" "clock nets at double width and spacing" $trunks]
+puts $report [format "%-44s %9d" "diodes at the partitions" $diodes]
+puts $report [format "%-44s %9d" "routing rule markers" $markers]
+puts $report [format "%-44s %9d" "antenna violations" $antennas]
+puts $report [format "%-44s %9d" "wiring faults" $opens]
+puts $report [format "%-44s %9d" "rings of wire through a pin" $loops]
+puts $report [format "%-44s %9d" "endpoints fed only by untimed inputs" [llength [dict get $coverage untimed]]]
+close $report
+show $out/../route_timing.txt
+log_begin $out/reports.txt
+foreach corner {slow fast} {
+  report_clock_latency -scenes $corner
+  report_clock_skew -scenes $corner
+  report_clock_skew -scenes $corner -include_internal_latency
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -scenes slow
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -scenes fast
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes {slow fast}
+report_design_area
+report_cell_usage
+log_end
+
+if {[llength $faults]} {
+  puts [join $faults \n]
+  error "[llength $faults] faults in the routed top"
+}
