@@ -202,3 +202,9 @@ $(PART)/equivalence/passed: $(PART)/equivalence.md5
 include flow/top.mk
 include checks/analysis.mk
 include checks/checks.mk
+
+# WHOLE SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command's whole run at
+# each level, then the project's own checks.
+.PHONY: signoff
+signoff: signoff-part views-part signoff-top sim-checks flat-timing clock-report ir-check
