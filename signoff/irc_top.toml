@@ -1,5 +1,5 @@
-# The supply taps are the grid stage's, written beside the layout.
-include = ["signoff/irc_top.limits.toml", "build/irc_top/power_sources.toml"]
+# The supply taps are the grid stage's, copied beside the configuration.
+include = ["signoff/irc_top.limits.toml", "signoff/irc_top.sources.toml"]
 design = "designs/irc_top.json"
 
 # The decks read the four partitions flat inside the top's 11.7 mm2, and the
