@@ -511,3 +511,12 @@ Scan chains are stitched per clock domain after placement, at most 500 flops a
 chain, with the TAP left out: 16 chains in each partition, four core chains and
 one AHB chain in the top. The clock gates open on ``scan_en``. ``test_mode``
 passes the raw ``rst_n`` around the reset synchronizer.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a91c606, the last change to ``rtl/`` (the apply
+SRAM's valid flag falls when a memory test starts). Coverage of lines and
+branches was above 90% then, and the partition had signed off on it. From here
+an RTL change needs a reason from a report, a review or a failing test, named
+in its commit, and the outline of each level joins the limits.
