@@ -142,3 +142,16 @@ reason = "the partitions' scan inputs select nothing while scan_en is held low i
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the registers answer by htrans[1] alone, which tells NONSEQ and SEQ from IDLE and BUSY, and read neither the burst nor the protection (interface, AHB-Lite registers)"
+
+# PLANTED FAULTS, each caught by a bench run
+[[fault]]
+patch = "tests/faults/bist_portb_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/exchange_row.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gain_limit.patch"
+fails = "bench"
