@@ -179,3 +179,17 @@ Not checked
 - The top's netlist was exported from the routed DEF of this date. A later
   layout needs the checks run again: ``make reset-check scan-check
   march-check``.
+
+Run on the signed-off layouts
+-----------------------------
+
+After the exchange registers got their reset (commit e08034d) and the top
+was routed again, ``make sim-checks`` ran on the layouts of the whole
+sign-off runs (partition part-signoff-3, top top-signoff): every check
+passed.
+
+::
+
+   PASS reset check: RTL and netlist of irc_top
+   PASS scan check: 16 chains of irc_part and 69 of irc_top
+   PASS march check: 20 SRAMs through the TAP on the netlist of irc_top
