@@ -270,3 +270,40 @@ limit marked black on the bar.
 Bad input: the same run with the loads at 25 times the peak
 (``IR_PEAK_SCALE=25``) failed the partition at 1.18% on VDD and 1.06% on
 VSS, and its Metal1 rails at 4.0 times the current density limit.
+
+After the top grid was widened
+------------------------------
+
+The top's grid went from 2.2 um TopMetal1 straps every 30 um and 4 um
+TopMetal2 to 4 um TopMetal1 every 16 um and 5.5 um TopMetal2, with the north
+taps moved to the ends of the TopMetal1 columns of the control column and the
+channels, and the east taps to where the straps run west. ``make ir-check``
+on the layout of the next whole sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, rail
+     - Before
+     - After
+     - Limit
+   * - top, VDD
+     - 4.32%
+     - 1.075%
+     - 1.0%
+   * - top, VSS
+     - 3.88%
+     - 1.008%
+     - 1.0%
+   * - partition, VDD
+     - 0.059%
+     - 0.059%
+     - 0.6%
+   * - worst current density, top, against 60% of the LEF limit
+     - 1.74
+     - 0.76 (TopMetal2 beside an east tap)
+     - 1.0
+
+Current density now passes on every layer, and sign-off's own IR check of the
+top passes. The drop is still 0.075% over its share at the top, so the check
+fails and stays open in ``signoff/pending``.

@@ -24,8 +24,9 @@ their leaf buffers 200 to 400 um out of the fenced stretch and back, so that
 a leaf wire ran the length of the fence. The fences are now taken off once
 placement is done, and the tree is built for balance alone; the repairs meet
 timing on it. The last column is the same stage on the final placement, with
-repeaters on ``rst_n`` and buffer trees for the held test ports; the builder
-then made 378 buffers where it had made 232.
+repeaters on ``rst_n``, buffer trees for the held test ports, delay cells
+at the partitions' scan inputs and the strengthened supply grid; the builder
+made 330 buffers for ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -39,22 +40,22 @@ then made 378 buffers where it had made 232.
      - 670 ps
      - 614 ps
      - 74 ps
-     - 90 ps
+     - 81 ps
    * - skew at the registers, slow / fast
      - 0.676 / 0.275 ns
      - 0.672 / 0.293 ns
      - 0.099 / 0.043 ns
-     - 0.132 / 0.051 ns
+     - 0.102 / 0.048 ns
    * - worst setup slack, slow, after repair
      - +0.560 ns
      - +1.779 ns
      - +0.778 ns
-     - +2.060 ns
+     - +1.997 ns
    * - worst hold slack, fast, after repair
      - +0.031 ns
      - +0.032 ns
      - +0.039 ns
-     - +0.034 ns
+     - +0.040 ns
 
 Insertion delay after the tree, midway between the early and the late
 arrival, on estimated wires:
@@ -67,19 +68,19 @@ arrival, on estimated wires:
      - Registers, fast (mean, range)
      - Nets at double width
    * - ``clk``
-     - 2.529 ns, 2.472 to 2.604
-     - 1.217 ns, 1.194 to 1.246
-     - 164
+     - 2.556 ns, 2.514 to 2.615
+     - 1.216 ns, 1.190 to 1.238
+     - 114
    * - ``hclk``
-     - 0.305 ns, 0.302 to 0.308
-     - 0.130 ns, 0.129 to 0.131
+     - 0.304 ns, 0.301 to 0.307
+     - 0.130 ns, 0.128 to 0.131
      - 1
    * - ``tck``
-     - 0.627 ns, 0.625 to 0.632
-     - 0.290 ns, 0.283 to 0.292
+     - 0.629 ns, 0.627 to 0.634
+     - 0.288 ns, 0.282 to 0.291
      - 8
 
-The partition pins see ``clk`` at 1.13 to 1.26 ns (slow) and 0.62 to 0.70 ns
+The partition pins see ``clk`` at 1.16 to 1.32 ns (slow) and 0.61 to 0.69 ns
 (fast), which with the tree inside them brings their registers into line with
 the top's (``report_clock_skew -include_internal_latency``: 0.50 ns of setup
 skew, of which 0.26 ns is uncertainty and most of the rest the 5% derates on
@@ -88,16 +89,59 @@ skew, of which 0.26 ns is uncertainty and most of the rest the 5% derates on
 Excerpt of the builder's report::
 
   [INFO CTS-0010]  Clock net "clk" has 780 sinks.
-  [INFO CTS-0018]     Created 378 clock buffers.
-  [INFO CTS-0016]     Fanout distribution for the current clock = 1:9, 2:6, 3:65, 4:117, 5:16, 8:2..
+  [INFO CTS-0018]     Created 330 clock buffers.
+  [INFO CTS-0016]     Fanout distribution for the current clock = 1:7, 2:11, 3:62, 4:122, 5:14, 7:1..
   [INFO CTS-0102]  Path depth 11 - 20
-  [WARNING CTS-0912] The tree of clk has a skew of 90.2 ps, and routing may add 107.1 ps. That passes -max_skew.
+  [WARNING CTS-0912] The tree of clk has a skew of 80.5 ps, and routing may add 106.3 ps. That passes -max_skew.
   [INFO CTS-0010]  Clock net "hclk" has 49 sinks.
   [INFO CTS-0018]     Created 7 clock buffers.
   [INFO CTS-0010]  Clock net "tck" has 52 sinks.
   [INFO CTS-0018]     Created 14 clock buffers.
 
-After routing and extraction the skew at the registers reads 0.311 ns (slow)
-and 0.129 ns (fast), as the route in the channels lengthened some leaves
-(``irc_top_route.rst``). Not checked here: flat timing through the
+The routes round the partitions lengthen some branches of the ``clk`` tree
+that the builder drew straight, most of all those into the exchange stages in
+the channel west of ``u_part2``, the most crowded place of the die: on the
+global routes the skew among the top's registers is 0.555 ns (slow). The
+route stage evens the trees out twice, on the global routes and on the
+extracted detailed routes, which are then routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global routes, before / after
+     - Detailed routes, before / after
+   * - supply grid of 2.2 um TopMetal1 every 30 um
+     - 0.65 / 0.22 ns
+     - 0.45 / 0.13 ns (54 cells changed)
+   * - final, 4 um TopMetal1 every 16 um
+     - 0.555 / 0.160 ns
+     - 0.542 ns; the round changed 103 cells and was not kept
+
+In the final run the evening out on the detailed routes kept no round for
+``clk``: rerouted, its changes did not lower the skew, and the wider supply
+straps had left the channel west of ``u_part2`` fewer tracks. Two more
+settings (timing seen, a slew target) kept no round either. The routed trees
+end here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Routed, slow: mean (range), skew
+     - Routed, fast: mean (range), skew
+   * - ``clk``
+     - 2.960 ns (2.669 to 3.211), 0.542 ns
+     - 1.250 ns (1.118 to 1.337), 0.218 ns
+   * - ``hclk``
+     - 0.305 ns, 0.004 ns
+     - 0.129 ns, 0.002 ns
+   * - ``tck``
+     - 0.779 ns, 0.028 ns
+     - 0.337 ns, 0.007 ns
+
+The latest register is ``u_edge_xchg.east_data[1][2][11]`` in that channel.
+Setup at the routed top is +2.118 ns (slow) and hold +0.060 ns (fast), so the
+skew costs no slack that sign-off judges; it is left open. 123 nets above the
+leaves carry the trunk rule. Not checked here: flat timing through the
 partitions, which sign-off does not judge either.

@@ -13,65 +13,109 @@ run, ``make signoff-top``. Place and route ran on four threads.
      - Run time
      - Result
    * - floorplan, grid
-     - 0.3 s, 0.9 s
+     - 0.3 s, 1.3 s
      - L-shaped die, bounding box 5670.72 x 3046.68 um, notch 3810.24 x
        1474.20 um, 11.66 mm2
    * - placement, scan chains, trees for reset, ``scan_en``, ``test_mode``
-     - 13 s
-     - +1.938 ns setup, no gcell edge over capacity
+     - 16 s
+     - +1.700 ns setup, 7 gcell edges over capacity
    * - clock trees, repair
-     - 3 s
-     - +2.060 ns setup (slow), +0.034 ns hold (fast), 132 ps skew
-   * - diodes, global route, repair, antennas, detailed route, fill
-     - 49 s
-     - no marker, no antenna, no open
+     - 4 s
+     - +1.997 ns setup (slow), +0.040 ns hold (fast), 102 ps skew
+   * - diodes, global route, repair, trees evened out, antennas, detailed
+       route, trees evened out again, fill
+     - 60 s
+     - no marker, no antenna, no open, 542 ps skew
    * - GDS merged with the partition's
-     - 155 s
-     - 76 masters and one block
+     - 146 s
+     - 86 masters and one block
 
 Routing figures (``route_timing.txt``, extracted wires)::
 
-  worst setup slack, slow                          1.743 ns
-  worst hold slack, slow                           0.220 ns
-  clk insertion delay, slow, mean                  2.531 ns
-  clk skew at the registers, slow                  0.311 ns
-  hclk skew at the registers, slow                 0.009 ns
-  tck skew at the registers, slow                  0.034 ns
-  worst setup slack, fast                          3.182 ns
-  worst hold slack, fast                           0.062 ns
-  clk insertion delay, fast, mean                  1.111 ns
-  clk skew at the registers, fast                  0.129 ns
-  clock nets at double width and spacing             173
-  diodes at the partitions                          1376
+  worst setup slack, slow                          2.118 ns
+  worst hold slack, slow                           0.223 ns
+  clk insertion delay, slow, mean                  2.960 ns
+  clk skew at the registers, slow                  0.542 ns
+  hclk skew at the registers, slow                 0.005 ns
+  tck skew at the registers, slow                  0.028 ns
+  worst setup slack, fast                          3.292 ns
+  worst hold slack, fast                           0.060 ns
+  clk insertion delay, fast, mean                  1.250 ns
+  clk skew at the registers, fast                  0.218 ns
+  clock nets at double width and spacing             123
+  diodes at the partitions                          1384
   routing rule markers                                 0
   antenna violations                                   0
   wiring faults                                        0
 
-The global route took 8,720 nets over 2.27 m of wire. Its first pass left 6
-gcell edges one track over, at 148% of what detailed routing can fill, over
-``u_part1``'s east edge and in the channel west of ``u_part2``, beside the
-exchange pins; to fit there it gave up the doubled room of 10 clock trunks
-(GRT-0273). The detailed route still wrote those trunks at double width
-(``NONDEFAULTRULE clock_trunk`` in the DEF), and closed in 26 rounds with no
-marker; 38.6% of its wire lies off the design's tracks, and 537 um of the
-trunks' 40.1 mm is written at the default width where it reaches pins. Hold
-repair on the global routes added 509 buffers. The top holds 8,392 cells of
-its own (142,400 um2), 1,376 diodes beside the partitions' pins and 86,225
+The global route took 8,832 nets over 2.27 m of wire. Its first pass left 47
+gcell edges one track over, at up to 164% of what detailed routing can fill,
+over ``u_part2``'s west edge and in the channel west of it, beside the
+exchange pins; to fit there it gave up the doubled room of 11 clock trunks
+(GRT-0273). The detailed route still wrote every trunk at double width
+(``NONDEFAULTRULE clock_trunk`` in the DEF, 39.5 mm of wire, 367 um at the
+default width where it reaches pins) and closed in 30 rounds with no marker;
+38.5% of its wire lies off the design's tracks. Hold repair on the global
+routes added 316 buffers. The trees were evened out on the global routes
+(0.555 to 0.160 ns), but no round on the detailed routes was kept for
+``clk`` (``irc_top_clock.rst``). The top holds 8,323 cells of its own
+(139,700 um2), 1,385 diodes (1,384 beside the partitions' pins) and 86,527
 fill cells, no decap among them.
 
-Faults of the first routes and of the first sign-off run were mended in the
-floorplan and placement. The notch is an obstruction to the router, and the
-252 output pins on its edges touched it and read as shorts; they now stand
-one spacing inside the die. The trees of the held test ports had no
-repeaters, and ten pins on nets of ``scan_en`` and ``test_mode`` broke the
-slew limit (2.53 ns at the slow corner, limit 1 ns); the trees now have a
-repeater every 400 um and are kept as built. In shift mode ``rst_n`` reached
-the core reset synchroniser and the partitions' reset pins over 3 mm of
-unbuffered wire and missed recovery and setup by up to 4.59 ns; it now runs
-from its port along the north strip and the channel to the spine with a
-repeater every 400 um, and meets both with 3.8 ns to spare. A shift-mode hold
-miss of 16 ps from ``scan_in[64]`` to the first flop of its chain is covered
-by a delay cell at each chain's head.
+Faults of the first routes and of the first sign-off runs were mended in the
+floorplan and placement:
+
+- The notch is an obstruction to the router, and the 252 output pins on its
+  edges touched it and read as shorts; they now stand one spacing inside the
+  die.
+- The trees of the held test ports had no repeaters, and ten pins on nets of
+  ``scan_en`` and ``test_mode`` broke the slew limit (2.53 ns at the slow
+  corner, limit 1 ns); the trees now have a repeater every 400 um and are
+  kept as built. A load alone in its area, the reset gate's select on the
+  spine 2.8 mm from its buffer (1.92 ns), now gets repeaters of its own too.
+- In shift mode ``rst_n`` reached the core reset synchronizer and the
+  partitions' reset pins over 3 mm of unbuffered wire and missed recovery and
+  setup by up to 4.59 ns; it now runs from its port along the north strip and
+  the channel to the spine with a repeater every 400 um.
+- The third whole sign-off run counted each partition with its own run's
+  34.4 mW and found a static drop of 2.82% on VDD and 2.60% on VSS against
+  1.0%. Three of the four north taps stood over partitions, where the top has
+  no TopMetal1: the current went along the north strip to a channel and down
+  one 2.2 um TopMetal1 strap, 20 mA in it, and the die sat 25 mV down on
+  average. The taps now stand at the north ends of the control column and
+  the two channels and on the east edge at the middles of ``u_part2``, of the
+  channel above ``u_part3`` and of ``u_part3``; TopMetal1 is 4 um every 16 um
+  (2.2 every 30), TopMetal2 5.5 um every 16 (4). The same solver on the
+  grid alone went from 30.2 to 7.8 mV, and on the routed top, with the cells'
+  powers of the sign-off run, to 10.4 mV (0.87%) on VDD and 9.9 mV on VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid (partitions' 137 mW only)
+     - VDD drop
+     - VSS drop
+   * - 2.2 um TopMetal1 every 30, 4 um TopMetal2, taps by load
+     - 30.2 mV
+     - 26.5 mV
+   * - the same with 6 um TopMetal1 every 30
+     - 18.3 mV
+     - 16.0 mV
+   * - north taps at the column, channels and east strip, 2.2 um
+       TopMetal1, 4 um TopMetal2
+     - 20.2 mV
+     - 19.2 mV
+   * - final taps, 4 um TopMetal1 every 16, 5.5 um TopMetal2
+     - 7.8 mV
+     - 6.8 mV
+
+- In shift mode the scan inputs met hold with nothing to spare: 16 ps short
+  from ``scan_in[64]`` to the first flop of its chain, 4 ps from
+  ``scan_in[0]`` to ``u_part0``, whose clock pin is earlier than the top's
+  registers. Each chain's head and each of the 64 partition scan inputs now
+  has a delay cell. The stages time the functional mode alone, where the
+  scan ports are untimed; shift and memory-test modes are judged by the
+  sign-off run.
 
 A copy of the kit's antenna deck that does not count a diode joined only on
 a higher metal, run on the top's GDS, is recorded below with the sign-off

@@ -21,34 +21,34 @@ against the on-track tracks of its signal layers.
      - Final, nets / tracks
    * - notch strip, south
      - 228 / 196
-     - 208 / 286
+     - 216 / 286
    * - notch strip, west
      - 221 / 176
-     - 154 / 266
+     - 144 / 266
    * - channel ``u_part0``, ``u_part1``
      - 167 / 176
-     - 169 / 176
+     - 170 / 176
    * - channel ``u_part1``, ``u_part2``
      - 176 / 176
-     - 180 / 176
+     - 175 / 176
    * - channel ``u_part2``, ``u_part3``
      - 179 / 178
-     - 87 / 178
+     - 90 / 178
    * - north strip
      - 124 / 196
-     - 120 / 196
+     - 115 / 196
    * - east strip
      - 86 / 177
-     - 118 / 177
+     - 108 / 177
    * - strip under ``u_part3``
      - not counted
-     - 106 / 196
+     - 108 / 196
    * - gcell edges over capacity (of them over partitions)
      - 1,973 (1,756)
-     - 0
+     - 7 (6)
    * - wires over their tracks
      - 2,187
-     - 0
+     - 8
 
 Widening alone did not close the route. With 60 um strips the west strip
 carried 273 nets on 266 tracks and the channel between ``u_part1`` and
@@ -87,26 +87,39 @@ The channels between the partitions stay the tightest places. Between the
 receiver's ``xw_`` pins, 142 to 180 um above the partition's south edge, and
 the sender's ``xe_`` pins, 128 um higher, every exchange bit runs along the
 channel beside the some 100 bus wires that climb from the notch strip to the
-receiver's west pins, and the global route reads the stretch at 141% of what
-detailed routing can fill. The count above the tracks (180 on 176 in the
-channel west of ``u_part2``) was taken by the global router with no edge over capacity, partly off the
-design's tracks on the upper layers, and the detailed route closed them with
-no marker. The channels keep their 40 um. The partition's pin plan, not the
+receiver's west pins, and the global route reads the stretch at 144% of what
+detailed routing can fill. Before the grid was strengthened the count above
+the tracks (180 on 176 in the channel west of ``u_part2``) was taken by the
+global router with no edge over capacity, partly off the design's tracks on
+the upper layers, and the detailed route closed it with no marker. The channels keep their 40 um. The partition's pin plan, not the
 top, sets this load: ``xw_`` and ``xe_`` at one height would take 46 wires off
 each channel.
 
+The supply grid was strengthened afterwards to meet the drop limit
+(``irc_top_route.rst``): TopMetal1 straps of 4 um every 16 um where they
+were 2.2 um every 30 um, two or three of each net in a channel. That took
+channel tracks: the global route of the placement now reads 7 gcell edges
+over capacity with 8 wires over their tracks, at the exchange pins in and
+beside the channel west of ``u_part2`` (6 of the edges lie on gcells that
+straddle ``u_part1``'s east edge), at most 31 wires on 29 tracks, and the detailed route closes them with no
+marker. The net counts across the strips stayed within a few nets of the run
+before.
+
 Excerpt of the final placement stage (``place_timing.txt``)::
 
-  global route, crowded gcell edges        0
-    tightest area                          (3844.8, 1756.8) (3873.6, 1785.6) um: 141% of what detailed routing can fill; 0.3% of the die is above 100%.
-    across the notch strip, south           208 nets,  286 tracks
-    across the north strip                  120 nets,  196 tracks
-    across the channel u_part2, u_part3      87 nets,  178 tracks
-    across the channel u_part0, u_part1     169 nets,  176 tracks
-    across the channel u_part1, u_part2     180 nets,  176 tracks
-    across the east strip                   118 nets,  177 tracks
-    across the notch strip, west            154 nets,  266 tracks
-    across the strip under u_part3          106 nets,  196 tracks
+  global route, crowded gcell edges        7
+    of them over the partitions            6
+    wires over their tracks                8
+    most crowded                           31 wires on 29 tracks at (3866.4, 1720.8) um
+    tightest area                          (3830.4, 1728.0) (3859.2, 1756.8) um: 144% of what detailed routing can fill; 0.3% of the die is above 100%.
+    across the notch strip, south           216 nets,  286 tracks
+    across the north strip                  115 nets,  196 tracks
+    across the channel u_part2, u_part3      90 nets,  178 tracks
+    across the channel u_part0, u_part1     170 nets,  176 tracks
+    across the channel u_part1, u_part2     175 nets,  176 tracks
+    across the east strip                   108 nets,  177 tracks
+    across the notch strip, west            144 nets,  266 tracks
+    across the strip under u_part3          108 nets,  196 tracks
 
 Not checked here: the count of tracks ignores the off-track routes that the
 global router allows on the upper layers, and counts no track of a gcell that

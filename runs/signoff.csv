@@ -14,11 +14,18 @@ irc_part,setup_slack_ns,0.523861
 irc_part,synth_cells,35551
 irc_part,timed_endpoints,53724
 irc_part,wire_length_um,2.75956e+06
-irc_top,cell_area_um2,150735
+irc_top,bench_pixels_per_cycle,8
+irc_top,bench_sweep_end_ns,831856
+irc_top,bench_sweep_start_ns,544926
+irc_top,cell_area_um2,147231
 irc_top,core_area_um2,1.71446e+07
 irc_top,die_area_um2,1.72769e+07
-irc_top,hold_slack_ns,0.065934
+irc_top,excepted_endpoints,3032
+irc_top,exceptions,22
+irc_top,hold_slack_ns,0.045184
+irc_top,max_delays_ns,18.695
 irc_top,period_ns,8.695
-irc_top,power_mw,143.879
-irc_top,setup_slack_ns,1.48699
+irc_top,power_mw,144.03
+irc_top,setup_slack_ns,1.41735
 irc_top,synth_cells,2820
+irc_top,timed_endpoints,10794

@@ -14,13 +14,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CELL GRID
 # Metal1 rails under the rows, joined by stacked vias to TopMetal1 straps and
-# on to TopMetal2 straps across the whole die. A 40 um strip holds a full
-# strap of each net on both layers, since the pitch plus the width stays
-# under the strip's width after the halo.
+# on to TopMetal2 straps across the whole die. The partitions take 96% of the
+# current, and it reaches them over the horizontal TopMetal2 straps, which
+# the vertical TopMetal1 straps of the control column, the channels and the
+# strips feed from the taps: over a partition the top has no TopMetal1, and
+# the partition's own straps are 2.2 um every 75.6 um. With 2.2 um TopMetal1
+# every 30 um and 4 um TopMetal2 the drop reached 2.8%; 4 um TopMetal1 every
+# 16 um, two or three straps of each net in a channel, and TopMetal2 5.5 um
+# wide with 2.5 um between the nets bring it under 1%.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 30.0 -offset 4.0
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 16.0 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 16.0 -offset 4.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.5 -pitch 16.0 -offset 2.0 -extend_to_boundary
 
 # A stack of vias from a rail to a TopMetal1 strap is one cut wide and on the
 # tracks. At the strap's width it would close five tracks of each of Metal2 to
@@ -193,62 +198,38 @@ if {[llength $faults]} {
 }
 
 # TAPS
-# Six VDD and six VSS taps on TopMetal2, along the north edge and then down the
-# east edge. The partitions are identical and draw alike, and the top's own
-# cells are a small share and are left out. Each partition counts on the edge
-# that it faces, and u_part2 at the corner half on each. A tap stands at the
-# middle of each sixth of the load along that path, and a sixth that ends
-# between two partitions puts its tap in the channel between them.
+# Six VDD and six VSS taps on TopMetal2, three on the north edge and three on
+# the east edge, each where the grid carries its current on into the die. On
+# the north edge the TopMetal2 straps run along the edge, so a tap stands at
+# the north end of a column of TopMetal1: the middle of the control column and
+# of the two channels between the partitions. On the east edge each tap feeds
+# the straps that run west: at the middle of u_part2, of the channel above
+# u_part3 and of u_part3. A tap on the north edge over a partition fed the die
+# through the 2.2 um TopMetal1 straps of a channel alone.
 set die [$block getDieArea]
 set die_x1 [um [$die xMax]]
 set die_y1 [um [$die yMax]]
-set spans {}
-foreach inst $parts {
+set core [$block getCoreArea]
+foreach index {0 1 2 3} {
+  set inst [$block findInst u_part$index]
+  if {$inst eq "NULL"} {
+    error "no instance u_part$index"
+  }
   set box [$inst getBBox]
-  set lx [um [$box xMin]]
-  set ly [um [$box yMin]]
-  set ux [um [$box xMax]]
-  set uy [um [$box yMax]]
-  set north_gap [expr {$die_y1 - $uy}]
-  set east_gap [expr {$die_x1 - $ux}]
-  # Positions along the north edge from the west, then down the east edge
-  set north [list $lx $ux]
-  set east [list [expr {$die_x1 + $die_y1 - $uy}] [expr {$die_x1 + $die_y1 - $ly}]]
-  set faces_north [expr {$north_gap < [um [$box dy]]}]
-  set faces_east [expr {$east_gap < [um [$box dx]]}]
-  if {$faces_north && $faces_east} {
-    lappend spans [list {*}$north 0.5] [list {*}$east 0.5]
-  } elseif {$faces_north} {
-    lappend spans [list {*}$north 1.0]
-  } elseif {$faces_east} {
-    lappend spans [list {*}$east 1.0]
-  } else {
-    error "[$inst getName] faces neither the north nor the east edge"
-  }
+  set part_box($index) [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
-set spans [lsort -real -index 0 $spans]
-set total 0.0
-foreach span $spans {
-  set total [expr {$total + [lindex $span 2]}]
-}
-
-proc path_point {share} {
-  global spans
-  set sum 0.0
-  set count [llength $spans]
-  for {set index 0} {$index < $count} {incr index} {
-    lassign [lindex $spans $index] from to load
-    set next [expr {$sum + $load}]
-    if {abs($share - $next) < 1e-9 && $index < $count - 1} {
-      return [expr {($to + [lindex $spans [expr {$index + 1}] 0]) / 2}]
-    }
-    if {$share < $next} {
-      return [expr {$from + ($to - $from) * ($share - $sum) / $load}]
-    }
-    set sum $next
-  }
-  error "share $share lies beyond the load"
-}
+lassign $part_box(0) p0_lx p0_ly p0_ux p0_uy
+lassign $part_box(1) p1_lx p1_ly p1_ux p1_uy
+lassign $part_box(2) p2_lx p2_ly p2_ux p2_uy
+lassign $part_box(3) p3_lx p3_ly p3_ux p3_uy
+# Positions along the north edge from the west, then down the east edge
+set positions [list \
+  [expr {([um [$core xMin]] + $p0_lx) / 2}] \
+  [expr {($p0_ux + $p1_lx) / 2}] \
+  [expr {($p1_ux + $p2_lx) / 2}] \
+  [expr {$die_x1 + $die_y1 - ($p2_ly + $p2_uy) / 2}] \
+  [expr {$die_x1 + $die_y1 - ($p3_uy + $p2_ly) / 2}] \
+  [expr {$die_x1 + $die_y1 - ($p3_ly + $p3_uy) / 2}]]
 
 # The TopMetal2 wires of a net as {lx ly ux uy} in microns.
 proc strap_boxes {net} {
@@ -298,8 +279,7 @@ proc tap_on {net position} {
 }
 
 set taps [dict create VDD {} VSS {}]
-for {set index 0} {$index < 6} {incr index} {
-  set position [path_point [expr {$total * ($index + 0.5) / 6}]]
+foreach position $positions {
   foreach net {VDD VSS} {
     dict lappend taps $net [tap_on $net $position]
   }

@@ -382,16 +382,27 @@ proc load_place {iterm} {
 
 # The first area that holds a point, as {box entry}. An area without an entry,
 # the southern notch strip, which carries the spine, is entered at the point
-# of the spine nearest the driver.
+# of the spine nearest the driver. A cell that global placement left over a
+# partition's edge, before legalization, counts in the nearest area.
 proc zone_of {place zones} {
   lassign $place x y
+  set nearest {}
+  set least {}
   foreach zone $zones {
     lassign [lindex $zone 0] lx ly ux uy
     if {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy} {
       return $zone
     }
+    set distance [expr {max($lx - $x, 0, $x - $ux) + max($ly - $y, 0, $y - $uy)}]
+    if {$least eq "" || $distance < $least} {
+      set nearest $zone
+      set least $distance
+    }
   }
-  error "no free area holds the point $place"
+  if {$least > 20.0} {
+    error "no free area holds the point $place"
+  }
+  return $nearest
 }
 
 # A buffer of a tree at a place, driven from a parent net. The tree owns its
