@@ -84,3 +84,65 @@ Runs
      - 0 (KLayout, extra rules)
      - cells 719,087 um2, 59.0%
      - ``irc_part_signoff.rst``
+   * - place-top-2
+     - 1e66e57
+     - top placement with 60 um notch strips
+     - +1.700
+     - 0
+     -
+     - 7 gcell edges one track over
+     -
+     - L 5671 x 3047 um bounding box, 11.66 mm2
+     - ``irc_top_strips.rst``
+   * - top-route-1
+     - 1e66e57
+     - top routed, filled, GDS merged
+     - +1.743 (extracted)
+     - 0
+     - +0.062 (fast)
+     - 0 after detailed route
+     - 0 router markers
+     - 142,400 um2 own cells
+     - ``irc_top_route.rst``
+   * - top-signoff-3
+     - 1e66e57 working tree
+     - top sign-off, whole
+     - +1.487
+     - 0
+     - +0.066
+     -
+     - 0 (KLayout, main rules)
+     - 150,730 um2 own cells
+     - ``irc_top_route.rst``; failed ``ir`` (2.82%) and ``record``
+   * - top-route-2
+     - 251654b
+     - top routed again on the widened grid
+     - +2.118 (extracted)
+     - 0
+     - +0.060 (fast)
+     - 0 after detailed route
+     - 0 router markers
+     - 139,700 um2 own cells
+     - ``irc_top_route.rst``
+   * - top-signoff-4
+     - 251654b
+     - top sign-off, whole
+     - +1.417
+     - 0
+     - +0.045
+     -
+     - 0 (KLayout, main rules)
+     - 147,230 um2 own cells
+     - ``irc_top_route.rst``; ``ir`` passes, failed only on the two pending
+       rows it made stale, and ``record`` before the new figures
+   * - ir-check-2
+     - 251654b
+     - own IR and current check on top-signoff-4's layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``analysis.rst``: top 1.075% / 1.008% against 1.0%, current within
+       limits
