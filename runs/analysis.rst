@@ -307,3 +307,9 @@ on the layout of the next whole sign-off run:
 Current density now passes on every layer, and sign-off's own IR check of the
 top passes. The drop is still 0.075% over its share at the top, so the check
 fails and stays open in ``signoff/pending``.
+
+On the same layout ``make flat-timing`` passes in every mode and corner
+(func and bist: setup +0.523 ns slow, hold +0.046 ns fast; shift: setup
++2.312 ns, hold +0.046 ns), and ``make clock-report`` gives the top's
+``clk`` registers 2.740 to 3.284 ns of insertion delay at the slow corner
+(0.544 ns skew) and the four partition clock pins 1.498 to 1.708 ns.
