@@ -1,7 +1,7 @@
 Top route and sign-off
 ======================
 
-The top was taken from its synthesized netlist (2,822 cells, the partition a
+The top was taken from its synthesized netlist (2,820 cells, the partition a
 black box) to a routed, filled and merged GDS against the views of the routed
 partition, by ``make route-top gds-top``, and then through a whole sign-off
 run, ``make signoff-top``. Place and route ran on four threads.
@@ -117,9 +117,60 @@ floorplan and placement:
   scan ports are untimed; shift and memory-test modes are judged by the
   sign-off run.
 
-A copy of the kit's antenna deck that does not count a diode joined only on
-a higher metal, run on the top's GDS, is recorded below with the sign-off
-run. Not checked: a scan flush through the routed chains, and flat timing
-through the partitions.
+Sign-off
+--------
+
+``make signoff-top`` runs the whole sign-off on ``build/irc_top`` under the
+lock. Five runs decided the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Failed
+   * - 1
+     - first route
+     - electrical (slew 2.53 ns on the test ports' trees), slack (shift:
+       recovery -4.59 ns and setup -4.38 ns from ``rst_n``, hold -0.016 ns at
+       ``scan_in[64]``), rtl (``hresetn`` called synchronous in the design's
+       description, since mended there), mutants; lvs could not judge the
+       partition, whose own run was older than its GDS; the run ended without
+       a verdict 55 min into the DRC, which read the partitions flat (one of
+       its KLayout processes was killed for memory at 19.5 GB)
+   * - 3
+     - ``rst_n`` repeaters, trees with repeaters, delay cells at the scan
+       inputs, trees evened out after routing
+     - ir (2.82% on VDD, 2.60% on VSS), record; mutants open
+   * - 4
+     - the supply grid and taps of the list above
+     - record (the figures not yet written), and the two rows for ir in
+       ``signoff/pending``, which nothing failed under any more; mutants open
+
+Run 2 was queued and withdrawn for a slew fault found by a partial run. In
+run 4 every check of the layout passed: drc with no marker (the partitions
+taken as checked by their own passing run), lvs, routing, antenna, ir at
+0.71% (8.5 mV), slack at +1.417 ns setup (func, slow) and +0.045 ns hold
+(fast), electrical, clocks, levels. The figures of run 4 were recorded into
+``runs/signoff.csv`` by a run with ``--record`` of the same layout.
+
+Run 4's figures (``build/signoff/irc_top/report.json``)::
+
+  setup_slack_ns      1.417     hold_slack_ns      0.045
+  ir_drop_pct         0.707     power_mw         144.03 (137.46 in the partitions)
+  clock_skew_ns       0.545     clock_latency_ns   3.069
+  drc_violations      0         router_violations  0
+  cell_area_um2   147,231       wire_length_um 2,053,435
+
+The one open item is ``mutants:all``, 25 of 30 mutants caught (83%, 85%
+needed), whose five survivors change only what a failing memory cell or a
+reset value would show (``signoff/pending``, ``tb/README.rst``).
+
+The kit's antenna deck, in a copy that does not count a diode joined only on
+a higher metal, found no marker on an earlier GDS of this flow (27.7 min); it
+was not run again on the final one. Not checked: a scan flush through the
+routed chains, and flat timing through the partitions (``runs/analysis.rst``
+has a check of its own). The routed skew of ``clk``, 0.54 ns, is left open
+(``irc_top_clock.rst``).
 
 .. image:: irc_top_route.png

@@ -146,3 +146,25 @@ Runs
      -
      - ``analysis.rst``: top 1.075% / 1.008% against 1.0%, current within
        limits
+   * - top-clock-1
+     - 251654b
+     - top clock trees and repair, on the widened grid
+     - +1.997
+     - 0
+     - +0.040 (fast)
+     -
+     -
+     - ``clk`` 102 ps skew, 2.56 ns insertion (slow); 0.54 ns routed
+     - ``irc_top_clock.rst``
+   * - top-signoff-5
+     - 153da1c
+     - top sign-off, whole, on the same layout as top-signoff-4
+     - +1.417
+     - 0
+     - +0.045
+     -
+     - 0 (KLayout, main rules)
+     - 147,230 um2 own cells
+     - 30 passed, ``ir`` and ``faults`` among them; failed only ``record``
+       for the one figure not yet recorded (wire length, recorded since);
+       ``mutants`` open

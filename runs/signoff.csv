@@ -29,3 +29,4 @@ irc_top,power_mw,144.03
 irc_top,setup_slack_ns,1.41735
 irc_top,synth_cells,2820
 irc_top,timed_endpoints,10794
+irc_top,wire_length_um,2.05343e+06

@@ -2,8 +2,9 @@
 include = ["signoff/irc_top.limits.toml", "signoff/irc_top.sources.toml"]
 design = "designs/irc_top.json"
 
-# The decks read the four partitions flat inside the top's 11.7 mm2, and the
-# tools' time-outs are stretched for it.
+# Without a passing run of the partition on its GDS the decks read the four
+# partitions flat inside the top's 11.7 mm2; the tools' time-outs are
+# stretched for it.
 patience = 4
 
 [files]
