@@ -121,7 +121,7 @@ Sign-off
 --------
 
 ``make signoff-top`` runs the whole sign-off on ``build/irc_top`` under the
-lock. Five runs decided the layout:
+lock. These runs decided the layout:
 
 .. list-table::
    :header-rows: 1
@@ -146,15 +146,25 @@ lock. Five runs decided the layout:
      - the supply grid and taps of the list above
      - record (the figures not yet written), and the two rows for ir in
        ``signoff/pending``, which nothing failed under any more; mutants open
+   * - 5 (``build/signoff_runs/top_whole3``)
+     - the same
+     - record, for the wire length, which no run with ``--record`` had
+       written yet; mutants open
+   * - 6
+     - the same
+     - nothing; mutants open. Verdict OPEN: 31 checks passed, 40 min 21 s
 
 Run 2 was queued and withdrawn for a slew fault found by a partial run. In
 run 4 every check of the layout passed: drc with no marker (the partitions
 taken as checked by their own passing run), lvs, routing, antenna, ir at
 0.71% (8.5 mV), slack at +1.417 ns setup (func, slow) and +0.045 ns hold
 (fast), electrical, clocks, levels. The figures of run 4 were recorded into
-``runs/signoff.csv`` by a run with ``--record`` of the same layout.
+``runs/signoff.csv`` by runs with ``--record`` of the same layout, and run 6
+of ``make signoff-top`` passed every check but the open one::
 
-Run 4's figures (``build/signoff/irc_top/report.json``)::
+  SIGNOFF OPEN irc_top (not signed off): 31 passed; open: mutants; not applicable: frozen, rebuilt
+
+Run 6's figures (``build/signoff/irc_top/report.json``)::
 
   setup_slack_ns      1.417     hold_slack_ns      0.045
   ir_drop_pct         0.707     power_mw         144.03 (137.46 in the partitions)

@@ -168,3 +168,13 @@ Runs
      - 30 passed, ``ir`` and ``faults`` among them; failed only ``record``
        for the one figure not yet recorded (wire length, recorded since);
        ``mutants`` open
+   * - top-signoff-6
+     - 85744d3
+     - top sign-off, whole, ``make signoff-top``, on the same layout
+     - +1.417
+     - 0
+     - +0.045
+     -
+     - 0 (KLayout, main rules)
+     - 147,230 um2 own cells
+     - OPEN: 31 passed, ``record`` among them; ``mutants`` open
