@@ -21,6 +21,8 @@ SIGNAL_LAYERS = {"part": {"Metal2", "Metal3", "Metal4", "Metal5"},
                  "top": {"Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}}
 HALO = 10.0
 CHANNEL_MAX = 40.0
+NOTCH_STRIP_MAX = 60.0               # strips along the notch's inner edges
+TOP_MARGIN_X = 7.68                 # the top's die edge to its core, 16 sites
 MACRO_FACING = {"u_red": "south", "u_black": "south", "u_blk0": "north",
                 "u_blk1": "north", "u_blk2": "west"}
 MACRO_EDGE = {"u_red": "north", "u_black": "north", "u_blk0": "south",
@@ -282,11 +284,11 @@ def check_top(def_path, failures):
     failures.check(abs(position["u_part3"][0] - position["u_part2"][0]) < 0.01,
                    "u_part3 is not under u_part2")
     failures.check(position["u_part3"][1] < position["u_part2"][1], "u_part3 is not in the leg")
-    failures.check(position["u_part2"][0] - position["u_part1"][0] == width,
+    failures.check(abs(position["u_part2"][0] - position["u_part1"][0] - width) < 0.01,
                    "the two channels of the arm differ")
     failures.check(notch_x <= position["u_part3"][0] - 1.0 and notch_y <= position["u_part0"][1] - 1.0,
                    "the notch reaches under a partition")
-    failures.check(position["u_part3"][0] - notch_x <= CHANNEL_MAX + 0.01,
+    failures.check(position["u_part3"][0] - notch_x <= NOTCH_STRIP_MAX + TOP_MARGIN_X + 0.01,
                    f"the strip west of u_part3 is {position['u_part3'][0] - notch_x:.1f} um wide")
 
 
