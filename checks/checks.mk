@@ -89,7 +89,25 @@ scan-check: $(SIM_TOP_NETLIST) $(SIM_PART_NETLIST) $(SCAN_PART_REPORT) $(SCAN_TO
 
 # MEMORY TEST
 # The top's netlist with the partitions at the real clock periods, started and
-# read through the TAP.
+# read through the TAP. One run is fault-free and three each hold one stuck
+# cell, read through a single-port SRAM and through port A and port B of a
+# two-port SRAM, in three partitions. A stuck-cell run passes only with done
+# and the fail flag that its EXPECT variable names, and no other.
+MARCH_STUCK_1P ?= +stuck=2 +stuck_port=A +stuck_word=300 +stuck_bit=45 +stuck_value=1
+MARCH_EXPECT_1P ?= 2
+MARCH_STUCK_2P_A ?= +stuck=13 +stuck_port=A +stuck_word=77 +stuck_bit=12 +stuck_value=0
+MARCH_EXPECT_2P_A ?= 13
+MARCH_STUCK_2P_B ?= +stuck=19 +stuck_port=B +stuck_word=511 +stuck_bit=31 +stuck_value=1
+MARCH_EXPECT_2P_B ?= 19
+
+# $(call march_run,NAME,ARGUMENTS)
+march_run = $(call sim_run,$(1),$(SIM_CHECKS)/march,$(SIM_TOP_NETLIST) $(SIM_PART_NETLIST) $(SIM_MODELS) \
+  checks/march_tb.sv,march_tb,+label=$(1) $(2) $(MARCH_CHECK_ARGS))
+MARCH_RUNS := netlist stuck_1p stuck_2p_a stuck_2p_b
+
 march-check: $(SIM_TOP_NETLIST) $(SIM_PART_NETLIST)
-	@$(call sim_run,netlist,$(SIM_CHECKS)/march,$(SIM_TOP_NETLIST) $(SIM_PART_NETLIST) $(SIM_MODELS) checks/march_tb.sv,march_tb,$(MARCH_CHECK_ARGS))
-	@$(call verdict,$(SIM_CHECKS)/march_check.txt,march check: 20 SRAMs through the TAP on the netlist of irc_top,$(SIM_CHECKS)/march/netlist.txt)
+	@$(call march_run,netlist,)
+	@$(call march_run,stuck_1p,$(MARCH_STUCK_1P) +expect_flag=$(MARCH_EXPECT_1P))
+	@$(call march_run,stuck_2p_a,$(MARCH_STUCK_2P_A) +expect_flag=$(MARCH_EXPECT_2P_A))
+	@$(call march_run,stuck_2p_b,$(MARCH_STUCK_2P_B) +expect_flag=$(MARCH_EXPECT_2P_B))
+	@$(call verdict,$(SIM_CHECKS)/march_check.txt,march check: fault-free and three stuck-cell runs through the TAP on the netlist of irc_top,$(foreach name,$(MARCH_RUNS),$(SIM_CHECKS)/march/$(name).txt))

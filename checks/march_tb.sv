@@ -5,7 +5,7 @@ module march_tb;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0]  IR_CAPTURE = 4'b0101;
   localparam logic [31:0] IDCODE_VALUE = 32'h1001C001;
-  localparam logic [22:0] STATUS_PASS = 23'h000002;   // done, no fail flag
+  localparam logic [22:0] STATUS_DONE = 23'h000002;   // done, no fail flag
   localparam longint      CYCLE_LIMIT = 120000;      // clk cycles from the start to done
   localparam longint      CYCLE_LEAST = 4 * 20480;   // four partitions of March C-, two backgrounds, two ports
 
@@ -112,6 +112,119 @@ module march_tb;
   `MARCH_FAULT(19, dut.u_part3.\u_black.u_macro )
 `endif
 
+  // STUCK CELL
+  // +stuck=N makes bit +stuck_bit=B of word +stuck_word=W of SRAM N read as
+  // +stuck_value=V through port +stuck_port=A or B. Writes to the cell are lost
+  // as seen through that port, and every other bit and word reads what was
+  // written. The other port of a two-port SRAM reads the cell intact, so that
+  // each port's compare is proven on its own.
+  int     stuck_sram = -1;
+  string  stuck_port = "A";
+  int     stuck_word = 0;
+  int     stuck_bit = 0;
+  logic   stuck_value = 1'b0;
+  longint stuck_reads = 0;               // reads of the word through the port
+  longint stuck_flips = 0;               // those where the stored bit differs
+
+  initial begin
+    if (!$value$plusargs("stuck=%d", stuck_sram)) stuck_sram = -1;
+    void'($value$plusargs("stuck_port=%s", stuck_port));
+    void'($value$plusargs("stuck_word=%d", stuck_word));
+    void'($value$plusargs("stuck_bit=%d", stuck_bit));
+    void'($value$plusargs("stuck_value=%b", stuck_value));
+    if (stuck_sram >= 20) $fatal(1, "no SRAM %0d", stuck_sram);
+    if (stuck_sram >= 0) begin
+      if (stuck_port != "A" && (stuck_port != "B" || stuck_sram % 5 < 3))
+        $fatal(1, "SRAM %0d has no port %s", stuck_sram, stuck_port);
+      if (stuck_word < 0 || stuck_word >= 512) $fatal(1, "no word %0d", stuck_word);
+      if (stuck_bit < 0 || stuck_bit >= (stuck_sram % 5 < 3 ? 64 : 32)) $fatal(1, "no bit %0d", stuck_bit);
+    end
+
+    // Both would force A_DOUT of one macro
+    #1;
+    if (stuck_sram >= 0 && stuck_sram == fault_sram && stuck_port == "A")
+      $fatal(1, "port A of SRAM %0d holds a planted fault and a stuck cell", stuck_sram);
+  end
+
+// The stuck bit replaces the model's read data from the falling edge after a
+// read of the word to the falling edge after the next read, which covers the
+// capture on the rising edge between. The pins are sampled on the falling
+// edge, half a cycle clear of the flops that drive them.
+`define MARCH_STUCK(INDEX, PORT, WIDTH, MACRO, READ_DATA) \
+  if (1) begin : g_stuck_``INDEX``_``PORT \
+    logic [WIDTH-1:0] mask = '0; \
+    logic             armed = 1'b0; \
+    logic [8:0]       address = '0; \
+    initial begin \
+      #1; \
+      if (stuck_sram == INDEX && stuck_port == `"PORT`") begin \
+        force MACRO.PORT``_DOUT = (READ_DATA & ~mask) | ({WIDTH{stuck_value}} & mask); \
+        $display("stuck cell: %s port %s word %0d bit %0d at %b", `"MACRO`", `"PORT`", stuck_word, stuck_bit, \
+                 stuck_value); \
+        forever begin \
+          @(negedge clk); \
+          if (armed) begin \
+            mask = '0; \
+            if (address === stuck_word[8:0]) begin \
+              mask[stuck_bit] = 1'b1; \
+              stuck_reads++; \
+              if (READ_DATA[stuck_bit] !== stuck_value) stuck_flips++; \
+            end \
+          end \
+          armed = MACRO.PORT``_MEN === 1'b1 && MACRO.PORT``_REN === 1'b1; \
+          address = MACRO.PORT``_ADDR; \
+        end \
+      end \
+    end \
+  end
+
+`define MARCH_STUCK_1P(INDEX, MACRO) \
+  `MARCH_STUCK(INDEX, A, 64, MACRO, MACRO.i_SRAM_1P_behavioral_bm_bist.dr_r)
+
+`define MARCH_STUCK_2P(INDEX, MACRO) \
+  `MARCH_STUCK(INDEX, A, 32, MACRO, MACRO.i_SRAM_2P_behavioral_bm_bist.dr_a_r) \
+  `MARCH_STUCK(INDEX, B, 32, MACRO, MACRO.i_SRAM_2P_behavioral_bm_bist.dr_b_r)
+
+`ifdef MARCH_RTL
+  initial begin
+    #1;
+    if (stuck_sram >= 0) $fatal(1, "stuck cells are planted in the netlist only");
+  end
+`else
+  `MARCH_STUCK_1P(0, dut.u_part0.\u_blk0.u_macro )
+  `MARCH_STUCK_1P(1, dut.u_part0.\u_blk1.u_macro )
+  `MARCH_STUCK_1P(2, dut.u_part0.\u_blk2.u_macro )
+  `MARCH_STUCK_2P(3, dut.u_part0.\u_red.u_macro )
+  `MARCH_STUCK_2P(4, dut.u_part0.\u_black.u_macro )
+  `MARCH_STUCK_1P(5, dut.u_part1.\u_blk0.u_macro )
+  `MARCH_STUCK_1P(6, dut.u_part1.\u_blk1.u_macro )
+  `MARCH_STUCK_1P(7, dut.u_part1.\u_blk2.u_macro )
+  `MARCH_STUCK_2P(8, dut.u_part1.\u_red.u_macro )
+  `MARCH_STUCK_2P(9, dut.u_part1.\u_black.u_macro )
+  `MARCH_STUCK_1P(10, dut.u_part2.\u_blk0.u_macro )
+  `MARCH_STUCK_1P(11, dut.u_part2.\u_blk1.u_macro )
+  `MARCH_STUCK_1P(12, dut.u_part2.\u_blk2.u_macro )
+  `MARCH_STUCK_2P(13, dut.u_part2.\u_red.u_macro )
+  `MARCH_STUCK_2P(14, dut.u_part2.\u_black.u_macro )
+  `MARCH_STUCK_1P(15, dut.u_part3.\u_blk0.u_macro )
+  `MARCH_STUCK_1P(16, dut.u_part3.\u_blk1.u_macro )
+  `MARCH_STUCK_1P(17, dut.u_part3.\u_blk2.u_macro )
+  `MARCH_STUCK_2P(18, dut.u_part3.\u_red.u_macro )
+  `MARCH_STUCK_2P(19, dut.u_part3.\u_black.u_macro )
+`endif
+
+  // EXPECTED STATUS
+  // +expect_flag=N: the run passes only with done and the fail flag of SRAM N
+  // alone. Without it no flag may be set.
+  int          expect_flag = -1;
+  logic [22:0] status_expected = STATUS_DONE;
+
+  initial begin
+    if (!$value$plusargs("expect_flag=%d", expect_flag)) expect_flag = -1;
+    if (expect_flag >= 20) $fatal(1, "no fail flag %0d", expect_flag);
+    if (expect_flag >= 0) status_expected = STATUS_DONE | 23'h000004 | (23'h000008 << expect_flag);
+  end
+
   // TAP MASTER
   // TMS and TDI change 2 ns after the falling edge, TDO is taken on the rising edge.
   task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
@@ -147,6 +260,7 @@ module march_tb;
 
   // REPORT
   string report_path = "march_check.txt";
+  string label = "netlist";
   string faults[$];
 
   task automatic fault(input string text);
@@ -158,7 +272,7 @@ module march_tb;
     int file;
     file = $fopen(report_path, "w");
     if (file == 0) $fatal(1, "cannot write %s", report_path);
-    $fdisplay(file, "%s march test of 20 SRAMs through the TAP", faults.size() == 0 ? "PASS" : "FAIL");
+    $fdisplay(file, "%s %s: march test of 20 SRAMs through the TAP", faults.size() == 0 ? "PASS" : "FAIL", label);
     $fdisplay(file, "clk cycles from start to done  %0d", cycles);
     $fdisplay(file, "BIST_STATUS                    0x%06x (busy %b, done %b, any fail %b)",
               status, status[0], status[1], status[2]);
@@ -169,8 +283,13 @@ module march_tb;
                   sram % 5 == 3 ? "u_red" : "u_black");
       end
     end
+    $fdisplay(file, "expected BIST_STATUS           0x%06x", status_expected);
     if (fault_sram >= 0) $fdisplay(file, "planted fault                  SRAM flag %0d, A_DOUT[%0d] stuck at %b",
                                    fault_sram, fault_bit, fault_value);
+    if (stuck_sram >= 0) $fdisplay(file, "stuck cell                     SRAM flag %0d port %s, word %0d bit %0d at %b",
+                                   stuck_sram, stuck_port, stuck_word, stuck_bit, stuck_value);
+    if (stuck_sram >= 0) $fdisplay(file, "reads of the stuck word        %0d, %0d of them against the stored bit",
+                                   stuck_reads, stuck_flips);
     foreach (faults[i]) $fdisplay(file, "fault                          %s", faults[i]);
     $fclose(file);
     if (faults.size() == 0) $display("MARCH CHECK PASS");
@@ -185,6 +304,7 @@ module march_tb;
 
   initial begin
     void'($value$plusargs("report=%s", report_path));
+    void'($value$plusargs("label=%s", label));
 
     // Resets with the clocks running, each released apart from the others
     repeat (10) @(posedge clk);
@@ -215,7 +335,8 @@ module march_tb;
     if (status[1] !== 1'b1) fault($sformatf("no done within %0d clk cycles", CYCLE_LIMIT));
     if (cycle - started < CYCLE_LEAST) fault($sformatf("done after %0d clk cycles, fewer than the %0d operations",
                                                        cycle - started, CYCLE_LEAST));
-    if (status[22:0] !== STATUS_PASS) fault($sformatf("BIST_STATUS 0x%06x, expected 0x%06x", status[22:0], STATUS_PASS));
+    if (status[22:0] !== status_expected) fault($sformatf("BIST_STATUS 0x%06x, expected 0x%06x", status[22:0],
+                                                          status_expected));
 
     // The status holds while done is set
     tap_scan(1'b0, 23, 32'h0, captured);

@@ -193,3 +193,142 @@ passed.
    PASS reset check: RTL and netlist of irc_top
    PASS scan check: 16 chains of irc_part and 69 of irc_top
    PASS march check: 20 SRAMs through the TAP on the netlist of irc_top
+
+Stuck cells in the memory test
+------------------------------
+
+``make march-check`` now runs the memory test four times on the same
+netlists, once fault-free and once with each of three stuck cells, and passes
+only when all four reports pass. A stuck-cell run passes only with done and
+the fail flag of its own SRAM alone. A wrong flag, an extra flag, no flag or
+a run that ends without its report fails the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - SRAM (flag)
+     - Port
+     - Cell
+     - BIST_STATUS
+     - Run time
+   * - ``netlist``
+     - none
+     -
+     -
+     - 0x000002
+     - 11.0 s
+   * - ``stuck_1p``
+     - ``u_blk2`` of ``u_part0`` (2), 512x64
+     - A
+     - word 300, bit 45, stuck at 1
+     - 0x000026
+     - 10.7 s
+   * - ``stuck_2p_a``
+     - ``u_red`` of ``u_part2`` (13), 512x32
+     - A
+     - word 77, bit 12, stuck at 0
+     - 0x010006
+     - 12.4 s
+   * - ``stuck_2p_b``
+     - ``u_black`` of ``u_part3`` (19), 512x32
+     - B
+     - word 511, bit 31, stuck at 1
+     - 0x400006
+     - 13.6 s
+
+Each run simulates 82,325 ``clk`` cycles from the start to done, about
+719 us in all with the resets and the TAP scans. The run times are wall
+times of one run of the check on two threads, compilation included. They
+vary from 9 to 14 s with the load of the machine, and the whole target took
+48 s with the netlists already written.
+
+``checks/march_tb.sv`` plants the cell at the macro's pins in the netlist.
+``+stuck=N`` with ``+stuck_port``, ``+stuck_word``, ``+stuck_bit`` and
+``+stuck_value`` forces the data-out bus of that port to the kit model's read
+data with the one bit replaced, from the falling ``clk`` edge after a read of
+the word to the falling edge after the next read of that port. The read
+capture on the rising edge between thus takes the stuck value, writes to the
+cell are lost as far as that port can see, and every other word and bit
+reads what was written. ``+expect_flag=N`` gives the flag that the run must
+end with. The Makefile variables ``MARCH_STUCK_1P``, ``MARCH_STUCK_2P_A`` and
+``MARCH_STUCK_2P_B`` hold the cells and ``MARCH_EXPECT_1P``,
+``MARCH_EXPECT_2P_A`` and ``MARCH_EXPECT_2P_B`` the flags. Each report also
+counts the reads of the stuck word through its port and those in which the
+stored bit differed from the stuck value::
+
+   PASS march check: fault-free and three stuck-cell runs through the TAP on the netlist of irc_top
+   ...
+   PASS stuck_2p_b: march test of 20 SRAMs through the TAP
+   clk cycles from start to done  82325
+   BIST_STATUS                    0x400006 (busy 0, done 1, any fail 1)
+   fail flag                      SRAM 4 of u_part3 (u_black)
+   expected BIST_STATUS           0x400006
+   stuck cell                     SRAM flag 19 port B, word 511 bit 31 at 1
+   reads of the stuck word        10, 6 of them against the stored bit
+
+Every run read its stuck word ten times through its port, five times in each
+background. The stored bit differed from the stuck value five or six times,
+as the checkerboard background inverts the bit for some words and bits and
+not for others. The first line of each report now names its run, as in
+``PASS netlist: march test of 20 SRAMs through the TAP``, where the excerpts
+in the memory test section above have no name.
+
+The netlists were written from copies of ``build/irc_part/final.def``
+(16:06), ``build/irc_top/final.def`` (18:10) and the abstract
+``build/irc_part/views/irc_part.lef`` (16:27) of 2026-12-21, named by
+``SIM_PART_DEF``, ``SIM_TOP_DEF`` and ``SIM_PART_ABSTRACT``. The partition's
+netlist holds 133,334 instances and the top's 96,239.
+
+Runs on bad inputs
+~~~~~~~~~~~~~~~~~~
+
+The check was run once with a stuck-cell run told to expect the wrong SRAM,
+``make march-check MARCH_EXPECT_2P_B=18``, and failed on that run alone::
+
+   FAIL march check: fault-free and three stuck-cell runs through the TAP on the netlist of irc_top: 1 of 4 runs failed
+   ...
+   FAIL stuck_2p_b: march test of 20 SRAMs through the TAP
+   BIST_STATUS                    0x400006 (busy 0, done 1, any fail 1)
+   fail flag                      SRAM 4 of u_part3 (u_black)
+   expected BIST_STATUS           0x200006
+   fault                          BIST_STATUS 0x400006, expected 0x200006
+
+Three more bad inputs failed in one run of the check, with ``MARCH_STUCK_1P``
+empty, word 512 in ``MARCH_STUCK_2P_A`` and the cell of ``MARCH_STUCK_2P_B``
+moved to ``u_red`` of ``u_part3`` while the flag of ``u_black`` is still
+expected::
+
+   FAIL march check: fault-free and three stuck-cell runs through the TAP on the netlist of irc_top: 3 of 4 runs failed
+   ...
+   FAIL stuck_1p: march test of 20 SRAMs through the TAP
+   BIST_STATUS                    0x000002 (busy 0, done 1, any fail 0)
+   expected BIST_STATUS           0x000026
+   FAIL .../march/stuck_2p_a.txt: no report
+   FAIL stuck_2p_b: march test of 20 SRAMs through the TAP
+   BIST_STATUS                    0x200006 (busy 0, done 1, any fail 1)
+   fail flag                      SRAM 3 of u_part3 (u_red)
+   expected BIST_STATUS           0x400006
+
+``make march-check MARCH_CHECK_ARGS='+fault=7 +fault_bit=5'`` plants the
+fault of the memory test section above in every run. All four fail, the three stuck-cell runs on the
+extra flag of ``u_blk2`` in ``u_part1``, for instance
+``BIST_STATUS 0x000426, expected 0x000026`` for ``stuck_1p``. A planted fault
+and a stuck cell on port A of the same SRAM stop the run without a report.
+
+Not checked
+~~~~~~~~~~~
+
+- The stuck cell of a two-port SRAM is seen through one port only, and the
+  other port reads the cell intact. This proves each port's compare on its
+  own. A real stuck cell would show through both ports, and its flag would
+  already be set in the port A pass.
+- One cell in one SRAM of each kind is planted. Coupling faults, address
+  decoder faults and faults of the BIST pattern or its multiplexers are not
+  modelled, and no run holds two stuck cells.
+- The runs read the kit model's read registers by their instance and
+  register names. A model that renamed them would stop the compilation, and
+  the check would fail without reports.
+- ``+stuck`` runs on the netlist only, as the RTL branch of the bench, with
+  ``MARCH_RTL`` defined, refuses it. That branch was checked by the simulator
+  without a run.
