@@ -22,8 +22,9 @@ Top ports
    * - ``rst_n``
      - in
      - async
-     - core reset, active low, held low for at least 10 ns (one ``hclk``
-       period), so that the AHB-Lite half sees it
+     - core reset, active low, held low for at least 30 ns (three ``hclk``
+       periods), so that a core-domain access waiting in the AHB-Lite half
+       ends with ERROR before the core leaves reset
    * - ``hclk``, ``hresetn``
      - in
      -
@@ -76,9 +77,10 @@ Stripe streams
 ~~~~~~~~~~~~~~
 
 A stripe input takes a beat in every cycle with ``tvalid`` and ``tready``
-high. ``tready`` is high except while the core is in reset, so the stream
-never stalls. The beat and pixel formats are in the specification. The
-corrected beat leaves ``soutN`` after the fifth rising edge of ``clk`` that
+high. ``tready`` is high except while the core is in reset, from the
+assertion of ``rst_n`` to the third ``clk`` rising edge after its release, so
+the stream never stalls. The beat and pixel formats are in the specification.
+The corrected beat leaves ``soutN`` after the fifth rising edge of ``clk`` that
 follows the edge on which it was taken, with ``tuser`` and ``tlast`` carried
 along. A beat taken while ``tready`` is low is dropped.
 
@@ -101,7 +103,15 @@ used.
 ``ID`` is held in the ``hclk`` domain and answers with no wait state. Every
 other register lives in the core domain and is reached through a request and
 acknowledge handshake. ``ahb_hreadyout`` stays low until the core half
-answers, typically 8 to 12 ``hclk`` cycles.
+answers. At the nominal clocks that takes 5 or 6 wait states for a register
+access and for a configuration write, and 10 for a configuration read. A
+core-domain access that directly follows another can take one wait state
+more, because the handshake of the one before is still returning to zero.
+
+The Reset column gives each register's value after ``rst_n``, which resets
+every register below except ``ID``, a constant. ``hresetn`` and ``trst_n``
+change none of them. Timing of the memory test bits of ``STATUS`` is in the
+specification, section Memory test.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +155,8 @@ answers, typically 8 to 12 ``hclk`` cycles.
      - [2:0] valid flags of ``u_blk0`` to ``u_blk2``, [5:3] accumulated
        flags, [6] solving, [7] overrun, [9:8] accumulate SRAM, [11:10] solve
        SRAM, [13:12] apply SRAM, [14] memory test busy, [15] memory test
-       done, [16] memory test failed
+       done, [16] memory test failed, the OR of the fail flags of the last
+       completed test, kept while a new test runs
    * - 0x018
      - FLAGS
      - W1C
@@ -212,8 +223,10 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - Access to a core-domain register while ``rst_n`` is asserted, or within
-       four ``hclk`` cycles of its release
+   * - Access to a core-domain register while ``rst_n`` is asserted, or whose
+       first data-phase ``hclk`` edge comes no later than the second ``hclk``
+       rising edge after the core leaves reset, at most four ``hclk`` cycles
+       after the release
      - ERROR; no request reaches the core
    * - ``rst_n`` asserted while a core-domain access waits
      - the access ends with ERROR; nothing is replayed after the reset
@@ -234,10 +247,22 @@ Requests that meet
      - overrun: the solve is aborted, only the accumulate and solve roles swap,
        the apply SRAM keeps its gains, ``FLAGS[0]`` is set
    * - Memory test started during traffic
-     - the solve is aborted and every flag cleared; the stripes keep flowing
-       at unity gain, and a frame that overlaps the test is not solved
-   * - ``frame_sync`` during a memory test
-     - the roles rotate, nothing is solved
+     - with ``C1`` the first ``clk`` edge after the ``tck`` edge that leaves
+       Update-DR, the solve is aborted and every flag cleared on ``C1 + 3``.
+       Every beat taken on ``C1 + 4`` or later leaves at unity gain on all
+       stripes, and a frame that overlaps the test is not solved.
+   * - ``frame_sync`` during a memory test, first sampled on an edge from
+       ``C1 + 2`` to the second edge before done rises
+     - the roles rotate and nothing is solved. The frame that follows is not
+       solved either.
+   * - ``frame_sync`` first sampled on ``C1 + 1`` of a memory test start
+     - the solve of the frame before, when it is accumulated, starts and runs
+       during the test. The frame after the next ``frame_sync`` shows
+       undefined gains, unless that ``frame_sync`` ends the solve as an
+       overrun.
+   * - Start while the memory test runs
+     - ignored when its ``C1`` comes on or before the second edge before done
+       rises. A later one starts a new test.
    * - ``FLAGS`` cleared in the cycle that an overrun sets it
      - the flag stays set
 
@@ -245,7 +270,9 @@ Test access port
 ----------------
 
 The instruction register is 4 bits long and captures 0101. Test-Logic-Reset
-selects IDCODE.
+selects IDCODE. ``trst_n`` puts the TAP in Test-Logic-Reset with IDCODE in the
+instruction register and clears the data shift register and a start request
+not yet taken. ``tdo`` is low outside Shift-IR and Shift-DR.
 
 .. list-table::
    :header-rows: 1
@@ -253,27 +280,37 @@ selects IDCODE.
    * - Instruction
      - Code
      - Data register
+     - Captures
    * - IDCODE
      - 0010
-     - 32 bits, 0x1001C001
+     - 32 bits
+     - 0x1001C001
    * - BIST_CTRL
      - 1000
-     - 1 bit; Update-DR with 1 starts the memory test
+     - 1 bit. Update-DR with 1 starts the memory test.
+     - 0
    * - BIST_STATUS
      - 1001
      - 23 bits: [0] busy, [1] done, [2] any fail, [22:3] fail flags, SRAM k
-       of partition p in bit 3 + 5p + k, captured while done is set and zero
-       otherwise
+       of partition p in bit 3 + 5p + k
+     - busy and done as they stood two ``tck`` edges before the capture, the
+       fail bits while done is set and zero otherwise. 0x000000 after
+       ``rst_n`` until a test starts.
    * - BYPASS
      - 1111 and every other code
      - 1 bit
+     - 0
 
 The SRAM order in a partition is ``u_blk0``, ``u_blk1``, ``u_blk2``,
-``u_red``, ``u_black``. A start while the test is busy is ignored. The start
-request is held in the ``tck`` domain until the core domain acknowledges it,
-so ``trst_n`` never repeats a start. A ``trst_n`` within three ``clk`` cycles
-of the Update-DR that raised the request can withdraw it, because the request
-register is reset with the TAP.
+``u_red``, ``u_black``. The start request is held in the ``tck`` domain until
+the core domain acknowledges it, so ``trst_n`` never repeats a start. The
+core's synchronizer takes the request on ``C1``, the first ``clk`` rising edge
+after the ``tck`` edge that leaves Update-DR. A ``trst_n`` asserted before
+``C1`` withdraws it, because the request register is reset with the TAP, and
+one asserted later leaves the test to run. A start whose ``C1`` comes on or
+before the second ``clk`` edge before done rises is acknowledged and ignored.
+The timeline of the test, the sampling of busy and done and their exact
+conditions are in the specification, section Memory test.
 
 Partition ports
 ---------------

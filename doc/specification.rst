@@ -387,15 +387,16 @@ Resets
      - ``clk``
      - Asserted asynchronously, released through ``irc_reset_sync``. Resets
        the partitions, sequencer, memory test controller, edge exchange and
-       the core half of the registers. Flags clear, so unity gain follows.
+       the core half of the registers. Flags clear, so unity gain follows. A
+       memory test that is running stops and its result is lost.
        ``sin*_tready`` is low while it is asserted. A core-domain AHB access
-       during it ends with ERROR and raises no request.
+       during it ends with ERROR, and no request reaches the core.
    * - ``hresetn``
      - ``hclk``
      - Already released on an ``hclk`` edge by the AHB system, so it is used
        directly and timed as a recovery path. Resets the AHB half of the
        registers. A core-domain operation already handed over completes in
-       the core, and its acknowledge is discarded: the AHB half takes no new
+       the core, and its acknowledge is discarded. The AHB half takes no new
        request until the core half has dropped the old one.
    * - ``trst_n``
      - ``tck``
@@ -405,6 +406,118 @@ Resets
 No port accepts a transfer while the logic behind it is in reset: the stripe
 inputs through ``tready``, AHB-Lite through the ERROR response while the core
 is in reset, and the TAP by holding Test-Logic-Reset.
+
+The register values after each reset are listed in ``doc/interface.rst``
+(AHB-Lite registers, Test access port). Every edge named below is exact in
+RTL simulation when the asynchronous edge that starts the count lies at least
+1 ns away from every rising edge of the clock that samples it. Closer, the
+sampling edge may be either of the two around it.
+
+Core reset
+~~~~~~~~~~
+
+Let ``R1`` be the first ``clk`` rising edge after ``rst_n`` rises. The reset
+synchronizer releases the core on ``R2 = R1 + 1``, and the core registers load
+for the first time on ``R3``. The interface asks for a pulse of at least
+30 ns (three ``hclk`` periods). The AHB half ends a waiting core-domain access
+with ERROR on the third ``hclk`` edge after the assertion at the latest, and
+the core samples a new request first on ``R3``. A pulse shorter than three
+``hclk`` periods less two ``clk`` periods (12.61 ns) can therefore let a
+waiting write reach the core after the release. The rest of the 30 ns covers
+the two crossings on that path in the netlist, the core reset into ``hclk``
+and the request into ``clk``, each held within one ``clk`` period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - After ``rst_n`` alone
+   * - ``sinN_tready``
+     - Low from the assertion, at the same instant, through the cycle from
+       ``R2`` to ``R3``. High from ``R3`` on, so the first beat is taken on
+       ``R4``.
+   * - ``soutN_tvalid``, ``soutN_tuser``, ``soutN_tlast``
+     - Low from the assertion until the first beat taken on ``R4`` or later
+       leaves, after ``R9`` at the earliest.
+   * - ``soutN_tdata``
+     - Zero from the assertion through ``R7``. From ``R8`` on it carries the
+       ``sinN_tdata`` sampled five edges before at unity gain, with or without
+       ``tvalid``.
+   * - ``scan_out``
+     - Zero in the RTL. The chains are stitched after placement.
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - Not reset. ``ahb_hrdata`` keeps its value. An access to a core-domain
+       register ends with ERROR while ``rst_n`` is low and while its first
+       data-phase edge ``H1`` (the ``hclk`` edge after the one that sampled
+       its address) comes no later than ``Q2``, the second ``hclk`` rising
+       edge after ``R2``. ``Q2`` lies at most 37.4 ns after the release. ID
+       answers throughout.
+   * - ``tdo``
+     - Not reset.
+
+In the first core cycle after the release, from ``R2`` to ``R3``, every
+``clk``-domain output still holds its reset value. ``rst_n`` does not touch
+ID, the AHB half (its transfer state and ``ahb_hrdata``), the TAP or the SRAM
+contents. A memory test start that the TAP still holds when ``rst_n`` is
+asserted is taken once the core is out of reset, with ``C1 = R3`` in the
+timeline of the memory test. After the release the accumulator ignores beats
+until the first frame command. The first complete frame of the committed size
+after that command is solved during the next frame and its gains show in the
+frame after, so every stripe runs at unity gain until then.
+
+AHB reset
+~~~~~~~~~
+
+Let ``G0`` be the ``hclk`` rising edge on which the AHB system releases
+``hresetn``, so that it rises within the 4.5 ns input delay after ``G0``, and
+``G1`` the next ``hclk`` rising edge, the first on which the AHB half acts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - After ``hresetn`` alone
+   * - ``ahb_hreadyout``
+     - High from the assertion and in the first cycle after the release.
+   * - ``ahb_hresp``
+     - Low from the assertion and in the first cycle after the release.
+   * - ``ahb_hrdata``
+     - Zero from the assertion and in the first cycle after the release.
+   * - All ``clk`` outputs and ``tdo``
+     - Not affected.
+
+An address phase sampled on ``G1`` is accepted. ID answers with no wait
+state. When no core-domain access was pending at the assertion, a core-domain
+access waits until both synchronizers of the AHB half have left their reset
+values on ``G2``, raises its request on ``G3`` and so takes one wait state
+more than usual. It returns its own word, never the acknowledge of an access
+that the reset abandoned. ``hresetn`` does not touch any register behind the
+AHB half (CTRL to LAST_SWEEPS and the CFG words), the core or the TAP.
+
+TAP reset
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - After ``trst_n`` alone
+   * - ``tdo``
+     - Low from the assertion. After the release it stays low until the first
+       falling ``tck`` edge in Shift-IR or Shift-DR.
+   * - All ``clk`` and ``hclk`` outputs
+     - Not affected.
+
+From the assertion the TAP is in Test-Logic-Reset with IDCODE in the
+instruction register. The first ``tck`` rising edge after the release is the
+first on which the TAP moves, and it leaves Test-Logic-Reset when ``tms`` is
+low. The synchronizers that bring busy and done to ``tck`` reset to zero and
+show the core's values again from the third ``tck`` rising edge after the
+release, sooner than any capture of BIST_STATUS can follow the instruction
+scan that selects it. ``trst_n`` does not touch the core, the AHB half, a
+running memory test or its fail flags. It withdraws a start only when it is
+asserted before ``C1`` of that start, since the first synchronizer stage
+takes the request on ``C1``.
 
 Latency
 -------
@@ -460,9 +573,150 @@ solid and a checkerboard background on one partition at a time, its five
 SRAMs together: the three single-port macros and port A of the two-port
 macros, then port B of the two-port macros with port A idle. The two-port
 macro has no handling for two accesses to one word, so its ports are never
-active together. A partition takes 20,480 cycles and the whole test about
-82,000 cycles (0.7 ms). The collars compare locally and return five sticky
-fail flags a partition.
+active together. The collars compare locally and return five sticky fail
+flags a partition.
+
+A partition takes 20,480 cycles, four passes of March C- at 5,120 operations
+a pass, in the order port A solid, port A checkerboard, port B solid and
+port B checkerboard. The partitions follow each other from 0 to 3. The
+controller is busy for 81,925 cycles (0.712 ms), one cycle to clear the fail
+flags, 81,920 operations and four cycles for the last read to reach its flag.
+
+Timeline
+~~~~~~~~
+
+Let ``Tu`` be the ``tck`` rising edge on which the TAP leaves Update-DR with
+BIST_CTRL (1000) in the instruction register and 1 in the BIST_CTRL bit, and
+``C1`` the first ``clk`` rising edge after ``Tu``. The request crosses to
+``clk`` through a two-stage synchronizer whose first stage takes it on ``C1``.
+In RTL simulation every figure below is exact when ``Tu`` lies at least 1 ns
+away from every ``clk`` rising edge. In the netlist the crossing may take up to
+one ``clk`` period (8.695 ns), so the request is taken on ``C1`` or ``C1 + 1``
+and every later edge moves with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` edge
+     - Event
+   * - ``C1``
+     - The first synchronizer stage takes the request.
+   * - ``C1 + 2``
+     - busy rises and done falls.
+   * - ``C1 + 3``
+     - A running solve is aborted, every valid and accumulated flag is
+       cleared and the drops are marked for clearing.
+   * - ``C1 + 4``
+     - Every partition's applier is at unity gain. A beat taken on ``C1 + 4``
+       or later leaves at unity gain on all four stripes. The test takes the
+       SRAMs of partition 0, and its first write lands on ``C1 + 5``.
+   * - ``C1 + 4 + 20,480 p``
+     - The test moves from partition ``p - 1`` to partition ``p``, for ``p``
+       from 1 to 3.
+   * - ``C1 + 81,924``
+     - The test releases the SRAMs of partition 3.
+   * - ``D = C1 + 81,927``
+     - busy falls, done rises and the fail flags are latched.
+
+done stays set until the next start takes effect on its own ``C1 + 2``. A
+start whose ``C1`` comes on or before ``D - 2`` of a running test is
+acknowledged and ignored. A start whose ``C1`` comes on ``D - 1`` or later
+begins a new test, so busy may fall on ``D`` and rise again on ``D + 1``.
+
+Status
+~~~~~~
+
+STATUS bits 14 to 16 are read in the core domain through the register
+handshake, with no synchronizer of their own. Let ``H1`` be the first
+data-phase edge of the read, the ``hclk`` rising edge after the one that
+sampled its address, ``E1`` the first ``clk`` rising edge after ``H1`` and
+``E2 = E1 + 1``. The read returns the register values as they stand after
+``E2``. As for ``Tu``, each rule in this section is exact in RTL simulation
+when the ``hclk`` or ``tck`` edge lies at least 1 ns away from the ``clk``
+edges it is compared with.
+
+- ``STATUS[14]`` reads 1 when ``C1 + 2 <= E2 <= D - 1``.
+- ``STATUS[15]`` reads 1 from ``E2 = D`` until the next start's ``C1 + 2``.
+- ``STATUS[16]`` reads the OR of the fail flags latched on ``D``. It keeps
+  the result of the last completed test while a new test runs, until that
+  test's ``D``, and reads 0 after ``rst_n``.
+- ``STATUS[5:0]`` reads zero from ``E2 = C1 + 3``.
+
+In BIST_STATUS, busy and done pass two-stage synchronizers on ``tck``. A
+Capture-DR on ``tck`` rising edge ``K`` shows them as they stood at ``tck``
+rising edge ``K - 2``, the edge on which the TAP enters Select-DR-Scan before
+that capture. busy reads 1 when that edge comes after ``C1 + 2`` and not after
+``D``, and done when it comes after ``D``. Selecting BIST_STATUS after a start
+takes an instruction scan, so its first capture comes at least eleven ``tck``
+edges after ``Tu`` and shows busy. The fail flags cross without a
+synchronizer. The core changes them only on ``D``, and BIST_STATUS shows them
+only while its synchronized done is set, so a capture that shows done shows
+the final flags.
+
+frame_sync during the test
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``S`` be the first ``clk`` rising edge that samples ``frame_sync`` high,
+exact in RTL simulation when ``frame_sync`` rises at least 1 ns away from every
+``clk`` rising edge. Its frame command, the rotation of the roles, takes effect
+on ``S + 2``. Frame ``n`` is the stretch of pixels that follows the ``n``-th
+``frame_sync``, and ``S(n)`` its edge ``S``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge ``S`` of a ``frame_sync``
+     - Effect
+   * - The last ``S <= C1``
+     - The start lands in the frame that follows or in the blanking after it.
+       That frame is not solved. A solve that runs at the start is aborted on
+       ``C1 + 3``, and every valid flag clears, so no gains solved before the
+       test are shown after ``C1 + 4``.
+   * - ``C1 + 1 <= S <= D - 2``
+     - Inside the test. The roles rotate, nothing is solved, and the frame
+       that follows is not solved either. With ``S = C1 + 1`` the frame
+       command falls in the cycle in which the start pulse is seen, and the
+       start keeps it from starting a solve.
+   * - ``S >= D - 1``
+     - Outside the test. The frame that follows is accumulated and solved as
+       any other.
+
+The window of ``frame_sync`` edges that count as inside the test thus runs
+from ``S = C1 + 1`` to ``S = D - 2``, that is frame commands from ``C1 + 3``
+to ``D``. Let frame ``m`` be the first frame with ``S(m) >= D - 1``. In the
+table, unity gain means that each output beat equals its input beat, and
+unchanged means what the same beats would show without the test. The stripe
+whose partition is under test and the three others show the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beats
+     - Every stripe
+   * - Lines of the frame in which the start lands that end before
+       ``C1 + 4``, and the beats of the line that holds ``C1 + 4`` taken
+       before it
+     - unchanged, with the gains of the apply SRAM
+   * - The beats of that line taken on ``C1 + 4`` or later, and every later
+       line of that frame
+     - unity gain
+   * - Every line of the frames that follow, up to the end of frame ``m + 1``
+     - unity gain
+   * - Frame ``m + 2``
+     - the gains solved from frame ``m``, as without the test, when frame
+       ``m`` is complete, solving is enabled and the solve ends before the
+       frame command of frame ``m + 2``
+
+So a frame ``n`` with ``S(n) = D - 2`` is not solved and frame ``n + 2`` runs
+at unity gain. With ``S(n) = D - 1``, frame ``n`` is solved during frame
+``n + 1`` and frame ``n + 2`` shows its gains.
+
+A line whose beats are compared as a whole with the model may stay unchecked
+in one case, the line that holds the beat taken on ``C1 + 4``. Its beats before
+that edge carry the gains and the rest are at unity, and the split moves with
+the phase between ``Tu`` and ``clk``. A bench that places ``Tu`` at least 1 ns
+before a ``clk`` edge knows ``C1`` and can check that line beat by beat. When
+``C1 + 4`` falls between lines, no line is split.
 
 Floorplan
 ---------
@@ -499,8 +753,13 @@ onto its Metal4 supply stripes.
 Power
 -----
 
-The IR-drop limit of 2% per rail at 1.25 times peak is 1.6% at peak, shared as
-0.6% inside a partition and 1.0% in the top. Current density is held to 60% of
+The IR-drop limit is a static drop of 2% per rail at 1.25 times peak power,
+summed over both levels from the TopMetal2 taps to the cells. It is 1.6% at
+peak, shared as 0.6% inside a partition and 1.0% in the top. Each share is
+applied once: at the workload's power as it stands, or at 1.25 times peak as
+0.75% inside a partition and 1.25% in the top. The drop from the taps to the
+cells of the whole die in one analysis, at 1.25 times the peak of each load
+case, is held to 2.0%. Current density is held to 60% of
 the technology LEF's DC limit at 1.25 times peak in every wire and via. Clock
 trunks above the leaf level are routed at double width and spacing.
 
