@@ -26,7 +26,13 @@ has not been made yet is marked open.
      - 40 um strips along both notch edges and east of ``u_part2``; exchange
        pins at the south ends of the west and east edges; ``sin3_`` down the
        east strip.
-     - top floorplan run (open); floorplan check in CI (pin sides, strips)
+     - Top floorplan of place-top-1 and place-top-2, whose stage checks the
+       edge of every port and each of ``sin0_`` to ``sin2_`` over its
+       partition. Routed with no marker in top-route-1 and top-route-2. CI
+       holds only the partition to ``checks/floorplan.py``. Its top mode, run
+       once on the DEF of top-signoff-6, fails, as it still holds the strip
+       west of ``u_part3`` to 40 um (67.7 um with the 60 um notch strip) and
+       compares the two channel pitches of the arm without a tolerance (open).
    * - R2
      - ``rst_n`` low with ``hresetn`` high: a core-register read raised a
        request that was never acknowledged, and HREADYOUT stayed low for the
@@ -34,7 +40,8 @@ has not been made yet is marked open.
      - high
      - Synchronized core-in-reset flag in ``hclk``; ERROR while it is set; a
        pending request ends with ERROR when the core reset arrives.
-     - ``rst_core``
+     - ``rst_core``, passes in top-signoff-6 on the RTL and on the
+       synthesized and final netlists.
    * - R3
      - A two-stage synchronizer on ``hresetn`` acknowledged and lost a write
        sampled on the first edge after release; ``trst_n`` through a
@@ -42,7 +49,7 @@ has not been made yet is marked open.
      - high
      - ``hresetn`` used directly and timed as recovery and removal; ``trst_n``
        asynchronous.
-     - ``rst_ahb``, ``bist`` (``trst_n`` alone)
+     - ``rst_ahb``, ``bist`` (``trst_n`` alone), both pass in top-signoff-6.
    * - R4
      - Drop judged at the workload's power: a layout passing at 70% of peak
        drops 2.86% at 1.25 times peak.
@@ -50,15 +57,24 @@ has not been made yet is marked open.
      - The workload is the functional peak (full white, solver sweeping,
        power window over the sweeps); an own script computes the scan-shift
        and BIST cases and judges drop at 1.25 times the peak.
-     - ``workload``; power and IR runs (open)
+     - ``workload``, passes in top-signoff-6. Power and IR by ``make
+       ir-check``. On the first top grid it read 4.32% (VDD) and 3.88% (VSS)
+       at 1.25 times the 179 mW peak, and sign-off's IR check, at its own
+       power, failed at 2.82% in top-signoff-3. On the widened grid
+       ir-check-2 reads 1.075% and 1.008% against the 1.0% it applies, the
+       partition 0.059%, current density 0.76 of its limit. It fails by
+       0.075% and stands open in ``signoff/pending``. Sign-off's IR check
+       passes at 0.71% in top-signoff-4 to 6. No run yet against the
+       specification's share of 1.25% at 1.25 times the peak.
    * - R5
      - The rotated block SRAM's Metal4 supply stripes run parallel to Metal5,
        so Metal5 straps never reach them.
      - high
      - Its macro grid drops from TopMetal1 through stacked vias onto the
        Metal4 stripes.
-     - partition grid stage (``check_power_grid`` on both nets); sign-off
-       ``macros`` and ``grid`` (open)
+     - partition grid stage, ``check_power_grid`` passed on both nets with
+       the turned SRAM reached from TopMetal1 (place-part-2). Sign-off
+       ``macros`` and ``grid`` pass in part-signoff-3.
    * - R6
      - A ``tuser`` one cycle after the last beat rotated the roles before the
        accumulator's last write and before the applier had its line-0 gains.
@@ -66,7 +82,7 @@ has not been made yet is marked open.
      - Rotation on the synchronized ``frame_sync``, with at least 16 idle
        cycles before it and 64 after it.
      - ``gaps`` (minimum gaps against the model, and a bench assertion on
-       shorter gaps)
+       shorter gaps), passes in top-signoff-6.
    * - R7
      - A 64-line frame overran the solve and half-solved records were shown;
        2,177 to 2,240 lines wrapped onto row 0; a width of 3,072 gave the wrong
@@ -75,7 +91,7 @@ has not been made yet is marked open.
      - Overrun swaps only accumulate and solve and sets a sticky flag; width a
        multiple of 256 up to 3,840 and height 64 to 2,176, ERROR outside;
        color from ``part_id`` and the block columns.
-     - ``overrun``, ``partial``, ``sizes``
+     - ``overrun``, ``partial``, ``sizes``, all pass in top-signoff-6.
    * - R8
      - After a memory test the records read as gain 0 and blanked the panel;
        after ``rst_n`` stale records were used and the output was X.
@@ -83,26 +99,42 @@ has not been made yet is marked open.
      - Valid flag per block SRAM, cleared by reset and memory test, set by a
        completed solve; unity gain while clear; drops cleared before the
        first solve.
-     - ``bist``, ``rst_core``; four-state reset simulation (open)
+     - ``bist``, ``rst_core``, both pass in top-signoff-6. Four-state reset
+       simulation (``make reset-check``) failed first on an earlier routed
+       top, ``scan_out[66]`` unknown behind an exchange register without a
+       reset, mended in commit e08034d. It then passed on the RTL and on the
+       routed netlist of top-route-1 (``runs/checks.rst``). Not run on
+       top-route-2.
    * - R9
      - March C- on both ports of a 2P macro at once wrote one word from two
        ports, and all 20 macros together drew 175 mW.
      - medium
      - One partition at a time, port A then port B.
-     - ``bist``; netlist March test and a planted port-B fault (open)
+     - ``bist``, passes in top-signoff-6, where it also catches the planted
+       fault that never writes port B. Netlist March test (``make
+       march-check``) passes on the routed netlist of top-route-1, done in
+       82,325 cycles with BIST_STATUS 0x000002, and a forced read data bit on
+       port A flags its SRAM alone (``runs/checks.rst``). Not run on
+       top-route-2. A fault planted on port B in the netlist is open. The
+       memory test draws 157.07 mW for the die (``runs/analysis.rst``).
    * - R10
      - A 40 um channel gave 178 tracks against 171 needed between
        ``u_part1`` and ``u_part2``.
      - medium
      - ``sin3_`` moved to the strip east of ``u_part2``; control buses along
        the notch strip.
-     - top global route with its congestion map (open)
+     - top global route with its congestion map. In place-top-1 the
+       channels fit, 177 nets on 178 tracks, 168 on 177 and 162 on 176, and
+       the notch strips did not (R12). In place-top-2 the channels read 170
+       on 176, 175 on 176 and 90 on 178, and top-route-1 and top-route-2
+       routed with no marker (``runs/irc_top_strips.rst``).
    * - R11
      - The cell ceilings are twice the estimates.
      - medium, not adopted
      - The ceiling stays; the estimates are the targets, ``LANES`` is set from
        the first synthesis, and the outline bounds the area.
-     - cell counts of the first synthesis in ``runs/``
+     - cell counts of synth-1, 35,551 a partition and 2,838 in the top
+       against ceilings of 40,000 and 24,000 (``runs/synthesis.rst``).
    * - R12
      - At the first top placement the global route put 218 nets across the
        southern notch strip (196 tracks at 40 um) and 219 along the western
@@ -111,7 +143,12 @@ has not been made yet is marked open.
      - medium
      - Both notch strips widened to 60 um; they are not channels between
        partitions, whose 40 um limit stands.
-     - top global route after the change (open)
+     - top global route after the change. In place-top-2 the southern notch
+       strip carries 216 nets on 286 tracks and the western 144 on 266, with 7
+       gcell edges over capacity (6 over the partitions) and 8 wires over
+       their tracks, which the detailed route of top-route-2 closed with no
+       marker. top-route-1, on the first grid, routed with no marker too
+       (``runs/irc_top_strips.rst``, ``runs/irc_top_route.rst``).
    * - S1
      - A valid flag said a solve had finished, not that its SRAM held a real
        frame: a solve over March leftovers, power-up data or apply-format
@@ -122,7 +159,7 @@ has not been made yet is marked open.
        a solve starts only on an accumulated SRAM; a memory test aborts the
        solve.
      - ``bist`` (test during traffic), ``sizes`` (``frame_sync`` with no
-       pixels), ``rst_core``
+       pixels), ``rst_core``, all pass in top-signoff-6.
    * - S2
      - A clamp that keeps a full-code subpixel at full code limits every gain
        to 1.0.
@@ -130,25 +167,27 @@ has not been made yet is marked open.
      - Gain ``1 + d / mean(x)`` in Q1.11 up to 4095, limited per block so
        that ``mean(x) * g`` stays at full code; the subpixel clamp stays in
        the applier.
-     - ``image`` (gains above and below 1 against the model)
+     - ``image`` (gains above and below 1 against the model), passes in
+       top-signoff-6.
    * - S3
      - After ``hresetn`` alone, an old core acknowledge completed a new
        transfer.
      - high
      - Four-phase handshake: a new request waits until the old acknowledge
        has fallen.
-     - ``rst_ahb``
+     - ``rst_ahb``, passes in top-signoff-6.
    * - S4
      - A frame-size change left gains of the old geometry marked valid, and
        separate width and height writes gave a mixed size.
      - medium
      - Width and height in one register, committed together at
        ``frame_sync``; a change clears every valid and accumulated flag.
-     - ``sizes``
+     - ``sizes``, passes in top-signoff-6.
    * - S5
      - The solver's boundary at the panel edges was undefined, and the two
        readings differ twelvefold.
      - medium
      - Supply nodes at zero drop above the top row and below the bottom row;
        open left and right panel edges; real neighbours between stripes.
-     - ``edges`` against the model; model self-test of the boundary
+     - ``edges`` against the model, passes in top-signoff-6. Model self-test
+       of the boundary in ``make ci``.

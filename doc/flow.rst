@@ -167,11 +167,11 @@ counts of the netlist.
 
 The width is rounded up to whole sites (0.48 um) and the height to whole rows
 (3.78 um). The die adds 16 sites at the sides and two rows at the top and
-bottom, so that the pins stand off the cells. For 567,379 um2 of cells, as the
-partition synthesizes at the time of writing, the core is 1730.40 x 1440.18 um
-and the die 1745.76 x 1455.30 um at 52.9%, and the macros do not make it
-grow. Scan flops, placement and repair bring the rows to 58%. The stage writes
-the figures of each run to ``floorplan/floorplan.txt``.
+bottom, so that the pins stand off the cells. For the netlist of place-part-2
+the core is 1729.92 x 1440.18 um and the die 1745.28 x 1455.30 um at 52.9%
+(``runs/place_part.rst``), and the macros do not make it grow. Scan flops,
+placement and repair bring the rows to 58%. The stage writes the figures of
+each run to ``floorplan/floorplan.txt``.
 
 Macros and halos
 ----------------
@@ -257,8 +257,10 @@ Both levels are timed at the slow corner with 5% early and late derates on
 cells and nets, a setup uncertainty of 3% of each period and 0.05 ns for hold,
 a fan-out limit of 8 and a transition limit of 1.0 ns, with the lower limits
 of the kit's Liberty, such as 0.6 ns at the SRAM inputs, where they apply.
-Ports are driven by ``sg13g2_buf_4`` and loaded with 20 fF. The top's stripe
-and AHB-Lite budgets are those of the specification, ``hresetn`` is timed like
+Ports are driven by ``sg13g2_buf_4`` and loaded with 20 fF. At the top the
+stripe inputs and ``sinN_tready`` get 4.3 ns outside the block, the stripe
+outputs 3.5 ns and the AHB-Lite ports 4.5 ns, each counted from the mean
+arrival of its clock at the registers, ``hresetn`` is timed like
 the AHB-Lite inputs as recovery and removal, the JTAG ports get 40% of the
 ``tck`` period, and the scan ports 40% of their chain's clock in scan shift;
 with ``scan_en`` low they reach only deselected scan data pins and are not
@@ -278,34 +280,56 @@ leaves the partition 3.48 ns less 0.26 ns of uncertainty.
 Top level
 ---------
 
-The top is floorplanned, gridded and placed around four copies of the placed
-partition, by ``make views-part place-top`` (``flow/top.mk``, scripts in
-``flow/top/``).
+The top is floorplanned, gridded, placed, clocked and routed around four
+copies of the routed partition, and its layout is merged with the
+partition's GDS, by ``make views-part place-top clock-top route-top gds-top``
+(``flow/top.mk``, scripts in ``flow/top/``). ``make signoff-top`` then runs
+its whole sign-off under the machine's lock. The top's place and route stages
+run on four threads, whatever ``THREADS`` says.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Script
-     - Checkpoint
+     - Checkpoint in ``build/irc_top/``
    * - partition views, one session each for the abstract and the slow,
-       typical and fast timing models
+       typical and fast timing models, from the routed partition
      - ``flow/top/views.tcl``
-     - ``build/irc_part/views/irc_part.lef``, ``irc_part_slow.lib``,
+     - ``../irc_part/views/irc_part.lef``, ``irc_part_slow.lib``,
        ``irc_part_typ.lib``, ``irc_part_fast.lib``
-   * - floorplan: L-shaped outline, partitions, rows, pins
+   * - floorplan: L-shaped outline, partitions, rows, tracks, pins
      - ``flow/top/floorplan.tcl``
-     - ``build/irc_top/floorplan/floorplan.odb``
+     - ``floorplan/floorplan.odb``, ``floorplan/floorplan.txt``
    * - power grid and supply taps
      - ``flow/top/grid.tcl``
-     - ``grid/grid.odb``, ``power_sources.toml``
-   * - scan flop swap, regions, timing-driven global placement, design rule
-       and setup repair, legalization, global route for congestion
-     - ``flow/top/place.tcl``, ``flow/top/scan_swap.tcl``
+     - ``grid/grid.odb``, ``grid/grid.txt``, ``power_sources.toml``
+   * - scan flop swap, port buffers, fences, timing-driven global placement,
+       trees for the core reset, ``scan_en`` and ``test_mode``, scan chains
+       stitched by place, design rule and setup repair, legalization, global
+       route for congestion
+     - ``flow/top/place.tcl``, ``flow/top/scan_swap.tcl``,
+       ``flow/top/scan_stitch.tcl``
      - ``place/place.odb``, ``placed.def``, ``place_timing.txt``
    * - picture
      - ``flow/top/image.tcl``
      - ``place.png``
+   * - clock trees, trunk rule, setup and hold repair
+     - ``flow/top/clock.tcl``, ``flow/top/closing.tcl``
+     - ``clock/clock.odb``, ``clock_timing.txt``
+   * - diodes, global route, repair, antennas, detailed route, trees evened
+       out, fill, final checks
+     - ``flow/top/route.tcl``, ``flow/top/closing.tcl``
+     - ``final.odb``, ``final.def``, ``route_timing.txt``
+   * - pictures of the routed top
+     - ``flow/top/image.tcl``, ``flow/shrink.py``
+     - ``final.png``, ``runs/irc_top_route.png``
+   * - GDS, merged with the partition's
+     - ``flow/top/gds.py``
+     - ``final.gds``
+   * - sign-off, whole
+     - ``signoff/irc_top.toml``
+     - ``../signoff/irc_top/``
 
 Partition views
 ~~~~~~~~~~~~~~~
@@ -335,20 +359,34 @@ its abstract, and these widths:
 - the control column, 300 um, rounded to whole sites;
 - channels between partitions, at most 40 um, rounded down to whole sites
   (39.84 um) across and whole rows (37.80 um) up;
-- strips of 40 um, rounded to the nearest site (39.84 um) or row (41.58 um):
-  along the north edge for the top input registers, east of ``u_part2``, along
-  both inner edges of the notch, and under ``u_part3``;
+- strips of 40 um, rounded to the nearest site (39.84 um) or row (41.58 um),
+  along the north edge for the top input registers, east of ``u_part2`` and
+  under ``u_part3``;
+- the two notch strips, along the inner edges of the notch, of 60 um, 60.00 um
+  across and 16 rows (60.48 um) up;
 - margins of 16 sites at the sides and two rows at the top and bottom, as in
   the partition.
 
-The strip under ``u_part3`` is not named in the specification. The
-partition's outputs leave its south edge near the west end and turn west to
-the notch edge, and the 7.56 um margin alone holds 36 tracks on Metal3 and
-Metal5 for their 63 wires.
+The notch strips carry the control buses and the partitions' scan wires. The
+first top placement, with 40 um notch strips, put more nets across them than
+they had tracks, and review finding R12 widened them to 60 um. The strip west
+of ``u_part3`` is wider than the channel above it, so the notch's inner corner
+lies about 20 um under the east end of ``u_part1``. The strip under
+``u_part3`` lets its outputs, which leave its south edge near the west end,
+turn west to the notch edge. The 7.56 um margin alone would hold only 36
+tracks on Metal3 and Metal5 for their 63 wires.
 
-With the 1745.76 x 1455.30 um partition of the time of writing the die's
-bounding box is 5672.16 x 3046.68 um, and the notch below the arm and west of
-the leg is 3831.36 x 1493.10 um.
+Rows stop a halo of four sites and one row short of each partition, and the
+stage stops on a row in the notch. Metal1 to Metal5 take the partition's
+tracks, 0.48 um across and 0.42 um up, so that its pins lie on the top's
+tracks.
+
+With the routed partition of 1745.28 x 1455.30 um the die's bounding box is
+5670.72 x 3046.68 um (11.66 mm2 inside the L) and the notch below the arm and
+west of the leg is 3810.24 x 1474.20 um (place-top-2,
+``runs/irc_top_strips.rst``). The stage writes the coordinates of each run to
+``floorplan/floorplan.txt``. The table gives those of place-top-2, which
+top-route-2 kept.
 
 .. list-table::
    :header-rows: 1
@@ -360,57 +398,80 @@ the leg is 3831.36 x 1493.10 um.
      - y to
    * - ``u_part0``
      - 307.68
-     - 2053.44
+     - 2052.96
      - 1542.24
      - 2997.54
    * - ``u_part1``
-     - 2093.28
-     - 3839.04
+     - 2092.80
+     - 3838.08
      - 1542.24
      - 2997.54
    * - ``u_part2``
-     - 3878.88
-     - 5624.64
+     - 3877.92
+     - 5623.20
      - 1542.24
      - 2997.54
    * - ``u_part3``
-     - 3878.88
-     - 5624.64
+     - 3877.92
+     - 5623.20
      - 49.14
      - 1504.44
    * - control column
      - 7.68
      - 307.68
-     - 1500.66
+     - 1481.76
      - 3039.12
    * - north strip
      - 7.68
-     - 5664.48
+     - 5663.04
      - 2997.54
      - 3039.12
    * - east strip
-     - 5624.64
-     - 5664.48
+     - 5623.20
+     - 5663.04
      - 7.56
      - 2997.54
    * - notch strip, south
      - 307.68
-     - 3839.04
-     - 1500.66
+     - 3817.92
+     - 1481.76
      - 1542.24
    * - notch strip, west
-     - 3839.04
-     - 3878.88
+     - 3817.92
+     - 3877.92
      - 7.56
+     - 1542.24
+   * - strip under ``u_part3``
+     - 3877.92
+     - 5623.20
+     - 7.56
+     - 49.14
+   * - channel ``u_part0``, ``u_part1``
+     - 2052.96
+     - 2092.80
+     - 1542.24
+     - 2997.54
+   * - channel ``u_part1``, ``u_part2``
+     - 3838.08
+     - 3877.92
+     - 1542.24
+     - 2997.54
+   * - channel ``u_part2``, ``u_part3``
+     - 3877.92
+     - 5623.20
+     - 1504.44
      - 1542.24
 
 Pins
 ~~~~
 
 North and notch pins are on Metal2, west and notch-west pins on Metal3, each
-the least rectangle of its layer on a track. The stripe pins take the
-partition's own pin positions, read from its abstract, so that a stripe enters
-straight above its partition's inputs and leaves straight below its outputs.
+the least rectangle of its layer on a track. A pin on the north or west edge
+ends on the die edge. The router takes the notch for an obstruction and a pin
+that touches it for a short, so a pin on a notch edge stands its layer's
+spacing inside the die. The stripe pins take the partition's own pin
+positions, read from its abstract, so that a stripe enters straight above its
+partition's inputs and leaves straight below its outputs.
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +484,8 @@ straight above its partition's inputs and leaves straight below its outputs.
      - above the ``sin_`` pins of their partition
    * - ``sin3_``
      - north
-     - at the north-east corner, at the partition's pin pitch
+     - at the north-east corner, half a strip short of it, at the
+       partition's pin pitch
    * - ``clk``, ``rst_n``
      - north
      - the middle of the edge
@@ -432,131 +494,240 @@ straight above its partition's inputs and leaves straight below its outputs.
      - below the ``sout_`` pins of their partition
    * - ``sout2_``
      - notch, south-facing edge
-     - ending half a strip west of the inner corner
+     - ending half a notch strip west of the inner corner
    * - ``sout3_``
      - notch, west-facing edge
-     - rising from half a strip above the core's south edge
-   * - AHB-Lite, JTAG, ``frame_sync``, scan
+     - rising from the middle of the strip under ``u_part3``
+   * - AHB-Lite, ``hclk``, ``hresetn``, JTAG, ``frame_sync``, scan
      - west
      - placed for wire length along the arm's west edge
 
-The stage checks that every port lies on the edge of its group and that each
-of ``sin0_`` to ``sin2_`` lies over its partition.
+The stage checks that every port lies on the edge of its group, that each of
+``sin0_`` to ``sin2_`` lies over its partition and that no two pins on one
+layer touch. ``floorplan/floorplan.txt`` gives the span of each group.
 
 Power grid
 ~~~~~~~~~~
 
 - Metal1 rails of 0.44 um along every row.
-- TopMetal1 straps of 2.2 um at a 30 um pitch, joined to the rails by stacked
-  vias. With the width, the pitch fits under the 36 um of a vertical strip
-  left between the row halos, so every strip and channel holds a strap of each
-  net.
-- TopMetal2 straps of 4 um at a 16 um pitch, each net every 16 um, across the
-  whole die and out to its edge. They are the top's supply pins, cross the
-  TopMetal1 straps and the partitions' TopMetal1 supply pins, and drop onto both
-  through vias. A 40 um horizontal strip holds a whole strap of each net.
+- TopMetal1 straps of 4 um, each net every 16 um, running north to south in
+  the control column, the channels and the strips, two or three of each net
+  in a channel. Each rail meets a strap through a stack of vias one cut wide
+  and on the tracks, which leaves Metal2 to Metal5 to the buses. At the
+  strap's width the stack would close about five tracks of each layer at
+  every strap.
+- TopMetal2 straps of 5.5 um, each net every 16 um and the two nets 2.5 um
+  apart, running east to west across the whole die and out to its edge. They
+  are the top's supply pins, cross the TopMetal1 straps and the partitions'
+  TopMetal1 supply pins, and drop onto both through vias.
 - While the grid is built a TopMetal1 blockage covers each partition, since
   the top's own TopMetal1 straps would otherwise run across it and onto its
-  pins of the other net.
+  pins of the other net. Over a partition the top has TopMetal2 alone.
+
+The partitions draw 96% of the current, which reaches them over the
+TopMetal2 straps from the TopMetal1 columns between them. With 2.2 um
+TopMetal1 every 30 um, 4 um TopMetal2 and taps spread by load, the drop at
+the top reached 4.32% at 1.25 times the peak. The grid above and the taps
+below brought it to 1.075% (``runs/analysis.rst``, ir-check-2).
 
 The stage checks both nets with ``check_power_grid``, that each partition is
-reached by vias of both nets, that the top has no TopMetal1 over a partition,
-and that each of its vias there lands on a pin of its own net alone.
+reached by vias of both nets, that the top has no supply wire over a
+partition but on TopMetal2, and that each of its vias there lands on a pin of
+its own net alone.
 
-Six VDD and six VSS taps lie on TopMetal2 along the north and east edges. The
-four partitions are identical and draw alike, and the top's own cells are left
-out. Each partition counts on the edge it faces, ``u_part2`` half on each, and
-a tap stands at the middle of each sixth of the load along the north edge and
-down the east edge: at a third of ``u_part0``, in the channel between
-``u_part0`` and ``u_part1``, at two thirds of ``u_part1`` and of ``u_part2``
-along the north edge, and at the channel above ``u_part3`` and a third of the
-way up ``u_part3`` on the east edge. Each tap is on the nearest strap of its
-net, and ``power_sources.toml`` lists them in the form of the sign-off's
-``power.sources``.
+Six VDD and six VSS taps lie on TopMetal2, three on the north edge and three
+on the east edge, each where the grid carries its current on into the die. On
+the north edge the TopMetal2 straps run along the edge, so a tap stands at the
+north end of a column of TopMetal1, on the northmost strap of its net over the
+middle of the control column and of each of the two channels of the arm. On
+the east edge each tap stands at the east end of the strap nearest the middle
+of ``u_part2``, of the channel above ``u_part3`` and of ``u_part3``. The
+stage writes them to ``power_sources.toml`` in the form of the sign-off's
+``power.sources``, and the committed copy beside the configuration is
+``signoff/irc_top.sources.toml``.
 
 Placement
 ~~~~~~~~~
 
 Every flop becomes its scan twin as in the partition, but for the 52 flops of
-the TAP, which stays out of the chains. Fences hold the top input registers of
-each stripe in the north strip under the stripe's ports, and the two register
-stages of the exchange between ``u_part2`` and ``u_part3``, whose path runs
-down the east strip, west along the channel above ``u_part3`` and down the
-strip west of it, at the thirds of that path, each on a stretch of strip that
-its cells fill to a fifth. The other exchange links cross one channel and are
-left to the placer. Placement is timing-driven at the slow corner with the
-partitions' slow models, 5% derates and the constraints' uncertainty, then
-buffering is planned anew for every net, setup is repaired and the cells are
-legalized.
+the TAP, which stays out of the chains. Every port that switches gets a
+buffer of its own, the clock ports aside. Fences hold three groups of
+registers before global placement, each group with the gates that feed only
+its registers.
+
+- The top input registers of stripes 0 to 2 stand in the north strip under
+  the stripe's ports, and those of stripe 3 at the north end of the east
+  strip, so that its wires to ``u_part3`` take that strip and not the channel
+  west of ``u_part2``.
+- The two register stages of each direction of the exchange between
+  ``u_part2`` and ``u_part3`` stand at the thirds of its path, which runs down
+  the east strip, west along the strip under ``u_part3`` and up the strip
+  west of it. The cells at each third fill their stretch of strip to a fifth.
+- The registers of the links between ``u_part0``, ``u_part1`` and ``u_part2``
+  stand in the channel between the sender's ``xe_`` and the receiver's
+  ``xw_`` pins, with half of the rows left free and other cells let in, so
+  that the buffers that serve them stand among them.
+
+Placement is timing-driven at the slow corner with the partitions' slow
+models, 5% derates and the constraints' uncertainty. The core reset,
+``scan_en`` and ``test_mode`` then get trees of their own. Their loads are
+sorted into the free areas around the partitions, and a spine along the
+southern notch strip and the channel above ``u_part3``, with branches into
+each area, reaches them with a repeater every 400 um, so that no wire runs
+across a partition. The reset synchronizer stands on the spine in the middle
+of the die's width, and ``rst_n`` runs from its pin along the north strip and
+down the channel between ``u_part0`` and ``u_part1`` to it, with repeaters.
+The scan flops are stitched by place into four chains on ``clk`` from
+``scan_in[64]`` and one on ``hclk`` on ``scan_in[68]``, at most 500 flops a
+chain. Each chain's head and each of the 64 partition scan inputs gets a
+delay cell, for hold in scan shift. A partition output with more than eight
+loads gets a buffer for each group of eight. Design rules and setup are then
+repaired, the ports under case analysis included, and the cells legalized.
 
 The stage stops on a constraint that matches nothing, a partition that is
 unfixed, overlapping, turned or outside the die, an illegal placement, a
 supply pin without a net, a supply net with a part cut off, a fenced register
-outside its fence, and an unconstrained endpoint. An input or endpoint that
-only a delay limit bounds counts as constrained. The scan outputs of the
-partitions have no arc in the partitions' models until their chains are
-stitched, so the 64 top outputs they drive are listed apart in
-``place_timing.txt`` and not failed.
-
-Results at the time of writing, with the partition placed from the same
-sources:
+outside its fence, a chain over 500 flops or a flop in no chain, and an
+unconstrained endpoint. An input or endpoint that only a delay limit bounds
+counts as constrained. An output port that a partition pin without an arc in
+its model drives is listed apart in ``place_timing.txt`` and not failed.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - place-top-1, 40 um notch strips
+     - place-top-2, 60 um notch strips
    * - worst setup slack, slow corner, ideal clock
-     - +0.94 ns
+     - +0.943 ns
+     - +1.700 ns
    * - total negative setup slack
      - 0
-   * - cells of the top, buffers, flops
-     - 6,305, 3,425, 877
-   * - run time, views (each), floorplan, grid, placement, picture
-     - 0.2 to 1.7, 0.3, 0.6, 20.3, 1.5 s
+     - 0
+   * - worst hold slack, slow corner, ideal clock
+     - +0.196 ns
+     - not recorded
+   * - cells of the top, buffers
+     - 6,305, 3,425
+     - not recorded
+   * - scan flops, TAP flops kept plain
+     - 825, 52
+     - not recorded
 
 Channels and strips
 ~~~~~~~~~~~~~~~~~~~
 
 Finding R10 of the design review asks for the top's global route. The
 placement stage routes the placed top with overflow allowed and reports, for
-each strip and channel, the most nets that cross one cut across it against the
-tracks of its signal layers (Metal3 and Metal5 across, Metal2, Metal4 and
-TopMetal1 up).
+each strip and channel, the most nets whose guides cross one gcell boundary
+across it, against the tracks of its signal layers inside it (Metal3 and
+Metal5 across, Metal2, Metal4 and TopMetal1 up). Both columns read the routed
+partition's views (``runs/irc_top_strips.rst``). The second is the placement
+of place-top-2 on the final grid.
 
 .. list-table::
    :header-rows: 1
 
-   * - Strip
-     - Nets
-     - Tracks
+   * - Strip or channel
+     - 40 um notch strips, nets / tracks
+     - place-top-2, nets / tracks
    * - notch strip, south
-     - 218
-     - 196
+     - 228 / 196
+     - 216 / 286
    * - notch strip, west
-     - 219
-     - 177
-   * - channel ``u_part2``, ``u_part3``
-     - 177
-     - 178
-   * - channel ``u_part1``, ``u_part2``
-     - 168
-     - 177
+     - 221 / 176
+     - 144 / 266
    * - channel ``u_part0``, ``u_part1``
-     - 162
-     - 176
+     - 167 / 176
+     - 170 / 176
+   * - channel ``u_part1``, ``u_part2``
+     - 176 / 176
+     - 175 / 176
+   * - channel ``u_part2``, ``u_part3``
+     - 179 / 178
+     - 90 / 178
    * - north strip
-     - 120
-     - 196
+     - 124 / 196
+     - 115 / 196
    * - east strip
-     - 81
-     - 176
+     - 86 / 177
+     - 108 / 177
+   * - strip under ``u_part3``
+     - not counted
+     - 108 / 196
+   * - gcell edges over capacity, of them over the partitions
+     - 1,973, 1,756
+     - 7, 6
+   * - wires over their tracks
+     - 2,187
+     - 8
 
-The channels between the partitions fit, as R10 found, with a few tracks to
-spare. Both notch strips are short of tracks: they carry the control buses
-and the 16 scan inputs and outputs of each partition from the control column,
-and the west strip also the exchange with ``u_part3`` and its fenced
-registers. The route ends with 1,585 crowded gcell edges, 1,412 of them over
-the partitions, where no track crosses, and 1,784 wires over their tracks. The
-most crowded gcell outside the partitions, at the notch's inner corner, holds
-24 wires on 20 tracks. R10 stays open.
+Every strip and channel now has more tracks than nets. The two channels of
+the arm keep 6 and 1 tracks to spare and stay the tightest places, where each
+exchange bit runs beside the bus wires that climb to the receiver's west pins.
+The global route of place-top-2 leaves 7 gcell edges over capacity, in and
+beside the channel west of ``u_part2``, with at most 31 wires on 29 tracks,
+and reads its tightest area there at 144% of what detailed routing can
+fill. The detailed routes of top-route-1 and top-route-2 closed with no
+marker (``runs/irc_top_route.rst``). The count of tracks ignores the off-track
+routes that the global router allows on the upper layers, and counts no track
+of a gcell that straddles a partition's edge.
+
+Clock trees
+~~~~~~~~~~~
+
+The clock stage times the slow and the fast corner in one session, with the
+partitions' models of each corner. The fences go first, as they would push
+the buffers of the trees and repairs out of the fenced stretches, and the
+port buffers are held as they are, so that hold repair adds its delay behind
+them.
+
+``clk`` enters at the middle of the north edge and reaches the four partition
+clock pins and the top's registers. The partitions' models give the tree
+inside each partition, and the builder balances the partition pins against
+the registers by it. The tree is built for balance alone, without regard to
+the data paths, with leaves of eight sinks at most and skew held to 150 ps.
+``hclk`` and ``tck`` get trees of their own in the control column. Every clock
+net above the leaves, from the port on, takes the rule ``clock_trunk`` of
+double width and spacing. The constraints are then read again with the trees
+built, since the port budgets count from the mean clock arrival, and setup is
+repaired at the slow corner with 0.05 ns in hand and hold at the fast corner
+with 0.03 ns. The stage stops on a clock port that drives clock pins without a
+tree and on a port without its buffer, and writes the latency of each group of
+sinks to ``clock_timing.txt``.
+
+In top-clock-1 the skew of ``clk`` at the registers is 0.102 ns (slow) and
+0.048 ns (fast), its insertion delay 2.556 ns (slow) and 1.216 ns (fast) on
+estimated wires, and the slack after repair +1.997 ns of setup (slow) and
++0.040 ns of hold (fast) (``runs/irc_top_clock.rst``).
+
+Routing and GDS
+~~~~~~~~~~~~~~~
+
+Signals route on Metal2 to TopMetal1. The partition's abstract states no gate
+or diffusion area, so a diode stands beside each of its input pins, just
+outside its edge, and beside each gate that one of its outputs drives. After
+the global route the trees are evened out on the routed lengths, new nets above
+the leaves take the trunk rule, and design rules, setup and hold are repaired
+on the global routes. Antenna diodes follow, then the detailed route, repeated
+up to three times with new diodes while antenna faults remain. The trees are
+evened out once more on the extracted detailed routes, plain fill cells go in,
+without decap cells, and the stage writes the database and DEF before it
+extracts the wires for its timing report. It stops on a routing rule marker,
+an antenna fault, a wiring fault, a port without its buffer, a clock port that
+drives clock pins without a tree, a trunk net without its rule, an illegal
+placement and a supply net cut off from its straps.
+
+The GDS is the routed DEF streamed by KLayout with each cell's layout from the
+kit and the partition's own GDS in place of its abstract, every file named by
+its full path. The stage fails on a cell without a layout, a second copy of a
+kit cell, a block without a layout and a port without its label. Pin shapes
+that no metal covers are copied onto the metal.
+
+In top-route-2 the route closed with no marker, no antenna fault and no open,
+with +2.118 ns of setup (slow) and +0.060 ns of hold (fast) on the extracted
+wires. The routed ``clk`` tree reaches the registers in 2.960 ns (slow) and
+1.250 ns (fast) on average, with 0.542 ns and 0.218 ns of skew, as no round of
+evening out on the detailed routes was kept. That skew is open
+(``runs/irc_top_clock.rst``). The top holds 8,323 cells of its own, and the
+merged GDS 86 masters and one block (``runs/irc_top_route.rst``).
