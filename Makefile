@@ -23,7 +23,7 @@ TOP_SDC := constraints/irc_top/func.sdc
 TOP_SDC_ALL := $(wildcard constraints/irc_top/*.sdc)
 FLOW_COMMON := flow/setup.tcl flow/views.tcl tools/tools.mk
 
-.PHONY: all ci synth-part synth-top place-part equivalence-part early-part route-part gds-part signoff-part clean FORCE
+.PHONY: all ci synth-part synth-top place-part equivalence-part early-part route-part gds-part signoff-part views clean FORCE
 all: synth-part synth-top place-part equivalence-part route-part gds-part
 ci:
 	bash checks/ci.sh
@@ -180,9 +180,15 @@ runs/irc_part_route.png: $(PART)/final.png flow/shrink.py
 # SIGN-OFF
 # The whole run, one at a time on this machine. The top's configuration reads
 # its result from this folder.
-signoff-part: $(PART)/synth.v $(PART)/final.def $(PART)/final.gds
+# The partition's timing models are written from its parasitics there, so a
+# new partition layout runs it again before the top's flow goes on.
+PART_SIGNED := $(BUILD)/signoff/irc_part
+part_signed_corner = $(patsubst $(1):%,%,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C))
+PART_SIGNED_SPEF := $(foreach corner,slow typ fast,$(PART_SIGNED)/parasitics/$(call part_signed_corner,$(corner)).spef)
+signoff-part: $(PART_SIGNED)/report.json
+$(PART_SIGNED)/report.json $(PART_SIGNED_SPEF) &: $(PART)/synth.v $(PART)/final.def $(PART)/final.gds
 	@mkdir -p $(BUILD)/signoff
-	@$(call run,signoff-part,$(BUILD)/signoff/irc_part.log,$(call signoff_run,signoff/irc_part.toml,$(BUILD)/signoff/irc_part))
+	@$(call run,signoff-part,$(BUILD)/signoff/irc_part.log,$(call signoff_run,signoff/irc_part.toml,$(PART_SIGNED)))
 	@tail -n 3 $(BUILD)/signoff/irc_part.log
 
 # EQUIVALENCE OF THE STITCHED NETLIST
@@ -202,6 +208,7 @@ $(PART)/equivalence/passed: $(PART)/equivalence.md5
 include flow/top.mk
 include checks/analysis.mk
 include checks/checks.mk
+include flow/views.mk
 
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command's whole run at

@@ -7,24 +7,30 @@ TOP_CLOSING_FLOW := flow/top/closing.tcl $(TOP_FLOW)
 TOP_CORNER_VIEWS := $(PART_VIEWS)/irc_part.lef $(PART_VIEWS)/irc_part_slow.lib $(PART_VIEWS)/irc_part_fast.lib
 TOP_PLACE_DENSITY ?= $(PLACE_DENSITY)
 # Place and route of the top runs on four threads, whatever THREADS says.
+# The partition's registers' mean clock arrival behind its clock pin at the
+# slow corner, in the flat timing of the signed layouts (runs/analysis.rst).
+PART_CLOCK_INSERTION := 1.372
 TOP_THREADS := 4
 
-.PHONY: views-part place-top clock-top route-top gds-top signoff-top
+.PHONY: views-part place-top clock-top route-top gds-top signoff-top sources-top
 views-part: $(PART_VIEW_FILES)
 place-top: $(TOP)/placed.def $(TOP)/place.png
 clock-top: $(TOP)/clock_timing.txt
-route-top: $(TOP)/final.def $(TOP)/final.png runs/irc_top_route.png
-gds-top: $(TOP)/final.gds
+route-top: $(TOP)/final.def $(TOP)/final.png runs/irc_top_route.png $(TOP)/sources.checked
+gds-top: $(TOP)/final.gds runs/irc_top_gds.png
 
 # PARTITION VIEWS
 # One session a view, the abstract alone and each corner's timing model with
 # only that corner's libraries loaded, all from the routed partition
 view_output = $(if $(filter abstract,$(1)),$(PART_VIEWS)/irc_part.lef,$(PART_VIEWS)/irc_part_$(1).lib)
+# The timing models read the partition's parasitics from its sign-off run.
+part_signed_spef = $(if $(filter abstract,$(1)),,$(PART_SIGNED)/parasitics/$(call part_signed_corner,$(1)).spef)
 view_command = DESIGN=irc_part STAGE_DIR=$(PART_VIEWS)/$(1) THREADS=$(THREADS) VIEW=$(1) \
-  DB=$(PART)/final.odb SDC=$(PART_SDC) PART_VIEWS=$(PART_VIEWS) $(call pnr,flow/top/views.tcl)
+  DB=$(PART)/final.odb SDC=$(PART_SDC) PART_VIEWS=$(PART_VIEWS) PART_SPEF=$(call part_signed_spef,$(1)) \
+  $(call pnr,flow/top/views.tcl)
 
 define part_view
-$(call stamp,$(PART_VIEWS)/$(1).md5,$(PART)/final.odb $(PART_SDC_ALL) flow/top/views.tcl $(TOP_FLOW),$(call view_command,$(1)))
+$(call stamp,$(PART_VIEWS)/$(1).md5,$(PART)/final.odb $(call part_signed_spef,$(1)) $(PART_SDC_ALL) flow/top/views.tcl $(TOP_FLOW),$(call view_command,$(1)))
 $(call view_output,$(1)): $(PART_VIEWS)/$(1).md5
 	rm -rf $(PART_VIEWS)/$(1) && mkdir -p $(PART_VIEWS)/$(1)
 	@$$(call run,view-$(1),$(PART_VIEWS)/$(1)/views.log,$(call view_command,$(1)))
@@ -52,6 +58,15 @@ $(TOP)/grid/grid.odb $(TOP)/power_sources.toml &: $(TOP)/grid.md5
 	rm -rf $(TOP)/grid && mkdir -p $(TOP)/grid
 	@$(call run,grid,$(TOP)/grid/grid.log,$(top_grid_command))
 	@cat $(TOP)/grid/grid.txt
+
+# TAPS FOR SIGN-OFF
+# The sign-off configuration includes a committed copy of the grid's tap list,
+# which has to equal the list of the layout at hand.
+sources-top: $(TOP)/power_sources.toml
+	cp $< signoff/irc_top.sources.toml
+$(TOP)/sources.checked: $(TOP)/power_sources.toml signoff/irc_top.sources.toml
+	@cmp -s $^ || { echo "signoff/irc_top.sources.toml differs from $<: make sources-top"; exit 1; }
+	@touch $@
 
 # TOP PLACEMENT
 top_place_command = DESIGN=irc_top STAGE_DIR=$(TOP)/place THREADS=$(TOP_THREADS) DB=$(TOP)/grid/grid.odb \
@@ -84,7 +99,8 @@ $(TOP)/clock/clock.odb $(TOP)/clock_timing.txt &: $(TOP)/clock.md5
 # Diodes at the partitions' pins, global route, repair, antennas, detailed
 # route, fill and the final checks, then timing on the extracted wires.
 top_route_command = DESIGN=irc_top STAGE_DIR=$(TOP)/route THREADS=$(TOP_THREADS) DB=$(TOP)/clock/clock.odb \
-  SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) $(call pnr_closing,flow/top/route.tcl,$(PNR_ALLOW_TOP_ROUTE))
+  SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) PART_CLOCK_INSERTION=$(PART_CLOCK_INSERTION) \
+  $(call pnr_closing,flow/top/route.tcl,$(PNR_ALLOW_TOP_ROUTE))
 $(eval $(call stamp,$(TOP)/route.md5,$(TOP)/clock/clock.odb $(TOP_CORNER_VIEWS) $(TOP_SDC_ALL) flow/top/route.tcl $(TOP_CLOSING_FLOW),$(top_route_command)))
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/route_timing.txt &: $(TOP)/route.md5
 	rm -rf $(TOP)/route && mkdir -p $(TOP)/route
@@ -115,10 +131,21 @@ $(TOP)/final.gds: $(TOP)/gds.md5
 	@$(call run,gds,$(TOP)/gds/gds.log,$(top_gds_command))
 	@tail -n 1 $(TOP)/gds/gds.log
 
+# PICTURE OF THE MERGED GDS
+# Every level drawn, the partitions' macros and cells too, for the README.
+top_gds_image_command = $(LAYOUT_VIEWER) -zz -r flow/top/gds_image.py -rd gds=$(TOP)/final.gds \
+  -rd out=$(TOP)/gds_image/final_gds.png -rd lyp=$(KIT)/../libs.tech/klayout/tech/sg13g2.lyp
+$(eval $(call stamp,$(TOP)/gds_image.md5,$(TOP)/final.gds flow/top/gds_image.py,$(top_gds_image_command)))
+$(TOP)/gds_image/final_gds.png: $(TOP)/gds_image.md5
+	rm -rf $(@D) && mkdir -p $(@D)
+	@$(call run,gds-image,$(@D)/image.log,$(top_gds_image_command))
+runs/irc_top_gds.png: $(TOP)/gds_image/final_gds.png flow/shrink.py
+	@$(call run,shrink,$(TOP)/gds_image/shrink.log,$(call shrink,$<,$@))
+
 # SIGN-OFF
 # The whole run, one at a time on this machine. It reads the partition's own
 # run from build/signoff/irc_part for the check of the levels.
-signoff-top: $(TOP)/synth.v $(TOP)/final.def $(TOP)/final.gds
+signoff-top: $(TOP)/synth.v $(TOP)/final.def $(TOP)/final.gds $(TOP)/sources.checked
 	@mkdir -p $(BUILD)/signoff
 	@$(call run,signoff-top,$(BUILD)/signoff/irc_top.log,$(call signoff_run,signoff/irc_top.toml,$(BUILD)/signoff/irc_top))
 	@tail -n 3 $(BUILD)/signoff/irc_top.log

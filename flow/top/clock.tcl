@@ -8,7 +8,7 @@ read_top_corners {slow fast}
 check_run {placement power_grid clocked setup hold limits}
 read_db $::env(DB)
 read_constraints $::env(SDC)
-read_wire_values
+read_forecast_wire_values
 set_routing_layers -signal Metal2-TopMetal1
 set_dont_use $dont_use
 check_macros

@@ -7,7 +7,7 @@ read_top_corners {slow fast}
 # the partitions' scan inputs are untimed on purpose.
 check_run {placement power_grid routed route_violations antennas clocked setup hold limits}
 read_db $::env(DB)
-read_wire_values
+read_forecast_wire_values
 
 # The port budgets count from the clocks' mean arrival, which needs a timed
 # design, so the constraints are read once as before the trees, the design is
@@ -86,11 +86,76 @@ show $out/global_route_timing.txt
 # Limits on the routed lengths, the held test ports' nets too, and what fails
 # of setup and hold, and the changed nets are routed again.
 global_route -start_incremental
-# The trees were built on straight estimates, and the routes round the
-# partitions lengthen some branches: on the global routes the skew of clk
-# grows from about 0.15 to 0.65 ns. The trees are evened out on these routes,
-# and new nets above the leaves take the trunk rule.
+# The trees were built on placement estimates, and the routes round the
+# partitions lengthen some branches: on the global routes the registers of the
+# top arrive 0.45 ns later than estimated, the partitions' pins 0.18 ns. The
+# trees are evened out on these routes, and new nets above the leaves take the
+# trunk rule.
 repair_clock_tree -no_timing -max_skew 0.15
+global_route -end_incremental
+
+# PARTITION CLOCK PINS
+# The trees balance each partition's clock pin by the partition's model, and
+# the evened-out trees left the partitions' registers up to 0.11 ns before or
+# after the top's. Measured on these routes, a pin whose registers come early,
+# counting the partition's own insertion from its pin in the flat timing at
+# the slow corner, gets a buffer in front of it, sized to the difference, or a
+# chain of them.
+proc middle_arrival {pin} {
+  lassign [clock_arrival $pin clk slow] early late
+  return [expr {($early + $late) / 2}]
+}
+
+set insertion $::env(PART_CLOCK_INSERTION)
+set trim_tolerance 0.02
+set trim_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set trims {}
+
+# Each trial is routed globally before it is timed.
+proc trial_arrival {pin} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set arrival [middle_arrival $pin]
+  global_route -start_incremental
+  return $arrival
+}
+
+estimate_parasitics -global_routing
+lassign [register_latency clk slow] least most mean
+global_route -start_incremental
+foreach inst $parts {
+  set name [$inst getName]
+  set pin [get_pins $name/clk]
+  set early [expr {$mean - [trial_arrival $pin] - $insertion}]
+  set before $early
+  set stages 0
+  while {$early > $trim_tolerance && $stages < 4} {
+    incr stages
+    set buffer [insert_buffer -buffer_cell [lindex $trim_cells 0] -load_pins [list $name/clk] \
+      -buffer_name ${name}_clock_trim -net_name ${name}_clock_trim_net]
+    set best {}
+    foreach cell $trim_cells {
+      replace_cell $buffer $cell
+      set left [expr {$mean - [trial_arrival $pin] - $insertion}]
+      if {$best eq "" || abs($left) < abs([lindex $best 1])} {
+        set best [list $cell $left]
+      }
+    }
+    if {abs([lindex $best 1]) >= abs($early)} {
+      remove_buffers [list $buffer]
+      incr stages -1
+      break
+    }
+    replace_cell $buffer [lindex $best 0]
+    set early [expr {$mean - [trial_arrival $pin] - $insertion}]
+  }
+  lappend trims [format "%-8s registers early by %6.3f ns, %d buffers, then %6.3f ns" $name $before $stages $early]
+}
+set report [open $out/clock_trims.txt w]
+puts $report [format "top registers at %.3f ns, partitions' insertion %.3f ns, slow" $mean $insertion]
+puts $report [join $trims \n]
+close $report
+show $out/clock_trims.txt
 foreach clock $clocks {
   foreach net [clock_nets [[$block findBTerm $clock] getNet]] {
     if {![llength [sinks_of $net]] && [$net getNonDefaultRule] eq "NULL"} {
@@ -98,6 +163,7 @@ foreach clock $clocks {
     }
   }
 }
+
 repair_design -case_ports
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.03
@@ -125,11 +191,6 @@ for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
   set antennas [check_antennas -report_file $out/antenna.rpt]
 }
 
-# ROUTED TREES
-# The detailed routes leave the skew of clk at about 0.45 ns; the trees are
-# evened out once more on the extracted routes, which are routed again.
-set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-repair_clock_tree -no_timing -max_skew 0.15
 
 # FILL
 # Plain fill cells only, as decap cells break a Metal1 rule of the kit.

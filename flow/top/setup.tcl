@@ -34,6 +34,18 @@ proc read_corner_libraries {corner} {
   read_liberty [corner_library ${sram_2p}_$sram sg13g2_sram]
 }
 
+# WIRE VALUES OF THE TREES
+# From the clock trees on, estimates take their values from the kit's
+# extraction rules. With the platform's values alone, a branch of short nets
+# and small buffers read about 0.5 ns later against a long trunk than the
+# extraction gave it, and a tree balanced on those estimates came out with
+# 0.54 ns of skew.
+proc read_forecast_wire_values {} {
+  global platform
+  read_wire_values
+  set_extraction_rules_file $platform/IHP_rcx_patterns.rules
+}
+
 # TOP VIEWS, slow corner, with the partition as a hardened block. Stages that
 # time nothing read its abstract alone.
 proc read_top_views {{timed 1}} {

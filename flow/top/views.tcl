@@ -179,13 +179,13 @@ if {$view eq "abstract"} {
   check_abstract $lef
   puts "wrote $lef"
 } else {
-  # The routed partition is timed on its extracted wires, with its clock tree
-  # propagated, so the models carry its insertion delay.
+  # The routed partition is timed on the parasitics that sign-off extracted
+  # for this corner, with its clock tree propagated, so the models carry its
+  # insertion delay. Written from the flow's own extraction, they read up to
+  # 0.18 ns faster at the ports than the partition's sign-off timing.
   read_corner_libraries $view
   read_db $::env(DB)
-  read_wire_values
-  set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-  extract_parasitics -for_timing
+  read_spef $::env(PART_SPEF)
   set ::clock_tree_built 1
   read_constraints [copy_constraints $::env(SDC) $out/constraints]
   set lib $views/${design}_$view.lib
