@@ -164,9 +164,13 @@ foreach clock $clocks {
   }
 }
 
-repair_design -case_ports
+# Sign-off extracts with 1.12 times the rules' capacitance at the slow corner
+# and 0.88 times at the fast one, where the flow reads the rules as they are:
+# slews are repaired with 20% in hand, and hold with 0.08 ns. With 0.03 ns,
+# and the platform's via values, a scan path came 0.01 ns short at sign-off.
+repair_design -case_ports -slew_margin 20 -cap_margin 10
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.08
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

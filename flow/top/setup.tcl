@@ -34,15 +34,54 @@ proc read_corner_libraries {corner} {
   read_liberty [corner_library ${sram_2p}_$sram sg13g2_sram]
 }
 
-# WIRE VALUES OF THE TREES
+# WIRE VALUES
 # From the clock trees on, estimates take their values from the kit's
 # extraction rules. With the platform's values alone, a branch of short nets
 # and small buffers read about 0.5 ns later against a long trunk than the
 # extraction gave it, and a tree balanced on those estimates came out with
-# 0.54 ns of skew.
+# 0.54 ns of skew. The platform also sets each via to a tenth of the
+# technology LEF's resistance (2 against 20 ohms a cut from Via1 to Via4),
+# which the database keeps, so that the flow read 0.55 ns of slew where
+# sign-off, with the LEF's values, reads 1.32 ns. The LEF's values are put back
+# for both the estimates and the extraction.
+proc lef_cut_resistances {file} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set found {}
+  set layer {}
+  set cut 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      LAYER {
+        set layer [lindex $words 1]
+        set cut 0
+      }
+      TYPE {
+        set cut [expr {[string trimright [lindex $words 1] ";"] eq "CUT"}]
+      }
+      RESISTANCE {
+        if {$cut && [string is double -strict [lindex $words 1]]} {
+          dict set found $layer [lindex $words 1]
+        }
+      }
+    }
+  }
+  if {![dict size $found]} {
+    error "no via resistance in $file"
+  }
+  return $found
+}
+
 proc read_forecast_wire_values {} {
   global platform
   read_wire_values
+  set tech [[ord::get_db] getTech]
+  dict for {layer ohms} [lef_cut_resistances $platform/lef/sg13g2_tech.lef] {
+    [$tech findLayer $layer] setResistance $ohms
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
   set_extraction_rules_file $platform/IHP_rcx_patterns.rules
 }
 
