@@ -94,10 +94,17 @@ $(ANALYSIS_DIR)/clock_report/passed: $(CLOCK_REPORT_FIGURES) checks/analysis.py
 # workload from the sign-off's power check, scan shift and the memory test
 # from openroad with the activities that power_case.tcl sets. The peak case
 # of each level, at 1.25 times its power, then loads that level's grid, fed at
-# the partition's supply pins and at the top's taps.
+# the partition's supply pins and at the top's taps. Every case, at 1.25 times
+# its own power, also loads the flat die, fed at the taps alone.
 IR_CHECK := $(ANALYSIS_DIR)/ir
 IR_SUPPLY_VOLTS := 1.20
 IR_PEAK_SCALE := 1.25
+# Static drop in percent of the supply at 1.25 times the peak: the share of
+# each level, the two shares added, and the flat die
+IR_PART_LIMIT := 0.75
+IR_TOP_LIMIT := 1.25
+IR_SUM_LIMIT := 2.0
+IR_FLAT_LIMIT := 2.0
 IR_TAP_SIZE := 4.0
 IR_RUN_PICTURES ?= runs
 IR_CLOCK_NS := 8.695
@@ -153,7 +160,8 @@ ir_loads_command = $(call analysis,loads --part-signed $(SIGNED_PART) --top-sign
   --part-shift $(IR_CHECK)/part_shift --top-shift $(IR_CHECK)/top_shift \
   --part-memtest $(IR_CHECK)/part_memtest --top-memtest $(IR_CHECK)/top_memtest --scale $(IR_PEAK_SCALE) --out $(IR_CHECK))
 $(eval $(call stamp,$(IR_CHECK)/loads.md5,$(IR_POWER_TABLES) $(IR_SIGNED_POWER) checks/analysis.py,$(ir_loads_command)))
-$(IR_CHECK)/loads.json $(IR_CHECK)/part_loads.tsv $(IR_CHECK)/top_loads.tsv &: $(IR_CHECK)/loads.md5
+$(IR_CHECK)/loads.json $(IR_CHECK)/part_loads.tsv $(IR_CHECK)/top_loads.tsv $(foreach load,$(IR_LOADS),$(IR_CHECK)/flat_$(load).tsv) &: \
+  $(IR_CHECK)/loads.md5
 	@$(call run,loads,$(IR_CHECK)/loads.log,$(ir_loads_command))
 
 ir_taps_command = $(call analysis,sources --taps $(ANALYSIS_TAPS) --size $(IR_TAP_SIZE) --voltage $(IR_SUPPLY_VOLTS) --out $(IR_CHECK)/taps)
@@ -177,8 +185,39 @@ $(IR_CHECK)/$(1)/VSS_shapes.txt: $(IR_CHECK)/$(1).md5
 endef
 $(foreach level,part top,$(eval $(call ir_supply_grid,$(level))))
 
-$(IR_CHECK)/passed: $(IR_CHECK)/loads.json $(IR_CHECK)/part/VSS_shapes.txt $(IR_CHECK)/top/VSS_shapes.txt checks/analysis.py
-	$(call analysis,ir --loads $(IR_CHECK)/loads.json --lef $(PLATFORM)/lef/sg13g2_tech.lef --voltage $(IR_SUPPLY_VOLTS) \
-	  --part $(IR_CHECK)/part --top $(IR_CHECK)/top --part-def $(SIGNED_PART_DEF) --top-def $(SIGNED_TOP_DEF) \
-	  --out $(ANALYSIS_DIR)/ir_check.txt --runs $(IR_RUN_PICTURES))
+# FLAT DIE
+# The top's layout with the partition's cells, macros and supply wires under
+# each of its instances, the partition's vias renamed and its signal nets left
+# out. One session builds its grid and solves it for each load case.
+IR_FLAT := $(IR_CHECK)/flat
+IR_FLAT_TABLES := $(foreach load,$(IR_LOADS),$(IR_CHECK)/flat_$(load).tsv)
+ir_flatten_command = python3 checks/flat_grid.py --top-def $(SIGNED_TOP_DEF) --part-def $(SIGNED_PART_DEF) \
+  --lefs $(STREAM_LEFS) --out $(IR_FLAT)/layout/flat.def --figures $(IR_FLAT)/layout/flat.txt
+$(eval $(call stamp,$(IR_FLAT)/layout.md5,$(SIGNED_TOP_DEF) $(SIGNED_PART_DEF) checks/flat_grid.py,$(ir_flatten_command)))
+$(IR_FLAT)/layout/flat.def $(IR_FLAT)/layout/flat.txt &: $(IR_FLAT)/layout.md5
+	rm -rf $(IR_FLAT)/layout && mkdir -p $(IR_FLAT)/layout
+	@$(call run,flatten,$(IR_FLAT)/layout/flatten.log,$(ir_flatten_command))
+
+ir_flat_command = DESIGN=irc_top STAGE_DIR=$(IR_FLAT)/grid THREADS=$(ANALYSIS_THREADS) VOLTAGE=$(IR_SUPPLY_VOLTS) \
+  DEF=$(IR_FLAT)/layout/flat.def CASES='$(IR_LOADS)' TABLES=$(IR_CHECK) SOURCES=$(IR_CHECK)/taps \
+  $(call power_grid,checks/flat_ir.tcl)
+IR_FLAT_FIGURES := $(foreach load,$(IR_LOADS),$(IR_FLAT)/grid/$(load)/figures.txt)
+$(eval $(call stamp,$(IR_FLAT)/grid.md5,$(IR_FLAT)/layout/flat.def $(IR_FLAT_TABLES) $(IR_CHECK)/taps/VDD.vsrc \
+  $(IR_CHECK)/taps/VSS.vsrc checks/flat_ir.tcl $(FLOW_COMMON) checks/analysis.mk,$(ir_flat_command)))
+$(IR_FLAT_FIGURES) &: $(IR_FLAT)/grid.md5
+	rm -rf $(IR_FLAT)/grid && mkdir -p $(IR_FLAT)/grid
+	@$(call run,flat-grid,$(IR_FLAT)/grid/grid.log,$(ir_flat_command))
+
+# REPORT
+# Rerun when a limit on the command line changes, as well as on new results.
+IR_RESULTS := $(IR_CHECK)/loads.json $(IR_CHECK)/part/VSS_shapes.txt $(IR_CHECK)/top/VSS_shapes.txt \
+  $(IR_FLAT)/layout/flat.txt $(IR_FLAT_FIGURES) checks/analysis.py
+ir_report_command = $(call analysis,ir --loads $(IR_CHECK)/loads.json --lef $(PLATFORM)/lef/sg13g2_tech.lef \
+  --voltage $(IR_SUPPLY_VOLTS) --part-limit $(IR_PART_LIMIT) --top-limit $(IR_TOP_LIMIT) --sum-limit $(IR_SUM_LIMIT) \
+  --flat-limit $(IR_FLAT_LIMIT) --part $(IR_CHECK)/part --top $(IR_CHECK)/top --flat $(IR_FLAT) --flat-cases $(IR_LOADS) \
+  --part-def $(SIGNED_PART_DEF) --top-def $(SIGNED_TOP_DEF) --out $(ANALYSIS_DIR)/ir_check.txt --runs $(IR_RUN_PICTURES))
+$(eval $(call stamp,$(IR_CHECK)/report.md5,$(IR_RESULTS),$(ir_report_command)))
+$(IR_CHECK)/passed: $(IR_CHECK)/report.md5 $(IR_RESULTS)
+	rm -f $@
+	$(ir_report_command)
 	@echo passed > $@

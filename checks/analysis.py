@@ -321,6 +321,7 @@ def workload_activity(arguments):
 # Each case's power per instance, in watts, at the typical corner, from
 # openroad's report of every instance.
 PARTS = ("u_part0", "u_part1", "u_part2", "u_part3")
+FLAT_CASES = ("workload", "shift", "memtest")
 
 
 def read_instance_power(path):
@@ -401,11 +402,12 @@ def load_cases(arguments):
         write = read_instance_power(folder / "write_instances.txt")
         active = {name: (read[name] + write.get(name, 0.0)) / 2 for name in read}
         active_total = sum(active.values())
-        idle_total = sum(read_instance_power(folder / "idle_instances.txt").values())
+        idle = read_instance_power(folder / "idle_instances.txt")
+        idle_total = sum(idle.values())
         top = read_instance_power(Path(arguments.top_memtest) / "idle_instances.txt")
         own = {name: power for name, power in top.items() if name not in PARTS}
         parts = {name: active_total if name == arguments.tested else idle_total for name in PARTS}
-        return {"part": active, "part_mw": 1e3 * active_total, "part_idle_mw": 1e3 * idle_total,
+        return {"part": active, "part_idle": idle, "part_mw": 1e3 * active_total, "part_idle_mw": 1e3 * idle_total,
                 "top": {**own, **parts}, "top_own_mw": 1e3 * sum(own.values())}
 
     case("workload", "functional workload, sweeps", "openroad, the workload run's activity in its sweeps", workload)
@@ -430,6 +432,24 @@ def load_cases(arguments):
         with open(out / f"{level}_loads.tsv", "w") as table:
             for name, power in sorted(cases[peak][level].items()):
                 table.write(f"{name}\t{power * arguments.scale:.6e}\n")
+
+    # Every case loads the flat die: the top's own cells, and each partition's
+    # cells under its instance, the partition under test at its own power and
+    # the others idle.
+    for name in FLAT_CASES:
+        path = out / f"flat_{name}.tsv"
+        path.unlink(missing_ok=True)
+        if name not in cases:
+            continue
+        entry = cases[name]
+        with open(path, "w") as table:
+            for instance, power in sorted(entry["top"].items()):
+                if instance not in PARTS:
+                    table.write(f"{instance}\t{power * arguments.scale:.6e}\n")
+            for part in PARTS:
+                loads = entry["part_idle"] if "part_idle" in entry and part != arguments.tested else entry["part"]
+                for instance, power in sorted(loads.items()):
+                    table.write(f"{part}/{instance}\t{power * arguments.scale:.6e}\n")
     (out / "loads.json").write_text(json.dumps(summary, indent=1) + "\n")
     for fault in faults:
         print(f"cannot compute {fault}")
@@ -454,7 +474,6 @@ def tap_sources(arguments):
 
 
 # IR DROP AND CURRENT DENSITY
-LEVEL_LIMITS = {"part": 0.6, "top": 1.0}          # percent of the supply, static, at 1.25 times the peak
 DENSITY_SHARE = 0.6                                # of the technology LEF's DC limit
 VIA_REACH = 5.0                                    # um from a via to the nodes that it joins
 
@@ -600,14 +619,17 @@ def current_densities(currents, wires, vias, limits, cut_between):
 
 
 def read_drops(log, net):
-    text = Path(log).read_text() if Path(log).is_file() else ""
+    return report_drops(Path(log).read_text() if Path(log).is_file() else "", net, log)
+
+
+def report_drops(text, net, source):
     for block in text.split("########## IR report")[1:]:
         if re.search(rf"^Net\s*:\s*{net}\s*$", block, re.M):
             worst = re.search(r"Worstcase IR drop:\s*(\S+) V", block)
             power = re.search(r"Total power\s*:\s*(\S+) W", block)
             if worst and power:
                 return float(worst.group(1)), float(power.group(1))
-    raise Unreadable(f"{log}: no IR report of {net}")
+    raise Unreadable(f"{source}: no IR report of {net}")
 
 
 def read_die(path):
@@ -716,6 +738,127 @@ def write_png(path, width, rows):
                            + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
+# FLAT DIE
+# One analysis of the whole die from the top's taps to every cell, with the
+# partitions' grids joined to the top's at the top's own vias. The flat
+# layout must hold each instance of the top and four of each partition's, and
+# each session must have loaded and powered them all.
+def def_components(path):
+    announced = None
+    masters = {}
+    with open(path) as layout:
+        for line in layout:
+            words = line.split()
+            if announced is None:
+                if words[:1] == ["COMPONENTS"]:
+                    announced = int(words[1])
+                continue
+            if words[:2] == ["END", "COMPONENTS"]:
+                break
+            if words[:1] == ["-"]:
+                masters[words[2]] = masters.get(words[2], 0) + 1
+    if announced is None or sum(masters.values()) != announced:
+        raise Unreadable(f"{path}: unreadable COMPONENTS")
+    return announced, masters
+
+
+def read_flat_drops(path, net, voltage):
+    points = []
+    worst = {}
+    with open(path) as table:
+        next(table)
+        for line in table:
+            fields = line.rstrip().split(",")
+            drop = voltage - float(fields[5]) if net == "VDD" else float(fields[5])
+            points.append((float(fields[3]), float(fields[4]), drop))
+            head, _, rest = fields[0].partition("/")
+            group = head if rest and head in PARTS else "top"
+            worst[group] = max(worst.get(group, 0.0), drop)
+    if not points:
+        raise Unreadable(f"{path}: no node voltages")
+    return points, worst
+
+
+def flat_die(arguments, summary, lines, verdicts, faults):
+    lines.append(f"FLAT DIE, both levels' grids in one analysis fed at the top's taps alone, each case at "
+                 f"{summary['scale']:.2f} times its own power")
+    expected = None
+    die = None
+    try:
+        die = read_die(arguments.top_def)
+        figures, _ = read_figures(Path(arguments.flat) / "layout" / "flat.txt")
+        top_count, top_masters = def_components(arguments.top_def)
+        part_count, _ = def_components(arguments.part_def)
+        partitions = top_masters.get(figures["partition"], 0)
+        expected = top_count - partitions + partitions * part_count
+        lines.append(f"instances  {expected:,}: {top_count - partitions:,} of the top's own and "
+                     f"{partitions} x {part_count:,}, written {int(figures['components']):,}")
+        if partitions != len(PARTS):
+            faults.append(f"flat die: the top places {partitions} partitions, not {len(PARTS)}")
+        joins = {name[len("joins_"):]: int(value) for name, value in figures.items() if name.startswith("joins_")}
+        lines.append("joins      the top's vias from TopMetal2 onto each partition's TopMetal1: "
+                     + ", ".join(f"{name} {count}" for name, count in joins.items()))
+        if len(joins) != 2 * partitions:
+            faults.append(f"flat die: {len(joins)} joins counted, not two for each of {partitions} partitions")
+        for name, count in joins.items():
+            if count == 0:
+                faults.append(f"flat die: {name} is not joined to the top's grid")
+    except (Unreadable, OSError, ValueError, KeyError) as error:
+        faults.append(f"flat die: {error}")
+
+    groups = PARTS + ("top",)
+    lines.append("worst drop in mV from the taps to the cells of each partition and of the top's own cells")
+    lines.append(f"{'case':9} {'rail':4} {'load mW':>8} {'drop mV':>8} {'drop %':>7} "
+                 + " ".join(f"{name:>7}" for name in PARTS) + f" {'top own':>7}")
+    worst = {}
+    grid = Path(arguments.flat) / "grid"
+    try:
+        log = (grid / "grid.log").read_text()
+    except OSError as error:
+        faults.append(f"flat die: {error}")
+        log = ""
+    for warning in re.findall(r"^\[WARNING [A-Z]+-\d+\].*$", log, re.M)[:10]:
+        faults.append(f"flat die: {warning}")
+    reports = dict(re.findall(r"^LOAD CASE (\S+)\n(.*?)(?=^LOAD CASE |\Z)", log, re.M | re.S))
+    for case in arguments.flat_cases:
+        folder = grid / case
+        try:
+            session, _ = read_figures(folder / "figures.txt")
+            for name, verb in (("instances", "read"), ("powered", "powered")):
+                if expected is None or int(session[name]) != expected:
+                    faults.append(f"flat die, {case}: {session[name]} instances {verb}, not {expected}")
+            text = reports.get(case, "")
+            for net in ("VDD", "VSS"):
+                if f"All shapes on net {net} are connected" not in text:
+                    faults.append(f"flat die, {case}: no proof that every shape of {net} is connected")
+                drop, power = report_drops(text, net, f"{grid / 'grid.log'}, {case}")
+                points, drops = read_flat_drops(folder / f"{net}_voltage.csv", net, arguments.voltage)
+                drop = max([drop] + list(drops.values()))
+                percent = 100 * drop / arguments.voltage
+                lines.append(f"{case:9} {net:4} {1e3 * power:8.2f} {1e3 * drop:8.2f} {percent:7.3f} "
+                             + " ".join(f"{1e3 * drops[name]:7.2f}" if name in drops else f"{'none':>7}"
+                                        for name in groups))
+                if net not in worst or percent > worst[net][0]:
+                    worst[net] = (percent, case, points)
+        except (Unreadable, OSError, ValueError, KeyError, StopIteration) as error:
+            faults.append(f"flat die, {case}: {error}")
+
+    panels = []
+    limit_volts = arguments.flat_limit / 100 * arguments.voltage
+    for net in ("VDD", "VSS"):
+        if net not in worst:
+            faults.append(f"flat die: no case judged on {net}")
+            continue
+        percent, case, points = worst[net]
+        verdict = "PASS" if percent <= arguments.flat_limit else "FAIL"
+        verdicts.append(verdict)
+        title = summary["cases"].get(case, {}).get("title", case)
+        lines.append(f"worst of the cases, {net}: {percent:.3f}% in the {title}, against {arguments.flat_limit:.2f}%  "
+                     f"{verdict}")
+        panels.append([(x, y, x, y, value / limit_volts) for x, y, value in points])
+    return ("flat", die, panels, None) if die and len(panels) == 2 else None
+
+
 def ir_check(arguments):
     summary = json.loads(Path(arguments.loads).read_text())
     limits, cut_between = read_lef_limits(arguments.lef)
@@ -739,8 +882,10 @@ def ir_check(arguments):
                      f"judged below at {summary['scale']:.2f} times its power")
     lines.append("")
 
-    lines.append(f"IR DROP, static, at {summary['scale']:.2f} times the peak")
+    lines.append(f"IR DROP OF EACH LEVEL, static, at {summary['scale']:.2f} times its peak, against its share")
     lines.append(f"{'level':10} {'rail':4} {'load mW':>8} {'drop mV':>8} {'drop %':>7} {'limit %':>7}  verdict")
+    level_limits = {"part": arguments.part_limit, "top": arguments.top_limit}
+    level_percents = {}
     densities = []
     maps = []
     block_drops = []
@@ -754,13 +899,17 @@ def ir_check(arguments):
             die = read_die(arguments.part_def if level == "part" else arguments.top_def)
             for net in ("VDD", "VSS"):
                 drop, power = read_drops(folder / "grid.log", net)
+                drops, blocks = read_node_drops(folder / f"{net}_voltage.csv", net, arguments.voltage)
+                # The report rounds the worst drop to three digits, and the
+                # node voltages are given to the microvolt.
+                drop = max([drop] + [value for _, _, value in drops])
                 percent = 100 * drop / arguments.voltage
-                verdict = "PASS" if percent <= LEVEL_LIMITS[level] else "FAIL"
+                level_percents[(level, net)] = percent
+                verdict = "PASS" if percent <= level_limits[level] else "FAIL"
                 verdicts.append(verdict)
                 lines.append(f"{LEVEL_NAMES[level]:10} {net:4} {1e3 * power:8.2f} {1e3 * drop:8.2f} {percent:7.3f} "
-                             f"{LEVEL_LIMITS[level]:7.2f}  {verdict}")
-                limit_volts = LEVEL_LIMITS[level] / 100 * arguments.voltage
-                drops, blocks = read_node_drops(folder / f"{net}_voltage.csv", net, arguments.voltage)
+                             f"{level_limits[level]:7.2f}  {verdict}")
+                limit_volts = level_limits[level] / 100 * arguments.voltage
                 ir_panels.append([(x, y, x, y, value / limit_volts) for x, y, value in drops])
                 for name, value in sorted(blocks.items()):
                     block_drops.append(f"{net} {name} {1e3 * value:.2f} mV")
@@ -774,6 +923,23 @@ def ir_check(arguments):
             faults.append(f"{LEVEL_NAMES[level]}: {error}")
     if block_drops:
         lines.append("at the partitions' supply pins, where their own drop adds: " + ", ".join(block_drops))
+    lines.append("")
+
+    lines.append(f"BOTH LEVELS, the partition's figure and the top's added, against {arguments.sum_limit:.2f}%")
+    lines.append(f"{'rail':4} {'partition %':>11} {'top %':>7} {'sum %':>7} {'limit %':>7}  verdict")
+    for net in ("VDD", "VSS"):
+        if ("part", net) not in level_percents or ("top", net) not in level_percents:
+            faults.append(f"both levels, {net}: a level's figure is missing")
+            continue
+        part, top = level_percents[("part", net)], level_percents[("top", net)]
+        verdict = "PASS" if part + top <= arguments.sum_limit else "FAIL"
+        verdicts.append(verdict)
+        lines.append(f"{net:4} {part:11.3f} {top:7.3f} {part + top:7.3f} {arguments.sum_limit:7.2f}  {verdict}")
+    lines.append("")
+
+    flat_map = flat_die(arguments, summary, lines, verdicts, faults)
+    if flat_map:
+        maps.append(flat_map)
     lines.append("")
 
     lines.append(f"CURRENT DENSITY at {summary['scale']:.2f} times the peak, against {100 * DENSITY_SHARE:.0f}% "
@@ -806,6 +972,8 @@ def ir_check(arguments):
     lines.append("the limit or the worst value if higher, with the limit marked black on the bar below")
     for level, die, ir_panels, density_panels in maps:
         for kind, panels in (("ir", ir_panels), ("current", density_panels)):
+            if panels is None:
+                continue
             top = max([1.0] + [mark[4] for panel in panels for mark in panel])
             unit = "the drop limit" if kind == "ir" else "the current density limit"
             for path, width in ((out / f"{kind}_{level}.png", arguments.width),
@@ -859,9 +1027,11 @@ def main():
     sources.add_argument("--out", required=True)
     sources.set_defaults(handler=tap_sources)
     grid = commands.add_parser("ir")
-    for name in ("loads", "lef", "part", "top", "part-def", "top-def", "out", "runs"):
+    for name in ("loads", "lef", "part", "top", "part-def", "top-def", "flat", "out", "runs"):
         grid.add_argument(f"--{name}", required=True)
-    grid.add_argument("--voltage", type=float, required=True)
+    grid.add_argument("--flat-cases", nargs="+", required=True)
+    for name in ("voltage", "part-limit", "top-limit", "sum-limit", "flat-limit"):
+        grid.add_argument(f"--{name}", type=float, required=True)
     grid.add_argument("--width", type=int, default=900)
     grid.add_argument("--small-width", type=int, default=400)
     grid.set_defaults(handler=ir_check)

@@ -313,3 +313,198 @@ On the same layout ``make flat-timing`` passes in every mode and corner
 +2.312 ns, hold +0.046 ns), and ``make clock-report`` gives the top's
 ``clk`` registers 2.740 to 3.284 ns of insertion delay at the slow corner
 (0.544 ns skew) and the four partition clock pins 1.498 to 1.708 ns.
+
+Shares applied once, and the flat die (ir-check-3)
+--------------------------------------------------
+
+The check above judged each level at 1.25 times its peak against 0.6% and
+1.0%, the shares of the 1.6% budget at peak, and so applied the factor of
+1.25 twice. It now judges the partition at 1.25 times its peak against 0.75%,
+the top against 1.25%, and the two figures added against the whole 2.0%, each
+rail apart. The limits are the variables ``IR_PART_LIMIT``, ``IR_TOP_LIMIT``,
+``IR_SUM_LIMIT`` and ``IR_FLAT_LIMIT`` of ``checks/analysis.mk``.
+
+Neither level's analysis saw the partition's own TopMetal1 straps carry
+current. The partition is fed whole at its TopMetal1 pins, and the top draws
+each partition's power at one node behind its pins. A third analysis now
+takes the whole die at once. ``checks/flat_grid.py`` writes one DEF from the
+top's and the partition's final DEFs. It holds the top's cells, the cells and
+SRAMs of the partition under each of ``u_part0`` to ``u_part3`` at the
+instance's offset and orientation (all four are R0), the supply wires of both
+levels and the partition's 13 vias under new names. Signal nets are left out,
+and the partition's abstract, with its blockage, is not read.
+``checks/flat_ir.tcl`` reads the kit's LEFs and this DEF in openroad, checks
+both grids for floating shapes and instances, and then solves VDD and VSS for
+each load case, fed at the six taps of each net alone. The grids meet only at
+the top's own vias from TopMetal2 onto the partitions' TopMetal1 straps.
+
+Each load case draws 1.25 times its own power, instance by instance, as the
+loads step gives it. In the memory test ``u_part0`` is under test and the
+other three partitions idle with the clock running. The check fails if the
+flat DEF does not hold every instance of the top and four times the
+partition's, if an instance has no power, if a grid node floats, or if the
+session fails.
+
+Inputs were copies of the layouts of part-signoff-3 (``build/signoff/irc_part``,
+the whole run that passed at 17:24) and top-signoff-6
+(``build/signoff/irc_top``, the layout of top-signoff-4 and 5), with the
+partition's abstract and the top's tap list, in a folder outside ``build/``
+named on the command line. The check ran on the tree of cf3e1a1 with its new
+files::
+
+   make -j2 ir-check ANALYSIS_DIR=... SIGNED_PART=... SIGNED_TOP=... \
+     ANALYSIS_ABSTRACT=... ANALYSIS_TAPS=... IR_RUN_PICTURES=...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, rail, at 1.25 times the peak
+     - Drop
+     - Limit
+     - Verdict
+   * - partition, VDD (memory test, 81.0 mW)
+     - 0.71 mV, 0.059%
+     - 0.75%
+     - PASS
+   * - partition, VSS
+     - 0.63 mV, 0.053%
+     - 0.75%
+     - PASS
+   * - top, VDD (functional workload, 224 mW)
+     - 12.90 mV, 1.075%
+     - 1.25%
+     - PASS
+   * - top, VSS
+     - 12.10 mV, 1.008%
+     - 1.25%
+     - PASS
+   * - both levels added, VDD
+     - 1.134%
+     - 2.0%
+     - PASS
+   * - both levels added, VSS
+     - 1.061%
+     - 2.0%
+     - PASS
+
+The flat DEF holds 629,571 instances, 96,235 of the top's own and
+4 x 133,334. The top's vias join each partition's straps 2,070 times on
+each rail (2,093 on ``u_part3``'s VSS). Worst drop from the taps to the
+cells, in mV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, rail
+     - Load (mW)
+     - Die
+     - ``u_part0``
+     - ``u_part1``
+     - ``u_part2``
+     - ``u_part3``
+     - Top's cells
+   * - functional workload, VDD
+     - 224
+     - 13.01 (1.084%)
+     - 11.81
+     - 11.87
+     - 11.21
+     - 11.65
+     - 13.01
+   * - functional workload, VSS
+     - 224
+     - 12.03 (1.003%)
+     - 10.97
+     - 11.07
+     - 10.29
+     - 10.41
+     - 12.03
+   * - scan shift, VDD
+     - 168
+     - 9.56 (0.797%)
+     - 9.36
+     - 9.56
+     - 8.82
+     - 9.19
+     - 9.03
+   * - scan shift, VSS
+     - 168
+     - 8.93 (0.744%)
+     - 8.71
+     - 8.93
+     - 8.12
+     - 8.22
+     - 8.44
+   * - memory test, VDD
+     - 197
+     - 12.90 (1.075%)
+     - 12.17
+     - 11.61
+     - 10.14
+     - 9.20
+     - 12.86
+   * - memory test, VSS
+     - 197
+     - 12.20 (1.017%)
+     - 11.38
+     - 11.15
+     - 9.41
+     - 8.29
+     - 12.16
+
+The worst case is the functional workload on VDD at 1.084% and the memory
+test on VSS at 1.017%, both against 2.0%, so ``make ir-check`` passes. The
+flat die reads 0.04 to 0.05% less than the two level figures added. Those add
+the worst of two cases at two places, while the flat die takes each case as a
+whole. The partitions' straps add little because the top's TopMetal2 straps
+cross them every 16 um with a via at each crossing.
+
+In the functional workload and the memory test the worst cells of the die
+are the top's own, in the channel between ``u_part0`` and ``u_part1`` at
+x = 2057 to 2090 um. There the rails reach the TopMetal1 straps through
+stacks one cut wide, and the top's own check finds its worst Metal1 current
+at the same place. The worst cells inside a partition lie 0.7 to 1.2 mV
+better. In scan shift the top's cells draw less, and ``u_part1`` holds the
+worst cell at 9.56 mV. In the memory test the partition under test is the
+worst of the four, 12.17 mV on VDD at ``u_part0``.
+
+.. image:: analysis_ir_flat.png
+
+The map shows the worst case of each rail, VDD (functional workload) left and
+VSS (memory test) right, on the scale of 2.0%. The maps of the partition and
+of the top above now show their new limits of 0.75% and 1.25%.
+
+The report takes the higher of openroad's worst drop, which it rounds to
+three digits, and the worst of the node voltages. The flat workload on VDD
+reads 13.01 mV against the report's 13.0.
+
+Times on two threads: the flat DEF 8 to 10 s, the flat session 687 s (7 s to
+read the DEF, 219 s to build and check both grids, then about 33 s to load
+each case and 55 to 70 s to solve each rail), the level grids 53 s (top) and
+88 s (partition), the six power cases 7 to 38 s each, the loads 4 s. A trial
+with one case peaked at 4.5 GB. The whole check took 14.5 minutes with
+``make -j2``. The workload's simulation was not run again, as its stamp held
+(3.7 s when it last ran), and its activity run took 5 s.
+
+Bad inputs, each run once:
+
+- The same results judged against limits below the figures
+  (``IR_PART_LIMIT=0.05 IR_TOP_LIMIT=1.0 IR_SUM_LIMIT=1.1 IR_FLAT_LIMIT=1.0``)
+  failed each level on both rails, the sum on VDD (1.134% against 1.1%) and
+  the flat die on both rails (``worst of the cases, VDD: 1.084% ... against
+  1.00%  FAIL``), and left no ``passed`` file.
+- The flat session on a flat DEF with ``u_part2``'s supply wires left out
+  stopped with ``[ERROR PSM-0069] Check connectivity failed on VDD`` and the
+  same on VSS, after 1,000 warnings of unconnected ``u_part2`` instances and
+  shapes, and exited with ``the grid of VDD VSS has floating nodes``.
+- The flat session with one line (``u_part1/u_red.u_macro``) left out of the
+  functional workload's table exited with ``1 of 629571 instances have no
+  power in workload``.
+- The report on the same results, with the partition's placed DEF named in
+  place of its final one, expected 262,163 instances and failed each case
+  with ``629571 instances read, not 262163``.
+
+Not judged here: current density in the flat die, which the level analyses
+judge, the package and the bond wires beyond the taps, dynamic drop, and a
+memory test on a partition other than ``u_part0``. Every partition carries
+``u_part0``'s activity of the functional workload.
