@@ -214,4 +214,4 @@ include flow/views.mk
 # Every level from a clean checkout to GDS, the sign-off command's whole run at
 # each level, then the project's own checks.
 .PHONY: signoff
-signoff: signoff-part views-part signoff-top sim-checks flat-timing clock-report ir-check
+signoff: signoff-part views-part signoff-top sim-checks floorplan-check flat-timing clock-report ir-check

@@ -111,3 +111,12 @@ march-check: $(SIM_TOP_NETLIST) $(SIM_PART_NETLIST)
 	@$(call march_run,stuck_2p_a,$(MARCH_STUCK_2P_A) +expect_flag=$(MARCH_EXPECT_2P_A))
 	@$(call march_run,stuck_2p_b,$(MARCH_STUCK_2P_B) +expect_flag=$(MARCH_EXPECT_2P_B))
 	@$(call verdict,$(SIM_CHECKS)/march_check.txt,march check: fault-free and three stuck-cell runs through the TAP on the netlist of irc_top,$(foreach name,$(MARCH_RUNS),$(SIM_CHECKS)/march/$(name).txt))
+
+# FLOORPLAN TARGETS
+# The routed layouts of both levels against the plan's outline, macro, pin and
+# utilization targets.
+.PHONY: floorplan-check
+floorplan-check: $(SIM_PART_DEF) $(SIM_TOP_DEF)
+	@mkdir -p $(SIM_CHECKS)
+	@{ python3 checks/floorplan.py part $(SIM_PART_DEF) && python3 checks/floorplan.py top $(SIM_TOP_DEF); } \
+	  | tee $(SIM_CHECKS)/floorplan_check.txt
