@@ -78,10 +78,12 @@ stream_blocks = $(LAYOUT_VIEWER) -zz -r flow/top/gds.py -rd def=$(1) -rd out=$(2
 
 # SIGN-OFF
 # $(call signoff_run,CONFIGURATION,FOLDER): a whole run, under the machine's
-# lock, as only one may go at a time
+# lock, as only one may go at a time. SIGNOFF_ARGS=--release holds it to the
+# release bars.
 SIGNOFF := signoff
 SIGNOFF_LOCK := /var/cache/irc/signoff.lock
-signoff_run = flock $(SIGNOFF_LOCK) $(SIGNOFF) run $(1) --out $(2)
+SIGNOFF_ARGS ?=
+signoff_run = flock $(SIGNOFF_LOCK) $(SIGNOFF) run $(1) --out $(2) $(SIGNOFF_ARGS)
 
 # EQUIVALENCE
 # $(call reference,TOP,OUTPUT,REMOVED_PORTS,SOURCES)
