@@ -294,7 +294,8 @@ run on four threads, whatever ``THREADS`` says.
      - Script
      - Checkpoint in ``build/irc_top/``
    * - partition views, one session each for the abstract and the slow,
-       typical and fast timing models, from the routed partition
+       typical and fast timing models, from the routed partition and its
+       sign-off parasitics
      - ``flow/top/views.tcl``
      - ``../irc_part/views/irc_part.lef``, ``irc_part_slow.lib``,
        ``irc_part_typ.lib``, ``irc_part_fast.lib``
@@ -317,8 +318,8 @@ run on four threads, whatever ``THREADS`` says.
    * - clock trees, trunk rule, setup and hold repair
      - ``flow/top/clock.tcl``, ``flow/top/closing.tcl``
      - ``clock/clock.odb``, ``clock_timing.txt``
-   * - diodes, global route, repair, antennas, detailed route, trees evened
-       out, fill, final checks
+   * - diodes, global route, trees evened out, partition clock pins trimmed,
+       repair, antennas, detailed route, fill, final checks
      - ``flow/top/route.tcl``, ``flow/top/closing.tcl``
      - ``final.odb``, ``final.def``, ``route_timing.txt``
    * - pictures of the routed top
@@ -344,9 +345,13 @@ own corner's libraries, so the fast model keeps the fast clock-to-output, and
 from a copy of the partition's constraints without ``set_driving_cell``, which
 would count the port's driver into every arc. The stage checks the abstract's
 size, pins, pin layers and obstructions, and that each model holds every port
-at its corner's supply voltage. Each model is timed on the extracted wires
-with the partition's clock tree propagated, so its arcs carry the tree's
-insertion delay.
+at its corner's supply voltage. Each model is timed on the parasitics that
+the partition's whole sign-off run extracted for its corner, with the
+partition's clock tree propagated, so its arcs carry the tree's insertion
+delay. The partition's sign-off run therefore comes before the top's flow.
+Timed on the flow's own extraction, with the platform's via values, the models
+read up to 0.18 ns faster at the ports than the partition's sign-off timing
+(``runs/views.rst``).
 
 Outline
 ~~~~~~~
@@ -682,6 +687,13 @@ the buffers of the trees and repairs out of the fenced stretches, and the
 port buffers are held as they are, so that hold repair adds its delay behind
 them.
 
+From this stage on the estimates of wire resistance and capacitance come from
+the kit's extraction rules, and every via has the technology LEF's resistance
+(20 ohms a cut from Via1 to Via4). The platform's own values, a tenth of that
+for the vias, stay in the stages up to placement. With them the trees came
+apart once extracted and the flow's slack and slews stood far from sign-off's
+(``runs/irc_top_clock.rst``).
+
 ``clk`` enters at the middle of the north edge and reaches the four partition
 clock pins and the top's registers. The partitions' models give the tree
 inside each partition, and the builder balances the partition pins against
@@ -708,10 +720,14 @@ Signals route on Metal2 to TopMetal1. The partition's abstract states no gate
 or diffusion area, so a diode stands beside each of its input pins, just
 outside its edge, and beside each gate that one of its outputs drives. After
 the global route the trees are evened out on the routed lengths, new nets above
-the leaves take the trunk rule, and design rules, setup and hold are repaired
-on the global routes. Antenna diodes follow, then the detailed route, repeated
-up to three times with new diodes while antenna faults remain. The trees are
-evened out once more on the extracted detailed routes, plain fill cells go in,
+the leaves take the trunk rule. The builder balances each partition's clock
+pin by the partition's model, so each pin whose registers come early against
+the top's, counting the partition's own insertion behind its pin in the flat
+timing (``PART_CLOCK_INSERTION``, 1.372 ns at the slow corner), gets a buffer
+in front of it, sized on the global routes (``route/clock_trims.txt``). Design
+rules are repaired with 20% of each slew limit in hand, setup, and hold with
+0.08 ns. Antenna diodes follow, then the detailed route, repeated up to three
+times with new diodes while antenna faults remain. Plain fill cells go in,
 without decap cells, and the stage writes the database and DEF before it
 extracts the wires for its timing report. It stops on a routing rule marker,
 an antenna fault, a wiring fault, a port without its buffer, a clock port that

@@ -145,3 +145,78 @@ Setup at the routed top is +2.118 ns (slow) and hold +0.060 ns (fast), so the
 skew costs no slack that sign-off judges; it is left open. 123 nets above the
 leaves carry the trunk rule. Not checked here: flat timing through the
 partitions, which sign-off does not judge either.
+
+Skew after the widened grid
+---------------------------
+
+The routed tree above spread ``clk`` over 0.544 ns at the registers of the
+die (2.740 to 3.284 ns at the slow corner, flat clock report of
+top-signoff-6), against 0.232 ns before the grid was widened. Two groups made
+it: 29 exchange registers in the channel west of ``u_part2`` at 2.74 ns, fed
+through a chain of seven ``sg13g2_buf_1`` that the evening out on the global
+routes had added, and 37 exchange registers in the strip under ``u_part3`` at
+3.27 ns, at the end of a 2,000 um trunk on Metal5. The partitions' pins came
+at 1.54 to 1.75 ns. The trunk does not detour round the straps: its stages
+are 250 to 890 um, mostly on Metal4 and Metal5, and sinks were not regrouped.
+The cause is in the wire values the trees were built and evened out on:
+
+- The stages before routing estimate wires with the platform's values. On the
+  routed layout, the same two leaves read 3.529 and 3.474 ns on the global
+  routes with those values, 3.238 and 2.741 ns with the kit's extraction rules,
+  and 3.372 and 2.802 ns extracted. The padding chain reads 0.5 ns too slow
+  against the trunk, and the tree balanced on it came apart once extracted.
+- The platform sets each via from Via1 to Via4 to 2 ohms, a tenth of the
+  technology LEF's 20 ohms, and the database keeps that value, so the flow's
+  own extraction used it too. On one repair buffer's input the flow read
+  0.55 ns of slew where sign-off, with the LEF's values, read 1.32 ns.
+- The builder balances each partition's pin by the partition's timing model,
+  and the evened-out trees left the partitions' registers 0.08 to 0.17 ns
+  before the top's.
+
+Fixes, in ``flow/top/setup.tcl`` and ``flow/top/route.tcl``: from the clock
+trees on, estimates use the kit's extraction rules and the LEF's via values;
+the last evening out on the extracted routes, which had kept no round in any
+run, is gone; after the evening out on the global routes each partition's
+pin whose registers come early gets a buffer sized on those routes, with the
+partition's own insertion from its pin (1.372 ns at the slow corner, flat
+clock report) counted in. Slew and hold are repaired with 20% and 0.08 ns in
+hand. The partition's timing models are now written from its sign-off
+parasitics (``runs/views.rst``).
+
+Register arrivals of ``clk`` at the slow corner on each routed layout,
+extracted by the flow; the partitions' registers from their pins plus 1.303
+to 1.414 ns, their spread behind the pin in the flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Top's registers (ns)
+     - Partitions' pins (ns)
+     - Die, estimated (ns)
+   * - top-signoff-6, platform's values
+     - 2.740 to 3.284
+     - 1.540 to 1.750
+     - 0.544
+   * - rules from the trees on
+     - 2.809 to 2.923
+     - 1.377 to 1.404
+     - 0.243
+   * - and partition pins trimmed
+     - 2.796 to 2.924
+     - 1.457 to 1.490
+     - 0.163
+   * - and the models from sign-off's parasitics
+     - 3.097 to 3.255
+     - 1.740 to 1.812
+     - 0.212
+   * - and the LEF's via values
+     - 2.386 to 2.572
+     - 1.066 to 1.116
+     - 0.203
+
+On the last layout sign-off's slack, electrical and clocks checks pass (run
+top-clock-8 below): setup +1.963 ns, hold +0.081 ns, where the flow read
++0.083 ns; with the platform's via values the flow had read +0.079 ns and
+sign-off -0.008 ns on a scan path, and 16 slews over 1 ns that the flow did
+not see.
