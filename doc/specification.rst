@@ -779,3 +779,9 @@ SRAM's valid flag falls when a memory test starts). Coverage of lines and
 branches was above 90% then, and the partition had signed off on it. From here
 an RTL change needs a reason from a report, a review or a failing test, named
 in its commit, and the outline of each level joins the limits.
+
+One change followed, in ``irc_sequencer`` alone. The bench's ``bist`` run
+places a ``frame_sync`` with ``S = C1 + 1``, whose frame command meets the
+start pulse before the flags clear, and found a solve running during the
+memory test. The start now keeps that frame command from starting a solve.
+The partition's RTL is unchanged.

@@ -124,8 +124,10 @@ module irc_sequencer (
   assign accum_next = accum_kept & ~(3'd1 << next_acc);
   assign valid_next = valid_kept & ~(3'd1 << next_acc);
 
-  // The accumulated flag already excludes a memory test during the frame and now.
-  assign solve_go = accum_next[next_slv] && solve_en;
+  // The accumulated flag already excludes a memory test during the frame. A
+  // start in the cycle of the frame command meets flags that clear only in the
+  // next cycle, so it keeps the solve from starting itself.
+  assign solve_go = accum_next[next_slv] && solve_en && !bist_start;
 
   // CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
