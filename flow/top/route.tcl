@@ -196,6 +196,13 @@ for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
 }
 
 
+# REPAIR ON THE EXTRACTED ROUTES
+# A detailed route can run longer than its global route, and a few long scan
+# nets then break the slew limit. Limits, setup and hold are repaired once
+# more on the extracted wires with the same margins, and the changed nets are
+# routed again.
+repair_routed_timing -setup_margin 0.05 -hold_margin 0.08 -design_args {-slew_margin 20 -cap_margin 10}
+
 # FILL
 # Plain fill cells only, as decap cells break a Metal1 rule of the kit.
 filler_placement $fillers
