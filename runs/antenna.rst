@@ -1,0 +1,33 @@
+Antennas of the merged top GDS, strict reading
+==============================================
+
+Sign-off's antenna check reads the router's database, where the partition is
+an abstract without gate or diffusion areas, and the kit's antenna deck gives
+a net credit for a diode even where only a higher metal joins the diode to
+the gate. A copy of the kit's deck (``libs.tech/klayout/tech/drc/rule_decks/
+antenna.drc``), made at run time outside the repository, drops that credit:
+each metal and via ratio counts as if the net had no diode unless the diode
+lies on the layers below, and the diode-presence flag is held at zero. It ran
+once in KLayout on the merged GDS of the top, partitions and SRAMs included.
+A ratio up to 220, against the kit's 200, may stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - Layout
+     - Wall time
+     - Items
+   * - ``build/irc_top/final.gds``, md5 ``049a2d3e...`` of top-signoff-6
+     - the layout before the clock tree was rebuilt
+     - 27 min 50 s
+     - 0
+   * - ``build/irc_top/final.gds``, md5 ``de65edf7...``
+     - the layout of commit 1bad4c7 (rebuilt tree, sequencer change)
+     - 19 min 49 s
+     - 0
+
+No ratio over the limit was reported on any layer from Metal1 to TopMetal2 or
+on any via, so nothing needed repair. The runs used 3.3 GB. Not run: the same
+reading on the partition's own GDS alone, which the merged GDS contains four
+times.
