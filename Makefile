@@ -123,7 +123,7 @@ $(PART)/place.png: $(PART)/image.md5
 stitch_command = DESIGN=irc_part STAGE_DIR=$(PART)/stitch THREADS=$(ROUTE_THREADS) \
   DB=$(PART)/place/place.odb SDC=$(PART_SDC) $(call pnr,flow/stitch.tcl)
 $(eval $(call stamp,$(PART)/stitch.md5,$(PART)/place/place.odb $(PART_SDC_ALL) flow/stitch.tcl $(FLOW_COMMON),$(stitch_command)))
-$(PART)/stitch/stitch.odb: $(PART)/stitch.md5
+$(PART)/stitch/stitch.odb $(PART)/stitch/stitch.txt &: $(PART)/stitch.md5
 	rm -rf $(@D) && mkdir -p $(@D)
 	@$(call run,stitch,$(@D)/stitch.log,$(stitch_command))
 	@head -n 8 $(@D)/stitch.txt
