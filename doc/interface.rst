@@ -252,14 +252,10 @@ Requests that meet
        Every beat taken on ``C1 + 4`` or later leaves at unity gain on all
        stripes, and a frame that overlaps the test is not solved.
    * - ``frame_sync`` during a memory test, first sampled on an edge from
-       ``C1 + 2`` to the second edge before done rises
+       ``C1 + 1`` to the second edge before done rises
      - the roles rotate and nothing is solved. The frame that follows is not
-       solved either.
-   * - ``frame_sync`` first sampled on ``C1 + 1`` of a memory test start
-     - the solve of the frame before, when it is accumulated, starts and runs
-       during the test. The frame after the next ``frame_sync`` shows
-       undefined gains, unless that ``frame_sync`` ends the solve as an
-       overrun.
+       solved either. On ``C1 + 1`` the frame command meets the start pulse,
+       which keeps it from starting a solve.
    * - Start while the memory test runs
      - ignored when its ``C1`` comes on or before the second edge before done
        rises. A later one starts a new test.

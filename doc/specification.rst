@@ -436,9 +436,13 @@ and the request into ``clk``, each held within one ``clk`` period.
      - Low from the assertion, at the same instant, through the cycle from
        ``R2`` to ``R3``. High from ``R3`` on, so the first beat is taken on
        ``R4``.
-   * - ``soutN_tvalid``, ``soutN_tuser``, ``soutN_tlast``
+   * - ``soutN_tvalid``
      - Low from the assertion until the first beat taken on ``R4`` or later
        leaves, after ``R9`` at the earliest.
+   * - ``soutN_tuser``, ``soutN_tlast``
+     - Low from the assertion through ``R7``. From ``R8`` on they carry the
+       ``sinN_tuser`` and ``sinN_tlast`` sampled five edges before, with or
+       without ``tvalid``.
    * - ``soutN_tdata``
      - Zero from the assertion through ``R7``. From ``R8`` on it carries the
        ``sinN_tdata`` sampled five edges before at unity gain, with or without

@@ -14,6 +14,7 @@ STEP_KEYS = {
     "write": {"reg", "value", "index"},
     "frame": {"pattern", "level", "seed", "check"},
     "overrun": {"pattern", "level", "seed", "check"},
+    "start": {"pattern", "level", "seed", "check", "line", "beat"},
     "sync": set(),
     "reset": set(),
     "bist": set(),
@@ -103,10 +104,17 @@ class Run:
             if not engine.write(*write_arguments(step)):
                 print(f"note: step {index} writes {step['value']} to {step['reg']}, which answers with ERROR "
                       "and changes nothing", file=sys.stderr)
-        elif op in ("frame", "overrun"):
+        elif op in ("frame", "overrun", "start"):
             stimulus, check = frame_arguments(step)
             if op == "frame":
                 (valid, gains), signatures = engine.step_frame(stimulus, check)
+            elif op == "start":
+                line = integer(step, "line", 0, 2175)
+                beat = integer(step, "beat", 0, 479)
+                try:
+                    (valid, gains), signatures = engine.step_start(stimulus, check, line, beat)
+                except ValueError as error:
+                    raise ScenarioError(str(error)) from None
             else:
                 try:
                     (valid, gains), signatures = engine.step_overrun(stimulus, check)

@@ -834,6 +834,36 @@ class Engine:
         self.finish_solve()
         return gains, signatures
 
+    def step_start(self, stimulus, check, line, beat):
+        # The memory test starts in this frame, so the beat taken on C1 + 4, beat
+        # `beat` of line `line` on every stripe, and every later beat leave at unity gain.
+        self.frame_sync()
+        geometry = self.geometry
+        if not 0 <= line < geometry.height or not 0 <= beat < geometry.stripe_width // 2:
+            raise ValueError(f"line {line} beat {beat} outside the {geometry.width}x{geometry.height} frame")
+        gains = self.apply_gains()
+        signatures = self.split_frame(stimulus, line, beat) if check else None
+        self.memory_test()
+        return gains, signatures
+
+    def split_frame(self, stimulus, line, beat):
+        geometry = self.geometry
+        valid = self.valid[self.app]
+        signatures = []
+        for part in range(PARTS):
+            sram = self.blocks[part][self.app]
+            applier = Applier(sram, valid, geometry, stimulus, part)
+            unity = Applier(sram, False, geometry, stimulus, part)
+            lines = [applier.signature(y) for y in range(line)]
+            codes = stimulus.line(part, line, geometry.stripe_width)
+            if valid:
+                applied = output_line(codes, line_gains(applier.nodes, geometry, line))
+                codes = tuple(gained[:2 * beat] + plain[2 * beat:] for gained, plain in zip(applied, codes))
+            lines.append(line_signature(codes))
+            lines += [unity.signature(y) for y in range(line + 1, geometry.height)]
+            signatures.append(lines)
+        return signatures
+
     def step_overrun(self, stimulus, check=False):
         if self.frame_sync() is None:
             raise RuntimeError("overrun step starts no solve, so the next frame_sync cannot abort one")

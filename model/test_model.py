@@ -521,6 +521,33 @@ def test_drops_persist_between_solves_and_clear_after_reset_and_memory_test():
     assert first_solve(engine).result.sweeps == first.result.sweeps
 
 
+def test_start_frame_keeps_gains_up_to_the_start_beat():
+    engine = engine_at(512, 128)
+    assert engine.write("CFG", 65535, index=m.CFG_RSCALE)
+    for seed in (1, 2):
+        engine.step_frame(m.Stimulus("blocks", seed=seed))
+    srams = [list(engine.blocks[part][engine.slv]) for part in range(4)]
+
+    stimulus = m.Stimulus("hash", seed=3)
+    (valid, _), signatures = engine.step_start(stimulus, True, 37, 21)
+    assert valid
+    geometry = engine.geometry
+    gained = m.apply_frame(srams, True, geometry, stimulus)
+    for part in range(4):
+        plain = [m.line_signature(stimulus.line(part, y, 128)) for y in range(128)]
+        assert signatures[part][:37] == gained[part][:37]
+        assert signatures[part][38:] == plain[38:]
+        nodes = m.gain_nodes(srams[part], geometry)
+        codes = stimulus.line(part, 37, 128)
+        split = tuple([m.output_subpixel(c, m.pixel_gain(nodes, geometry, x, 37)) if x < 42 else c
+                       for x, c in enumerate(channel)] for channel in codes)
+        assert signatures[part][37] == m.sequential_signature(split)
+        assert signatures[part][37] not in (gained[part][37], plain[37])
+    assert engine.status() & 0x7F == 0 and engine.running is None and engine.bist_done
+    with pytest.raises(ValueError):
+        engine.step_start(stimulus, True, 37, 64)
+
+
 def test_size_change_clears_flags_and_drops():
     engine = engine_at(512, 128)
     for _ in range(3):
@@ -600,9 +627,13 @@ def test_generator_writes_signature_and_gain_files(tmp_path, capsys):
     {"op": "write", "reg": "CTRL", "value": 0x100},
     {"op": "write", "reg": "STATUS", "value": 0},
     {"op": "frame", "pattern": "white", "chek": True},
+    {"op": "start", "pattern": "white", "line": 64, "beat": 0},
+    {"op": "start", "pattern": "white", "line": 0, "beat": 64},
+    {"op": "start", "pattern": "white", "line": 0},
 ])
 def test_generator_refuses_bad_steps(tmp_path, step):
-    scenarios = write_scenarios(tmp_path / "scenarios.json", {"bad": {"steps": [step]}})
+    size = {"op": "write", "reg": "FRAME_SIZE", "value": size_word(512, 64)}
+    scenarios = write_scenarios(tmp_path / "scenarios.json", {"bad": {"steps": [size, step]}})
     assert gen_cases.main(["--scenarios", str(scenarios), "--out", str(tmp_path)]) == 2
     assert not (tmp_path / "bad.sig").exists()
 
