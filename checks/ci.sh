@@ -30,8 +30,10 @@ step model-tests python3 -m pytest model/test_model.py -q
 step cases-current python3 model/gen_cases.py --check
 
 # FUNCTION, both levels
-step signoff-top-function signoff run signoff/irc_top.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
-step signoff-part-function signoff run signoff/irc_part.toml --only lock,design,bench,coverage,mutants --out "$out/part_function"
+# Mutants are judged in the whole runs of make signoff, where they take about
+# half an hour a level with the present bench.
+step signoff-top-function signoff run signoff/irc_top.toml --only lock,design,bench,coverage --out "$out/top_function"
+step signoff-part-function signoff run signoff/irc_part.toml --only lock,design,bench,coverage --out "$out/part_function"
 
 # FLOW THROUGH PLACEMENT OF THE PARTITION, and its equivalence with the RTL
 step flow-part make THREADS=4 synth-part place-part equivalence-part
