@@ -27,6 +27,10 @@ A ratio up to 220, against the kit's 200, may stand.
      - 19 min 49 s
      - 0
 
+The second GDS was streamed from the routed DEF with md5 ``21560a25...``,
+the same DEF that the closing run built from a clean checkout; the GDS files
+themselves differ in the date that KLayout writes into their header.
+
 No ratio over the limit was reported on any layer from Metal1 to TopMetal2 or
 on any via, so nothing needed repair. The runs used 3.3 GB. Not run: the same
 reading on the partition's own GDS alone, which the merged GDS contains four

@@ -178,3 +178,86 @@ Runs
      - 0 (KLayout, main rules)
      - 147,230 um2 own cells
      - OPEN: 31 passed, ``record`` among them; ``mutants`` open
+   * - top-clock-2
+     - 3472a13 working tree
+     - top trees and route on estimates from the extraction rules
+     - +2.391 (flow's extraction)
+     - 0
+     - +0.038 (flow)
+     - 0 after detailed route
+     - 0 router markers
+     - top registers 2.809 to 2.923 ns, partitions' registers 0.1 ns early
+     - ``irc_top_clock.rst``
+   * - top-clock-3
+     - 3472a13
+     - and the partitions' clock pins trimmed on the global routes
+     - +2.333 (flow)
+     - 0
+     - +0.082 (flow)
+     - 0
+     - 0
+     - die's ``clk`` registers within about 0.163 ns, estimated
+     - ``irc_top_clock.rst``
+   * - top-clock-4
+     - 3472a13
+     - and the partition's models from its sign-off parasitics
+     - +1.963 (sign-off, ``--only``)
+     - 0
+     - -0.008 (sign-off), +0.079 (flow)
+     - 0
+     - 0
+     - 16 slews over 1 ns at sign-off that the flow did not see
+     - ``irc_top_clock.rst``
+   * - top-clock-8
+     - ab0f3ae
+     - and vias at the LEF's resistance, slew and hold repaired with margin
+     - +1.963 (sign-off, ``--only slack,electrical,clocks``)
+     - 0
+     - +0.081 (sign-off), +0.083 (flow)
+     - 0
+     - 0 (KLayout, main rules, run top-layout-8)
+     - slack, electrical, clocks, and in top-layout-8 21 further checks pass
+     - ``irc_top_clock.rst``
+   * - top-route-3
+     - 1bad4c7
+     - top again after the sequencer change, with repair on the extracted
+       routes
+     - +2.561 (sign-off, ``--only``)
+     - 0
+     - +0.087 (sign-off)
+     - 0
+     - 0 router markers
+     - slack, electrical, clocks, routing and antenna pass
+     - ``irc_top_clock.rst``
+   * - antenna-1, antenna-2
+     - 85744d3, 1bad4c7
+     - the kit's antenna deck without the diode credit, merged top GDS
+     -
+     -
+     -
+     -
+     - 0 items in each
+     -
+     - ``antenna.rst``
+   * - ir-check-3
+     - 9f5c744
+     - IR shares judged once, sum and flat die, on top-signoff-6's layout
+     -
+     -
+     -
+     -
+     -
+     - top 1.075% (1.25% share), flat worst 1.084%, PASS
+     - ``analysis.rst``
+   * - make-signoff-trial
+     - bee80a5, clean clone
+     - ``make signoff`` with ``SIGNOFF_ARGS="--only parasitics"``, to try
+       the order of every step from an empty build
+     - +0.523 (flat timing)
+     - 0
+     - +0.087 (flat timing, fast)
+     -
+     -
+     - 18.5 min; reset, scan, March, floorplan, flat timing, clock report
+       and IR checks pass
+     - ``checks.rst``, ``analysis.rst``
