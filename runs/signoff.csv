@@ -1,7 +1,7 @@
 name,figure,value
 irc_part,bench_pixels_per_cycle,8
-irc_part,bench_sweep_end_ns,831856
-irc_part,bench_sweep_start_ns,544926
+irc_part,bench_sweep_end_ns,831866
+irc_part,bench_sweep_start_ns,544936
 irc_part,cell_area_um2,719087
 irc_part,core_area_um2,2.4914e+06
 irc_part,die_area_um2,2.53991e+06
@@ -9,24 +9,24 @@ irc_part,excepted_endpoints,0
 irc_part,exceptions,6
 irc_part,hold_slack_ns,0.049839
 irc_part,period_ns,8.695
-irc_part,power_mw,34.3656
+irc_part,power_mw,34.4777
 irc_part,setup_slack_ns,0.523861
 irc_part,synth_cells,35551
 irc_part,timed_endpoints,53724
 irc_part,wire_length_um,2.75956e+06
 irc_top,bench_pixels_per_cycle,8
-irc_top,bench_sweep_end_ns,831856
-irc_top,bench_sweep_start_ns,544926
-irc_top,cell_area_um2,147231
+irc_top,bench_sweep_end_ns,831866
+irc_top,bench_sweep_start_ns,544936
+irc_top,cell_area_um2,147405
 irc_top,core_area_um2,1.71446e+07
 irc_top,die_area_um2,1.72769e+07
 irc_top,excepted_endpoints,3032
 irc_top,exceptions,22
-irc_top,hold_slack_ns,0.045184
+irc_top,hold_slack_ns,0.087086
 irc_top,max_delays_ns,18.695
 irc_top,period_ns,8.695
-irc_top,power_mw,144.03
-irc_top,setup_slack_ns,1.41735
-irc_top,synth_cells,2820
+irc_top,power_mw,144.743
+irc_top,setup_slack_ns,2.56082
+irc_top,synth_cells,2812
 irc_top,timed_endpoints,10794
-irc_top,wire_length_um,2.05343e+06
+irc_top,wire_length_um,2.04981e+06
