@@ -4,10 +4,16 @@ Design review
 The plan was reviewed against the requirements before design work, by readers
 who had no part in it and worked concrete cases through it. A second reading
 of the plan and the requirements added cases S1 to S5, and the first top
-placement added R12. Each row gives the
-failing case, its severity, the fix now in the specification and the bench run
-(``+test=NAME``) or layout run that covers it. A run named in ``runs/`` that
-has not been made yet is marked open.
+placement added R12. Each row gives the failing case, its severity, the fix
+now in the specification and the bench run (``+test=NAME``) or layout run that
+covers it. A run named in ``runs/`` that has not been made yet is marked open.
+
+The covering results are those of closing-1,
+``make signoff SIGNOFF_ARGS=--record`` and ``make views`` on a clean checkout
+of commit 57bf02d, unless another run is named. Its whole sign-off of the top
+runs every bench run on the RTL and on the synthesized and final netlists. No
+result is taken from make-signoff-trial, the earlier trial of the same flow on
+commit bee80a5.
 
 .. list-table::
    :header-rows: 1
@@ -26,13 +32,14 @@ has not been made yet is marked open.
      - 40 um strips along both notch edges and east of ``u_part2``; exchange
        pins at the south ends of the west and east edges; ``sin3_`` down the
        east strip.
-     - Top floorplan of place-top-1 and place-top-2, whose stage checks the
-       edge of every port and each of ``sin0_`` to ``sin2_`` over its
-       partition. Routed with no marker in top-route-1 and top-route-2. CI
-       holds only the partition to ``checks/floorplan.py``. Its top mode, run
-       once on the DEF of top-signoff-6, fails, as it still holds the strip
-       west of ``u_part3`` to 40 um (67.7 um with the 60 um notch strip) and
-       compares the two channel pitches of the arm without a tolerance (open).
+     - The floorplan stage of closing-1, which checks the edge of every port
+       and each of ``sin0_`` to ``sin2_`` over its partition. The top mode of
+       ``checks/floorplan.py`` holds the routed top to the L outline, the four
+       partitions R0 with ``u_part3`` under ``u_part2`` and equal channels, the
+       strip west of ``u_part3`` and each port's edge and layer, and passes
+       with no fault in closing-1. The route of closing-1 closed with no
+       marker, and sign-off's routing check passes in closing-1. CI holds only
+       the partition to ``checks/floorplan.py``.
    * - R2
      - ``rst_n`` low with ``hresetn`` high: a core-register read raised a
        request that was never acknowledged, and HREADYOUT stayed low for the
@@ -40,8 +47,8 @@ has not been made yet is marked open.
      - high
      - Synchronized core-in-reset flag in ``hclk``; ERROR while it is set; a
        pending request ends with ERROR when the core reset arrives.
-     - ``rst_core``, passes in top-signoff-6 on the RTL and on the
-       synthesized and final netlists.
+     - ``rst_core``, passes in closing-1 on the RTL and on the synthesized and
+       final netlists, with four ``rst_n`` pulses of 30 ns while a write waits.
    * - R3
      - A two-stage synchronizer on ``hresetn`` acknowledged and lost a write
        sampled on the first edge after release; ``trst_n`` through a
@@ -49,7 +56,8 @@ has not been made yet is marked open.
      - high
      - ``hresetn`` used directly and timed as recovery and removal; ``trst_n``
        asynchronous.
-     - ``rst_ahb``, ``bist`` (``trst_n`` alone), both pass in top-signoff-6.
+     - ``rst_ahb``, ``bist`` (``trst_n`` alone), both pass in closing-1 on the
+       RTL and on the synthesized and final netlists.
    * - R4
      - Drop judged at the workload's power: a layout passing at 70% of peak
        drops 2.86% at 1.25 times peak.
@@ -57,24 +65,26 @@ has not been made yet is marked open.
      - The workload is the functional peak (full white, solver sweeping,
        power window over the sweeps); an own script computes the scan-shift
        and BIST cases and judges drop at 1.25 times the peak.
-     - ``workload``, passes in top-signoff-6. Power and IR by ``make
-       ir-check``. On the first top grid it read 4.32% (VDD) and 3.88% (VSS)
-       at 1.25 times the 179 mW peak, and sign-off's IR check, at its own
-       power, failed at 2.82% in top-signoff-3. On the widened grid
-       ir-check-2 reads 1.075% and 1.008% against the 1.0% it applies, the
-       partition 0.059%, current density 0.76 of its limit. It fails by
-       0.075% and stands open in ``signoff/pending``. Sign-off's IR check
-       passes at 0.71% in top-signoff-4 to 6. No run yet against the
-       specification's share of 1.25% at 1.25 times the peak.
+     - ``workload``, passes in closing-1. Power and IR by ``make ir-check``,
+       each share judged once at 1.25 times its peak. In closing-1 the top
+       reads 1.167% (VDD) and 1.092% (VSS) at 1.25 times the 181.0 mW peak
+       against 1.25%, the partition 0.059% against 0.75%, both added 1.226%
+       against 2.0%, and the flat die 1.175% at worst, in the functional
+       workload, against 2.0%. Current density reaches 0.765 of its limit.
+       Sign-off's IR check passes in closing-1 at 0.78% (VDD) and 0.73% (VSS)
+       against 1.0%, at its own power of 144.74 mW. On the first top grid the
+       check read 4.32% (VDD) and 3.88% (VSS), and sign-off's IR check failed
+       at 2.82% in top-signoff-3.
    * - R5
      - The rotated block SRAM's Metal4 supply stripes run parallel to Metal5,
        so Metal5 straps never reach them.
      - high
      - Its macro grid drops from TopMetal1 through stacked vias onto the
        Metal4 stripes.
-     - partition grid stage, ``check_power_grid`` passed on both nets with
-       the turned SRAM reached from TopMetal1 (place-part-2). Sign-off
-       ``macros`` and ``grid`` pass in part-signoff-3.
+     - partition grid stage of closing-1, which stops unless
+       ``check_power_grid`` passes on both nets. Sign-off ``macros``, whose
+       supply check finds no fault at either SRAM master, and ``grid`` pass for
+       the partition in closing-1.
    * - R6
      - A ``tuser`` one cycle after the last beat rotated the roles before the
        accumulator's last write and before the applier had its line-0 gains.
@@ -82,7 +92,7 @@ has not been made yet is marked open.
      - Rotation on the synchronized ``frame_sync``, with at least 16 idle
        cycles before it and 64 after it.
      - ``gaps`` (minimum gaps against the model, and a bench assertion on
-       shorter gaps), passes in top-signoff-6.
+       shorter gaps), passes in closing-1 on the RTL and on both netlists.
    * - R7
      - A 64-line frame overran the solve and half-solved records were shown;
        2,177 to 2,240 lines wrapped onto row 0; a width of 3,072 gave the wrong
@@ -91,7 +101,7 @@ has not been made yet is marked open.
      - Overrun swaps only accumulate and solve and sets a sticky flag; width a
        multiple of 256 up to 3,840 and height 64 to 2,176, ERROR outside;
        color from ``part_id`` and the block columns.
-     - ``overrun``, ``partial``, ``sizes``, all pass in top-signoff-6.
+     - ``overrun``, ``partial``, ``sizes``, all pass in closing-1.
    * - R8
      - After a memory test the records read as gain 0 and blanked the panel;
        after ``rst_n`` stale records were used and the output was X.
@@ -99,42 +109,45 @@ has not been made yet is marked open.
      - Valid flag per block SRAM, cleared by reset and memory test, set by a
        completed solve; unity gain while clear; drops cleared before the
        first solve.
-     - ``bist``, ``rst_core``, both pass in top-signoff-6. Four-state reset
-       simulation (``make reset-check``) failed first on an earlier routed
-       top, ``scan_out[66]`` unknown behind an exchange register without a
-       reset, mended in commit e08034d. It then passed on the RTL and on the
-       routed netlist of top-route-1 (``runs/checks.rst``). Not run on
-       top-route-2.
+     - ``bist``, ``rst_core``, both pass in closing-1. The four-state reset
+       simulation (``make reset-check``) failed first on an earlier routed top,
+       ``scan_out[66]`` unknown behind an exchange register without a reset,
+       mended in commit e08034d. It passes on the RTL and on the routed netlist
+       of the top in closing-1.
    * - R9
      - March C- on both ports of a 2P macro at once wrote one word from two
        ports, and all 20 macros together drew 175 mW.
      - medium
      - One partition at a time, port A then port B.
-     - ``bist``, passes in top-signoff-6, where it also catches the planted
-       fault that never writes port B. Netlist March test (``make
-       march-check``) passes on the routed netlist of top-route-1, done in
-       82,325 cycles with BIST_STATUS 0x000002, and a forced read data bit on
-       port A flags its SRAM alone (``runs/checks.rst``). Not run on
-       top-route-2. A fault planted on port B in the netlist is open. The
-       memory test draws 157.07 mW for the die (``runs/analysis.rst``).
+     - ``bist``, passes in closing-1. Sign-off's ``faults`` check of closing-1
+       plants the fault that never writes port B, and ``bist`` fails on it. The
+       netlist March test (``make march-check``) passes on the routed netlist
+       of the top in closing-1. Fault-free it reads BIST_STATUS 0x000002. With
+       a stuck cell in a single-port SRAM on port A, in a two-port SRAM on port
+       A and in one on port B it reads 0x000026, 0x010006 and 0x400006, each
+       run flagging its own SRAM alone. The memory test draws 157.44 mW for the
+       die (closing-1).
    * - R10
      - A 40 um channel gave 178 tracks against 171 needed between
        ``u_part1`` and ``u_part2``.
      - medium
      - ``sin3_`` moved to the strip east of ``u_part2``; control buses along
        the notch strip.
-     - top global route with its congestion map. In place-top-1 the
-       channels fit, 177 nets on 178 tracks, 168 on 177 and 162 on 176, and
-       the notch strips did not (R12). In place-top-2 the channels read 170
-       on 176, 175 on 176 and 90 on 178, and top-route-1 and top-route-2
-       routed with no marker (``runs/irc_top_strips.rst``).
+     - top global route with its congestion map. In place-top-1 the channels
+       fit, 177 nets on 178 tracks, 168 on 177 and 162 on 176, and the notch
+       strips did not (R12). In the placement stage of closing-1 the channels
+       read 174 nets on 176 tracks (``u_part0``, ``u_part1``), 169 on 176
+       (``u_part1``, ``u_part2``) and 79 on 178 (``u_part2``, ``u_part3``), and
+       the route closed with no marker.
    * - R11
      - The cell ceilings are twice the estimates.
      - medium, not adopted
      - The ceiling stays; the estimates are the targets, ``LANES`` is set from
        the first synthesis, and the outline bounds the area.
-     - cell counts of synth-1, 35,551 a partition and 2,838 in the top
-       against ceilings of 40,000 and 24,000 (``runs/synthesis.rst``).
+     - cell counts of synth-1, 35,551 a partition and 2,838 in the top against
+       ceilings of 40,000 and 24,000 (``runs/synthesis.rst``). The synthesis of
+       closing-1 gives 35,551 and 2,812, and sign-off ``size`` passes at both
+       levels in closing-1.
    * - R12
      - At the first top placement the global route put 218 nets across the
        southern notch strip (196 tracks at 40 um) and 219 along the western
@@ -143,12 +156,11 @@ has not been made yet is marked open.
      - medium
      - Both notch strips widened to 60 um; they are not channels between
        partitions, whose 40 um limit stands.
-     - top global route after the change. In place-top-2 the southern notch
-       strip carries 216 nets on 286 tracks and the western 144 on 266, with 7
-       gcell edges over capacity (6 over the partitions) and 8 wires over
-       their tracks, which the detailed route of top-route-2 closed with no
-       marker. top-route-1, on the first grid, routed with no marker too
-       (``runs/irc_top_strips.rst``, ``runs/irc_top_route.rst``).
+     - top global route after the change. In the placement stage of closing-1
+       the southern notch strip carries 195 nets on 286 tracks and the western
+       138 on 266, with one gcell edge over capacity, over a partition, and one
+       wire over its tracks, which the detailed route closed with no marker.
+       The first figures and the change are in ``runs/irc_top_strips.rst``.
    * - S1
      - A valid flag said a solve had finished, not that its SRAM held a real
        frame: a solve over March leftovers, power-up data or apply-format
@@ -159,7 +171,7 @@ has not been made yet is marked open.
        a solve starts only on an accumulated SRAM; a memory test aborts the
        solve.
      - ``bist`` (test during traffic), ``sizes`` (``frame_sync`` with no
-       pixels), ``rst_core``, all pass in top-signoff-6.
+       pixels), ``rst_core``, all pass in closing-1.
    * - S2
      - A clamp that keeps a full-code subpixel at full code limits every gain
        to 1.0.
@@ -168,26 +180,26 @@ has not been made yet is marked open.
        that ``mean(x) * g`` stays at full code; the subpixel clamp stays in
        the applier.
      - ``image`` (gains above and below 1 against the model), passes in
-       top-signoff-6.
+       closing-1.
    * - S3
      - After ``hresetn`` alone, an old core acknowledge completed a new
        transfer.
      - high
      - Four-phase handshake: a new request waits until the old acknowledge
        has fallen.
-     - ``rst_ahb``, passes in top-signoff-6.
+     - ``rst_ahb``, passes in closing-1.
    * - S4
      - A frame-size change left gains of the old geometry marked valid, and
        separate width and height writes gave a mixed size.
      - medium
      - Width and height in one register, committed together at
        ``frame_sync``; a change clears every valid and accumulated flag.
-     - ``sizes``, passes in top-signoff-6.
+     - ``sizes``, passes in closing-1.
    * - S5
      - The solver's boundary at the panel edges was undefined, and the two
        readings differ twelvefold.
      - medium
      - Supply nodes at zero drop above the top row and below the bottom row;
        open left and right panel edges; real neighbours between stripes.
-     - ``edges`` against the model, passes in top-signoff-6. Model self-test
-       of the boundary in ``make ci``.
+     - ``edges`` against the model, passes in closing-1. Model self-test of the
+       boundary in ``make ci``.

@@ -3,16 +3,31 @@ Integration notes
 
 These notes are for the chip team that places ``irc_top`` on the die. They
 give what the block needs from the chip and what it gives, each figure with
-the run that measured it, as named in ``runs/runs.rst``. The function, ports
-and registers are specified in ``doc/specification.rst`` and
-``doc/interface.rst``, and the back end in ``doc/flow.rst``.
+the run that measured it. The function, ports and registers are specified in
+``doc/specification.rst`` and ``doc/interface.rst``, and the back end in
+``doc/flow.rst``.
 
-The partition passed its whole sign-off run (part-signoff-3). The top has not
-been signed off. Its latest whole run, top-signoff-6, passed 31 checks and
-left ``mutants`` open, and the project's own IR check still reads the top
-above its old share (see Open items). The top's clock tree and its IR
-analysis are being run again. Where a figure below comes from them, it is the
-figure of the run named, and the next run replaces it.
+The figures come from closing-1 unless another run is named. closing-1 is
+``make signoff SIGNOFF_ARGS=--record`` and then ``make views`` on a clean
+checkout of commit 57bf02d. It builds both levels from the RTL to the merged
+GDS, runs the whole sign-off of each level and the project's own checks, and
+writes the hand-off views. ``make signoff`` ended with exit 0 after 3,338 s
+and ``make views`` with exit 0. An earlier trial of the same flow,
+make-signoff-trial on commit bee80a5 with sign-off reduced to its extraction
+(``runs/runs.rst``), built the same routed DEF at both levels, byte for byte.
+Its own checks gave the same results as closing-1's but for the functional
+workload's power, 179.20 mW against 181.03 mW, and the IR figures that follow
+from it. No figure below is taken from it.
+
+In closing-1 the partition signed off, SIGNOFF PASS with 28 checks passed and
+lock, frozen, rebuilt, levels, faults and record not applicable. The top is
+not signed off. Its whole run reads SIGNOFF OPEN, with 29 checks passed,
+``mutants`` open, and lock, frozen, rebuilt and record not applicable
+(``build/signoff/irc_top/report.json``). With ``--record`` the record check
+writes each level's figures and compares none. The project's own checks of
+closing-1, the four-state reset, scan shift, March test, floorplan, flat
+timing, clock report and IR checks, all pass, and so do the checks of all 25
+hand-off views.
 
 Outline
 -------
@@ -20,33 +35,27 @@ Outline
 The die is an L-shaped polygon of six corners, with the notch for the
 formatter and its source-driver PHYs in the south-west. The outline is frozen
 with the RTL. The sign-off limits hold its bounding box to 17,277,000 um2
-(``signoff/irc_top.limits.toml``).
+(``signoff/irc_top.limits.toml``). The figures are those of the floorplan
+stage of closing-1.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-     - Run
    * - die corners (um), from the south-east corner of the notch
      - (3810.24, 0), (3810.24, 1474.20), (0, 1474.20), (0, 3046.68),
        (5670.72, 3046.68), (5670.72, 0)
-     - top-route-2 (``DIEAREA`` of the DEF that top-signoff-6 read)
    * - bounding box
      - 5670.72 x 3046.68 um
-     - place-top-2, top-route-2
    * - notch, west of the leg and under the arm
      - 3810.24 x 1474.20 um
-     - place-top-2, top-route-2
    * - die area
      - 11.66 mm2
-     - top-route-2
    * - partition, each
      - 1745.28 x 1455.30 um, R0
-     - part-signoff-3
 
-All four partitions stand R0, with their lower left corners as the same DEF
-places them.
+All four partitions stand R0, with their lower left corners at these places.
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +112,7 @@ Pins on the west edge and on the notch's west-facing edge are on Metal3. Each
 is the least rectangle of its layer, on a track. A north or west pin ends on
 the die edge. A pin on a notch edge stands the layer's spacing inside it, as
 the top's router takes the notch for an obstruction. Positions are pin
-centres along the edge, from the floorplan of place-top-2, which top-route-2
-kept.
+centres along the edge, from the floorplan stage of closing-1.
 
 .. list-table::
    :header-rows: 1
@@ -163,27 +171,27 @@ kept.
      - west
      - Metal3
      - 93
-     - y 1857.24 to 3045.00
+     - y 1740.48 to 3045.00
    * - ``hclk``, ``hresetn``
      - west
      - Metal3
      - 2
-     - y 1865.64, 1891.68
+     - y 1772.40, 1771.56
    * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
      - west
      - Metal3
      - 5
-     - y 1506.12 to 1510.32
+     - y 1508.64, 1505.28, 1506.12, 1506.96, 1509.48
    * - ``frame_sync``
      - west
      - Metal3
      - 1
-     - y 1816.08
+     - y 1701.84
    * - ``scan_en``, ``test_mode``
      - west
      - Metal3
      - 2
-     - y 2069.76, 2144.52
+     - y 2069.76, 2143.68
    * - ``scan_in``, ``scan_out``
      - west
      - Metal3
@@ -203,18 +211,18 @@ layer's spacing inside the die, and the chip's wire reaches in that far to
 meet it.
 
 - The partitions keep Metal1 to Metal5 for themselves over their whole
-  outline and carry their supply on TopMetal1 straps of 2.2 um, each net at a
-  75.6 um pitch.
-- The top routes its signals on Metal2 to TopMetal1. In top-signoff-6 it has
-  10.2 mm of signal wire on TopMetal1, about three quarters of it over the
-  partitions between their straps.
-- The top's supply has TopMetal1 straps of 4 um every 16 um in the control
-  column, the channels and the strips, and none over a partition.
+  outline and carry their supply on TopMetal1 straps of 2.2 um, 23 of each
+  net at a 75.6 um pitch.
+- The top routes its signals on Metal2 to TopMetal1, and in closing-1 has
+  17.0 mm of signal wire on TopMetal1. These wires may cross a partition
+  between its straps.
+- The top's supply has TopMetal1 straps of 4 um, each net every 16 um, in the
+  control column, the channels and the strips, and none over a partition.
 - The top's TopMetal2 straps are 5.5 um wide, each net every 16 um and the
-  two nets 8 um apart, and run east to west over the whole die. The 195
-  straps of the arm reach from the west edge to the east edge, and the 184 of
-  the leg from 2 um east of the notch's west-facing edge to the east edge.
-  They cover 11 um of every 16 um (top-route-2, DEF of top-signoff-6).
+  two nets 8 um apart from centre to centre, and run east to west over the
+  whole die. The 195 straps of the arm reach from the west edge to the east
+  edge, and the 184 of the leg from 2 um east of the notch's west-facing edge
+  to the east edge. They cover 11 um of every 16 um (DEF of closing-1).
 
 TopMetal2 is the kit's top metal, so no layer is left above the block. The
 notch lies outside the die and is free for the chip.
@@ -223,13 +231,14 @@ Supply
 ------
 
 The block has one supply, VDD and VSS at 1.20 V typical (1.08 V at the slow
-corner, 1.32 V at the fast one). Its supply pins are the TopMetal2 straps.
-The analyses feed it at six VDD and six VSS taps on TopMetal2, placed by the
-grid stage of top-route-2 and listed in ``signoff/irc_top.sources.toml``. The
-north taps stand at the north ends of the TopMetal1 columns of the control
-column and of the two channels of the arm, on the northmost strap of each
-net. The east taps stand at the east ends of the straps nearest the middles
-of ``u_part2``, of the channel above ``u_part3`` and of ``u_part3``.
+corner, 1.32 V at the fast one). Its supply pins are the TopMetal2 straps. The
+analyses feed it at six VDD and six VSS taps on TopMetal2, placed by the grid
+stage and listed in ``signoff/irc_top.sources.toml``. The grid stage of
+closing-1 wrote the same list byte for byte, as the flow checks before
+sign-off. The north taps stand at the north ends of the TopMetal1 columns of
+the control column and of the two channels of the arm, on the northmost strap
+of each net. The east taps stand at the east ends of the straps nearest the
+middles of ``u_part2``, of the channel above ``u_part3`` and of ``u_part3``.
 
 .. list-table::
    :header-rows: 1
@@ -265,8 +274,9 @@ The load cases of the project's IR check are computed at the typical corner
 on the extracted layout (``runs/analysis.rst``). The functional workload,
 full white on four stripes with the solver sweeping, is the die's peak and
 sets the IR and current limits. The currents are the power over 1.20 V. The
-split among the taps is not recorded, so the last two columns give the mean
-over the six taps of a net.
+IR check does not report the split of the current among the taps, so the
+last two columns give only the mean over the six taps of a net, which a
+single tap can exceed.
 
 .. list-table::
    :header-rows: 1
@@ -278,59 +288,83 @@ over the six taps of a net.
      - Per tap, mean
      - Per tap at 1.25 x
    * - functional workload (peak)
-     - 178.85 mW
-     - 149.0 mA
-     - 186.3 mA
-     - 24.8 mA
-     - 31.0 mA
+     - 181.03 mW
+     - 150.9 mA
+     - 188.6 mA
+     - 25.1 mA
+     - 31.4 mA
    * - memory test, ``u_part0`` under test
-     - 157.07 mW
-     - 130.9 mA
-     - 163.6 mA
-     - 21.8 mA
+     - 157.44 mW
+     - 131.2 mA
+     - 164.0 mA
+     - 21.9 mA
      - 27.3 mA
    * - scan shift at 25 MHz
-     - 134.09 mW
-     - 111.7 mA
-     - 139.7 mA
+     - 134.16 mW
+     - 111.8 mA
+     - 139.8 mA
      - 18.6 mA
      - 23.3 mA
 
-The functional peak of 179 mW is the load of ir-check-2 (``signoff/pending``).
-The three powers are those of the power table in ``runs/analysis.rst``, from
-the first ``make ir-check``, which has no name in the table of runs.
-Sign-off's own power check of top-signoff-6 reads 144.03 mW, averaged over the
-whole workload run with each partition at its own run's 34.37 mW.
+The powers are those of the IR check of closing-1
+(``build/checks/ir_check.txt``). Sign-off's own power check of closing-1 reads
+144.74 mW for the die, averaged over the whole workload run, streaming before
+and after the sweeps included, with each partition at its own run's 34.48 mW.
+
+The specification holds the static drop from the TopMetal2 taps to the cells
+to 2.0% per rail at 1.25 times the peak, summed over both levels. Each level's
+share is applied once, at 1.25 times its peak as 0.75% inside a partition and
+1.25% in the top, or at the workload's power as it stands as 0.6% and 1.0%
+(``doc/specification.rst``, Power). The project's IR check judges each level
+at 1.25 times its own peak, the memory test for the partition and the
+functional workload for the die, then the two figures added, then the whole
+die in one analysis with each load case at 1.25 times its own power.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, at 1.25 times the functional peak
-     - Value
+   * - Figure, at 1.25 times the peak
+     - VDD
+     - VSS
      - Limit
-     - Run
-   * - static drop, top, VDD and VSS
-     - 1.075%, 1.008%
-     - 1.0% in the check, 1.25% in the specification
-     - ir-check-2
-   * - static drop, partition, VDD
+   * - static drop, partition, memory test (81.0 mW)
      - 0.059%
-     - 0.6% in the check, 0.75% in the specification
-     - ir-check-2
-   * - worst current density, top
-     - 0.76 of 60% of the LEF's DC limit, TopMetal2 beside an east tap
-     - 1.0
-     - ir-check-2
-   * - worst current density, partition
-     - 0.20 of 60% of the LEF's DC limit, Metal1 rails
-     - 1.0
-     - ``make ir-check`` before ir-check-2
+     - 0.053%
+     - 0.75%
+   * - static drop, top, functional workload (226 mW)
+     - 1.167%
+     - 1.092%
+     - 1.25%
+   * - both levels added
+     - 1.226%
+     - 1.145%
+     - 2.0%
+   * - flat die, worst of the three cases
+     - 1.175%, functional workload
+     - 1.108%, memory test on ``u_part0``
+     - 2.0%
+   * - worst current density, top, TopMetal2 beside the east tap of
+       ``u_part2``
+     - 0.754
+     - 0.765
+     - 1.0 of 60% of the LEF's DC limit
+   * - worst current density, partition, Metal1 rails
+     - 0.200
+     - 0.158
+     - 1.0 of 60% of the LEF's DC limit
 
-Sign-off's own IR check of top-signoff-6, at its own power and fed at the
-same taps, reads 0.707% (8.48 mV) on VDD and 0.663% (7.96 mV) on VSS against
-1.0%.
-The block holds no decap cells, as the kit's decap cells break a Metal1 rule.
-No dynamic drop has been analysed.
+Every row passes in closing-1. In the flat die the worst cells are the top's
+own, 14.06 mV down on VDD in the functional workload, and the partitions'
+worst cells lie 2.05 to 2.72 mV better in that case.
+
+Sign-off's own IR check of closing-1 applies the shares at its own power as it
+stands, with ideal supplies at the six taps of each net or at the partition's
+TopMetal1 pins. It reads 0.78% (9.35 mV) on VDD and 0.73% (8.74 mV) on VSS at
+the top, against 1.0%, and 0.053% (0.64 mV) on VDD and 0.047% on VSS at the
+partition, against 0.6%.
+
+No dynamic drop has been analysed. The block holds no decap cells, as the
+kit's decap cells break a Metal1 rule.
 
 Clocks
 ------
@@ -364,10 +398,64 @@ asynchronous to ``clk``. In scan shift ``clk`` and ``hclk`` run together
 at 25 MHz.
 
 Each clock port drives a tree of its own. Above the leaves every net of a tree
-is routed at twice the width and spacing. The insertion delay below is the
-mean arrival at the top's own registers, midway between the early and the
-late arrival, on the extracted layout of top-route-2 as sign-off read it in
-top-signoff-6.
+is routed at twice the width and spacing. How the trees were built is in
+``runs/irc_top_clock.rst``.
+
+The insertion delay below is the middle of the early and the late arrival at
+each sink, from the clock report of closing-1 on the sign-off's netlists and
+parasitics (``build/checks/clock_report.txt``). The top's own view ends at
+the partitions' clock pins, and the flat view links the partition's netlist
+and parasitics under each instance. The report covers the slow and the fast
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, sinks
+     - Slow: mean (least to most)
+     - Slow skew
+     - Fast: mean (least to most)
+     - Fast skew
+   * - ``clk``, the top's 776 registers
+     - 2.754 ns (2.680 to 2.814)
+     - 0.134 ns
+     - 1.264 ns (1.181 to 1.305)
+     - 0.124 ns
+   * - ``clk``, the four partitions' clock pins
+     - 1.306 ns (1.260 to 1.379)
+     - 0.119 ns
+     - 0.667 ns (0.638 to 0.715)
+     - 0.077 ns
+   * - ``clk``, all 23,856 registers of the die, flat
+     - 2.699 ns (2.593 to 2.814)
+     - 0.221 ns
+     - 1.265 ns (1.181 to 1.332)
+     - 0.151 ns
+   * - ``clk``, a partition's 5,770 registers from its pin
+     - 1.476 ns (1.408 to 1.519)
+     - 0.111 ns
+     - 0.622 ns (0.594 to 0.643)
+     - 0.049 ns
+   * - ``hclk``, 49 registers
+     - 0.242 ns (0.240 to 0.244)
+     - 0.004 ns
+     - 0.101 ns (0.099 to 0.103)
+     - 0.003 ns
+   * - ``tck``, 52 registers
+     - 0.794 ns (0.789 to 0.801)
+     - 0.012 ns
+     - 0.360 ns (0.356 to 0.366)
+     - 0.009 ns
+
+At the slow corner the partitions' registers average 2.661 ns (``u_part3``)
+to 2.763 ns (``u_part0``) in the flat view, against 2.754 ns for the top's
+own, so the die's ``clk`` registers span 0.221 ns. The port registers of the
+top lie within 0.060 ns (slow) and 0.066 ns (fast) of their clock's mean,
+against sign-off's bound of 0.5 ns. No sink hangs on a net of more than 8
+loads, and every register and SRAM clock pin is reached.
+
+Sign-off's clocks check of closing-1 gives the mean arrival at the top's
+registers at all three corners, with the partitions as their timing models.
 
 .. list-table::
    :header-rows: 1
@@ -376,30 +464,26 @@ top-signoff-6.
      - Slow
      - Typical
      - Fast
-   * - ``clk``
-     - 3.069 ns
-     - 1.923 ns
-     - 1.271 ns
+   * - ``clk``, the top's registers
+     - 2.753 ns
+     - 1.808 ns
+     - 1.264 ns
+   * - ``clk``, a partition's registers from its pin
+     - 1.477 ns
+     - 0.933 ns
+     - 0.622 ns
    * - ``hclk``
-     - 0.306 ns
-     - 0.190 ns
-     - 0.122 ns
+     - 0.242 ns
+     - 0.154 ns
+     - 0.101 ns
    * - ``tck``
-     - 0.821 ns
+     - 0.794 ns
      - 0.515 ns
-     - 0.344 ns
+     - 0.360 ns
 
-For ``clk`` the skew among the top's registers is 0.545 ns at the slow
-corner in top-signoff-6. The route stage of top-route-2 gives ``clk`` 2.669 to
-3.211 ns (mean 2.960 ns, skew 0.542 ns) at the slow corner and 1.118 to
-1.337 ns (mean 1.250 ns, skew 0.218 ns) at the fast one. The clock report on
-the same layout (``runs/analysis.rst``) gives the top's registers 2.740 to
-3.284 ns and the four partition clock pins 1.498 to 1.708 ns at the slow
-corner. Inside a partition the tree adds 1.477 ns (slow), 0.933 ns (typical)
-and 0.622 ns (fast) from its ``clk`` pin to the mean of its registers, with a
-skew of 0.111 ns (part-signoff-3). The routed skew of 0.54 ns is open
-(``runs/irc_top_clock.rst``) and the tree is being built again, so all of
-these figures will change.
+The partition's figures are those of its own sign-off run in closing-1, whose
+``clk`` skew is 0.111 ns. The top's ``clk`` skew in sign-off is 0.134 ns at
+the slow corner.
 
 Port budgets
 ------------
@@ -469,11 +553,45 @@ before it.
 
 Every input is assumed driven by ``sg13g2_buf_4`` and every output loaded
 with 20 fF. The limits are a transition of 1.0 ns and a fan-out of 8, with 5%
-early and late derates on cells and nets. In top-signoff-6 the worst setup
-slack is +1.417 ns (func and bist, slow) and the worst hold slack +0.045 ns
-(fast). Flat timing of the top with the four partition netlists on the same
-layout passes in every mode and corner, with +0.523 ns of setup (slow) and
-+0.046 ns of hold (fast) in func and bist (``runs/analysis.rst``).
+early and late derates on cells and nets.
+
+Sign-off times the top with the partitions as their timing models. In
+closing-1 its worst setup slack is +2.561 ns (func and bist, slow), +3.168 ns
+(typical) and +3.312 ns (fast), and +3.055 ns in scan shift at the slow
+corner, with no negative slack anywhere. Its worst hold slack is +0.291 ns
+(slow), +0.161 ns (typical) and +0.087 ns (fast) in every mode. Flat timing of
+the top with the four partition netlists and their parasitics, each mode and
+corner in a session of its own, passes in closing-1
+(``build/checks/flat_timing.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - func, bist
+     - slow
+     - +0.523 ns
+     - +0.291 ns
+   * - func, bist
+     - fast
+     - +3.298 ns
+     - +0.087 ns
+   * - shift
+     - slow
+     - +2.031 ns
+     - +0.291 ns
+   * - shift
+     - fast
+     - +3.298 ns
+     - +0.087 ns
+
+Setup binds inside the partitions, at the gain updater's products. Hold binds
+at the TAP's acknowledge synchronizer on ``tck``. In scan shift ``rst_n``
+reaches the block SRAM capture registers of ``u_part0`` with 2.031 ns to spare
+within its bound of one core period.
 
 Resets
 ------
@@ -488,7 +606,7 @@ Resets
    * - ``rst_n``
      - ``clk``
      - asynchronous, released through the two-stage reset synchronizer
-     - 10 ns, one ``hclk`` period, so that the AHB-Lite half sees it
+     - 30 ns, three ``hclk`` periods
    * - ``hresetn``
      - ``hclk``
      - released on an ``hclk`` edge by the AHB system, used directly
@@ -499,18 +617,40 @@ Resets
      - not specified
 
 The specification asks no order of the three. Each is defined alone
-(``doc/specification.rst``, Resets). While ``rst_n`` is low ``sinN_tready`` is
-low and beats are dropped. An access to a core-domain register while ``rst_n``
-is low, or within four ``hclk`` cycles of its release, ends with ERROR and
-reaches no register. ``test_mode`` must be 0 in functional use, since it
-passes the raw ``rst_n`` around the synchronizer. With pulses of 2 to 8 ns a
-waiting register write reached the core after the release
-(``tb/README.rst``), so the chip keeps ``rst_n`` low for at least 10 ns. The
-bench's short pulses are 12 ns, and pulses of 10 to 12 ns have not been
-simulated. The four-state reset check holds all three resets low for 16
-``clk`` cycles with all three clocks running, and after the release no output
-of the routed netlist stays unknown (``runs/checks.rst``). That run was on the
-top layout of top-route-1.
+(``doc/specification.rst``, Resets). ``test_mode`` must be 0 in functional
+use, since it passes the raw ``rst_n`` around the synchronizer.
+
+Let ``R1`` be the first ``clk`` rising edge after ``rst_n`` rises. The core
+leaves reset on ``R2 = R1 + 1`` and its registers load first on ``R3``.
+``sinN_tready`` is low from the assertion, at the same instant, and high from
+``R3``, so the first beat is taken on ``R4``. A beat offered while
+``tready`` is low is dropped. ``soutN_tdata``, ``soutN_tuser`` and
+``soutN_tlast`` are zero through ``R7``, and from ``R8`` on carry the inputs
+of five edges before at unity gain. ``soutN_tvalid`` stays low until the
+first beat taken on ``R4`` or later leaves, after ``R9`` at the earliest.
+``rst_n`` does not touch ID, the AHB-Lite half with its transfer state and
+``ahb_hrdata``, the TAP or the SRAM contents.
+
+The 30 ns pulse lets a core-domain access that waits in the AHB-Lite half end
+with ERROR before the core leaves reset. The AHB-Lite half ends it on the
+third ``hclk`` edge after the assertion at the latest, and a pulse shorter
+than 12.61 ns can let the waiting write reach the core after the release. The
+rest of the 30 ns covers the two crossings on that path in the netlist. The
+bench's ``rst_core`` run holds four waiting writes across pulses of 30 ns,
+placed where they are hardest, and each ends with ERROR and is not replayed
+(``tb/README.rst``).
+
+An access to a core-domain register ends with ERROR while ``rst_n`` is low,
+and while its first data-phase edge ``H1`` comes no later than ``Q2``, the
+second ``hclk`` rising edge after ``R2``. ``Q2`` lies at most 37.4 ns after
+the release. ID answers throughout. A core-domain access sampled on the first
+``hclk`` edge after the release of ``hresetn`` alone takes one wait state
+more than usual.
+
+The four-state reset check holds the three resets low for 16 ``clk``
+cycles with all three clocks running, releases them apart, and then watches
+every output for 512 ``clk`` cycles. No output of the RTL or of the routed
+netlist of the top stays unknown (closing-1, ``build/checks/reset_check.txt``).
 
 frame_sync
 ----------
@@ -533,25 +673,32 @@ gains of the frames around a short gap are undefined.
    * - rising edge to the first beat of the next frame
      - 64
 
-The bench's ``gaps`` run holds exactly these figures and passes in
-top-signoff-6. A solve of 4 x 128 sweeps takes about 205,000 cycles, 11% of a
-3840 x 2160 frame. A ``frame_sync`` that arrives while a solve runs aborts it,
-sets ``FLAGS[0]`` and keeps the gains already shown.
+The bench's ``gaps`` run holds exactly these figures. It passes in closing-1
+on the RTL and on the synthesized and final netlists. A solve of 4 x 128
+sweeps takes about 205,000 cycles, 11% of a 3840 x 2160 frame
+(``doc/specification.rst``, Solve time). A ``frame_sync`` that arrives while a
+solve runs aborts it, sets ``FLAGS[0]`` and keeps the gains already shown.
 
 Register programming
 --------------------
 
 Registers are reached over AHB-Lite with word accesses only
-(``doc/interface.rst``, AHB-Lite registers). A core-domain access takes about
-8 to 12 ``hclk`` cycles. The reset values give a 3840 x 2160 frame, the
+(``doc/interface.rst``, AHB-Lite registers). ``ID`` answers with no wait
+state. Every other register lives in the core domain and is reached through
+a request and acknowledge handshake, which at the nominal clocks takes 5 or 6
+wait states for a register access and for a configuration write, and 10 for
+a configuration read. A core-domain access that directly follows another can
+take one wait state more. The reset values give a 3840 x 2160 frame, the
 identity and square tables, ``omega`` 1.875, 128 sweeps, 4 passes and solving
 enabled, so a chip that keeps them needs no write.
 
 At start-up:
 
-#. Hold the three resets low with the clocks running, then release them.
-#. Wait at least four ``hclk`` cycles after ``rst_n`` is released. ``ID`` can
-   be read at once and reads 0x49524301.
+#. Hold the three resets low with the clocks running, ``rst_n`` for at least
+   30 ns, then release them.
+#. Wait at least four ``hclk`` cycles after ``rst_n`` is released, so that
+   the first data-phase edge of the first core-domain access comes after
+   ``Q2``. ``ID`` can be read at once and reads 0x49524301.
 #. Write the tables, ``CFG[0x00]`` to ``CFG[0x5F]``, and ``omega``, ``rscale``
    and ``thresh`` (``CFG[0x60]`` to ``CFG[0x62]``). Each write reaches all
    four partitions. A word reads back from the partition that ``CTRL[5:4]``
@@ -612,20 +759,20 @@ TAP's 52 flops are on no chain.
 To shift, hold ``test_mode`` and ``scan_en`` at 1, hold the TAP in reset with
 ``trst_n`` low, and clock ``clk`` and ``hclk`` together at 25 MHz or slower.
 The clock gates open on ``scan_en``, and ``test_mode`` passes ``rst_n`` around
-the reset synchronizer, so the chip holds ``rst_n`` high while it shifts.
-``make scan-check`` shifted 1,200 cycles at 40 ns through every chain of the
-routed netlist. Each chain returned its pattern at the length above, and the
-chains hold all 23,905 scan flops (``runs/checks.rst``). That run was on the
-top layout before the grid was widened (top-route-1) and has not been made on
-top-route-2. No test patterns come with the block. Only the shift has been
-simulated, and no capture.
+the reset synchronizer, so the chip holds ``rst_n`` high while it shifts. The
+scan check shifted 1,200 cycles at 40 ns through every chain of the routed
+netlists of the partition and of the top. Each chain returned its pattern at
+the length above, and the chains hold all 23,905 scan flops of the top
+(closing-1, ``build/checks/scan_check.txt``). No test patterns come with the
+block. Only the shift has been simulated, and no capture.
 
 Test access port and memory test
 --------------------------------
 
 The TAP is for the memory test alone and has no boundary register. The
 instruction register is 4 bits long and captures 0101. Test-Logic-Reset
-selects IDCODE. ``tdo`` changes on the falling edge of ``tck``.
+selects IDCODE. ``tdo`` changes on the falling edge of ``tck`` and is low
+outside Shift-IR and Shift-DR.
 
 .. list-table::
    :header-rows: 1
@@ -648,61 +795,185 @@ selects IDCODE. ``tdo`` changes on the falling edge of ``tck``.
 
 The fail flag of SRAM ``k`` of partition ``p`` is bit 3 + 5p + k, with
 ``u_blk0``, ``u_blk1``, ``u_blk2``, ``u_red`` and ``u_black`` as k = 0 to 4.
-To run the test with ``clk`` at 115 MHz, ``scan_en`` and ``test_mode`` at 0
-and the resets released:
+The test runs March C- with a solid and a checkerboard background on one
+partition at a time, from 0 to 3. A partition takes 20,480 cycles, port A
+solid, port A checkerboard, port B solid and port B checkerboard. The
+controller is busy for 81,925 ``clk`` cycles, 0.712 ms at 115 MHz. To run the
+test with ``clk`` at 115 MHz, ``scan_en`` and ``test_mode`` at 0 and the
+resets released:
 
 #. Bring the TAP to Test-Logic-Reset and read IDCODE.
-#. Load BIST_CTRL and shift 1 into its data register. Update-DR starts the
-   test.
-#. Load BIST_STATUS and read it until done is set. ``STATUS[14]`` (busy),
-   ``STATUS[15]`` (done) and ``STATUS[16]`` (failed) show the same over
-   AHB-Lite.
-#. A good block reads 0x000002, done without any fail flag.
+#. Load BIST_CTRL and shift 1 into its data register. The ``tck`` rising
+   edge that leaves Update-DR, ``Tu``, starts the test.
+#. Load BIST_STATUS and capture it until done is set, or read ``STATUS``
+   over AHB-Lite until ``STATUS[15]`` is set.
+#. A good block reads BIST_STATUS 0x000002, done without any fail flag, and
+   ``STATUS[16]`` reads 0.
 
-The test runs March C- on one partition at a time and takes about 82,000
-``clk`` cycles (0.7 ms). ``make march-check`` ran it on the routed netlist of
-the top in 82,325 cycles from the start to done, read 0x000002, and read the
-flag of the faulty SRAM alone when a read data bit of port A was forced
-(``runs/checks.rst``). That run was on the top layout before the grid was
-widened (top-route-1). A start while the test is busy is ignored. A
-``trst_n`` within three ``clk`` cycles of the Update-DR can withdraw the
-start.
+Let ``C1`` be the first ``clk`` rising edge after ``Tu``. A two-stage
+synchronizer takes the request, its first stage on ``C1``. The edges below are
+exact in RTL simulation when ``Tu`` lies at least 1 ns away from every ``clk``
+rising edge. In the netlist the crossing may take up to one ``clk`` period, so
+the request is taken on ``C1`` or ``C1 + 1`` and every later edge moves with
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` edge
+     - Event
+   * - ``C1``
+     - The first synchronizer stage takes the request.
+   * - ``C1 + 2``
+     - busy rises and done falls.
+   * - ``C1 + 3``
+     - A running solve is aborted, every valid and accumulated flag is
+       cleared and the drops are marked for clearing.
+   * - ``C1 + 4``
+     - A beat taken on this edge or later leaves at unity gain on all four
+       stripes. The test takes the SRAMs of partition 0, and its first write
+       lands on ``C1 + 5``.
+   * - ``C1 + 4 + 20,480 p``
+     - The test moves from partition ``p - 1`` to partition ``p``, for ``p``
+       from 1 to 3.
+   * - ``C1 + 81,924``
+     - The test releases the SRAMs of partition 3.
+   * - ``D = C1 + 81,927``
+     - busy falls, done rises and the fail flags are latched.
+
+The status reaches the two interfaces with these latencies
+(``doc/specification.rst``, Memory test, Status):
+
+- ``STATUS`` bits 14 to 16 are read in the core domain through the register
+  handshake. With ``H1`` the first data-phase edge of the read, ``E1`` the
+  first ``clk`` rising edge after ``H1`` and ``E2 = E1 + 1``, the read
+  returns the values as they stand after ``E2``. ``STATUS[14]`` reads 1 when
+  ``C1 + 2 <= E2 <= D - 1``, and ``STATUS[15]`` from ``E2 = D`` until the
+  next start's ``C1 + 2``. ``STATUS[16]`` reads the OR of the fail flags
+  latched on ``D``, keeps the result of the last completed test while a new
+  test runs, and reads 0 after ``rst_n``.
+- In BIST_STATUS, busy and done pass two-stage synchronizers on ``tck``. A
+  Capture-DR on ``tck`` rising edge ``K`` shows them as they stood at edge
+  ``K - 2``. busy reads 1 when that edge comes after ``C1 + 2`` and not after
+  ``D``, and done when it comes after ``D``. The first capture after a start
+  comes at least eleven ``tck`` edges after ``Tu`` and shows busy. The fail
+  flags show only while the synchronized done is set, so a capture that shows
+  done shows the final flags.
+
+A start whose ``C1`` comes on or before ``D - 2`` of a running test is
+acknowledged and ignored. A start whose ``C1`` comes on ``D - 1`` or later
+begins a new test. ``trst_n`` withdraws a start only when it is asserted
+before ``C1``, and otherwise leaves the test to run. ``rst_n`` stops a
+running test and its result is lost. A start that the TAP still holds when
+``rst_n`` is asserted is taken once the core is out of reset, with
+``C1 = R3``.
 
 The test overwrites every SRAM, aborts any solve and clears every flag, so the
-engine restarts from unity gain. The stripes keep flowing at unity gain while
-it runs, but not in the frame in which it starts. There the bench found that
-stripes 1 to 3 keep their gains to the end of the frame, and stripe 0 takes
-the test data as gains and carries black lines (``tb/README.rst``). Start the
-test in a frame whose output the panel does not show.
+engine restarts from unity gain. Beats taken before ``C1 + 4`` keep the gains
+of the apply SRAM, and every beat from ``C1 + 4`` on leaves at unity gain on
+all four stripes, so one line of the frame in which the test starts may be
+split between the two. A frame whose ``frame_sync`` is first sampled from
+``C1 + 1`` to ``D - 2`` is not solved, nor is the frame after it. Let frame
+``m`` be the first whose ``frame_sync`` is sampled on ``D - 1`` or later.
+Every stripe runs at unity gain to the end of frame ``m + 1``. Frame ``m + 2``
+shows the gains solved from frame ``m`` when frame ``m`` is complete, solving
+is enabled and the solve ends before the frame command of frame ``m + 2``.
+
+The March check ran the test through the TAP on the routed netlist of the
+top, at ``clk`` 8.695 ns, ``hclk`` 10 ns and ``tck`` 50 ns, once fault-free
+and once with each of three stuck cells planted at a macro's pins
+(closing-1, ``build/checks/march_check.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stuck cell
+     - BIST_STATUS
+   * - ``netlist``
+     - none
+     - 0x000002
+   * - ``stuck_1p``
+     - ``u_blk2`` of ``u_part0``, port A, word 300, bit 45 at 1
+     - 0x000026, flag 2 alone
+   * - ``stuck_2p_a``
+     - ``u_red`` of ``u_part2``, port A, word 77, bit 12 at 0
+     - 0x010006, flag 13 alone
+   * - ``stuck_2p_b``
+     - ``u_black`` of ``u_part3``, port B, word 511, bit 31 at 1
+     - 0x400006, flag 19 alone
+
+Each run counts 82,325 ``clk`` cycles from the end of the BIST_CTRL scan to
+the BIST_STATUS capture that showed done. That count includes the crossings
+and the polling of BIST_STATUS, so it bounds the 81,927 cycles from ``C1`` to
+``D`` and does not measure them. The bench's ``bist`` run checks the timeline
+to the ``clk`` edge at the ports. It reads ``STATUS`` on ``C1 + 2``,
+``C1 + 3``, ``D - 1`` and ``D``, captures BIST_STATUS 2 ns before ``D``,
+starts again on ``D - 2``, which is ignored, and on ``D - 1``, which begins a
+new test, and compares the frames around ``frame_sync`` edges on ``C1 + 1``,
+``D - 2`` and ``D - 1`` with the model, line by line in the frame in which the
+test starts. It passes in closing-1 on the RTL and on the synthesized and
+final netlists.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of each level into
-``build/views/irc_part`` and ``build/views/irc_top``.
+``build/views/irc_part`` and ``build/views/irc_top``. It reads the flow's
+layouts and the sign-off's netlists and parasitics as they stand, checks each
+view against the layout or the timing it stands for, and lists every file
+with its size, md5, check and verdict in ``build/views/manifest.txt``
+(``runs/views.rst``).
+
+In closing-1 ``make views`` passed, and all 25 views passed their checks.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
+     - Files
+     - Check
+     - Verdict
    * - GDS
-     - the partition's layout, and the top's with the four partitions merged
+     - ``irc_part.gds``, ``irc_top.gds`` with the four partitions merged
+     - instances by master against each DEF, 133,334 in the partition and
+       95,819 in the top, every master a cell with front-end layers
+     - PASS
    * - LEF
-     - the abstract of each level, with its pins and supply pins
+     - ``irc_part.lef``, ``irc_top.lef``
+     - 354 and 751 signal pins against the DEF by name, direction, layer and
+       box, the partition's 23 VDD and 23 VSS shapes against its DEF, the
+       top's six VDD and six VSS squares on its taps, obstructions over the
+       outline, the L of six corners at the top
+     - PASS
    * - Liberty
-     - a timing model of each level at the slow, typical and fast corner
+     - ``irc_part_{slow,typ,fast}.lib``, ``irc_top_{slow,typ,fast}.lib``
+     - each model alone against the level's timing with the sign-off's
+       parasitics, the top's against flat timing of the die, every port arc
+       within 20 ps or pessimistic by 174 ps at most. The partition's 702 arcs
+       a corner differ by 2.3 ps at most, and the top's 1,197 by 20.1 ps at
+       most, two of them pessimistic beyond 20 ps at the slow corner
+     - PASS
    * - Verilog
-     - the partition's netlist, the top's with the partitions as instances,
-       and one flat netlist of the whole die
+     - ``irc_part.v``, ``irc_top.v``, ``irc_top_flat.v``
+     - every instance, master and net's pins against the DEF, 43,088 and
+       9,097 nets. The flat netlist holds 179,777 cells, 9,497 of the top and
+       4 x 42,570, each under its own or its partition instance's name
+     - PASS
    * - SPEF
-     - the extracted parasitics of each level at each corner
+     - ``irc_part_{slow,typ,fast}.spef``, ``irc_top_{slow,typ,fast}.spef``
+     - an entry for each of the 43,087 and 9,043 nets that join two pins or
+       more, at each corner
+     - PASS
    * - SDC
-     - the constraints of each level in the modes func, shift and bist, one
-       file a mode
+     - ``irc_part_{func,shift,bist}.sdc``, ``irc_top_{func,shift,bist}.sdc``
+     - each mode's file needs no other file, and the timer's copy of the
+       constraints from it equals that from the committed files
+     - PASS
    * - manifest
-     - ``build/views/manifest.txt``, with each file's size, md5, how it was
-       checked and its verdict
+     - ``build/views/manifest.txt``
+     - each file's size, md5, check and verdict
+     -
 
 .. list-table::
    :header-rows: 1
@@ -725,35 +996,50 @@ Views
      - ``fast_1p32V_m40C``
 
 The kit's extraction rules are nominal only, and sign-off takes the maximum
-and minimum RC as 1.12 and 0.88 times the capacitance (top-signoff-6). The
-timing models are written without ``set_driving_cell``, which would count the
-port's driver into every arc. No run of ``make views`` is in the table of runs
-yet. Its manifest states which views were checked and how.
+and minimum RC as 1.12 and 0.88 times the capacitance. Each timing model is
+written in a session that loads only its own corner's libraries, from the
+sign-off's parasitics of that corner, and without ``set_driving_cell``, which
+would count the port's driver into every arc. The models are of the
+functional mode. No model of scan shift or of the memory test is written.
+
+The checks leave out the values of the parasitics, of which only each net's
+entry is checked, the flat netlist's connections, which are checked by cells
+and names, the abstracts' antenna figures and the models' slew and load
+limits.
 
 Open items
 ----------
 
-- The top is not signed off. In top-signoff-6 ``mutants`` is open with 25 of
-  30 mutants caught against 26 needed (``signoff/pending``).
-- The project's IR check, ir-check-2, reads 1.075% on VDD and 1.008% on VSS at
-  the top at 1.25 times the peak, against the 1.0% it applies. The
-  specification now gives the top 1.25% and the sum of both levels 2.0% at
-  1.25 times the peak, and the check has not been run against those limits.
-  The partition's own TopMetal1 straps are ideal sources in its own analysis
-  and one node in the top's, so their drop is counted nowhere yet. The drop
-  is static only.
-- The top's ``clk`` tree is being built again. Its routed skew of 0.54 ns is
-  open, and every clock figure above will change.
-- The four-state reset, scan shift and March test simulations ran on the top
-  layout of top-route-1 and have not been run on top-route-2. No planted fault
-  on port B of the two-port SRAMs has been run on the netlist.
-- The top's DRC ran with the main rules, the partitions taken as checked by
-  their own run with the extra rules. Density was not checked at either
-  level, and the SRAMs are black boxes to the DRC. The kit's antenna deck was
-  not run on the top's final GDS.
+- The top is not signed off. In closing-1 ``mutants`` is open with 25 of 30
+  mutants caught against 26 needed (``signoff/pending``). Three survivors show
+  only through a failing memory cell. They are ``STATUS[16]`` without the fail
+  flag of one SRAM, the read decode of port A of a two-port SRAM's memory test
+  stuck at 0, and a partition's registered memory test operation without its
+  read bit. One shows only through an ``rst_n`` pulse shorter than the
+  specified 30 ns, the first stage of the AHB-Lite half's request synchronizer
+  without its reset. One does not show at the ports, a partition's registered
+  column count without its reset, which loads in every cycle from logic that
+  the same reset clears. ``tb/README.rst`` (Known survivors) gives why no run
+  sees each.
 - How the chip reaches the three north VDD taps is not settled, since the VSS
   strap lies between them and the die edge.
-- The frame in which a memory test starts shows corrupted data on stripe 0.
 - ``hresetn`` and ``trst_n`` have no least width in the specification.
-- The powers rest on activity from a simulation without cell delays, so glitch
+- The IR check does not report how the supply current divides among the six
+  taps of a net. The drop is static only, no dynamic drop has been analysed,
+  and the package and bond wires beyond the taps are not modelled. Only a
+  memory test on ``u_part0`` is analysed, and every partition carries
+  ``u_part0``'s activity of the functional workload.
+- The powers rest on activity from simulation without cell delays, so glitch
   power is left out, and on the typical corner alone.
+- Sign-off's DRC of closing-1 ran the kit's deck of 862 KLayout rules at each
+  level, with ``irc_part`` a black box at the top, taken as checked by its
+  own run. Density was not checked at either level, and the SRAMs are black
+  boxes to DRC and LVS. The kit's antenna deck, with the diode credit taken
+  out, found nothing on a GDS streamed from the same routed DEF as
+  closing-1's (antenna-2, ``runs/antenna.rst``). It was not run on the
+  partition's GDS alone.
+- The March check plants one stuck cell in one SRAM of each kind. A stuck
+  cell of a two-port SRAM is seen through one port only, and coupling and
+  address decoder faults are not modelled.
+- No scan test patterns come with the block, and no capture has been
+  simulated.

@@ -9,12 +9,12 @@ line is PASS or FAIL. All runs are four-state, two threads.
 
 The netlists are written from the routed DEF files that sign-off reads,
 ``build/irc_part/final.def`` of ``make route-part`` and
-``build/irc_top/final.def`` of ``make route-top``, written at 14:50 and 15:15
-on 2026-12-21, the top with the partition's abstract. The netlist of the
-partition holds 133,334 instances and that of the top 96,578, fill cells
-included. The kit's cell
-models run without their timing and the SRAM models in their functional form,
-so every flop and every SRAM word starts unknown.
+``build/irc_top/final.def`` of ``make route-top``, the top with the
+partition's abstract. The kit's cell models run without their timing and the
+SRAM models in their functional form, so every flop and every SRAM word starts
+unknown. The table gives the closing run closing-1 (a clean checkout of
+commit 57bf02d, ``make signoff``), where the partition's netlist holds 133,334
+instances and the top's 95,815, fill cells included.
 
 .. list-table::
    :header-rows: 1
@@ -27,23 +27,22 @@ so every flop and every SRAM word starts unknown.
    * - ``reset-check``
      - RTL, top netlist
      - 512 ``clk`` cycles after the resets
-     - 0.1 s, 1.5 s
-     - FAIL (netlist)
+     - 0.1 s, 0.9 s
+     - PASS
    * - ``scan-check``
      - partition, top
      - 1,200 shift cycles at 40 ns
-     - 0.8 s, 2.3 s
-     - PASS
+     - 0.8 s, 1.5 s
+     - PASS, 16 chains of the partition and 69 of the top
    * - ``march-check``
-     - top netlist
-     - 82,325 ``clk`` cycles at 8.695 ns, ``tck`` at 50 ns
-     - 11.4 s
-     - PASS
+     - top netlist, fault-free and three stuck cells
+     - 82,325 ``clk`` cycles each at 8.695 ns, ``tck`` at 50 ns
+     - 13.3 s, 6.9 s, 7.0 s, 7.1 s
+     - PASS: BIST_STATUS 0x000002 fault-free, and exactly the flag of the
+       injected SRAM in each stuck-cell run (0x000026, 0x010006, 0x400006)
 
-The whole netlist of the top runs the memory test at about 7,000 ``clk``
-cycles a second, compilation included, so no smaller stand-in was needed.
-While the top was still being routed the checks ran on its placed DEF, with
-``SIM_TOP_DEF=build/irc_top/placed.def``, and gave the same results.
+The sections below record how each check was built and seen to fail, on the
+layouts of their day.
 
 Reset from X
 ------------
@@ -170,15 +169,14 @@ without a report.
 Not checked
 -----------
 
-- Port B read data of the two-port SRAMs takes no planted fault; the March
-  elements on port B ran only fault-free.
+- The ``+fault`` mode plants faults on port A only. Port B is covered by the
+  stuck-cell run ``stuck_2p_b`` (section below).
 - The runs use the cells' functions without delays. Timing of the memory test
   and of the shift is sign-off's.
 - The reset check watches outputs only. An internal register left unknown
   that reaches no output in 512 cycles is not found.
-- The top's netlist was exported from the routed DEF of this date. A later
-  layout needs the checks run again: ``make reset-check scan-check
-  march-check``.
+- A later layout needs the checks run again: ``make sim-checks``, which
+  ``make signoff`` runs.
 
 Run on the signed-off layouts
 -----------------------------

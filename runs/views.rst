@@ -20,8 +20,38 @@ byte-equal to the flow's. The variables ``VIEWS_PART_DEF``,
 ``VIEWS_TOP_SIGNED`` named the copies and ``BUILD`` a scratch folder. The
 views of the main build were not made, as its top was being rebuilt.
 
-Result
-------
+Closing run
+-----------
+
+In the closing run closing-1 (a clean checkout of commit 57bf02d, ``make
+signoff`` and then ``make views``, build/ empty at the start) every one of the
+25 views passed its check, and ``make views`` ended with 0. The partition's
+timing models had been written from its sign-off parasitics since commit
+3472a13 (see below for the cause), so they now follow its sign-off timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Models
+     - Slow
+     - Typical
+     - Fast
+   * - partition, 702 port arcs against its own timing
+     - 2.3 ps
+     - 1.7 ps
+     - 1.1 ps
+   * - top, 1,197 port arcs against flat timing of the die
+     - 20.1 ps (two arcs pessimistic beyond 20 ps, passed as pessimistic)
+     - 12.7 ps
+     - 8.3 ps
+
+Largest difference of each set, none failed. The manifest
+(``build/views/manifest.txt``) lists 25 files with size, md5, check and
+verdict; the partition's GDS carries md5 ``b0ab206c...``, the same as the
+partition's GDS of the main build.
+
+First result, before the fix
+----------------------------
 
 19 of the 25 views pass. The six timing models fail, the partition's against
 the partition's own sign-off timing and the top's against flat timing of the
