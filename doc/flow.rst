@@ -740,10 +740,11 @@ its full path. The stage fails on a cell without a layout, a second copy of a
 kit cell, a block without a layout and a port without its label. Pin shapes
 that no metal covers are copied onto the metal.
 
-In top-route-2 the route closed with no marker, no antenna fault and no open,
-with +2.118 ns of setup (slow) and +0.060 ns of hold (fast) on the extracted
-wires. The routed ``clk`` tree reaches the registers in 2.960 ns (slow) and
-1.250 ns (fast) on average, with 0.542 ns and 0.218 ns of skew, as no round of
-evening out on the detailed routes was kept. That skew is open
-(``runs/irc_top_clock.rst``). The top holds 8,323 cells of its own, and the
-merged GDS 86 masters and one block (``runs/irc_top_route.rst``).
+In the closing run closing-1 the route closed with no marker, no antenna
+fault and no open, with +2.623 ns of setup (slow) and +0.090 ns of hold
+(fast) on the flow's extracted wires, where sign-off read +2.561 ns and
++0.087 ns. The partitions' pins took one trim buffer each. The top's ``clk``
+registers arrive in 2.680 to 2.814 ns (slow, 0.134 ns of skew) and all
+registers of the die, the partitions' too, in 2.593 to 2.814 ns (0.221 ns),
+against 0.544 ns before the tree was rebuilt (``runs/irc_top_clock.rst``,
+``make clock-report``). The merged GDS holds 85 masters and one block.
