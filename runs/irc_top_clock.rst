@@ -220,3 +220,30 @@ top-clock-8 below): setup +1.963 ns, hold +0.081 ns, where the flow read
 +0.083 ns; with the platform's via values the flow had read +0.079 ns and
 sign-off -0.008 ns on a scan path, and 16 slews over 1 ns that the flow did
 not see.
+
+The closing run closing-1 built the same layout from a clean checkout
+(commit 57bf02d, routed DEF identical to top-route-3's). Its clock report,
+on sign-off's parasitics, with the partitions' netlists and parasitics in the
+flat view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``
+     - Slow: range, skew
+     - Fast: range, skew
+   * - the top's 776 registers
+     - 2.680 to 2.814 ns, 0.134 ns
+     - 1.181 to 1.305 ns, 0.124 ns
+   * - the partitions' clock pins
+     - 1.260 to 1.379 ns
+     - 0.638 to 0.715 ns
+   * - every register of the die, 23,856 (flat)
+     - 2.593 to 2.814 ns, 0.221 ns (0.544 before)
+     - 1.181 to 1.332 ns, 0.151 ns (0.240 before)
+
+Flat hold at the fast corner is +0.087 ns (+0.044 ns before, on the exchange
+into ``u_part1``), flat setup +0.523 ns at the slow corner, inside the
+partitions as before. Insertion at the top's registers is 2.754 ns (slow) and
+1.264 ns (fast) on average, against 3.070 and 1.272 ns before. Every clock
+net above the leaves carries the trunk rule, which the route stage checks.

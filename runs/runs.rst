@@ -261,3 +261,37 @@ Runs
      - 18.5 min; reset, scan, March, floorplan, flat timing, clock report
        and IR checks pass
      - ``checks.rst``, ``analysis.rst``
+   * - closing-1
+     - 57bf02d, clean clone, empty build
+     - ``make signoff SIGNOFF_ARGS=--record``, then ``make views``: both
+       levels to GDS, the whole sign-off run of each, every own check
+     - +2.561 (top, slow), +0.524 (partition, slow), +0.523 (flat)
+     - 0
+     - +0.087 (top and flat, fast), +0.050 (partition, fast)
+     - 0
+     - 0 at both levels, LVS clean
+     - partition 719,090 um2 of cells, 59.0%; top 147,410 um2 of its own;
+       56 min in all
+     - partition SIGNOFF PASS, 28 checks; top SIGNOFF OPEN, 29 checks,
+       ``mutants`` open (25 of 30); own checks and 25 views pass;
+       ``signoff.csv`` written by this run
+   * - release-part-1
+     - 57bf02d, the build of closing-1
+     - ``signoff run signoff/irc_part.toml --release``
+     - +0.524
+     - 0
+     - +0.050
+     -
+     - 0
+     - 9 min
+     - SIGNOFF PASS, 29 checks, ``record`` among them
+   * - ci-dry-4
+     - 57bf02d, clean clone, empty HOME
+     - ``.ci/run``
+     -
+     -
+     -
+     -
+     -
+     - 3 min 6 s
+     - 10 passed, 0 failed
