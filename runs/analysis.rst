@@ -3,13 +3,59 @@ Analysis checks
 
 Three checks of our own, ``make flat-timing``, ``make clock-report`` and
 ``make ir-check`` (``checks/analysis.mk``, scripts in ``checks/``), read what
-sign-off writes for each level and judge what it leaves open. They read
-the final netlists, DEFs and extracted parasitics of the sign-off runs in
-``build/signoff/irc_part`` (the whole run that passed at 17:24) and
-``build/signoff/irc_top`` (the whole run started at 17:28 on the rerouted
-top), the partition's abstract and the top's tap list. Reports go to
-``build/checks/``. Each check fails on a missed limit and on a missing or
-unreadable input.
+sign-off writes for each level and judge what it leaves open: the final
+netlists, DEFs and extracted parasitics of the sign-off runs in
+``build/signoff/irc_part`` and ``build/signoff/irc_top``, the partition's
+abstract and the top's tap list. Reports go to ``build/checks/``. Each check
+fails on a missed limit and on a missing or unreadable input. The sections
+after the first record how each check was built, on the layouts of their day.
+
+Closing run
+-----------
+
+In the closing run closing-1 (a clean checkout of commit 57bf02d, ``make
+signoff``) all three passed on the final layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+   * - flat timing, func and bist, slow
+     - setup +0.523 ns, hold +0.291 ns
+     - 0
+   * - flat timing, every mode, fast
+     - setup +3.298 ns, hold +0.087 ns
+     - 0
+   * - flat timing, shift, slow
+     - setup +2.031 ns
+     - 0
+   * - ``clk`` at every register of the die
+     - 0.221 ns slow (2.593 to 2.814), 0.151 ns fast
+     - about 0.25 ns (``runs/irc_top_clock.rst``)
+   * - port registers about their clock's mean, top, slow
+     - 0.060 ns (``clk``)
+     - 0.5 ns
+   * - IR drop, partition, 1.25 times the memory test's 64.8 mW
+     - 0.059% VDD, 0.053% VSS
+     - 0.75%
+   * - IR drop, top, 1.25 times the workload's 181.0 mW
+     - 1.167% VDD, 1.092% VSS
+     - 1.25%
+   * - both levels added
+     - 1.226% VDD, 1.145% VSS
+     - 2.0%
+   * - flat die, worst of three cases at 1.25 times each
+     - 1.175% VDD (workload), 1.108% VSS (memory test)
+     - 2.0%
+   * - current density, worst wire or via
+     - 0.765 of the limit (top, TopMetal2, VSS beside an east tap)
+     - 60% of the LEF's DC limit
+
+The maps of the final layout are ``runs/analysis_ir_part.png``,
+``analysis_ir_top.png``, ``analysis_ir_flat.png``,
+``analysis_current_part.png`` and ``analysis_current_top.png``.
 
 Flat timing
 -----------
