@@ -295,3 +295,25 @@ Runs
      -
      - 3 min 6 s
      - 10 passed, 0 failed
+   * - release-top-1
+     - 57bf02d, the build of closing-1
+     - ``signoff run signoff/irc_top.toml --release``
+     - +2.561
+     - 0
+     - +0.087
+     -
+     - 0
+     - 14 min
+     - SIGNOFF FAIL, 30 passed, ``record`` among them; failed only
+       ``mutants`` (25 of 30, 26 needed), which the release bars allow no
+       pending row for
+   * - ci-dry-5
+     - bf46869, clean clone, empty HOME
+     - ``.ci/run``
+     -
+     -
+     -
+     -
+     -
+     - 2 min 13 s
+     - 10 passed, 0 failed
