@@ -77,13 +77,14 @@ stream_blocks = $(LAYOUT_VIEWER) -zz -r flow/top/gds.py -rd def=$(1) -rd out=$(2
   -rd map=$(PLATFORM)/sg13g2.map -rd 'lefs=$(4)' -rd 'cells=$(5)' -rd 'blocks=$(6)'
 
 # SIGN-OFF
-# $(call signoff_run,CONFIGURATION,FOLDER): a whole run, under the machine's
-# lock, as only one may go at a time. SIGNOFF_ARGS=--release holds it to the
-# release bars.
+# $(call signoff_run,CONFIGURATION,FOLDER): a whole run, under a lock, as only
+# one may go at a time. The lock lies in the build folder; where several
+# checkouts share a machine, give them one SIGNOFF_LOCK. SIGNOFF_ARGS=--release
+# holds a run to the release bars.
 SIGNOFF := signoff
-SIGNOFF_LOCK := /var/cache/irc/signoff.lock
+SIGNOFF_LOCK ?= $(BUILD)/signoff.lock
 SIGNOFF_ARGS ?=
-signoff_run = flock $(SIGNOFF_LOCK) $(SIGNOFF) run $(1) --out $(2) $(SIGNOFF_ARGS)
+signoff_run = mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK) $(SIGNOFF) run $(1) --out $(2) $(SIGNOFF_ARGS)
 
 # EQUIVALENCE
 # $(call reference,TOP,OUTPUT,REMOVED_PORTS,SOURCES)
