@@ -117,6 +117,9 @@ Not checked
 - The equivalence and RTL checks compare the layout with ``scan_en`` held low
   and leave ``scan_out`` out. 410 of 18,920 compare points of the RTL check
   rest on 20,000 random cycles. The chains are traced in the routed netlist
-  (``irc_part_route.rst``) but have not been flushed in simulation.
+  (``irc_part_route.rst``). This run did not flush them in simulation.
+  ``make scan-check`` does that since (``checks.rst``, Scan shift): all 16
+  chains of the partition and 69 of the top shift 1,200 cycles at 40 ns in
+  the routed netlists and pass.
 - The DRC treats the SRAMs as black boxes and does not check density.
 - The IR drop is static, with ideal supplies on the pin shapes.
