@@ -35,15 +35,20 @@ module march_tb;
   logic [3:0]  sout_user;
   logic [3:0]  sout_last;
   logic [3:0]  tready;
+  logic        ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = 2'd0;
+  logic        ahb_hwrite = 1'b0;
+  logic [31:0] ahb_hwdata = '0;
   logic [31:0] ahb_hrdata;
   logic        ahb_hreadyout;
   logic        ahb_hresp;
 
   irc_top dut (
     .clk (clk), .rst_n (rst_n), .hclk (hclk), .hresetn (hresetn),
-    .ahb_hsel (1'b0), .ahb_haddr (12'd0), .ahb_htrans (2'd0), .ahb_hwrite (1'b0),
-    .ahb_hsize (3'd2), .ahb_hburst (3'd0), .ahb_hprot (4'd0), .ahb_hwdata (32'd0),
-    .ahb_hready (1'b1), .ahb_hrdata (ahb_hrdata), .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hsel (ahb_hsel), .ahb_haddr (ahb_haddr), .ahb_htrans (ahb_htrans), .ahb_hwrite (ahb_hwrite),
+    .ahb_hsize (3'd2), .ahb_hburst (3'd0), .ahb_hprot (4'd0), .ahb_hwdata (ahb_hwdata),
+    .ahb_hready (ahb_hreadyout), .ahb_hrdata (ahb_hrdata), .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp (ahb_hresp),
     .tck (tck), .tms (tms), .tdi (tdi), .tdo (tdo), .trst_n (trst_n),
     .frame_sync (1'b0),
@@ -258,6 +263,34 @@ module march_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
+  // AHB-LITE MASTER
+  // One single transfer at a time, inputs changed 1 ns after the hclk edge.
+  // +start=ahb starts the test with a write of 1 to BIST_START and reads the
+  // result from BIST_RESULT, a register that releases from 1.2 have.
+  localparam logic [11:0] ADDR_BIST_START = 12'h020;
+  localparam logic [11:0] ADDR_BIST_RESULT = 12'h024;
+  string start_port = "tap";
+
+  task automatic ahb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data_in,
+                              output logic [31:0] data_out, output logic error);
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'd2;
+    ahb_hwrite = write;
+    ahb_haddr = address;
+    @(posedge hclk);
+    while (ahb_hreadyout !== 1'b1) @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'd0;
+    ahb_hwdata = data_in;
+    @(posedge hclk);
+    while (ahb_hreadyout !== 1'b1) @(posedge hclk);
+    data_out = ahb_hrdata;
+    error = ahb_hresp;
+  endtask
+
   // REPORT
   string report_path = "march_check.txt";
   string label = "netlist";
@@ -272,7 +305,8 @@ module march_tb;
     int file;
     file = $fopen(report_path, "w");
     if (file == 0) $fatal(1, "cannot write %s", report_path);
-    $fdisplay(file, "%s %s: march test of 20 SRAMs through the TAP", faults.size() == 0 ? "PASS" : "FAIL", label);
+    $fdisplay(file, "%s %s: march test of 20 SRAMs, started %s", faults.size() == 0 ? "PASS" : "FAIL", label,
+              start_port == "ahb" ? "and read over AHB-Lite, BIST_STATUS read through the TAP" : "and read through the TAP");
     $fdisplay(file, "clk cycles from start to done  %0d", cycles);
     $fdisplay(file, "BIST_STATUS                    0x%06x (busy %b, done %b, any fail %b)",
               status, status[0], status[1], status[2]);
@@ -300,11 +334,15 @@ module march_tb;
   // SEQUENCE
   logic [31:0] captured;
   logic [31:0] status;
+  logic [31:0] result;
+  logic        error;
   longint      started;
 
   initial begin
     void'($value$plusargs("report=%s", report_path));
     void'($value$plusargs("label=%s", label));
+    void'($value$plusargs("start=%s", start_port));
+    if (start_port != "tap" && start_port != "ahb") $fatal(1, "no start port %s", start_port);
 
     // Resets with the clocks running, each released apart from the others
     repeat (10) @(posedge clk);
@@ -318,10 +356,28 @@ module march_tb;
     tap_scan(1'b0, 32, 32'h0, captured);
     if (captured !== IDCODE_VALUE) fault($sformatf("IDCODE reads 0x%08x", captured));
 
-    tap_scan(1'b1, 4, {28'd0, IR_BIST_CTRL}, captured);
-    if (captured[3:0] !== IR_CAPTURE) fault($sformatf("instruction register captures %b", captured[3:0]));
-    tap_scan(1'b0, 1, 32'h1, captured);
-    started = cycle;
+    if (start_port == "ahb") begin
+      ahb_transfer(1'b1, ADDR_BIST_START, 32'h1, captured, error);
+      started = cycle;
+      if (error !== 1'b0) fault("BIST_START write answered ERROR");
+      result = '0;
+      while (result[1] !== 1'b1 && cycle - started < CYCLE_LIMIT) begin
+        ahb_transfer(1'b0, ADDR_BIST_RESULT, 32'h0, result, error);
+        if (error !== 1'b0 || $isunknown(result)) begin
+          fault($sformatf("BIST_RESULT read answered %s with 0x%08x", error ? "ERROR" : "OKAY", result));
+          finish(cycle - started, result[22:0]);
+        end
+        repeat (100) @(posedge hclk);
+      end
+      if (result[31:23] !== 9'd0) fault($sformatf("BIST_RESULT bits 31 to 23 read 0x%03x", result[31:23]));
+      if (result[22:0] !== status_expected) fault($sformatf("BIST_RESULT 0x%06x, expected 0x%06x", result[22:0],
+                                                            status_expected));
+    end else begin
+      tap_scan(1'b1, 4, {28'd0, IR_BIST_CTRL}, captured);
+      if (captured[3:0] !== IR_CAPTURE) fault($sformatf("instruction register captures %b", captured[3:0]));
+      tap_scan(1'b0, 1, 32'h1, captured);
+      started = cycle;
+    end
 
     tap_scan(1'b1, 4, {28'd0, IR_BIST_STATUS}, captured);
     status = '0;
