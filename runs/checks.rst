@@ -330,3 +330,97 @@ Not checked
 - ``+stuck`` runs on the netlist only, as the RTL branch of the bench, with
   ``MARCH_RTL`` defined, refuses it. That branch was checked by the simulator
   without a run.
+
+Edge exchange latency
+---------------------
+
+``make xchg-latency`` measures the edge exchange on the routed top, in both
+directions of the three boundaries, from ``build/irc_top/final.def`` as it
+stands. ``checks/xchg_latency.py`` reads the components, pins and nets of the
+DEF and walks from every bit of each partition's ``xe_tx_`` and ``xw_tx_``
+pins through the top's cells to the neighbour's ``rx_`` pins. It enters a
+register only at a data pin, so a scan flop's ``SCD`` and ``SCE`` pins belong
+to the chain and not to the path. Registers, their clock and data pins,
+buffers, clock gates and tie cells are told apart by their functions in the
+kit's slow Liberty, not by their names. The latency is the number of top
+registers on a path plus one for the neighbour's input register, counted in
+``clk`` edges from the edge on which the partition's output register puts the
+word on its ``tx_`` pin, as in the specification's Latency section.
+
+The check fails when the paths of a link pass different numbers of registers,
+when a bit reaches nothing, another bit or any other pin, when a register of a
+link or an ``rx_`` pin is driven by anything but the link's own ``tx_`` pins,
+registers and tie cells, when a register's clock does not come from the rising
+edge of ``clk`` through buffers, inverters and clock gates, and when the
+latency exceeds the 4 cycles of the exchange budget. The outer ``rx_`` pins of
+``u_part0`` and ``u_part3`` must be tied low and their outer ``tx_`` pins must
+reach nothing. A missing file, a line of the COMPONENTS, PINS or NETS sections
+that matches no known form, a section count that differs from its entries and
+a combinational loop fail it as well. The report is
+``build/checks/xchg_latency.txt``, whose first line is PASS or FAIL. The DEF is
+read through a stamp of its content, as the analysis checks read theirs, so
+the check never runs the flow again behind it.
+
+On the routed top of 2026-12-21 (``build/irc_top/final.def`` of 21:42) the
+check passes in 1.3 to 1.8 s, the Liberty and the DEF read included::
+
+   PASS xchg latency: 6 links, 3 clk cycles at most, limit 4
+   boundary  direction  from           to             bits  paths  registers  min  max  latency  limit  result
+   0-1       east       u_part0 xe_tx  u_part1 xw_rx  23    111    46         2    2    3        4      PASS
+   0-1       west       u_part1 xw_tx  u_part0 xe_rx  23    111    46         2    2    3        4      PASS
+   1-2       east       u_part1 xe_tx  u_part2 xw_rx  23    111    46         2    2    3        4      PASS
+   1-2       west       u_part2 xw_tx  u_part1 xe_rx  23    111    46         2    2    3        4      PASS
+   2-3       east       u_part2 xe_tx  u_part3 xw_rx  23    111    46         2    2    3        4      PASS
+   2-3       west       u_part3 xw_tx  u_part2 xe_rx  23    111    46         2    2    3        4      PASS
+
+Every path passes the two stages of ``u_edge_xchg``, so the latency is 3
+cycles on all six links. A ``tx_valid`` bit also reaches the ``rx_row`` and
+``rx_data`` bits of its link through the load enables of the data stages,
+which makes 111 paths for 23 bits. The 276 registers and the four partitions'
+``clk`` pins are clocked from ``clk`` through at most 15 buffers and inverters
+and no clock gate. The 46 outer ``rx_`` pins are tied low by ``sg13g2_tielo``.
+
+Runs on bad inputs
+~~~~~~~~~~~~~~~~~~
+
+``make xchg-latency-bad`` writes a copy of the layout into
+``build/checks/xchg_latency_bad/`` with the first stage of the eastward
+``tx_valid`` of boundary 1-2 bypassed (``XCHG_BAD_REGISTER``). Its data net
+takes the loads of its output net and the register leaves both nets. The
+target runs the check on the copy and passes only when the check exits with a
+FAIL line on different register counts. It passed with::
+
+   FAIL xchg latency: u_part1 xe_tx to u_part2 xw_rx: register counts differ, 45 paths through 1, 66 paths through 2
+
+Further copies of the layout were checked once by hand, and each failed with
+its own first line:
+
+- two ``rx_data`` bits of ``u_part1`` swapped: ``u_part0 xe_tx_data[3] reaches
+  u_part1 xw_rx_data[4], not u_part1 xw_rx_data[3]``
+- one more register after the second ``tx_valid`` stage of boundary 1-2:
+  ``register counts differ, 110 paths through 2, 1 path through 3``
+- the limit set to 2: ``3 clk cycles, limit 2``
+- an exchange register clocked from ``hclk``: ``is clocked from port hclk,
+  not clk``
+- a load enable taken from ``test_mode``: ``is driven from outside its link,
+  by port test_mode``
+- a ``tx_data`` pin cut from its loads: ``does not reach``
+- the tie cell of an outer ``rx_`` pin made a tie-high cell: ``not tied low``
+- a data register bypassed, which closes its hold loop: ``combinational loop
+  through net``
+- a routing point with one coordinate, a connection after the routing, a
+  component line without its semicolon: ``unparsed line``
+- the DEF cut short: ``section NETS has no END NETS``, and a missing DEF:
+  ``missing file``
+
+Not checked
+~~~~~~~~~~~
+
+- The partitions' own edge registers. Each ``tx_`` pin is taken to come from
+  an output register and each ``rx_`` pin to go to an input register, as the
+  interface states for every partition port. The partition's layout is not
+  walked.
+- The timing of the exchange paths, which sign-off judges. The check counts
+  cycles only.
+- The reset and scan pins of the registers, and whether the scan chains
+  through them are whole, which the scan check covers.
