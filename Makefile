@@ -207,11 +207,14 @@ $(PART)/equivalence/passed: $(PART)/equivalence.md5
 	@$(call equivalence_verdict,$(@D)/check.out) | tee $@
 include flow/top.mk
 include checks/analysis.mk
+include checks/xchg_latency.mk
 include checks/checks.mk
+include checks/sram_model.mk
 include flow/views.mk
 
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command's whole run at
 # each level, then the project's own checks.
 .PHONY: signoff
-signoff: signoff-part views-part signoff-top sim-checks floorplan-check flat-timing clock-report ir-check
+signoff: signoff-part views-part signoff-top sim-checks floorplan-check flat-timing clock-report ir-check \
+  xchg-latency xchg-latency-bad

@@ -424,3 +424,146 @@ Not checked
   cycles only.
 - The reset and scan pins of the registers, and whether the scan chains
   through them are whole, which the scan check covers.
+
+SRAM models
+-----------
+
+``tb/sram/irc_sram_1p_core.sv`` and ``tb/sram/irc_sram_2p_core.sv`` are the
+project's own cores ``SRAM_1P_behavioral_bm_bist`` and
+``SRAM_2P_behavioral_bm_bist``, with the kit's module names, parameters and
+ports, written from the datasheets of the two macros (Macro Interface Signal
+List, Operation Tables, Timing Diagrams). The kit's macro files, unchanged,
+instantiate them with ``FUNCTIONAL`` defined. A bench can plant one stuck cell
+through ``irc_sram_fault_pkg``. The model whose path, without backslashes
+and spaces, holds ``.<path>.`` then reads that bit of that word through that
+port as the stuck value, on every read and write-through, while the array and
+the other port stay intact. Each model reads the package again only when its
+``serial`` moves, and prints its path when it arms a cell.
+
+``make sram-model-check`` (``checks/sram_model.mk``) builds
+``checks/sram_model_tb.sv`` twice with Verilator on two build jobs, under the
+kit's macro files, once with the kit's cores and once with the project's. The
+bench drives one 512x64 and one 512x32 two-port macro with the same seeded
+random stimulus for 1,000,000 cycles of 10 ns, with reads, writes,
+write-throughs, bit masks and idle cycles on all three ports, 85% of the addresses on eight
+hot words, the BIST pins random all the time, and each ``BIST_EN`` changing
+in runs of 1 to 400 cycles 1.25 ns after a ``clk`` or a ``bist_clk`` edge, the
+two clocks in opposite phases, so that half of the changes make an edge of
+the selected clock. Every output is dumped twice a cycle, after each clock's
+edge. The project's dump must equal the kit's bit for bit. Three runs of the
+project's build then plant a stuck cell on a hot word at cycle 1,000, clear
+it at 500,000 and plant it again at 600,000. Each must differ from the kit's
+dump at that bit alone, in exactly the samples where the port holds a read
+of the stuck word and the kit's bit differs from the stuck value, and in at
+least one. ``checks/sram_model.py`` judges each dump. A run that fails, ends
+early or leaves a short dump fails. A lint run with every warning of Verilator
+but file names (the cores carry the kit's module names) and the missing last
+newline of the kit's two-port macro file must be clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Run time
+   * - ``lint``
+     - PASS
+     -
+   * - builds, kit and project
+     -
+     - 8.6 s, 8.5 s
+   * - ``kit``
+     - PASS, the reference dump
+     - 2.2 s
+   * - ``project``
+     - PASS, 2,000,000 samples equal to the kit's
+     - 2.8 s
+   * - ``stuck_sp``, ``u_sp`` port A, word 300 bit 45 at 1
+     - PASS, 95,605 samples differ, of 190,765 holding a read of the word
+     - 2.7 s
+   * - ``stuck_tp_a``, ``u_blk.u_tp`` port A, word 77 bit 12 at 0
+     - PASS, 95,425 of 190,781
+     - 3.6 s
+   * - ``stuck_tp_b``, ``u_blk.u_tp`` port B, word 511 bit 31 at 1
+     - PASS, 96,134 of 190,585
+     - 2.3 s
+
+The whole target took 33.1 s from an empty build folder on a loaded
+machine, and 30.0 to 35.7 s in earlier runs. Each port saw about 1,013,000
+edges, 13,000 of them made by ``BIST_EN``, 403,000 to 410,000 operations on
+the BIST pins and about 526,000 reads and write-throughs, all but 285 to 509
+of them of written words. The two ports of the two-port macro met on one
+word on one edge 29,331 times, 4,793 reads with reads, 14,137 reads with
+writes and 10,401 writes with writes. Seeds 2 and 7 passed the same way.
+
+The two-port model has no conflict handling, as the datasheet states. Two
+writes to one word on one edge leave the word of the process that runs last,
+and Verilator runs port B's last in the kit's model as in the project's,
+whose port blocks keep that order. A copy of the project's core with the two
+blocks swapped, run by hand and not kept as a target, differed from the
+kit's in 77,419 samples. A copy that ignored the edges made by ``BIST_EN``
+differed in 65,394.
+
+Runs on bad inputs
+~~~~~~~~~~~~~~~~~~
+
+``make sram-model-check-planted`` builds a copy of the two-port core, made by
+``sed`` in the build folder, whose port B write-through returns the word as
+it was before the write, and runs a stuck cell of port B while the comparison
+expects none. It fails on both::
+
+   FAIL old_write_through: 671474 of 2000000 samples differ from the kit's
+     first difference at cycle 4 sample 1 (57.0 ns)
+       B_DOUT of u_blk.u_tp: kit 6fa61fb0, run 00000000, bits 6fa61fb0
+   FAIL unexpected_fault: 96134 of 2000000 samples differ from the kit's
+     first difference at cycle 1001 sample 0 (10022.0 ns)
+       B_DOUT of u_blk.u_tp: kit 1b34de6a, run 9b34de6a, bits 80000000
+
+``make sram-model-check-bad`` runs it and passes only when it fails, with the
+kit's reference passing and both planted runs failing on a first difference.
+It passed in 33.4 s. The lint run failed once on a copy of the single-port
+core without its waiver for the unused ``A_DLY``, and the check with it.
+
+The top-level bench
+~~~~~~~~~~~~~~~~~~~
+
+``tb/irc_tb.f`` with the kit's two core files replaced by the project's,
+built by Verilator with a clock-gate model, passes ``bist`` and ``workload``
+as with the kit's cores. ``bist_fail`` plants stuck cells and passes with the
+project's cores only, the kit's having none::
+
+   irc_tb.dut.u_part1.u_blk1.u_macro.i_SRAM_1P_behavioral_bm_bist: stuck cell, word 300 bit 41 reads 1 through port A
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Kit's cores
+     - Project's cores
+   * - ``bist``
+     - PASS, 3.9 to 5.9 s
+     - PASS, 3.7 to 5.2 s
+   * - ``workload``
+     - PASS, 2.1 to 2.8 s
+     - PASS, 2.1 to 2.6 s
+   * - ``bist_fail``
+     - FAIL, no cell planted
+     - PASS, 8.8 s
+
+The times are wall times of four runs each on a loaded machine, without the
+builds of 50 to 65 s.
+
+Not checked
+~~~~~~~~~~~
+
+- A ``BIST_EN`` change on a clock edge itself. It races with the edge in any
+  simulator, so the bench makes none.
+- Unknown values. Verilator starts every array and register at zero in both
+  builds. A run of 100,000 cycles in the four-state simulator gave equal
+  dumps for the two cores and passed the port B stuck cell, but the dump
+  writes an unknown bit as 0.
+- The collision order is Verilator's. Another simulator may run the two port
+  processes in another order, for the kit's model as for the project's.
+- Other macro sizes than the two of the design.
+- The dumps take 40 MB a run, 200 MB under ``build/checks/sram_model`` and
+  120 MB under ``build/checks/sram_model_planted``.
