@@ -37,6 +37,7 @@
       "rtl/irc_mbist.sv",
       "rtl/irc_tap.sv",
       "rtl/irc_top.sv",
+      "tb/irc_sram_fault_pkg.sv",
       "tb/irc_tb_pkg.sv",
       "tb/irc_tb_ahb.sv",
       "tb/irc_tb_tap.sv",
@@ -58,7 +59,8 @@
       "+test=gaps",
       "+test=rst_core",
       "+test=rst_ahb",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist_fail"
     ],
     "instance": "dut.u_part0",
     "timescale": "1ns/1ps"

@@ -58,6 +58,7 @@
   "bench": {
     "top": "irc_tb",
     "files": [
+      "tb/irc_sram_fault_pkg.sv",
       "tb/irc_tb_pkg.sv",
       "tb/irc_tb_ahb.sv",
       "tb/irc_tb_tap.sv",
@@ -79,7 +80,8 @@
       "+test=gaps",
       "+test=rst_core",
       "+test=rst_ahb",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist_fail"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by readers
 who had no part in it and worked concrete cases through it. A second reading
-of the plan and the requirements added cases S1 to S5, and the first top
-placement added R12. Each row gives the failing case, its severity, the fix
+of the plan and the requirements added cases S1 to S5, the first top
+placement added R12, and the top's mutants after release 1.0 added S6. Each row gives the failing case, its severity, the fix
 now in the specification and the bench run (``+test=NAME``) or layout run that
 covers it. A run named in ``runs/`` that has not been made yet is marked open.
 
@@ -203,3 +203,19 @@ commit bee80a5.
        open left and right panel edges; real neighbours between stripes.
      - ``edges`` against the model, passes in closing-1. Model self-test of the
        boundary in ``make ci``.
+   * - S6
+     - No bench run saw a failing memory cell. BIST_STATUS bits 2 to 22 and
+       ``STATUS[16]`` were checked only through planted design faults and the
+       netlist March test, and a change that drops one SRAM's fail flag from
+       ``STATUS[16]`` passed every run.
+     - medium
+     - The bench's SRAM models take one stuck cell, planted by instance path,
+       port, word and bit. The specification gives what a failing test shows
+       (Memory test, Failing cells).
+     - ``bist_fail``, stuck cells in ``u_part1.u_blk1``, port A of
+       ``u_part3.u_black``, port B of ``u_part0.u_red`` and
+       ``u_part2.u_blk0``, then a fault-free test, with the frames around each
+       against the model, on the RTL and on the synthesized and final
+       netlists (sign-off gatesim). ``make sram-model-check`` holds the SRAM
+       models of ``tb/sram`` equal to the kit's. Not in closing-1: covered
+       from closing-2.

@@ -156,7 +156,8 @@ specification, section Memory test.
        flags, [6] solving, [7] overrun, [9:8] accumulate SRAM, [11:10] solve
        SRAM, [13:12] apply SRAM, [14] memory test busy, [15] memory test
        done, [16] memory test failed, the OR of the fail flags of the last
-       completed test, kept while a new test runs
+       completed test, set or cleared as done rises and kept while a new test
+       runs
    * - 0x018
      - FLAGS
      - W1C
@@ -287,11 +288,13 @@ not yet taken. ``tdo`` is low outside Shift-IR and Shift-DR.
      - 0
    * - BIST_STATUS
      - 1001
-     - 23 bits: [0] busy, [1] done, [2] any fail, [22:3] fail flags, SRAM k
-       of partition p in bit 3 + 5p + k
+     - 23 bits: [0] busy, [1] done, [2] any fail (the OR of the fail flags),
+       [22:3] fail flags, SRAM k of partition p in bit 3 + 5p + k, set by a
+       failing read through either port
      - busy and done as they stood two ``tck`` edges before the capture, the
-       fail bits while done is set and zero otherwise. 0x000000 after
-       ``rst_n`` until a test starts.
+       fail bits of the last completed test while done is set and zero
+       otherwise, also while a test runs. 0x000000 after ``rst_n`` until a
+       test starts. One failing SRAM reads 0x000006 with its flag.
    * - BYPASS
      - 1111 and every other code
      - 1 bit

@@ -641,9 +641,9 @@ edges it is compared with.
 
 - ``STATUS[14]`` reads 1 when ``C1 + 2 <= E2 <= D - 1``.
 - ``STATUS[15]`` reads 1 from ``E2 = D`` until the next start's ``C1 + 2``.
-- ``STATUS[16]`` reads the OR of the fail flags latched on ``D``. It keeps
-  the result of the last completed test while a new test runs, until that
-  test's ``D``, and reads 0 after ``rst_n``.
+- ``STATUS[16]`` reads the OR of the fail flags latched on ``D``, from
+  ``E2 = D`` on. It keeps the result of the last completed test while a new
+  test runs, until that test's ``D``, and reads 0 after ``rst_n``.
 - ``STATUS[5:0]`` reads zero from ``E2 = C1 + 3``.
 
 In BIST_STATUS, busy and done pass two-stage synchronizers on ``tck``. A
@@ -656,6 +656,27 @@ edges after ``Tu`` and shows busy. The fail flags cross without a
 synchronizer. The core changes them only on ``D``, and BIST_STATUS shows them
 only while its synchronized done is set, so a capture that shows done shows
 the final flags.
+
+Failing cells
+~~~~~~~~~~~~~
+
+A collar sets the fail flag of its SRAM when a read of the test returns a bit
+other than the one written. The single-port SRAMs are read through port A,
+and a two-port SRAM's flag is set by a failing read through either port. A
+stuck cell fails in both backgrounds, since March C- reads every cell as 0
+and as 1 in each.
+
+- A failing test is as long as a passing one. busy falls and done rises on
+  ``D = C1 + 81,927``, and the timeline above holds unchanged.
+- While the test runs, BIST_STATUS shows no fail bit and ``STATUS[16]`` the
+  result of the test before, also once a flag of the running test is set.
+- Once done is captured, BIST_STATUS holds bit 2 and the flag of every
+  failing SRAM. One failing cell in ``u_blk1`` of ``u_part1`` reads 0x000206, in
+  ``u_black`` of ``u_part3`` 0x400006 and in ``u_red`` of ``u_part0``
+  0x000046. A test with no fail reads 0x000002 and clears ``STATUS[16]`` on
+  its ``D``.
+- A fail does not change the function. The stripes follow the tables below
+  as for a passing test, and the frames after the test are solved as usual.
 
 frame_sync during the test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
