@@ -29,11 +29,17 @@ step() {
 step model-tests python3 -m pytest model/test_model.py -q
 step cases-current python3 model/gen_cases.py --check
 
-# FUNCTION, both levels
-# Mutants are judged in the whole runs of make signoff, where they take about
-# half an hour a level with the present bench.
-step signoff-top-function signoff run signoff/irc_top.toml --only lock,design,bench,coverage --out "$out/top_function"
-step signoff-part-function signoff run signoff/irc_part.toml --only lock,design,bench,coverage --out "$out/part_function"
+# FUNCTION, both levels, with the mutants on every core of the machine
+cores=$(nproc)
+step signoff-top-function signoff run signoff/irc_top.toml --only lock,design,bench,coverage,mutants -j "$cores" \
+  --out "$out/top_function"
+step signoff-part-function signoff run signoff/irc_part.toml --only lock,design,bench,coverage,mutants -j "$cores" \
+  --out "$out/part_function"
+
+# SRAM MODELS against the kit's, and the bench on the kit's cores
+step sram-model make sram-model-check
+step sram-model-bad make sram-model-check-bad
+step bench-kit-cores make bench-kit
 
 # FLOW THROUGH PLACEMENT OF THE PARTITION, and its equivalence with the RTL
 step flow-part make THREADS=4 synth-part place-part equivalence-part
