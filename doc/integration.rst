@@ -617,7 +617,10 @@ Resets
      - not specified
 
 The specification asks no order of the three. Each is defined alone
-(``doc/specification.rst``, Resets). ``test_mode`` must be 0 in functional
+(``doc/specification.rst``, Resets). A board with no JTAG probe attached holds
+``trst_n`` low, with a pull-down, so that the TAP stays in Test-Logic-Reset
+and its memory test start request stays cleared whatever ``tck`` and ``tms``
+do. ``test_mode`` must be 0 in functional
 use, since it passes the raw ``rst_n`` around the synchronizer.
 
 Let ``R1`` be the first ``clk`` rising edge after ``rst_n`` rises. The core
