@@ -317,3 +317,28 @@ Runs
      -
      - 2 min 13 s
      - 10 passed, 0 failed
+   * - mutants-11
+     - 2d4fcc6 before commit, main build
+     - ``signoff run --only lock,design,bench,coverage,mutants -j 15`` on
+       both levels with ``bist_fail``
+     -
+     -
+     -
+     -
+     -
+     - top 7 min 11 s, partition 3 min 30 s on 15 shared cores
+     - top 28 of 30 and 15 of 20, partition 30 of 30 and 17 of 20; the
+       draws equal release 1.0's, place and change, row by row
+       (``tb/README.rst``, Known survivors)
+   * - xchg-1
+     - 543ea34, the routed top of the main build (release 1.0's layout)
+     - ``make xchg-latency`` and ``make xchg-latency-bad``
+     -
+     -
+     -
+     -
+     -
+     - 1.1 s
+     - 3 cycles on all 138 tx-to-rx bit paths of the three boundaries, both
+       directions, two top registers each; the bypassed copy fails
+       (``checks.rst``, Edge exchange latency)
