@@ -211,6 +211,7 @@ include checks/xchg_latency.mk
 include checks/checks.mk
 include checks/sram_model.mk
 include flow/views.mk
+include flow/eco.mk
 
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command's whole run at
