@@ -215,7 +215,8 @@ include flow/eco.mk
 
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command's whole run at
-# each level, then the project's own checks.
+# each level, then the project's own checks, then ECO 1 on the routed top with
+# its own sign-off and checks.
 .PHONY: signoff
 signoff: signoff-part views-part signoff-top sim-checks floorplan-check flat-timing clock-report ir-check \
-  xchg-latency xchg-latency-bad
+  xchg-latency xchg-latency-bad eco signoff-eco eco-checks

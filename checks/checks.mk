@@ -99,6 +99,8 @@ MARCH_STUCK_2P_A ?= +stuck=13 +stuck_port=A +stuck_word=77 +stuck_bit=12 +stuck_
 MARCH_EXPECT_2P_A ?= 13
 MARCH_STUCK_2P_B ?= +stuck=19 +stuck_port=B +stuck_word=511 +stuck_bit=31 +stuck_value=1
 MARCH_EXPECT_2P_B ?= 19
+# How the runs start the test and read its result, for the verdict line
+MARCH_START ?= through the TAP
 
 # $(call march_run,NAME,ARGUMENTS)
 march_run = $(call sim_run,$(1),$(SIM_CHECKS)/march,$(SIM_TOP_NETLIST) $(SIM_PART_NETLIST) $(SIM_MODELS) \
@@ -110,7 +112,7 @@ march-check: $(SIM_TOP_NETLIST) $(SIM_PART_NETLIST)
 	@$(call march_run,stuck_1p,$(MARCH_STUCK_1P) +expect_flag=$(MARCH_EXPECT_1P))
 	@$(call march_run,stuck_2p_a,$(MARCH_STUCK_2P_A) +expect_flag=$(MARCH_EXPECT_2P_A))
 	@$(call march_run,stuck_2p_b,$(MARCH_STUCK_2P_B) +expect_flag=$(MARCH_EXPECT_2P_B))
-	@$(call verdict,$(SIM_CHECKS)/march_check.txt,march check: fault-free and three stuck-cell runs through the TAP on the netlist of irc_top,$(foreach name,$(MARCH_RUNS),$(SIM_CHECKS)/march/$(name).txt))
+	@$(call verdict,$(SIM_CHECKS)/march_check.txt,march check: fault-free and three stuck-cell runs $(MARCH_START) on the netlist of irc_top,$(foreach name,$(MARCH_RUNS),$(SIM_CHECKS)/march/$(name).txt))
 
 # FLOORPLAN TARGETS
 # The routed layouts of both levels against the plan's outline, macro, pin and

@@ -19,7 +19,7 @@ ECO_FLOW := flow/eco/setup.tcl $(TOP_CLOSING_FLOW)
 include tools/eco.mk
 
 .PHONY: eco eco-plan eco-patch eco-place eco-route eco-repair eco-final eco-gds
-eco: $(ECO)/eco_figures.txt $(ECO)/equivalence/passed
+eco: $(ECO)/eco_figures.txt $(ECO)/equivalence/passed runs/irc_top_eco.png
 eco-plan: $(ECO)/plan.txt
 eco-patch: $(ECO)/patch/patch.odb
 eco-place: $(ECO)/place/place.odb
@@ -144,6 +144,16 @@ $(ECO)/final.gds: $(ECO)/gds.md5
 	@$(call run,eco-gds,$(ECO)/gds/gds.log,$(eco_gds_command))
 	@tail -n 1 $(ECO)/gds/gds.log
 
+# PICTURE
+# The area of the added cells, highlighted among the released ones, and a
+# small copy for the run records.
+eco_image_command = DEF=$(ECO)/final.def IMAGE=$(ECO)/image/eco.png PART_VIEWS=$(ECO_VIEWS) $(call draw,flow/eco/image.tcl)
+$(ECO)/image/eco.png: $(ECO)/final.def $(ECO_VIEWS)/irc_part.lef flow/eco/image.tcl flow/views.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	@$(call run,eco-image,$(@D)/image.log,$(eco_image_command))
+runs/irc_top_eco.png: $(ECO)/image/eco.png flow/shrink.py
+	@$(call run,shrink,$(ECO)/image/shrink.log,$(call shrink,$<,$@))
+
 # FIGURES
 # Cells added, removed, resized and moved and nets rerouted against the
 # released DEF, timing against the released top's, and the stages' run time.
@@ -216,6 +226,17 @@ eco-checks: $(ECO)/final.def $(ECO)/chains.txt $(ECO_RTL)
 	$(MAKE) --no-print-directory reset-check scan-check march-check SIM_CHECKS=$(ECO_CHECKS) \
 	  SIM_TOP_DEF=$(ECO)/final.def SIM_RTL='$(ECO_SIM_RTL)' SCAN_TOP_REPORT=$(ECO)/chains.txt
 	$(MAKE) --no-print-directory march-check SIM_CHECKS=$(ECO)/checks_ahb SIM_TOP_DEF=$(ECO)/final.def \
-	  MARCH_CHECK_ARGS=+start=ahb
+	  MARCH_CHECK_ARGS=+start=ahb MARCH_START='started and read over AHB-Lite'
 	$(MAKE) --no-print-directory flat-timing clock-report ir-check ANALYSIS_DIR=$(ECO_CHECKS) SIGNED_TOP=$(ECO_SIGNED) \
 	  IR_RUN_PICTURES=$(ECO_CHECKS)/pictures
+
+# HAND-OFF VIEWS OF THE PATCHED TOP
+# make views also writes them, beside the release's, in build/views/eco, each
+# checked as the release's are, with the patched top's sign-off results.
+.PHONY: views-eco
+ifneq ($(ECO_VIEWS_PASS),1)
+views: views-eco
+endif
+views-eco: $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.gds
+	$(MAKE) --no-print-directory views ECO_VIEWS_PASS=1 VIEWS=$(VIEWS)/eco VIEWS_TOP_DB=$(ECO)/final.odb \
+	  VIEWS_TOP_DEF=$(ECO)/final.def VIEWS_TOP_GDS=$(ECO)/final.gds VIEWS_TOP_SIGNED=$(ECO_SIGNED)
