@@ -219,3 +219,113 @@ commit bee80a5.
        netlists (sign-off gatesim). ``make sram-model-check`` holds the SRAM
        models of ``tb/sram`` equal to the kit's. Not in closing-1: covered
        from closing-2.
+
+ECO 1
+-----
+
+The change of release 1.2 (``eco/change.rst``: the memory test started and
+read over AHB-Lite) was reviewed before its RTL patch by a reader who had only
+the requirements, the specification and the change. The change text was
+amended for each finding. Each is covered by the bench run ``bist_ahb`` of the
+patched bench, by the changed ``sizes`` run, or by a check of the patched
+layout, as the last column says (run eco-signoff-1 in ``runs/runs.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``C1`` of an AHB-Lite start was the edge on which the core takes the
+       write, which no port shows, so none of the exact edges could be
+       checked.
+     - high
+     - ``C1 = E1 + 2``, ``E1`` the first ``clk`` edge after the write's
+       ``H1``, exact when ``H1`` lies 1 ns from the ``clk`` edges;
+       ``E1 + 3`` possible in the netlist.
+     - ``bist_ahb``: placed writes, captures 2 ns either side of
+       ``C1 + 2``, the beat of ``C1 + 4`` at unity, BIST_RESULT on ``D - 1``
+       and ``D``.
+   * - E2
+     - TAP and AHB-Lite starts one or two edges apart had no defined
+       outcome.
+     - high
+     - A test runs from its own ``C1``. Any start from ``C1 + 1`` to
+       ``D - 2`` is acknowledged and ignored, and ``D`` counts from the
+       first.
+     - ``bist_ahb``: both orders at one and two edges, a start on one edge
+       over both ports, and starts on ``D - 2`` and ``D - 1`` over each port.
+   * - E3
+     - ``rst_n`` during a test, or a start while the core leaves reset, lost
+       the test, and polling firmware could wait for ever.
+     - high
+     - ERROR on a write always means no test. Busy and done both 0 after an
+       OKAY start mean the test was lost. The polling limit and the window
+       (``H1`` no later than ``Q2``) are stated.
+     - ``bist_ahb``: writes and reads during ``rst_n`` and with ``H1`` on
+       ``Q2`` and ``Q2 + 1``, ``rst_n`` pulses 1 ns after ``H1`` and 2 ns
+       after ``C1`` of a waiting write, ``rst_n`` during a test.
+   * - E4
+     - ``hresetn`` while a ``BIST_START`` write waits had no edge between
+       taken and forgotten.
+     - medium
+     - The core half may have taken it, and ``BIST_RESULT`` after the
+       release shows whether a test runs or ran.
+     - ``bist_ahb``: ``hresetn`` 2 ns after ``C1`` of a waiting write, then
+       BIST_RESULT busy and done at ``D``. The case before ``C1`` is not run.
+   * - E5
+     - A read could not tell an old result from a new one, and
+       ``BIST_RESULT[2]`` and ``STATUS[16]`` differ during a run.
+     - medium
+     - One read gives busy, done and the fail bits of one edge, and the fail
+       bits count only with done. The difference from ``STATUS[16]`` is
+       stated.
+     - ``bist_ahb``: the failing test with STATUS and BIST_RESULT read while
+       it runs, on ``D`` and after the next start.
+   * - E6
+     - With no probe, the TAP's start request could come up set and start a
+       test after every ``rst_n``.
+     - medium
+     - A board with no probe holds ``trst_n`` low (integration notes,
+       Resets).
+     - ``make reset-check`` (four-state, every output known after the
+       resets) on the patched layout. No run holds ``trst_n`` low with
+       ``tck`` stopped.
+   * - E7
+     - The ``frame_sync`` window was claimed for the AHB-Lite start but not
+       shown.
+     - medium
+     - The start pulse reaches the sequencer on the same edge relative to
+       ``C1`` as a TAP start.
+     - ``bist_ahb``: the first test starts over AHB-Lite in a frame and a
+       solve, checked against the model line by line. The ``S`` cases of
+       ``bist`` are run for the TAP start only.
+   * - E8
+     - The top's RTL and netlist change, and requirement 11 needs the test on
+       the final netlist.
+     - medium
+     - The change is an ECO with its own sign-off configuration and a
+       ``[frozen]`` table.
+     - ``signoff/irc_top_eco.toml``; ``make march-check`` on the patched
+       netlist through the TAP and over AHB-Lite, with the stuck-cell runs.
+   * - E9
+     - The test now runs in functional operation: timing mode, load case and
+       visible gains were not stated.
+     - low
+     - The change states that the test's paths are ``clk`` paths of ``func``,
+       that the memory-test load case covers it, and that the stripes show
+       unity gain.
+     - The ECO's sign-off slack in ``func`` at every corner and
+       ``make ir-check`` on the patched top.
+   * - E10
+     - Register wording: access type, reset of a write-only register, ERROR
+       cases.
+     - low
+     - WO, reads 0; ERROR on a write with bits 31 to 1, a write to
+       ``BIST_RESULT`` and any byte access.
+     - ``sizes``: both registers' reads, writes of 0, bad values, byte
+       writes, and 0x028 unlisted.

@@ -263,6 +263,78 @@ Requests that meet
    * - ``FLAGS`` cleared in the cycle that an overrun sets it
      - the flag stays set
 
+Memory test over AHB-Lite (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds two core-domain registers by an ECO on the routed top of
+release 1.1 (``eco/change.rst``). Release 1.1 answers both offsets with ERROR.
+Ports, TAP instructions and captures, every other register and the
+partitions are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x020
+     - BIST_START
+     - WO, reads 0
+     - 0
+     - [0] write 1 to start the memory test. A write of 0 does nothing. A
+       write with any of bits 31 to 1 set is out of range: ERROR, no test.
+   * - 0x024
+     - BIST_RESULT
+     - RO
+     - 0
+     - the layout of ``BIST_STATUS`` with core-domain values: [0] busy, [1]
+       done, [2] any fail, [22:3] fail flags, SRAM k of partition p in bit
+       3 + 5p + k. Bits [22:2] read the flags latched on ``D`` while done is
+       set and zero otherwise. Bits 31 to 23 read 0.
+
+A start over AHB-Lite runs the same test as one through ``BIST_CTRL``. With
+``H1`` the write's first data-phase ``hclk`` edge and ``E1`` the first ``clk``
+edge after it, the core half takes the write on ``E1 + 2``, which is the
+start's ``C1``: busy rises on ``C1 + 2``, the stripes go to unity on
+``C1 + 4`` and done rises on ``D = C1 + 81,927``, exact in RTL simulation when
+``H1`` lies at least 1 ns from every ``clk`` edge (``E1 + 3`` is possible in
+the netlist). ``BIST_RESULT`` reads busy when ``C1 + 2 <= E2 <= D - 1`` and
+done from ``E2 = D`` until the next start's ``C1 + 2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - AHB-Lite and TAP starts with the same ``C1``
+     - one test. The TAP's request is acknowledged.
+   * - Any start, over either port, whose ``C1`` comes from a running test's
+       ``C1 + 1`` to its ``D - 2``
+     - acknowledged and ignored (OKAY). ``D`` counts from the first start. A
+       start on ``D - 1`` or later begins a new test.
+   * - ``BIST_START`` or ``BIST_RESULT`` while ``rst_n`` is asserted, or with
+       ``H1`` no later than the second ``hclk`` edge after the core leaves
+       reset
+     - ERROR, no test
+   * - ``rst_n`` while a ``BIST_START`` write waits
+     - ERROR, and no test runs after the reset
+   * - ``rst_n`` during a test started over AHB-Lite
+     - the test stops. ``BIST_RESULT``, ``BIST_STATUS`` and ``STATUS[16:14]``
+       read 0 until a test starts. Busy and done both 0 after an OKAY start
+       mean the test was lost.
+   * - ``hresetn`` alone while a ``BIST_START`` write waits
+     - the AHB half forgets the access. If the core half had taken it, the
+       test runs, and ``BIST_RESULT`` after the release shows busy or done.
+   * - ``hresetn`` alone during a test
+     - the test runs to its end. ``BIST_RESULT`` reads it after the release.
+   * - ``trst_n`` alone during a test started over AHB-Lite
+     - the test runs to its end. ``BIST_STATUS`` shows it once an
+       instruction scan selects it again.
+   * - How long the result stays readable
+     - from ``D`` until the next start's ``C1 + 2`` or ``rst_n``
+
 Test access port
 ----------------
 

@@ -586,6 +586,12 @@ port B checkerboard. The partitions follow each other from 0 to 3. The
 controller is busy for 81,925 cycles (0.712 ms), one cycle to clear the fail
 flags, 81,920 operations and four cycles for the last read to reach its flag.
 
+From release 1.2 the test also starts with a write of 1 to the AHB-Lite
+register ``BIST_START`` and reports in ``BIST_RESULT`` (interface, Memory test
+over AHB-Lite). Its ``C1`` is the ``clk`` edge on which the core half takes the
+write, ``E1 + 2`` after the write's ``H1``, and everything below counts from
+it as for a start through the TAP.
+
 Timeline
 ~~~~~~~~
 
