@@ -816,3 +816,10 @@ places a ``frame_sync`` with ``S = C1 + 1``, whose frame command meets the
 start pulse before the flags clear, and found a solve running during the
 memory test. The start now keeps that frame command from starting a solve.
 The partition's RTL is unchanged.
+
+Release 1.2 changes the top's RTL by ECO 1 (``eco/change.rst``), for the
+memory test started and read over AHB-Lite, in ``irc_ahb_regs``,
+``irc_mbist`` and ``irc_top``. The change is the patch ``eco/irc_top.patch``,
+which make applies to a copy of the sources. ``rtl/`` stays as release 1.1
+has it, so that make rebuilds release 1.1's layout, on which the ECO is made.
+The partition's RTL is unchanged.
