@@ -342,3 +342,114 @@ Runs
      - 3 cycles on all 138 tx-to-rx bit paths of the three boundaries, both
        directions, two top registers each; the bypassed copy fails
        (``checks.rst``, Edge exchange latency)
+   * - eco-test
+     - working tree on 543ea34, test patch of ``rtl/irc_ahb_regs.sv``
+     - ECO on the routed top, merged GDS, equivalence
+     - +2.242
+     - 0.000
+     - +0.085
+     - none
+     - 0
+     - 37 cells added, 17 removed
+     - ``eco_top.rst``
+   * - eco-1
+     - working tree on 543ea34, ``eco/irc_top.patch``
+     - ECO on the routed top, merged GDS
+     - +0.215
+     - 0.000
+     - +0.084
+     - none
+     - 0
+     - 616 cells added, 453 removed
+     - ``eco_top.rst``
+   * - eco-2
+     - working tree on 543ea34, ``eco/irc_top.patch``
+     - ECO on the routed top, merged GDS, equivalence
+     - +1.844
+     - 0.000
+     - +0.088
+     - none
+     - 0
+     - 596 cells added, 434 removed
+     - ``eco_top.rst``
+   * - eco-3
+     - working tree on 543ea34, ``eco/irc_top.patch``
+     - ECO on the routed top, merged GDS, equivalence
+     - +1.465
+     - 0.000
+     - +0.088
+     - none
+     - 0
+     - 495 cells added, 321 removed, +1,557 um2
+     - ``eco_top.rst``
+   * - ci-dry-6
+     - b42af22, clean clone, empty HOME
+     - ``.ci/run``
+     -
+     -
+     -
+     -
+     -
+     - 17 min 9 s on 15 cores shared with a clean build (top's function
+       and mutants 621 s, partition's 227 s)
+     - 13 passed, 0 failed
+   * - closing-2
+     - 24158d4 (release 1.1), clean clone, empty build
+     - ``make signoff``, then ``make views``: both levels to GDS, the whole
+       sign-off of each, every own check, the views
+     - +2.561 (top, slow), +0.524 (partition, slow), +0.523 (flat)
+     - 0
+     - +0.087 (top and flat, fast), +0.050 (partition, fast)
+     - 0
+     - 0 at both levels, LVS clean
+     - layout equal to closing-1's; 96 min beside another build sharing the
+       lock, views 2 min 22 s
+     - partition SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 31 checks,
+       mutants 28 of 30 and 15 of 20 (partition 30 and 17); own checks and
+       25 views pass
+   * - eco-int
+     - 7e45ac2, main working tree, ECO build apart from the released build
+     - ``make eco`` on the released routed top, then the own sim checks of
+       the patched top
+     - +1.465
+     - 0.000
+     - +0.088
+     - none
+     - 0
+     - 495 cells added, 321 removed by the flow's count; 3 min 1 s
+     - equal to eco-3; reset, scan (chain 65 196 flops) and both March checks
+       pass
+   * - eco-signoff-dev
+     - 7e45ac2, the build of eco-int
+     - ``signoff run signoff/irc_top_eco.toml`` (stopped in DRC)
+     - slack check PASS (72 items)
+     -
+     -
+     -
+     - not reached
+     -
+     - 24 checks passed, ``frozen`` and its goals among them, ``mutants``
+       28 of 30; ``lvs`` found no passing partition run in that build, whose
+       partition run was partial, so the decks read the partitions flat, and
+       the run was stopped in DRC to free the lock. Not a sign-off result.
+   * - release-part-2
+     - 24158d4 (release 1.1), the build of closing-2
+     - ``signoff run signoff/irc_part.toml --release``
+     - +0.524
+     - 0
+     - +0.050
+     -
+     - 0
+     - 9 min 49 s
+     - SIGNOFF PASS irc_part, 29 checks, ``record`` among them
+   * - release-top-2
+     - 24158d4 (release 1.1), the build of closing-2
+     - ``signoff run signoff/irc_top.toml --release``
+     - +2.561
+     - 0
+     - +0.087
+     -
+     - 0
+     - 14 min 52 s
+     - SIGNOFF PASS irc_top, 31 checks, ``mutants`` (28 of 30, 15 of 20) and
+       ``record`` among them
