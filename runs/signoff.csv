@@ -30,3 +30,19 @@ irc_top,setup_slack_ns,2.56082
 irc_top,synth_cells,2812
 irc_top,timed_endpoints,10794
 irc_top,wire_length_um,2.04981e+06
+irc_top_eco,bench_pixels_per_cycle,8
+irc_top_eco,bench_sweep_end_ns,831866
+irc_top_eco,bench_sweep_start_ns,544936
+irc_top_eco,cell_area_um2,148962
+irc_top_eco,core_area_um2,1.71446e+07
+irc_top_eco,die_area_um2,1.72769e+07
+irc_top_eco,excepted_endpoints,3042
+irc_top_eco,exceptions,22
+irc_top_eco,hold_slack_ns,0.085445
+irc_top_eco,max_delays_ns,18.695
+irc_top_eco,period_ns,8.695
+irc_top_eco,power_mw,144.783
+irc_top_eco,setup_slack_ns,0.988546
+irc_top_eco,synth_cells,2872
+irc_top_eco,timed_endpoints,10812
+irc_top_eco,wire_length_um,2.15541e+06
