@@ -453,3 +453,43 @@ Runs
      - 14 min 52 s
      - SIGNOFF PASS irc_top, 31 checks, ``mutants`` (28 of 30, 15 of 20) and
        ``record`` among them
+   * - ci-dry-7
+     - 43323e8, clean clone, empty HOME
+     - ``.ci/run``
+     -
+     -
+     -
+     -
+     -
+     - 13 min 53 s on 15 cores shared with a clean build (top's function
+       and mutants 436 s, partition's 252 s)
+     - 13 passed, 0 failed
+   * - closing-3
+     - d7250d4 (release 1.2), clean clone, empty build
+     - ``make signoff SIGNOFF_ARGS=--record``, then ``make views``: release
+       1.1's layout of both levels, their whole runs and own checks, then
+       ``make eco``, the ECO's whole run and ``make eco-checks``
+     - +0.989 (patched top, slow), +2.561 (released top), +0.523 (flat,
+       both)
+     - 0
+     - +0.085 (patched top, fast), +0.086 (flat, patched)
+     - 0
+     - 0, LVS clean, at every level
+     - ECO 479 cells added, 321 removed, 0 moved, 1,511 nets rerouted; 136
+       min beside another build sharing the lock, ECO stages 166 s, views
+       3 min 20 s
+     - partition SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 30 checks;
+       patched top SIGNOFF PASS, 31 checks, frozen and goals among them;
+       ``signoff.csv`` rows of the patched top written by this run; own
+       checks of both tops and 25 views of each pass (``irc_top_eco.rst``)
+   * - release-eco-1
+     - d7250d4 (release 1.2), the build of closing-3
+     - ``signoff run signoff/irc_top_eco.toml --release``
+     - +0.989
+     - 0
+     - +0.085
+     -
+     - 0
+     - 15 min 21 s
+     - SIGNOFF PASS irc_top_eco, 32 checks, ``frozen``, ``goals``,
+       ``mutants`` (28 of 30, 15 of 20) and ``record`` among them

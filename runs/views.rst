@@ -347,6 +347,18 @@ nothing changed. Each session ran on two threads.
    * - abstract
      - 0.3 s
 
+Releases 1.1 and 1.2
+--------------------
+
+closing-2 (release 1.1) wrote the 25 views of both levels again from a
+clean build; every check passed, the top's models within 20.1, 12.7 and
+8.3 ps of flat timing at the slow, typical and fast corners, as in
+closing-1. closing-3 (release 1.2) wrote them once more and the 25 views of
+the patched top beside them, in ``build/views/eco`` with their own manifest
+(``make views`` runs ``views-eco``, which reads the patched top's layout and
+sign-off results): every check passed, the patched top's models within 20.0,
+12.7 and 8.3 ps of flat timing over the same 1,197 port arcs.
+
 Not checked
 -----------
 
