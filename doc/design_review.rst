@@ -228,7 +228,8 @@ read over AHB-Lite) was reviewed before its RTL patch by a reader who had only
 the requirements, the specification and the change. The change text was
 amended for each finding. Each is covered by the bench run ``bist_ahb`` of the
 patched bench, by the changed ``sizes`` run, or by a check of the patched
-layout, as the last column says (run eco-signoff-1 in ``runs/runs.rst``).
+layout, as the last column says (runs closing-3 and release-eco-1 in
+``runs/runs.rst``, where every one passed).
 
 .. list-table::
    :header-rows: 1

@@ -19,6 +19,15 @@ Its own checks gave the same results as closing-1's but for the functional
 workload's power, 179.20 mW against 181.03 mW, and the IR figures that follow
 from it. No figure below is taken from it.
 
+Releases 1.1 and 1.2 (``README.rst``, Releases) change these notes in two
+places. Release 1.1 (closing-2, commit 24158d4) has closing-1's layout at both
+levels, byte for byte, and every figure below holds for it; both levels sign
+off, the top with 31 checks, ``mutants`` among them. Release 1.2 (closing-3,
+commit d7250d4) is ECO 1 on that routed top, the memory test started and read
+over AHB-Lite. The section Release 1.2 below gives what it changes for the
+chip; the partitions, the outline, the pins, the supplies and the taps are
+release 1.1's.
+
 In closing-1 the partition signed off, SIGNOFF PASS with 28 checks passed and
 lock, frozen, rebuilt, levels, faults and record not applicable. The top is
 not signed off. Its whole run reads SIGNOFF OPEN, with 29 checks passed,
@@ -1010,20 +1019,45 @@ entry is checked, the flat netlist's connections, which are checked by cells
 and names, the abstracts' antenna figures and the models' slew and load
 limits.
 
+Release 1.2
+-----------
+
+ECO 1 adds two AHB-Lite registers in the core domain (interface, Memory test
+over AHB-Lite): ``BIST_START`` at 0x020, a write of 1 starts the memory test
+that ``BIST_CTRL`` starts, and ``BIST_RESULT`` at 0x024, the 23 bits of
+``BIST_STATUS`` with core-domain values. Firmware with no JTAG probe runs the
+test at power-up or on demand: write 1 to ``BIST_START`` after the core has
+left reset, poll ``BIST_RESULT`` until done (81,927 ``clk`` cycles from the
+start, 0.713 ms at 115 MHz, plus the handshake), and read the flags while done
+is set. Busy and done both 0 after an OKAY start mean that ``rst_n`` stopped
+the test. The stripes are at unity gain from the start to the end of the
+frame after the test. A board with no probe holds ``trst_n`` low.
+
+What changes for the chip, from closing-3 and release-eco-1:
+
+- Ports, pins, pin order, outline, the partitions and the place of every
+  released cell are unchanged; sign-off's frozen check holds them against
+  release 1.1's routed top. 479 cells were added, 321 removed and none moved;
+  1,511 nets carry other wiring.
+- Timing: worst setup +0.989 ns at the slow corner (release 1.1: +2.561 ns),
+  on the new read multiplexer from a partition's ``cfg_rdata`` to the core
+  half's read register; hold +0.085 ns at the fast corner. Flat timing of the
+  die +0.523 ns and +0.086 ns. The port budgets above are unchanged.
+- Clock: the two new flops hang on one new leaf buffer. ``clk`` at every
+  register of the die spans 2.595 to 2.837 ns (0.242 ns) at the slow corner,
+  the top's registers 0.141 ns.
+- Power and IR: 144.78 mW in sign-off's workload (144.74 before); the own IR
+  and current figures of the section Supply are unchanged to their digits.
+- Views: the patched top's GDS, LEF, Liberty at three corners, netlists,
+  SPEF and SDC per mode are in ``build/views/eco`` after ``make views``, each
+  checked as release 1.1's; its models lie within 20.0, 12.7 and 8.3 ps of
+  flat timing.
+
 Open items
 ----------
 
-- The top is not signed off. In closing-1 ``mutants`` is open with 25 of 30
-  mutants caught against 26 needed (``signoff/pending``). Three survivors show
-  only through a failing memory cell. They are ``STATUS[16]`` without the fail
-  flag of one SRAM, the read decode of port A of a two-port SRAM's memory test
-  stuck at 0, and a partition's registered memory test operation without its
-  read bit. One shows only through an ``rst_n`` pulse shorter than the
-  specified 30 ns, the first stage of the AHB-Lite half's request synchronizer
-  without its reset. One does not show at the ports, a partition's registered
-  column count without its reset, which loads in every cycle from logic that
-  the same reset clears. ``tb/README.rst`` (Known survivors) gives why no run
-  sees each.
+- Release 1.0's top was not signed off (``mutants`` 25 of 30). Releases 1.1
+  and 1.2 sign off at every level; their open points are those below.
 - How the chip reaches the three north VDD taps is not settled, since the VSS
   strap lies between them and the die edge.
 - ``hresetn`` and ``trst_n`` have no least width in the specification.
