@@ -493,3 +493,14 @@ Runs
      - 15 min 21 s
      - SIGNOFF PASS irc_top_eco, 32 checks, ``frozen``, ``goals``,
        ``mutants`` (28 of 30, 15 of 20) and ``record`` among them
+   * - ci-dry-8
+     - 2698524, clean clone, empty HOME
+     - ``.ci/run``
+     -
+     -
+     -
+     -
+     -
+     - 11 min 27 s on 15 cores (top's function and mutants 377 s,
+       partition's 183 s)
+     - 13 passed, 0 failed
