@@ -105,7 +105,7 @@ $(PART)/grid/grid.odb: $(PART)/grid.md5
 # PLACEMENT
 place_command = DESIGN=irc_part STAGE_DIR=$(PART)/place THREADS=$(THREADS) \
   DB=$(PART)/grid/grid.odb SDC=$(PART_SDC) PLACE_DENSITY=$(PLACE_DENSITY) $(call pnr_placement,flow/place.tcl)
-$(eval $(call stamp,$(PART)/place.md5,$(PART)/grid/grid.odb $(PART_SDC_ALL) flow/place.tcl $(FLOW_COMMON),$(place_command)))
+$(eval $(call stamp,$(PART)/place.md5,$(PART)/grid/grid.odb $(PART_SDC_ALL) flow/place.tcl flow/spares.tcl $(FLOW_COMMON),$(place_command)))
 $(PART)/place/place.odb $(PART)/place/place.v $(PART)/placed.def $(PART)/place_timing.txt &: $(PART)/place.md5
 	rm -rf $(PART)/place && mkdir -p $(PART)/place
 	@$(call run,place,$(PART)/place/place.log,$(place_command))

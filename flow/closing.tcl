@@ -162,8 +162,10 @@ proc unbuffered_ports {} {
   return $missing
 }
 
+# The tree builder may root the clock's tree at an inverter, which serves the
+# port as a buffer does.
 proc buffer {iterm} {
-  return [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+  return [regexp {^sg13g2_(buf|inv)_\d+$} [[[$iterm getInst] getMaster] getName]]
 }
 
 # FIGURES

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 read_views
 read_db $::env(DB)
@@ -13,12 +14,21 @@ check_macros
 # constraints, under an ideal clock.
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# SPARE CELLS
+# A group in each 200 um square that holds a register, where the
+# logic lies (doc/flow.rst, Spare cells).
+set spare_sites [spare_sites 200.0 1]
+set spare_counts [place_spares $spare_sites [[[ord::get_db_block] findBTerm clk] getNet]]
+
 # DESIGN RULES
 estimate_parasitics -placement
 repair_design
 detailed_placement
 connect_supplies
 check_placement -verbose
+
+spare_summary $out/../spares.txt $spare_sites $spare_counts
+show $out/../spares.txt
 
 # CHECKS
 check_macros

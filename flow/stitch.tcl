@@ -31,7 +31,7 @@ set flops {}
 set first_stages {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master isBlock] || [string match spare_* [$inst getName]]} {
     continue
   }
   if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
@@ -174,7 +174,8 @@ while 1 {
   set found {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[regexp {^sg13g2_(tielo|tiehi|buf_\d+|inv_\d+)$} [$master getName]] && [unloaded $inst]} {
+    if {[regexp {^sg13g2_(tielo|tiehi|buf_\d+|inv_\d+)$} [$master getName]] && ![string match spare_* [$inst getName]] \
+      && [unloaded $inst]} {
       lappend found $inst
     }
   }

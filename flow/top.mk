@@ -71,7 +71,7 @@ $(TOP)/sources.checked: $(TOP)/power_sources.toml signoff/irc_top.sources.toml
 # TOP PLACEMENT
 top_place_command = DESIGN=irc_top STAGE_DIR=$(TOP)/place THREADS=$(TOP_THREADS) DB=$(TOP)/grid/grid.odb \
   SDC=$(TOP_SDC) PLACE_DENSITY=$(TOP_PLACE_DENSITY) PART_VIEWS=$(PART_VIEWS) $(call pnr_placement,flow/top/place.tcl)
-$(eval $(call stamp,$(TOP)/place.md5,$(TOP)/grid/grid.odb $(TOP_VIEW_FILES) $(TOP_SDC_ALL) flow/top/place.tcl flow/top/scan_swap.tcl flow/top/scan_stitch.tcl $(TOP_FLOW),$(top_place_command)))
+$(eval $(call stamp,$(TOP)/place.md5,$(TOP)/grid/grid.odb $(TOP_VIEW_FILES) $(TOP_SDC_ALL) flow/top/place.tcl flow/top/scan_swap.tcl flow/top/scan_stitch.tcl flow/spares.tcl $(TOP_FLOW),$(top_place_command)))
 $(TOP)/place/place.odb $(TOP)/place/place.v $(TOP)/placed.def $(TOP)/place_timing.txt &: $(TOP)/place.md5
 	rm -rf $(TOP)/place && mkdir -p $(TOP)/place
 	@$(call run,place,$(TOP)/place/place.log,$(top_place_command))

@@ -96,7 +96,7 @@ dict for {port entry} $chains {
   }
 }
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL" && ![dict exists $chained [$inst getName]]} {
+  if {[$inst findITerm SCD] ne "NULL" && ![dict exists $chained [$inst getName]] && ![string match spare_* [$inst getName]]} {
     lappend faults "the scan flop [$inst getName] is in no chain"
   }
 }

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan_swap.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] .. spares.tcl]
 
 read_top_views
 read_db $::env(DB)
@@ -737,6 +738,14 @@ foreach part $parts {
     }
   }
 }
+
+# SPARE CELLS
+# A group in each 200 um square that holds one of the top's registers:
+# the control column, the exchange registers in the channels and the stripe
+# inputs (doc/flow.rst, Spare cells). Placed after the chains are stitched,
+# they join none.
+set spare_sites [spare_sites 200.0 1]
+set spare_counts [place_spares $spare_sites [[$block findBTerm clk] getNet]]
 join_fences
 
 # DESIGN RULES AND SETUP
@@ -750,6 +759,9 @@ join_fences
 detailed_placement
 connect_supplies
 check_placement -verbose
+
+spare_summary $out/../spares.txt $spare_sites $spare_counts
+show $out/../spares.txt
 
 # CHECKS
 check_macros

@@ -17,7 +17,8 @@ proc stitch_scan_chains {chains limit {hop_limit 300.0}} {
   }
   set flops [dict create]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} {
+    if {[[$inst getMaster] isBlock] || [$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"
+        || [string match spare_* [$inst getName]]} {
       continue
     }
     set clock_net [[$inst findITerm CLK] getNet]
@@ -216,7 +217,7 @@ proc remove_unloaded_constants {} {
   while 1 {
     set found {}
     foreach inst [$block getInsts] {
-      if {![regexp {^sg13g2_(tielo|tiehi|buf_\d+)$} [[$inst getMaster] getName]]} {
+      if {![regexp {^sg13g2_(tielo|tiehi|buf_\d+)$} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
       }
       set loaded 0
@@ -316,7 +317,7 @@ proc check_scan_chains {report limit first_stages} {
   }
   foreach inst [$block getInsts] {
     set data [$inst findITerm SCD]
-    if {$data eq "NULL" || [[$inst getMaster] isBlock]} {
+    if {$data eq "NULL" || [[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
       continue
     }
     set net [$data getNet]
