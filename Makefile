@@ -207,6 +207,7 @@ $(PART)/equivalence/passed: $(PART)/equivalence.md5
 	@$(call equivalence_verdict,$(@D)/check.out) | tee $@
 include flow/top.mk
 include checks/analysis.mk
+include checks/spares.mk
 include checks/xchg_latency.mk
 include checks/checks.mk
 include checks/sram_model.mk
@@ -219,4 +220,4 @@ include flow/eco.mk
 # its own sign-off and checks.
 .PHONY: signoff
 signoff: signoff-part views-part signoff-top sim-checks floorplan-check flat-timing clock-report ir-check \
-  xchg-latency xchg-latency-bad eco signoff-eco eco-checks
+  xchg-latency xchg-latency-bad spares-check spares-check-bad eco signoff-eco eco-checks

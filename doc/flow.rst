@@ -748,3 +748,120 @@ registers arrive in 2.680 to 2.814 ns (slow, 0.134 ns of skew) and all
 registers of the die, the partitions' too, in 2.593 to 2.814 ns (0.221 ns),
 against 0.544 ns before the tree was rebuilt (``runs/irc_top_clock.rst``,
 ``make clock-report``). The merged GDS holds 85 masters and one block.
+
+Spare cells
+-----------
+
+Both levels carry spare cells from release 1.3 on, so that a late fix can be
+made in the metal and via masks alone. They are placed after global placement
+(``flow/spares.tcl``, called from ``flow/place.tcl`` and
+``flow/top/place.tcl``), and the rest of the flow places, routes and signs
+them off with the logic.
+
+Mix
+~~~
+
+Each group holds the 14 gates below, each with a tie cell of its own
+(``sg13g2_tielo``), 15 cells in 294.9 um2 with the tie cells. The mix follows
+the 342 cells that ECO 1 added in its cones (``build/eco/patch/patch.txt``):
+AND-OR-invert gates for the read multiplexers (77 of them ``a22oi``), NAND,
+NOR and inverters for the decoders, buffers, a scan flop with reset for a new
+register, and the kit's delay cell for hold repair, which a metal-only change
+can only take from the spares. A multiplexer and an XOR gate cover a selected
+or compared bit. Three- and four-input NAND gates, which ECO 1 also used, are
+built from two-input ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Use
+   * - ``sg13g2_nand2_1``
+     - 2
+     - decode, AND with an inverter
+   * - ``sg13g2_nor2_1``
+     - 2
+     - decode, OR with an inverter
+   * - ``sg13g2_inv_2``
+     - 2
+     - polarity, small repeater
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - set-or-hold term of a register
+   * - ``sg13g2_a22oi_1``
+     - 2
+     - read multiplexer leg
+   * - ``sg13g2_mux2_1``
+     - 1
+     - selection
+   * - ``sg13g2_xor2_1``
+     - 1
+     - comparison, inversion under control
+   * - ``sg13g2_buf_4``
+     - 1
+     - repeater for setup
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - delay for hold
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - new register, with asynchronous reset
+
+Every input of a spare is tied low by its own tie cell, on the net
+``spare_G_K_low``, and every output is left open. The gates and tie cells are
+``dont_touch``, so no repair sizes, moves or takes them. The spare flops are
+not ``dont_touch``, as the tree builder stops on such a flop: their clock pins
+join ``clk`` before the tree is built, so each hangs on an ungated leaf of the
+tree. Their data, scan data, scan enable and reset pins are on the tie net, so
+they are held in reset, switch nothing and sit on no scan chain. A used spare
+flop keeps its clock and takes its data and its reset from the nearest leaf of
+the core reset tree by metal. It stays off the chains, so the register it
+becomes is not scan-tested; a change that needs that rewires its scan data
+and scan enable into a chain, also in metal.
+
+Pitch
+~~~~~
+
+A group stands in every 200 um square of the core that holds at least one
+register, at the registers' mean place in the square. At the slow corner the
+weakest spare, ``sg13g2_a21oi_1``, drives 250 um of signal wire (43 fF at the
+flow's 0.173 fF/um, with a pin) in about 0.45 ns, and ``sg13g2_nand2_1`` in
+0.25 ns. A cone of four spares with hops of that length spends under 2 ns of
+the 8.7 ns period, which the changed paths of ECO 1 had in hand. A shorter
+pitch would cost area in the partition for little gain, and a longer one would
+leave the registers at the far corners of a square more than a nanosecond from
+a spare.
+
+Count and area
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare gates
+     - Area with tie cells
+     - Largest register distance to a spare of each kind
+   * - ``irc_part`` (each of four)
+     - 45
+     - 630
+     - 13,880 um2, 1.9% of its standard cells
+     - 216 um (``a22oi``) to 237 um (``sdfrbp``)
+   * - ``irc_top``
+     - 44
+     - 616
+     - 13,572 um2, 8.8% of its standard cells
+     - 130 um (``nand2``) to 176 um (``sdfrbp``)
+
+The top's groups stand in the control column, beside the exchange registers
+in the channels and strips and among the stripe inputs along the north edge,
+where its registers are. The partition's cover its standard-cell area between
+the SRAMs. ``make spares-check`` reads both routed levels and lists every
+spare with its place and tie state, and the largest distance from any
+register to the nearest spare of each kind (``build/spares/``). It fails on a
+spare input off its own tie net, a spare output that drives anything, an
+unplaced spare or a level without spares, and ``make spares-check-bad`` shows
+it failing on a copy of the partition with one input untied. The figures
+above are from the run named in ``runs/runs.rst`` (spares-1).

@@ -10,7 +10,8 @@
 # the tree. Their data, scan and reset pins are on their tie cell: they sit on
 # no chain and no reset tree, and are held in reset. Names: spare_G_K for the
 # K-th cell of group G and spare_G_K_tie for its tie cell, on the net
-# spare_G_K_tie.
+# spare_G_K_low. A net never takes its cell's name, as the parasitics would
+# then read a node of the net as a pin of the cell.
 # doc/flow.rst, Spare cells, gives the mix, the pitch and their reasons.
 
 # Cell and count of one group.
@@ -118,7 +119,7 @@ proc place_spares {sites clock_net} {
         set inst_name spare_${group}_$index
         set inst [odb::dbInst_create $block $master $inst_name]
         set tie [odb::dbInst_create $block $tie_master ${inst_name}_tie]
-        set net [odb::dbNet_create $block ${inst_name}_tie]
+        set net [odb::dbNet_create $block ${inst_name}_low]
         [$tie findITerm L_LO] connect $net
         foreach iterm [$inst getITerms] {
           if {[$iterm isClocked]} {

@@ -292,6 +292,11 @@ foreach link {0 1} {
 set_opt_config -area_per_period 20
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# The placer may end with a few cells deep inside a partition, drawn there by
+# the timing weights of the partitions' pins. Legalized now, every load of the
+# trees below stands in a free area.
+detailed_placement
+
 # BUFFER TREES
 # The core reset, scan enable and test mode reach registers and partition pins
 # all over the die, the reset up to 8 mm from its synchronizer. Buffered for
@@ -462,7 +467,10 @@ proc build_fanout_tree {net master fanout prefix zones spine_y {reach 400.0}} {
       set driver [$iterm getInst]
     } elseif {[$iterm isInputSignal]} {
       set place [load_place $iterm]
-      dict lappend by_zone [zone_of $place $zones] [list $iterm {*}$place]
+      if {[catch {zone_of $place $zones} zone]} {
+        error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]: $zone"
+      }
+      dict lappend by_zone $zone [list $iterm {*}$place]
     }
   }
   if {$driver eq ""} {
