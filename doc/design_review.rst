@@ -276,8 +276,12 @@ layout, as the last column says (runs closing-3 and release-eco-1 in
      - medium
      - The core half may have taken it, and ``BIST_RESULT`` after the
        release shows whether a test runs or ran.
-     - ``bist_ahb``: ``hresetn`` 2 ns after ``C1`` of a waiting write, then
-       BIST_RESULT busy and done at ``D``. The case before ``C1`` is not run.
+     - ``bist_ahb``: ``hresetn`` 2 ns before and after ``H1``, 2 ns after
+       ``E1`` and 2 ns before and after ``C1`` of a waiting write. The read
+       after the release, a capture 2 ns after ``C1 + 2``, BIST_RESULT on
+       ``D - 1`` and a capture 2 ns after ``D`` show one test from ``C1`` or
+       none, and one after ``C1``. The RTL takes none of the writes met
+       before ``C1``. Added after release-eco-1.
    * - E5
      - A read could not tell an old result from a new one, and
        ``BIST_RESULT[2]`` and ``STATUS[16]`` differ during a run.
@@ -294,8 +298,11 @@ layout, as the last column says (runs closing-3 and release-eco-1 in
      - A board with no probe holds ``trst_n`` low (integration notes,
        Resets).
      - ``make reset-check`` (four-state, every output known after the
-       resets) on the patched layout. No run holds ``trst_n`` low with
-       ``tck`` stopped.
+       resets) on the patched layout. ``bist_ahb``: ``trst_n`` low and
+       ``tck`` stopped through two ``rst_n`` and two ``hresetn`` pulses and
+       six frames against the model, BIST_RESULT and STATUS read every
+       2,000 cycles with no test, then a BIST_START write that starts one.
+       Added after release-eco-1.
    * - E7
      - The ``frame_sync`` window was claimed for the AHB-Lite start but not
        shown.
@@ -330,3 +337,178 @@ layout, as the last column says (runs closing-3 and release-eco-1 in
        ``BIST_RESULT`` and any byte access.
      - ``sizes``: both registers' reads, writes of 0, bad values, byte
        writes, and 0x028 unlisted.
+
+ECO 2
+-----
+
+The change of release 1.3 (``eco/change2.rst``: the register-map revision in
+``ID`` and the sticky memory-test failure in ``FLAGS[1]``) was reviewed
+before its RTL patch by a reader who had only the requirements, the
+specification with the interface, and the change. The change, the interface
+and the specification were amended for each finding, and the rules now
+stand once, in the interface (Memory-test failure flag and ID, release 1.3).
+The last column names the bench cases of the run ``flags_fail`` (ids C1 to
+C20 of the interface's case table), the ECO's flow (``make eco2``), its
+sign-off configuration or its own checks. None of these has been run yet,
+so every row is open until its run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The set was tied to the fail-flag registers loading a nonzero value.
+       Read as the collar's flags, it set the bit before ``D``. Read as a
+       recirculating latch, it set the bit again after every clear.
+     - high
+     - Set only on ``D``, by the strobe that latches the fail flags as done
+       rises, when the OR of the flags being latched is 1. The collar's
+       flags and the held value never set it, and an all-zero test leaves
+       it.
+     - ``flags_fail``, cases C2 to C5, and the RTL bench's assertion of the
+       flop's edges
+   * - F2
+     - Firmware was told to write back the value it read, which clears a
+       memory failure along with an overrun.
+     - high
+     - Firmware writes exactly the bits it has handled, 0x1 after an
+       overrun and 0x2 after recording a memory failure, never the value
+       read or all ones, also in the ``FLAGS`` row. Release 1.2 firmware
+       that writes all ones is a listed hazard.
+     - ``flags_fail``, cases C11 and C12, for what each mask clears. The
+       firmware rule itself is not tested.
+   * - F3
+     - "Every read after the OKAY of a clear shows 0" was false for a clear
+       on a failing ``D`` and for the netlist.
+     - high
+     - A read whose ``E2`` is ``W`` or later shows 0 unless a failing ``D``
+       lies from ``W`` to ``E2``.
+     - ``flags_fail``, cases C5 and C8 to C10
+   * - F4
+     - The interface had a start during traffic clear every flag, the change
+       none of ``FLAGS``.
+     - medium
+     - The row reads every valid and accumulated flag, and states that a
+       start changes neither ``FLAGS[0]`` nor ``FLAGS[1]``.
+     - ``flags_fail``, case C6
+   * - F5
+     - The reason given for a set winning over a clear on one edge also
+       covered a failure between the firmware's read and ``W``, which the
+       clear erases. No firmware sequence was given.
+     - medium
+     - The rule stands with its reason corrected. Firmware reads ``FLAGS``,
+       writes 0x2, then reads ``BIST_RESULT`` for a failure that completed
+       in between.
+     - ``flags_fail``, cases C9 and C10 (``BIST_RESULT`` after a clear
+       that followed a failing ``D``). The sequence as firmware is not
+       tested.
+   * - F6
+     - ``W`` had no figure for a write that directly follows another
+       core-domain access, and in the netlist ``W`` moves by one edge.
+     - medium
+     - ``W = E1 + 2`` for an access three or more idle ``hclk`` cycles after
+       the previous core-domain access. A closer access raises its request
+       up to three ``hclk`` edges later, as the interface gives. The
+       gate-level runs accept either outcome for a ``W`` within one edge of
+       a failing ``D``.
+     - ``flags_fail``, cases C8 to C10, with every ``FLAGS`` access placed
+       three idle cycles after the one before. The figures for closer
+       accesses are not tested.
+   * - F7
+     - Some outcomes named internal edges that no read at the ports can
+       see.
+     - medium
+     - Each case gives the reads by their ``E2`` window. The flop's edges
+       are assertions of the RTL bench.
+     - ``flags_fail``, cases C2 to C15, and the RTL bench's assertion of
+       the flop's edges
+   * - F8
+     - The outcome of ``hresetn`` while a ``FLAGS`` write waits was not
+       tied to an edge.
+     - medium
+     - Both outcomes are allowed. The bench records which one a later read
+       shows and checks that ``FLAGS``, ``STATUS`` and ``BIST_RESULT``
+       agree with it.
+     - ``flags_fail``, case C18
+   * - F9
+     - The change in metal alone was not shown to be possible: nets to tap,
+       spare cells left after ECO 1, a spare flop with an asynchronous
+       reset.
+     - medium
+     - The plan lists the nets tapped, the spare cells used and their
+       places. Without a net for the OR before the latch, the set is built
+       from the latched flags' D inputs. The flop is a spare
+       ``sg13g2_sdfrbp_1`` on the core reset.
+     - ``make eco2``, its plan (``build/eco2/plan.txt``, recorded in
+       ``runs/irc_top_eco2.rst``) and its equivalence check against the
+       patched RTL
+   * - F10
+     - The clock of the new flop and the timing of the changed top were not
+       stated.
+     - medium
+     - The flop has hung on an ungated ``clk`` leaf since the base layout,
+       so no clock net changes. Every mode is timed at both corners with
+       the same limits.
+     - ``signoff/irc_top_eco2.toml``, and the list of nets that
+       ``make eco2`` routes again, which should hold no clock net
+   * - F11
+     - ``FLAGS[1]``'s flop is on no scan chain, and no failing test can be
+       forced on silicon.
+     - medium
+     - The untested flop is stated, with what a stuck-at-0 there hides and
+       what it does not, and its output is an X source for pattern
+       generation, held by its reset. It is a listed weakness of release
+       1.3.
+     - ``make eco2-checks`` for the chains' unchanged lengths. A fault on
+       the flop is not tested.
+   * - F12
+     - The ``BIST_RESULT`` probe that tells release 1.2 from 1.1 also ends
+       with ERROR during and just after ``rst_n``, and may raise a bus
+       fault.
+     - medium
+     - ``ID`` of 0x49524302 or above means release 1.3 or later. The probe
+       is valid only after an OKAY read of ``STATUS``, with a bus-fault
+       handler.
+     - ``flags_fail``, case C1, for ``ID``. The probe is not tested.
+   * - F13
+     - No rule for the ``ID`` of later releases, and ``IDCODE`` does not
+       tell the release.
+     - low
+     - ``ID[7:0]`` is a register-map revision that only increases.
+       Firmware checks ``ID[31:8] = 0x495243`` and ``ID[7:0] >= 2``.
+       ``IDCODE`` is unchanged, since it names the part to the tester and
+       not the register map.
+     - ``flags_fail``, case C1. The unchanged ``IDCODE`` is not tested.
+   * - F14
+     - The rules stood in the change, the interface and the specification,
+       with small differences.
+     - low
+     - The rules stand once, in the interface. The specification points to
+       it, and the change keeps the need, the register table and the logic.
+     - no run, since only the documents change
+   * - F15
+     - No case for a ``FLAGS`` access in the first cycle after a reset.
+     - low
+     - Rows for a ``FLAGS`` write that ends with ERROR before ``Q2``, which
+       clears nothing, and for a ``FLAGS`` read in the first cycle after
+       ``hresetn``, which takes one wait state more and shows 1.
+     - ``flags_fail``, cases C17 and C20
+   * - F16
+     - The loss of the SRAM identity was not stated.
+     - low
+     - Stated in the change and the interface. ``BIST_RESULT`` keeps the
+       fail flags until the next test completes.
+     - ``flags_fail``, case C4
+   * - F17
+     - The change named one RTL edit, no patch, no sign-off configuration
+       and no test per case.
+     - low
+     - Both RTL edits are listed, with ``eco/irc_top_eco2.patch`` after
+       ``eco/irc_top.patch``, ``signoff/irc_top_eco2.toml`` and
+       ``make eco2``. Each case row carries the id of its bench case.
+     - ``make eco2`` and ``flags_fail``, cases C1 to C20

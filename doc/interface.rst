@@ -105,8 +105,13 @@ other register lives in the core domain and is reached through a request and
 acknowledge handshake. ``ahb_hreadyout`` stays low until the core half
 answers. At the nominal clocks that takes 5 or 6 wait states for a register
 access and for a configuration write, and 10 for a configuration read. A
-core-domain access that directly follows another can take one wait state
-more, because the handshake of the one before is still returning to zero.
+core-domain access whose address phase comes less than three idle ``hclk``
+cycles after the previous core-domain access ends raises its request only
+once the handshake of that access has returned to zero. Its request then
+rises two or three ``hclk`` edges after its ``H1`` when it directly follows,
+one or two edges after one idle cycle and at most one edge after two,
+depending on the phase of ``clk`` against ``hclk``, and the access takes
+that many wait states more.
 
 The Reset column gives each register's value after ``rst_n``, which resets
 every register below except ``ID``, a constant. ``hresetn`` and ``trst_n``
@@ -124,8 +129,9 @@ specification, section Memory test.
    * - 0x000
      - ID
      - RO
-     - 0x49524301
-     - identification
+     - constant
+     - [31:8] 0x495243, [7:0] register-map revision, 0x01 in releases 1.0 to
+       1.2 and 0x02 in release 1.3
    * - 0x004
      - CTRL
      - RW
@@ -162,7 +168,11 @@ specification, section Memory test.
      - FLAGS
      - W1C
      - 0
-     - [0] overrun, sticky; writing 1 clears it
+     - [0] overrun, [1] memory test failed (release 1.3), both sticky.
+       Writing 1 to a bit clears it. Bits 31 to 2 read 0 and are ignored on
+       write, so no value is out of range. Firmware writes only the bits of
+       the events it has handled, 0x1 after an overrun and 0x2 once it has
+       recorded a memory failure, and never the value it read or all ones.
    * - 0x01C
      - LAST_SWEEPS
      - RO
@@ -249,7 +259,9 @@ Requests that meet
        the apply SRAM keeps its gains, ``FLAGS[0]`` is set
    * - Memory test started during traffic
      - with ``C1`` the first ``clk`` edge after the ``tck`` edge that leaves
-       Update-DR, the solve is aborted and every flag cleared on ``C1 + 3``.
+       Update-DR, the solve is aborted and every valid and accumulated flag
+       cleared on ``C1 + 3``. A start changes neither ``FLAGS[0]`` nor
+       ``FLAGS[1]``.
        Every beat taken on ``C1 + 4`` or later leaves at unity gain on all
        stripes, and a frame that overlaps the test is not solved.
    * - ``frame_sync`` during a memory test, first sampled on an edge from
@@ -334,6 +346,227 @@ done from ``E2 = D`` until the next start's ``C1 + 2``.
        instruction scan selects it again.
    * - How long the result stays readable
      - from ``D`` until the next start's ``C1 + 2`` or ``rst_n``
+
+Memory-test failure flag and ID (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds ``FLAGS[1]`` and the second register-map revision in ``ID``
+by a second ECO on the routed top of release 1.2 (``eco/change2.rst``).
+Earlier releases read 0 in ``FLAGS[1]`` and ignore a write to it. Ports, TAP
+instructions and captures, every other register and the partitions are
+unchanged, and no output is added. ``IDCODE`` still captures 0x1001C001,
+because it names the part to a tester and not the register map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - ``FLAGS[1]``
+     - ``BIST_START``, ``BIST_RESULT``
+   * - 1.0, 1.1
+     - 0x49524301
+     - reads 0, writes ignored
+     - ERROR
+   * - 1.2
+     - 0x49524301
+     - reads 0, writes ignored
+     - present
+   * - 1.3
+     - 0x49524302
+     - memory test failed
+     - present
+
+``ID[7:0]`` only increases from one register map to the next. Firmware uses
+``FLAGS[1]`` when ``ID[31:8]`` reads 0x495243 and ``ID[7:0]`` reads 2 or
+more, so an ``ID`` of 0x49524302 or above means release 1.3 or later.
+Releases 1.0 to 1.2 share one ``ID``. Firmware tells release 1.2 from the
+two before by a read of ``BIST_RESULT``, which ends with ERROR before release
+1.2. That read tells only after an OKAY read of ``STATUS`` has shown the core
+out of reset, because ``BIST_RESULT`` also ends with ERROR while ``rst_n`` is
+low and while its ``H1`` comes no later than ``Q2`` (specification, Resets).
+The firmware needs a bus-fault handler for the ERROR.
+
+Setting and clearing
+^^^^^^^^^^^^^^^^^^^^
+
+``FLAGS[1]`` records that a memory test failed since the last clear or
+``rst_n``. It is set only on a test's ``D``, by the strobe that latches the
+fail flags as done rises, when the OR of the flags being latched is 1. That
+OR is the value that ``STATUS[16]`` shows from ``D``. The collar's flags,
+which a failing read sets during the test, and the latched flags held after
+``D`` never set it, and a test whose latched flags are all zero leaves it as
+it is. Either port may have started the test, and the flag does not tell
+which.
+
+A ``FLAGS`` write with bit 1 set clears the flag on ``W``, the ``clk`` edge
+on which the core half takes the write. When a set and a clear fall on the
+same edge, the set wins. ``rst_n`` clears the flag as it asserts. A start,
+a passing test, ``hresetn`` and ``trst_n`` leave it as it is.
+
+The flag keeps no SRAM identity. Which SRAM failed is kept only in the fail
+flags of ``BIST_RESULT``, which hold until the next test completes and read
+as zero while it runs, so once a later test has started firmware knows that
+some test failed but not where.
+
+Edges
+^^^^^
+
+Edges are named as in the specification, Memory test. For a ``FLAGS``
+access, ``H1`` is its first data-phase ``hclk`` edge, ``E1`` the first
+``clk`` edge after ``H1`` and ``E2 = E1 + 1``. The core half takes a write on
+``W = E1 + 2``, and a read returns ``FLAGS`` as it stands after ``E2``. Both
+are exact in RTL simulation when ``H1`` lies at least 1 ns away from every
+``clk`` edge and the access comes three or more idle ``hclk`` cycles after
+the previous core-domain access ends. A closer access raises its request
+later, by the figures of the section AHB-Lite registers, and ``E1`` then
+counts from the ``hclk`` edge on which the request rises. In the netlist the
+request may cross one ``clk`` period later, so ``W`` and ``E2`` may each be
+one edge later.
+
+At the ports the flag is seen only through reads:
+
+- A read whose ``E2`` is a failing test's ``D`` or later shows 1. It is the
+  same read that first shows ``STATUS[16]`` and ``BIST_RESULT[2]``.
+- A read whose ``E2`` is a clear's ``W`` or later shows 0, unless a failing
+  ``D`` lies from ``W`` to ``E2``.
+
+The RTL bench also asserts the flop itself on every ``clk`` edge. It goes to
+1 on a failing ``D``, to 0 on the ``W`` of a write with bit 1 set that is no
+failing ``D``, and holds on every other edge. In the netlist a write whose
+``W`` by the RTL rule lies within one edge of a failing ``D`` may leave the
+flag at 0 or at 1, and the gate-level runs accept both.
+
+Firmware
+^^^^^^^^
+
+The write rule of the ``FLAGS`` row matters from release 1.3, since a
+write of the value read, or of all ones, clears an event that firmware has
+not handled. Firmware of release 1.2 that clears ``FLAGS[0]`` by writing all
+ones clears ``FLAGS[1]`` with it on release 1.3. This is a known hazard of
+running that firmware on the new release.
+
+The set wins over a clear on the same edge because no read before the write
+can have shown a failure whose ``D`` is the clear's ``W``. A failure whose
+``D`` falls between the firmware's read and ``W`` is cleared with the one it
+read, and this sequence finds it:
+
+#. Read ``FLAGS``. If bit 1 is set, record a memory failure.
+#. Write 0x2.
+#. Read ``BIST_RESULT``. Done with any fail means that the last completed
+   test failed, maybe after the read of step 1, and firmware records it as a
+   failure, which may repeat the one of step 1. Busy means that a newer test
+   runs, and ``STATUS[16]`` then still shows the result of the test before.
+
+Cases
+^^^^^
+
+The bench run ``flags_fail`` checks every row by the id in its first column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - #
+     - Case
+     - Outcome
+   * - C1
+     - ``ID`` read, also while ``rst_n`` is asserted
+     - 0x49524302 with no wait state
+   * - C2
+     - A failing test started through ``BIST_CTRL``, through
+       ``BIST_START``, or through both with the same ``C1``
+     - reads with ``E2 <= D - 1`` show ``FLAGS[1]`` as it was, reads with
+       ``E2 >= D`` show 1. There is one test and one ``D``, with ``C1`` the
+       first ``clk`` edge after ``Tu`` or ``E1 + 2`` of the write, also when
+       a ``trst_n`` follows ``C1`` or the TAP's start waited through
+       ``rst_n`` (``C1 = R3``).
+   * - C3
+     - A failing read during a test, before its ``D``
+     - reads with ``E2 <= D - 1`` show ``FLAGS[1]`` as it was, although the
+       collar's flag is set
+   * - C4
+     - A test whose latched fail flags are all zero
+     - ``FLAGS[1]`` reads as before the test. After a failing test it still
+       reads 1, while ``STATUS[16]`` reads 0 and ``BIST_RESULT`` 0x000002
+       from ``E2 = D``.
+   * - C5
+     - Two failing tests with a clear between them
+     - reads with ``E2`` from the clear's ``W`` to the second ``D - 1`` show
+       0 and reads with ``E2 >= D`` of the second test 1, while
+       ``STATUS[16]`` reads 1 throughout
+   * - C6
+     - A start over either port, also during traffic, while ``FLAGS[0]`` or
+       ``FLAGS[1]`` is 1
+     - the start leaves both flags. Reads with ``E2 >= C1 + 3`` show them as
+       before the start until the test's ``D``.
+   * - C7
+     - A ``BIST_START`` write that waits while a running test reaches a
+       failing ``D``
+     - reads with ``E2 >= D`` show 1. The start is ignored when its ``C1``
+       comes on or before ``D - 2`` and starts a new test when it comes on
+       ``D - 1`` or later, and ``FLAGS[1]`` reads 1 through that test,
+       whatever its result.
+   * - C8
+     - A write of 0x2 whose ``W`` comes before a failing ``D``
+     - reads with ``W <= E2 <= D - 1`` show 0, reads with ``E2 >= D`` show 1
+   * - C9
+     - A write of 0x2 whose ``W`` is a failing ``D``
+     - OKAY, and every read after it shows 1
+   * - C10
+     - A write of 0x2 whose ``W`` comes after a failing ``D``
+     - reads with ``D <= E2 <= W - 1`` show 1, reads with ``E2 >= W`` show 0
+       until the next failing ``D``. ``STATUS[16]`` shows the failure until
+       the next test's ``D`` and ``BIST_RESULT`` until the next start's
+       ``C1 + 2``.
+   * - C11
+     - Writes of 0x0, 0x1 and 0x3
+     - each bit written 1 clears its own flag and a bit written 0 leaves it.
+       ``FLAGS[1]`` acts as for 0x2, and ``FLAGS[0]`` reads 0 from
+       ``E2 = W + 1`` unless an overrun sets it on ``W + 1`` or later, as in
+       release 1.1. 0x0 changes nothing.
+   * - C12
+     - A write with any of bits 31 to 2 set
+     - OKAY. Bits 31 to 2 are ignored and bits 1 and 0 act as written, so
+       0xFFFFFFFF clears both flags.
+   * - C13
+     - ``rst_n`` asserted before the ``D`` of a failing test
+     - the test stops and has no ``D``. ``FLAGS[1]``, ``BIST_RESULT`` and
+       ``STATUS[16:14]`` read 0 after the reset.
+   * - C14
+     - ``rst_n`` asserted within 1 ns of that ``D``
+     - ``FLAGS[1]`` may or may not be set on ``D``, and the reset clears it
+       in both cases. Every access during the reset ends with ERROR, so no
+       read tells the two apart, and ``FLAGS[1]`` reads 0 after the reset.
+   * - C15
+     - ``rst_n`` asserted after that ``D``
+     - reads with ``E2 >= D`` that end before the assertion show 1, reads
+       after the reset 0
+   * - C16
+     - ``rst_n`` while a ``FLAGS`` write waits
+     - ERROR, and ``FLAGS[1]`` reads 0 after the reset
+   * - C17
+     - A ``FLAGS`` write whose ``H1`` comes no later than ``Q2`` after
+       ``rst_n``
+     - ERROR. No request reaches the core half, so the write clears neither
+       bit. ``FLAGS[1]`` reads 0 from the reset until a failing ``D``.
+   * - C18
+     - ``hresetn`` alone while a ``FLAGS`` write with bit 1 set waits, after
+       a failing test
+     - the AHB half forgets the write, which the core half may or may not
+       have taken, and both outcomes are allowed. A later read shows 0 if it
+       was taken and 1 if not, and ``STATUS[16]`` and ``BIST_RESULT`` show
+       the failure in both. The bench records the outcome and checks that
+       ``FLAGS``, ``STATUS`` and ``BIST_RESULT`` agree with it.
+   * - C19
+     - ``hresetn`` or ``trst_n`` alone while ``FLAGS[1]`` is 1
+     - ``FLAGS[1]`` stays 1, since neither reset reaches the core half
+   * - C20
+     - A ``FLAGS`` read in the first ``hclk`` cycle after ``hresetn`` is
+       released, with ``FLAGS[1]`` at 1
+     - one wait state more than an access long after the release, since its
+       request waits for the acknowledge synchronizer to leave its reset
+       value. The read shows 1.
 
 Test access port
 ----------------

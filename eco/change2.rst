@@ -1,0 +1,122 @@
+ECO 2: release identity and sticky memory-test failure
+======================================================
+
+Need
+----
+
+From release 1.2 firmware runs the March test over AHB-Lite and reads its
+result in ``BIST_RESULT`` and ``STATUS[16]``. Both hold only the last
+completed test. A failure is lost to firmware when a later test passes before
+it reads, for instance a power-up test followed by one that a tester starts
+through the TAP. Firmware also cannot tell release 1.2 from 1.1 by ``ID``,
+which reads 0x49524301 in every release so far.
+
+We keep the failure as one bit. The bit does not say which SRAM failed, and
+we accept that. Which SRAM failed stays in ``BIST_RESULT`` alone, until the
+next test starts.
+
+Change
+------
+
+We add one sticky bit to ``FLAGS`` and make ``ID[7:0]`` a register-map
+revision, 2 from this release. ``FLAGS`` stays a core-domain register reached
+through the request and acknowledge handshake, and ``ID`` stays a constant of
+the ``hclk`` half that answers with no wait state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - constant
+     - [31:8] 0x495243, [7:0] register-map revision, 0x02 in release 1.3
+   * - 0x018
+     - FLAGS
+     - W1C
+     - 0
+     - [0] overrun, as in release 1.1. [1] memory test failed. Both are
+       sticky, a write of 1 to a bit clears it and a write of 0 leaves it.
+       Bits 31 to 2 read 0 and are ignored on write, so a write gets ERROR
+       only for the reasons every core-domain register shares.
+
+The interface, Memory-test failure flag and ID (release 1.3), gives how
+firmware tells the releases apart, when the bit is set and cleared, the edges
+that reads show, the firmware's clear sequence and the cases where the bit
+meets other events, each case with the id under which the bench checks it.
+
+The block has no interrupt output, and we add none. Firmware polls
+``FLAGS``. Ports, TAP instructions and captures, ``IDCODE`` among them,
+every other register, the handshake, the memory test and its timeline, and
+the four partitions (RTL, GDS, LEF, Liberty) are unchanged.
+
+Logic
+-----
+
+The RTL change is ``eco/irc_top_eco2.patch``, which make applies after
+``eco/irc_top.patch`` to the same copy of the sources. It makes two edits:
+
+- The constant that the ``hclk`` half returns for ``ID`` goes from
+  0x49524301 to 0x49524302.
+- The core half of the registers gains a ``clk`` flop for ``FLAGS[1]``,
+  reset by the synchronized core reset, and bit 1 of its read multiplexer.
+  The flop loads 1 on the strobe on which the controller latches its 20
+  fail flags as done rises, when the OR of the flags being latched is 1. It
+  loads 0 on the edge on which the core half takes a ``FLAGS`` write with
+  bit 1 set, and the set takes priority. It holds on every other edge.
+
+The latched fail flags are the ones that ``BIST_RESULT[22:3]`` reads, and
+their OR is what ``STATUS[16]`` reads. Neither the collar's flags, which a
+failing read sets during the test, nor the latched flags held after ``D``
+reach the set. The write range check is unchanged, since it never covered
+``FLAGS``.
+
+Layout
+------
+
+``make eco2`` takes the change into the routed top of release 1.2 in metal
+alone, on the spare cells that every level has carried since the base
+layout. No cell is added, removed, moved or resized.
+
+Its plan, ``build/eco2/plan.txt``, recorded in ``runs/irc_top_eco2.rst``,
+lists the existing nets that the change taps, the spare cells it uses and
+their places. The taps are the OR of the fail flags before the latch, the
+latch strobe, the take of a ``FLAGS`` write, write-data bit 1, bit 1 of the
+core half's read multiplexer and the ``ID`` bits. If no net carries the OR
+of the flags before the latch, the set is built from the D inputs of the
+latched flags, whose OR is the value that ``STATUS[16]`` shows from ``D``,
+and the plan lists the spare gates of that OR.
+
+The new register is a spare ``sg13g2_sdfrbp_1``, which has an asynchronous
+reset. The change moves that reset from the spare's tie net to the
+synchronized core reset, so ``rst_n`` clears the bit as it asserts. Its scan
+pins stay on the tie net. Its clock pin has hung on an ungated ``clk`` leaf
+of the tree since the base layout, so the change touches no clock net.
+
+The ECO's sign-off, ``signoff/irc_top_eco2.toml``, times every mode at both
+corners with the same limits as the top's, the new paths included.
+
+Test
+----
+
+The bench run ``flags_fail`` checks each case of the interface table and
+prints its id, C1 to C20. The RTL bench also asserts the flop's own edges.
+
+Spare flops sit on no scan chain, so the chains keep their lengths and scan
+does not test the new flop. A stuck-at-0 fault there hides a failure from
+``FLAGS[1]``, though not from ``STATUS[16]`` and ``BIST_RESULT``, and no
+register or TAP instruction can force a failing test on silicon. For pattern
+generation the flop's output is an X source, held at 0 by its reset.
+
+Weaknesses of release 1.3
+-------------------------
+
+- ``FLAGS[1]``'s flop is not tested by scan, as above.
+- ``FLAGS[1]`` keeps no SRAM identity.
+- Firmware of release 1.2 that clears ``FLAGS[0]`` by writing all ones
+  clears ``FLAGS[1]`` with it.
