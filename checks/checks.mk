@@ -73,14 +73,16 @@ reset-check: $(SIM_TOP_NETLIST) $(SIM_PART_NETLIST)
 # 15, each partition's share of the top's 0 to 63, and the top's own report
 # chains 64 to 68. The lengths are read again at every run, since the reports
 # may be named on the command line. Chain -1 gives the scan flops of the
-# netlists, which the chains together must hold.
+# netlists, which the chains together must hold. The spare flops (spare_*),
+# held in reset on their tie cells, are on no chain and are not counted.
 scan-check: $(SIM_TOP_NETLIST) $(SIM_PART_NETLIST) $(SCAN_PART_REPORT) $(SCAN_TOP_REPORT)
 	@mkdir -p $(SIM_CHECKS)/scan
 	@awk '$$1 == "chain" { print $$2, $$3 }' $(SCAN_PART_REPORT) > $(SIM_CHECKS)/scan/part_lengths.txt
 	@for part in 0 1 2 3; do awk -v part=$$part '$$1 == "chain" { print 16 * part + $$2, $$3 }' $(SCAN_PART_REPORT); done \
 	  > $(SIM_CHECKS)/scan/top_lengths.txt
 	@awk '$$1 == "scan" && $$2 == "chain" { print $$3, $$4 }' $(SCAN_TOP_REPORT) >> $(SIM_CHECKS)/scan/top_lengths.txt
-	@part_flops=$$(grep -c -E '^ *sg13g2_sdf' $(SIM_PART_NETLIST)); top_flops=$$(grep -c -E '^ *sg13g2_sdf' $(SIM_TOP_NETLIST)); \
+	@part_flops=$$(grep -E '^ *sg13g2_sdf' $(SIM_PART_NETLIST) | grep -c -v -E '^ *sg13g2_sdf\w* +spare_'); \
+	  top_flops=$$(grep -E '^ *sg13g2_sdf' $(SIM_TOP_NETLIST) | grep -c -v -E '^ *sg13g2_sdf\w* +spare_'); \
 	  echo "-1 $$part_flops" >> $(SIM_CHECKS)/scan/part_lengths.txt; \
 	  echo "-1 $$((4 * part_flops + top_flops))" >> $(SIM_CHECKS)/scan/top_lengths.txt
 	@$(call sim_run,part,$(SIM_CHECKS)/scan,$(SIM_PART_NETLIST) $(SIM_MODELS) checks/scan_tb.sv,scan_tb,+lengths=$(SIM_CHECKS)/scan/part_lengths.txt $(SCAN_CHECK_ARGS))
