@@ -347,10 +347,11 @@ before its RTL patch by a reader who had only the requirements, the
 specification with the interface, and the change. The change, the interface
 and the specification were amended for each finding, and the rules now
 stand once, in the interface (Memory-test failure flag and ID, release 1.3).
-The last column names the bench cases of the run ``flags_fail`` (ids C1 to
-C20 of the interface's case table), the ECO's flow (``make eco2``), its
-sign-off configuration or its own checks. None of these has been run yet,
-so every row is open until its run passes.
+The last column names the bench runs and their cases (ids C1 to C20 of the
+interface's case table, each printed by the run that checks it), the ECO's
+flow (``make eco2``), its sign-off configuration or its own checks. The
+results are those of the runs named in the ECO's record
+(``runs/irc_top_eco2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -370,8 +371,9 @@ so every row is open until its run passes.
        rises, when the OR of the flags being latched is 1. The collar's
        flags and the held value never set it, and an all-zero test leaves
        it.
-     - ``flags_fail``, cases C2 to C5, and the RTL bench's assertion of the
-       flop's edges
+     - ``bist_fail``, cases C2 to C5, ``rst_core`` and ``rst_ahb``, cases C2
+       and C3, ``bist_ahb``, cases C3 and C4, and ``overrun``, case C3. No
+       run asserts the flop's own edges.
    * - F2
      - Firmware was told to write back the value it read, which clears a
        memory failure along with an overrun.
@@ -380,7 +382,7 @@ so every row is open until its run passes.
        overrun and 0x2 after recording a memory failure, never the value
        read or all ones, also in the ``FLAGS`` row. Release 1.2 firmware
        that writes all ones is a listed hazard.
-     - ``flags_fail``, cases C11 and C12, for what each mask clears. The
+     - ``overrun``, cases C11 and C12, for what each mask clears. The
        firmware rule itself is not tested.
    * - F3
      - "Every read after the OKAY of a clear shows 0" was false for a clear
@@ -388,14 +390,14 @@ so every row is open until its run passes.
      - high
      - A read whose ``E2`` is ``W`` or later shows 0 unless a failing ``D``
        lies from ``W`` to ``E2``.
-     - ``flags_fail``, cases C5 and C8 to C10
+     - ``bist_fail``, cases C5 and C8 to C10
    * - F4
      - The interface had a start during traffic clear every flag, the change
        none of ``FLAGS``.
      - medium
      - The row reads every valid and accumulated flag, and states that a
        start changes neither ``FLAGS[0]`` nor ``FLAGS[1]``.
-     - ``flags_fail``, case C6
+     - ``overrun``, ``bist_fail`` and ``bist_ahb``, case C6
    * - F5
      - The reason given for a set winning over a clear on one edge also
        covered a failure between the firmware's read and ``W``, which the
@@ -404,7 +406,7 @@ so every row is open until its run passes.
      - The rule stands with its reason corrected. Firmware reads ``FLAGS``,
        writes 0x2, then reads ``BIST_RESULT`` for a failure that completed
        in between.
-     - ``flags_fail``, cases C9 and C10 (``BIST_RESULT`` after a clear
+     - ``bist_fail``, cases C9 and C10 (``BIST_RESULT`` after a clear
        that followed a failing ``D``). The sequence as firmware is not
        tested.
    * - F6
@@ -416,17 +418,20 @@ so every row is open until its run passes.
        up to three ``hclk`` edges later, as the interface gives. The
        gate-level runs accept either outcome for a ``W`` within one edge of
        a failing ``D``.
-     - ``flags_fail``, cases C8 to C10, with every ``FLAGS`` access placed
-       three idle cycles after the one before. The figures for closer
-       accesses are not tested.
+     - ``bist_fail``, cases C8 to C10, where each placed ``FLAGS`` access
+       checks that three idle cycles or more lie before it. Of the edges
+       within one of ``D`` only ``W = D`` is placed (C9), and either outcome
+       passes there. The figures for closer accesses are not tested.
    * - F7
      - Some outcomes named internal edges that no read at the ports can
        see.
      - medium
      - Each case gives the reads by their ``E2`` window. The flop's edges
        are assertions of the RTL bench.
-     - ``flags_fail``, cases C2 to C15, and the RTL bench's assertion of
-       the flop's edges
+     - ``bist_fail``, ``bist_ahb``, ``rst_core``, ``rst_ahb`` and
+       ``overrun``, cases C2 to C15, with accesses placed on the
+       ``C1 + 3``, ``D - 1``, ``D`` and ``W`` that the rows name. No run
+       asserts the flop's own edges.
    * - F8
      - The outcome of ``hresetn`` while a ``FLAGS`` write waits was not
        tied to an edge.
@@ -434,7 +439,8 @@ so every row is open until its run passes.
      - Both outcomes are allowed. The bench records which one a later read
        shows and checks that ``FLAGS``, ``STATUS`` and ``BIST_RESULT``
        agree with it.
-     - ``flags_fail``, case C18
+     - ``rst_ahb``, case C18, with ``hresetn`` 2 ns after ``H1``, after
+       ``E1``, before ``W`` and after ``W``
    * - F9
      - The change in metal alone was not shown to be possible: nets to tap,
        spare cells left after ECO 1, a spare flop with an asynchronous
@@ -474,7 +480,8 @@ so every row is open until its run passes.
      - ``ID`` of 0x49524302 or above means release 1.3 or later. The probe
        is valid only after an OKAY read of ``STATUS``, with a bus-fault
        handler.
-     - ``flags_fail``, case C1, for ``ID``. The probe is not tested.
+     - ``sizes``, ``rst_core`` and ``rst_ahb``, case C1, for ``ID``. The
+       probe is not tested.
    * - F13
      - No rule for the ``ID`` of later releases, and ``IDCODE`` does not
        tell the release.
@@ -483,7 +490,9 @@ so every row is open until its run passes.
        Firmware checks ``ID[31:8] = 0x495243`` and ``ID[7:0] >= 2``.
        ``IDCODE`` is unchanged, since it names the part to the tester and
        not the register map.
-     - ``flags_fail``, case C1. The unchanged ``IDCODE`` is not tested.
+     - ``sizes``, ``rst_core`` and ``rst_ahb``, case C1. ``bist``,
+       ``rst_core`` and ``rst_ahb`` check that ``IDCODE`` still captures
+       0x1001C001.
    * - F14
      - The rules stood in the change, the interface and the specification,
        with small differences.
@@ -497,13 +506,13 @@ so every row is open until its run passes.
      - Rows for a ``FLAGS`` write that ends with ERROR before ``Q2``, which
        clears nothing, and for a ``FLAGS`` read in the first cycle after
        ``hresetn``, which takes one wait state more and shows 1.
-     - ``flags_fail``, cases C17 and C20
+     - ``rst_core``, case C17, and ``rst_ahb``, case C20
    * - F16
      - The loss of the SRAM identity was not stated.
      - low
      - Stated in the change and the interface. ``BIST_RESULT`` keeps the
        fail flags until the next test completes.
-     - ``flags_fail``, case C4
+     - ``bist_fail`` and ``bist_ahb``, case C4
    * - F17
      - The change named one RTL edit, no patch, no sign-off configuration
        and no test per case.
@@ -511,4 +520,5 @@ so every row is open until its run passes.
      - Both RTL edits are listed, with ``eco/irc_top_eco2.patch`` after
        ``eco/irc_top.patch``, ``signoff/irc_top_eco2.toml`` and
        ``make eco2``. Each case row carries the id of its bench case.
-     - ``make eco2`` and ``flags_fail``, cases C1 to C20
+     - ``make eco2``, and ``sizes``, ``overrun``, ``rst_core``, ``rst_ahb``,
+       ``bist_fail`` and ``bist_ahb``, cases C1 to C20

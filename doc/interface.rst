@@ -431,9 +431,9 @@ At the ports the flag is seen only through reads:
 - A read whose ``E2`` is a clear's ``W`` or later shows 0, unless a failing
   ``D`` lies from ``W`` to ``E2``.
 
-The RTL bench also asserts the flop itself on every ``clk`` edge. It goes to
-1 on a failing ``D``, to 0 on the ``W`` of a write with bit 1 set that is no
-failing ``D``, and holds on every other edge. In the netlist a write whose
+The flop goes to 1 on a failing ``D``, to 0 on the ``W`` of a write with bit
+1 set that is no failing ``D``, and holds on every other edge. The bench sees
+it through reads alone, in the windows above. In the netlist a write whose
 ``W`` by the RTL rule lies within one edge of a failing ``D`` may leave the
 flag at 0 or at 1, and the gate-level runs accept both.
 
@@ -461,7 +461,8 @@ read, and this sequence finds it:
 Cases
 ^^^^^
 
-The bench run ``flags_fail`` checks every row by the id in its first column.
+The bench checks every row by the id in its first column, in the runs that
+``tb/README.rst`` lists for it, and prints the id with its verdict.
 
 .. list-table::
    :header-rows: 1

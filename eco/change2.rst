@@ -104,8 +104,10 @@ corners with the same limits as the top's, the new paths included.
 Test
 ----
 
-The bench run ``flags_fail`` checks each case of the interface table and
-prints its id, C1 to C20. The RTL bench also asserts the flop's own edges.
+The bench checks each case of the interface table in the runs that
+``tb/README.rst`` lists, and prints its id, C1 to C20. It sees the flop
+through reads alone; the equivalence check of the routed top against the
+patched RTL covers the flop's logic.
 
 Spare flops sit on no scan chain, so the chains keep their lengths and scan
 does not test the new flop. A stuck-at-0 fault there hides a failure from
