@@ -145,9 +145,11 @@ $(ECO)/final.gds: $(ECO)/gds.md5
 	@tail -n 1 $(ECO)/gds/gds.log
 
 # PICTURE
-# The area of the added cells, highlighted among the released ones, and a
-# small copy for the run records.
-eco_image_command = DEF=$(ECO)/final.def IMAGE=$(ECO)/image/eco.png PART_VIEWS=$(ECO_VIEWS) $(call draw,flow/eco/image.tcl)
+# The densest area of the added cells and of those rewired against the
+# released layout, highlighted among the others, a view of the whole die, and
+# a small copy of the first for the run records.
+eco_image_command = START=$(ECO_FROM)/final.def DEF=$(ECO)/final.def IMAGE=$(ECO)/image/eco.png \
+  DIE_IMAGE=$(ECO)/image/eco_die.png PART_VIEWS=$(ECO_VIEWS) $(call draw,flow/eco/image.tcl)
 $(ECO)/image/eco.png: $(ECO)/final.def $(ECO_VIEWS)/irc_part.lef flow/eco/image.tcl flow/views.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	@$(call run,eco-image,$(@D)/image.log,$(eco_image_command))

@@ -3,7 +3,7 @@
 [frozen]
 start = "build/irc_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The 321 cells of the old fan-in cones of the changed registers, which
+# The 285 cells of the old fan-in cones of the changed registers, which
 # the patch removes, the 2 new registers and the clock leaf
 # buffer that drives them.
 except = [
@@ -45,7 +45,7 @@ except = [
   "_2806_",
   "_2808_",
   "_4108_",
-  "remap6960",
+  "_2774_",
   "_2777_",
   "_2859_",
   "_2861_",
@@ -67,34 +67,34 @@ except = [
   "_2791_",
   "_4131_",
   "_4132_",
-  "rebuffer5321",
-  "_3945_",
+  "rebuffer7255",
+  "remap7487",
   "_2776_",
-  "remap6957",
+  "remap7313",
   "_2557_",
   "_2535_",
   "_2668_",
   "_2669_",
-  "rebuffer6913",
+  "rebuffer7438",
   "_2673_",
   "_2680_",
   "_2678_",
-  "rebuffer7302",
+  "_2679_",
   "_2683_",
   "_2684_",
-  "rebuffer3341",
+  "_2682_",
   "_2685_",
   "_2688_",
   "_2689_",
-  "rebuffer7170",
+  "rebuffer7284",
   "_2690_",
   "_2693_",
   "_2694_",
-  "rebuffer7174",
+  "rebuffer7290",
   "_2695_",
   "_2698_",
   "_2699_",
-  "rebuffer7176",
+  "rebuffer7292",
   "_2700_",
   "_2718_",
   "_2721_",
@@ -102,52 +102,51 @@ except = [
   "_2725_",
   "_2566_",
   "_2570_",
-  "rebuffer6902",
+  "rebuffer3274",
   "_2580_",
   "_2727_",
   "_2729_",
   "_2731_",
   "_2585_",
   "_2586_",
-  "rebuffer7160",
+  "rebuffer7286",
   "_2591_",
   "_2595_",
   "_2596_",
-  "rebuffer6906",
+  "rebuffer3280",
   "_2607_",
   "_2621_",
   "_2619_",
-  "rebuffer7300",
+  "_2620_",
   "_2628_",
   "_2629_",
-  "rebuffer7156",
+  "rebuffer7272",
   "_2632_",
   "_2633_",
-  "rebuffer6911",
+  "_2631_",
   "_2637_",
   "_2640_",
   "_2641_",
-  "rebuffer6917",
-  "_2645_",
+  "rebuffer7287",
+  "rebuffer7294",
   "_2655_",
   "_2656_",
-  "rebuffer6919",
+  "rebuffer3301",
   "_2664_",
   "_2665_",
-  "rebuffer6921",
+  "rebuffer3307",
   "_2792_",
   "_2551_",
   "_2794_",
   "_2796_",
   "_2798_",
+  "rebuffer7277",
   "_2803_",
   "_2805_",
   "_2807_",
   "_4107_",
   "_4106_",
-  "remap6959",
-  "remap6958",
-  "_2748_",
+  "remap7311",
   "_2858_",
   "_2860_",
   "_2780_",
@@ -161,193 +160,157 @@ except = [
   "_2851_",
   "_2853_",
   "_2855_",
-  "rebuffer3404",
-  "rebuffer3412",
+  "rebuffer3387",
   "_3944_",
-  "rebuffer5320",
-  "_3003_",
+  "rebuffer7254",
+  "remap7486",
   "_2775_",
-  "remap6956",
+  "remap7312",
   "_2556_",
   "_2534_",
-  "rebuffer3264",
-  "rebuffer5335",
-  "rebuffer7168",
-  "_2672_",
-  "rebuffer3269",
-  "_2677_",
+  "rebuffer3257",
   "_2569_",
-  "rebuffer7301",
-  "_2568_",
-  "load_slew6138",
-  "rebuffer6923",
-  "rebuffer7173",
-  "rebuffer6925",
-  "rebuffer6888",
-  "rebuffer6901",
+  "rebuffer7437",
+  "_2672_",
+  "_2677_",
+  "rebuffer5163",
+  "rebuffer3252",
+  "rebuffer7283",
+  "rebuffer7289",
+  "rebuffer7291",
+  "rebuffer7251",
+  "_2563_",
   "_2579_",
   "_2577_",
-  "rebuffer7159",
+  "_2568_",
+  "rebuffer7285",
   "_2590_",
-  "_2594_",
-  "rebuffer7154",
+  "_2593_",
   "_2606_",
+  "_2565_",
   "_2618_",
-  "rebuffer3299",
   "_2627_",
-  "rebuffer7155",
-  "rebuffer6910",
+  "_2623_",
   "_2636_",
-  "rebuffer7162",
-  "_2644_",
+  "rebuffer7288",
+  "_2645_",
   "_2654_",
-  "rebuffer7164",
+  "rebuffer3300",
   "_2663_",
-  "rebuffer7166",
-  "rebuffer3413",
-  "rebuffer3405",
+  "rebuffer3306",
+  "rebuffer7276",
   "_2550_",
+  "rebuffer7275",
+  "rebuffer7274",
+  "rebuffer7391",
   "_2772_",
-  "rebuffer3417",
-  "rebuffer6914",
+  "remap7310",
+  "rebuffer3400",
+  "rebuffer3394",
   "_2840_",
   "_2839_",
-  "_2549_",
-  "rebuffer3245",
+  "rebuffer5154",
   "_2341_",
   "_2339_",
-  "remap6955",
+  "remap7309",
   "_2541_",
   "_2533_",
   "_2529_",
-  "rebuffer7167",
+  "_2567_",
+  "_2667_",
   "_2671_",
   "_2676_",
-  "_2567_",
-  "rebuffer3335",
-  "rebuffer3343",
-  "rebuffer7169",
-  "rebuffer7172",
-  "rebuffer7175",
-  "rebuffer7146",
-  "rebuffer7298",
-  "rebuffer7158",
+  "_2687_",
+  "_2692_",
+  "_2697_",
+  "_2584_",
   "_2589_",
-  "_2564_",
-  "rebuffer6905",
   "_2605_",
+  "_2564_",
   "_2615_",
   "_2614_",
-  "rebuffer7299",
   "_2624_",
   "_2626_",
   "_2625_",
-  "load_slew6113",
-  "rebuffer5349",
   "_2634_",
   "_2635_",
-  "rebuffer7161",
-  "_2643_",
+  "_2639_",
+  "_2644_",
+  "rebuffer3397",
   "_2651_",
   "_2652_",
   "_2650_",
   "_2653_",
-  "rebuffer7163",
+  "_2647_",
   "_2660_",
   "_2661_",
   "_2659_",
   "_2662_",
-  "rebuffer7165",
+  "_2658_",
+  "_2549_",
+  "_2748_",
   "_2548_",
   "_3943_",
   "_2340_",
-  "rebuffer6407",
   "_2767_",
   "_2769_",
-  "remap6954",
+  "remap7308",
   "_2540_",
   "_2538_",
-  "rebuffer6912",
-  "rebuffer3415",
-  "rebuffer5439",
-  "_2679_",
-  "rebuffer3338",
-  "rebuffer6922",
-  "rebuffer7171",
-  "rebuffer6924",
-  "rebuffer6889",
-  "_2563_",
-  "rebuffer7157",
+  "rebuffer5170",
+  "rebuffer5319",
+  "rebuffer3398",
+  "rebuffer5174",
+  "rebuffer3228",
+  "rebuffer3226",
   "_2576_",
-  "_2593_",
-  "_2604_",
-  "rebuffer3408",
   "_2574_",
   "_2613_",
-  "_2620_",
-  "_2623_",
-  "_2631_",
-  "rebuffer3414",
-  "rebuffer6916",
-  "fanout6097",
   "_2572_",
-  "rebuffer6918",
+  "_2643_",
+  "rebuffer7280",
+  "rebuffer7281",
   "_2602_",
-  "rebuffer6920",
   "_2766_",
-  "rebuffer6415",
   "_2768_",
   "_2539_",
-  "_2667_",
-  "_2682_",
-  "_2687_",
-  "_2692_",
-  "_2697_",
-  "rebuffer7296",
-  "_2584_",
-  "_2575_",
-  "rebuffer3244",
+  "rebuffer3251",
+  "rebuffer3249",
+  "_2555_",
+  "rebuffer3232",
   "_2528_",
-  "_2639_",
   "_2571_",
-  "_2647_",
-  "_2658_",
-  "rebuffer6886",
-  "rebuffer7295",
-  "_2561_",
+  "_2604_",
+  "rebuffer7279",
   "_2573_",
   "_2562_",
-  "_2582_",
-  "rebuffer6885",
-  "rebuffer3236",
-  "rebuffer6884",
-  "_2559_",
-  "rebuffer7141",
-  "_2583_",
-  "rebuffer7140",
+  "_2561_",
+  "_2575_",
   "_2560_",
-  "_2536_",
+  "_2559_",
+  "rebuffer6062",
+  "rebuffer7409",
   "_3942_",
+  "rebuffer6063",
   "u_ahb_regs.bist_start$_DFF_PP0_",
   "u_mbist.host_start_q$_DFF_PP0_",
-  "eco_clock_0",
 ]
 reason = "ECO 1 (eco/change.rst) on the routed top of release 1.1: the changed registers' cones are replaced, the new scan flops join the clk tree on a leaf buffer of their own, and every other released cell stays where it was"
 
-# The patch's synthesized logic is the 321 cells of the new cones. Added
+# The patch's synthesized logic is the 320 cells of the new cones. Added
 # cells may be at most twice that: the cones with their repair buffers,
 # diodes and the new registers' clock leaf.
 [[goal]]
 figure = "cells_added"
-max = 642
+max = 640
 
 # Every released cell is locked while the new ones are placed.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# The patch changes the pins of 418 nets and adds 345 cells, each
+# The patch changes the pins of 420 nets and adds 329 cells, each
 # driving a net. The detailed router may move as many neighbours again.
 [[goal]]
 figure = "nets_rerouted"
-max = 1526
+max = 1498

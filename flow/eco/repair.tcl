@@ -46,8 +46,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Sign-off extracts the slow corner with 1.12 times the rules' capacitance,
+# and on the changed paths, long wires driven by small cells, the flow's own
+# extraction read 0.35 ns more setup slack and 20% less slew than sign-off
+# (ECO 1 on the spare-cell top: +0.198 against -0.156 ns, 0.80 against
+# 1.02 ns). Setup is repaired with 0.5 ns in hand and slews with 40%.
 set locked [lock_others $added]
-repair_routed_timing -setup_margin 0.05 -hold_margin 0.08 -design_args {-slew_margin 20 -cap_margin 10} \
+repair_routed_timing -setup_margin 0.5 -hold_margin 0.08 -design_args {-slew_margin 40 -cap_margin 20} \
   -hold_args {-hold_missed_only}
 unlock $locked
 foreach net $held {
