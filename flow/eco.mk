@@ -92,7 +92,7 @@ eco_place_command = DESIGN=irc_top STAGE_DIR=$(ECO)/place THREADS=$(TOP_THREADS)
   ADDED=$(ECO)/patch/added.txt SDC=$(TOP_SDC) PART_VIEWS=$(ECO_VIEWS) $(call pnr_closing,flow/eco/place.tcl,$(PNR_ALLOW_TOP_CLOCK))
 $(eval $(call stamp,$(ECO)/place.md5,$(ECO)/patch/patch.odb $(ECO)/patch/added.txt $(ECO_CORNER_VIEWS) $(TOP_SDC_ALL) \
   flow/eco/place.tcl $(ECO_FLOW),$(eco_place_command)))
-$(ECO)/place/place.odb: $(ECO)/place.md5
+$(ECO)/place/place.odb $(ECO)/place/added.txt &: $(ECO)/place.md5
 	rm -rf $(@D) && mkdir -p $(@D)
 	@$(call run,eco-place,$(@D)/place.log,$(eco_place_command))
 
@@ -100,9 +100,9 @@ $(ECO)/place/place.odb: $(ECO)/place.md5
 # The nets whose pins changed and those of the new cells lose their wires and
 # are routed again, globally in one incremental session, then in detail.
 eco_route_command = DESIGN=irc_top STAGE_DIR=$(ECO)/route THREADS=$(TOP_THREADS) DB=$(ECO)/place/place.odb \
-  ADDED=$(ECO)/patch/added.txt TOUCHED=$(ECO)/patch/touched.txt SDC=$(TOP_SDC) PART_VIEWS=$(ECO_VIEWS) \
+  ADDED=$(ECO)/place/added.txt TOUCHED=$(ECO)/patch/touched.txt SDC=$(TOP_SDC) PART_VIEWS=$(ECO_VIEWS) \
   $(call pnr_closing,flow/eco/route.tcl,$(PNR_ALLOW_TOP_ROUTE))
-$(eval $(call stamp,$(ECO)/route.md5,$(ECO)/place/place.odb $(ECO)/patch/added.txt $(ECO)/patch/touched.txt $(ECO_CORNER_VIEWS) $(TOP_SDC_ALL) \
+$(eval $(call stamp,$(ECO)/route.md5,$(ECO)/place/place.odb $(ECO)/place/added.txt $(ECO)/patch/touched.txt $(ECO_CORNER_VIEWS) $(TOP_SDC_ALL) \
   flow/eco/route.tcl $(ECO_FLOW),$(eco_route_command)))
 $(ECO)/route/route.odb: $(ECO)/route.md5
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -112,9 +112,9 @@ $(ECO)/route/route.odb: $(ECO)/route.md5
 # Limits, setup and hold on the extracted wires, with the margins of the
 # released top's route, and the changed nets routed again.
 eco_repair_command = DESIGN=irc_top STAGE_DIR=$(ECO)/repair THREADS=$(TOP_THREADS) DB=$(ECO)/route/route.odb \
-  ADDED=$(ECO)/patch/added.txt SDC=$(TOP_SDC) PART_VIEWS=$(ECO_VIEWS) \
+  ADDED=$(ECO)/place/added.txt SDC=$(TOP_SDC) PART_VIEWS=$(ECO_VIEWS) \
   $(call pnr_closing,flow/eco/repair.tcl,$(PNR_ALLOW_TOP_ROUTE))
-$(eval $(call stamp,$(ECO)/repair.md5,$(ECO)/route/route.odb $(ECO)/patch/added.txt $(ECO_CORNER_VIEWS) $(TOP_SDC_ALL) \
+$(eval $(call stamp,$(ECO)/repair.md5,$(ECO)/route/route.odb $(ECO)/place/added.txt $(ECO_CORNER_VIEWS) $(TOP_SDC_ALL) \
   flow/eco/repair.tcl $(ECO_FLOW),$(eco_repair_command)))
 $(ECO)/repair/repair.odb $(ECO)/repair/added.txt &: $(ECO)/repair.md5
 	rm -rf $(@D) && mkdir -p $(@D)

@@ -123,7 +123,9 @@ def main():
     # routed cells that the plan foresaw, the unused copies of leaf signals
     # and nothing else.
     faults = []
-    cone = [name for name in added if name.startswith("eco_") and not re.match(r"^eco_(fanout|partition_diode|clock)_\d+$", name)]
+    # The place stage's repeaters on stretched nets are no cone cells.
+    cone = [name for name in added if name.startswith("eco_")
+            and not re.match(r"^eco_((fanout|partition_diode|clock)_\d+|repeater\d+)$", name)]
     if len(cone) != plan["new cone cells"]:
         faults.append(f"{len(cone)} cone cells in the layout, the plan has {plan['new cone cells']}")
     registers = [name for name in added if "$_" in name]
