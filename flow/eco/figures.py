@@ -123,9 +123,10 @@ def main():
     # routed cells that the plan foresaw, the unused copies of leaf signals
     # and nothing else.
     faults = []
-    # The place stage's repeaters on stretched nets are no cone cells.
+    # The repeaters on stretched nets and the buffers on slow nets are no
+    # cone cells.
     cone = [name for name in added if name.startswith("eco_")
-            and not re.match(r"^eco_((fanout|partition_diode|clock)_\d+|repeater\d+)$", name)]
+            and not re.match(r"^eco_((fanout|partition_diode|clock)_\d+|repeater\d+|slow_net\d+)$", name)]
     if len(cone) != plan["new cone cells"]:
         faults.append(f"{len(cone)} cone cells in the layout, the plan has {plan['new cone cells']}")
     registers = [name for name in added if "$_" in name]

@@ -59,6 +59,90 @@ foreach net $held {
   $net setDoNotTouch 0
 }
 
+# SLOW NETS
+# The repair leaves a few nets of new cells whose far loads read 0.91 to
+# 0.95 ns of slew here and 1.00 to 1.04 ns at sign-off, against its limit of
+# 1 ns. Where a load reads over 0.8 ns, the net's driver is sized up if the
+# ECO or its repair added it, legalized with the other new cells, and the
+# net is routed again.
+set stronger {
+  sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+  sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8
+  sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
+}
+extract_parasitics -for_timing
+set sized {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} {
+    continue
+  }
+  set driver {}
+  set slowest 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      set pin [get_pins [escape "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+    }
+  }
+  if {$driver eq "" || $slowest <= 0.8} {
+    continue
+  }
+  if {[dict exists $before [$driver getName]] && [$driver getName] ni $added} {
+    # A released driver keeps its size: a buffer beside it takes the loads.
+    set touched 0
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {![dict exists $before $name] || $name in $added} {
+        set touched 1
+      }
+    }
+    if {!$touched || [$driver isDoNotTouch]} {
+      continue
+    }
+    set buffers_before [llength [$block getInsts]]
+    insert_buffer -net [get_nets [escape [$net getName]]] -buffer_cell sg13g2_buf_8 \
+      -location [center_of_iterm [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]] \
+      -buffer_name eco_slow_net -net_name eco_slow_net
+    foreach inst [$block getInsts] {
+      if {[string match eco_slow_net* [$inst getName]] && [$inst getName] ni $sized} {
+        lappend sized [$inst getName]
+      }
+    }
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {![dict exists $stronger $master]} {
+    puts "slow net [$net getName]: $slowest ns, its driver [$driver getName] ($master) has no larger size here"
+    continue
+  }
+  replace_cell $driver [dict get $stronger $master]
+  lappend sized [$driver getName]
+}
+if {[llength $sized]} {
+  set locked [lock_others $sized]
+  detailed_placement
+  unlock $locked
+  set nets {}
+  foreach name $sized {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  global_route -start_incremental
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/slow_nets_drc.rpt -verbose 1
+}
+puts "drivers sized up or buffered on slow nets: [llength $sized]"
+
 # CELLS OF THE REPAIR
 set repaired {}
 set resized {}
