@@ -134,6 +134,12 @@ switch $load {
       if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
         continue
       }
+      # The spare flops are not in the RTL run, and none switches in the
+      # workload: the free ones are held in reset.
+      if {[string match spare_* [plain [get_full_name $cell]]]} {
+        set_power_activity -pins [get_pins -of_objects $cell -filter "direction == output"] -activity 0 -duty 0
+        continue
+      }
       incr total
       regsub {\$_[A-Z0-9_]+_$} [plain [get_full_name $cell]] {} register
       incr mapped [lay [get_pins -of_objects $cell -filter "direction == output"] $register]

@@ -723,7 +723,8 @@ the global route the trees are evened out on the routed lengths, new nets above
 the leaves take the trunk rule. The builder balances each partition's clock
 pin by the partition's model, so each pin whose registers come early against
 the top's, counting the partition's own insertion behind its pin in the flat
-timing (``PART_CLOCK_INSERTION``, 1.372 ns at the slow corner), gets a buffer
+timing (``PART_CLOCK_INSERTION``, 1.212 ns at the slow corner for the
+partition with spare cells, 1.372 ns before), gets a buffer
 in front of it, sized on the global routes (``route/clock_trims.txt``). Design
 rules are repaired with 20% of each slew limit in hand, setup, and hold with
 0.08 ns. Antenna diodes follow, then the detailed route, repeated up to three

@@ -9,7 +9,7 @@ TOP_PLACE_DENSITY ?= $(PLACE_DENSITY)
 # Place and route of the top runs on four threads, whatever THREADS says.
 # The partition's registers' mean clock arrival behind its clock pin at the
 # slow corner, in the flat timing of the signed layouts (runs/analysis.rst).
-PART_CLOCK_INSERTION := 1.372
+PART_CLOCK_INSERTION := 1.212
 TOP_THREADS := 4
 
 .PHONY: views-part place-top clock-top route-top gds-top signoff-top sources-top
