@@ -192,8 +192,9 @@ $(ECO)/equivalence/passed: $(ECO)/equivalence.md5
 # sign-off configuration includes a committed copy, which has to equal the
 # one of the layout at hand.
 ECO_FROZEN := signoff/irc_top_eco.frozen.toml
-$(ECO)/frozen.toml: $(ECO)/patch/patch.txt $(ECO)/patch/added.txt flow/eco/frozen.py
+$(ECO)/frozen.toml: $(ECO)/patch/patch.txt $(ECO)/patch/added.txt $(ECO)/repair/added.txt flow/eco/frozen.py
 	@python3 -B flow/eco/frozen.py --patch $(ECO)/patch/patch.txt --added $(ECO)/patch/added.txt \
+	  --all-added $(ECO)/repair/added.txt \
 	  --start $(ECO_FROM)/final.def --out $@
 .PHONY: eco-frozen
 eco-frozen: $(ECO)/frozen.toml

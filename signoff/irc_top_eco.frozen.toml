@@ -309,8 +309,9 @@ max = 640
 figure = "cells_moved"
 max = 0
 
-# The patch changes the pins of 420 nets and adds 329 cells, each
-# driving a net. The detailed router may move as many neighbours again.
+# The patch changes the pins of 420 nets, and the patch, the repeaters on
+# stretched nets and the repair add 510 cells, each driving a net. The
+# detailed router may move as many neighbours again.
 [[goal]]
 figure = "nets_rerouted"
-max = 1498
+max = 1860

@@ -44,6 +44,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patch", required=True)
     parser.add_argument("--added", required=True)
+    parser.add_argument("--all-added", required=True)
     parser.add_argument("--start", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -60,7 +61,9 @@ def main():
     clock_cells = added_clock_cells(args.added)
 
     cone = counts["cone cells added"]
-    planned_nets = counts["nets with changed pins"] + counts["cells added in all"]
+    with open(args.all_added) as listing:
+        all_added = [name.strip() for name in listing if name.strip()]
+    planned_nets = counts["nets with changed pins"] + len(all_added)
     text = f"""# Written by flow/eco/frozen.py from the ECO's patch report; make eco-frozen
 # copies it here, and the ECO's sign-off stops while the two differ.
 [frozen]
@@ -84,8 +87,9 @@ max = {2 * cone}
 figure = "cells_moved"
 max = 0
 
-# The patch changes the pins of {counts['nets with changed pins']} nets and adds {counts['cells added in all']} cells, each
-# driving a net. The detailed router may move as many neighbours again.
+# The patch changes the pins of {counts['nets with changed pins']} nets, and the patch, the repeaters on
+# stretched nets and the repair add {len(all_added)} cells, each driving a net. The
+# detailed router may move as many neighbours again.
 [[goal]]
 figure = "nets_rerouted"
 max = {2 * planned_nets}
