@@ -213,11 +213,16 @@ include checks/checks.mk
 include checks/sram_model.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/eco2.mk
+include flow/eco2_signoff.mk
+include checks/antenna.mk
 
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command's whole run at
 # each level, then the project's own checks, then ECO 1 on the routed top with
-# its own sign-off and checks.
+# its own sign-off and checks, and ECO 2 in metal on ECO 1's routed top with
+# its own sign-off, checks and the masks that it changes.
 .PHONY: signoff
 signoff: signoff-part views-part signoff-top sim-checks floorplan-check flat-timing clock-report ir-check \
-  xchg-latency xchg-latency-bad spares-check spares-check-bad eco signoff-eco eco-checks
+  xchg-latency xchg-latency-bad spares-check spares-check-bad eco signoff-eco eco-checks \
+  eco2 signoff-eco2 eco2-checks masks-eco2
