@@ -1,9 +1,12 @@
 # ROUTE WITH THE OTHER NETS HELD
 # Every net but those to route keeps its wiring: the wire is taken off its net
 # and its shapes stand in as special wiring, which the router neither moves
-# nor rips up, and afterwards the wire goes back on its net as it was. The
-# nets to route lose their old wiring and are routed on the first layer range
-# that routes clean, each range tried apart and taken back if it fails.
+# nor rips up, and afterwards the wire goes back on its net as it was. This
+# runs in the database's own session: the scratch session from the DEF and
+# the splice of its wiring back, which OpenROAD needs, were not needed with
+# laypnr, and its read_def -incremental takes no wiring. The nets to route
+# lose their old wiring and are routed on the first layer range that routes
+# clean, each range tried apart and taken back if it fails.
 set release_rounds 3
 
 proc hold_nets {routed_now} {
@@ -48,7 +51,8 @@ proc give_back {held name} {
 
 # The held nets that a marker names, and where it names only routed nets,
 # those whose wiring passes within reach of it on its layer or the ones next
-# to it: the router found too few tracks there.
+# to it: the router found too few tracks there. Clock nets are never let go,
+# as their wiring sets the tree's arrivals.
 set reach 2.0
 
 proc blocking_nets {report held} {
@@ -63,12 +67,13 @@ proc blocking_nets {report held} {
       set names {}
     }
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      lappend names $name
+      if {[dict exists $held $name] && [[lindex [dict get $held $name] 0] getSigType] ne "CLOCK"} {
+        lappend names $name
+      }
     }
     if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
-      set named [lmap name $names {expr {[dict exists $held $name] ? $name : [continue]}}]
-      if {[llength $named]} {
-        lappend found {*}$named
+      if {[llength $names]} {
+        lappend found {*}$names
       } else {
         lappend found {*}[held_near $held [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}] $layer]
       }
@@ -91,7 +96,7 @@ proc held_near {held x1 y1 x2 y2 layer} {
   set found {}
   dict for {name entry} $held {
     lassign $entry net wire wx1 wy1 wx2 wy2
-    if {$wx1 > $ux || $wx2 < $lx || $wy1 > $uy || $wy2 < $ly} {
+    if {$wx1 > $ux || $wx2 < $lx || $wy1 > $uy || $wy2 < $ly || [$net getSigType] eq "CLOCK"} {
       continue
     }
     foreach special [$net getSWires] {
@@ -111,12 +116,12 @@ proc held_near {held x1 y1 x2 y2 layer} {
 }
 
 # Returns the range that routed, or an empty one, the nets routed, the held
-# nets let go, a line for each try and the markers of the last. A net that only gained pins is routed
-# anew as well: kept, its old wire came out rerouted on every layer. A held
-# net that the markers name or that lies in their way, such as one whose
-# wire runs over a spare's output that nothing reached before, loses its
-# wiring and is routed with the others, and the range is tried again with
-# another seed of the router.
+# nets let go, a line for each try, the markers of the last try and its
+# highest layer. A net that only gained pins is routed anew as well: kept,
+# its old wire came out rerouted on every layer. A held net that the markers
+# name or that lies in their way, such as one whose wire runs over a spare's
+# output that nothing reached before, loses its wiring and is routed with
+# the others, and the range is tried again with another seed of the router.
 proc route_held {names ranges out} {
   global release_rounds
   set routed_now [dict create]
@@ -136,6 +141,7 @@ proc route_held {names ranges out} {
   set tries {}
   set released {}
   set drc {}
+  set highest {}
   foreach range $ranges {
     lassign [split $range -] bottom top
     for {set round 1} {$round <= $release_rounds} {incr round} {
@@ -179,7 +185,7 @@ proc route_held {names ranges out} {
   dict for {name entry} $held {
     give_back $held $name
   }
-  return [list $chosen $names $released $tries $drc]
+  return [list $chosen $names $released $tries $drc $highest]
 }
 
 # LAYERS OF EACH NET

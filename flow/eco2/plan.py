@@ -706,7 +706,8 @@ def plan(arguments):
     # A new net that a spare gate or flop drives over more than LONG_NET goes
     # behind the free spare buffer nearest its driver, which takes its far
     # loads, the longest net first: a gate of drive one slowed such a net by
-    # up to 4 ns at the slow corner. A buffer farther than NEAR_BUFFER from
+    # up to 4 ns at the slow corner. Routed nets come after the new ones, as
+    # their drivers are mostly buffers of the flow. A buffer farther than NEAR_BUFFER from
     # the driver would not help, and the net is left to the repair.
     long_nets = []
     reach = {}
@@ -718,8 +719,8 @@ def plan(arguments):
         far = [connection for connection in new_loads(bit) if distance(here, layout.place(connection[0])) > NEAR_DRIVER]
         if far and max(distance(here, layout.place(connection[0])) for connection in far) > LONG_NET:
             reach[bit] = (max(distance(here, layout.place(connection[0])) for connection in far), here, far)
-    # A routed net whose new loads lie far from every pin it has gets the
-    # buffer at its pin nearest them, so that its own wire grows little.
+    # A routed net whose new loads lie far from every pin that it has takes
+    # the buffer at its pin nearest them, so that its own wire grows little.
     for bit in sorted({connection[2] for connection in connections}):
         if bit not in routed.driver or bit in tie_nets:
             continue
@@ -731,7 +732,7 @@ def plan(arguments):
             centre = mean([layout.place(connection[0]) for connection in far])
             here = min(points, key=lambda point: distance(point, centre))
             reach[bit] = (max(distance(here, layout.place(connection[0])) for connection in far), here, far)
-    for bit in sorted(reach, key=lambda name: (-reach[name][0], name)):
+    for bit in sorted(reach, key=lambda name: (name in routed.driver, -reach[name][0], name)):
         length, here, far = reach[bit]
         candidates = spares.free.get(REPEATER, [])
         if not candidates or min(distance(here, layout.place(name)) for name in candidates) > NEAR_BUFFER:

@@ -51,7 +51,11 @@ proc iterm_of {pin} {
   if {$slash < 0} {
     return NULL
   }
-  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     return NULL
   }

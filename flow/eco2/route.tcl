@@ -11,8 +11,8 @@ set ::old_wiring [wiring_by_layer $names]
 # ROUTE
 # The other nets held, or failing that the plain incremental route, which the
 # report names.
-lassign [route_held $names $::env(LAYERS) $out] range routed released tries drc
-set mode "held, on $range"
+lassign [route_held $names $::env(LAYERS) $out] range routed released tries drc highest
+set mode "held, short new nets on $range, the others up to [lindex [split $highest -] end]"
 if {$range eq ""} {
   set mode "plain incremental, as no layer range routed clean with the other nets held"
   set routed [route_plain $names $out]
