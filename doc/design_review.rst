@@ -341,17 +341,20 @@ layout, as the last column says (runs closing-3 and release-eco-1 in
 ECO 2
 -----
 
-The change of release 1.3 (``eco/change2.rst``: the register-map revision in
+The change of ECO 2 (``eco/change2.rst``: the register-map revision in
 ``ID`` and the sticky memory-test failure in ``FLAGS[1]``) was reviewed
 before its RTL patch by a reader who had only the requirements, the
 specification with the interface, and the change. The change, the interface
 and the specification were amended for each finding, and the rules now
-stand once, in the interface (Memory-test failure flag and ID, release 1.3).
+stand once, in the interface (Memory-test failure flag and ID, ECO 2).
 The last column names the bench runs and their cases (ids C1 to C20 of the
 interface's case table, each printed by the run that checks it), the ECO's
 flow (``make eco2``), its sign-off configuration or its own checks. The
-results are those of the runs named in the ECO's record
-(``runs/irc_top_eco2.rst``).
+bench runs pass on the patched RTL (eco2-bench-1, and sign-off's function
+checks in eco2-function-1). The layout did not close in release 1.3
+(eco2-1, ``runs/irc_top_eco2.rst``): every row whose last column names
+``make eco2``, ``signoff/irc_top_eco2.toml`` or ``make eco2-checks`` is open
+for that part.
 
 .. list-table::
    :header-rows: 1
@@ -477,7 +480,7 @@ results are those of the runs named in the ECO's record
        with ERROR during and just after ``rst_n``, and may raise a bus
        fault.
      - medium
-     - ``ID`` of 0x49524302 or above means release 1.3 or later. The probe
+     - ``ID`` of 0x49524302 or above means ECO 2 or later. The probe
        is valid only after an OKAY read of ``STATUS``, with a bus-fault
        handler.
      - ``sizes``, ``rst_core`` and ``rst_ahb``, case C1, for ``ID``. The

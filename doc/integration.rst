@@ -710,7 +710,8 @@ At start-up:
    30 ns, then release them.
 #. Wait at least four ``hclk`` cycles after ``rst_n`` is released, so that
    the first data-phase edge of the first core-domain access comes after
-   ``Q2``. ``ID`` can be read at once and reads 0x49524301.
+   ``Q2``. ``ID`` can be read at once. It reads 0x49524301 in releases 1.0
+   to 1.3 and 0x49524302 once ECO 2 is made (section Release 1.3).
 #. Write the tables, ``CFG[0x00]`` to ``CFG[0x5F]``, and ``omega``, ``rscale``
    and ``thresh`` (``CFG[0x60]`` to ``CFG[0x62]``). Each write reaches all
    four partitions. A word reads back from the partition that ``CTRL[5:4]``
@@ -1052,6 +1053,43 @@ What changes for the chip, from closing-3 and release-eco-1:
   SPEF and SDC per mode are in ``build/views/eco`` after ``make views``, each
   checked as release 1.1's; its models lie within 20.0, 12.7 and 8.3 ps of
   flat timing.
+
+Release 1.3
+-----------
+
+Release 1.3 carries spare cells at both levels, with ECO 1 made again on the
+new top. ECO 2 (``eco/change2.rst``), to be made in metal on those spares, is
+specified and its RTL and bench patch stand, but its layout did not close
+(``runs/irc_top_eco2.rst``). The hand-off database of release 1.3 is
+therefore ECO 1's routed top over the partition with spares:
+``build/eco/final.odb`` with its DEF, netlist and merged GDS, and
+``build/irc_part/final.gds``; ``make views`` writes its views to
+``build/views/eco``. The sections above give release 1.1's figures where
+this section names none; the outline, pins, pin order, supplies and taps are
+unchanged.
+
+Spare cells. Every 200 um square of a level that holds a register has a group
+of 14 gates: two each of ``nand2``, ``nor2``, ``inv_2`` and ``a22oi``, one
+each of ``a21oi``, ``mux2``, ``xor2``, ``buf_4``, ``dlygate4sd3`` and a scan
+flop with asynchronous reset, ``sdfrbp_1``. Each input is tied low by a tie
+cell of its own, on the net ``spare_G_K_low``, and outputs are open. Each
+partition holds 45 groups (630 gates), the top 44 (616), in its control
+column, beside the exchange registers in the channels and among the stripe
+inputs (``doc/flow.rst``, Spare cells; ``make spares-check`` lists each
+spare's place). The spare flops hang on ungated leaves of ``clk``, held in
+reset and on no scan chain. A change made by the chip team takes a spare by
+name, moves its inputs off the tie net onto the nets it needs in metal, and
+routes its output; a used flop keeps its clock and takes its reset from the
+nearest leaf of the core reset tree that drives fewer than eight loads, the
+kit's fan-out limit. A
+spare flop that becomes a register is not scan-tested. The top's spares lie
+only in the top's own area; a change inside a partition uses the partition's
+spares and a new partition GDS.
+
+``ID`` by release: 0x49524301 in releases 1.0, 1.1 and 1.2, and in release
+1.3's hand-off, which holds ECO 1 alone; 0x49524302 once ECO 2 is made. Firmware checks ``ID[31:8]`` for 0x495243 and takes ``ID[7:0]``
+as the register map's revision, 2 or more meaning ``FLAGS[1]`` exists
+(interface, Memory-test failure flag and ID). The TAP's IDCODE is unchanged.
 
 Open items
 ----------

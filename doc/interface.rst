@@ -131,7 +131,7 @@ specification, section Memory test.
      - RO
      - constant
      - [31:8] 0x495243, [7:0] register-map revision, 0x01 in releases 1.0 to
-       1.2 and 0x02 in release 1.3
+       1.2 and 0x02 with ECO 2
    * - 0x004
      - CTRL
      - RW
@@ -168,7 +168,7 @@ specification, section Memory test.
      - FLAGS
      - W1C
      - 0
-     - [0] overrun, [1] memory test failed (release 1.3), both sticky.
+     - [0] overrun, [1] memory test failed (ECO 2), both sticky.
        Writing 1 to a bit clears it. Bits 31 to 2 read 0 and are ignored on
        write, so no value is out of range. Firmware writes only the bits of
        the events it has handled, 0x1 after an overrun and 0x2 once it has
@@ -347,11 +347,12 @@ done from ``E2 = D`` until the next start's ``C1 + 2``.
    * - How long the result stays readable
      - from ``D`` until the next start's ``C1 + 2`` or ``rst_n``
 
-Memory-test failure flag and ID (release 1.3)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Memory-test failure flag and ID (ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 adds ``FLAGS[1]`` and the second register-map revision in ``ID``
-by a second ECO on the routed top of release 1.2 (``eco/change2.rst``).
+ECO 2 adds ``FLAGS[1]`` and the second register-map revision in ``ID`` on
+the routed top of ECO 1 (``eco/change2.rst``). Its layout is not made in
+release 1.3, whose hand-off holds ECO 1 alone (``runs/irc_top_eco2.rst``).
 Earlier releases read 0 in ``FLAGS[1]`` and ignore a write to it. Ports, TAP
 instructions and captures, every other register and the partitions are
 unchanged, and no output is added. ``IDCODE`` still captures 0x1001C001,
@@ -372,14 +373,14 @@ because it names the part to a tester and not the register map.
      - 0x49524301
      - reads 0, writes ignored
      - present
-   * - 1.3
+   * - ECO 2
      - 0x49524302
      - memory test failed
      - present
 
 ``ID[7:0]`` only increases from one register map to the next. Firmware uses
 ``FLAGS[1]`` when ``ID[31:8]`` reads 0x495243 and ``ID[7:0]`` reads 2 or
-more, so an ``ID`` of 0x49524302 or above means release 1.3 or later.
+more, so an ``ID`` of 0x49524302 or above means ECO 2 or later.
 Releases 1.0 to 1.2 share one ``ID``. Firmware tells release 1.2 from the
 two before by a read of ``BIST_RESULT``, which ends with ERROR before release
 1.2. That read tells only after an OKAY read of ``STATUS`` has shown the core
@@ -440,10 +441,10 @@ flag at 0 or at 1, and the gate-level runs accept both.
 Firmware
 ^^^^^^^^
 
-The write rule of the ``FLAGS`` row matters from release 1.3, since a
+The write rule of the ``FLAGS`` row matters with ECO 2, since a
 write of the value read, or of all ones, clears an event that firmware has
 not handled. Firmware of release 1.2 that clears ``FLAGS[0]`` by writing all
-ones clears ``FLAGS[1]`` with it on release 1.3. This is a known hazard of
+ones clears ``FLAGS[1]`` with it once ECO 2 is made. This is a known hazard of
 running that firmware on the new release.
 
 The set wins over a clear on the same edge because no read before the write

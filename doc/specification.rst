@@ -652,9 +652,9 @@ edges it is compared with.
   test runs, until that test's ``D``, and reads 0 after ``rst_n``.
 - ``STATUS[5:0]`` reads zero from ``E2 = C1 + 3``.
 
-From release 1.3, ``FLAGS[1]`` keeps a failure that ``STATUS[16]`` loses to
+With ECO 2, ``FLAGS[1]`` keeps a failure that ``STATUS[16]`` loses to
 a later passing test. Its rules are in the interface, Memory-test failure
-flag and ID (release 1.3).
+flag and ID (ECO 2).
 
 In BIST_STATUS, busy and done pass two-stage synchronizers on ``tck``. A
 Capture-DR on ``tck`` rising edge ``K`` shows them as they stood at ``tck``
@@ -828,8 +828,9 @@ which make applies to a copy of the sources. ``rtl/`` stays as release 1.1
 has it, so that make rebuilds release 1.1's layout, on which the ECO is made.
 The partition's RTL is unchanged.
 
-Release 1.3 changes the top's RTL by ECO 2 (``eco/change2.rst``), for the
-register-map revision in ``ID`` and the sticky memory-test failure in
-``FLAGS[1]``. The change is the patch ``eco/irc_top_eco2.patch``, which make
-applies after ``eco/irc_top.patch``, and the layout takes it in metal alone,
-on the top's spare cells.
+ECO 2 (``eco/change2.rst``) changes the top's RTL for the register-map
+revision in ``ID`` and the sticky memory-test failure in ``FLAGS[1]``. The
+change is the patch ``eco/irc_top_eco2.patch``, which make applies after
+``eco/irc_top.patch``, and the layout is to take it in metal alone, on the
+top's spare cells of release 1.3. That layout did not close in release 1.3
+(``runs/irc_top_eco2.rst``).

@@ -35,7 +35,7 @@ the ``hclk`` half that answers with no wait state.
      - ID
      - RO
      - constant
-     - [31:8] 0x495243, [7:0] register-map revision, 0x02 in release 1.3
+     - [31:8] 0x495243, [7:0] register-map revision, 0x02 with ECO 2
    * - 0x018
      - FLAGS
      - W1C
@@ -45,7 +45,7 @@ the ``hclk`` half that answers with no wait state.
        Bits 31 to 2 read 0 and are ignored on write, so a write gets ERROR
        only for the reasons every core-domain register shares.
 
-The interface, Memory-test failure flag and ID (release 1.3), gives how
+The interface, Memory-test failure flag and ID (ECO 2), gives how
 firmware tells the releases apart, when the bit is set and cleared, the edges
 that reads show, the firmware's clear sequence and the cases where the bit
 meets other events, each case with the id under which the bench checks it.
@@ -79,9 +79,13 @@ reach the set. The write range check is unchanged, since it never covered
 Layout
 ------
 
-``make eco2`` takes the change into the routed top of release 1.2 in metal
-alone, on the spare cells that every level has carried since the base
-layout. No cell is added, removed, moved or resized.
+``make eco2`` is to take the change into ECO 1's routed top of release 1.3
+in metal alone, on the spare cells that every level carries from release 1.3
+on. No cell is added, removed, moved or resized. In release 1.3 the stage
+stops in its repair with 16 pins over the slew limit, and ECO 2 has no
+layout (``runs/irc_top_eco2.rst``): no net of ECO 1's layout carries the OR
+of the fail flags, and the nets that do reach the register run 1.7 mm with no
+spare buffer on the way.
 
 Its plan, ``build/eco2/plan.txt``, recorded in ``runs/irc_top_eco2.rst``,
 lists the existing nets that the change taps, the spare cells it uses and
@@ -115,8 +119,8 @@ does not test the new flop. A stuck-at-0 fault there hides a failure from
 register or TAP instruction can force a failing test on silicon. For pattern
 generation the flop's output is an X source, held at 0 by its reset.
 
-Weaknesses of release 1.3
--------------------------
+Weaknesses of ECO 2
+-------------------
 
 - ``FLAGS[1]``'s flop is not tested by scan, as above.
 - ``FLAGS[1]`` keeps no SRAM identity.
