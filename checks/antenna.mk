@@ -34,7 +34,7 @@ $(ANTENNA_DECK): $(ANTENNA_DECKS)/antenna.drc checks/antenna.mk
 # NAME.txt with the md5 of the GDS as the stamp read it, and a stamp that only
 # a pass writes
 antenna_run = $(ANTENNA_NICE) $(LAYOUT_VIEWER) -b -r $(ANTENNA_DECK) -rd input=$(1) -rd topcell=$(2) \
-  -rd report=$(3) -rd threads=$(ANTENNA_THREADS)
+  -rd report=$(abspath $(3)) -rd threads=$(ANTENNA_THREADS)
 define antenna_check
 $(call analysis_stamp,$(ANTENNA_DIR)/$(1).md5,$(ANTENNA_DECK),$(2),$(call antenna_run,$(2),$(3),$(ANTENNA_DIR)/$(1).lyrdb))
 $(ANTENNA_DIR)/$(1).lyrdb: $(ANTENNA_DIR)/$(1).md5
