@@ -504,3 +504,133 @@ Runs
      - 11 min 27 s on 15 cores (top's function and mutants 377 s,
        partition's 183 s)
      - 13 passed, 0 failed
+   * - spares-1
+     - 9489b4f to b712e82, development build
+     - ``make spares-check spares-check-bad`` on both routed levels
+     -
+     -
+     -
+     -
+     -
+     - partition 45 groups, 630 spare gates, 13,880 um2; top 44 groups,
+       616, 13,572 um2
+     - largest register distance 216 to 237 um and 130 to 176 um; the bad
+       inputs fail as they must (``spares.rst``)
+   * - part-spares-1
+     - 9489b4f, development build, ``--record``
+     - partition sign-off with spares
+     - +0.391
+     - 0
+     - +0.046
+     -
+     - 0
+     - 734,079 um2 of cells
+     - SIGNOFF PASS irc_part, 29 checks; the first try failed ``parasitics``
+       on tie nets named as their cells (``spares.rst``)
+   * - top-spares-1
+     - b712e82 less the trims, development build
+     - top sign-off and own checks, trims at 1.372 ns
+     - +1.579
+     - 0
+     - +0.080
+     -
+     - 0
+     -
+     - SIGNOFF PASS irc_top, 31 checks; whole-die ``clk`` skew 0.365 ns
+   * - top-spares-2
+     - b712e82, development build, ``--record``
+     - top sign-off, trims at 1.212 ns
+     - +1.754
+     - 0
+     - +0.082
+     -
+     - 0
+     - 154,190 um2 of cells
+     - SIGNOFF PASS irc_top, 31 checks
+   * - eco1-spares-1
+     - 80492ee, development build
+     - ECO 1 on the spare-cell top, sign-off
+     - -0.156
+     -
+     - +0.082
+     -
+     -
+     - 342 cells added, 285 removed
+     - SIGNOFF FAIL: ``slack``, ``electrical`` (slew 1.021 ns)
+   * - eco1-spares-4
+     - d604dfe, development build, ``--record``
+     - ECO 1 with margins, repeaters and slow-net repair, sign-off
+     - +0.934
+     - 0
+     - +0.082
+     -
+     - 0
+     - 510 cells added, 285 removed, 1,773 nets rerouted
+     - 31 checks passed, ``goals`` failed on the old bound of 1,498 nets,
+       then passed at 1,860 (``spares.rst``)
+   * - checks-spares-1
+     - d604dfe, development build
+     - own checks on top-spares-2
+     - +0.390 flat
+     - 0
+     - +0.082 flat
+     -
+     -
+     - die skew 0.241 ns
+     - all pass but the IR check: top VDD 1.254% against 1.25%
+   * - eco2-bench-1
+     - da5070d, patched sources
+     - the twelve bench runs on ECO 2's RTL, and on ECO 1's
+     -
+     -
+     -
+     -
+     -
+     - 36 s for twelve runs
+     - ECO 2's RTL passes all twelve; ECO 1's fails six, on ``ID`` and
+       ``FLAGS[1]``
+   * - eco2-function-1
+     - f2a0741, development build
+     - ``signoff run signoff/irc_top_eco2.toml --only
+       lock,design,bench,coverage,mutants``
+     -
+     -
+     -
+     -
+     -
+     - 1,208 s of mutants on 5 cores
+     - 5 passed: bench, coverage, mutants 28 of 30 and 15 of 20
+   * - eco2-1
+     - f2a0741, development build
+     - ``make eco2`` to its repair
+     - +0.462
+     - 0
+     - +0.084
+     -
+     - 0
+     - 59 spares used, 189 nets routed, no cell added
+     - stops: 16 pins over the slew limit (``irc_top_eco2.rst``)
+   * - release-13
+     - af53af4, clean clone, empty ``build/``; fast-forwarded to f2a0741
+       before ``make -k signoff``
+     - flows of both levels and ECO 1, every sign-off run with
+       ``--release``, own checks, views
+     - +1.754 top, +0.934 ECO 1, +0.391 partition
+     - 0
+     - +0.082, +0.082, +0.046
+     -
+     - 0
+     - routed DEFs byte-equal to the development build's
+     - SIGNOFF PASS irc_part (29), irc_top (31), irc_top_eco (32), release
+       bars; own checks pass but the top's IR share (1.254%); ECO 2 stops
+       in its repair
+   * - ci-dry-9
+     - bbe6674, clean clone, empty HOME
+     - ``.ci/run``
+     -
+     -
+     -
+     -
+     -
+     - 12 min 7 s on 15 cores shared with the release build
+     - 13 passed, 0 failed
