@@ -26,6 +26,16 @@ A ratio up to 220, against the kit's 200, may stand.
      - the layout of commit 1bad4c7 (rebuilt tree, sequencer change)
      - 19 min 49 s
      - 0
+   * - ``build/eco/final.gds``, md5 ``91487693...``
+     - ECO 1's top of release 1.3, on the spare-cell layout (antenna-eco1-1,
+       ``make antenna-eco1``, the development build at commit 60388cc)
+     - 18 min 59 s
+     - 0
+
+ECO 2 has no GDS in release 1.3, so ``make antenna-eco2`` was not run on it.
+A first run of ``make antenna-eco1`` took 25 min and wrote no report, as the
+deck opened its report path from the GDS's folder; the target now passes a
+full path.
 
 The second GDS was streamed from the routed DEF with md5 ``21560a25...``,
 the same DEF that the closing run built from a clean checkout; the GDS files

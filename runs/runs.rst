@@ -622,8 +622,10 @@ Runs
      - 0
      - routed DEFs byte-equal to the development build's
      - SIGNOFF PASS irc_part (29), irc_top (31), irc_top_eco (32), release
-       bars; own checks pass but the top's IR share (1.254%); ECO 2 stops
-       in its repair
+       bars, the top and ECO 1 run twice; own checks pass but the top's IR
+       share (1.254%, and on ECO 1's top) and ECO 1's die skew (0.317 ns);
+       ECO 1's 25 views pass; ECO 2 stops in its repair (18 pins over a
+       limit); ``make -k signoff`` 65 min after the first stages
    * - ci-dry-9
      - bbe6674, clean clone, empty HOME
      - ``.ci/run``
@@ -634,3 +636,14 @@ Runs
      -
      - 12 min 7 s on 15 cores shared with the release build
      - 13 passed, 0 failed
+   * - antenna-eco1-1
+     - 60388cc, development build (ECO 1's DEF equal to release-13's)
+     - ``make antenna-eco1``, the kit's antenna deck without the diode
+       credit, on ECO 1's merged GDS
+     -
+     -
+     -
+     -
+     - 0 items
+     - 18 min 59 s
+     - PASS (``antenna.rst``)
