@@ -1086,6 +1086,20 @@ spare flop that becomes a register is not scan-tested. The top's spares lie
 only in the top's own area; a change inside a partition uses the partition's
 spares and a new partition GDS.
 
+What changes for the chip, from release-13 (``runs/runs.rst``):
+
+- Timing of ECO 1's top: worst setup +0.934 ns at the slow corner, hold
+  +0.082 ns at the fast one; flat timing of the base die +0.390 ns and
+  +0.082 ns. The port budgets above are unchanged.
+- Clock: ``clk`` at every register of the base die 2.893 to 3.134 ns
+  (0.241 ns) at the slow corner; on ECO 1's top 2.896 to 3.212 ns
+  (0.317 ns), over the 0.25 ns that the layout aims at, as the new flops'
+  leaf arrives late.
+- Power and IR: 147.48 mW in sign-off's workload (release 1.1: 144.74). The
+  top's own share of the static VDD drop is 1.254%, over its 1.25%; both
+  levels added read 1.311% and the flat die 1.210%, within 2.0%.
+- Views of ECO 1's top: 25 of 25 pass in ``build/views/eco``.
+
 ``ID`` by release: 0x49524301 in releases 1.0, 1.1 and 1.2, and in release
 1.3's hand-off, which holds ECO 1 alone; 0x49524302 once ECO 2 is made. Firmware checks ``ID[31:8]`` for 0x495243 and takes ``ID[7:0]``
 as the register map's revision, 2 or more meaning ``FLAGS[1]`` exists
