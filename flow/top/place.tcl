@@ -752,8 +752,40 @@ foreach part $parts {
 # the control column, the exchange registers in the channels and the stripe
 # inputs (doc/flow.rst, Spare cells). Placed after the chains are stitched,
 # they join none.
-set spare_sites [spare_sites 200.0 1]
-set spare_counts [place_spares $spare_sites [[$block findBTerm clk] getNet]]
+set clock_net [[$block findBTerm clk] getNet]
+set register_sites [spare_sites 200.0 1]
+set spare_counts [place_spares $register_sites $clock_net]
+
+# The units that a change is likely to touch get groups of their own beside
+# the mean place of their registers in each 200 um square that holds eight or
+# more of them, up to four groups within 150 um: a change there builds its
+# logic where its inputs arise, and a group holds four two-input gates.
+set unit_sites [spare_unit_sites {u_mbist 4 u_sequencer 4 u_tap 4 u_ahb_regs 4 u_edge_xchg 1} \
+  $register_sites 200.0 8 150.0 50.0]
+set unit_counts [place_spares $unit_sites $clock_net]
+
+# Repeater sites along every corridor between the partitions, so that a net
+# of a later change made in metal alone can cross the die within the slew
+# limit. The pitch follows from the reach of a buf_4 (doc/flow.rst, Spare
+# cells), and the sites stand 10% closer for the legalizer's shifts.
+set corridors [list \
+  [list "control column" [list [um [$core xMin]] $notch_y [um [$box0 xMin]] [um [$core yMax]]]] \
+  [list "north strip" [list [um [$core xMin]] [um [$box0 yMax]] [um [$core xMax]] [um [$core yMax]]]] \
+  [list "east strip" [list [um [$box2 xMax]] [um [$core yMin]] [um [$core xMax]] [um [$box2 yMax]]]] \
+  [list "notch strip, south" [list [um [$box0 xMin]] $notch_y $notch_x [um [$box0 yMin]]]] \
+  [list "notch strip, west" [list $notch_x [um [$core yMin]] [um [$box3 xMin]] [um [$box0 yMin]]]] \
+  [list "strip under u_part3" [list [um [$box3 xMin]] [um [$core yMin]] [um [$box3 xMax]] [um [$box3 yMin]]]] \
+  [list "channel u_part0, u_part1" [list [um [$box0 xMax]] [um [$box0 yMin]] [um [$box1 xMin]] [um [$box0 yMax]]]] \
+  [list "channel u_part1, u_part2" [list [um [$box1 xMax]] [um [$box1 yMin]] [um [$box2 xMin]] [um [$box1 yMax]]]] \
+  [list "channel u_part2, u_part3" [list [um [$box3 xMin]] [um [$box3 yMax]] [um [$box3 xMax]] [um [$box2 yMin]]]]]
+set repeater_sites [spare_corridor_sites $corridors [expr {0.9 * $spare_repeater_pitch}]]
+set repeater_counts [place_spares $repeater_sites $clock_net $spare_repeater_mix]
+foreach counts [list $unit_counts $repeater_counts] {
+  dict for {name count} $counts {
+    dict incr spare_counts $name $count
+  }
+}
+set spare_sites [concat $register_sites $unit_sites $repeater_sites]
 join_fences
 
 # DESIGN RULES AND SETUP
@@ -768,7 +800,8 @@ detailed_placement
 connect_supplies
 check_placement -verbose
 
-spare_summary $out/../spares.txt $spare_sites $spare_counts
+spare_summary $out/../spares.txt $spare_sites $spare_counts [list "register groups" [llength $register_sites] \
+  "unit groups" [llength $unit_sites] "repeater sites" [llength $repeater_sites]]
 show $out/../spares.txt
 
 # CHECKS
