@@ -85,6 +85,106 @@ detailed_placement
 connect_supplies
 check_placement -verbose
 
+# SUPPLY STACKS AT THE TRUNK BUFFERS
+# A rail meets each TopMetal1 strap through one stack of single-cut vias, 84
+# ohm from Metal1 to Metal5, which serves the few cells of a strip. A trunk
+# buffer of drive 8 or 16 draws ten times a register's current, and one in a
+# channel lay 3 mV under the rails around it, the worst of the top's own
+# drop. Each stack within a strap pitch of such a buffer, on either of its
+# rails, gets a second and third stack two tracks to either side, under the
+# same strap.
+proc stack_boxes {swire x y} {
+  set found {}
+  foreach box [$swire getWires] {
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($cx - $x) > 300 || abs($cy - $y) > 800} {
+      continue
+    }
+    if {[$box isVia]} {
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {Metal1 Metal2 Metal3 Metal4}} {
+        continue
+      }
+    }
+    lappend found $box
+  }
+  return $found
+}
+
+proc reinforce_trunk_supplies {masters reach offsets} {
+  set block [ord::get_db_block]
+  set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    lappend drivers $inst
+  }
+  set stacks [dict create]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "Metal1"} {
+          lassign [$box getViaXY] x y
+          dict lappend stacks $y [list $x $swire]
+        }
+      }
+    }
+  }
+  set added 0
+  set done [dict create]
+  foreach inst $drivers {
+    set box [$inst getBBox]
+    foreach rail [list [$box yMin] [$box yMax]] {
+      if {![dict exists $stacks $rail]} {
+        continue
+      }
+      foreach stack [dict get $stacks $rail] {
+        lassign $stack x swire
+        if {$x < [$box xMin] - $reach || $x > [$box xMax] + $reach || [dict exists $done $x,$rail]} {
+          continue
+        }
+        dict set done $x,$rail 1
+        set boxes [stack_boxes $swire $x $rail]
+        foreach offset $offsets {
+          foreach shape $boxes {
+            set type [$shape getWireShapeType]
+            if {[$shape isVia]} {
+              lassign [$shape getViaXY] vx vy
+              odb::dbSBox_create $swire [$shape getBlockVia] [expr {$vx + $offset}] $vy $type
+            } else {
+              odb::dbSBox_create $swire [$shape getTechLayer] [expr {[$shape xMin] + $offset}] [$shape yMin] \
+                [expr {[$shape xMax] + $offset}] [$shape yMax] $type
+            }
+          }
+          # The strap's via onto Metal5 is narrower than the offset, so a
+          # Metal5 bar joins the new stack to the old one.
+          set low [expr {min($x, $x + $offset) - 145}]
+          set high [expr {max($x, $x + $offset) + 145}]
+          odb::dbSBox_create $swire $metal5 $low [expr {$rail - 100}] $high [expr {$rail + 100}] STRIPE
+          incr added
+        }
+      }
+    }
+  }
+  return [list [llength $drivers] $added]
+}
+
+set pitch [ord::microns_to_dbu 16.0]
+set track [ord::microns_to_dbu 0.96]
+lassign [reinforce_trunk_supplies {sg13g2_buf_8 sg13g2_buf_16} $pitch [list -$track $track]] trunk_buffers supply_stacks
+puts "supply stacks added at $trunk_buffers trunk buffers: $supply_stacks"
+
 # CHECKS
 check_macros
 check_inside_die
