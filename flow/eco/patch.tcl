@@ -657,9 +657,10 @@ proc nearest_with_room {place candidates} {
 set clock_reach 100.0
 set clock_twins 0
 set register_report {}
+# Spare flops hold scan enable on their tie cells and give none.
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCE] ne "NULL" && [$inst getName] ni $added} {
+  if {[$inst findITerm SCE] ne "NULL" && [$inst getName] ni $added && ![string match spare_* [$inst getName]]} {
     lappend scan_flops $inst
   }
 }
@@ -718,6 +719,18 @@ foreach entry $plan_new_registers inst $new_registers {
   connect_pin [$inst findITerm CLK] [lindex $best 1]
   touch [lindex $best 1]
   set line [format "%s: clock from %s at %.0f um" $name [[lindex $best 1] getName] [lindex $best 0]]
+
+  # The register then moves among the leaf's sinks. A branch of 200 um to it
+  # made the leaf and the register 78 ps later than the base's latest
+  # register, and the tree is frozen.
+  set sinks [lmap sink [sinks_of [lindex $best 1]] {expr {[$sink getInst] eq $inst ? [continue] : [center_of_iterm $sink]}}]
+  if {[llength $sinks]} {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $sinks {lindex $point 0}]] / [llength $sinks]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $sinks {lindex $point 1}]] / [llength $sinks]}]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    set place [list $x $y]
+    append line [format ", placed among its sinks at %.0f, %.0f um" $x $y]
+  }
 
   if {[$inst findITerm RESET_B] ne "NULL"} {
     set candidates {}
