@@ -16,9 +16,15 @@ DIODE = "sg13g2_antennanp"
 SPARE = re.compile(r"^spare_\d+_\d+$")
 SPARE_FLOP = "sg13g2_sdfrbp_1"
 REPEATER = "sg13g2_buf_4"
+HIGH_SOURCE = "sg13g2_inv_2"
 LONG_NET = 400.0
 NEAR_DRIVER = 50.0
 NEAR_BUFFER = 150.0
+# Longest hop of a spare buf_4 on a crossing net: its reach within the slew
+# target on the worst layer (890 um, doc/flow.rst, Spare cells) less a fifth
+# for the router's detours. A hop gains at least PROGRESS towards the loads.
+HOP = 700.0
+PROGRESS = 100.0
 # The flops of synthesis that the spare scan flop stands for, its scan pins
 # held low on its tie net.
 SPARE_FLOP_STANDS_FOR = {"sg13g2_dfrbpq_1", "sg13g2_dfrbp_1"}
@@ -241,7 +247,7 @@ class Spares:
 # CHANGED ENDPOINTS
 # As for ECO 1: the endpoints whose cone signature differs, less those whose
 # cone computes the same function of the same leaves.
-def changed_endpoints(old, new, old_ends, new_ends, old_functions, new_functions, solver_log):
+def changed_endpoints(old, new, old_ends, new_ends, old_functions, new_functions, solver_log, new_cones):
     changed = []
     added = []
     removed = []
@@ -264,8 +270,13 @@ def changed_endpoints(old, new, old_ends, new_ends, old_functions, new_functions
             methods[(method, same)] += 1
             if not same:
                 left.append(pin)
-        if key[0] == "register" and any(pin != "D" for pin in left):
-            faults.append(f"{key[1]} changes on {', '.join(left)}, where the change takes only the data pin")
+        # A register may also lose its reset, its reset pin then held high.
+        allowed = {"D"}
+        if key[0] == "register" and "RESET_B" in left and new_cones.leaf(input_net(new, key, "RESET_B")) == ("const", "1"):
+            allowed.add("RESET_B")
+        if key[0] == "register" and any(pin not in allowed for pin in left):
+            faults.append(f"{key[1]} changes on {', '.join(left)}, where the change takes only the data pin "
+                          f"and a reset pin held high")
         if left:
             changed.append((key, left))
     for key in sorted(old_ends):
@@ -394,7 +405,8 @@ def plan(arguments):
     new_ends = endpoints(new, new_cones)
     spare_ends = endpoints(spare, Cones(spare))
     changed, added, removed, faults, methods = changed_endpoints(
-        old, new, old_ends, new_ends, Functions(old, old_cones, functions), Functions(new, new_cones, functions), solver_log)
+        old, new, old_ends, new_ends, Functions(old, old_cones, functions), Functions(new, new_cones, functions), solver_log,
+        new_cones)
     for key, _ in changed:
         if key[0] == "register" and key[1] not in layout.registers:
             faults.append(f"the routed layout has no register {key[1]}")
@@ -461,9 +473,12 @@ def plan(arguments):
             loads.setdefault(source, []).append(("gate", name, pin))
     for base, entry in flops.items():
         loads.setdefault(entry["D"], []).append(("flop", base, "D"))
+    # A constant 1 comes from a spare inverter, whose input stays on its own
+    # tie-low net, one for each group of loads that the fan-out limit allows.
+    high_loads = loads.pop(("const", "1"), [])
     for source in loads:
         if source[0] == "const" and source[1] != "0":
-            raise PlanError("a cone needs a constant 1, and the spares have only low tie cells")
+            raise PlanError(f"a cone needs the constant {source[1]}")
 
     # PLACES
     # A spare gate goes nearest the place that makes the wire to its loads and
@@ -600,6 +615,28 @@ def plan(arguments):
             connections.append([owner, load[2], bit])
         if source[0] in ("gate", "flop"):
             new_nets.add(net_of(source, None))
+    high_report = []
+    if high_loads:
+        points = [(layout.place(owner_of(load)), load) for load in high_loads]
+        groups = [points]
+        while any(len(group) > FANOUT_LIMIT for group in groups):
+            group = max(groups, key=len)
+            groups.remove(group)
+            xs = [point[0][0] for point in group]
+            ys = [point[0][1] for point in group]
+            axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
+            group = sorted(group, key=lambda point: (point[0][axis], point[1]))
+            groups += [group[:len(group) // 2], group[len(group) // 2:]]
+        for group in sorted(groups, key=lambda group: sorted(point[1] for point in group)):
+            centre = mean([point[0] for point in group])
+            inverter = spares.take(HIGH_SOURCE, centre)
+            bit = f"{PREFIX}{inverter}_high"
+            new_nets.add(bit)
+            connections.append([inverter, "Y", bit])
+            for _, load in group:
+                connections.append([owner_of(load), load[2], bit])
+            high_report.append(f"{inverter} holds {len(group)} pins high, "
+                               f"{max(distance(layout.place(inverter), point[0]) for point in group):.0f} um at most")
     for node, instance in assigned.items():
         if node[0] == "gate":
             output = [pin for pin in spare.instances[node[1]]["pins"] if spare.masters[spare.instances[node[1]]["master"]]["pins"][pin] == "OUTPUT"][0]
@@ -747,6 +784,31 @@ def plan(arguments):
         connections.append([buffer, "X", output])
         long_nets.append(f"{buffer} drives {len(far)} far loads of {plain_name(bit)} over {length:.0f} um, "
                          f"{distance(here, layout.place(buffer)):.0f} um from the net")
+        # A crossing net goes on from spare buffer to spare buffer towards its
+        # loads, each hop within reach, the corridors' repeaters among them.
+        target = mean([layout.place(connection[0]) for connection in far])
+        last = buffer
+        while distance(layout.place(last), target) > HOP:
+            here = layout.place(last)
+            left = distance(here, target)
+            choices = [(distance(layout.place(name), target), name) for name in spares.free.get(REPEATER, [])
+                       if distance(here, layout.place(name)) <= HOP
+                       and distance(layout.place(name), target) <= left - PROGRESS]
+            if not choices:
+                long_nets.append(f"  {plain_name(bit)}: no free spare buffer within {HOP:.0f} um of {last} "
+                                 f"on the way to its loads, {left:.0f} um left")
+                break
+            hop = spares.take(REPEATER, layout.place(min(choices)[1]))
+            step = f"{PREFIX}{hop}_x"
+            new_nets.add(step)
+            for connection in far:
+                connection[2] = step
+            connections.append([hop, "A", output])
+            connections.append([hop, "X", step])
+            long_nets.append(f"  {hop} repeats it {distance(here, layout.place(hop)):.0f} um on, "
+                             f"{distance(layout.place(hop), target):.0f} um from its loads")
+            last = hop
+            output = step
 
     # NETS TO ROUTE AGAIN
     # Every net whose pins change: the new nets, the routed nets that gain or
@@ -791,8 +853,12 @@ def plan(arguments):
         ("  routed nets alike without a proof", walk.unproven),
         ("spare gates for the cones", len(walk.gates)),
         ("spare flops for new registers", len(flops)),
+        ("pins held high", len(high_loads)),
+        ("  spare inverters holding them", len(high_report)),
         ("spare buffers for fan-out", len(repeaters)),
         ("spare buffers for long nets", sum(1 for line in long_nets if line.startswith("spare_"))),
+        ("  spare buffers repeating them on the way", sum(1 for line in long_nets if line.startswith("  spare_"))),
+        ("  crossing nets short of a repeater", sum(1 for line in long_nets if "no free spare buffer within" in line)),
         ("spares used", len(spares.used)),
         ("new nets", len(new_nets)),
         ("nets to route again", len(rerouted)),
@@ -820,6 +886,9 @@ def plan(arguments):
         report.write("\nNETS TAKEN FROM THE ROUTED LAYOUT\n")
         for bit, offer in sorted(walk.reused.items()):
             report.write(f"  {plain_name(offer)}  for {plain_name(bit)}\n")
+        report.write("\nPINS HELD HIGH\n")
+        for line in high_report:
+            report.write(f"  {line}\n")
         report.write("\nSPARE BUFFERS FOR FAN-OUT\n")
         for line in repeaters:
             report.write(f"  {line}\n")
@@ -836,7 +905,7 @@ def plan(arguments):
             nets = by_instance.get(instance, {})
             pins = " ".join(f"{pin}={plain_name(bit)}" for pin, bit in sorted(nets.items()))
             if node is None:
-                role = "repeater"
+                role = "constant 1" if any(line.startswith(f"{instance} holds") for line in high_report) else "repeater"
             elif node[0] == "flop":
                 role = f"register {plain_name(node[1])}"
             else:
