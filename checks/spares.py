@@ -12,9 +12,11 @@ from xchg_latency import CheckFailure, counted, fail, plain, read_cells
 SPARE = re.compile(r"^spare_(\d+)_(\d+)$")
 SPARE_TIE = re.compile(r"^spare_(\d+)_(\d+)_tie$")
 TIE_MASTER = "sg13g2_tielo"
+DELAY_CELL = re.compile(r"^sg13g2_dlygate")
 TIE_PIN = "L_LO"
 REGISTER_KINDS = ("register", "latch")
 SWAPPED = ("E", "W", "FE", "FW")
+PLACED = ("PLACED", "FIXED")
 
 
 # LEF
@@ -49,17 +51,122 @@ def read_macros(path):
 
 
 # SPARE MIX
-def read_mix(path):
-    match = re.search(r"^set spare_mix \{([^}]*)\}", Path(path).read_text(), re.M)
+def read_cell_list(path, text, name):
+    match = re.search(rf"^set {name} \{{([^}}]*)\}}", text, re.M)
     if not match:
-        fail(f"{path}: no spare_mix")
+        return None
     words = match.group(1).split()
     if not words or len(words) % 2 or not all(word.isdigit() for word in words[1::2]):
-        fail(f"{path}: spare_mix is no list of cells and counts")
-    mix = []
+        fail(f"{path}: {name} is no list of cells and counts")
+    cells = []
     for master, count in zip(words[0::2], words[1::2]):
-        mix.extend([master] * int(count))
-    return mix
+        cells.extend([master] * int(count))
+    return sorted(cells)
+
+
+class Mix:
+    def __init__(self, path):
+        text = Path(path).read_text()
+        self.path = path
+        self.full = read_cell_list(path, text, "spare_mix")
+        if self.full is None:
+            fail(f"{path}: no spare_mix")
+        self.repeater = read_cell_list(path, text, "spare_repeater_mix")
+        self.pitch = None
+        match = re.search(r"^set spare_repeater_pitch\b(.*)$", text, re.M)
+        if match:
+            try:
+                self.pitch = float(match.group(1))
+            except ValueError:
+                self.pitch = 0.0
+            if not 0.0 < self.pitch < math.inf:
+                fail(f"{path}: spare_repeater_pitch is no length: {match.group(1).strip()}")
+
+    def require_repeaters(self):
+        for name, value in (("spare_repeater_mix", self.repeater), ("spare_repeater_pitch", self.pitch)):
+            if value is None:
+                fail(f"{self.path}: no {name}, which corridors need")
+
+    def kind(self, masters):
+        masters = sorted(masters)
+        if masters == self.full:
+            return "full"
+        if masters == self.repeater:
+            return "repeater"
+        return None
+
+
+# CORRIDORS
+# The corridors are the rectangles of the top's floorplan report, its first
+# block, down to the pin table. The other lines of that block are sizes,
+# outlines and partition boxes, and a line of none of these shapes fails.
+FLOORPLAN_NUMBER = re.compile(r"^-?\d+(?:\.\d*)?$")
+FLOORPLAN_PARTITION = re.compile(r"^u_part\d+$")
+FLOORPLAN_OUTLINES = ("die outline", "core outline")
+
+
+class Corridor:
+    def __init__(self, name, x1, y1, x2, y2):
+        self.name = name
+        self.box = (x1, y1, x2, y2)
+        self.axis = "x" if x2 - x1 >= y2 - y1 else "y"
+        self.low, self.high = (x1, x2) if self.axis == "x" else (y1, y2)
+        self.length = self.high - self.low
+        self.middle = (self.low + self.high) / 2
+
+    def holds(self, x, y):
+        x1, y1, x2, y2 = self.box
+        return x1 <= x <= x2 and y1 <= y <= y2
+
+    def along(self, x, y):
+        return x if self.axis == "x" else y
+
+    # The buffers inside and the longest stretch without one, ends included.
+    def stretch(self, buffers):
+        positions = sorted(self.along(x, y) for x, y, name in buffers if self.holds(x, y))
+        ends = [self.low] + positions + [self.high]
+        start, end = max(zip(ends, ends[1:]), key=lambda pair: pair[1] - pair[0])
+        return len(positions), start, end
+
+
+def read_corridors(path):
+    corridors = []
+    lines = Path(path).read_text().split("\n")
+    started = False
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words:
+            if started:
+                break
+            continue
+        started = True
+        first = next((index for index, word in enumerate(words) if FLOORPLAN_NUMBER.match(word)), len(words))
+        name = " ".join(words[:first])
+        values = words[first:]
+        numbers = [word for word in values if FLOORPLAN_NUMBER.match(word)]
+        if not name:
+            fail(f"{path}: line {number} has no name: {line.strip()}")
+        if values[-1:] == ["um"] and (len(values) == 2 or (len(values) == 4 and values[1] == "x")) \
+                and len(numbers) == len(values) // 2:
+            continue
+        if name in FLOORPLAN_OUTLINES and len(values) >= 6 and len(numbers) == len(values) and len(values) % 2 == 0:
+            continue
+        if FLOORPLAN_PARTITION.match(name) and len(values) == 5 and len(numbers) == 4 \
+                and not FLOORPLAN_NUMBER.match(values[4]):
+            continue
+        if FLOORPLAN_PARTITION.match(name) or len(values) != 4 or len(numbers) != 4:
+            fail(f"{path}: line {number} is neither a corridor x1 y1 x2 y2 nor a size, outline or partition line: "
+                 f"{line.strip()}")
+        x1, y1, x2, y2 = (float(word) for word in numbers)
+        if not (x1 < x2 and y1 < y2):
+            fail(f"{path}: line {number}, corridor {name}, is no rectangle from its lower left to its upper right "
+                 "corner")
+        if any(corridor.name == name for corridor in corridors):
+            fail(f"{path}: corridor {name} appears twice")
+        corridors.append(Corridor(name, x1, y1, x2, y2))
+    if not corridors:
+        fail(f"{path}: no corridor")
+    return corridors
 
 
 # DEF
@@ -213,6 +320,26 @@ def read_def(path):
     return layout
 
 
+def center(component, macros, units):
+    width, height = macros[component.master]["size"]
+    if component.orient in SWAPPED:
+        width, height = height, width
+    return (component.x / units + width / 2, component.y / units + height / 2)
+
+
+# Placed spare gates whose master buffers by its Liberty function, as x y name.
+# Delay cells buffer too but are too slow to repeat a long net.
+def spare_buffers(layout, cells, macros):
+    found = []
+    for name, component in layout.components.items():
+        cell = cells.get(component.master)
+        if not SPARE.match(name) or component.status not in PLACED or cell is None or component.master not in macros:
+            continue
+        if cell.buffer_kind() == "buffer" and not DELAY_CELL.match(component.master):
+            found.append((*center(component, macros, float(layout.units)), name))
+    return found
+
+
 # NEAREST SPARE
 class Buckets:
     def __init__(self, points, area):
@@ -248,23 +375,21 @@ class Buckets:
 # CHECK
 def check(args):
     started = time.monotonic()
-    for path in (args.def_file, args.lef, args.lib, args.mix):
-        if not Path(path).is_file():
+    for path in (args.def_file, args.lef, args.lib, args.mix, args.corridors):
+        if path is not None and not Path(path).is_file():
             fail(f"missing file {path}")
     macros = read_macros(args.lef)
     cells = read_cells(args.lib)
-    mix = read_mix(args.mix)
+    mix = Mix(args.mix)
+    corridors = None
+    if args.corridors:
+        mix.require_repeaters()
+        corridors = read_corridors(args.corridors)
     layout = read_def(args.def_file)
     if layout.design != args.level:
         fail(f"{args.def_file} holds design {layout.design}, not {args.level}")
     units = float(layout.units)
     faults = []
-
-    def center(component):
-        width, height = macros[component.master]["size"]
-        if component.orient in SWAPPED:
-            width, height = height, width
-        return (component.x / units + width / 2, component.y / units + height / 2)
 
     def describe(key):
         return f"port {key[1]}" if key[0] == "PIN" else f"{plain(key[0])} {key[1]}"
@@ -310,7 +435,7 @@ def check(args):
             faults.append(f"{name} is a {master}, which the LEF or Liberty lacks")
             rows.append((name, master, "-", "-", component.orient or "-", component.status, "unknown master", "-", "-"))
             continue
-        if component.status not in ("PLACED", "FIXED"):
+        if component.status not in PLACED:
             faults.append(f"{name} ({master}) is {component.status}")
 
         # Tie cell
@@ -321,7 +446,7 @@ def check(args):
             tie_fault = f"has no tie cell {tie_name}"
         elif tie.master != TIE_MASTER:
             tie_fault = f"has tie cell {tie_name} of master {tie.master}, not {TIE_MASTER}"
-        elif tie.status not in ("PLACED", "FIXED"):
+        elif tie.status not in PLACED:
             tie_fault = f"has its tie cell {tie_name} {tie.status}"
         elif tie_net != low_name:
             tie_fault = f"has its tie cell's {TIE_PIN} on net {plain(tie_net) if tie_net else 'none'}, not {low_name}"
@@ -385,7 +510,7 @@ def check(args):
                               f"{plain(net)}" + (f" and {counted(len(others) - 1, 'more pin')}" if len(others) > 1 else ""))
         output = "open" if not loads else counted(loads, "load")
 
-        if component.status in ("PLACED", "FIXED"):
+        if component.status in PLACED:
             where = (f"{component.x / units:.3f}", f"{component.y / units:.3f}")
         else:
             where = ("-", "-")
@@ -407,9 +532,14 @@ def check(args):
         macro = macros.get(component.master)
         if macro and macro["class"].startswith("CORE") and macro["class"] != "CORE SPACER":
             cell_area += macro["size"][0] * macro["size"][1]
-    groups = sorted({spares[name][0] for name in order})
-    differing = [str(group) for group in groups
-                 if sorted(layout.components[name].master for name in order if spares[name][0] == group) != sorted(mix)]
+    members = {}
+    for name in order:
+        members.setdefault(spares[name][0], []).append(name)
+    groups = sorted(members)
+    kinds = {group: mix.kind(layout.components[name].master for name in members[group]) for group in groups}
+    full_groups = [group for group in groups if kinds[group] == "full"]
+    sites = [group for group in groups if kinds[group] == "repeater"]
+    differing = [str(group) for group in groups if kinds[group] is None]
 
     # REGISTERS
     registers = []
@@ -424,9 +554,9 @@ def check(args):
             continue
         if component.master not in macros:
             fail(f"register {plain(name)} is a {component.master}, which the LEF lacks")
-        if component.status not in ("PLACED", "FIXED"):
+        if component.status not in PLACED:
             fail(f"register {plain(name)} ({component.master}) is {component.status}, no distance can be measured")
-        registers.append((*center(component), name))
+        registers.append((*center(component, macros, units), name))
     if not registers:
         fail(f"{args.def_file} holds no registers")
 
@@ -436,8 +566,8 @@ def check(args):
     area = max((max(xs) - min(xs)) * (max(ys) - min(ys)), 1.0)
     distances = []
     for master in sorted(by_master):
-        points = [(*center(layout.components[name]), name) for name in order
-                  if layout.components[name].master == master and layout.components[name].status in ("PLACED", "FIXED")]
+        points = [(*center(layout.components[name], macros, units), name) for name in order
+                  if layout.components[name].master == master and layout.components[name].status in PLACED]
         if not points:
             distances.append((master, 0, "-", "none placed", "-", "-"))
             continue
@@ -450,6 +580,25 @@ def check(args):
         distance, register, x, y, spare = worst
         distances.append((master, len(points), f"{distance:.1f}", plain(register), f"{x:.1f} {y:.1f}", spare))
 
+    # CORRIDORS
+    corridor_rows = []
+    if corridors is not None:
+        buffers = spare_buffers(layout, cells, macros)
+        buffer_masters = sorted({layout.components[name].master for x, y, name in buffers})
+        for corridor in corridors:
+            count, start, end = corridor.stretch(buffers)
+            over = end - start > mix.pitch
+            if over or not count:
+                faults.append(f"corridor {corridor.name}: {end - start:.1f} um from {start:.2f} to {end:.2f} without a "
+                              f"spare repeater" + (", its whole length" if not count else "")
+                              + (f", over the pitch of {mix.pitch:g} um" if over else ""))
+            corridor_rows.append((corridor.name, corridor.axis, f"{corridor.low:.2f}", f"{corridor.high:.2f}",
+                                  f"{corridor.length:.1f}", count, f"{end - start:.1f}", f"{start:.2f}", f"{end:.2f}",
+                                  "FAIL" if over or not count else "PASS"))
+        outside = [str(group) for group in sites
+                   if not any(corridor.holds(x, y) for corridor in corridors for x, y, name in buffers
+                              if spares[name][0] == group)]
+
     # REPORT
     if faults:
         verdict = f"FAIL spares {args.level}: {faults[0]}"
@@ -458,6 +607,9 @@ def check(args):
     else:
         verdict = (f"PASS spares {args.level}: {len(order)} spares in {len(groups)} groups, all placed, "
                    f"tied and with open outputs")
+        if corridors is not None:
+            verdict += (f", no stretch over {mix.pitch:g} um without a spare buffer in "
+                        f"{counted(len(corridors), 'corridor')}")
 
     def table(header, body):
         widths = [max(len(str(row[column])) for row in [header] + body) for column in range(len(header))]
@@ -475,10 +627,14 @@ def check(args):
               f"layout {args.def_file}",
               "",
               f"{len(order)} spare gates in {len(groups)} groups, each gate with its own tie cell. "
-              f"{len(groups) - len(differing)} groups hold",
-              f"the mix of {len(mix)} cells that {Path(args.mix).name} now gives. A group that differs is listed, not",
-              "failed, as the mix may have changed since the layout was made.",
-              *([f"Groups off the mix: {' '.join(differing)}."] if differing else []),
+              f"{len(full_groups)} are full groups",
+              f"with the full mix of {len(mix.full)} cells that {Path(args.mix).name} now gives, and "
+              + (f"{len(sites)} are repeater sites with its" if mix.repeater else "none are repeater sites, as it"),
+              (f"repeater mix of {len(mix.repeater)} cells." if mix.repeater else "gives no repeater mix.")
+              + " Register groups and groups beside a unit hold the same mix and count",
+              "together as full groups. A group that holds neither mix is listed, not failed, as the mixes",
+              "may have changed since the layout was made.",
+              *([f"Groups off the mixes: {' '.join(differing)}."] if differing else []),
               f"Spares with their tie cells take {spare_area + tie_area:.1f} um2, "
               f"{100 * (spare_area + tie_area) / cell_area:.2f} % of the {cell_area:.1f} um2 of all standard cells "
               f"but fill.",
@@ -490,7 +646,22 @@ def check(args):
               f"or latch group in {Path(args.lib).name}, spares aside. The {blocks} components whose",
               "masters the standard-cell LEF lacks, macros and blocks, are not counted.",
               "",
-              *reach]
+              *reach,
+              "",
+              "corridors:"]
+    if corridors is None:
+        report += [f"None given for {args.level}, so no corridor is judged."]
+    else:
+        report += [f"The {len(corridors)} corridors of {Path(args.corridors).name} against the repeater pitch of "
+                   f"{mix.pitch:g} um that {Path(args.mix).name} gives.",
+                   "A spare buffer is a spare gate whose master buffers by its Liberty function, in a repeater site",
+                   "or a full group, and counts where its cell center lies in the corridor. A stretch runs along",
+                   "the long axis from each end of the corridor to the nearest buffer and between neighbors.",
+                   f"The spare masters that count so are {' and '.join(buffer_masters) or 'none'}.",
+                   *([f"Repeater sites with no buffer in a corridor: {' '.join(outside)}."] if outside else []),
+                   "",
+                   *table(("corridor", "axis", "from um", "to um", "length um", "buffers", "longest stretch um",
+                           "stretch from um", "stretch to um", "result"), corridor_rows)]
     if faults:
         report += ["", "faults:"] + [f"  {line}" for line in faults]
     report += ["", f"run time {time.monotonic() - started:.1f} s"]
@@ -534,6 +705,149 @@ def untie(args):
     return 0
 
 
+# One group taken out: its components, their connections, and its tie nets
+# once they are empty. The group is one whose removal alone turns a corridor
+# from within the pitch to over it, for auto the repeater site that opens the
+# longest stretch.
+def remove(args):
+    for path in (args.def_file, args.lef, args.lib, args.mix, args.corridors):
+        if not Path(path).is_file():
+            fail(f"missing file {path}")
+    macros = read_macros(args.lef)
+    cells = read_cells(args.lib)
+    mix = Mix(args.mix)
+    mix.require_repeaters()
+    corridors = read_corridors(args.corridors)
+    layout = read_def(args.def_file)
+
+    # Groups
+    members = {}
+    for name in layout.components:
+        match = SPARE.match(name) or SPARE_TIE.match(name)
+        if match:
+            members.setdefault(int(match.group(1)), []).append(name)
+    if not members:
+        fail(f"{args.def_file} holds no spares")
+
+    def kind(group):
+        return mix.kind(layout.components[name].master for name in members[group] if SPARE.match(name))
+
+    buffers = spare_buffers(layout, cells, macros)
+
+    # The corridor where the group's removal opens the longest stretch
+    def opening(group):
+        own = [buffer for buffer in buffers if int(SPARE.match(buffer[2]).group(1)) == group]
+        kept = [buffer for buffer in buffers if int(SPARE.match(buffer[2]).group(1)) != group]
+        best = None
+        for corridor in corridors:
+            inside = [corridor.along(x, y) for x, y, name in own if corridor.holds(x, y)]
+            if not inside:
+                continue
+            before = corridor.stretch(buffers)
+            after = corridor.stretch(kept)
+            found = (after[2] - after[1], corridor, before, after, abs(sum(inside) / len(inside) - corridor.middle))
+            if best is None or found[0] > best[0]:
+                best = found
+        return best
+
+    def shows(found):
+        length, corridor, before, after, offset = found
+        return before[0] and before[2] - before[1] <= mix.pitch and length > mix.pitch
+
+    if args.group == "auto":
+        sites = [group for group in sorted(members) if kind(group) == "repeater"]
+        if not sites:
+            fail(f"{args.def_file} holds no repeater site, no group of the masters of spare_repeater_mix")
+        found = [(group, opening(group)) for group in sites]
+        found = [(group, opened) for group, opened in found if opened is not None and shows(opened)]
+        if not found:
+            fail(f"{args.def_file}: the removal of none of its {counted(len(sites), 'repeater site')} alone takes "
+                 f"a corridor over the pitch of {mix.pitch:g} um")
+        group, opened = max(found, key=lambda item: (item[1][0], item[1][1].length, -item[1][4], -item[0]))
+    else:
+        if not args.group.isdigit() or int(args.group) not in members:
+            fail(f"{args.def_file} holds no spare group {args.group}")
+        group = int(args.group)
+        opened = opening(group)
+        if opened is None:
+            fail(f"group {group} has no spare buffer in a corridor")
+        if not shows(opened):
+            length, corridor, before, after, offset = opened
+            fail(f"group {group}: corridor {corridor.name} has a longest stretch of {before[2] - before[1]:.1f} um "
+                 f"with the group and {length:.1f} um without it, so its removal alone does not take it over "
+                 f"the pitch of {mix.pitch:g} um")
+    length, corridor, before, after, offset = opened
+    names = set(members[group])
+    nets = {net for net, keys in layout.nets.items()
+            if net in {f"{name}_low" for name in names} and all(key[0] in names for key in keys)}
+
+    # Statements of COMPONENTS and NETS
+    lines = Path(args.def_file).read_text().split("\n")
+    connection = re.compile(r" \( (\S+) (\S+)(?: \+ SYNTHESIZED)? \)")
+    written = []
+    section = None
+    statement = []
+    taken = {"COMPONENTS": 0, "NETS": 0}
+    heads = {}
+    for line in lines:
+        words = line.split()
+        if section is None:
+            if words[:1] in (["COMPONENTS"], ["NETS"]) and len(words) == 3:
+                section = words[0]
+                heads[section] = len(written)
+            written.append(line)
+            continue
+        if not statement and words == ["END", section]:
+            section = None
+            written.append(line)
+            continue
+        if not statement and not words:
+            written.append(line)
+            continue
+        if not statement and (words[0] != "-" or len(words) < 2):
+            fail(f"{args.def_file}: {section} holds a statement that does not open with - NAME: {line.strip()[:120]}")
+        statement.append(line)
+        if not line.rstrip().endswith(";"):
+            continue
+        name = statement[0].split()[1]
+        if section == "COMPONENTS" and name in names or section == "NETS" and name in nets:
+            taken[section] += 1
+        else:
+            if section == "NETS":
+                edited = [connection.sub(lambda match: "" if match.group(1) in names else match.group(0), part)
+                          for part in statement]
+                statement = [part for part, old in zip(edited, statement) if part.strip() or not old.strip()]
+            written.extend(statement)
+        statement = []
+    if section is not None or statement:
+        fail(f"{args.def_file}: section {section} does not end")
+    if taken["COMPONENTS"] != len(names) or taken["NETS"] != len(nets):
+        fail(f"{args.def_file}: took {taken['COMPONENTS']} of {len(names)} components and {taken['NETS']} of "
+             f"{len(nets)} tie nets of group {group}")
+    for section, index in heads.items():
+        count = int(written[index].split()[1]) - taken[section]
+        written[index] = f"{section} {count} ;"
+    output = "\n".join(written)
+    left = re.search(rf"(?<![\w.\\])spare_{group}_\d+(?:_tie)?(?![\w\[\\])", output)
+    if left:
+        fail(f"{args.def_file}: {left.group(0)} is still named after the removal of group {group}")
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text(output)
+
+    # The copy reads back
+    copy = read_def(args.out)
+    if len(copy.components) != len(layout.components) - len(names) or len(copy.nets) != len(layout.nets) - len(nets):
+        fail(f"{args.out} does not read back with group {group} taken out")
+    described = {"repeater": "a repeater site", "full": "a full group", None: "a group off the mixes"}[kind(group)]
+    print(f"{args.out}: group {group}, {described}, taken out with "
+          f"{counted(len(names), 'component')} and {counted(len(nets), 'tie net')}. Corridor {corridor.name} then "
+          f"has {length:.1f} um from {after[1]:.2f} to {after[2]:.2f} without a spare buffer, "
+          f"{before[2] - before[1]:.1f} um at most before.")
+    print(f"group: {group}")
+    print(f"corridor: {corridor.name}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -543,6 +857,7 @@ def main():
     measure.add_argument("--lef", required=True)
     measure.add_argument("--lib", required=True)
     measure.add_argument("--mix", required=True)
+    measure.add_argument("--corridors")
     measure.add_argument("--out", required=True)
     bad = commands.add_parser("untie")
     bad.add_argument("--def", dest="def_file", required=True)
@@ -550,9 +865,17 @@ def main():
     bad.add_argument("--pin", required=True)
     bad.add_argument("--net")
     bad.add_argument("--out", required=True)
+    site = commands.add_parser("remove")
+    site.add_argument("--def", dest="def_file", required=True)
+    site.add_argument("--group", required=True)
+    site.add_argument("--lef", required=True)
+    site.add_argument("--lib", required=True)
+    site.add_argument("--mix", required=True)
+    site.add_argument("--corridors", required=True)
+    site.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
-        return check(args) if args.command == "check" else untie(args)
+        return {"check": check, "untie": untie, "remove": remove}[args.command](args)
     except CheckFailure as failure:
         if args.command == "check":
             verdict = f"FAIL spares {args.level}: {failure}"
