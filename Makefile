@@ -216,6 +216,7 @@ include flow/eco.mk
 include flow/eco2.mk
 include flow/eco2_signoff.mk
 include checks/antenna.mk
+include checks/reset_handshake.mk
 
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command's whole run at
@@ -225,4 +226,4 @@ include checks/antenna.mk
 .PHONY: signoff
 signoff: signoff-part views-part signoff-top sim-checks floorplan-check flat-timing clock-report ir-check \
   xchg-latency xchg-latency-bad spares-check spares-check-bad eco signoff-eco eco-checks \
-  eco2 signoff-eco2 eco2-checks masks-eco2
+  eco2 signoff-eco2 eco2-checks masks-eco2 reset-handshake reset-handshake-bad

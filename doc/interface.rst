@@ -23,8 +23,10 @@ Top ports
      - in
      - async
      - core reset, active low, held low for at least 30 ns (three ``hclk``
-       periods), so that a core-domain access waiting in the AHB-Lite half
-       ends with ERROR before the core leaves reset
+       periods), so that the AHB-Lite half has dropped the request of a
+       waiting core-domain access before the core leaves reset. The access
+       ends with ERROR or OKAY by how far its handshake had come at the
+       assertion (Requests that meet).
    * - ``hclk``, ``hresetn``
      - in
      -
@@ -239,8 +241,15 @@ Requests that meet
        rising edge after the core leaves reset, at most four ``hclk`` cycles
        after the release
      - ERROR; no request reaches the core
-   * - ``rst_n`` asserted while a core-domain access waits
-     - the access ends with ERROR; nothing is replayed after the reset
+   * - ``rst_n`` asserted while a core-domain access waits, before its edge
+       ``A1`` (below)
+     - ERROR. The register holds its reset value after the reset, and
+       nothing is replayed.
+   * - ``rst_n`` asserted while a core-domain access waits, on ``A1`` or
+       later
+     - OKAY on ``A1 + 3``, a read with the word that the core half read on
+       ``V`` (ECO 2; releases 1.1 to 1.3 return 0, see below). The register
+       holds its reset value after the reset.
    * - ``hresetn`` asserted while a core-domain access waits
      - the AHB half forgets the access; the core half completes a write that it
        has already taken. The first access after the release waits until the
@@ -274,6 +283,106 @@ Requests that meet
        rises. A later one starts a new test.
    * - ``FLAGS`` cleared in the cycle that an overrun sets it
      - the flag stays set
+
+Core reset during a core-domain access
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A core-domain access waits while its request crosses to the core half and
+the acknowledge crosses back. Let ``V`` be the ``clk`` edge on which the core
+half answers. For a register access and a configuration write, ``V`` is the
+edge on which the core half takes the access, ``W = E1 + 2``, with ``E1`` the
+first ``clk`` edge after ``H1``. A configuration read is taken on ``W`` and
+answered on ``W + 5``, once the partition's word has arrived. Let ``A1`` be
+the first ``hclk`` edge after ``V``. Without a reset the access ends on
+``A1 + 3``. These edges are exact in RTL simulation when ``H1`` lies 1 ns or
+more from every ``clk`` edge and ``V`` 1 ns or more from every ``hclk`` edge,
+for an access that comes three or more idle ``hclk`` cycles after the
+previous core-domain access ends. A closer access raises its request later,
+by the figures of the section AHB-Lite registers, and ``E1`` then counts from
+the ``hclk`` edge on which the request rises.
+
+The outcome depends on where the assertion of ``rst_n`` falls. The bench
+checks each phase by its id.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 46 24
+
+   * - #
+     - ``rst_n`` asserted
+     - Handshake at the assertion
+     - Outcome
+   * - P1
+     - after ``H1``, before ``E1``
+     - the core half has not sampled the request
+     - ERROR
+   * - P2
+     - from ``E1`` to ``V``
+     - the request is in the core half's synchronizer, or a configuration
+       read waits for the partition's word
+     - ERROR
+   * - P3
+     - from ``V`` to ``A1``
+     - the core half has taken the access and raised its acknowledge, which
+       no ``hclk`` edge has sampled yet. A write has taken effect.
+     - ERROR
+   * - P4
+     - from ``A1`` to ``A1 + 1``
+     - the acknowledge is in the AHB half's synchronizer
+     - OKAY on ``A1 + 3``
+   * - P5
+     - from ``A1 + 1`` to ``A1 + 2``
+     - the acknowledge has reached the AHB half, which ends the access
+     - OKAY on ``A1 + 3``
+
+An ERROR response starts on the third ``hclk`` edge after the assertion, and
+the access ends on the fifth. An OKAY read returns the word as the core half
+read it on ``V``. After the reset every register reads its reset value, in
+every phase, and nothing of the access is replayed when the core leaves
+reset.
+
+Releases 1.1 to 1.3 miss one of these outcomes. A read met in P4 or P5 ends
+with OKAY on ``A1 + 3`` as above, but returns 0, since the core reset clears
+the core half's copy of the word before the AHB half takes it on ``A1 + 2``.
+Writes, and reads met in P1 to P3, end as the table says. ECO 2 keeps that
+copy out of the core reset (``eco/change2.rst``), so a read met in P4 or P5
+returns the word of ``V``. The bench's run ``reset_handshake`` checks every
+phase, and fails on releases 1.1 to 1.3 in exactly these reads
+(``tb/README.rst``).
+
+These outcomes follow from the rule that no port accepts a transfer while the
+logic behind it is in reset (specification, Resets). From ``A1`` on, the core
+half took and answered the access while it was out of reset, so the access
+ends with OKAY, and the reset then clears the register as it clears every
+other. Before ``V`` the core half has not taken the access, which ends with
+ERROR. From ``V`` to ``A1`` the reset clears the acknowledge before the AHB
+half sees it, so the access ends with ERROR too. The reset clears a write
+taken there with everything else, so an ERROR never leaves a written value
+behind.
+
+The edges move with the phase of ``clk`` against ``hclk``. At the nominal
+clocks ``V`` lies 18.4 to 25.1 ns after ``H1`` for a register access or a
+configuration write, and 61.9 to 68.6 ns after it for a configuration read.
+``A1`` is then the second ``hclk`` edge after ``H1`` for an access that takes
+five wait states, the third for one that takes six, and the seventh for a
+configuration read. So for every phase, an assertion before the second edge
+after ``H1`` ends a register access or a configuration write with ERROR, and
+one after the third edge with OKAY, as long as the access still waits.
+Between the two, the access ends with ERROR at six wait states and with OKAY
+at five.
+
+An assertion within 1 ns of ``A1`` may end the access either way. One within
+1 ns of ``V`` may or may not let a write take effect, and the access ends
+with ERROR. When ``V`` lies within 1 ns of an ``hclk`` edge, ``A1`` may be
+that edge or the next, and in the second case the access takes one wait state
+more. In the netlist the request may cross one ``clk`` period later, which
+moves ``V`` and ``A1`` by one edge. Whatever the response, every register
+holds its reset value after the reset, and with ECO 2 an OKAY read carries
+the word of ``V``, so firmware programs the registers again after every
+``rst_n`` and needs no rule of its own for the access that the reset met. On
+releases 1.1 to 1.3 an OKAY read that ends within three ``hclk`` cycles
+after an ``rst_n`` assertion may return 0 in place of its word, so there
+firmware takes no value from a read that an ``rst_n`` may have met.
 
 Memory test over AHB-Lite (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,7 +440,9 @@ done from ``E2 = D`` until the next start's ``C1 + 2``.
        reset
      - ERROR, no test
    * - ``rst_n`` while a ``BIST_START`` write waits
-     - ERROR, and no test runs after the reset
+     - ERROR when the assertion comes before the write's ``A1`` and OKAY on
+       ``A1 + 3`` from ``A1`` on (Requests that meet). A test that the write
+       started stops with the reset in both cases, so no test runs after it.
    * - ``rst_n`` during a test started over AHB-Lite
      - the test stops. ``BIST_RESULT``, ``BIST_STATUS`` and ``STATUS[16:14]``
        read 0 until a test starts. Busy and done both 0 after an OKAY start
@@ -353,10 +464,12 @@ Memory-test failure flag and ID (ECO 2)
 ECO 2 adds ``FLAGS[1]`` and the second register-map revision in ``ID`` on
 the routed top of ECO 1 (``eco/change2.rst``). Its layout is not made in
 release 1.3, whose hand-off holds ECO 1 alone (``runs/irc_top_eco2.rst``).
-Earlier releases read 0 in ``FLAGS[1]`` and ignore a write to it. Ports, TAP
-instructions and captures, every other register and the partitions are
-unchanged, and no output is added. ``IDCODE`` still captures 0x1001C001,
-because it names the part to a tester and not the register map.
+Earlier releases read 0 in ``FLAGS[1]`` and ignore a write to it. ECO 2
+also returns the word of a core-domain read that ``rst_n`` meets on its
+``A1`` or later, which releases 1.1 to 1.3 return as 0 (Requests that meet).
+Ports, TAP instructions and captures, every other register and the
+partitions are unchanged, and no output is added. ``IDCODE`` still captures
+0x1001C001, because it names the part to a tester and not the register map.
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +659,9 @@ The bench checks every row by the id in its first column, in the runs that
        after the reset 0
    * - C16
      - ``rst_n`` while a ``FLAGS`` write waits
-     - ERROR, and ``FLAGS[1]`` reads 0 after the reset
+     - ERROR when the assertion comes before the write's ``A1`` and OKAY on
+       ``A1 + 3`` from ``A1`` on (Requests that meet). ``FLAGS[1]`` reads 0
+       after the reset in both cases.
    * - C17
      - A ``FLAGS`` write whose ``H1`` comes no later than ``Q2`` after
        ``rst_n``

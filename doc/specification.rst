@@ -390,7 +390,8 @@ Resets
        the core half of the registers. Flags clear, so unity gain follows. A
        memory test that is running stops and its result is lost.
        ``sin*_tready`` is low while it is asserted. A core-domain AHB access
-       during it ends with ERROR, and no request reaches the core.
+       during it ends with ERROR, and no request reaches the core. One that
+       already waits at the assertion ends as Core reset gives.
    * - ``hresetn``
      - ``hclk``
      - Already released on an ``hclk`` edge by the AHB system, so it is used
@@ -419,13 +420,24 @@ Core reset
 Let ``R1`` be the first ``clk`` rising edge after ``rst_n`` rises. The reset
 synchronizer releases the core on ``R2 = R1 + 1``, and the core registers load
 for the first time on ``R3``. The interface asks for a pulse of at least
-30 ns (three ``hclk`` periods). The AHB half ends a waiting core-domain access
-with ERROR on the third ``hclk`` edge after the assertion at the latest, and
-the core samples a new request first on ``R3``. A pulse shorter than three
-``hclk`` periods less two ``clk`` periods (12.61 ns) can therefore let a
-waiting write reach the core after the release. The rest of the 30 ns covers
-the two crossings on that path in the netlist, the core reset into ``hclk``
-and the request into ``clk``, each held within one ``clk`` period.
+30 ns (three ``hclk`` periods). A core-domain access that waits at the
+assertion ends by how far its handshake has come (interface, Requests that
+meet). From ``A1``, the first ``hclk`` edge after the core half's answer,
+the core half has answered it while out of reset, and it ends with OKAY on
+``A1 + 3``, a read with the word that the core half read. An assertion
+before ``A1`` ends it with ERROR. The AHB half then drops its request and
+starts the ERROR response on the third ``hclk`` edge after the assertion at
+the latest, and the core samples a new request first on ``R3``. A pulse
+shorter than three ``hclk`` periods less two ``clk`` periods (12.61 ns) can
+therefore let a waiting write reach the core after the release. The rest of
+the 30 ns covers the two crossings on that path in the netlist, the core
+reset into ``hclk`` and the request into ``clk``, each held within one
+``clk`` period.
+
+Releases 1.1 to 1.3 return 0 for a read that the reset meets from its ``A1``
+on, because the core reset clears the core half's copy of the word before
+the AHB half takes it. ECO 2 keeps that copy out of the core reset, as it
+keeps ``ahb_hrdata``, and returns the word.
 
 .. list-table::
    :header-rows: 1
@@ -829,7 +841,8 @@ has it, so that make rebuilds release 1.1's layout, on which the ECO is made.
 The partition's RTL is unchanged.
 
 ECO 2 (``eco/change2.rst``) changes the top's RTL for the register-map
-revision in ``ID`` and the sticky memory-test failure in ``FLAGS[1]``. The
+revision in ``ID``, the sticky memory-test failure in ``FLAGS[1]`` and the
+word of a read that ``rst_n`` meets after the core half has answered it. The
 change is the patch ``eco/irc_top_eco2.patch``, which make applies after
 ``eco/irc_top.patch``, and the layout is to take it in metal alone, on the
 top's spare cells of release 1.3. That layout did not close in release 1.3

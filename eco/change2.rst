@@ -1,5 +1,5 @@
-ECO 2: release identity and sticky memory-test failure
-======================================================
+ECO 2: release identity, sticky memory-test failure and reads met by rst_n
+==========================================================================
 
 Need
 ----
@@ -14,6 +14,19 @@ which reads 0x49524301 in every release so far.
 We keep the failure as one bit. The bit does not say which SRAM failed, and
 we accept that. Which SRAM failed stays in ``BIST_RESULT`` alone, until the
 next test starts.
+
+The bench's run ``reset_handshake`` places an ``rst_n`` assertion in each of
+the phases P1 to P5 of a waiting LIMITS write, LIMITS read, CFG write and
+CFG read, at five phases of ``clk`` against ``hclk`` (interface, Requests
+that meet). On the RTL of releases 1.1 to 1.3 it fails in 20 cases, P4 and
+P5 of both reads at every phase. Each of these reads ends with OKAY on
+``A1 + 3``, as it should, but returns 0 instead of the word that the
+register held. The core half answered the read while out of reset, so by
+the rule that no port accepts a transfer while the logic behind it is in
+reset (specification, Resets) the OKAY is right and the read has to carry
+the word read on ``V``. The RTL is wrong there, since the core reset clears
+the core half's copy of the word before the AHB half takes it on
+``A1 + 2``. The fix rides in ECO 2.
 
 Change
 ------
@@ -50,6 +63,14 @@ firmware tells the releases apart, when the bit is set and cleared, the edges
 that reads show, the firmware's clear sequence and the cases where the bit
 meets other events, each case with the id under which the bench checks it.
 
+A core-domain read that ``rst_n`` meets on its ``A1`` or later returns the
+word that the core half read on ``V``, where releases 1.1 to 1.3 return 0.
+Its response, OKAY on ``A1 + 3``, and the outcome of every other phase stay
+as they are, and every register still holds its reset value after the
+reset. Firmware sees the change only in such a read. Firmware that programs
+the registers again after every ``rst_n`` needs nothing new. On releases
+1.1 to 1.3 it takes no value from a read that an ``rst_n`` may have met.
+
 The block has no interrupt output, and we add none. Firmware polls
 ``FLAGS``. Ports, TAP instructions and captures, ``IDCODE`` among them,
 every other register, the handshake, the memory test and its timeline, and
@@ -59,7 +80,7 @@ Logic
 -----
 
 The RTL change is ``eco/irc_top_eco2.patch``, which make applies after
-``eco/irc_top.patch`` to the same copy of the sources. It makes two edits:
+``eco/irc_top.patch`` to the same copy of the sources. It makes three edits:
 
 - The constant that the ``hclk`` half returns for ``ID`` goes from
   0x49524301 to 0x49524302.
@@ -69,12 +90,31 @@ The RTL change is ``eco/irc_top_eco2.patch``, which make applies after
   fail flags as done rises, when the OR of the flags being latched is 1. It
   loads 0 on the edge on which the core half takes a ``FLAGS`` write with
   bit 1 set, and the set takes priority. It holds on every other edge.
+- The core half's read data register, ``core_rdata`` in ``irc_ahb_regs``,
+  loses its reset. Its 28 ``clk`` flops keep their clock and their load.
+  They take the partition's word on the last cycle of a configuration read
+  and the read multiplexer on the edge on which the core half takes a
+  register read, and hold on every other edge.
 
 The latched fail flags are the ones that ``BIST_RESULT[22:3]`` reads, and
 their OR is what ``STATUS[16]`` reads. Neither the collar's flags, which a
 failing read sets during the test, nor the latched flags held after ``D``
 reach the set. The write range check is unchanged, since it never covered
 ``FLAGS``.
+
+Without a reset, ``core_rdata`` is unknown from power-up until the first
+read loads it. Nothing takes it before then. Its only reader is the AHB
+half, which copies it into ``ahb_hrdata`` only on the edge that completes a
+read, once the synchronized acknowledge is high while the request is. The
+core half raises that acknowledge for a read on the same edge on which it
+loads ``core_rdata``, for a register read and for a configuration read
+alike. The acknowledge synchronizer resets to one, so no request rises
+before an old acknowledge has fallen, and a read cannot complete on the
+acknowledge of an earlier access. No output and no other register reads
+``core_rdata``. In ECO 1's routed top none of the 28 flops is the last of
+its chain, so ``scan_out`` does not show them with ``scan_en`` low either.
+The reset check from X in ``eco2-checks`` watches every output on ECO 2's
+RTL and netlist.
 
 Layout
 ------
@@ -102,6 +142,11 @@ synchronized core reset, so ``rst_n`` clears the bit as it asserts. Its scan
 pins stay on the tie net. Its clock pin has hung on an ungated ``clk`` leaf
 of the tree since the base layout, so the change touches no clock net.
 
+The third edit changes no logic cell. The 28 flops keep their cells,
+places and clock, and their reset pins are to leave the synchronized core
+reset for a constant high, driven by spare inverters whose inputs sit on
+tie-low nets of their own.
+
 The ECO's sign-off, ``signoff/irc_top_eco2.toml``, times every mode at both
 corners with the same limits as the top's, the new paths included.
 
@@ -112,6 +157,14 @@ The bench checks each case of the interface table in the runs that
 ``tb/README.rst`` lists, and prints its id, C1 to C20. It sees the flop
 through reads alone; the equivalence check of the routed top against the
 patched RTL covers the flop's logic.
+
+In ECO 2's bench the placements of ``reset_handshake`` run as the last step
+of ``rst_core``, one of the twelve runs of ECO 2's sign-off, with the same
+case lines, P1 to P5. ``make reset-handshake`` runs ``reset_handshake`` on
+the released RTL and on ECO 1's and ECO 2's sources, and passes only when
+the first two fail in exactly the 20 reads and ECO 2 passes every placed
+case (``tb/README.rst``). In RUN-NAME the released RTL and ECO 1 each failed
+in those 20 reads alone and ECO 2 passed all 92 placed cases.
 
 Spare flops sit on no scan chain, so the chains keep their lengths and scan
 does not test the new flop. A stuck-at-0 fault there hides a failure from
@@ -126,3 +179,8 @@ Weaknesses of ECO 2
 - ``FLAGS[1]`` keeps no SRAM identity.
 - Firmware of release 1.2 that clears ``FLAGS[0]`` by writing all ones
   clears ``FLAGS[1]`` with it.
+- Release 1.3's hand-off holds ECO 1 alone, so silicon of release 1.3 keeps
+  the miss of the reads met in P4 or P5 until ECO 2's layout is made.
+- The bench checks the phases P1 to P5 on LIMITS and CFG accesses. For
+  ``FLAGS`` and ``BIST_START`` it places ``rst_n`` only where the write
+  ends with ERROR.
