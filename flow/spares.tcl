@@ -29,10 +29,11 @@ set spare_mix {
 }
 set spare_tie sg13g2_tielo
 
-# Repeater sites along the top's corridors, and their largest spacing. Four
-# buffers a site let four nets of one change cross at any point.
+# Repeater sites along the top's corridors, and their largest spacing. Eight
+# buffers a site let eight nets of one change cross at any point: the OR of
+# ECO 2's twenty fail flags arrives in seven from the four partitions' pins.
 set spare_repeater_mix {
-  sg13g2_buf_4 4
+  sg13g2_buf_4 8
 }
 set spare_repeater_pitch 400.0
 

@@ -107,6 +107,95 @@ def median(points):
     return ((xs[middle - 1] + xs[middle]) / 2, (ys[middle - 1] + ys[middle]) / 2)
 
 
+# WAYS AROUND THE PARTITIONS
+# Distances along the free area of the die, on a grid of STEP: a wire cannot
+# cross a partition or leave the L, so a hop that the Manhattan distance
+# counts short may run round a partition.
+STEP = 20.0
+
+
+class Ways:
+    def __init__(self, def_path, sizes, block_master):
+        units = 1000.0
+        corners = []
+        blocks = []
+        component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+        with open(def_path) as text:
+            for line in text:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    units = float(line.split()[3])
+                elif line.startswith("DIEAREA"):
+                    numbers = [int(word) for word in re.findall(r"-?\d+", line)]
+                    corners = [(numbers[k] / units, numbers[k + 1] / units) for k in range(0, len(numbers), 2)]
+                else:
+                    match = component.match(line)
+                    if match and match.group(2) == block_master:
+                        width, height = sizes[block_master]
+                        if "90" in match.group(5) or match.group(5) in ("E", "W", "FE", "FW"):
+                            width, height = height, width
+                        x, y = int(match.group(3)) / units, int(match.group(4)) / units
+                        blocks.append((x, y, x + width, y + height))
+        if len(corners) < 4 or not blocks:
+            raise PlanError(f"{def_path}: no die outline or no {block_master}")
+        self.x0 = min(x for x, _ in corners)
+        self.y0 = min(y for _, y in corners)
+        self.columns = int((max(x for x, _ in corners) - self.x0) / STEP) + 1
+        self.rows = int((max(y for _, y in corners) - self.y0) / STEP) + 1
+        self.free = bytearray(self.columns * self.rows)
+        for row in range(self.rows):
+            y = self.y0 + (row + 0.5) * STEP
+            for column in range(self.columns):
+                x = self.x0 + (column + 0.5) * STEP
+                inside = self.inside(corners, x, y) and not any(
+                    box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in blocks)
+                self.free[row * self.columns + column] = inside
+        self.maps = {}
+
+    @staticmethod
+    def inside(corners, x, y):
+        crossing = False
+        for (xa, ya), (xb, yb) in zip(corners, corners[1:] + corners[:1]):
+            if (ya > y) != (yb > y) and x < xa + (y - ya) * (xb - xa) / (yb - ya):
+                crossing = not crossing
+        return crossing
+
+    # The point's cell, or the nearest free one where a cell at a
+    # partition's edge falls in the partition's grid cell.
+    def cell(self, point):
+        column = min(max(int((point[0] - self.x0) / STEP), 0), self.columns - 1)
+        row = min(max(int((point[1] - self.y0) / STEP), 0), self.rows - 1)
+        for ring in range(3):
+            for other_row in range(row - ring, row + ring + 1):
+                for other_column in range(column - ring, column + ring + 1):
+                    if 0 <= other_row < self.rows and 0 <= other_column < self.columns:
+                        index = other_row * self.columns + other_column
+                        if self.free[index]:
+                            return index
+        return row * self.columns + column
+
+    # Steps from the point to every cell, the point's own cell free.
+    def map(self, point):
+        start = self.cell(point)
+        if start in self.maps:
+            return self.maps[start]
+        steps = [-1] * len(self.free)
+        steps[start] = 0
+        queue = [start]
+        for index in queue:
+            row, column = divmod(index, self.columns)
+            for other, ok in ((index - 1, column > 0), (index + 1, column < self.columns - 1),
+                              (index - self.columns, row > 0), (index + self.columns, row < self.rows - 1)):
+                if ok and steps[other] < 0 and self.free[other]:
+                    steps[other] = steps[index] + 1
+                    queue.append(other)
+        self.maps[start] = steps
+        return steps
+
+    def distance(self, a, b):
+        steps = self.map(a)[self.cell(b)]
+        return float("inf") if steps < 0 else steps * STEP
+
+
 def net_name(bit):
     return PREFIX + re.sub(r"[^A-Za-z0-9_]", "_", plain_name(bit))
 
@@ -394,7 +483,9 @@ def plan(arguments):
     for netlist in (new, spare):
         if netlist.module != old.module or netlist.ports != old.ports or netlist.blocks() != old.blocks():
             raise PlanError(f"{netlist.path} differs from {old.path} in its module, ports or blocks")
-    layout = Layout(routed, read_places(arguments.def_path, read_sizes(arguments.lef)))
+    sizes = read_sizes(arguments.lef)
+    layout = Layout(routed, read_places(arguments.def_path, sizes))
+    ways = Ways(arguments.def_path, sizes, "irc_part")
     functions = read_functions(arguments.liberty)
     solver_log = []
 
@@ -785,15 +876,16 @@ def plan(arguments):
         long_nets.append(f"{buffer} drives {len(far)} far loads of {plain_name(bit)} over {length:.0f} um, "
                          f"{distance(here, layout.place(buffer)):.0f} um from the net")
         # A crossing net goes on from spare buffer to spare buffer towards its
-        # loads, each hop within reach, the corridors' repeaters among them.
+        # loads, each hop within reach round the partitions, the corridors'
+        # repeaters among them.
         target = mean([layout.place(connection[0]) for connection in far])
         last = buffer
-        while distance(layout.place(last), target) > HOP:
+        while ways.distance(target, layout.place(last)) > HOP:
             here = layout.place(last)
-            left = distance(here, target)
-            choices = [(distance(layout.place(name), target), name) for name in spares.free.get(REPEATER, [])
-                       if distance(here, layout.place(name)) <= HOP
-                       and distance(layout.place(name), target) <= left - PROGRESS]
+            left = ways.distance(target, here)
+            choices = [(ways.distance(target, layout.place(name)), name) for name in spares.free.get(REPEATER, [])
+                       if distance(here, layout.place(name)) <= HOP and ways.distance(here, layout.place(name)) <= HOP
+                       and ways.distance(target, layout.place(name)) <= left - PROGRESS]
             if not choices:
                 long_nets.append(f"  {plain_name(bit)}: no free spare buffer within {HOP:.0f} um of {last} "
                                  f"on the way to its loads, {left:.0f} um left")
@@ -805,8 +897,8 @@ def plan(arguments):
                 connection[2] = step
             connections.append([hop, "A", output])
             connections.append([hop, "X", step])
-            long_nets.append(f"  {hop} repeats it {distance(here, layout.place(hop)):.0f} um on, "
-                             f"{distance(layout.place(hop), target):.0f} um from its loads")
+            long_nets.append(f"  {hop} repeats it {ways.distance(here, layout.place(hop)):.0f} um on, "
+                             f"{ways.distance(target, layout.place(hop)):.0f} um from its loads")
             last = hop
             output = step
 
@@ -819,8 +911,12 @@ def plan(arguments):
         old_bit = routed.instances[instance]["pins"].get(pin)
         if old_bit is not None:
             rerouted.add(old_bit)
+    # A spare's tie net loses the inputs that the plan moves, but an inverter
+    # that holds pins high keeps its input there.
+    holding = {line.split()[0] for line in high_report}
     for instance in spares.used:
-        rerouted.add(layout.tie_net(instance))
+        if instance not in holding:
+            rerouted.add(layout.tie_net(instance))
 
     # PLAN FOR THE DATABASE
     function_texts = read_function_texts(arguments.liberty, set(spares.used.values()))
