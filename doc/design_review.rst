@@ -352,9 +352,20 @@ interface's case table, each printed by the run that checks it), the ECO's
 flow (``make eco2``), its sign-off configuration or its own checks. The
 bench runs pass on the patched RTL (eco2-bench-1, and sign-off's function
 checks in eco2-function-1). The layout did not close in release 1.3
-(eco2-1, ``runs/irc_top_eco2.rst``): every row whose last column names
-``make eco2``, ``signoff/irc_top_eco2.toml`` or ``make eco2-checks`` is open
-for that part.
+(eco2-1, ``runs/irc_top_eco2.rst``), so for release 1.3 every row whose last
+column names ``make eco2``, ``signoff/irc_top_eco2.toml`` or
+``make eco2-checks`` is open for that part.
+
+A second reading, by a reader who had the requirements, the specification,
+the interface and both change notes, took the third edit (``core_rdata``
+without its reset) and the phases of ``rst_n`` against a waiting
+core-domain access, and gave F18 to F35. Where a document was wrong or
+vague it was amended. F23, F26 and F27 need bench cases or design rules
+that ECO 2 does not add. They stay open and stand among the weaknesses of
+``eco/change2.rst``. The layout closes in metal in eco2-2, ``make eco2`` on
+the release build release-14. Where a row names sign-off or
+``make eco2-checks`` on that layout, it names the check, and this review
+gives no result of it.
 
 .. list-table::
    :header-rows: 1
@@ -525,3 +536,207 @@ for that part.
        ``make eco2``. Each case row carries the id of its bench case.
      - ``make eco2``, and ``sizes``, ``overrun``, ``rst_core``, ``rst_ahb``,
        ``bist_fail`` and ``bist_ahb``, cases C1 to C20
+   * - F18
+     - The ``BIST_RESULT`` probe took an OKAY read of ``STATUS`` as proof that
+       the core was out of reset. A ``STATUS`` read met in P4 or P5 ends with
+       OKAY while ``rst_n`` is low, the probe then ends with ERROR, and
+       firmware takes a part of release 1.2 or 1.3 for 1.0 or 1.1.
+     - high
+     - An OKAY read shows only that the core was out of reset on that read's
+       ``V``. Firmware that reads ``ID[7:0]`` of 2 or more skips the probe.
+       Otherwise it concludes "before 1.2" only when two probes end with
+       ERROR, each after an OKAY ``STATUS`` read other than 0. On releases
+       1.1 to 1.3 a read met in P4 or P5 returns 0, and ``STATUS`` never
+       reads 0 otherwise.
+     - no run, since only the interface changes. The probe is not tested.
+   * - F19
+     - The phase table stopped at ``A1 + 2``, though the access waits until
+       ``A1 + 3``.
+     - medium
+     - Row P6, from ``A1 + 2`` to ``A1 + 3``: OKAY on ``A1 + 3``, a read
+       with its word, which ``ahb_hrdata`` already holds. With ECO 2 an
+       assertion within 1 ns of ``A1 + 2`` gives that outcome either way.
+       On releases 1.1 to 1.3 it may return 0 or the word.
+     - no run. ``reset_handshake`` does not place P6.
+   * - F20
+     - With exact edges, five wait states came only at leads of ``E1`` over
+       ``H1`` from 1.0 to 1.61 ns, where P1 and P3 are under 2 ns and no
+       assertion lies 1 ns clear of both edges. The bench's five phases were
+       not given.
+     - medium
+     - The interface gives the phases as leads, with the wait states of
+       each range, the lengths of P1 and P3, and which phases the bench
+       places at its leads of 1.3, 4.0, 5.3, 6.6 and 7.5 ns. P1 and P3 at
+       five wait states are listed as not checked.
+     - ``make reset-handshake`` in release-14, 92 of 100 cases placed, the
+       lead of 1.3 ns at five wait states. P1 and P3 at five wait states are
+       not checked.
+   * - F21
+     - The change's result named no run, passed 92 placed cases of 100
+       without naming the other eight, and left a netlist run of the
+       placements implied, which does not exist.
+     - medium
+     - The change names release-14 and lists the eight cases not placed, P1
+       of all four accesses and P3 of the LIMITS write, the LIMITS read and
+       the CFG write at 1.3 ns, and P3 of the CFG read at 7.5 ns. It states
+       that no gate-level run of ``reset_handshake`` exists.
+     - ``make reset-handshake`` in release-14: MISS, MISS, PASS. No
+       gate-level run.
+   * - F22
+     - The gate-level outcome of a placement was not given. ``V`` may come
+       one ``clk`` edge late and ``A1`` one ``hclk`` edge late, so a P4
+       placement may end with ERROR. An assertion in the hold window after
+       ``V`` may leave a mixed word.
+     - medium
+     - The interface lists the netlist's outcomes by the phase of the RTL
+       rule: ERROR in P1 to P3, ERROR or OKAY on ``A1 + 3`` in P4, OKAY on
+       ``A1 + 3`` or ``A1 + 4`` in P5 and P6. The word of ``V`` is given for
+       assertions 1 ns or more after ``V``.
+     - no run. No gate-level run of the placements exists, and the bench
+       takes the RTL outcome alone, a listed weakness of ECO 2.
+   * - F23
+     - Most of the edit was not checked. No met read covers
+       ``core_rdata[27:16]`` or reads ``FLAGS``, ``STATUS`` or
+       ``BIST_RESULT``, and C16's OKAY branch and the OKAY row of
+       ``BIST_START`` are never run, while the interface said that the
+       bench checks every row.
+     - medium
+     - Open. The cases need bench changes that ECO 2 does not make. The
+       interface now says which accesses the bench meets and that C16 is
+       checked in part, and the change lists the gaps among its weaknesses.
+     - not checked: met reads of bits 27:16, of ``FLAGS``, ``STATUS`` and
+       ``BIST_RESULT``, C16 from ``A1`` on and the OKAY row of
+       ``BIST_START``
+   * - F24
+     - C14 said that every access during the reset ends with ERROR, and C15
+       left out the reads with ``E2 >= D`` that the assertion meets from
+       their ``A1`` on, which end with OKAY and show 1.
+     - medium
+     - C14: an access met before its ``A1`` ends with ERROR, and a read met
+       from ``A1`` on shows ``FLAGS`` as it stood after its ``E2``, which
+       comes before ``D``. C15: reads with ``E2 >= D`` whose ``A1`` comes
+       before the assertion show 1, reads whose ``H1`` comes after ``Q2``
+       show 0.
+     - ``rst_core``, cases C14 and C15, for the parts that end with ERROR or
+       before the assertion. No read met from its ``A1`` on is placed there.
+   * - F25
+     - ECO 1's change note said that ERROR on a ``BIST_START`` write always
+       means that the write started no test. A write met in P3 has started
+       a test on ``V``, and the reset stops it.
+     - medium
+     - ECO 1's row is marked as superseded by the interface, in
+       ``eco/change.rst`` and in ``eco/change2.rst``. ERROR means that no
+       test runs after the reset. A write met from its ``V`` on starts its
+       test on ``V``, its ``C1``, and the reset stops it.
+     - ``bist_ahb``, the ``rst_n`` pulse 2 ns after ``C1`` of a waiting
+       write (E3). The OKAY row is not run (F23).
+   * - F26
+     - ``hresetn`` meeting ``rst_n`` had no outcome: ``hresetn`` while a
+       read met in P4 or P5 waits, an access after the ``hresetn`` release
+       while ``rst_n`` is low, and the first access after both releases.
+     - medium
+     - Open. The outcomes need bench placements to confirm them, which ECO
+       2 does not add, so the interface gives none. The change lists the
+       three cases among its weaknesses.
+     - not checked
+   * - F27
+     - The argument that a read never completes on an old acknowledge
+       needs a minimum ``hresetn`` low time that no document states. With a
+       short pulse a read may complete with the ``core_rdata`` of an
+       abandoned access, unknown after power-up with ECO 2.
+     - medium
+     - Open. A minimum needs a derivation and a short-pulse placement that
+       confirms it, which ECO 2 does not add. The change states the
+       assumption where it argues X-safety and lists it among its
+       weaknesses.
+     - not checked. No run places a short ``hresetn`` pulse while a request
+       sits in the core's synchronizer.
+   * - F28
+     - "Firmware needs no rule of its own" was unsupported. A write met in
+       P4 or P5 ends with OKAY and the reset undoes it, a met read looks
+       normal with ECO 2, and no register or interrupt reports an
+       ``rst_n``.
+     - medium
+     - The interface and the change state that firmware learns of an
+       ``rst_n`` from the system that drives it and programs the registers
+       again after each one.
+     - no run, since only the documents change
+   * - F29
+     - The scan and four-state effects of the edit were not stated: X in
+       28 flops from power-up through ``rst_n``, X in the first unload of
+       chains 64 to 67, untestable reset pins and internal X in the reset
+       check.
+     - medium
+     - The change states that the 28 flops are unknown from power-up until
+       the first read, that the scan check compares a chain only after a
+       full chain load, and that a stuck-at-1 on their reset pins and the
+       matching faults of the four inverters cannot be detected. No test
+       patterns come with the block, so no coverage figure changes. X on
+       these flops after the resets is expected, and the reset check's rule
+       on the outputs is not loosened.
+     - ``make eco2-checks``, the scan and four-state reset checks on ECO 2's
+       netlist
+   * - F30
+     - The layout plan did not cover the third edit: the inverters, their
+       places, fanout and wire, their tie nets, the checks on the constant
+       nets, the spares that the slew repair needs and the reset nets that
+       lose 28 loads.
+     - medium
+     - Four spare ``sg13g2_inv_2``, inputs on their own tie-low nets, 7
+       reset pins each, at most 242 um from a pin, listed in the plan's
+       section PINS HELD HIGH. No cell is added. The slew repair of the
+       crossing nets takes spare buffers, not these inverters. Sign-off's
+       antenna, slew, capacitance and fanout checks judge the constant nets
+       with the rest. The reset nets that lose the pins are routed again,
+       and sign-off times recovery and removal on the layout.
+     - ``make eco2`` in eco2-2 and its plan (``build/eco2/plan.txt``), and
+       ``signoff/irc_top_eco2.toml`` on its layout. The plan does not report
+       a buffer of the reset tree left with no load.
+   * - F31
+     - The fix rode with an ECO whose layout did not close, so every
+       silicon release kept the miss of P4 and P5.
+     - medium
+     - Superseded: ECO 2 closes in metal with the third edit in it, so no
+       separate metal change is needed. Silicon of release 1.3 keeps the
+       miss.
+     - ``make eco2`` in eco2-2
+   * - F32
+     - "The word that the core half read on ``V``" could be taken as the
+       value after ``V``, which differs at a ``D`` or a ``W`` on ``V``.
+     - low
+     - The word of ``V``: for a register read, the register's value as it
+       stood after ``E2 = V - 1``, taken into ``core_rdata`` on ``V``; for a
+       configuration read, the partition's word taken on ``V = W + 5``. It
+       stands in the interface, and the specification and the change point
+       to it.
+     - ``make reset-handshake`` in release-14 for LIMITS and CFG words. No
+       placement puts a ``D`` or a ``W`` on ``V``.
+   * - F33
+     - The specification's ``rst_n`` row gave no exception, and "as it
+       keeps ``ahb_hrdata``" suggested that ``ahb_hrdata`` has no reset.
+     - low
+     - The row excepts, with ECO 2, the core half's read data register,
+       which keeps its value and is unknown from power-up until the first
+       read. The comparison reads "like ``ahb_hrdata``, which ``rst_n`` does
+       not touch".
+     - no run, since only the specification changes
+   * - F34
+     - The logic of the third edit was loose: "the last cycle of a
+       configuration read", no word on a load at ``W``, and no word on how
+       the RTL drops the reset.
+     - low
+     - The change names ``V = W`` for a register read and ``V = W + 5`` for
+       a configuration read, which loads nothing on ``W``. The patch moves
+       ``core_rdata`` to a ``clk``-only process with no reset branch and
+       the load enable it had, which the core reset holds low.
+     - ``make eco2`` in eco2-2, which ends with the equivalence check of the
+       layout against the patched RTL
+   * - F35
+     - "The released RTL" of ``make reset-handshake`` changes meaning once
+       ECO 2 is released, and the target then fails by its own rule.
+     - low
+     - The change names the three sources: the RTL of release 1.1, release
+       1.1 with ECO 1, and release 1.1 with ECO 1 and ECO 2.
+     - ``make reset-handshake`` in release-14: MISS, MISS, PASS.
+       ``tb/README.rst`` and the target's messages still say "the released
+       RTL".

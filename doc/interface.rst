@@ -247,9 +247,9 @@ Requests that meet
        nothing is replayed.
    * - ``rst_n`` asserted while a core-domain access waits, on ``A1`` or
        later
-     - OKAY on ``A1 + 3``, a read with the word that the core half read on
-       ``V`` (ECO 2; releases 1.1 to 1.3 return 0, see below). The register
-       holds its reset value after the reset.
+     - OKAY on ``A1 + 3``, a read with the word of ``V`` (ECO 2; releases
+       1.1 to 1.3 may return 0, see below). The register holds its reset
+       value after the reset.
    * - ``hresetn`` asserted while a core-domain access waits
      - the AHB half forgets the access; the core half completes a write that it
        has already taken. The first access after the release waits until the
@@ -301,8 +301,7 @@ previous core-domain access ends. A closer access raises its request later,
 by the figures of the section AHB-Lite registers, and ``E1`` then counts from
 the ``hclk`` edge on which the request rises.
 
-The outcome depends on where the assertion of ``rst_n`` falls. The bench
-checks each phase by its id.
+The outcome depends on where the assertion of ``rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -334,21 +333,32 @@ checks each phase by its id.
      - from ``A1 + 1`` to ``A1 + 2``
      - the acknowledge has reached the AHB half, which ends the access
      - OKAY on ``A1 + 3``
+   * - P6
+     - from ``A1 + 2`` to ``A1 + 3``
+     - the AHB half has ended its wait on ``A1 + 2``, and a read has its
+       word in ``ahb_hrdata``
+     - OKAY on ``A1 + 3``
 
 An ERROR response starts on the third ``hclk`` edge after the assertion, and
-the access ends on the fifth. An OKAY read returns the word as the core half
-read it on ``V``. After the reset every register reads its reset value, in
+the access ends on the fifth. An OKAY read carries the word of ``V``. For a
+register read that is the register's value as it stood after
+``E2 = V - 1``, which the core half's read data register takes on ``V``.
+For a configuration read it is the partition's word, taken on
+``V = W + 5``. After the reset every register reads its reset value, in
 every phase, and nothing of the access is replayed when the core leaves
 reset.
+
+A read met in P6 returns its word in every release, since ``rst_n`` does
+not touch ``ahb_hrdata``. With ECO 2 an assertion within 1 ns of ``A1 + 2``
+gives the same outcome whether it falls in P5 or in P6. On releases 1.1 to
+1.3 a read met there may return 0 or its word.
 
 Releases 1.1 to 1.3 miss one of these outcomes. A read met in P4 or P5 ends
 with OKAY on ``A1 + 3`` as above, but returns 0, since the core reset clears
 the core half's copy of the word before the AHB half takes it on ``A1 + 2``.
 Writes, and reads met in P1 to P3, end as the table says. ECO 2 keeps that
 copy out of the core reset (``eco/change2.rst``), so a read met in P4 or P5
-returns the word of ``V``. The bench's run ``reset_handshake`` checks every
-phase, and fails on releases 1.1 to 1.3 in exactly these reads
-(``tb/README.rst``).
+returns the word of ``V``.
 
 These outcomes follow from the rule that no port accepts a transfer while the
 logic behind it is in reset (specification, Resets). From ``A1`` on, the core
@@ -360,29 +370,107 @@ half sees it, so the access ends with ERROR too. The reset clears a write
 taken there with everything else, so an ERROR never leaves a written value
 behind.
 
-The edges move with the phase of ``clk`` against ``hclk``. At the nominal
-clocks ``V`` lies 18.4 to 25.1 ns after ``H1`` for a register access or a
-configuration write, and 61.9 to 68.6 ns after it for a configuration read.
-``A1`` is then the second ``hclk`` edge after ``H1`` for an access that takes
-five wait states, the third for one that takes six, and the seventh for a
-configuration read. So for every phase, an assertion before the second edge
-after ``H1`` ends a register access or a configuration write with ERROR, and
-one after the third edge with OKAY, as long as the access still waits.
-Between the two, the access ends with ERROR at six wait states and with OKAY
-at five.
+The edges move with the phase of ``clk`` against ``hclk``, which we give as
+the lead of ``E1`` over ``H1``. With ``T`` = 8.695 ns, the ``clk`` period,
+``V`` lies the lead plus ``2T`` after ``H1`` for a register access or a
+configuration write, and the lead plus ``7T`` after it for a configuration
+read. The rule of exact edges needs a lead from 1.0 to 7.695 ns. For a
+register access or a configuration write it also leaves out leads from 1.61
+to 3.61 ns, where ``V`` lies within 1 ns of the second ``hclk`` edge after
+``H1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Lead
+     - Wait states
+     - ``A1``
+   * - register access, configuration write
+     - 1.0 to 1.61 ns
+     - 5
+     - ``H1`` + 20 ns
+   * - register access, configuration write
+     - 3.61 to 7.695 ns
+     - 6
+     - ``H1`` + 30 ns
+   * - configuration read
+     - 1.0 to 7.695 ns
+     - 10
+     - ``H1`` + 70 ns
+
+So for every phase, an assertion before the second edge after ``H1`` ends a
+register access or a configuration write with ERROR, and one after the third
+edge with OKAY, as long as the access still waits. Between the two, the
+access ends with ERROR at six wait states, where the assertion falls in P2
+or P3, and with OKAY at five, where it falls in P4.
+
+A phase can be placed only where it is longer than 2 ns, so that the
+assertion lies 1 ns clear of both its edges. P1 is as long as the lead. P3
+is 2.61 ns less the lead at five wait states, 12.61 ns less the lead at six
+and 9.135 ns less the lead for a configuration read. At five wait states
+neither P1 nor P3 can be placed, and these cases are not checked. Nor is a
+configuration read's P3 at a lead above 7.135 ns.
+
+The bench's run ``reset_handshake`` places P1 to P5 by their ids for a
+LIMITS write, a LIMITS read, a CFG write and a CFG read at five leads, and
+fails on releases 1.1 to 1.3 in exactly the reads met in P4 or P5
+(``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lead
+     - Register access, configuration write
+     - Configuration read
+   * - 1.3 ns
+     - 5 wait states. P2, P4 and P5 placed, P1 and P3 not.
+     - P2 to P5 placed, P1 not.
+   * - 4.0, 5.3 and 6.6 ns
+     - 6 wait states. P1 to P5 placed.
+     - P1 to P5 placed.
+   * - 7.5 ns
+     - 6 wait states. P1 to P5 placed.
+     - P1, P2, P4 and P5 placed, P3 not.
+
+Of the 100 cases, four accesses at five leads in five phases, 92 are placed.
+The eight not placed are P1 of all four accesses at 1.3 ns, P3 of the
+LIMITS write, the LIMITS read and the CFG write at 1.3 ns, and P3 of the CFG
+read at 7.5 ns. The bench does not place P6. It meets writes to ``FLAGS``
+and ``BIST_START`` only where they end with ERROR, and a read of no other
+register.
 
 An assertion within 1 ns of ``A1`` may end the access either way. One within
 1 ns of ``V`` may or may not let a write take effect, and the access ends
 with ERROR. When ``V`` lies within 1 ns of an ``hclk`` edge, ``A1`` may be
 that edge or the next, and in the second case the access takes one wait state
-more. In the netlist the request may cross one ``clk`` period later, which
-moves ``V`` and ``A1`` by one edge. Whatever the response, every register
-holds its reset value after the reset, and with ECO 2 an OKAY read carries
-the word of ``V``, so firmware programs the registers again after every
-``rst_n`` and needs no rule of its own for the access that the reset met. On
-releases 1.1 to 1.3 an OKAY read that ends within three ``hclk`` cycles
-after an ``rst_n`` assertion may return 0 in place of its word, so there
-firmware takes no value from a read that an ``rst_n`` may have met.
+more.
+
+In the netlist the request may cross one ``clk`` period later, so ``V`` may
+come one ``clk`` edge after the RTL rule's and ``A1`` one ``hclk`` edge
+after it. An assertion placed by the RTL rule may then fall one phase
+earlier. The netlist may show these outcomes, by the phase of the RTL rule:
+
+- P1 to P3: ERROR.
+- P4: ERROR, or OKAY on ``A1 + 3``.
+- P5 and P6: OKAY on ``A1 + 3`` or ``A1 + 4``.
+
+An OKAY read then carries the word of the netlist's own ``V``. An assertion
+less than 1 ns after ``V`` can clear the registers behind the read
+multiplexer while the read data register takes them, so the word of ``V``
+is given only for an assertion 1 ns or more after ``V``. An OKAY read met
+closer needs ``A1`` within 1 ns of ``V``, outside the rule of exact edges,
+and may carry a mix of the word and the values that the reset gives those
+registers.
+
+Whatever the response, every register holds its reset value after the
+reset. A write met in P4 to P6 ends with OKAY, and the reset then undoes it.
+With ECO 2 a met read looks like any other. No register records an
+``rst_n`` and the block has no interrupt, so firmware learns of an ``rst_n``
+from the system that drives it and programs the registers again after each
+one. On releases 1.1 to 1.3 an OKAY read that ends within three ``hclk``
+cycles after an ``rst_n`` assertion may return 0 in place of its word, so
+there firmware takes no value from a read that an ``rst_n`` may have met.
 
 Memory test over AHB-Lite (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -441,8 +529,9 @@ done from ``E2 = D`` until the next start's ``C1 + 2``.
      - ERROR, no test
    * - ``rst_n`` while a ``BIST_START`` write waits
      - ERROR when the assertion comes before the write's ``A1`` and OKAY on
-       ``A1 + 3`` from ``A1`` on (Requests that meet). A test that the write
-       started stops with the reset in both cases, so no test runs after it.
+       ``A1 + 3`` from ``A1`` on (Requests that meet). A write met from its
+       ``V`` on has started a test on ``V``, its ``C1``, and the reset stops
+       it. So no test runs after the reset, and ERROR means that none does.
    * - ``rst_n`` during a test started over AHB-Lite
      - the test stops. ``BIST_RESULT``, ``BIST_STATUS`` and ``STATUS[16:14]``
        read 0 until a test starts. Busy and done both 0 after an OKAY start
@@ -463,10 +552,12 @@ Memory-test failure flag and ID (ECO 2)
 
 ECO 2 adds ``FLAGS[1]`` and the second register-map revision in ``ID`` on
 the routed top of ECO 1 (``eco/change2.rst``). Its layout is not made in
-release 1.3, whose hand-off holds ECO 1 alone (``runs/irc_top_eco2.rst``).
+release 1.3, whose hand-off holds ECO 1 alone (``runs/irc_top_eco2.rst``),
+and is made in metal in eco2-2.
 Earlier releases read 0 in ``FLAGS[1]`` and ignore a write to it. ECO 2
 also returns the word of a core-domain read that ``rst_n`` meets on its
-``A1`` or later, which releases 1.1 to 1.3 return as 0 (Requests that meet).
+``A1`` or later, which releases 1.1 to 1.3 return as 0 when the assertion
+comes before ``A1 + 2`` (Core reset during a core-domain access).
 Ports, TAP instructions and captures, every other register and the
 partitions are unchanged, and no output is added. ``IDCODE`` still captures
 0x1001C001, because it names the part to a tester and not the register map.
@@ -494,12 +585,26 @@ partitions are unchanged, and no output is added. ``IDCODE`` still captures
 ``ID[7:0]`` only increases from one register map to the next. Firmware uses
 ``FLAGS[1]`` when ``ID[31:8]`` reads 0x495243 and ``ID[7:0]`` reads 2 or
 more, so an ``ID`` of 0x49524302 or above means ECO 2 or later.
+Firmware that reads ``ID[7:0]`` of 2 or more skips the probe below.
+
 Releases 1.0 to 1.2 share one ``ID``. Firmware tells release 1.2 from the
 two before by a read of ``BIST_RESULT``, which ends with ERROR before release
-1.2. That read tells only after an OKAY read of ``STATUS`` has shown the core
-out of reset, because ``BIST_RESULT`` also ends with ERROR while ``rst_n`` is
-low and while its ``H1`` comes no later than ``Q2`` (specification, Resets).
-The firmware needs a bus-fault handler for the ERROR.
+1.2. ``BIST_RESULT`` also ends with ERROR while ``rst_n`` is low and while
+its ``H1`` comes no later than ``Q2`` (specification, Resets). An OKAY read
+of ``STATUS`` shows only that the core was out of reset on that read's
+``V``, since a read that ``rst_n`` meets from its ``A1`` on ends with OKAY
+while ``rst_n`` is low. On releases 1.1 to 1.3 a read met in P4 or P5
+returns 0, and ``STATUS`` never reads 0 otherwise, because bits 13:8 always
+name three different SRAMs for the three roles. The probe therefore runs
+twice at most, with a bus-fault handler for the ERROR:
+
+#. Read ``STATUS`` until a read ends with OKAY and a value other than 0.
+#. Read ``BIST_RESULT``. OKAY means release 1.2 or later.
+#. After an ERROR, repeat both steps once. A second ERROR means a release
+   before 1.2.
+
+Each probe that an ``rst_n`` spoils needs an assertion of its own, so one
+pulse cannot make firmware take a later release for 1.0 or 1.1.
 
 Setting and clearing
 ^^^^^^^^^^^^^^^^^^^^
@@ -576,7 +681,8 @@ Cases
 ^^^^^
 
 The bench checks every row by the id in its first column, in the runs that
-``tb/README.rst`` lists for it, and prints the id with its verdict.
+``tb/README.rst`` lists for it, and prints the id with its verdict. C16 is
+checked in part, since no run meets the write from its ``A1`` on.
 
 .. list-table::
    :header-rows: 1
@@ -651,12 +757,14 @@ The bench checks every row by the id in its first column, in the runs that
    * - C14
      - ``rst_n`` asserted within 1 ns of that ``D``
      - ``FLAGS[1]`` may or may not be set on ``D``, and the reset clears it
-       in both cases. Every access during the reset ends with ERROR, so no
-       read tells the two apart, and ``FLAGS[1]`` reads 0 after the reset.
+       in both cases. An access that the assertion meets before its ``A1``
+       ends with ERROR, and a read met from its ``A1`` on shows ``FLAGS`` as
+       it stood after its ``E2``, which comes before ``D``. So no read tells
+       the two apart, and ``FLAGS[1]`` reads 0 after the reset.
    * - C15
      - ``rst_n`` asserted after that ``D``
-     - reads with ``E2 >= D`` that end before the assertion show 1, reads
-       after the reset 0
+     - reads with ``E2 >= D`` whose ``A1`` comes before the assertion show
+       1, and reads whose ``H1`` comes after ``Q2`` show 0
    * - C16
      - ``rst_n`` while a ``FLAGS`` write waits
      - ERROR when the assertion comes before the write's ``A1`` and OKAY on

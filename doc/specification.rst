@@ -387,7 +387,9 @@ Resets
      - ``clk``
      - Asserted asynchronously, released through ``irc_reset_sync``. Resets
        the partitions, sequencer, memory test controller, edge exchange and
-       the core half of the registers. Flags clear, so unity gain follows. A
+       the core half of the registers, with ECO 2 except its read data
+       register, which keeps its value and is unknown from power-up until
+       the first read. Flags clear, so unity gain follows. A
        memory test that is running stops and its result is lost.
        ``sin*_tready`` is low while it is asserted. A core-domain AHB access
        during it ends with ERROR, and no request reaches the core. One that
@@ -424,7 +426,8 @@ for the first time on ``R3``. The interface asks for a pulse of at least
 assertion ends by how far its handshake has come (interface, Requests that
 meet). From ``A1``, the first ``hclk`` edge after the core half's answer,
 the core half has answered it while out of reset, and it ends with OKAY on
-``A1 + 3``, a read with the word that the core half read. An assertion
+``A1 + 3``, a read with the word of ``V``, the core half's answer
+(interface, Core reset during a core-domain access). An assertion
 before ``A1`` ends it with ERROR. The AHB half then drops its request and
 starts the ERROR response on the third ``hclk`` edge after the assertion at
 the latest, and the core samples a new request first on ``R3``. A pulse
@@ -435,9 +438,10 @@ reset into ``hclk`` and the request into ``clk``, each held within one
 ``clk`` period.
 
 Releases 1.1 to 1.3 return 0 for a read that the reset meets from its ``A1``
-on, because the core reset clears the core half's copy of the word before
-the AHB half takes it. ECO 2 keeps that copy out of the core reset, as it
-keeps ``ahb_hrdata``, and returns the word.
+to its ``A1 + 2``, because the core reset clears the core half's copy of the
+word before the AHB half takes it. ECO 2 takes that copy out of the core
+reset, like ``ahb_hrdata``, which ``rst_n`` does not touch, and returns the
+word.
 
 .. list-table::
    :header-rows: 1
@@ -846,4 +850,4 @@ word of a read that ``rst_n`` meets after the core half has answered it. The
 change is the patch ``eco/irc_top_eco2.patch``, which make applies after
 ``eco/irc_top.patch``, and the layout is to take it in metal alone, on the
 top's spare cells of release 1.3. That layout did not close in release 1.3
-(``runs/irc_top_eco2.rst``).
+(``runs/irc_top_eco2.rst``), and closes in metal in eco2-2.

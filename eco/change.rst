@@ -80,7 +80,7 @@ Cases where the starts and the resets meet
 ------------------------------------------
 
 A test runs from its own ``C1``, whichever port started it. ERROR on a
-``BIST_START`` write always means that the write started no test.
+``BIST_START`` write means that no test runs after it.
 
 .. list-table::
    :header-rows: 1
@@ -101,9 +101,11 @@ A test runs from its own ``C1``, whichever port started it. ERROR on a
        after the core leaves reset
      - ERROR, as for every core-domain register. No test starts.
    * - ``rst_n`` while a ``BIST_START`` write waits
-     - ERROR when the assertion comes before the write's ``A1`` and OKAY on
-       ``A1 + 3`` from ``A1`` on (interface, Requests that meet). No test
-       runs after the reset, whether or not the core had taken the write
+     - superseded by the interface (Memory test over AHB-Lite): ERROR when
+       the assertion comes before the write's ``A1`` and OKAY on ``A1 + 3``
+       from ``A1`` on. A write met from its ``V`` on has started a test on
+       ``V``, its ``C1``, and the reset stops it, so no test runs after the
+       reset.
    * - ``rst_n`` during a test started over AHB-Lite
      - the test stops. ``BIST_RESULT``, ``BIST_STATUS`` and ``STATUS[16:14]``
        read 0 after the reset until a test starts. Busy and done both 0 after
