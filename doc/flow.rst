@@ -528,6 +528,15 @@ Power grid
 - While the grid is built a TopMetal1 blockage covers each partition, since
   the top's own TopMetal1 straps would otherwise run across it and onto its
   pins of the other net. Over a partition the top has TopMetal2 alone.
+- After the clock trees are built, each rail stack within a strap pitch of a
+  trunk buffer of drive 8 or 16 gets two more stacks, two tracks to either
+  side under the same strap, joined to it on Metal5. A single-cut stack is 84
+  ohm from Metal1 to Metal5, which serves the few cells of a strip, but a
+  trunk buffer draws about ten times a register's current. In release 1.3 the
+  ``sg13g2_buf_16`` of the ``clk`` trunk in the channel between ``u_part0``
+  and ``u_part1`` lay 3 mV under the rails around it and took the top's own
+  share of the drop to 1.254% against 1.25%. The new stacks close Metal2 to
+  Metal4 only at those rails, about 400 of them at 45 buffers.
 
 The partitions draw 96% of the current, which reaches them over the
 TopMetal2 straps from the TopMetal1 columns between them. With 2.2 um
@@ -834,6 +843,80 @@ pitch would cost area in the partition for little gain, and a longer one would
 leave the registers at the far corners of a square more than a nanosecond from
 a spare.
 
+Unit groups
+~~~~~~~~~~~
+
+A change to one of the top's units is best built beside it, where its inputs
+arise, so that few of its nets cross the die. The register rule puts a group
+at the mean place of all registers of a square, which may lie away from a
+unit that shares the square. Each unit that a change is likely to touch,
+``u_mbist``, ``u_tap``, ``u_sequencer`` and ``u_ahb_regs``, therefore has
+four groups within 150 um of the mean place of its registers in each 200 um
+square that holds eight or more of them, the register groups counted.
+``u_edge_xchg`` needs one, which the register rule already gives. A group
+holds four two-input gates, and the OR of ECO 2's twenty fail flags takes
+about twenty. The new groups stand on the rows, in rings of 50 um round the
+mean place, clear of the partitions. The top gains 15 such groups.
+
+Corridor repeaters
+~~~~~~~~~~~~~~~~~~
+
+The top's units lie millimetres apart, so a change that carries a signal from
+one to another crosses the die. Such a net needs a repeater every so often,
+and a change in metal can only take one that is already there. Every
+corridor between the partitions therefore carries repeater sites on its
+centre line: the control column, the north strip, the east strip, both notch
+strips, the strip under ``u_part3`` and the three channels, as the floorplan
+gives them (``floorplan/floorplan.txt``). A site holds eight ``sg13g2_buf_4``,
+each with its own tie cell like every spare, so that up to eight nets of one
+change cross at any point. The OR of ECO 2's fail flags brings seven.
+
+``make spares-reach`` (``flow/spare_reach.py``) gives the longest wire that
+each spare drives within a far-end transition of 0.6 ns at the slow corner,
+which leaves 40% of the 1 ns limit, with an input transition of 0.6 ns and a
+``buf_4`` input at the far end. The wire takes the flow's resistance and
+capacitance of its layer, the capacitance times 1.12, the ratio that
+sign-off's extraction showed over the flow's on ECO 1's long nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Metal3
+     - Metal4
+     - Metal5
+   * - ``sg13g2_a22oi_1``, the weakest
+     - 160 um
+     - 180 um
+     - 340 um
+   * - ``sg13g2_nand2_1``
+     - 240 um
+     - 270 um
+     - 510 um
+   * - ``sg13g2_inv_2``
+     - 570 um
+     - 730 um
+     - 1,240 um
+   * - ``sg13g2_buf_4``
+     - 890 um
+     - 1,250 um
+     - 1,930 um
+   * - ``sg13g2_buf_8``
+     - 1,060 um
+     - 1,610 um
+     - 2,320 um
+
+Metal3 has the largest product of resistance and capacitance, so we size on
+it. A repeater has to reach the one after next, so that a net can pass a site
+whose buffers are taken or out of its way, which gives a pitch of 890 / 2 um,
+rounded down to 400 um. A gate drives a long net through its own group's
+``buf_4`` first, and that buffer still reaches the nearest site from 660 um
+off the corridor. ``buf_8`` would stretch the pitch to 500 um for 2.3 times the
+input load and area, which is not worth it at 400 um. The sites stand at
+most 360 um apart, a tenth short of the pitch, for the legalizer's shifts.
+ECO 2's plan hops from buffer to buffer at most 700 um, the reach less a fifth
+for detours, measured round the partitions.
+
 Count and area
 ~~~~~~~~~~~~~~
 
@@ -851,18 +934,64 @@ Count and area
      - 13,880 um2, 1.9% of its standard cells
      - 216 um (``a22oi``) to 237 um (``sdfrbp``)
    * - ``irc_top``
-     - 44
-     - 616
-     - 13,572 um2, 8.8% of its standard cells
-     - 130 um (``nand2``) to 176 um (``sdfrbp``)
+     - 44 register groups, 15 unit groups, 65 repeater sites
+     - 1,346, 520 of them corridor repeaters
+     - 29,520 um2, 17.6% of its standard cells
+     - 117 um (``nor2``) to 148 um (``dlygate4sd3``)
 
-The top's groups stand in the control column, beside the exchange registers
-in the channels and strips and among the stripe inputs along the north edge,
-where its registers are. The partition's cover its standard-cell area between
-the SRAMs. ``make spares-check`` reads both routed levels and lists every
-spare with its place and tie state, and the largest distance from any
-register to the nearest spare of each kind (``build/spares/``). It fails on a
-spare input off its own tie net, a spare output that drives anything, an
-unplaced spare or a level without spares, and ``make spares-check-bad`` shows
-it failing on a copy of the partition with one input untied. The figures
-above are from the run named in ``runs/runs.rst`` (spares-1).
+.. list-table::
+   :header-rows: 1
+
+   * - Corridor
+     - Length
+     - Spare buffers
+     - Longest stretch without one
+   * - control column
+     - 1,557 um
+     - 64
+     - 310 um
+   * - north strip
+     - 5,655 um
+     - 145
+     - 337 um
+   * - east strip
+     - 2,990 um
+     - 77
+     - 325 um
+   * - notch strip, south
+     - 3,510 um
+     - 87
+     - 333 um
+   * - notch strip, west
+     - 1,535 um
+     - 40
+     - 302 um
+   * - strip under ``u_part3``
+     - 1,745 um
+     - 43
+     - 330 um
+   * - channel ``u_part0``, ``u_part1``
+     - 1,455 um
+     - 48
+     - 284 um
+   * - channel ``u_part1``, ``u_part2``
+     - 1,455 um
+     - 43
+     - 284 um
+   * - channel ``u_part2``, ``u_part3``
+     - 1,745 um
+     - 40
+     - 332 um
+
+The partition keeps its groups of release 1.3. Its logic lies between its
+SRAMs, where the register groups stand at most 237 um from any register, and
+it has no corridor of its own. ``make spares-check`` reads both routed levels
+and lists every spare with its place and tie state, the largest distance from
+any register to the nearest spare of each kind and, for the top, the longest
+stretch of each corridor without a spare buffer (``build/spares/``). It fails
+on a spare input off its own tie net, a spare output that drives anything, an
+unplaced spare, a level without spares and a corridor stretch longer than the
+pitch. ``make spares-check-bad`` shows it failing on copies of the partition
+with one input untied and on a copy of the top with the one repeater site
+removed whose loss alone opens a stretch over 400 um. The figures above are
+from spares-2 and reach-1 (``runs/runs.rst``).
