@@ -41,6 +41,10 @@ step sram-model make sram-model-check
 step sram-model-bad make sram-model-check-bad
 step bench-kit-cores make bench-kit
 
+# CORE RESET AGAINST A WAITING ACCESS, on the released, ECO 1 and ECO 2 sources
+step reset-handshake make reset-handshake
+step reset-handshake-bad make reset-handshake-bad
+
 # FLOW THROUGH PLACEMENT OF THE PARTITION, and its equivalence with the RTL
 step flow-part make THREADS=4 synth-part place-part equivalence-part
 step synth-top make THREADS=4 synth-top

@@ -1,7 +1,7 @@
 # CORE RESET AGAINST A WAITING ACCESS
-# The bench's run reset_handshake on the released RTL and on the patched
+# The bench's run reset_handshake on the release 1.1 RTL and on the patched
 # sources of ECO 1 and ECO 2, each with its own bench and cases, as the
-# bench-kit check runs the bench. The released RTL and ECO 1 return 0 for the
+# bench-kit check runs the bench. The release 1.1 RTL and ECO 1 return 0 for the
 # 20 reads that rst_n meets in P4 or P5 (interface, Requests that meet), and
 # ECO 2 fixes them. A run reads MISS when exactly those reads fail, PASS when
 # every placed case passes and FAIL otherwise, and the check passes with a
@@ -71,12 +71,12 @@ reset-handshake: $(ECO_RTL) $(ECO2_RTL)
 	@$(call handshake_run,release,.)
 	@$(call handshake_run,eco,$(ECO_SRC))
 	@$(call handshake_run,eco2,$(ECO2_SRC))
-	@$(call handshake_verdict,release,the released RTL,miss)
+	@$(call handshake_verdict,release,the release 1.1 RTL,miss)
 	@$(call handshake_verdict,eco,ECO 1,miss)
 	@$(call handshake_verdict,eco2,ECO 2,pass)
 	@if grep -q '^MISS ' $(RESET_HANDSHAKE)/release.txt && grep -q '^MISS ' $(RESET_HANDSHAKE)/eco.txt && \
 	    grep -q '^PASS ' $(RESET_HANDSHAKE)/eco2.txt; then \
-	  echo "PASS reset-handshake: ECO 2 passes, the released RTL and ECO 1 miss the $(RESET_HANDSHAKE_MISSES) known reads"; \
+	  echo "PASS reset-handshake: ECO 2 passes, the release 1.1 RTL and ECO 1 miss the $(RESET_HANDSHAKE_MISSES) known reads"; \
 	else echo "FAIL reset-handshake"; exit 1; fi
 
 # BAD INPUT
