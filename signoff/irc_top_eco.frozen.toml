@@ -3,7 +3,7 @@
 [frozen]
 start = "build/irc_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The 285 cells of the old fan-in cones of the changed registers, which
+# The 280 cells of the old fan-in cones of the changed registers, which
 # the patch removes, the 2 new registers and the clock leaf
 # buffer that drives them.
 except = [
@@ -67,15 +67,15 @@ except = [
   "_2791_",
   "_4131_",
   "_4132_",
-  "rebuffer7255",
-  "remap7487",
+  "rebuffer7288",
+  "_3945_",
   "_2776_",
-  "remap7313",
+  "remap7349",
   "_2557_",
   "_2535_",
   "_2668_",
   "_2669_",
-  "rebuffer7438",
+  "rebuffer7305",
   "_2673_",
   "_2680_",
   "_2678_",
@@ -86,15 +86,15 @@ except = [
   "_2685_",
   "_2688_",
   "_2689_",
-  "rebuffer7284",
+  "rebuffer7292",
   "_2690_",
   "_2693_",
   "_2694_",
-  "rebuffer7290",
+  "rebuffer7307",
   "_2695_",
   "_2698_",
   "_2699_",
-  "rebuffer7292",
+  "rebuffer7309",
   "_2700_",
   "_2718_",
   "_2721_",
@@ -109,26 +109,26 @@ except = [
   "_2731_",
   "_2585_",
   "_2586_",
-  "rebuffer7286",
+  "rebuffer3276",
   "_2591_",
   "_2595_",
   "_2596_",
-  "rebuffer3280",
+  "rebuffer3278",
   "_2607_",
   "_2621_",
   "_2619_",
   "_2620_",
   "_2628_",
   "_2629_",
-  "rebuffer7272",
+  "_2623_",
   "_2632_",
   "_2633_",
   "_2631_",
   "_2637_",
   "_2640_",
   "_2641_",
-  "rebuffer7287",
-  "rebuffer7294",
+  "rebuffer7302",
+  "rebuffer7318",
   "_2655_",
   "_2656_",
   "rebuffer3301",
@@ -140,13 +140,13 @@ except = [
   "_2794_",
   "_2796_",
   "_2798_",
-  "rebuffer7277",
+  "rebuffer7300",
   "_2803_",
   "_2805_",
   "_2807_",
   "_4107_",
   "_4106_",
-  "remap7311",
+  "remap7347",
   "_2858_",
   "_2860_",
   "_2780_",
@@ -162,57 +162,56 @@ except = [
   "_2855_",
   "rebuffer3387",
   "_3944_",
-  "rebuffer7254",
-  "remap7486",
-  "_2775_",
-  "remap7312",
+  "rebuffer7287",
+  "_3003_",
+  "remap7343",
+  "remap7348",
   "_2556_",
   "_2534_",
   "rebuffer3257",
   "_2569_",
-  "rebuffer7437",
+  "rebuffer7304",
   "_2672_",
   "_2677_",
   "rebuffer5163",
   "rebuffer3252",
-  "rebuffer7283",
-  "rebuffer7289",
   "rebuffer7291",
-  "rebuffer7251",
+  "rebuffer7306",
+  "rebuffer7308",
+  "rebuffer7285",
   "_2563_",
   "_2579_",
   "_2577_",
   "_2568_",
-  "rebuffer7285",
+  "rebuffer3275",
   "_2590_",
   "_2593_",
   "_2606_",
   "_2565_",
   "_2618_",
   "_2627_",
-  "_2623_",
   "_2636_",
-  "rebuffer7288",
+  "rebuffer7303",
   "_2645_",
   "_2654_",
   "rebuffer3300",
   "_2663_",
   "rebuffer3306",
-  "rebuffer7276",
+  "rebuffer7299",
   "_2550_",
-  "rebuffer7275",
-  "rebuffer7274",
-  "rebuffer7391",
+  "rebuffer7298",
+  "rebuffer7297",
   "_2772_",
-  "remap7310",
-  "rebuffer3400",
-  "rebuffer3394",
+  "remap7346",
+  "rebuffer7311",
   "_2840_",
+  "rebuffer7384",
+  "rebuffer7310",
   "_2839_",
-  "rebuffer5154",
-  "_2341_",
-  "_2339_",
-  "remap7309",
+  "remap7356",
+  "remap7338",
+  "remap7342",
+  "remap7345",
   "_2541_",
   "_2533_",
   "_2529_",
@@ -250,11 +249,11 @@ except = [
   "_2549_",
   "_2748_",
   "_2548_",
-  "_3943_",
+  "remap7337",
   "_2340_",
   "_2767_",
   "_2769_",
-  "remap7308",
+  "remap7344",
   "_2540_",
   "_2538_",
   "rebuffer5170",
@@ -268,41 +267,37 @@ except = [
   "_2613_",
   "_2572_",
   "_2643_",
-  "rebuffer7280",
-  "rebuffer7281",
+  "fanout5737",
   "_2602_",
   "_2766_",
   "_2768_",
   "_2539_",
   "rebuffer3251",
-  "rebuffer3249",
+  "rebuffer3224",
   "_2555_",
   "rebuffer3232",
   "_2528_",
   "_2571_",
   "_2604_",
-  "rebuffer7279",
-  "_2573_",
+  "fanout5750",
   "_2562_",
   "_2561_",
+  "_2573_",
   "_2575_",
   "_2560_",
   "_2559_",
-  "rebuffer6062",
-  "rebuffer7409",
-  "_3942_",
-  "rebuffer6063",
+  "rebuffer6925",
   "u_ahb_regs.bist_start$_DFF_PP0_",
   "u_mbist.host_start_q$_DFF_PP0_",
 ]
 reason = "ECO 1 (eco/change.rst) on the routed top of release 1.1: the changed registers' cones are replaced, the new scan flops join the clk tree on a leaf buffer of their own, and every other released cell stays where it was"
 
-# The patch's synthesized logic is the 320 cells of the new cones. Added
+# The patch's synthesized logic is the 319 cells of the new cones. Added
 # cells may be at most twice that: the cones with their repair buffers,
 # diodes and the new registers' clock leaf.
 [[goal]]
 figure = "cells_added"
-max = 640
+max = 638
 
 # Every released cell is locked while the new ones are placed.
 [[goal]]
@@ -310,8 +305,8 @@ figure = "cells_moved"
 max = 0
 
 # The patch changes the pins of 420 nets, and the patch, the repeaters on
-# stretched nets and the repair add 510 cells, each driving a net. The
+# stretched nets and the repair add 415 cells, each driving a net. The
 # detailed router may move as many neighbours again.
 [[goal]]
 figure = "nets_rerouted"
-max = 1860
+max = 1670

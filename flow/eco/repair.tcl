@@ -114,7 +114,17 @@ foreach net [$block getNets] {
   }
   set master [[$driver getMaster] getName]
   if {![dict exists $stronger $master]} {
-    puts "slow net [$net getName]: $slowest ns, its driver [$driver getName] ($master) has no larger size here"
+    # A new gate with no larger size gets a buffer beside it. A nor3_1 of
+    # ECO 1 left so read 1.05 ns at sign-off on a net of 1.9 mm.
+    puts "slow net [$net getName]: $slowest ns, its driver [$driver getName] ($master) has no larger size, buffered"
+    insert_buffer -net [get_nets [escape [$net getName]]] -buffer_cell sg13g2_buf_8 \
+      -location [center_of_iterm [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]] \
+      -buffer_name eco_slow_net -net_name eco_slow_net
+    foreach inst [$block getInsts] {
+      if {[string match eco_slow_net* [$inst getName]] && [$inst getName] ni $sized} {
+        lappend sized [$inst getName]
+      }
+    }
     continue
   }
   replace_cell $driver [dict get $stronger $master]
