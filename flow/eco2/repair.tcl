@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] held.tcl]
 check_run {placement routed route_violations clocked setup hold limits}
 open_closing_session $::env(DB)
 set block [ord::get_db_block]
+# Sign-off extracts the slow corner with 1.12 times the rules' capacitance.
+# Nets that ECO 2 lengthened read up to 1.064 ns of slew there against 1 ns
+# while this repair read them under 1 ns, so it holds slews to 0.85 ns.
+set_max_transition 0.85 [current_design]
 set clocks {clk hclk tck}
 set rerouted [read_names $::env(TOUCHED)]
 set before [cell_record]
