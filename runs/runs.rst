@@ -647,3 +647,130 @@ Runs
      - 0 items
      - 18 min 59 s
      - PASS (``antenna.rst``)
+   * - reach-1
+     - f45d029
+     - ``make spares-reach``, each spare's reach on a long net at the slow
+       corner
+     -
+     -
+     -
+     -
+     -
+     - ``buf_4`` 890 um on Metal3, 1,250 um on Metal4
+     - pitch 400 um (``doc/flow.rst``, Spare cells)
+   * - corridors-1
+     - working tree before e16756f (two ``buf_4`` a site), scratch build on
+       the development partition
+     - top flow with two ``buf_4`` a repeater site, then ECO 1 and ``make
+       eco2`` to its repair
+     - +1.833 ECO 1 (flow)
+     - 0
+     -
+     -
+     - 0
+     - corridors' longest stretch 354 um
+     - ECO 2 stops with one pin over the slew limit (``spares.rst``)
+   * - corridors-2
+     - bc12052, then 9ab4454 with its third edit, scratch build
+     - four ``buf_4`` a site; ECO 2 with and without its third edit
+     - +0.959 ECO 2 (flow)
+     - 0
+     - +0.084
+     -
+     - 0
+     - 71 spares used
+     - closes without the third edit; with it the westmost site runs out,
+       2 pins over the slew limit
+   * - corridors-3
+     - 1db7385, scratch build
+     - eight ``buf_4`` a site, hops round the partitions; ``make eco eco2``
+     - +0.715 ECO 2 (flow)
+     - 0
+     - +0.085
+     -
+     - 0
+     - 96 spares used, no cell added
+     - closes, EQUIVALENT; top DEF equal to the development build's
+   * - top-dev-14
+     - c14fdcc, development build
+     - top flow, ``signoff-top``, IR, clock, floorplan and spare checks
+     - +1.473
+     - 0
+     - +0.063
+     -
+     - 0
+     - top's own VDD share 1.070%
+     - 31 checks pass, ``record`` differs from release 1.3's figures, as
+       the layout changed; own checks pass
+   * - eco2-dev-1
+     - c14fdcc, development build
+     - ``make eco eco2 signoff-eco2``, ECO 1 before its slow-net fix
+     -
+     -
+     -
+     -
+     -
+     - 15 pins over the slew limit, worst ``bist_start`` D 1.047 ns
+     - electrical fails on ECO 1's net from a ``nor3_1``, stopped; fixed
+       in ECO 1's repair (42f73e1)
+   * - ci-dry-10
+     - 42f73e1, clean clone, empty HOME
+     - ``.ci/run``
+     -
+     -
+     -
+     -
+     -
+     - 19 min 38 s on 15 cores shared with the release build
+     - 15 passed, 0 failed
+   * - spares-2
+     - release-14
+     - ``make spares-check`` and ``spares-check-bad`` on both routed levels
+     -
+     -
+     -
+     -
+     -
+     - top 1,346 spare gates, 29,520 um2; longest corridor stretch 337 um
+     - PASS; the three bad copies fail as they must
+   * - eco2-2
+     - release-14
+     - ``make eco2`` on ECO 1's top of release-14
+     - +0.707 (flow)
+     - 0
+     - +0.085
+     -
+     - 0
+     - 96 spares by the plan, 9 by the repair, no cell added; 186 s
+     - closes, EQUIVALENT (``irc_top_eco2.rst``); DEF equal to the scratch
+       build's
+   * - release-14
+     - c14fdcc, clean clone, empty ``build/``; fast-forwarded to 42f73e1
+       before ECO 1's stage and to 4266817 before ECO 2's
+     - ``make -k signoff SIGNOFF_ARGS=--record`` through ECO 1's checks,
+       then ``make -k eco2 signoff-eco2 eco2-checks masks-eco2
+       reset-handshake reset-handshake-bad SIGNOFF_ARGS=--record``; every
+       configuration with ``--release``; ``make views``
+     - +1.473 top, +1.308 ECO 1, +0.248 ECO 2, +0.391 partition
+     - 0
+     - +0.063, +0.063, +0.063, +0.046
+     -
+     - 0
+     - top and partition DEFs equal to the development build's, ECO 1's
+       and ECO 2's to the scratch build's
+     - SIGNOFF PASS irc_part (29), irc_top (31), irc_top_eco (32),
+       irc_top_eco2 (32) under the release bars; every own check passes
+       (IR top 1.070%, die skew 0.256 ns, ECO 2 0.258 ns); the first pass
+       of ECO 2's sign-off failed on slew (13 pins, 1.064 ns) and was
+       stopped; the second is the one above
+   * - views-14
+     - release-14
+     - ``make views``, the hand-off views of the base, ECO 1's and ECO 2's
+       top, each checked
+     -
+     -
+     -
+     -
+     -
+     - 5 min 7 s
+     - 25 of 25 pass for each of the three

@@ -146,3 +146,54 @@ larger tree, and the trunk buffer moved into the channel. The sum of both
 levels (1.311%) and the flat die (1.210%) stay within 2.0%. It is listed as a
 miss of release 1.3; a strap across that channel or a trunk buffer moved to
 the notch strip would cure it, and neither was tried.
+
+Release 1.4: corridor repeaters, unit groups and the misses cured
+------------------------------------------------------------------
+
+ECO 2 stopped on release 1.3's top because no spare stood between its units
+(``runs/irc_top_eco2.rst``). Release 1.4 adds repeater sites on every
+corridor and groups beside the units (``doc/flow.rst``, Spare cells). The
+runs below are in scratch and development builds of the same commits; the
+release build made the same routed DEFs of the top and of ECO 1 and ECO 2,
+byte for byte (release-14).
+
+- corridors-1: two ``buf_4`` a site. ECO 2's plan chained its crossing nets
+  over the sites, and its repair ended with one pin over the slew limit
+  where release 1.3's had 16.
+- corridors-2: four a site. ECO 2 closed, then its third edit (reset pins
+  held high) brought seven crossing nets; the westmost site ran out, and a
+  hop from the channel between ``u_part0`` and ``u_part1`` found no buffer
+  that shortened the Manhattan way to the control column. Hops are now
+  measured round the partitions.
+- corridors-3: eight a site, the release's. ECO 2 closes with no pin over a
+  limit (eco2-2).
+
+The top's base then carries 65 sites and 15 unit groups more than release
+1.3's, 1,346 spare gates in 29,520 um2 (spares-2), and the longest stretch of
+any corridor without a spare buffer is 337 um against the pitch of 400 um.
+Removing the one site of the north strip that alone opens a stretch over the
+pitch makes the check fail (``make spares-check-bad``): 689.8 um from x
+2,678 to 3,368 um. The top's utilization is 89.5% with spares and 89.3%
+without; its setup slack at sign-off is +1.473 ns and hold +0.063 ns.
+
+The top's own share of the VDD drop. Release 1.3's worst top cell was the
+trunk buffer ``clkbuf_8_1_0_clk`` (``sg13g2_buf_16``) in the channel between
+``u_part0`` and ``u_part1``, 15.04 mV against about 12 mV on the rows around
+it. The IR map shows the drop local to the buffer's two rails, and the grid
+shows why: each rail meets a TopMetal1 strap through a single-cut stack of
+four 20 ohm vias, and the buffer's current shares two such stacks. A strap
+across the channel would not shorten that path. Two more stacks beside each
+stack within a strap pitch of a trunk buffer of drive 8 or 16, 282 stacks at
+34 buffers, bring the worst top cell to 12.85 mV: 1.070% of VDD against
+1.25% (ir-check on release-14), the sum of both levels to 1.128% and the flat
+die to 1.075%.
+
+ECO 1's die skew. Release 1.3's ECO 1 hung its two new flops on a leaf with
+room 240 um away, whose branch made them and the leaf's other sinks 78 ps
+later than the base's latest register. In release 1.4 each new flop moves
+among the sinks of the leaf it takes, so it arrives with them. Its data net
+then ran 1.9 mm from a ``nor3_1``, which read 1.047 ns of slew at sign-off in
+a development run (ECO 2's sign-off on that ECO 1); ECO 1's repair now puts a
+``buf_8`` beside a new gate with no larger size on a net over 0.8 ns.
+ECO 1's die ``clk`` skew is 2.420 to 2.675 ns, 0.256 ns (release 1.3: 0.317 ns, release 1.2: 0.242
+ns).
