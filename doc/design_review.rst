@@ -683,7 +683,7 @@ gives no result of it.
        lose 28 loads.
      - medium
      - Four spare ``sg13g2_inv_2``, inputs on their own tie-low nets, 7
-       reset pins each, at most 242 um from a pin, listed in the plan's
+       reset pins each, at most 246 um from a pin, listed in the plan's
        section PINS HELD HIGH. No cell is added. The slew repair of the
        crossing nets takes spare buffers, not these inverters. Sign-off's
        antenna, slew, capacitance and fanout checks judge the constant nets

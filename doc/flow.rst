@@ -536,7 +536,7 @@ Power grid
   ``sg13g2_buf_16`` of the ``clk`` trunk in the channel between ``u_part0``
   and ``u_part1`` lay 3 mV under the rails around it and took the top's own
   share of the drop to 1.254% against 1.25%. The new stacks close Metal2 to
-  Metal4 only at those rails, about 400 of them at 45 buffers.
+  Metal4 only at those rails, 282 of them at 34 buffers in release 1.4.
 
 The partitions draw 96% of the current, which reaches them over the
 TopMetal2 straps from the TopMetal1 columns between them. With 2.2 um

@@ -1105,8 +1105,109 @@ What changes for the chip, from release-13 (``runs/runs.rst``):
 as the register map's revision, 2 or more meaning ``FLAGS[1]`` exists
 (interface, Memory-test failure flag and ID). The TAP's IDCODE is unchanged.
 
+Release 1.4
+-----------
+
+Release 1.4 (release-14, ``runs/runs.rst``) keeps release 1.3's partition,
+outline, pins, pin order, supplies and taps, and changes the top's base
+layout in three ways: repeater sites along the corridors and groups beside
+the units, two more supply stacks at each clock trunk buffer of drive 8 or 16,
+and ECO 1's new registers placed among the sinks of their clock leaf. ECO 1
+is made on that top, and ECO 2 in metal on ECO 1's.
+
+The hand-off database is ECO 2's routed top over the partition with spares:
+``build/eco2/final.odb`` with its DEF, netlist and merged GDS, and
+``build/irc_part/final.gds``. ``make views`` writes its views to
+``build/views/eco2`` beside the base's and ECO 1's. ECO 1's top stays the
+start of ECO 2's frozen check and is no hand-off of its own.
+
+Spare cells by corridor. Besides its register and unit groups, the top has
+65 repeater sites of eight ``sg13g2_buf_4``, each with its own tie cell, at
+most 360 um apart on the centre line of each corridor (``doc/flow.rst``,
+Spare cells, gives the reach that sets the 400 um pitch and the longest
+stretch of each corridor):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corridor
+     - Spare buffers
+     - Longest stretch without one
+   * - control column
+     - 64
+     - 310 um
+   * - north strip
+     - 145
+     - 337 um
+   * - east strip
+     - 77
+     - 325 um
+   * - notch strip, south
+     - 87
+     - 333 um
+   * - notch strip, west
+     - 40
+     - 302 um
+   * - strip under ``u_part3``
+     - 43
+     - 330 um
+   * - channel ``u_part0``, ``u_part1``
+     - 48
+     - 284 um
+   * - channel ``u_part1``, ``u_part2``
+     - 43
+     - 284 um
+   * - channel ``u_part2``, ``u_part3``
+     - 40
+     - 332 um
+
+A change in metal builds each new cone where its inputs arise, from the
+groups there, and carries a net that must cross the die from buffer to
+buffer, each hop at most 700 um, measured round the partitions
+(``flow/eco2/plan.py`` does so). Take the buffers of the sites nearest the
+route first and leave the group buffers to the cones. The spare flops hang on
+ungated ``clk`` leaves; one that becomes a register takes its reset from the
+nearest core-reset leaf with fewer than eight loads and is not scan-tested.
+A reset pin that a change holds high takes a spare inverter, whose input is
+already low. ECO 2 used 96 spares of the top's 1,346, 12 of the corridor
+repeaters among them (``runs/irc_top_eco2.rst``); ``make spares-check`` lists
+every spare with its place.
+
+What changes for the chip, from release-14:
+
+- Timing of ECO 2's top: worst setup +0.248 ns (slow) at the slow corner, hold +0.063 ns (fast) at
+  the fast one; flat timing +0.248 ns and +0.064 ns. The port budgets above are unchanged.
+- Clock: ``clk`` at every register of the base die 2.419 to 2.675 ns (0.256
+  ns) at the slow corner; ECO 1's top 2.420 to 2.675 ns, 0.256 ns and ECO 2's 2.419 to 2.677 ns, 0.258 ns.
+- Power and IR: 147.82 mW in sign-off's workload. The top's own share of the
+  static VDD drop is 1.070% (release 1.3: 1.254%), both levels added 1.128%,
+  the flat die 1.075%; current density 0.772 of its limit.
+- A core-domain read that ``rst_n`` meets after the core half has answered it
+  returns its word on ECO 2's top; releases 1.1 to 1.3 return 0 (interface,
+  Requests that meet).
+- Views of ECO 2's top: 25 of 25 pass in ``build/views/eco2``.
+
+``ID`` by release: 0x49524301 in releases 1.0 to 1.3, whose hand-offs hold no
+ECO 2, and 0x49524302 in release 1.4. Firmware checks ``ID[31:8]`` for
+0x495243 and takes ``ID[7:0]`` as the register map's revision, 2 or more
+meaning ``FLAGS[1]`` exists (interface, Memory-test failure flag and ID). The
+TAP's IDCODE is unchanged.
+
 Open items
 ----------
+
+- Release 1.4: the base die's ``clk`` skew is 0.256 ns, ECO 2's 0.258 ns,
+  against the about 0.25 ns that the layout aims at. ECO 2's worst setup
+  slack is +0.248 ns, on the set term of ``FLAGS[1]`` from ``u_part2``.
+  Review findings F23, F26 and F27 of ECO 2's third edit stay open: no read
+  of ``core_rdata[27:16]``, ``FLAGS``, ``STATUS`` or ``BIST_RESULT`` is met
+  by ``rst_n`` in the bench, ``hresetn`` meeting ``rst_n`` has no stated
+  outcome, and ``hresetn`` has no least width. No gate-level run of
+  ``reset_handshake`` exists outside ECO 2's sign-off, which runs it inside
+  ``rst_core``.
+- The strict antenna target writes no report when ``BUILD`` is an absolute
+  path: the deck then opens the report under the working folder. Runs with
+  the default ``build/`` are not affected.
 
 - Release 1.0's top was not signed off (``mutants`` 25 of 30). Releases 1.1
   and 1.2 sign off at every level; their open points are those below.

@@ -848,6 +848,8 @@ ECO 2 (``eco/change2.rst``) changes the top's RTL for the register-map
 revision in ``ID``, the sticky memory-test failure in ``FLAGS[1]`` and the
 word of a read that ``rst_n`` meets after the core half has answered it. The
 change is the patch ``eco/irc_top_eco2.patch``, which make applies after
-``eco/irc_top.patch``, and the layout is to take it in metal alone, on the
-top's spare cells of release 1.3. That layout did not close in release 1.3
-(``runs/irc_top_eco2.rst``), and closes in metal in eco2-2.
+``eco/irc_top.patch``. Release 1.4 holds it, made in metal alone on the
+top's spare cells, with the corridor repeaters that release 1.4 adds to the
+top's base layout (``runs/irc_top_eco2.rst``, eco2-2). Release 1.3's attempt
+on its top, whose spares stood only where its registers are, did not close.
+``rtl/`` stays as release 1.1 has it, and the partition's RTL is unchanged.

@@ -166,7 +166,7 @@ of the tree since the base layout, so the change touches no clock net.
 The third edit changes no logic cell. The 28 flops keep their cells, places
 and clock. Their reset pins leave the synchronized core reset for a
 constant high from four spare ``sg13g2_inv_2``, each driving 7 of the 28
-pins and none more than 242 um from a pin it drives. The inverters' inputs
+pins and none more than 246 um from a pin it drives. The inverters' inputs
 stay on their own tie-low nets, so only their outputs are routed. The plan
 lists them in its section PINS HELD HIGH. The slew repair of the crossing
 nets takes spare buffers and none of these inverters. Sign-off's antenna,
