@@ -45,3 +45,15 @@ No ratio over the limit was reported on any layer from Metal1 to TopMetal2 or
 on any via, so nothing needed repair. The runs used 3.3 GB. Not run: the same
 reading on the partition's own GDS alone, which the merged GDS contains four
 times.
+
+ECO 2's merged GDS of release 1.4
+---------------------------------
+
+antenna-eco2-1, ``make antenna-eco2`` in the release build (release-14) on
+``build/eco2/final.gds`` (md5 ``08e83b31...``, the file that ``make
+masks-eco2`` compared): 0 items, none standing up to a ratio of 220 and none
+failing, in 19 min 21 s. A first run on a copy of the same GDS, with
+``BUILD`` given as an absolute path, went through every rule in 22 min and
+wrote no report, since the deck opened the report under the working folder;
+the target failed on it, as it must. With the default ``build/`` the path is
+right.

@@ -648,7 +648,7 @@ Runs
      - 18 min 59 s
      - PASS (``antenna.rst``)
    * - reach-1
-     - f45d029
+     - c8ea677
      - ``make spares-reach``, each spare's reach on a long net at the slow
        corner
      -
@@ -774,3 +774,14 @@ Runs
      -
      - 5 min 7 s
      - 25 of 25 pass for each of the three
+   * - antenna-eco2-1
+     - release-14
+     - ``make antenna-eco2``, the kit's antenna deck without the diode
+       credit, on ECO 2's merged GDS
+     -
+     -
+     -
+     -
+     - 0 items
+     - 19 min 21 s
+     - PASS (``antenna.rst``)
