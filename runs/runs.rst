@@ -785,3 +785,13 @@ Runs
      - 0 items
      - 19 min 21 s
      - PASS (``antenna.rst``)
+   * - ci-dry-11
+     - b84a92f, clean clone, empty HOME
+     - ``.ci/run``
+     -
+     -
+     -
+     -
+     -
+     - 11 min 2 s on 15 cores beside the release build's strict antenna run
+     - 15 passed, 0 failed
