@@ -39,7 +39,7 @@ define antenna_check
 $(call analysis_stamp,$(ANTENNA_DIR)/$(1).md5,$(ANTENNA_DECK),$(2),$(call antenna_run,$(2),$(3),$(ANTENNA_DIR)/$(1).lyrdb))
 $(ANTENNA_DIR)/$(1).lyrdb: $(ANTENNA_DIR)/$(1).md5
 	@rm -f $$@
-	@$$(call run,antenna-$(1),$(ANTENNA_DIR)/$(1).log,$(call antenna_run,$(2),$(3),$$@))
+	@$$(call run,antenna-$(1),$(ANTENNA_DIR)/$(1).log,$(call antenna_run,$(2),$(3),$(ANTENNA_DIR)/$(1).lyrdb))
 	@test -s $$@ || { echo "antenna: the run wrote no $$@"; exit 1; }
 $(ANTENNA_DIR)/$(1).passed: $(ANTENNA_DIR)/$(1).lyrdb checks/antenna.py
 	@rm -f $$@

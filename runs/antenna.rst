@@ -54,6 +54,10 @@ antenna-eco2-1, ``make antenna-eco2`` in the release build (release-14) on
 masks-eco2`` compared): 0 items, none standing up to a ratio of 220 and none
 failing, in 19 min 21 s. A first run on a copy of the same GDS, with
 ``BUILD`` given as an absolute path, went through every rule in 22 min and
-wrote no report, since the deck opened the report under the working folder;
-the target failed on it, as it must. With the default ``build/`` the path is
-right.
+wrote no report and the target failed on it, as it must. The cause was in
+the make rule, not the deck: it handed the deck ``$(abspath $@)`` before make
+had put the file name in, so an absolute ``BUILD`` came out as the working
+folder with the absolute path appended. The rule now names the report by its
+full path. antenna-abs-1 ran ``make antenna-eco2`` with an absolute ``BUILD``
+on a copy of the same GDS (md5 ``08e83b31...``): the report was written where
+the target looks for it, 0 items, in 19 min 12 s.

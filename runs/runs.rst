@@ -795,3 +795,14 @@ Runs
      -
      - 11 min 2 s on 15 cores beside the release build's strict antenna run
      - 15 passed, 0 failed
+   * - antenna-abs-1
+     - bce8d71 with the fixed ``checks/antenna.mk``
+     - ``make BUILD=/var/cache/... antenna-eco2``, an absolute ``BUILD``, on a
+       copy of release-14's ECO 2 GDS
+     -
+     -
+     -
+     -
+     - 0 items, report written under the absolute ``BUILD``
+     - 19 min 12 s
+     - PASS (``antenna.rst``)
