@@ -226,4 +226,5 @@ include checks/reset_handshake.mk
 .PHONY: signoff
 signoff: signoff-part views-part signoff-top sim-checks floorplan-check flat-timing clock-report ir-check \
   xchg-latency xchg-latency-bad spares-check spares-check-bad eco signoff-eco eco-checks \
-  eco2 signoff-eco2 eco2-checks masks-eco2 reset-handshake reset-handshake-bad
+  eco2 signoff-eco2 eco2-checks masks-eco2 reset-handshake reset-handshake-bad \
+  reset-handshake-gates reset-handshake-gates-bad

@@ -601,12 +601,20 @@ gives no result of it.
        ``BIST_START`` are never run, while the interface said that the
        bench checks every row.
      - medium
-     - Open. The cases need bench changes that ECO 2 does not make. The
-       interface now says which accesses the bench meets and that C16 is
-       checked in part, and the change lists the gaps among its weaknesses.
-     - not checked: met reads of bits 27:16, of ``FLAGS``, ``STATUS`` and
-       ``BIST_RESULT``, C16 from ``A1`` on and the OKAY row of
-       ``BIST_START``
+     - Closed in ECO 2's bench. The interface gives the word of ``V`` and the
+       value after the reset for ``FRAME_SIZE``, ``FLAGS``, ``STATUS`` and
+       ``BIST_RESULT``, and ERROR in P1 to P3 and OKAY in P4 to P6 for
+       ``FLAGS`` and ``BIST_START`` writes. ECO 2's ``reset_handshake`` meets
+       ``FRAME_SIZE`` reads at five leads, with sizes that set and clear every
+       bit of 27:16, and the other accesses at two leads or one, each access
+       of ``FLAGS``, ``STATUS`` and ``BIST_RESULT`` after a failing memory
+       test, in P1 to P6: 84 cases, 74 placed.
+     - ``make reset-handshake``, where ECO 2's run has to pass 166 placed
+       cases, ``make reset-handshake-bad``, which has to fail 42 reads with
+       the reset back on ``core_rdata`` and 18 with it on bits 27:16 alone,
+       and ``make reset-handshake-gates`` on ECO 2's routed netlist with its
+       bad input, ``make reset-handshake-gates-bad``. No run of them is
+       recorded here.
    * - F24
      - C14 said that every access during the reset ends with ERROR, and C15
        left out the reads with ``E2 >= D`` that the assertion meets from
@@ -635,22 +643,36 @@ gives no result of it.
        read met in P4 or P5 waits, an access after the ``hresetn`` release
        while ``rst_n`` is low, and the first access after both releases.
      - medium
-     - Open. The outcomes need bench placements to confirm them, which ECO
-       2 does not add, so the interface gives none. The change lists the
-       three cases among its weaknesses.
-     - not checked
+     - The interface gives them in Core and AHB resets together, M1 to M3.
+       Both resets in either order or at once leave a waiting access with
+       no response. An access after the ``hresetn`` release while ``rst_n``
+       is low ends with ERROR, from ``G3`` to ``G5`` when sampled on
+       ``G1``. After both releases an access sampled on ``G1`` follows
+       ``hresetn`` alone when ``Q2`` comes no later than ``G2``, and every
+       other access follows ``rst_n`` alone.
+     - ECO 2's ``reset_handshake``, cases M1 to M3: a LIMITS read met in P4
+       and in P5 by ``rst_n`` first, ``hresetn`` first and both at once,
+       each released in its own order, in ``make reset-handshake`` and
+       ``make reset-handshake-gates``. No run of them is recorded here.
    * - F27
      - The argument that a read never completes on an old acknowledge
        needs a minimum ``hresetn`` low time that no document states. With a
        short pulse a read may complete with the ``core_rdata`` of an
        abandoned access, unknown after power-up with ECO 2.
      - medium
-     - Open. A minimum needs a derivation and a short-pulse placement that
-       confirms it, which ECO 2 does not add. The change states the
-       assumption where it argues X-safety and lists it among its
-       weaknesses.
-     - not checked. No run places a short ``hresetn`` pulse while a request
-       sits in the core's synchronizer.
+     - ``G0`` comes at least 30 ns after the ``hresetn`` assertion (interface,
+       Core and AHB resets together), from the two-edge synchronizers:
+       ``3T - 2Th`` = 6.1 ns in RTL and ``5T - 2Th`` = 23.5 ns with one more
+       ``clk`` period on each crossing in the netlist. A shorter pulse is
+       outside the specified use, and the interface says what it can do.
+       A read that ends on the acknowledge of a dropped register access
+       returns 0, not an unknown word, since the core half takes that access
+       as a read of word 0.
+     - ECO 2's ``reset_handshake``, cases M4, ``G0`` 30 ns or more after an
+       assertion 1 ns after ``E1`` and 1 ns after ``V``, and M5, a pulse of
+       about 3.5 ns 1 ns after ``E1``, whose next read ends on the old
+       acknowledge with 0. The netlist's wider window is not placed. No run
+       of them is recorded here.
    * - F28
      - "Firmware needs no rule of its own" was unsupported. A write met in
        P4 or P5 ends with OKAY and the reset undoes it, a met read looks

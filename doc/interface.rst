@@ -31,6 +31,8 @@ Top ports
      - in
      -
      - AHB-Lite clock, 100 MHz, and its reset, released on an ``hclk`` edge
+       that comes at least 30 ns after the assertion (Core and AHB resets
+       together)
    * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
        ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,
        ``ahb_hwdata[31:0]``, ``ahb_hready``
@@ -254,7 +256,10 @@ Requests that meet
      - the AHB half forgets the access; the core half completes a write that it
        has already taken. The first access after the release waits until the
        core half has dropped the old request, so an old acknowledge never
-       completes a new transfer.
+       completes a new transfer, when ``hresetn`` keeps its least low time.
+   * - ``hresetn`` and ``rst_n`` both asserted while a core-domain access
+       waits, and the accesses after their releases
+     - as Core and AHB resets together gives (below)
    * - ``FRAME_SIZE`` written during a frame
      - the new pair is committed at the next ``frame_sync``; the last write
        before it wins
@@ -348,6 +353,40 @@ For a configuration read it is the partition's word, taken on
 every phase, and nothing of the access is replayed when the core leaves
 reset.
 
+These outcomes hold for every core-domain register, and with ECO 2 an OKAY
+read carries all 28 bits of the word of ``V``, bits 27:16 among them. For
+the registers whose word a frame size or a memory test sets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Register
+     - Read met in P4 to P6, the word of ``V``
+     - Read after the reset
+   * - ``FRAME_SIZE``
+     - the size last written, height in bits 27:16
+     - 0x08700F00
+   * - ``FLAGS``
+     - both flags as they stood after ``E2``, ``FLAGS[1]`` set by a failing
+       test
+     - 0
+   * - ``STATUS``
+     - as after ``E2``, with done in bit 15 and the failure of the last
+       completed test in bit 16
+     - 0x00002400
+   * - ``BIST_RESULT``
+     - as after ``E2``, with done, any fail and the latched fail flags,
+       which reach bit 22
+     - 0
+
+A ``FLAGS`` or BIST_START write met in P1 to P3 ends with ERROR and one met
+in P4 to P6 with OKAY on ``A1 + 3`` (case C16, and the row of ``rst_n``
+while a BIST_START write waits in Memory test over AHB-Lite). After the
+reset ``FLAGS`` reads 0 in every phase. BIST_RESULT reads 0 in every phase
+too, since the reset stops the test that a BIST_START write met from its
+``V`` on has started, and no test runs after it.
+
 A read met in P6 returns its word in every release, since ``rst_n`` does
 not touch ``ahb_hrdata``. With ECO 2 an assertion within 1 ns of ``A1 + 2``
 gives the same outcome whether it falls in P5 or in P6. On releases 1.1 to
@@ -415,7 +454,8 @@ configuration read's P3 at a lead above 7.135 ns.
 The bench's run ``reset_handshake`` places P1 to P5 by their ids for a
 LIMITS write, a LIMITS read, a CFG write and a CFG read at five leads, and
 fails on releases 1.1 to 1.3 in exactly the reads met in P4 or P5
-(``tb/README.rst``).
+(``tb/README.rst``). ECO 2's bench places the registers of the table above
+as well, in P1 to P6.
 
 .. list-table::
    :header-rows: 1
@@ -436,9 +476,16 @@ fails on releases 1.1 to 1.3 in exactly the reads met in P4 or P5
 Of the 100 cases, four accesses at five leads in five phases, 92 are placed.
 The eight not placed are P1 of all four accesses at 1.3 ns, P3 of the
 LIMITS write, the LIMITS read and the CFG write at 1.3 ns, and P3 of the CFG
-read at 7.5 ns. The bench does not place P6. It meets writes to ``FLAGS``
-and ``BIST_START`` only where they end with ERROR, and a read of no other
-register.
+read at 7.5 ns. These accesses are not placed in P6.
+
+ECO 2's bench adds 84 cases in P1 to P6: FRAME_SIZE reads at the five
+leads, with a size for each lead that sets and clears every bit of 27:16
+between them, reads of ``FLAGS``, ``STATUS`` and BIST_RESULT and BIST_START
+writes at 1.3 and 6.6 ns, and ``FLAGS`` writes of 0x2 at 6.6 ns. Each access
+of ``FLAGS``, ``STATUS`` and BIST_RESULT follows a failing memory test that
+sets ``FLAGS[1]``, ``STATUS[16]`` and a fail flag in bits 16 to 22 of
+BIST_RESULT. The 10 cases not placed are P1 and P3 at 1.3 ns, as for the
+LIMITS accesses, so the run places 166 cases in all.
 
 An assertion within 1 ns of ``A1`` may end the access either way. One within
 1 ns of ``V`` may or may not let a write take effect, and the access ends
@@ -471,6 +518,107 @@ from the system that drives it and programs the registers again after each
 one. On releases 1.1 to 1.3 an OKAY read that ends within three ``hclk``
 cycles after an ``rst_n`` assertion may return 0 in place of its word, so
 there firmware takes no value from a read that an ``rst_n`` may have met.
+
+Core and AHB resets together
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``hresetn`` resets the AHB half and ``rst_n`` the core half, each as it
+does alone (specification, Resets). Where they meet, the AHB half's
+synchronizers join them. ``hresetn`` sets the acknowledge synchronizer to 1
+and the synchronizer of the core reset to "in reset", and both take their
+inputs again from ``G1``, the first ``hclk`` edge after ``G0``, the edge on
+which ``hresetn`` is released. ``R2`` and ``Q2`` are the edges of the
+specification, Core reset. The bench's run ``reset_handshake`` checks each
+row by its id in ECO 2's bench (``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 58
+
+   * - #
+     - Case
+     - Outcome
+   * - M1
+     - ``hresetn`` and ``rst_n`` both asserted while a core-domain access
+       waits, in either order or at once, the second before the access ends
+     - no response, as with ``hresetn`` alone, also for a read that
+       ``rst_n`` alone would end with OKAY and its word (P4 to P6). The
+       AHB-Lite outputs are those of ``hresetn`` from its assertion.
+   * - M2
+     - A core-domain access whose address phase comes after the ``hresetn``
+       release while ``rst_n`` is still low
+     - ERROR, and no request reaches the core. An access sampled on ``G1``
+       starts its ERROR response on ``G3`` and ends on ``G5``, since it
+       waits for the acknowledge synchronizer to leave its reset value. A
+       later one starts it on its ``H1``. ``ID`` answers with no wait state.
+   * - M3
+     - The first core-domain accesses after both releases, in either order
+       or together
+     - An access sampled on ``G1`` ends with OKAY and its own word when
+       ``Q2`` comes no later than ``G2``, that is, when ``R2`` comes before
+       ``G1``. Its request rises on ``G3``, so it takes one wait state more
+       than usual. When ``Q2`` comes later it ends with ERROR on ``G5``.
+       Every later access ends with ERROR when its ``H1`` comes no later
+       than ``Q2``, as after ``rst_n`` alone, and as usual otherwise. Every
+       register reads its reset value.
+   * - M4
+     - ``hresetn`` while a core-domain access waits, ``G0`` 30 ns or more
+       after the assertion
+     - the first access after the release returns its own word and ends as
+       after ``hresetn`` alone, never on the acknowledge of the dropped
+       access
+   * - M5
+     - A shorter ``hresetn`` pulse
+     - outside the specified use. An access after the release may end with
+       OKAY on the acknowledge of the dropped access (below).
+
+So the rule of ``hresetn`` alone holds when ``rst_n`` is released first and
+the core leaves reset before ``G1``, and the rule of ``rst_n`` alone when
+``hresetn`` is released first or both are released together. The one access
+that neither rule gives is one sampled on ``G1`` when ``Q2`` is ``G2``,
+which ``rst_n`` alone would end with ERROR, and which ends with OKAY because
+its request waits until ``G3``.
+
+The least low time of ``hresetn`` follows from the two synchronizers. The
+AHB half drops its request at the assertion, but the core half's request
+synchronizer holds it for two more ``clk`` edges. The core half may still
+take the access on the second ``clk`` edge after the assertion and raise its
+acknowledge, and it lowers the acknowledge on the third edge at the latest,
+``3T`` = 26.1 ns after the assertion with ``T`` = 8.695 ns. An access
+sampled on ``G1`` raises its request on ``G3`` only when the acknowledge was
+low on ``G1``, and then ends as soon as the acknowledge synchronizer shows
+it high. An old acknowledge ends it only when it is low on ``G1`` and high
+on ``G2`` or later, and an acknowledge that has fallen before
+``G2 = G0 + 2Th`` cannot, with ``Th`` = 10 ns. In RTL simulation ``G0``
+therefore has to come at least ``3T - 2Th`` = 6.1 ns after the assertion. In the netlist the
+dropped request may reach the core half one ``clk`` period later and the
+acknowledge may reach the AHB half one ``clk`` period later, which gives
+``5T - 2Th`` = 23.5 ns. We ask for 30 ns, three ``hclk`` periods, as for
+``rst_n``. The figure holds at the clocks of Top ports for every phase of
+``clk`` against ``hclk``, and for any longer ``hclk`` period, since
+``5T - 2Th`` falls as ``Th`` grows.
+
+A pulse whose ``G0`` comes sooner is outside the specified use. In RTL
+simulation an old acknowledge can then end the next access when the
+assertion comes after the ``clk`` edge two before the dropped access's ``V``
+and ``G0`` less than ``3T - 2Th`` = 6.1 ns after that edge. In the netlist
+the window widens by up to two ``clk`` periods. The next access then ends
+with OKAY on that acknowledge before the core half has taken it, a read with
+the word in the core half's read data register. For a register access that
+word is 0, because the core half takes the dropped access on ``V`` with the
+address and write flag that ``hresetn`` has cleared, as a read of word 0
+that changes nothing. For a configuration read it is the partition's word of
+the dropped read. The core half then takes the new access after the AHB half
+has ended it, so a write can still take effect after its OKAY, and
+acknowledges it once more. An access that follows at once may end on that
+acknowledge too, a read with the word of the access before.
+
+The bench places the first case for a LIMITS read at a lead of 6.6 ns, with
+``hresetn`` falling 1 ns after ``E1`` and ``G0`` the next ``hclk`` edge,
+about 3.5 ns later. The FRAME_SIZE read whose address is sampled on ``G2``,
+the first that its master can drive, ends with OKAY on ``G5`` and returns
+0, and a read 1 us later returns its own word. The write after a short
+pulse and the access that follows at once are not placed.
 
 Memory test over AHB-Lite (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -682,7 +830,8 @@ Cases
 
 The bench checks every row by the id in its first column, in the runs that
 ``tb/README.rst`` lists for it, and prints the id with its verdict. C16 is
-checked in part, since no run meets the write from its ``A1`` on.
+checked from its ``A1`` on by ECO 2's ``reset_handshake`` alone, which
+meets ``FLAGS`` writes in P1 to P6.
 
 .. list-table::
    :header-rows: 1

@@ -236,37 +236,32 @@ Weaknesses of ECO 2
   the miss of the reads met in P4 or P5. ECO 2's layout is made in eco2-2.
 - A stuck-at-1 on the 28 reset pins of ``core_rdata`` and the faults of the
   four inverters that hold them high cannot be detected.
-- The placements meet LIMITS and CFG accesses alone, whose words fill bits
-  10:0 and 15:0. No met read checks ``core_rdata[27:16]``, so a change that
-  put the reset back on those bits alone would pass, and no read of
-  ``FLAGS``, ``STATUS`` or ``BIST_RESULT`` is met in P4 or P5. Closing this
-  needs new cases in the bench, met reads of ``FRAME_SIZE`` with a height
-  other than its reset value, of ``FLAGS`` with bit 1 set and of
-  ``BIST_RESULT`` with done and a fail bit, which ECO 2 does not add.
-- For ``FLAGS`` and ``BIST_START`` the bench meets a write with ``rst_n``
-  only where it ends with ERROR. C16's OKAY branch and the OKAY row of
-  ``BIST_START`` in the interface are not run.
+- Only ``make reset-handshake`` and ``make reset-handshake-gates`` run the
+  placements that ECO 2's bench adds to ``reset_handshake``: reads of
+  ``FRAME_SIZE``, ``FLAGS``, ``STATUS`` and ``BIST_RESULT`` and writes of
+  ``FLAGS`` and ``BIST_START`` in P1 to P6, and the cases M1 to M5 of
+  ``hresetn`` with ``rst_n`` (interface, Core and AHB resets together).
+  ``rst_core`` takes the LIMITS and CFG placements alone, so sign-off does
+  not run them. ``FLAGS``, ``STATUS``
+  and ``BIST_RESULT`` are met at two leads and ``FLAGS`` writes at one,
+  since each placement needs a failing memory test of 82,000 cycles.
 - At five wait states P1 and P3 are under 2 ns long, so no assertion there
   lies 1 ns clear of both edges and these cases are not checked. Nor is a
-  configuration read's P3 at a lead above 7.135 ns. Eight of the 100 cases
-  are not placed. P6, an assertion from ``A1 + 2`` to ``A1 + 3``, is not
-  placed at all.
-- The placements have run on RTL alone. The bench computes ``V`` and ``A1``
-  by the RTL rule and takes only the RTL outcome, to the picosecond, so a
-  netlist whose request crosses one ``clk`` edge later would fail them even
-  where the interface allows its outcome.
-- The interface gives no outcome where ``hresetn`` meets ``rst_n``: an
-  ``hresetn`` asserted while a read met in P4 or P5 waits for ``A1 + 3``, an
-  access after the ``hresetn`` release while ``rst_n`` is still low, and the
-  first access after both are released, in either order. No run places
-  them. Their outcomes need bench placements to confirm them, and ECO 2 adds
-  none.
-- No minimum low time of ``hresetn`` is stated. The core may raise the
-  acknowledge of an abandoned request up to three ``clk`` periods (26.1 ns)
-  after the assertion. If a short pulse lets the acknowledge synchronizer
-  show 0 on ``G2`` before that, the next access raises its request on
-  ``G3`` into the old acknowledge, and a read may then complete with the
-  ``core_rdata`` of the abandoned access, unknown after power-up if that
-  access was a write. No run places a short ``hresetn`` pulse while a
-  request sits in the core's synchronizer. A stated minimum needs a
-  derivation and a placement that confirms it, and ECO 2 adds neither.
+  configuration read's P3 at a lead above 7.135 ns. Eight of the 100 LIMITS
+  and CFG cases are not placed, and 10 of the 84 others. P6 is placed for
+  the registers above and not for the LIMITS and CFG accesses.
+- ``make reset-handshake-gates`` runs ``reset_handshake`` on ECO 2's routed
+  netlist from X without timing, where the edges are those of the RTL. No
+  run with timing exists. The bench computes ``V`` and ``A1`` by the RTL
+  rule and takes only the RTL outcome, to the picosecond, so a netlist
+  whose request crosses one ``clk`` edge later would fail them even where
+  the interface allows its outcome.
+- The cases of ``hresetn`` with ``rst_n`` meet a LIMITS read at one lead,
+  and the first access after both releases is a LIMITS read.
+- The least ``hresetn`` low time of 30 ns rests on the delay limits of the
+  two crossings in ``constraints/irc_top/common.sdc``. The placements check
+  it in RTL and in the netlist without timing, where 6.1 ns would do. The
+  wider window of the netlist, up to ``5T - 2Th`` = 23.5 ns after the
+  assertion, and an access that follows a short pulse at once are not
+  placed. The short pulse of M5 is outside the interface, and the bench
+  checks only that its outcome is the one that the interface derives.
