@@ -217,6 +217,7 @@ include flow/eco2.mk
 include flow/eco2_signoff.mk
 include checks/antenna.mk
 include checks/reset_handshake.mk
+include checks/power.mk
 
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command's whole run at
