@@ -17,6 +17,7 @@ module irc_ahb_regs (
 
   input  logic        clk,
   input  logic        core_rst_n,        // synchronized core reset
+  input  logic        scan_en,           // test enable of the clock gates
 
   output logic        solve_en,
   output logic [11:0] frame_width,       // written size, committed at frame_sync
@@ -119,9 +120,6 @@ module irc_ahb_regs (
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       host_state <= IDLE;
-      host_addr <= '0;
-      host_write <= 1'b0;
-      host_data <= '0;
       host_req <= 1'b0;
       ahb_hresp <= 1'b0;
     end else begin
@@ -129,22 +127,15 @@ module irc_ahb_regs (
         IDLE: begin
           ahb_hresp <= 1'b0;
           if (addr_phase) begin
-            host_addr <= ahb_haddr[9:2];
-            host_write <= ahb_hwrite;
             if (addr_bad) begin
               host_state <= ERROR;
               ahb_hresp <= 1'b1;
-            end else if (id_read) begin
-              host_data <= ID_VALUE;
-            end else begin
+            end else if (!id_read) begin
               host_state <= CHECK;
             end
           end
         end
         CHECK: begin
-          if (host_write) begin
-            host_data <= ahb_hwdata;
-          end
           if (value_bad || (!core_ready && !host_ack)) begin
             host_state <= ERROR;
             ahb_hresp <= 1'b1;
@@ -163,9 +154,6 @@ module irc_ahb_regs (
           end else if (host_req && host_ack) begin
             host_state <= IDLE;
             host_req <= 1'b0;
-            if (!host_write) begin
-              host_data <= {4'd0, core_rdata};
-            end
           end else if (!host_ack) begin
             host_req <= 1'b1;
           end
@@ -179,6 +167,58 @@ module irc_ahb_regs (
 
   assign ahb_hreadyout = (host_state == IDLE);
   assign ahb_hrdata = host_data;
+
+  // TRANSFER REGISTERS
+  // Each gate also opens while its reset is low. A reset that is already low at
+  // time zero has no falling edge, and a simulator then applies it to a
+  // register only on a clock edge.
+  logic addr_take;
+  logic addr_load;
+  logic data_load;
+  logic addr_clk;
+  logic data_clk;
+
+  assign addr_take = (host_state == IDLE) && addr_phase;
+  assign addr_load = !hresetn || addr_take;
+  assign data_load = !hresetn || (addr_take && !addr_bad && id_read) ||
+                     ((host_state == CHECK) && host_write) ||
+                     ((host_state == WAIT) && core_ready && host_req && host_ack && !host_write);
+
+  irc_clock_gate u_addr_gate (
+    .clk     (hclk),
+    .enable  (addr_load),
+    .scan_en (scan_en),
+    .gclk    (addr_clk)
+  );
+
+  irc_clock_gate u_data_gate (
+    .clk     (hclk),
+    .enable  (data_load),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge addr_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      host_addr <= '0;
+      host_write <= 1'b0;
+    end else begin
+      host_addr <= ahb_haddr[9:2];
+      host_write <= ahb_hwrite;
+    end
+  end
+
+  always_ff @(posedge data_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      host_data <= '0;
+    end else begin
+      case (host_state)
+        IDLE:    host_data <= ID_VALUE;
+        CHECK:   host_data <= ahb_hwdata;
+        default: host_data <= {4'd0, core_rdata};
+      endcase
+    end
+  end
 
   // CLK HALF
 
@@ -230,15 +270,12 @@ module irc_ahb_regs (
       read_dropped <= 1'b0;
       solve_en <= 1'b1;
       read_part <= 2'd0;
-      width_blocks <= 4'd15;
-      frame_height <= 12'd2160;
       sweep_limit <= 8'd128;
       pass_limit <= 3'd4;
       clear_overrun <= 1'b0;
       cfg_wr <= 1'b0;
       cfg_rd <= 1'b0;
       cfg_addr <= '0;
-      cfg_wdata <= '0;
     end else begin
       cfg_wr <= 1'b0;
       cfg_rd <= 1'b0;
@@ -260,7 +297,6 @@ module irc_ahb_regs (
           cfg_addr <= core_cfg_addr;
           if (host_write) begin
             cfg_wr <= 1'b1;
-            cfg_wdata <= host_data[15:0];
             core_ack <= 1'b1;
           end else begin
             cfg_rd <= 1'b1;
@@ -273,10 +309,6 @@ module irc_ahb_regs (
               WORD_CTRL: begin
                 solve_en <= host_data[0];
                 read_part <= host_data[5:4];
-              end
-              WORD_FRAME_SIZE: begin
-                width_blocks <= host_data[11:8];
-                frame_height <= host_data[27:16];
               end
               WORD_LIMITS: begin
                 sweep_limit <= host_data[7:0];
@@ -295,6 +327,50 @@ module irc_ahb_regs (
       end else if (!core_req) begin
         core_ack <= 1'b0;
       end
+    end
+  end
+
+  // WRITTEN WORDS
+  // As with the transfer registers, each gate also opens while the reset is low.
+  logic write_take;
+  logic size_load;
+  logic cfg_load;
+  logic size_clk;
+  logic cfg_clk;
+
+  assign write_take = take && host_write;
+  assign size_load = !core_rst_n || (write_take && !core_cfg && (host_addr[2:0] == WORD_FRAME_SIZE));
+  assign cfg_load = !core_rst_n || (write_take && core_cfg);
+
+  irc_clock_gate u_size_gate (
+    .clk     (clk),
+    .enable  (size_load),
+    .scan_en (scan_en),
+    .gclk    (size_clk)
+  );
+
+  irc_clock_gate u_cfg_gate (
+    .clk     (clk),
+    .enable  (cfg_load),
+    .scan_en (scan_en),
+    .gclk    (cfg_clk)
+  );
+
+  always_ff @(posedge size_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      width_blocks <= 4'd15;
+      frame_height <= 12'd2160;
+    end else begin
+      width_blocks <= host_data[11:8];
+      frame_height <= host_data[27:16];
+    end
+  end
+
+  always_ff @(posedge cfg_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cfg_wdata <= '0;
+    end else begin
+      cfg_wdata <= host_data[15:0];
     end
   end
 

@@ -2,6 +2,7 @@
 module irc_gain_apply (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,           // test enable of the clock gates
 
   input  logic        frame_start,
   input  logic        app_valid,         // apply SRAM holds solved gains
@@ -64,16 +65,29 @@ module irc_gain_apply (
   logic [5:0]   row_limit;
   logic [6:0]   row_a_raw;
   logic [6:0]   row_b_raw;
+  logic         fetch_load;
+  logic         fetch_clk;
 
   assign fetch_start = (fetch_state == FETCH_IDLE) && app_valid && (free_buffers != 2'd0);
   assign row_limit = nrows - 6'd1;
   assign row_a_raw = line_offset[5] ? {1'b0, line_row} : {1'b0, line_row} - {6'd0, line_row != 6'd0};
   assign row_b_raw = line_offset[5] ? {1'b0, line_row} + 7'd1 : {1'b0, line_row};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The default arm of the state case below also takes the unused codes.
+  assign fetch_load = frame_start || fetch_state == FETCH_ROWS || fetch_state == FETCH_BASES
+                   || (fetch_state >= FETCH_DRAIN && fetch_done);
+
+  // The gates also open while rst_n is low, so that the flops behind them take
+  // their reset on a clock edge too, as a simulation that starts in reset needs.
+  irc_clock_gate u_fetch_gate (
+    .clk     (clk),
+    .enable  (fetch_load || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_state <= FETCH_IDLE;
-      free_buffers <= 2'd2;
       fill <= 1'b0;
       line_row <= '0;
       line_offset <= '0;
@@ -82,14 +96,33 @@ module irc_gain_apply (
       base_a <= '0;
       base_b <= '0;
       weight <= '0;
+    end else if (frame_start) begin
+      fill <= 1'b0;
+      line_row <= '0;
+      line_offset <= '0;
+    end else if (fetch_state == FETCH_ROWS) begin
+      row_a <= (row_a_raw > {1'b0, row_limit}) ? row_limit : row_a_raw[5:0];
+      row_b <= (row_b_raw > {1'b0, row_limit}) ? row_limit : row_b_raw[5:0];
+      weight <= {~line_offset[5], line_offset[4:0]};
+    end else if (fetch_state == FETCH_BASES) begin
+      base_a <= 9'({row_a, 4'd0} - {4'd0, row_a});
+      base_b <= 9'({row_b, 4'd0} - {4'd0, row_b});
+    end else begin
+      // Line complete, the one other case that opens the gate
+      fill <= ~fill;
+      {line_row, line_offset} <= {line_row, line_offset} + 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_state <= FETCH_IDLE;
+      free_buffers <= 2'd2;
       fetch_column <= '0;
       fetch_phase <= '0;
     end else if (frame_start) begin
       fetch_state <= FETCH_IDLE;
       free_buffers <= 2'd2;
-      fill <= 1'b0;
-      line_row <= '0;
-      line_offset <= '0;
     end else begin
       if (fetch_start && !line_taken) begin
         free_buffers <= free_buffers - 2'd1;
@@ -104,14 +137,9 @@ module irc_gain_apply (
           end
         end
         FETCH_ROWS: begin
-          row_a <= (row_a_raw > {1'b0, row_limit}) ? row_limit : row_a_raw[5:0];
-          row_b <= (row_b_raw > {1'b0, row_limit}) ? row_limit : row_b_raw[5:0];
-          weight <= {~line_offset[5], line_offset[4:0]};
           fetch_state <= FETCH_BASES;
         end
         FETCH_BASES: begin
-          base_a <= 9'({row_a, 4'd0} - {4'd0, row_a});
-          base_b <= 9'({row_b, 4'd0} - {4'd0, row_b});
           fetch_column <= '0;
           fetch_phase <= '0;
           fetch_state <= FETCH_READ;
@@ -128,8 +156,6 @@ module irc_gain_apply (
         end
         default: begin
           if (fetch_done) begin
-            fill <= ~fill;
-            {line_row, line_offset} <= {line_row, line_offset} + 12'd1;
             fetch_state <= FETCH_IDLE;
           end
         end
@@ -143,17 +169,26 @@ module irc_gain_apply (
   logic [6:0] slot_valid;                // bit k: k cycles after the first read of a column
   logic [4:0] slot_first;
   logic [6:0] slot_last;
+  logic       request_load;
+  logic       request_clk;
 
   assign read_a = (fetch_state == FETCH_READ) && (fetch_phase == 2'd0);
   assign read_b = (fetch_state == FETCH_READ) && (fetch_phase == 2'd1);
+  assign request_load = read_a || read_b || mem_req;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The request registers hold zero between reads, and mem_req stays high
+  // through the edge that clears them.
+  irc_clock_gate u_request_gate (
+    .clk     (clk),
+    .enable  (request_load || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_req <= 1'b0;
       mem_addr <= '0;
-      slot_valid <= '0;
-      slot_first <= '0;
-      slot_last <= '0;
     end else begin
       mem_req <= read_a || read_b;
       if (read_a) begin
@@ -163,6 +198,15 @@ module irc_gain_apply (
       end else begin
         mem_addr <= '0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      slot_first <= '0;
+      slot_last <= '0;
+    end else begin
       slot_valid <= {slot_valid[5:0], read_a};
       slot_first <= {slot_first[3:0], fetch_column == 4'd0};
       slot_last <= {slot_last[5:0], fetch_column == ncols - 4'd1};
@@ -200,7 +244,16 @@ module irc_gain_apply (
 
   // The east job of a column reads record_a in the cycle that the first record of
   // the next column is captured, so it still sees its own record.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic record_clk;
+
+  irc_clock_gate u_record_gate (
+    .clk     (clk),
+    .enable  (slot_valid[2] || slot_valid[3] || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_a <= '0;
       record_b <= '0;
@@ -223,23 +276,41 @@ module irc_gain_apply (
   logic [12:0]        interp_step;       // floor((B - A) t / 64)
   logic [11:0]        column_gain;
   logic [12:0]        column_sum;
+  logic               job;
+  logic               interp_clk;
 
   assign interp_product = interp_diff * $signed({1'b0, weight});
   assign column_sum = {1'b0, interp_base_q} + interp_step;
+  assign job = job_west || job_gain || job_east;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       interp_valid <= '0;
+    end else begin
+      interp_valid <= {interp_valid[1:0], job};
+      if (frame_start) begin
+        interp_valid <= '0;
+      end
+    end
+  end
+
+  // The stages run only while a column value is in them. Nothing reads their
+  // data without its valid, so they skip the cycles between values.
+  irc_clock_gate u_interp_gate (
+    .clk     (clk),
+    .enable  (job || interp_valid[0] || interp_valid[1] || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (interp_clk)
+  );
+
+  always_ff @(posedge interp_clk or negedge rst_n) begin
+    if (!rst_n) begin
       interp_base <= '0;
       interp_diff <= '0;
       interp_base_q <= '0;
       interp_step <= '0;
       column_gain <= '0;
     end else begin
-      interp_valid <= {interp_valid[1:0], job_west || job_gain || job_east};
-      if (frame_start) begin
-        interp_valid <= '0;
-      end
       interp_base <= field_a;
       interp_diff <= $signed({1'b0, field_b}) - $signed({1'b0, field_a});
       interp_base_q <= interp_base;
@@ -252,13 +323,32 @@ module irc_gain_apply (
   logic [4:0]  gain_count;               // column values of the line written so far
   logic [11:0] gain_previous;
   logic [3:0]  slope_entry;
+  logic        column_taken;
+  logic        slope_clk;
 
   assign fetch_done = interp_valid[2] && (gain_count == {1'b0, ncols} + 5'd1);
   assign slope_entry = 4'(gain_count - 5'd1);
+  assign column_taken = interp_valid[2] && fetch_state != FETCH_ROWS;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_count <= '0;
+    end else if (fetch_state == FETCH_ROWS) begin
+      gain_count <= '0;
+    end else if (interp_valid[2]) begin
+      gain_count <= gain_count + 5'd1;
+    end
+  end
+
+  irc_clock_gate u_slope_gate (
+    .clk     (clk),
+    .enable  (column_taken || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (slope_clk)
+  );
+
+  always_ff @(posedge slope_clk or negedge rst_n) begin
+    if (!rst_n) begin
       gain_previous <= '0;
       start_sum[0] <= '0;
       start_sum[1] <= '0;
@@ -266,10 +356,7 @@ module irc_gain_apply (
         slope[0][entry] <= '0;
         slope[1][entry] <= '0;
       end
-    end else if (fetch_state == FETCH_ROWS) begin
-      gain_count <= '0;
-    end else if (interp_valid[2]) begin
-      gain_count <= gain_count + 5'd1;
+    end else begin
       gain_previous <= column_gain;
       if (gain_count != 5'd0) begin
         slope[fill][slope_entry] <= $signed({1'b0, column_gain}) - $signed({1'b0, gain_previous});

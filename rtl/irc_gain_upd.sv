@@ -124,6 +124,8 @@ module irc_gain_upd (
   logic gain_write;
   logic apply_write;
   logic final_write;
+  logic launch;                          // next block enters, previous one retires
+  logic walk_clk;
 
   assign start = cmd_valid && !running
               && (cmd == CMD_CLEAR || cmd == CMD_CURRENT || cmd == CMD_GAIN || cmd == CMD_APPLY);
@@ -151,21 +153,13 @@ module irc_gain_upd (
   assign apply_write = apply_walk && valid_b && step == STEP_APPLY_WRITE;
   assign final_write = ((current_write || gain_write || apply_write) && stage_b.last)
                     || (clear_walk && next_addr == CLEAR_END);
+  assign launch = running && wrap && !clear_walk && !final_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      mode <= CMD_FRAME;
-      last_pass <= 1'b0;
-      step <= '0;
-      next_row <= '0;
-      next_col <= '0;
-      next_addr <= '0;
-      next_more <= 1'b0;
       valid_a <= 1'b0;
       valid_b <= 1'b0;
-      stage_a <= '0;
-      stage_b <= '0;
       finish <= 1'b0;
       done <= 1'b0;
     end else if (abort) begin
@@ -180,27 +174,53 @@ module irc_gain_upd (
 
       if (start) begin
         running <= 1'b1;
-        mode <= cmd;
-        last_pass <= cmd_last;
-        step <= period_end(cmd);
-        next_row <= '0;
-        next_col <= '0;
-        next_addr <= '0;
-        next_more <= 1'b1;
       end else if (final_write) begin
         running <= 1'b0;
         valid_a <= 1'b0;
         valid_b <= 1'b0;
-      end else if (clear_walk) begin
-        next_addr <= (next_addr == CLEAR_LOW_END) ? 9'(CUR_BASE) : next_addr + 9'd1;
-      end else if (running) begin
-        step <= wrap ? '0 : step + 4'd1;
+      end else if (launch) begin
+        valid_a <= next_more;
+        valid_b <= valid_a;
+      end
+    end
+  end
 
-        // Launch the next block and retire the previous one
+  // The gates also open while rst_n is low, so that the flops behind them take
+  // their reset on a clock edge too, as a simulation that starts in reset needs.
+  irc_clock_gate u_walk_gate (
+    .clk     (clk),
+    .enable  (((start || running) && !abort) || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode <= CMD_FRAME;
+      last_pass <= 1'b0;
+      step <= '0;
+      next_row <= '0;
+      next_col <= '0;
+      next_addr <= '0;
+      next_more <= 1'b0;
+      stage_a <= '0;
+      stage_b <= '0;
+    end else if (start) begin
+      mode <= cmd;
+      last_pass <= cmd_last;
+      step <= period_end(cmd);
+      next_row <= '0;
+      next_col <= '0;
+      next_addr <= '0;
+      next_more <= 1'b1;
+    end else if (!final_write) begin
+      // Past start, only a running walk opens the gate
+      if (clear_walk) begin
+        next_addr <= (next_addr == CLEAR_LOW_END) ? 9'(CUR_BASE) : next_addr + 9'd1;
+      end else begin
+        step <= wrap ? '0 : step + 4'd1;
         if (wrap) begin
-          valid_a <= next_more;
           stage_a <= next_block;
-          valid_b <= valid_a;
           stage_b <= stage_a;
           if (next_block.last) begin
             next_more <= 1'b0;
@@ -467,78 +487,106 @@ module irc_gain_upd (
   assign black_b_wdata = {black_b_half, black_b_half};
   assign black_b_mask = {{16{black_b_high}}, {16{black_b_low}}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The port registers are zero between accesses, which come only while the
+  // walk runs, and each request stays high through the edge that clears its port.
+  logic port_clk;
+
+  irc_clock_gate u_port_gate (
+    .clk     (clk),
+    .enable  (running || blk_req || red_a_req || black_a_req || red_b_req || black_b_req || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (port_clk)
+  );
+
+  // Record reads and rewrites
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       blk_req <= 1'b0;
       blk_we <= 1'b0;
       blk_addr <= '0;
       blk_wdata <= '0;
-      red_a_req <= 1'b0;
-      red_a_addr <= '0;
-      red_b_req <= 1'b0;
-      red_b_we <= 1'b0;
-      red_b_addr <= '0;
-      red_b_half <= '0;
-      red_b_high <= 1'b0;
-      red_b_low <= 1'b0;
-      black_a_req <= 1'b0;
-      black_a_addr <= '0;
-      black_b_req <= 1'b0;
-      black_b_we <= 1'b0;
-      black_b_addr <= '0;
-      black_b_half <= '0;
-      black_b_high <= 1'b0;
-      black_b_low <= 1'b0;
-      tx_w_valid <= 1'b0;
-      tx_w_row <= '0;
-      tx_w_data <= '0;
-      tx_e_valid <= 1'b0;
-      tx_e_row <= '0;
-      tx_e_data <= '0;
     end else begin
       blk_req <= 1'b0;
       blk_we <= 1'b0;
       blk_addr <= '0;
       blk_wdata <= '0;
+
+      if (!abort) begin
+        if (walk_read) begin
+          blk_req <= 1'b1;
+          blk_addr <= stage_a.addr;
+        end
+        if (gain_write) begin
+          blk_req <= 1'b1;
+          blk_we <= 1'b1;
+          blk_addr <= stage_b.addr;
+          blk_wdata <= {2'd0, new_gain, kept_sum2, divisor};
+        end
+        if (apply_write) begin
+          blk_req <= 1'b1;
+          blk_we <= 1'b1;
+          blk_addr <= stage_b.addr;
+          blk_wdata <= {28'd0, east_gain, west_gain, apply_gain};
+        end
+      end
+    end
+  end
+
+  // Drop reads
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
       red_a_req <= 1'b0;
       red_a_addr <= '0;
+      black_a_req <= 1'b0;
+      black_a_addr <= '0;
+    end else begin
+      red_a_req <= 1'b0;
+      red_a_addr <= '0;
+      black_a_req <= 1'b0;
+      black_a_addr <= '0;
+
+      if (!abort && walk_read && !apply_walk) begin
+        if (stage_a.red) begin
+          red_a_req <= 1'b1;
+          red_a_addr <= {1'b0, stage_a.row, stage_a.col[3:2]};
+        end else begin
+          black_a_req <= 1'b1;
+          black_a_addr <= {1'b0, stage_a.row, stage_a.col[3:2]};
+        end
+      end
+    end
+  end
+
+  // Current terms into the other color's SRAM, and drop clearing
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
       red_b_req <= 1'b0;
       red_b_we <= 1'b0;
       red_b_addr <= '0;
       red_b_half <= '0;
       red_b_high <= 1'b0;
       red_b_low <= 1'b0;
-      black_a_req <= 1'b0;
-      black_a_addr <= '0;
       black_b_req <= 1'b0;
       black_b_we <= 1'b0;
       black_b_addr <= '0;
       black_b_half <= '0;
       black_b_high <= 1'b0;
       black_b_low <= 1'b0;
-      tx_w_valid <= 1'b0;
-      tx_w_row <= '0;
-      tx_w_data <= '0;
-      tx_e_valid <= 1'b0;
-      tx_e_row <= '0;
-      tx_e_data <= '0;
+    end else begin
+      red_b_req <= 1'b0;
+      red_b_we <= 1'b0;
+      red_b_addr <= '0;
+      red_b_half <= '0;
+      red_b_high <= 1'b0;
+      red_b_low <= 1'b0;
+      black_b_req <= 1'b0;
+      black_b_we <= 1'b0;
+      black_b_addr <= '0;
+      black_b_half <= '0;
+      black_b_high <= 1'b0;
+      black_b_low <= 1'b0;
 
       if (!abort) begin
-        // Record and drop reads
-        if (walk_read) begin
-          blk_req <= 1'b1;
-          blk_addr <= stage_a.addr;
-          if (!apply_walk && stage_a.red) begin
-            red_a_req <= 1'b1;
-            red_a_addr <= {1'b0, stage_a.row, stage_a.col[3:2]};
-          end
-          if (!apply_walk && !stage_a.red) begin
-            black_a_req <= 1'b1;
-            black_a_addr <= {1'b0, stage_a.row, stage_a.col[3:2]};
-          end
-        end
-
-        // Current term into the other color's SRAM
         if (current_write && stage_b.red) begin
           black_b_req <= 1'b1;
           black_b_we <= 1'b1;
@@ -555,22 +603,6 @@ module irc_gain_upd (
           red_b_high <= stage_b.col[1];
           red_b_low <= !stage_b.col[1];
         end
-
-        // Record rewrites
-        if (gain_write) begin
-          blk_req <= 1'b1;
-          blk_we <= 1'b1;
-          blk_addr <= stage_b.addr;
-          blk_wdata <= {2'd0, new_gain, kept_sum2, divisor};
-        end
-        if (apply_write) begin
-          blk_req <= 1'b1;
-          blk_we <= 1'b1;
-          blk_addr <= stage_b.addr;
-          blk_wdata <= {28'd0, east_gain, west_gain, apply_gain};
-        end
-
-        // Drop clearing
         if (clear_walk) begin
           red_b_req <= 1'b1;
           red_b_we <= 1'b1;
@@ -583,7 +615,28 @@ module irc_gain_upd (
           black_b_high <= 1'b1;
           black_b_low <= 1'b1;
         end
+      end
+    end
+  end
 
+  // Edge sends
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_w_valid <= 1'b0;
+      tx_w_row <= '0;
+      tx_w_data <= '0;
+      tx_e_valid <= 1'b0;
+      tx_e_row <= '0;
+      tx_e_data <= '0;
+    end else begin
+      tx_w_valid <= 1'b0;
+      tx_w_row <= '0;
+      tx_w_data <= '0;
+      tx_e_valid <= 1'b0;
+      tx_e_row <= '0;
+      tx_e_data <= '0;
+
+      if (!abort) begin
         // Edge drops before the sweeps
         if (current_edge && stage_a.col == '0 && west_open) begin
           tx_w_valid <= 1'b1;

@@ -2,15 +2,17 @@
 module irc_load_est (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,           // test enable of the clock gates
 
   input  logic        pix_valid,         // partition input register
   input  logic        pix_last,
   input  logic [59:0] pix_data,
 
   input  logic        cfg_wr,
+  input  logic        cfg_rd,
   input  logic [6:0]  cfg_addr,
   input  logic [15:0] cfg_wdata,
-  output logic [15:0] cfg_rdata,         // table entry at cfg_addr, one cycle later
+  output logic [15:0] cfg_rdata,         // table entry at cfg_addr, one cycle after cfg_rd
 
   output logic        est_valid,         // two cycles after pix_valid
   output logic        est_last,
@@ -19,12 +21,22 @@ module irc_load_est (
 );
 
   // TABLES, by color and segment
+  // The gates also open while rst_n is low, so that the flops behind them take
+  // their reset on a clock edge too, as a simulation that starts in reset needs.
   logic [9:0]  od_base  [3][8];
   logic [7:0]  od_slope [3][8];
   logic [11:0] sq_base  [3][8];
   logic [9:0]  sq_slope [3][8];
+  logic        table_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  irc_clock_gate u_table_gate (
+    .clk     (clk),
+    .enable  (cfg_wr || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (table_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int color = 0; color < 3; color++) begin
         for (int seg = 0; seg < 8; seg++) begin
@@ -34,7 +46,7 @@ module irc_load_est (
           sq_slope[color][seg] <= 10'(64 * (2 * seg + 1));
         end
       end
-    end else if (cfg_wr) begin
+    end else begin
       for (int color = 0; color < 3; color++) begin
         for (int seg = 0; seg < 8; seg++) begin
           if (cfg_addr == irc_pkg::CFG_OD_BASE + 7'(8 * color + seg)) begin
@@ -77,7 +89,16 @@ module irc_load_est (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+
+  irc_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (cfg_rd || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rdata <= '0;
     end else begin
@@ -109,17 +130,38 @@ module irc_load_est (
     assign sq_step[sub] = sq_product[16:7];
   end
 
+  // STAGE CLOCK
+  // The two stages run only while a beat is in them. Nothing reads their data
+  // without its valid, so they skip the cycles between beats.
+  logic stage_valid;
+  logic stage_clk;
+
+  irc_clock_gate u_stage_gate (
+    .clk     (clk),
+    .enable  (pix_valid || stage_valid || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      est_valid <= 1'b0;
+    end else begin
+      stage_valid <= pix_valid;
+      est_valid <= stage_valid;
+    end
+  end
+
   // STAGE 1
-  logic        stage_valid;
   logic        stage_last;
   logic [9:0]  stage_od_base [6];
   logic [7:0]  stage_od_step [6];
   logic [11:0] stage_sq_base [6];
   logic [9:0]  stage_sq_step [6];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= 1'b0;
       stage_last <= 1'b0;
       for (int sub = 0; sub < 6; sub++) begin
         stage_od_base[sub] <= '0;
@@ -128,7 +170,6 @@ module irc_load_est (
         stage_sq_step[sub] <= '0;
       end
     end else begin
-      stage_valid <= pix_valid;
       stage_last <= pix_last;
       for (int sub = 0; sub < 6; sub++) begin
         stage_od_base[sub] <= od_base_sel[sub];
@@ -153,14 +194,12 @@ module irc_load_est (
     assign sq_next[12*sub +: 12] = sq_sum[12] ? 12'd4095 : sq_sum[11:0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
-      est_valid <= 1'b0;
       est_last <= 1'b0;
       est_x <= '0;
       est_sq <= '0;
     end else begin
-      est_valid <= stage_valid;
       est_last <= stage_last;
       est_x <= x_next;
       est_sq <= sq_next;

@@ -2,6 +2,7 @@
 module irc_mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,           // test enable of the clock gates
 
   input  logic        start_req,         // synchronized request level from the TAP
   output logic        start_ack,
@@ -50,6 +51,22 @@ module irc_mbist (
       start <= launch;
     end
   end
+
+  // TEST CLOCK
+  // Outside a test the control registers change only in the cycle of a launch.
+  // The gate also opens while rst_n is low, since a reset that is already low at
+  // time zero acts in simulation only on a clock edge.
+  logic test_load;
+  logic test_clk;
+
+  assign test_load = !rst_n || launch || busy;
+
+  irc_clock_gate u_test_gate (
+    .clk     (clk),
+    .enable  (test_load),
+    .scan_en (scan_en),
+    .gclk    (test_clk)
+  );
 
   // MARCH SEQUENCE
   logic       down;
@@ -105,7 +122,7 @@ module irc_mbist (
 
   // CONTROL
   // The counters wrap to zero after the last operation, ready for the next run.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       element <= '0;
@@ -125,12 +142,11 @@ module irc_mbist (
     end else begin
       bist_clear <= launch;
       case (state)
+        // The gated clock runs in IDLE only for a launch.
         IDLE: begin
-          if (launch) begin
-            state <= CLEAR;
-            busy <= 1'b1;
-            done <= 1'b0;
-          end
+          state <= CLEAR;
+          busy <= 1'b1;
+          done <= 1'b0;
         end
         CLEAR: begin
           state <= RUN;

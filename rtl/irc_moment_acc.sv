@@ -2,6 +2,7 @@
 module irc_moment_acc (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,           // test enable of the clock gates
 
   input  logic        frame_start,       // CMD_FRAME from the sequencer
   input  logic [3:0]  ncols,
@@ -46,26 +47,30 @@ module irc_moment_acc (
   logic       beat;
   logic       segment_end;
   logic       last_line;
+  logic       line_load;
+  logic       line_clk;
 
   assign beat = est_valid && active;
   assign segment_end = beat && (est_last || segment_beat == 5'd31);
   assign last_line = (row == nrows - 6'd1) && ({1'b0, block_line} == last_lines - 7'd1);
+  assign line_load = frame_start || (beat && est_last);
+
+  // The gates also open while rst_n is low, so that the flops behind them take
+  // their reset on a clock edge too, as a simulation that starts in reset needs.
+  irc_clock_gate u_line_gate (
+    .clk     (clk),
+    .enable  (line_load || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (line_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active <= 1'b0;
       segment_beat <= '0;
       column <= '0;
-      block_line <= '0;
-      row <= '0;
-      row_base <= '0;
     end else if (frame_start) begin
-      active <= 1'b1;
       segment_beat <= '0;
       column <= '0;
-      block_line <= '0;
-      row <= '0;
-      row_base <= '0;
     end else if (beat) begin
       segment_beat <= est_last ? 5'd0 : segment_beat + 5'd1;
       if (est_last) begin
@@ -73,15 +78,28 @@ module irc_moment_acc (
       end else if (segment_beat == 5'd31 && column != 4'd15) begin
         column <= column + 4'd1;
       end
-      if (est_last) begin
-        block_line <= block_line + 6'd1;
-        if (block_line == 6'd63) begin
-          row <= row + 6'd1;
-          row_base <= row_base + 9'd15;
-        end
-        if (last_line) begin
-          active <= 1'b0;
-        end
+    end
+  end
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      block_line <= '0;
+      row <= '0;
+      row_base <= '0;
+    end else if (frame_start) begin
+      active <= 1'b1;
+      block_line <= '0;
+      row <= '0;
+      row_base <= '0;
+    end else begin
+      block_line <= block_line + 6'd1;
+      if (block_line == 6'd63) begin
+        row <= row + 6'd1;
+        row_base <= row_base + 9'd15;
+      end
+      if (last_line) begin
+        active <= 1'b0;
       end
     end
   end
@@ -130,28 +148,40 @@ module irc_moment_acc (
   logic [17:0] pending_x;
   logic [19:0] pending_q;
   logic [8:0]  pending_addr;
+  logic        pending_load;
+  logic        pending_clk;
+
+  assign pending_load = beat_end && beat_keep && !frame_start;
+
+  irc_clock_gate u_pending_gate (
+    .clk     (clk),
+    .enable  (pending_load || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (pending_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       segment_x <= '0;
       segment_q <= '0;
-      pending_x <= '0;
-      pending_q <= '0;
-      pending_addr <= '0;
-    end else if (frame_start) begin
+    end else if (frame_start || beat_end) begin
       segment_x <= '0;
       segment_q <= '0;
-    end else if (beat_end) begin
-      segment_x <= '0;
-      segment_q <= '0;
-      if (beat_keep) begin
-        pending_x <= segment_x_next;
-        pending_q <= segment_q_next;
-        pending_addr <= beat_addr;
-      end
     end else if (beat_keep) begin
       segment_x <= segment_x_next;
       segment_q <= segment_q_next;
+    end
+  end
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_x <= '0;
+      pending_q <= '0;
+      pending_addr <= '0;
+    end else begin
+      pending_x <= segment_x_next;
+      pending_q <= segment_q_next;
+      pending_addr <= beat_addr;
     end
   end
 
@@ -162,6 +192,12 @@ module irc_moment_acc (
   logic        write_frame_end;
   logic [23:0] merged_s1;
   logic [25:0] merged_s2;
+  logic        record_read;
+  logic        port_load;
+  logic        port_clk;
+
+  assign record_read = beat_end && beat_keep && !beat_first;
+  assign port_load = update_write[2] || record_read || mem_req;
 
   always_comb begin
     if (update_first[2]) begin
@@ -180,17 +216,32 @@ module irc_moment_acc (
       update_frame_end <= '0;
       write_frame_end <= 1'b0;
       frame_done <= 1'b0;
-      mem_req <= 1'b0;
-      mem_we <= 1'b0;
-      mem_addr <= '0;
-      mem_wdata <= '0;
     end else begin
       update_write <= {update_write[1:0], beat_end && beat_keep};
       update_first <= {update_first[1:0], beat_first};
       update_frame_end <= {update_frame_end[1:0], beat_frame_end};
       write_frame_end <= update_frame_end[2];
       frame_done <= write_frame_end;
+    end
+  end
 
+  // SRAM PORT
+  // The port registers hold zero between accesses, and mem_req stays high
+  // through the edge that clears them.
+  irc_clock_gate u_port_gate (
+    .clk     (clk),
+    .enable  (port_load || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_req <= 1'b0;
+      mem_we <= 1'b0;
+      mem_addr <= '0;
+      mem_wdata <= '0;
+    end else begin
       mem_req <= 1'b0;
       mem_we <= 1'b0;
       mem_addr <= '0;
@@ -200,7 +251,7 @@ module irc_moment_acc (
         mem_we <= 1'b1;
         mem_addr <= pending_addr;
         mem_wdata <= {2'd0, 12'(irc_pkg::UNITY), merged_s2, merged_s1};
-      end else if (beat_end && beat_keep && !beat_first) begin
+      end else if (record_read) begin
         mem_req <= 1'b1;
         mem_addr <= beat_addr;
       end

@@ -194,29 +194,55 @@ module irc_part
   logic [15:0] rscale;
   logic [15:0] thresh;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        solve_start;
+  logic        config_clk;
+  logic        start_clk;
+
+  assign solve_start = cmd_valid && cmd == CMD_START;
+
+  // The gates also open while rst_n is low, so that the flops behind them take
+  // their reset on a clock edge too, as a simulation that starts in reset needs.
+  irc_clock_gate u_config_gate (
+    .clk     (clk),
+    .enable  (cfg_wr_q || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  irc_clock_gate u_start_gate (
+    .clk     (clk),
+    .enable  (solve_start || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (start_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       omega_reg <= 8'd240;
       rscale_reg <= 16'd128;
       thresh_reg <= 16'd4;
+    end else begin
+      if (cfg_addr_q == CFG_OMEGA) begin
+        omega_reg <= cfg_wdata_q[7:0];
+      end
+      if (cfg_addr_q == CFG_RSCALE) begin
+        rscale_reg <= cfg_wdata_q;
+      end
+      if (cfg_addr_q == CFG_THRESH) begin
+        thresh_reg <= cfg_wdata_q;
+      end
+    end
+  end
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
       omega <= 8'd240;
       rscale <= 16'd128;
       thresh <= 16'd4;
     end else begin
-      if (cfg_wr_q && cfg_addr_q == CFG_OMEGA) begin
-        omega_reg <= cfg_wdata_q[7:0];
-      end
-      if (cfg_wr_q && cfg_addr_q == CFG_RSCALE) begin
-        rscale_reg <= cfg_wdata_q;
-      end
-      if (cfg_wr_q && cfg_addr_q == CFG_THRESH) begin
-        thresh_reg <= cfg_wdata_q;
-      end
-      if (cmd_valid && cmd == CMD_START) begin
-        omega <= omega_reg;
-        rscale <= rscale_reg;
-        thresh <= thresh_reg;
-      end
+      omega <= omega_reg;
+      rscale <= rscale_reg;
+      thresh <= thresh_reg;
     end
   end
 
@@ -224,23 +250,35 @@ module irc_part
   logic [15:0] table_rdata;
   logic [6:0]  cfg_addr_d;
   logic        cfg_rd_d;
+  logic        read_clk;
+
+  irc_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (cfg_rd_d || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_addr_d <= '0;
       cfg_rd_d <= 1'b0;
-      cfg_rdata <= '0;
     end else begin
       cfg_addr_d <= cfg_addr_q;
       cfg_rd_d <= cfg_rd_q;
-      if (cfg_rd_d) begin
-        case (cfg_addr_d)
-          CFG_OMEGA:  cfg_rdata <= {8'd0, omega_reg};
-          CFG_RSCALE: cfg_rdata <= rscale_reg;
-          CFG_THRESH: cfg_rdata <= thresh_reg;
-          default:    cfg_rdata <= table_rdata;
-        endcase
-      end
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rdata <= '0;
+    end else begin
+      case (cfg_addr_d)
+        CFG_OMEGA:  cfg_rdata <= {8'd0, omega_reg};
+        CFG_RSCALE: cfg_rdata <= rscale_reg;
+        CFG_THRESH: cfg_rdata <= thresh_reg;
+        default:    cfg_rdata <= table_rdata;
+      endcase
     end
   end
 
@@ -253,10 +291,12 @@ module irc_part
   irc_load_est u_load_est (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .pix_valid (pix_valid),
     .pix_last  (pix_last),
     .pix_data  (pix_data),
     .cfg_wr    (cfg_wr_q),
+    .cfg_rd    (cfg_rd_q),
     .cfg_addr  (cfg_addr_q),
     .cfg_wdata (cfg_wdata_q),
     .cfg_rdata (table_rdata),
@@ -287,6 +327,7 @@ module irc_part
   irc_moment_acc u_moment_acc (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .frame_start (frame_start),
     .ncols       (ncols),
     .nrows       (nrows),
@@ -306,6 +347,7 @@ module irc_part
   irc_gain_apply u_gain_apply (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .frame_start (frame_start),
     .app_valid   (app_valid),
     .ncols       (ncols),
@@ -361,6 +403,7 @@ module irc_part
   irc_sram_sp u_blk0 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .role       (blk_role[0]),
     .acc_req    (acc_req),
     .acc_we     (acc_we),
@@ -386,6 +429,7 @@ module irc_part
   irc_sram_sp u_blk1 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .role       (blk_role[1]),
     .acc_req    (acc_req),
     .acc_we     (acc_we),
@@ -411,6 +455,7 @@ module irc_part
   irc_sram_sp u_blk2 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .role       (blk_role[2]),
     .acc_req    (acc_req),
     .acc_we     (acc_we),
@@ -458,6 +503,7 @@ module irc_part
   irc_sram_tp u_red (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .a_req      (sol_red_a_req | upd_red_a_req),
     .a_addr     (sol_red_a_addr | upd_red_a_addr),
     .a_rdata    (red_a_rdata),
@@ -480,6 +526,7 @@ module irc_part
   irc_sram_tp u_black (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .a_req      (sol_black_a_req | upd_black_a_req),
     .a_addr     (sol_black_a_addr | upd_black_a_addr),
     .a_rdata    (black_a_rdata),

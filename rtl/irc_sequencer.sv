@@ -2,6 +2,7 @@
 module irc_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,           // test enable of the clock gates
 
   input  logic        frame_pulse,       // synchronized rising edge of frame_sync
   input  logic        solve_en,
@@ -140,11 +141,6 @@ module irc_sequencer (
       done_seen <= '0;
       conv_seen <= '0;
       gap <= '0;
-      sweep_max <= '0;
-      sweep_left <= '0;
-      pass_left <= '0;
-      sweep_count <= '0;
-      sweeps_done <= '0;
       drops_dirty <= 1'b1;
       overrun <= 1'b0;
     end else begin
@@ -167,7 +163,6 @@ module irc_sequencer (
         end
         FIRST, RUN: begin
           if (finish) begin
-            sweeps_done <= sweep_count;
             state <= IDLE;
           end else if (issue) begin
             seq_cmd_valid <= 1'b1;
@@ -182,21 +177,10 @@ module irc_sequencer (
               end
               // START needs no done: it only latches the solver parameters.
               CMD_START: begin
-                sweep_max <= sweep_limit;
-                pass_left <= pass_limit;
-                sweep_count <= '0;
                 done_seen <= '1;
               end
               CMD_CURRENT: begin
-                sweep_left <= sweep_max;
                 seq_last <= (pass_left == 3'd1);
-              end
-              CMD_BLACK: begin
-                sweep_left <= sweep_left - 8'd1;
-                sweep_count <= sweep_count + 10'd1;
-              end
-              CMD_GAIN: begin
-                pass_left <= pass_left - 3'd1;
               end
               default: begin
               end
@@ -226,36 +210,120 @@ module irc_sequencer (
     end
   end
 
-  // ROLES, FLAGS AND GEOMETRY
-  always_ff @(posedge clk or negedge rst_n) begin
+  // SOLVE COUNTERS
+  // Each gate below also opens while rst_n is low. A reset that is already low at
+  // time zero has no falling edge, and a simulator then applies it to a register
+  // only on a clock edge.
+  logic solve_load;
+  logic solve_clk;
+
+  assign solve_load = !rst_n || issue || finish;
+
+  irc_clock_gate u_solve_gate (
+    .clk     (clk),
+    .enable  (solve_load),
+    .scan_en (scan_en),
+    .gclk    (solve_clk)
+  );
+
+  always_ff @(posedge solve_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_max <= '0;
+      sweep_left <= '0;
+      pass_left <= '0;
+      sweep_count <= '0;
+      sweeps_done <= '0;
+    end else if (finish) begin
+      sweeps_done <= sweep_count;
+    end else begin
+      case (next_cmd)
+        CMD_START: begin
+          sweep_max <= sweep_limit;
+          pass_left <= pass_limit;
+          sweep_count <= '0;
+        end
+        CMD_CURRENT: begin
+          sweep_left <= sweep_max;
+        end
+        CMD_BLACK: begin
+          sweep_left <= sweep_left - 8'd1;
+          sweep_count <= sweep_count + 10'd1;
+        end
+        CMD_GAIN: begin
+          pass_left <= pass_left - 3'd1;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // ROLES AND GEOMETRY
+  logic frame_load;
+  logic frame_clk;
+
+  assign frame_load = !rst_n || frame_edge;
+
+  irc_clock_gate u_frame_gate (
+    .clk     (clk),
+    .enable  (frame_load),
+    .scan_en (scan_en),
+    .gclk    (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_sel <= 2'd0;
       slv_sel <= 2'd1;
       app_sel <= 2'd2;
+      ncols <= 4'd15;
+      nrows <= 6'd34;
+      active_height <= 12'd2160;
+    end else begin
+      acc_sel <= next_acc;
+      slv_sel <= next_slv;
+      app_sel <= next_app;
+      ncols <= frame_width[11:8];
+      nrows <= frame_height[11:6] + {5'd0, |frame_height[5:0]};
+      active_height <= frame_height;
+    end
+  end
+
+  // FLAGS
+  // Setting an accumulated flag that is already set changes nothing, so a
+  // complete frame opens the gate only while its flag is still clear.
+  logic [2:0] accum_new;
+  logic       flags_load;
+  logic       flags_clk;
+
+  assign accum_new = ({2'd0, frame_complete} << acc_sel) & ~accum_flags;
+  assign flags_load = !rst_n || frame_edge || finish || bist_start || bist_busy || (|part_frame_done) ||
+                      (|accum_new);
+
+  irc_clock_gate u_flags_gate (
+    .clk     (clk),
+    .enable  (flags_load),
+    .scan_en (scan_en),
+    .gclk    (flags_clk)
+  );
+
+  always_ff @(posedge flags_clk or negedge rst_n) begin
+    if (!rst_n) begin
       app_valid <= 1'b0;
       valid_flags <= '0;
       accum_flags <= '0;
       frame_seen <= '0;
       frame_tested <= 1'b0;
-      ncols <= 4'd15;
-      nrows <= 6'd34;
-      active_height <= 12'd2160;
     end else begin
       frame_seen <= frame_seen | part_frame_done;
       frame_tested <= frame_tested | bist_busy | bist_start;
 
       if (frame_edge) begin
-        acc_sel <= next_acc;
-        slv_sel <= next_slv;
-        app_sel <= next_app;
         app_valid <= valid_next[next_app] && !bist_start;
         valid_flags <= valid_next;
         accum_flags <= accum_next;
         frame_seen <= '0;
         frame_tested <= bist_busy | bist_start;
-        ncols <= frame_width[11:8];
-        nrows <= frame_height[11:6] + {5'd0, |frame_height[5:0]};
-        active_height <= frame_height;
       end
 
       if (frame_complete && !frame_edge) begin

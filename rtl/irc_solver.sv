@@ -71,19 +71,45 @@ module irc_solver #(
   assign last_row = nrows - 6'd1;
 
   // GHOST REGISTERS
+  // The gates also open while rst_n is low, so that the flops behind them take
+  // their reset on a clock edge too, as a simulation that starts in reset needs.
   logic [MAX_ROWS-1:0][15:0] ghost_west;
   logic [MAX_ROWS-1:0][15:0] ghost_east;
+  logic                      west_clk;
+  logic                      east_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  irc_clock_gate u_ghost_west_gate (
+    .clk     (clk),
+    .enable  (rx_w_valid || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (west_clk)
+  );
+
+  irc_clock_gate u_ghost_east_gate (
+    .clk     (clk),
+    .enable  (rx_e_valid || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (east_clk)
+  );
+
+  always_ff @(posedge west_clk or negedge rst_n) begin
     if (!rst_n) begin
       ghost_west <= '0;
+    end else begin
+      for (int row = 0; row < MAX_ROWS; row++) begin
+        if (rx_w_row == 6'(row)) begin
+          ghost_west[row] <= rx_w_data;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge east_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ghost_east <= '0;
     end else begin
       for (int row = 0; row < MAX_ROWS; row++) begin
-        if (rx_w_valid && rx_w_row == 6'(row)) begin
-          ghost_west[row] <= rx_w_data;
-        end
-        if (rx_e_valid && rx_e_row == 6'(row)) begin
+        if (rx_e_row == 6'(row)) begin
           ghost_east[row] <= rx_e_data;
         end
       end
@@ -135,13 +161,25 @@ module irc_solver #(
     end
   end
 
+  // SWEEP CLOCK
+  // The requests, the valid flags and the write registers below are all zero
+  // whenever busy is low, so they stop with the lanes.
+  logic gclk;
+
+  irc_clock_gate u_clock_gate (
+    .clk     (clk),
+    .enable  (busy || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
   // READ REQUESTS
   logic       stream_req;                // other color into the row window
   logic [7:0] stream_addr;
   logic       read_req;                  // own drop word and its current word
   logic [7:0] read_addr;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       stream_req <= 1'b0;
       stream_addr <= '0;
@@ -169,23 +207,13 @@ module irc_solver #(
   assign own_rdata = black ? black_a_rdata : red_a_rdata;
   assign current_rdata = black ? red_b_rdata : black_b_rdata;
 
-  // LANE CLOCK
-  logic gclk;
-
-  irc_clock_gate u_clock_gate (
-    .clk     (clk),
-    .enable  (busy),
-    .scan_en (scan_en),
-    .gclk    (gclk)
-  );
-
   // PIPELINE VALID FLAGS
   logic fetch_valid;
   logic operand_valid;
   logic delta_valid;
   logic step_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       operand_valid <= 1'b0;
@@ -403,29 +431,17 @@ module irc_solver #(
   assign east_send = step_valid && (|step_east) && east_open;
   assign east_drop = step_east[1] ? new_drop[1] : new_drop[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       write_req <= 1'b0;
       write_addr <= '0;
       write_data <= '0;
       write_mask <= '0;
-      tx_w_valid <= 1'b0;
-      tx_w_row <= '0;
-      tx_w_data <= '0;
-      tx_e_valid <= 1'b0;
-      tx_e_row <= '0;
-      tx_e_data <= '0;
     end else if (abort) begin
       write_req <= 1'b0;
       write_addr <= '0;
       write_data <= '0;
       write_mask <= '0;
-      tx_w_valid <= 1'b0;
-      tx_w_row <= '0;
-      tx_w_data <= '0;
-      tx_e_valid <= 1'b0;
-      tx_e_row <= '0;
-      tx_e_data <= '0;
     end else begin
       write_req <= write_word;
       write_addr <= write_word ? step_word : 8'd0;
@@ -433,6 +449,25 @@ module irc_solver #(
         write_mask[lane] <= step_valid && step_slot[lane];
         write_data[16*lane +: 16] <= (step_valid && step_slot[lane]) ? new_drop[lane] : 16'd0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_w_valid <= 1'b0;
+      tx_w_row <= '0;
+      tx_w_data <= '0;
+      tx_e_valid <= 1'b0;
+      tx_e_row <= '0;
+      tx_e_data <= '0;
+    end else if (abort) begin
+      tx_w_valid <= 1'b0;
+      tx_w_row <= '0;
+      tx_w_data <= '0;
+      tx_e_valid <= 1'b0;
+      tx_e_row <= '0;
+      tx_e_data <= '0;
+    end else begin
       tx_w_valid <= west_send;
       tx_w_row <= west_send ? step_word[7:2] : 6'd0;
       tx_w_data <= west_send ? new_drop[0] : 16'd0;

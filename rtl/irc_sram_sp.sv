@@ -2,6 +2,7 @@
 module irc_sram_sp (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,           // test enable of the clock gate
 
   input  logic [1:0]  role,              // 0 accumulate, 1 solve, 2 apply
 
@@ -104,9 +105,30 @@ module irc_sram_sp (
   );
 
   // READ CAPTURE
-  // The register loads every cycle with nothing in front of it, because the
-  // read path leaves about 1.2 ns. The macro holds its output between reads.
+  // The register has nothing in front of it, because the read path leaves
+  // about 1.2 ns. The macro holds its output between reads, so the register
+  // is clocked only on the edge after a read. read_issued leaves reset high,
+  // so that the register takes the held output on the first edge after reset
+  // and its own reset on a clock edge too.
+  logic read_issued;
+  logic read_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b1;
+    end else begin
+      read_issued <= mem_enable && mem_read;
+    end
+  end
+
+  irc_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_issued),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= '0;
     end else begin

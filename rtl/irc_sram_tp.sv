@@ -2,6 +2,7 @@
 module irc_sram_tp (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,           // test enable of the clock gates
 
   input  logic        a_req,             // port A reads
   input  logic [8:0]  a_addr,
@@ -101,14 +102,53 @@ module irc_sram_tp (
   );
 
   // READ CAPTURE
-  // The registers load every cycle with nothing in front of them, because the
-  // read path leaves about 1.2 ns. The macro holds its outputs between reads.
+  // The registers have nothing in front of them, because the read path leaves
+  // about 1.2 ns. The macro holds its outputs between reads, so each port's
+  // register is clocked only on the edge after a read of that port. The
+  // read_issued flags leave reset high, so that the registers take the held
+  // outputs on the first edge after reset and their own reset on a clock edge
+  // too.
+  logic a_read_issued;
+  logic b_read_issued;
+  logic a_read_clk;
+  logic b_read_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      a_read_issued <= 1'b1;
+      b_read_issued <= 1'b1;
+    end else begin
+      a_read_issued <= a_enable && a_read;
+      b_read_issued <= b_enable && b_read;
+    end
+  end
+
+  irc_clock_gate u_a_read_gate (
+    .clk     (clk),
+    .enable  (a_read_issued),
+    .scan_en (scan_en),
+    .gclk    (a_read_clk)
+  );
+
+  irc_clock_gate u_b_read_gate (
+    .clk     (clk),
+    .enable  (b_read_issued),
+    .scan_en (scan_en),
+    .gclk    (b_read_clk)
+  );
+
+  always_ff @(posedge a_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       a_rdata <= '0;
-      b_rdata <= '0;
     end else begin
       a_rdata <= a_mem_rdata;
+    end
+  end
+
+  always_ff @(posedge b_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_rdata <= '0;
+    end else begin
       b_rdata <= b_mem_rdata;
     end
   end

@@ -2,6 +2,7 @@
 module irc_tap (
   input  logic        tck,
   input  logic        trst_n,
+  input  logic        scan_en,           // test enable of the clock gate
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -127,9 +128,21 @@ module irc_tap (
   assign status = {fail_view, |fail_view, done_sync, busy_sync};
 
   // DATA REGISTERS, one shift register cut to the length of the instruction
+  // The gated clock runs only in Capture-DR and Shift-DR.
   logic [31:0] dr_shift;
+  logic        dr_load;
+  logic        dr_clk;
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  assign dr_load = (state == CAPTURE_DR) || (state == SHIFT_DR);
+
+  irc_clock_gate u_dr_gate (
+    .clk     (tck),
+    .enable  (dr_load),
+    .scan_en (scan_en),
+    .gclk    (dr_clk)
+  );
+
+  always_ff @(posedge dr_clk or negedge trst_n) begin
     if (!trst_n) begin
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin
@@ -138,7 +151,7 @@ module irc_tap (
         IR_BIST_STATUS: dr_shift <= {9'd0, status};
         default:        dr_shift <= '0;
       endcase
-    end else if (state == SHIFT_DR) begin
+    end else begin
       case (ir)
         IR_IDCODE:      dr_shift <= {tdi, dr_shift[31:1]};
         IR_BIST_STATUS: dr_shift <= {9'd0, tdi, dr_shift[22:1]};

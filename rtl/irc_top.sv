@@ -220,6 +220,7 @@ module irc_top
     .ahb_hresp     (ahb_hresp),
     .clk           (clk),
     .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
     .solve_en      (solve_en),
     .frame_width   (frame_width),
     .frame_height  (frame_height),
@@ -257,6 +258,7 @@ module irc_top
   irc_tap u_tap (
     .tck       (tck),
     .trst_n    (trst_n),
+    .scan_en   (scan_en),
     .tms       (tms),
     .tdi       (tdi),
     .tdo       (tdo),
@@ -276,6 +278,7 @@ module irc_top
 
   irc_mbist u_mbist (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (core_rst_n),
     .start_req   (bist_req),
     .start_ack   (bist_ack),
@@ -319,6 +322,7 @@ module irc_top
   irc_sequencer u_sequencer (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .frame_pulse     (frame_pulse),
     .solve_en        (solve_en),
     .frame_width     (frame_width),
