@@ -2,6 +2,37 @@
 # place. chains is a list of {clock count first_port} with the chains of one
 # clock on scan_in and scan_out from first_port up. Flops whose clock pin is
 # not on one of these clocks stay out, as do plain flops.
+
+# The clock net of a register, back through clock gates and buffers to a net
+# in domains, or the register's own net where none leads there
+proc domain_net {net domains} {
+  set start $net
+  for {set depth 0} {$depth < 16 && ![dict exists $domains [$net getName]]} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return $start
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_s?lgcp_\d+$} $master]} {
+      set input [$driver findITerm CLK]
+    } elseif {[regexp {^sg13g2_buf_\d+$} $master]} {
+      set input [$driver findITerm A]
+    } else {
+      return $start
+    }
+    if {[$input getNet] eq "NULL"} {
+      return $start
+    }
+    set net [$input getNet]
+  }
+  return $net
+}
+
 proc stitch_scan_chains {chains limit {hop_limit 300.0}} {
   set block [ord::get_db_block]
 
@@ -22,6 +53,9 @@ proc stitch_scan_chains {chains limit {hop_limit 300.0}} {
       continue
     }
     set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net ne "NULL"} {
+      set clock_net [domain_net $clock_net $domains]
+    }
     if {$clock_net eq "NULL" || ![dict exists $domains [$clock_net getName]]} {
       error "scan flop [$inst getName] is on no clock of the chains"
     }
