@@ -56,14 +56,25 @@ switch $load {
     report_load shift
   }
   memtest {
-    # The clock runs through all of the level, and the two clock gates of
-    # each partition stay shut, as the solver and gain updater idle.
-    set gates {}
-    foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *] {
-      lappend gates {*}[get_pins [get_full_name $gate]/GATE]
+    # The clock runs through all of the level. Its clock gates stay shut, as
+    # the units behind them idle, but for the memory test's own control block,
+    # which runs, and for the SRAM read gates of the partition under test below.
+    proc gate_pins {pattern} {
+      set found {}
+      foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *] {
+        if {[regexp $pattern [get_full_name $gate]]} {
+          lappend found {*}[get_pins [get_full_name $gate]/GATE]
+        }
+      }
+      return $found
     }
+    set gates [gate_pins .]
     if {[llength $gates]} {
       set_power_activity -pins [net_pins $gates] -activity 0 -duty 0
+    }
+    set test_gates [gate_pins {^u_mbist\\?[./]}]
+    if {[llength $test_gates]} {
+      set_power_activity -pins [net_pins $test_gates] -activity 0 -duty 1
     }
     set srams [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
     proc sram_pins {pattern} {
@@ -88,6 +99,10 @@ switch $load {
     # test flips every data bit at each step, 0.3 a cycle on average, and the
     # solid half only between elements. Port B waits for the second pass.
     if {[llength $srams]} {
+      set read_gates [gate_pins {^u_(blk[0-9]|red|black)\\?[./]u_(a_|b_)?read_gate}]
+      if {[llength $read_gates]} {
+        set_power_activity -pins [net_pins $read_gates] -activity 0 -duty 1
+      }
       set_power_activity -pins [net_pins [sram_pins A_ADDR*]] -activity 0.13 -duty 0.5 -clock clk
       set_power_activity -pins [net_pins [sram_pins A_DIN*]] -activity 0.3 -duty 0.5 -clock clk
       set_power_activity -pins [sram_pins A_DOUT*] -activity 0.3 -duty 0.5 -clock clk
