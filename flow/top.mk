@@ -8,8 +8,10 @@ TOP_CORNER_VIEWS := $(PART_VIEWS)/irc_part.lef $(PART_VIEWS)/irc_part_slow.lib $
 TOP_PLACE_DENSITY ?= $(PLACE_DENSITY)
 # Place and route of the top runs on four threads, whatever THREADS says.
 # The partition's registers' mean clock arrival behind its clock pin at the
-# slow corner, in the flat timing of the signed layouts (runs/analysis.rst).
-PART_CLOCK_INSERTION := 1.212
+# slow corner: 1.212 ns in the flat timing of release 1.4's signed layouts
+# (runs/analysis.rst), and 62 ps more with the clock gates and their copies,
+# by the placement estimate of both routed partitions.
+PART_CLOCK_INSERTION := 1.274
 TOP_THREADS := 4
 
 .PHONY: views-part place-top clock-top route-top gds-top signoff-top sources-top
