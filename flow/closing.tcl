@@ -123,30 +123,6 @@ proc clock_nets {root} {
   return $found
 }
 
-# A net below a clock gate, reached from the gate's output through buffers
-# and inverters alone
-proc gated_net {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    if {[regexp {^sg13g2_s?lgcp_\d+$} [[$inst getMaster] getName]]} {
-      return 1
-    }
-    if {![clock_cell $inst]} {
-      return 0
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return 0
-    }
-    set net [$input getNet]
-  }
-  error "clock net [$net getName] is deeper than 64 cells"
-}
-
 proc drives_sinks {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ![clock_cell [$iterm getInst]]} {

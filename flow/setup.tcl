@@ -141,6 +141,35 @@ proc check_macros {} {
   }
 }
 
+# A clock net below a clock gate, reached from the gate's output through
+# buffers and inverters alone
+proc gated_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_s?lgcp_\d+$} $master]} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+      return 0
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  error "clock net [$net getName] is deeper than 64 cells"
+}
+
 proc um {value} {
   return [ord::dbu_to_microns $value]
 }

@@ -672,9 +672,12 @@ foreach entry $plan_new_registers inst $new_registers {
     error "$name: no clock port $clock"
   }
   # Leaves that clock a block, whose buffers set the block's clock arrival,
-  # take no register.
+  # take no register, nor do the leaves behind a clock gate.
   set leaves {}
   foreach net [clock_nets [$port getNet]] {
+    if {[gated_net $net]} {
+      continue
+    }
     set sinks [sinks_of $net]
     set blocks [lmap sink $sinks {expr {[[[$sink getInst] getMaster] isBlock] ? $sink : [continue]}}]
     if {[llength $sinks] && ![llength $blocks]} {

@@ -198,7 +198,8 @@ proc trace_chains {ports} {
   return $chains
 }
 
-# The clock port behind a clock pin, through the tree's buffers and inverters.
+# The clock port behind a clock pin, through the tree's buffers, inverters and
+# clock gates.
 proc clock_port_of {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -209,7 +210,11 @@ proc clock_port_of {iterm} {
     if {$driver eq "NULL" || ![clock_cell [$driver getInst]]} {
       return {}
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      set input [[$driver getInst] findITerm CLK]
+    }
+    set net [$input getNet]
   }
   return {}
 }

@@ -1,9 +1,9 @@
 # CLOCK NETWORK
-# The nets from a clock port through buffers and inverters. The clock pins of
-# registers and partitions on a net are its sinks, and a net with sinks is a
-# leaf.
+# The nets from a clock port through buffers, inverters and clock gates. The
+# clock pins of registers and partitions on a net are its sinks, and a net
+# with sinks is a leaf.
 proc clock_cell {inst} {
-  return [regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]
+  return [regexp {^sg13g2_(buf|inv|slgcp|lgcp)_\d+$} [[$inst getMaster] getName]]
 }
 
 proc sinks_of {net} {
