@@ -120,6 +120,10 @@ proc sweep {nets kept} {
         continue
       }
       dict set removed [$inst getName] [$master getName]
+      # A clock gate's enable reads the reset tree, whose nets are held.
+      foreach pin [$inst getITerms] {
+        disconnect_pin $pin
+      }
       odb::dbInst_destroy $inst
       foreach input $inputs {
         touch [$block findNet $input]

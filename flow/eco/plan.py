@@ -21,6 +21,9 @@ REPEATER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 HELD = re.compile(r"^(.*_port|reset_input_\d+|core_reset_\d+|scan_enable_\d+|test_mode_\d+|scan_(hold|hop|entry).*|clkbuf_.*|clkload\d+)$")
 
 
+CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
+
+
 class PlanError(Exception):
     pass
 
@@ -428,8 +431,6 @@ def main():
         pins = sorted(pin for pin in entry["pins"] if entry["pins"][pin] != before["pins"].get(pin))
         if not pins:
             continue
-        if key[0] == "register" and any(pin != "D" for pin in pins):
-            faults.append(f"{key[1]} changes on {', '.join(pins)}, where the ECO takes only the data pin")
         changed.append((key, pins))
     for key in sorted(old_ends):
         if key not in new_ends:
@@ -465,6 +466,18 @@ def main():
         changed = still
     except PlanError as error:
         sys.exit(f"plan: {error}")
+
+    # A register takes a new cone on its data pin alone, and a clock gate on
+    # its enable, where a cone of another pin differs in function.
+    for key, pins in changed:
+        if key[0] != "register":
+            continue
+        taken = "GATE" if CLOCK_GATE.match(new_ends[key]["master"]) else "D"
+        others = [pin for pin in pins if pin != taken]
+        if others:
+            faults.append(f"{key[1]} changes on {', '.join(others)}, where the ECO takes only the {taken} pin")
+    if faults:
+        sys.exit("plan: " + "\n".join(faults))
 
     # NEW CONES
     # From each changed data pin and each new register's data pin back to the
