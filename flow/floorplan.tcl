@@ -9,8 +9,6 @@ read_constraints $::env(SDC)
 # The south-west corner holds the sout_ pins two Metal2 tracks apart and a
 # halo. The gap under the turned SRAM holds the xe_ pins two Metal3 tracks
 # apart between a pin halo and a halo, and the gap above it is as wide.
-set utilization 0.53
-set aspect [expr {1660.0 / 1380.0}]
 set site 0.48
 set row 3.78
 set halo 10.0                            ;# macro sides without pins
@@ -47,10 +45,10 @@ set w2p [um [$master_2p getWidth]]
 set h2p [um [$master_2p getHeight]]
 
 # OUTLINE
-# The core holds the synthesized cells and macros at the planned utilization.
-# Where that is too small for the macro plan, both sides grow together until
-# the south edge holds its corner and two block SRAMs, and the east edge the
-# three SRAMs with their gaps.
+# The core was sized to hold release 1.4's synthesized cells and macros at the
+# planned utilization, grown where the macro plan needed more. The outline is
+# held from release 1.5 on, since the top's floorplan and the die area goal
+# count on it, and the utilization that the cells give is reported.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -62,14 +60,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {sqrt($core_area * $aspect)}]
-set height [expr {$core_area / $width}]
+set width 1729.92
+set height 1440.18
 set least_width [expr {$corner + 2 * $w1p + $channel}]
 set least_height [expr {$h2p + $w1p + $h1p + 2 * $gap}]
-set scale [expr {max(1.0, $least_width / $width, $least_height / $height)}]
-set width [expr {ceil($width * $scale / $site) * $site}]
-set height [expr {ceil($height * $scale / $row) * $row}]
+if {$width < $least_width || $height < $least_height} {
+  error "the core of $width x $height um cannot hold the macro plan"
+}
 set die_width [expr {$width + 2 * $margin_x}]
 set die_height [expr {$height + 2 * $margin_y}]
 
@@ -164,7 +161,6 @@ puts $report [format "%-28s %10.1f um2" "macros" $macro_area]
 puts $report [format "%-28s %10.2f x %.2f um" "die" $die_width $die_height]
 puts $report [format "%-28s %10.2f x %.2f um" "core" $width $height]
 puts $report [format "%-28s %10.3f" "utilization" [expr {($cell_area + $macro_area) / ($width * $height)}]]
-puts $report [format "%-28s %10.3f" "growth for the macros" $scale]
 puts $report [format "%-28s %10.2f um" "south-west corner, least" $corner]
 puts $report [format "%-28s %10.2f um" "gaps at the turned SRAM, least" $gap]
 foreach role {red black blk0 blk1 blk2} {
