@@ -79,7 +79,7 @@ $(TOP)/synth.v $(TOP)/synth_cells.txt &: $(TOP)/synth.md5
 # PARTITION FLOORPLAN
 floorplan_command = DESIGN=irc_part STAGE_DIR=$(PART)/floorplan THREADS=$(THREADS) \
   NETLIST=$(PART)/synth.v SDC=$(PART_SDC) $(call pnr,flow/floorplan.tcl)
-$(eval $(call stamp,$(PART)/floorplan.md5,$(PART)/synth.v $(PART_SDC_ALL) flow/floorplan.tcl $(FLOW_COMMON),$(floorplan_command)))
+$(eval $(call stamp,$(PART)/floorplan.md5,$(PART)/synth.v $(PART_SDC_ALL) flow/floorplan.tcl flow/irc_part_pins.txt $(FLOW_COMMON),$(floorplan_command)))
 $(PART)/floorplan/floorplan.odb: $(PART)/floorplan.md5
 	rm -rf $(@D) && mkdir -p $(@D)
 	@$(call run,floorplan,$(@D)/floorplan.log,$(floorplan_command))

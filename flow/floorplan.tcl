@@ -132,24 +132,32 @@ foreach role {red black blk0 blk1 blk2} {
   }
 }
 
-# PINS BY INTERFACE
-proc region {edge from to} {
-  return "$edge:[format %.2f $from]-[format %.2f $to]"
-}
-set red_x [um [[$macro(red) getBBox] xMin]]
-set blk0_x [um [[$macro(blk0) getBBox] xMin]]
-set blk1_top [um [[$macro(blk1) getBBox] yMax]]
-set blk2_bottom [um [[$macro(blk2) getBBox] yMin]]
-set west_stops [lmap share {0.0 0.12 0.62 0.85} { expr {$y0 + $share * $height} }]
-set control {cfg_* seq_* bist_* part_id* clk rst_n}
-set_io_pin_constraint -pin_names [get_ports sin_*] -region [region top $x0 [expr {$red_x - $halo}]]
-set_io_pin_constraint -pin_names [get_ports sout_*] -region [region bottom $x0 [expr {$blk0_x - $halo}]]
-set_io_pin_constraint -pin_names [get_ports xw_*] -region [region left [lindex $west_stops 0] [lindex $west_stops 1]]
-set_io_pin_constraint -pin_names [get_ports $control] -region [region left [lindex $west_stops 1] [lindex $west_stops 2]]
-set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region [region left [lindex $west_stops 2] [lindex $west_stops 3]]
-set_io_pin_constraint -pin_names [get_ports xe_*] -region [region right [expr {$blk1_top + $pin_halo}] [expr {$blk2_bottom - $halo}]]
+# PINS
+# Each port stands where release 1.4 placed it, by interface along the edges:
+# stripe inputs north, outputs south, the west exchange, control and test on
+# the west edge, the east exchange between the two east SRAMs. The top's
+# floorplan and routes count on these places, so the table holds them, and
+# every port must be in it.
 set_routing_layers -signal Metal1-Metal5
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+set pin_table [open [file join [file dirname [info script]] irc_part_pins.txt]]
+set placed {}
+while {[gets $pin_table line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  lassign $line name layer x y width height
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "the pin table names $name, which is no port"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  lappend placed $name
+}
+close $pin_table
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
+    error "port [$bterm getName] is not in the pin table"
+  }
+}
 
 connect_supplies
 check_supplies
