@@ -360,9 +360,9 @@ A second reading, by a reader who had the requirements, the specification,
 the interface and both change notes, took the third edit (``core_rdata``
 without its reset) and the phases of ``rst_n`` against a waiting
 core-domain access, and gave F18 to F35. Where a document was wrong or
-vague it was amended. F23, F26 and F27 need bench cases or design rules
-that ECO 2 does not add. They stay open and stand among the weaknesses of
-``eco/change2.rst``. The layout closes in metal in eco2-2, ``make eco2`` on
+vague it was amended. F23, F26 and F27 needed bench cases that ECO 2's
+bench gained in release 1.5, which run on its RTL and its routed netlist
+(handshake-15). The layout closes in metal in eco2-2, ``make eco2`` on
 the release build release-14. Where a row names sign-off or
 ``make eco2-checks`` on that layout, it names the check, and this review
 gives no result of it.
@@ -557,7 +557,8 @@ gives no result of it.
        with its word, which ``ahb_hrdata`` already holds. With ECO 2 an
        assertion within 1 ns of ``A1 + 2`` gives that outcome either way.
        On releases 1.1 to 1.3 it may return 0 or the word.
-     - no run. ``reset_handshake`` does not place P6.
+     - ``reset_handshake`` of ECO 2's bench places P6 since release 1.5
+       (handshake-15), OKAY with the word of ``V``.
    * - F20
      - With exact edges, five wait states came only at leads of ``E1`` over
        ``H1`` from 1.0 to 1.61 ns, where P1 and P3 are under 2 ns and no
@@ -762,3 +763,193 @@ gives no result of it.
      - ``make reset-handshake`` in release-14: MISS, MISS, PASS.
        ``tb/README.rst`` and the target's messages still say "the released
        RTL".
+
+Clock gating
+------------
+
+The clock gates of release 1.5 (specification, Clocking and Power) were
+reviewed before the layout by a reader who had only the requirements, the
+specification and the interface. The reader worked cases through the plan
+and gave G1 to G19. Where the plan was vague it was amended. The last column
+names the run that covers each row, and "open" where none does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The enable path has no budget and no stated start. An enable taken
+       from a port ahead of its input register would cross the top into the
+       gating check, and would decide whether a ghost row loads on the third
+       or the fourth edge.
+     - medium
+     - Every enable starts at registers of its own level, through at most
+       seven cells. The ghost gates open on ``rx_w_valid`` and
+       ``rx_e_valid``, the partition's input registers, so a ghost row loads
+       on the edge after them, as before. The gating checks are timed at
+       every copy in every mode and corner.
+     - sign-off ``slack`` and ``clocks`` at both levels and flat timing in
+       release 1.5's build; ``make xchg-latency`` (3 cycles)
+   * - G2
+     - "Loads on every edge without a hold condition of its own" read as
+       one write or one drop overwriting a whole bank of many entries.
+     - high
+     - The gate removes only the bank's common enable. Each table word keeps
+       its address decode and each ghost row its row decode. The sentence
+       now says so.
+     - the locked bench's ``sizes`` and ``edges`` runs, which write and read
+       every table word and exchange every row; ``make gating-lockstep``
+   * - G3
+     - Enables named by a status could miss the command edge, the last
+       retire or an abort, and leave a valid or write flag set behind a shut
+       gate.
+     - high
+     - The solver's control registers open on the start, the abort or a
+       sweep running. Its lanes, requests, valid flags and write registers
+       open while a sweep runs, and all of them are zero whenever it does
+       not. The updater's gates open on a start, a walk running or any port
+       request.
+     - the locked bench's ``overrun`` and ``bist`` runs (a solve aborted in
+       mid-sweep and by a memory test, then solved again against the
+       model); ``make gating-lockstep``
+   * - G4
+     - Gating might move the edge on which a configuration write meets
+       ``CMD_START``, or a ``FRAME_SIZE`` write meets the frame command.
+     - medium
+     - Each bank loads in the same cycles with the same values as in
+       release 1.4, so every meeting keeps release 1.4's outcome. The two
+       configuration read stages open one cycle apart, on ``cfg_rd`` and on
+       its register.
+     - ``make gating-lockstep``, the gated partition beside release 1.4's
+       RTL under random traffic, every output compared every cycle
+   * - G5
+     - The reset term had no stated source, and its release might not be
+       timed.
+     - medium
+     - The term is the reset of the gate's own domain: the partition's
+       ``rst_n`` port, the top's synchronized core reset for ``clk``,
+       ``hresetn`` for ``hclk``. Its release is a timed path into the gating
+       check. An assertion opens the gate while every flop behind it is held
+       in reset, so a short pulse it may pass changes nothing.
+     - sign-off ``slack`` (gating checks from ``rst_n``); ``make
+       reset-check``, the four-state reset of both routed netlists
+   * - G6
+     - A core-reset term on the top's ``hclk`` and ``tck`` gates would load
+       the AHB address and data registers and the TAP's data register during
+       ``rst_n``.
+     - high
+     - The AHB gates take ``hresetn``, and the TAP's gate has no reset
+       term. ``rst_n`` reaches no ``hclk`` or ``tck`` enable. Clocking now
+       names each gate's reset.
+     - sign-off ``crossings`` at the top; ``make reset-handshake`` and
+       ``make reset-handshake-gates``
+   * - G7
+     - ``scan_en`` reaches every test enable untimed, and no capture mode is
+       planned.
+     - medium
+     - Open, as for the scan flops' own scan enable since release 1.0: the
+       flow times ``scan_en`` at the functional clock, but no capture mode
+       is signed off. Scan shift through every chain is checked.
+     - ``make scan-check`` (shift only); open for capture
+   * - G8
+     - Memory-test entry and exit pass through gated control and flag
+       registers.
+     - medium
+     - The test gate opens on the start, the TAP's or with ECO 1 the one
+       over AHB-Lite, and while busy. The flags gate opens on the frame
+       edge, the test's start and busy, a solve's end and a frame's done.
+     - the locked bench's ``bist`` and ``bist_fail`` runs, on the RTL and
+       on the routed netlist (sign-off ``gatesim``)
+   * - G9
+     - The SRAM read gates might not open for the memory test's reads.
+     - high
+     - Each read gate opens on the macro's own read strobe after the test's
+       port multiplexer, registered, so a test read through either port
+       opens it.
+     - the locked bench's ``bist_fail`` run (stuck cells in ``u_blk1``,
+       port A of ``u_black``, port B of ``u_red``); ``make march-check``
+   * - G10
+     - The wider interpolation gate might change ``sout_tdata`` while
+       ``tvalid`` is low.
+     - medium
+     - The per-beat gain (``ramp``, ``slope_now``) stays ungated. The
+       interpolation gate holds the column values that a fetch forms.
+     - ``make gating-lockstep``, which compares ``sout_tdata`` in every
+       cycle, ``tvalid`` low included
+   * - G11
+     - "The function is unchanged" rested on the bench alone.
+     - high
+     - No proof. eqcheck of the gated partition's routed netlist, copies
+       included, against release 1.4's RTL found differences at SRAM data
+       inputs in cycles that write nothing, and the new ``read_issued``
+       registers have no partner (eqgate-1). The gated RTL instead runs
+       beside release 1.4's under random traffic, every output compared
+       every cycle, and the routed netlist is proved equal to the gated RTL.
+     - ``make gating-lockstep`` and its bad input; sign-off ``rtl`` and
+       ``equiv``; eqgate-1 (NOT-EQUIVALENT, as above)
+   * - G12
+     - The ECO patches might not extend the gate enables that their edits
+       need.
+     - high
+     - ECO 1 joins its start into ``launch``, which the test gate's enable
+       already holds. ECO 2's read data register stays on the ungated clock.
+     - ECO 1's and ECO 2's bench runs (``bist_ahb``, ``reset_handshake``) on
+       the patched sources; their sign-off in release 1.5's build
+   * - G13
+     - The ECOs on the new base and the spare flops' clocks were not
+       planned.
+     - medium
+     - ``make signoff`` makes both ECOs again on the new base, ECO 2 in
+       metal on the spares. Spare flops stay on the ungated tree, since only
+       a gate's own flops are copied with it, and ECO registers take
+       ungated leaves alone.
+     - ``make eco``, ``make eco2`` and their sign-off in release 1.5's build
+   * - G14
+     - The clock structure was given in words only.
+     - medium
+     - ``doc/flow.rst``, Clock tree, gives the copies, the latency with and
+       without them, and the trunk rule on the gated subtrees.
+     - dev-part-1, dev-part-48, dev-part-24; sign-off ``clocks``;
+       ``make clock-report``
+   * - G15
+     - The 4.3 uW a flop model overstates the saving, and the stated sum
+       does not follow from it.
+     - medium
+     - The model is the plan's estimate alone. The figures that count are
+       sign-off's, by unit and kind before and after.
+     - ``make power-table`` in power-14 and in release 1.5's build
+   * - G16
+     - The copies were not costed, and ``u_load_est.u_stage_gate`` may cost
+       more than it saves.
+     - low
+     - The copies cost 0.59 mW of a partition's workload power (dev-part-24).
+       The stage gate saves little in the workload, where beats stream, and
+       about 0.7 mW in the product's blanking.
+     - dev-part-24; ``make frame-power`` in release 1.5's build
+   * - G17
+     - The top's limit is not split between its own logic and the
+       partitions.
+     - low
+     - The top's own share is what remains of 103.5 mW after its four
+       partitions, given in the power table with the partitions apart.
+     - ``make power-table`` in release 1.5's build
+   * - G18
+     - The frame windows understate blanking and take a different solve
+       length from Solve time.
+     - low
+     - Open. The idle window lies before the first beat, where the
+       accumulator and applier idle, and the solve length is 202,600 cycles
+       against Solve time's rounded 205,000. Both are listed with the
+       frame average.
+     - ``make frame-power``; open
+   * - G19
+     - The peak cases are asserted, not measured.
+     - medium
+     - The IR check measures both peak cases on the gated layouts.
+     - ``make ir-check`` in release 1.5's build
+

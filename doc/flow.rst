@@ -109,10 +109,23 @@ links that shift their bit inverted.
 Clock tree
 ----------
 
+Each clock gate of the RTL is first copied for every cluster of at most 24
+of its flops, cut by halving the bank along its longer side, and each copy
+stands at its cluster's centre on the gate's clock, enable and test enable
+(specification, Clocking). The partition's 27 gates become 287. The copies
+bring the partition's clock latency at the slow corner back to 1.04 to 1.31
+ns, from 1.65 to 2.00 ns with one gate a bank and 1.41 to 1.70 ns with 48
+flops a copy, for 14.54 mW of workload power against 13.07 and 13.77 mW
+(dev-part-24, dev-part-1, dev-part-48 in ``runs/runs.rst``).
+
 The SRAMs' clock pins leave the clock while the tree is built, since the tree
 builder would balance them apart from their capture registers, and each then
 joins the leaf of its own capture registers (``rdata``, ``a_rdata`` or
-``b_rdata``) nearest to the pin. The fan-out limit of 8 binds the tree too:
+``b_rdata``) nearest to the pin. The capture registers now stand behind read
+gates that stop between reads, so each SRAM takes the nearest leaf of the
+ungated tree instead, and the stage fails if an SRAM pin ends on a gated
+leaf. With the SRAM on its capture registers' gated leaf, writes stopped with
+the reads and the gate-level workload run failed. The fan-out limit of 8 binds the tree too:
 leaves take seven registers, so that an SRAM pin still fits. The tree builder
 places its own buffers, as a set distance between them only added levels of
 repeaters (``runs/irc_part_clock.rst``), and skew is bounded at 150 ps. Clock

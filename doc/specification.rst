@@ -77,6 +77,125 @@ margin, and the whole design is about 145,000 cells.
 each period (0.261 ns for ``clk``) and hold uncertainty is 0.05 ns. The scan
 shift clock is 25 MHz with 1.2 ns of setup uncertainty.
 
+Clocking
+--------
+
+Most registers of the engine load rarely: the estimator's tables and the
+partition's configuration on a register write, the ghost rows when a
+neighbour sends an edge drop, the applier's slopes once a block row, the
+SRAM capture registers on a read. Each such bank sits behind a clock gate,
+the wrapper ``irc_clock_gate`` around the kit's latch-based
+``sg13g2_slgcp_1``, so that its clock pins and the tree behind the gate stop
+between loads. The enable is latched while ``clk`` is low and must settle
+before the rising edge at the gate. Each gate's test enable is ``scan_en``,
+so every gate is open in scan shift and every flop shifts. Each gate also
+opens while the reset of its own domain is low, the partition's ``rst_n``,
+the top's synchronized core reset for ``clk`` or ``hresetn`` for ``hclk``,
+so that a register behind a closed gate still sees clock edges during a
+reset. A four-state simulation whose reset starts low gives an asynchronous
+reset no falling edge, and the gate's latch then starts known. The reset's
+release is timed into the gating check like any enable. The SRAM read gates
+and the TAP's gate leave that term out: the flag that opens a read gate
+resets high, and Capture-DR loads the TAP's register before it shifts.
+
+The gate takes over a bank's common load condition, and the bank loads on
+every edge of its gated clock. What selects one entry stays: each table word
+keeps its address decode, each ghost row its row decode. An enable that
+misses a load therefore changes the bank's contents and the bench sees it.
+Three gates are wider than the loads behind
+them but never narrower (``u_load_est.u_stage_gate``,
+``u_load_est.u_read_gate``, ``u_gain_apply.u_interp_gate``): their registers
+also take the cycles between beats or reads, whose values nothing reads.
+
+.. list-table:: Clock gates of a partition, with the share of cycles that each is open in the bench's ``workload`` run
+   :header-rows: 1
+
+   * - Gate
+     - Bank
+     - Flops
+     - Enable
+     - Open
+   * - ``u_load_est.u_table_gate``
+     - the four piecewise-linear tables
+     - 960
+     - a configuration write
+     - 0.001%
+   * - ``u_solver.u_ghost_west_gate``, ``u_ghost_east_gate``
+     - the ghost rows of each side
+     - 544 each
+     - an edge drop arriving on that side
+     - 0 and 1.1% in ``u_part0``
+   * - ``u_gain_apply.u_slope_gate``
+     - slopes, start sums, previous gain
+     - 454
+     - a column gain taken outside the row fetch
+     - 1.2%
+   * - ``u_solver.u_clock_gate``
+     - the two lanes, requests, valid flags and write registers
+     - 541
+     - a sweep running
+     - 19.6%
+   * - ``u_gain_upd.u_datapath_gate``
+     - the updater's data path
+     - 390
+     - a walk running
+     - 3.2%
+   * - ``u_load_est.u_stage_gate``
+     - both estimator stages
+     - 374
+     - a beat in either stage
+     - 98.3%
+   * - ``u_gain_upd.u_port_gate``, ``u_walk_gate``
+     - the updater's SRAM ports, its walk counters and stages
+     - 153, 73
+     - a walk running or a port request
+     - 3.2%
+   * - ``u_blk0`` to ``u_blk2.u_read_gate``, ``u_red`` and ``u_black.u_a_read_gate``, ``u_b_read_gate``
+     - the SRAM capture registers
+     - 64 a block SRAM, 32 a port
+     - a read issued on the cycle before
+     - 1.0% to 8.9%
+   * - ``u_moment_acc.u_port_gate``, ``u_pending_gate``, ``u_line_gate``
+     - the accumulator's port, pending and line registers
+     - 75, 47, 22
+     - a port access, a kept beat, a frame start or last beat
+     - 12.2%, 3.1%, 0.2%
+   * - ``u_gain_apply.u_record_gate``, ``u_interp_gate``, ``u_fetch_gate``, ``u_request_gate``
+     - the applier's records, interpolation, fetch and request registers
+     - 72, 61, 49, 10
+     - their slot, job, fetch state or request
+     - 0.2% to 3.2%
+   * - ``u_config_gate``, ``u_start_gate``, ``u_read_gate``, ``u_load_est.u_read_gate``
+     - the partition's configuration, its copy at the solve command, the read data
+     - 40, 40, 16, 16
+     - a configuration write, ``CMD_START``, a configuration read
+     - 0.001%
+
+The top gates its own configuration and control the same way: the AHB-Lite
+address and data registers (``u_ahb_regs.u_addr_gate``, ``u_data_gate``, 9
+and 32 flops on ``hclk``), the frame size and configuration word
+(``u_size_gate``, ``u_cfg_gate``, 16 each), the sequencer's solve, frame and
+flag registers (``u_sequencer.u_solve_gate``, ``u_frame_gate``,
+``u_flags_gate``, 39, 28 and 12), the memory test's control block outside a
+test (``u_mbist.u_test_gate``, 48) and the TAP's data shift register outside
+Capture-DR and Shift-DR (``u_tap.u_dr_gate``, 32 on ``tck``).
+
+Left ungated are the pixel path of the applier (``sout_tdata`` carries
+``sin_tdata`` with or without ``tvalid``), the edge exchange (its registers
+form the fixed three-cycle forward path), the top's stripe inputs, the reset
+synchronizers, and banks under eight flops or loading on most cycles.
+
+Each gate stands where its bank is. Before the tree is built the flow copies
+a gate for every cluster of at most 24 of its flops, cut by place, and puts
+the copy at the cluster's centre on the same enable (``doc/flow.rst``, Clock
+tree). The main tree then reaches the copies at its leaf level, a copy drives
+one or two leaf buffers, and the gated registers arrive with the ungated
+ones. With one gate a bank, a bank of several hundred flops hung a tree of
+four levels behind its gate, the whole tree was padded to match, and the
+partition's insertion delay grew from about 1.1 to 1.9 ns. The enable of a
+gate reaches its copies over a net of its own, timed by the clock gating
+check at each copy, whose clock pin sits about 0.35 ns ahead of its flops.
+
 Data path of one partition
 --------------------------
 
@@ -814,6 +933,80 @@ case, is held to 2.0%. Current density is held to 60% of
 the technology LEF's DC limit at 1.25 times peak in every wire and via. Clock
 trunks above the leaf level are routed at double width and spacing.
 
+Power budget
+~~~~~~~~~~~~
+
+Sign-off's power over the bench's ``workload`` run is held to 24.6 mW for a
+partition and 103.5 mW for the top with its four partitions, 30% below
+release 1.4's 35.14 and 147.83 mW. In release 1.4 a partition spent 24.98 mW
+in its 5,815 flops, about 4.3 uW each whether or not their data changed, and
+9.44 mW in its clock tree, against 0.46 mW of logic and 0.25 mW of SRAMs.
+The clock gates of Clocking are the plan against that split. A gate is
+expected to save its flops' clock power in the cycles that it is shut,
+``flops x 4.3 uW x (1 - open share)``, less about 2 uW for its own clock
+pin, and the tree's buffers behind it besides. By the release 1.4 table that
+is about 15.0 mW of flop clock power in a partition: 4.1 mW at the tables,
+4.6 mW at the ghost rows, 1.9 mW at the slopes, 1.6 mW at the SRAM capture
+registers and ports, and the rest at the smaller banks. At the top the gates
+are expected to save about 0.84 mW of its own 7.26 mW. The gates' copies cost
+about 2 uW each while their clock runs.
+
+The peak loads of the supply grid are the full-white frame with the solver
+busy and random-fill scan shift. Scan shift opens every gate, and the solver
+runs behind its gate, so neither may rise by more than the gates' own cells,
+2% over release 1.4's.
+
+Power over a frame
+~~~~~~~~~~~~~~~~~~
+
+We set the die's supply and thermal budgets from its average power over one
+frame of the product, 3840 x 2160 at 60 Hz. At 8.695 ns a frame is 1,916,810
+cycles. The CTA-861 timing of this mode has 2,250 lines a frame, 2,160 of them
+active, so a line period is 851.92 cycles. Each stripe takes an active line as
+480 beats of two pixels, and the other 371.92 cycles of its period are
+horizontal blanking. The 90 lines of vertical blanking carry no beats.
+
+The solve of a frame runs while the next frame streams. At its longest it is
+4 x 128 sweeps of about 300 cycles (153,600 cycles) and eight walks of about
+49,000 cycles, 202,600 cycles in all or 10.6% of a frame. We take
+``frame_sync`` late in the vertical blanking, so the whole solve lies in the
+next frame's active lines and meets beats and horizontal blanking in the
+proportion of a line, 480 to 371.92. A ``frame_sync`` early in the blanking
+would move up to 76,672 of the solve's cycles into the vertical blanking. The
+solve adds the same power to a beat and to a blanking cycle, so that would
+change the rows below but not the average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Cycles a frame
+     - Share
+   * - beats, solve running
+     - 114,152
+     - 5.96%
+   * - beats
+     - 922,648
+     - 48.13%
+   * - horizontal blanking, solve running
+     - 88,448
+     - 4.61%
+   * - horizontal blanking
+     - 714,890
+     - 37.30%
+   * - vertical blanking
+     - 76,672
+     - 4.00%
+   * - frame
+     - 1,916,810
+     - 100%
+
+The beats take 54.09% of a frame, the horizontal blanking 41.91% and the
+vertical blanking 4.00%. ``make frame-power`` weighs the power of each phase
+by these shares. It measures three windows of the bench's ``workload`` run on
+the routed netlists, idle before the first beat, streaming after the solve and
+streaming with the solve, and composes each phase from them.
+
 Test
 ----
 
@@ -840,9 +1033,8 @@ The partition's RTL is unchanged.
 Release 1.2 changes the top's RTL by ECO 1 (``eco/change.rst``), for the
 memory test started and read over AHB-Lite, in ``irc_ahb_regs``,
 ``irc_mbist`` and ``irc_top``. The change is the patch ``eco/irc_top.patch``,
-which make applies to a copy of the sources. ``rtl/`` stays as release 1.1
-has it, so that make rebuilds release 1.1's layout, on which the ECO is made.
-The partition's RTL is unchanged.
+which make applies to a copy of the sources. ``rtl/`` holds the base that
+make builds the layout from, on which the ECO is made.
 
 ECO 2 (``eco/change2.rst``) changes the top's RTL for the register-map
 revision in ``ID``, the sticky memory-test failure in ``FLAGS[1]`` and the
@@ -852,4 +1044,10 @@ change is the patch ``eco/irc_top_eco2.patch``, which make applies after
 top's spare cells, with the corridor repeaters that release 1.4 adds to the
 top's base layout (``runs/irc_top_eco2.rst``, eco2-2). Release 1.3's attempt
 on its top, whose spares stood only where its registers are, did not close.
-``rtl/`` stays as release 1.1 has it, and the partition's RTL is unchanged.
+
+Release 1.5 changes the RTL of both levels for power alone, with the clock
+gates of Clocking, on sign-off's power report of release 1.4 and the power
+goals of the limits. The function is unchanged: the locked bench and its
+expected files pass as they stand, and the routed netlists are proved equal
+to the RTL. Both patches were rebased onto the gated RTL with the same
+edits, and the registers that they add stay on the ungated clock.

@@ -806,3 +806,63 @@ Runs
      - 0 items, report written under the absolute ``BUILD``
      - 19 min 12 s
      - PASS (``antenna.rst``)
+   * - power-14
+     - 4266817 build (release-14) with e351b04's checks
+     - ``make power-table power-table-bad frame-power`` on release 1.4's layouts
+     -
+     -
+     -
+     -
+     -
+     -
+     - partition 35.14 mW workload, 32.56 shift, 65.46 memory test under test; die frame average 157.76 mW (146.79 with a quiet source in blanking); 5 min 35 s (``power.rst``)
+   * - handshake-15
+     - 5eba2e8 with ECO 2's new placements (57eadf6)
+     - ``make reset-handshake reset-handshake-bad reset-handshake-gates reset-handshake-gates-bad``
+     -
+     -
+     -
+     -
+     -
+     -
+     - ECO 2 166 of 166 placed cases and M1 to M5 on the RTL and on release-14's routed netlist; release 1.1 RTL and ECO 1 MISS the 20 known reads; bad inputs fail 42 and 18 reads; 30 s, 62 s, 284 s
+   * - dev-part-1
+     - 187cda2's RTL, one gate a bank, SRAM pins on ungated leaves
+     - partition route, ``signoff run --only gatesim,power``
+     - +0.570
+     - 0.000
+     - +0.046
+     -
+     - 0
+     -
+     - latency 1.647 to 2.002 ns, skew 0.355 ns (slow); 13.07 mW; gatesim 22 of 22
+   * - dev-part-48
+     - the same with a gate copy per 48 flops
+     - partition route, ``--only power``
+     - +0.656
+     - 0.000
+     - +0.017
+     -
+     - 0
+     -
+     - 122 copies; latency 1.408 to 1.703 ns, skew 0.295 ns; 13.77 mW
+   * - dev-part-24
+     - 7ced38f, a gate copy per 24 flops
+     - partition route, ``--only power``
+     - +0.896
+     - 0.000
+     - +0.053
+     -
+     - 0
+     -
+     - 260 copies; latency 1.042 to 1.308 ns, skew 0.266 ns; 14.54 mW (clock tree 5.23, registers 8.05, gates 0.59)
+   * - top-dev-15
+     - 1cd1c69, top over release-14's partition views
+     - top route and ECO 1 (``make eco``)
+     - +2.567
+     - 0.000
+     - +0.101
+     -
+     - 0
+     -
+     - top registers 0.153 ns apart (slow); ECO 1 EQUIVALENT, +1.919 ns, 473 cells added, 304 removed
