@@ -58,9 +58,14 @@ write_netlist $netlist
 report_cell_usage > $work/cells.txt
 
 # Any cell outside the mix, the flops, the ties and the boxes fails the run.
+# The RTL's own clock gates stand in the base as they are, so they count as
+# part of it.
 set foreign {}
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
+  if {$master eq "sg13g2_slgcp_1" && [string match *.u_gate [get_full_name $cell]]} {
+    continue
+  }
   if {$master ni $allowed && $master ni $boxes} {
     lappend foreign "[get_full_name $cell] $master"
   }
