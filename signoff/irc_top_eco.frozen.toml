@@ -3,310 +3,337 @@
 [frozen]
 start = "build/irc_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The 280 cells of the old fan-in cones of the changed registers, which
+# The 307 cells of the old fan-in cones of the changed registers, which
 # the patch removes, the 2 new registers and the clock leaf
 # buffer that drives them.
 except = [
-  "_4170_",
-  "_4160_",
-  "_2558_",
-  "_2674_",
-  "_2681_",
-  "_2686_",
-  "_2691_",
-  "_2696_",
-  "_2701_",
-  "_2719_",
-  "_2722_",
-  "_2724_",
-  "_2726_",
-  "_2581_",
-  "_2728_",
-  "_2730_",
-  "_2732_",
+  "_3789_",
+  "_3778_",
+  "_2281_",
+  "_2437_",
+  "_2443_",
+  "_2448_",
+  "_2454_",
+  "_2459_",
+  "_2464_",
+  "_2465_",
+  "_2468_",
+  "_2472_",
+  "_2474_",
+  "_2326_",
+  "_2477_",
+  "_2480_",
+  "_2483_",
+  "_2336_",
+  "_2344_",
+  "_2348_",
+  "_2356_",
+  "_2364_",
+  "_2372_",
+  "_2421_",
+  "_2429_",
+  "remap6463",
+  "remap7813",
+  "remap7815",
   "_2592_",
-  "_2608_",
-  "_2622_",
-  "_2630_",
-  "_2638_",
-  "_2646_",
-  "_2657_",
-  "_2666_",
-  "_2793_",
-  "_2809_",
-  "_2810_",
-  "_2795_",
-  "_2797_",
-  "_2799_",
-  "_2800_",
-  "_2801_",
-  "_2802_",
-  "_2804_",
-  "_2806_",
-  "_2808_",
-  "_4108_",
-  "_2774_",
-  "_2777_",
-  "_2859_",
-  "_2861_",
-  "_2862_",
-  "_2781_",
-  "_2783_",
-  "_4112_",
-  "_2842_",
-  "_2844_",
-  "_2848_",
-  "_2850_",
-  "_2852_",
-  "_2854_",
-  "_2856_",
-  "_2857_",
-  "_2786_",
-  "_2789_",
-  "_2790_",
-  "_2791_",
-  "_4131_",
-  "_4132_",
-  "rebuffer7288",
-  "_3945_",
-  "_2776_",
-  "remap7349",
-  "_2557_",
-  "_2535_",
-  "_2668_",
-  "_2669_",
-  "rebuffer7305",
-  "_2673_",
-  "_2680_",
-  "_2678_",
-  "_2679_",
-  "_2683_",
-  "_2684_",
-  "_2682_",
-  "_2685_",
-  "_2688_",
-  "_2689_",
-  "rebuffer7292",
-  "_2690_",
-  "_2693_",
-  "_2694_",
-  "rebuffer7307",
-  "_2695_",
-  "_2698_",
-  "_2699_",
-  "rebuffer7309",
-  "_2700_",
-  "_2718_",
-  "_2721_",
-  "_2723_",
-  "_2725_",
-  "_2566_",
-  "_2570_",
-  "rebuffer3274",
-  "_2580_",
-  "_2727_",
-  "_2729_",
-  "_2731_",
-  "_2585_",
-  "_2586_",
-  "rebuffer3276",
-  "_2591_",
+  "_2594_",
   "_2595_",
-  "_2596_",
-  "rebuffer3278",
-  "_2607_",
-  "_2621_",
-  "_2619_",
-  "_2620_",
-  "_2628_",
-  "_2629_",
-  "_2623_",
-  "_2632_",
-  "_2633_",
-  "_2631_",
-  "_2637_",
-  "_2640_",
-  "_2641_",
-  "rebuffer7302",
-  "rebuffer7318",
-  "_2655_",
-  "_2656_",
-  "rebuffer3301",
-  "_2664_",
-  "_2665_",
-  "rebuffer3307",
-  "_2792_",
-  "_2551_",
-  "_2794_",
-  "_2796_",
-  "_2798_",
-  "rebuffer7300",
-  "_2803_",
-  "_2805_",
-  "_2807_",
-  "_4107_",
-  "_4106_",
-  "remap7347",
-  "_2858_",
-  "_2860_",
-  "_2780_",
-  "_2782_",
-  "_2779_",
-  "_2778_",
-  "_2841_",
-  "_2843_",
-  "_2847_",
-  "_2849_",
-  "_2851_",
-  "_2853_",
-  "_2855_",
-  "rebuffer3387",
-  "_3944_",
-  "rebuffer7287",
-  "_3003_",
-  "remap7343",
-  "remap7348",
-  "_2556_",
-  "_2534_",
-  "rebuffer3257",
-  "_2569_",
-  "rebuffer7304",
-  "_2672_",
-  "_2677_",
-  "rebuffer5163",
-  "rebuffer3252",
-  "rebuffer7291",
-  "rebuffer7306",
-  "rebuffer7308",
-  "rebuffer7285",
-  "_2563_",
-  "_2579_",
-  "_2577_",
-  "_2568_",
-  "rebuffer3275",
-  "_2590_",
-  "_2593_",
-  "_2606_",
-  "_2565_",
-  "_2618_",
-  "_2627_",
-  "_2636_",
-  "rebuffer7303",
-  "_2645_",
-  "_2654_",
-  "rebuffer3300",
-  "_2663_",
-  "rebuffer3306",
-  "rebuffer7299",
-  "_2550_",
-  "rebuffer7298",
-  "rebuffer7297",
-  "_2772_",
-  "remap7346",
-  "rebuffer7311",
-  "_2840_",
-  "rebuffer7384",
-  "rebuffer7310",
-  "_2839_",
-  "remap7356",
-  "remap7338",
-  "remap7342",
-  "remap7345",
-  "_2541_",
-  "_2533_",
-  "_2529_",
-  "_2567_",
-  "_2667_",
-  "_2671_",
-  "_2676_",
-  "_2687_",
-  "_2692_",
-  "_2697_",
-  "_2584_",
-  "_2589_",
-  "_2605_",
-  "_2564_",
-  "_2615_",
-  "_2614_",
-  "_2624_",
-  "_2626_",
-  "_2625_",
-  "_2634_",
-  "_2635_",
-  "_2639_",
-  "_2644_",
-  "rebuffer3397",
-  "_2651_",
-  "_2652_",
-  "_2650_",
-  "_2653_",
-  "_2647_",
-  "_2660_",
-  "_2661_",
-  "_2659_",
-  "_2662_",
-  "_2658_",
-  "_2549_",
-  "_2748_",
-  "_2548_",
-  "remap7337",
-  "_2340_",
-  "_2767_",
-  "_2769_",
-  "remap7344",
-  "_2540_",
-  "_2538_",
-  "rebuffer5170",
-  "rebuffer5319",
-  "rebuffer3398",
-  "rebuffer5174",
-  "rebuffer3228",
-  "rebuffer3226",
-  "_2576_",
-  "_2574_",
-  "_2613_",
-  "_2572_",
-  "_2643_",
-  "fanout5737",
-  "_2602_",
-  "_2766_",
-  "_2768_",
-  "_2539_",
-  "rebuffer3251",
-  "rebuffer3224",
-  "_2555_",
-  "rebuffer3232",
-  "_2528_",
-  "_2571_",
-  "_2604_",
-  "fanout5750",
-  "_2562_",
   "_2561_",
-  "_2573_",
+  "_2563_",
+  "_3721_",
   "_2575_",
+  "_2578_",
+  "_2580_",
+  "_2582_",
+  "_2585_",
+  "_2587_",
+  "_2589_",
+  "_2590_",
+  "_3750_",
+  "_2153_",
+  "remap7794",
+  "_3788_",
+  "_2280_",
+  "_2431_",
+  "_2432_",
+  "rebuffer7732",
+  "_2436_",
+  "rebuffer7735",
+  "_2442_",
+  "_2440_",
+  "_2445_",
+  "_2446_",
+  "rebuffer7748",
+  "_2447_",
+  "_2450_",
+  "_2451_",
+  "rebuffer7975",
+  "_2453_",
+  "_2456_",
+  "_2457_",
+  "rebuffer7752",
+  "_2458_",
+  "_2461_",
+  "_2462_",
+  "rebuffer7756",
+  "_2463_",
+  "_2313_",
+  "_2301_",
+  "_2467_",
+  "_2471_",
+  "_2473_",
+  "rebuffer7964",
+  "_2325_",
+  "_2295_",
+  "_2291_",
+  "_2476_",
+  "_2479_",
+  "_2482_",
+  "_2329_",
+  "_2330_",
+  "rebuffer7711",
+  "_2335_",
+  "_2338_",
+  "_2339_",
+  "rebuffer5636",
+  "_2343_",
+  "_2346_",
+  "_2347_",
+  "rebuffer7740",
+  "_2354_",
+  "_2355_",
+  "rebuffer7718",
+  "_2358_",
+  "_2359_",
+  "rebuffer7719",
+  "_2363_",
+  "_2366_",
+  "_2367_",
+  "rebuffer7725",
+  "_2371_",
+  "_2420_",
+  "_2381_",
+  "rebuffer7744",
+  "rebuffer5541",
+  "_2428_",
+  "_2427_",
+  "remap6390",
+  "remap6462",
+  "remap7811",
+  "rebuffer7890",
+  "remap7812",
+  "remap7805",
+  "remap7814",
+  "_2591_",
+  "_2593_",
   "_2560_",
+  "_2562_",
   "_2559_",
-  "rebuffer6925",
+  "_2558_",
+  "_2574_",
+  "_2577_",
+  "_2579_",
+  "_2581_",
+  "_2584_",
+  "_2586_",
+  "_2588_",
+  "rebuffer3646",
+  "_2151_",
+  "remap7793",
+  "_2551_",
+  "_2277_",
+  "rebuffer3468",
+  "_2290_",
+  "rebuffer7731",
+  "_2435_",
+  "rebuffer7736",
+  "_2294_",
+  "_2439_",
+  "rebuffer7745",
+  "rebuffer7974",
+  "rebuffer7751",
+  "rebuffer7755",
+  "rebuffer7962",
+  "rebuffer7708",
+  "rebuffer7738",
+  "_2324_",
+  "rebuffer7713",
+  "_2334_",
+  "rebuffer3537",
+  "rebuffer5649",
+  "_2342_",
+  "_2322_",
+  "_2296_",
+  "rebuffer7965",
+  "_2353_",
+  "rebuffer7715",
+  "rebuffer7722",
+  "_2362_",
+  "rebuffer7726",
+  "_2370_",
+  "_2380_",
+  "rebuffer7743",
+  "rebuffer7728",
+  "_2426_",
+  "_3742_",
+  "_2555_",
+  "remap7810",
+  "remap7809",
+  "remap7808",
+  "remap7804",
+  "rebuffer7704",
+  "_2573_",
+  "_2572_",
+  "remap6377",
+  "_2276_",
+  "_2270_",
+  "_2328_",
+  "_2289_",
+  "rebuffer7730",
+  "_2434_",
+  "rebuffer7734",
+  "_2438_",
+  "rebuffer7747",
+  "rebuffer7973",
+  "rebuffer7750",
+  "rebuffer7754",
+  "rebuffer7961",
+  "rebuffer7963",
+  "_2318_",
+  "rebuffer7712",
+  "_2333_",
+  "rebuffer3583",
+  "_2341_",
+  "_2320_",
+  "_2321_",
+  "rebuffer7966",
+  "_2351_",
+  "_2352_",
+  "rebuffer7717",
+  "rebuffer7720",
+  "_2360_",
+  "_2361_",
+  "rebuffer7723",
+  "_2369_",
+  "_2377_",
+  "_2379_",
+  "_2378_",
+  "rebuffer7742",
+  "rebuffer7727",
+  "_2425_",
+  "_2424_",
+  "_2545_",
+  "_2546_",
+  "remap6376",
+  "rebuffer7828",
+  "_2275_",
+  "_2269_",
+  "rebuffer7729",
+  "rebuffer3690",
+  "rebuffer7702",
+  "rebuffer7733",
+  "rebuffer7746",
+  "rebuffer7972",
+  "rebuffer7749",
+  "rebuffer7753",
+  "rebuffer7960",
+  "rebuffer7737",
+  "_2317_",
+  "rebuffer7714",
+  "load_slew6237",
+  "rebuffer3688",
+  "_2315_",
+  "_2319_",
+  "rebuffer7739",
+  "_2350_",
+  "rebuffer7716",
+  "rebuffer7721",
+  "rebuffer7724",
+  "_2376_",
+  "rebuffer7741",
+  "_2422_",
+  "_2423_",
+  "_2544_",
+  "remap6458",
+  "_2274_",
+  "_2272_",
+  "_2268_",
+  "_2265_",
+  "_2430_",
+  "_2303_",
+  "_2441_",
+  "_2444_",
+  "_2449_",
+  "_2455_",
+  "_2460_",
+  "_2293_",
+  "_2327_",
+  "_2337_",
+  "_2340_",
+  "_2264_",
+  "_2345_",
+  "_2349_",
+  "_2357_",
+  "_2365_",
+  "_2373_",
+  "rebuffer7587",
+  "rebuffer3536",
+  "_2543_",
+  "rebuffer3467",
+  "_2531_",
+  "_2273_",
+  "_2302_",
+  "_2284_",
+  "rebuffer7583",
+  "_2297_",
+  "rebuffer3670",
+  "rebuffer7585",
+  "remap7787",
+  "_2541_",
+  "_2314_",
+  "remap6454",
+  "rebuffer7703",
+  "rebuffer7679",
+  "rebuffer7580",
+  "rebuffer7586",
+  "remap7764",
+  "rebuffer7681",
+  "rebuffer7581",
+  "rebuffer7584",
+  "remap7763",
+  "remap7762",
+  "rebuffer7680",
+  "rebuffer7582",
+  "_2292_",
+  "_2285_",
+  "rebuffer5492",
+  "_2283_",
+  "_2288_",
+  "_2282_",
+  "_2286_",
+  "_2287_",
+  "_2271_",
+  "remap7786",
   "u_ahb_regs.bist_start$_DFF_PP0_",
   "u_mbist.host_start_q$_DFF_PP0_",
 ]
 reason = "ECO 1 (eco/change.rst) on the routed top of release 1.1: the changed registers' cones are replaced, the new scan flops join the clk tree on a leaf buffer of their own, and every other released cell stays where it was"
 
-# The patch's synthesized logic is the 319 cells of the new cones. Added
+# The patch's synthesized logic is the 298 cells of the new cones. Added
 # cells may be at most twice that: the cones with their repair buffers,
 # diodes and the new registers' clock leaf.
 [[goal]]
 figure = "cells_added"
-max = 638
+max = 596
 
 # Every released cell is locked while the new ones are placed.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# The patch changes the pins of 420 nets, and the patch, the repeaters on
-# stretched nets and the repair add 415 cells, each driving a net. The
+# The patch changes the pins of 370 nets, and the patch, the repeaters on
+# stretched nets and the repair add 485 cells, each driving a net. The
 # detailed router may move as many neighbours again.
 [[goal]]
 figure = "nets_rerouted"
-max = 1670
+max = 1710

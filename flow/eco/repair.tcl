@@ -62,9 +62,10 @@ foreach net $held {
 # SLOW NETS
 # The repair leaves a few nets of new cells whose far loads read 0.91 to
 # 0.95 ns of slew here and 1.00 to 1.04 ns at sign-off, against its limit of
-# 1 ns. Where a load reads over 0.8 ns, the net's driver is sized up if the
+# 1 ns. Where a load reads over 0.7 ns, the net's driver is sized up if the
 # ECO or its repair added it, legalized with the other new cells, and the
-# net is routed again.
+# net is routed again. ECO 2's repair, made on this layout, holds every pin
+# to 0.85 ns and read a net that this pass had left at 0.8 ns over it.
 set stronger {
   sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
   sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8
@@ -86,7 +87,7 @@ foreach net [$block getNets] {
       set slowest [expr {max($slowest, [get_property $pin slew_max])}]
     }
   }
-  if {$driver eq "" || $slowest <= 0.8} {
+  if {$driver eq "" || $slowest <= 0.7} {
     continue
   }
   if {[dict exists $before [$driver getName]] && [$driver getName] ni $added} {

@@ -302,6 +302,9 @@ puts $report [format "%-44s %6d" "nets routed anew in all" [llength $rerouted]]
 puts $report [format "%-44s %6d" "routing rule markers" $markers]
 puts $report [format "%-44s %6d" "wiring faults" $opens]
 puts $report [format "%-44s %6d" "pins over a limit" [llength [limit_pins]]]
+foreach pin [limit_pins] {
+  puts $report "  $pin"
+}
 puts $report [format "%-44s %6d" "ends under the setup margin" [llength [late_ends $setup_margin]]]
 puts $report [format "%-44s %6d" "ends that miss hold" [llength [early_ends]]]
 close $report
