@@ -151,6 +151,13 @@ SIM_OPTIONS := --timescale 1ns/1ps +define+FUNCTIONAL -nospecify
 # $error, a crash or the time limit
 simulate_check = timeout $(SIM_SECONDS) $(SIMULATOR) sim $(SIM_OPTIONS) -f $(1) --top $(2) --seed 1 \
   --threads $(SIM_THREADS) $(3)
+# $(call simulate_pinned,FILELIST,TOP,SEED,THREADS,ARGUMENTS): one run with the
+# options of the checks and the kit's cell models, whose build and run each
+# take at most THREADS threads. SIM_ZERO_START among the ARGUMENTS starts every
+# register at 0, as a two-state simulation does, in place of X.
+simulate_pinned = $(call simulate,$(1),$(2),$(3)) $(SIM_OPTIONS) $(addprefix -v ,$(CELL_MODELS)) \
+  --threads $(4) --build-threads $(4) $(5)
+SIM_ZERO_START := --x-initial 0
 # $(call export_netlist,DEF,NETLIST,BLOCK_LEFS): the netlist of a layout, read
 # with the kit's LEFs and the abstracts of the blocks that it holds
 export_netlist = DEF=$(1) NETLIST=$(2) BLOCK_LEF='$(3)' THREADS=$(SIM_THREADS) $(PNR) --no-guess -exit checks/netlist.tcl
