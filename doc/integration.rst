@@ -619,7 +619,8 @@ Resets
    * - ``hresetn``
      - ``hclk``
      - released on an ``hclk`` edge by the AHB system, used directly
-     - not specified
+     - 30 ns, where it meets a waiting core-domain access (interface, Core
+       and AHB resets together)
    * - ``trst_n``
      - ``tck``
      - asynchronous, resets the TAP as IEEE 1149.1 expects
@@ -1193,27 +1194,93 @@ ECO 2, and 0x49524302 in release 1.4. Firmware checks ``ID[31:8]`` for
 meaning ``FLAGS[1]`` exists (interface, Memory-test failure flag and ID). The
 TAP's IDCODE is unchanged.
 
+Release 1.5
+-----------
+
+Release 1.5 (release-15, ``runs/runs.rst``) keeps release 1.4's function,
+outline, pins, pin order, supplies and taps, and puts clock gates on the
+registers that idle (``doc/specification.rst``, Clocking). The hand-off is
+again ECO 2's routed top over the partition, ``build/eco2/final.odb`` with
+its DEF, netlist and merged GDS, and ``build/irc_part/final.gds``, with the
+views in ``build/views/eco2``.
+
+Power for the chip's thermal and supply budgets, at the typical corner and
+1.20 V, each from release-15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Partition
+     - Die
+     - Release 1.4's die
+     - From
+   * - bench workload, average of the whole run
+     - 14.04 mW
+     - 62.13 mW
+     - 147.83 mW
+     - sign-off's power check
+   * - average over a frame of the product, 3,840 x 2,160 at 60 Hz
+     - 13.76 mW
+     - 63.00 mW
+     - 157.76 mW
+     - ``make frame-power`` (specification, Power over a frame)
+   * - full white with the solver busy, the workload's sweeps
+     - 24.65 mW
+     - 104.71 mW
+     - 182.77 mW
+     - ``make ir-check``
+   * - scan shift, random fill, at 25 MHz
+     - 32.09 mW
+     - 132.94 mW
+     - 134.91 mW
+     - ``make ir-check``
+   * - memory test on ``u_part0``, others idle
+     - 46.79 mW under test, 8.69 mW idle
+     - 78.50 mW
+     - 160.44 mW
+     - ``make ir-check``
+
+Scan shift is the peak of the top, since it opens every gate, and the memory
+test that of a partition. At 1.25 times these the static drop is 0.807%
+(VDD, both levels added) and 0.783% over the flat die from the taps, and the
+worst current density 0.562 of 60% of the LEF's limit (``make ir-check``).
+Leakage is 11 uW a partition. The frame average leaves out glitch power and
+real video; ``runs/power.rst`` lists its windows and what they stand for.
+
+The partition's timing views hold the gated clock paths. Its registers,
+gated and ungated, arrive 1.160 to 1.346 ns behind its clock pin at the slow
+corner (mean 1.231 ns), and 0.511 to 0.604 ns at the fast one, in
+sign-off's extraction. ``hresetn`` now has a least width of 30 ns where it
+meets a waiting core-domain access (interface, Core and AHB resets
+together).
+
 Open items
 ----------
 
-- Release 1.4: the base die's ``clk`` skew is 0.256 ns, ECO 2's 0.258 ns,
-  against the about 0.25 ns that the layout aims at. ECO 2's worst setup
-  slack is +0.248 ns, on the set term of ``FLAGS[1]`` from ``u_part2``.
-  Review findings F23, F26 and F27 of ECO 2's third edit stay open: no read
-  of ``core_rdata[27:16]``, ``FLAGS``, ``STATUS`` or ``BIST_RESULT`` is met
-  by ``rst_n`` in the bench, ``hresetn`` meeting ``rst_n`` has no stated
-  outcome, and ``hresetn`` has no least width. No gate-level run of
-  ``reset_handshake`` exists outside ECO 2's sign-off, which runs it inside
-  ``rst_core``.
-- The strict antenna target writes no report when ``BUILD`` is an absolute
-  path: the deck then opens the report under the working folder. Runs with
-  the default ``build/`` are not affected.
+- Release 1.5: the die's ``clk`` skew is 0.367 ns at the slow corner
+  (2.477 to 2.845 ns) against about 0.25 ns (release 1.4: 0.256 ns). In
+  sign-off's extraction the top's own registers arrive 0.15 ns after the
+  partitions' on average: the top's tree balanced the partition pins with an
+  insertion of 1.274 ns, taken from the placement estimate, where the
+  partition's sign-off reads 1.231 ns, and the top's nine gates, which the
+  flow does not copy, spread the top's registers over 0.232 ns. The cure is
+  the partition insertion from sign-off's extraction and copies of the
+  top's gates; it changes the top's layout and both ECOs and is not made
+  here.
+- The clock-gating review leaves G7 (no capture mode times ``scan_en`` to
+  the test enables) and G18 (the frame average's idle window lies before the
+  first beat) open, and G11 has no proof: the gated partition matches
+  release 1.4's RTL in ``make gating-lockstep`` under random traffic, but
+  eqcheck against release 1.4's RTL found no proof (eqgate-1).
 
 - Release 1.0's top was not signed off (``mutants`` 25 of 30). Releases 1.1
   and 1.2 sign off at every level; their open points are those below.
 - How the chip reaches the three north VDD taps is not settled, since the VSS
   strap lies between them and the die edge.
-- ``hresetn`` and ``trst_n`` have no least width in the specification.
+- ``trst_n`` has no least width in the specification. ``hresetn`` has 30
+  ns from release 1.5, derived for the netlist's wider window but placed in
+  the bench at the RTL's timing only.
 - The IR check does not report how the supply current divides among the six
   taps of a net. The drop is static only, no dynamic drop has been analysed,
   and the package and bond wires beyond the taps are not modelled. Only a
