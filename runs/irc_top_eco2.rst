@@ -9,6 +9,26 @@ after ECO 1's. ``make eco2`` (``flow/eco2.mk``, ``flow/eco2/``) makes it in
 metal alone on ECO 1's routed top of release 1.4, whose top carries the
 corridor repeaters and unit groups (``doc/flow.rst``, Spare cells).
 
+Release 1.5
+-----------
+
+release-15 makes ECO 2 again on ECO 1's top of release 1.5, whose base has
+the clock gates (``doc/specification.rst``, Clocking), with the patch rebased
+onto the gated RTL. Two flow changes were needed for the gates: the spare
+synthesis counts the RTL's own clock gates as part of the base, and ECO 1's
+slow-net pass acts from 0.7 ns, since this repair, which holds every pin to
+0.85 ns, read a net of ECO 1 left at 0.8 ns over it. The stage made the ECO
+with 0 cells added, removed, resized or moved, 96 new nets, 166 nets with
+changed pins and 264 nets routed, against at most 520 in the frozen table
+(twice the 260 nets of the plan), in Metal1 to Metal5 and Via1 to Via4
+alone. Its worst setup slack by the flow's extraction is +1.600 ns, against
++0.248 ns in release 1.4, and hold +0.086 ns.
+Its sign-off in release-15 reads SIGNOFF PASS with 31 checks: frozen 0
+cells added, removed, resized and moved, 264 nets rerouted against at most
+520, setup +1.277 ns at the slow corner, hold +0.068 ns, 62.16 mW over the
+workload run, mutants 27 of 30 and 15 of 20 over the patched RTL. The strict
+antenna deck finds nothing on its GDS (antenna-eco2-15).
+
 Stage
 -----
 

@@ -866,3 +866,103 @@ Runs
      - 0
      -
      - top registers 0.153 ns apart (slow); ECO 1 EQUIVALENT, +1.919 ns, 473 cells added, 304 removed
+   * - eqgate-1
+     - the partition of 08dadc5's dev build, against release 1.4's RTL (git show 4266817)
+     - eqcheck of the routed partition netlist, copies included, against release 1.4's RTL, registers free
+     -
+     -
+     -
+     -
+     -
+     -
+     - NOT-EQUIVALENT: SRAM data inputs differ in cycles that write nothing, 7 read_issued registers and the gates have no partner; no proof
+   * - lockstep-1
+     - 2232862's checks on 187cda2's partition RTL
+     - ``make gating-lockstep gating-lockstep-bad``
+     -
+     -
+     -
+     -
+     -
+     -
+     - PASS, 12 of 12 runs, 4,800,012 cycles, 0 mismatches, 1 min 53 s; bad input (one enable term dropped) 162,071 mismatches, 1 min 45 s
+   * - release-15
+     - 168266b, clean clone, empty build
+     - ``make signoff SIGNOFF_ARGS=--record`` in one pass, then ``make views``
+     - +0.461 (partition), +2.312 (top)
+     - 0.000
+     - +0.048, +0.066
+     -
+     - 0
+     - partition 60.0%, top 89.5%
+     - SIGNOFF PASS partition 28 checks, top 30, ECO 1 31, ECO 2 31; 14.04, 62.13, 62.14 and 62.16 mW; ECO 1 454 added, 307 removed, 1,323 nets; ECO 2 0 cells, 264 nets
+   * - frame-15
+     - release-15's build
+     - ``make frame-power``
+     -
+     -
+     -
+     -
+     -
+     -
+     - die 63.00 mW over a frame (release 1.4: 157.76 mW), 10 min 7 s beside the release's ECO sign-off (``power.rst``)
+   * - ci-dry-12
+     - 550186d, clean clone, empty HOME
+     - ``.ci/run``
+     -
+     -
+     -
+     -
+     -
+     -
+     - 15 passed, 0 failed, 22 min 2 s beside the release build
+   * - release-15-part
+     - release-15's build
+     - ``signoff run signoff/irc_part.toml --release``
+     - +0.461
+     - 0.000
+     - +0.048
+     -
+     - 0
+     -
+     - SIGNOFF PASS, 29 checks, mutants 29 of 30 and 16 of 20, 23 min 41 s
+   * - release-15-top
+     - release-15's build
+     - ``signoff run signoff/irc_top.toml --release``
+     - +2.312
+     - 0.000
+     - +0.066
+     -
+     - 0
+     -
+     - SIGNOFF PASS, 31 checks, mutants 27 of 30 and 15 of 20, 25 min 41 s
+   * - release-15-eco
+     - release-15's build
+     - ``signoff run signoff/irc_top_eco.toml --release``
+     - +1.935
+     - 0.000
+     - +0.068
+     -
+     - 0
+     -
+     - SIGNOFF PASS, 32 checks, mutants 27 of 30 and 15 of 20, 28 min 19 s
+   * - antenna-eco1-15
+     - release-15's build
+     - ``make antenna-eco1``
+     -
+     -
+     -
+     -
+     -
+     -
+     - 0 items on ECO 1's GDS, 20 min 34 s
+   * - antenna-eco2-15
+     - release-15's build
+     - ``make antenna-eco2``
+     -
+     -
+     -
+     -
+     -
+     -
+     - 0 items on ECO 2's GDS, 43 min 52 s beside the release's sign-off runs
