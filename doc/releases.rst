@@ -16,10 +16,17 @@ in the top (``doc/specification.rst``, Clocking), each gate copied by the
 flow for every 24 of its flops, and both ECO patches rebased onto the gated
 RTL and made again on the new base.
 
-Sign-off of release-15: the partition, the top, ECO 1's top and ECO 2's top
-read SIGNOFF PASS in ``make signoff`` with 28, 30, 31 and 31 checks, and the
-release bars (``--release``) gave SIGNOFF PASS with 29, 31 and 32 checks for
-the partition, the top and ECO 1's top (release-15-part, -top, -eco). Power
+``make signoff`` ended with exit 0 after 10,291 s in one pass, and ``make
+views`` with exit 0, 25 of 25 views passing for the base, ECO 1's and ECO 2's
+tops. In it the partition, the top, ECO 1's top and ECO 2's top read SIGNOFF
+PASS with 28, 30, 31 and 31 checks, and the release bars (``--release``)
+gave SIGNOFF PASS with 29, 31, 32 and 32 checks (release-15-part, -top,
+-eco, -eco2). ECO 2 is in metal alone: 0 cells added, removed, resized or
+moved, 264 nets rerouted against at most 520, masks Metal1 to Metal5 and
+Via1 to Via4 changed and 29 layers equal. ``reset_handshake`` passes on ECO
+2's RTL and routed netlist, and ``make gating-lockstep`` (commit 2232862, on
+the same RTL) compared 4.8 million cycles against release 1.4's RTL with no
+mismatch (lockstep-15). Power
 over the workload run is 14.04 mW a partition and 62.13 mW for the top,
 against 35.14 and 147.83 mW, and the die averages 63.00 mW over a frame of
 the product against 157.76 mW. The strict antenna deck finds nothing on

@@ -966,3 +966,33 @@ Runs
      -
      -
      - 0 items on ECO 2's GDS, 43 min 52 s beside the release's sign-off runs
+   * - release-15-eco2
+     - release-15's build
+     - ``signoff run signoff/irc_top_eco2.toml --release``
+     - +1.277
+     - 0.000
+     - +0.068
+     -
+     - 0
+     -
+     - SIGNOFF PASS, 32 checks, frozen 0/0/0/0 cells and 264 nets against at most 520, mutants 27 of 30 and 15 of 20, 35 min 32 s
+   * - views-15
+     - release-15's build
+     - ``make views``
+     -
+     -
+     -
+     -
+     -
+     -
+     - 25 of 25 views pass for the base, ECO 1 and ECO 2
+   * - lockstep-15
+     - 550186d's make file on release-15's build, same RTL as 168266b
+     - ``make gating-lockstep gating-lockstep-bad``
+     -
+     -
+     -
+     -
+     -
+     -
+     - PASS 12 of 12 runs, 4,800,012 cycles, 0 mismatches; bad input 162,071 mismatches; 3 min 18 s
