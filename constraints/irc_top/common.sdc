@@ -58,11 +58,16 @@ set_output_delay {*}$jtag -max 20.0 [get_ports tdo]
 set_output_delay {*}$jtag -min 0.0 [get_ports tdo]
 
 # ASYNCHRONOUS INPUTS
+# Each bound below is one core period of the grade (func.sdc and its speed
+# grades set clk_period; scan shift keeps the 115 MHz one).
+if {![info exists clk_period]} {
+  set clk_period 8.695
+}
 # rst_n is asserted asynchronously and released through the reset synchronizer,
 # and in test mode it reaches every register. One core period bounds its skew.
-set_max_delay -ignore_clock_latency 8.695 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # frame_sync enters a two-stage synchronizer on clk.
-set_max_delay -ignore_clock_latency 8.695 -from [get_ports frame_sync]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports frame_sync]
 # trst_n resets the TAP asynchronously beside its own ports.
 set_max_delay -ignore_clock_latency 10.0 -from [get_ports trst_n]
 # These inputs come with no clock, so no hold check applies to them.
@@ -71,12 +76,12 @@ set_false_path -hold -from [get_ports {rst_n frame_sync trst_n}]
 # CLOCK CROSSINGS
 # Register requests and acknowledges pass synchronizers between hclk and clk,
 # and each hop is held within one core period.
-set_max_delay -ignore_clock_latency 8.695 -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 8.695 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # The memory test start crosses from tck to clk, and its status is read back in tck.
-set_max_delay -ignore_clock_latency 8.695 -from [get_clocks tck] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 8.695 -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -1,0 +1,5 @@
+# The 140 MHz speed grade (specification, Clocking): the memory test mode of
+# bist.sdc with clk at 7.143 ns and a setup uncertainty of 3% of it.
+set clk_period 7.143
+set clk_setup_uncertainty 0.214
+source [file join [file dirname [info script]] bist.sdc]

@@ -1,0 +1,113 @@
+{
+  "top": "irc_top",
+  "files": [
+    "rtl/irc_pkg.sv",
+    "rtl/irc_sync.sv",
+    "rtl/irc_clock_gate.sv",
+    "rtl/irc_sram_sp.sv",
+    "rtl/irc_sram_tp.sv",
+    "rtl/irc_load_est.sv",
+    "rtl/irc_moment_acc.sv",
+    "rtl/irc_gain_upd.sv",
+    "rtl/irc_solver.sv",
+    "rtl/irc_gain_apply.sv",
+    "rtl/irc_part.sv",
+    "rtl/irc_reset_sync.sv",
+    "build/eco/src/rtl/irc_ahb_regs.sv",
+    "rtl/irc_sequencer.sv",
+    "rtl/irc_edge_xchg.sv",
+    "build/eco/src/rtl/irc_mbist.sv",
+    "rtl/irc_tap.sv",
+    "build/eco/src/rtl/irc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.143,
+      "target_ns": 7.143
+    },
+    {
+      "port": "hclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "irc_tb",
+    "files": [
+      "build/eco/src/tb/irc_sram_fault_pkg.sv",
+      "build/eco/src/tb/irc_tb_pkg.sv",
+      "build/eco/src/tb/irc_tb_ahb.sv",
+      "build/eco/src/tb/irc_tb_tap.sv",
+      "build/eco/src/tb/irc_tb_monitor.sv",
+      "build/eco/src/tb/irc_tb.sv"
+    ],
+    "inc": [
+      "build/eco/src/tb"
+    ],
+    "data": [
+      "build/eco/src/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +cases=build/eco/src/tests/cases/",
+      "+test=image +cases=build/eco/src/tests/cases/",
+      "+test=partial +cases=build/eco/src/tests/cases/",
+      "+test=edges +cases=build/eco/src/tests/cases/",
+      "+test=overrun +cases=build/eco/src/tests/cases/",
+      "+test=sizes +cases=build/eco/src/tests/cases/",
+      "+test=gaps +cases=build/eco/src/tests/cases/",
+      "+test=rst_core +cases=build/eco/src/tests/cases/",
+      "+test=rst_ahb +cases=build/eco/src/tests/cases/",
+      "+test=bist +cases=build/eco/src/tests/cases/",
+      "+test=bist_fail +cases=build/eco/src/tests/cases/",
+      "+test=bist_ahb +cases=build/eco/src/tests/cases/"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/irc_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "irc_part"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/eco.mk",
+    "sdc": [
+      "constraints/irc_top/func_140.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": 8.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,8 @@
+# The partition as the top's 115 MHz configurations read it: its abstract,
+# GDS, timing views and its own sign-off at 115 MHz.
+[[macro]]
+name = "irc_part"
+lef = "build/irc_part/views/irc_part.lef"
+gds = "build/irc_part/final.gds"
+lib = { slow = "build/irc_part/views/irc_part_slow.lib", typical = "build/irc_part/views/irc_part_typ.lib", fast = "build/irc_part/views/irc_part_fast.lib" }
+report = "build/signoff/irc_part/report.json"

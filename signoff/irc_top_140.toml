@@ -1,0 +1,21 @@
+# irc_top.toml at 140 MHz, the speed grade for a 120 Hz panel (specification,
+# Clocking), judged on the same files. Scan shift keeps its 25 MHz constraints.
+include = ["signoff/irc_top_140.limits.toml", "signoff/irc_top.sources.toml", "signoff/irc_top.common.toml", "signoff/irc_top.part_140.toml"]
+design = "designs/irc_top_140.json"
+
+[files]
+synth = "build/irc_top/synth.v"
+def = "build/irc_top/final.def"
+gds = "build/irc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/irc_top/func_140.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/irc_top/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/irc_top/bist_140.sdc"]
