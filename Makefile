@@ -17,9 +17,11 @@ PART_RTL := $(addprefix rtl/,irc_pkg.sv irc_sync.sv irc_clock_gate.sv irc_sram_s
   irc_load_est.sv irc_moment_acc.sv irc_gain_upd.sv irc_solver.sv irc_gain_apply.sv irc_part.sv)
 TOP_RTL := $(addprefix rtl/,irc_pkg.sv irc_sync.sv irc_clock_gate.sv irc_reset_sync.sv irc_ahb_regs.sv \
   irc_sequencer.sv irc_edge_xchg.sv irc_mbist.sv irc_tap.sv irc_part.sv irc_top.sv)
-PART_SDC := constraints/irc_part/func.sdc
+# The layouts are built and closed against the faster speed grade, 140 MHz
+# (specification, Clocking); the 115 MHz grade is judged on the same files.
+PART_SDC := constraints/irc_part/func_140.sdc
 PART_SDC_ALL := $(wildcard constraints/irc_part/*.sdc)
-TOP_SDC := constraints/irc_top/func.sdc
+TOP_SDC := constraints/irc_top/func_140.sdc
 TOP_SDC_ALL := $(wildcard constraints/irc_top/*.sdc)
 FLOW_COMMON := flow/setup.tcl flow/views.tcl tools/tools.mk
 

@@ -102,12 +102,16 @@ detailed_placement
 puts "clock gate copies: $copies"
 
 # SRAM CLOCK PINS
-# The tree builder would give the SRAMs a tree of their own, balanced by their
-# insertion delay, which put them hundreds of picoseconds off their capture
-# registers. Their clock pins leave the clock while the tree is built, and each
-# then joins a leaf of its own capture registers. The capture registers stand
-# behind a read gate, which stops between reads, so an SRAM takes the nearest
-# leaf of the ungated tree instead.
+# The SRAMs' clock-to-output is 6.5 to 6.9 ns at the slow corner with the
+# derate, and their read registers, behind read gates, see the clock about
+# 1.3 ns after the port. At 140 MHz the read path fits only with the SRAM's
+# clock well ahead of its registers' (doc/flow.rst, SRAM clock skew). The
+# clock pins leave the clock while the tree is built. Then each SRAM's branch
+# leaves an upper net of the tree through a cell beside that net's driver, so
+# that the tree carries one input and no long wire, and a buffer beside the
+# clock pin drives the pin.
+# The inputs of the SRAMs lose that much setup, which their negative setup
+# times cover, and gain it on hold.
 set sram_clocks [sram_ports]
 set clock_net [[$block findBTerm clk] getNet]
 foreach entry $sram_clocks {
@@ -119,48 +123,110 @@ foreach entry $sram_clocks {
 }
 
 # TREE
-# The fan-out limit of 8 binds the tree too. Leaves take seven registers, so
-# that an SRAM clock pin still fits beside them. The tree is held to 150 ps of
-# skew, or it would spend skew on the data paths and move the registers at the
-# ports off the mean arrival that their budgets count from.
+# The fan-out limit of 8 binds the tree too; leaves take seven registers. The
+# tree is held to 150 ps of skew, or it would spend skew on the data paths and
+# move the registers at the ports off the mean arrival that their budgets
+# count from.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 7 -max_skew 0.15 -apply_ndr none -clone_clock_gates
 
-set free_leaves {}
-foreach net [clock_nets $clock_net] {
-  if {[drives_sinks $net] && ![gated_net $net]} {
-    lappend free_leaves $net
+set db_units [$block getDbUnitsPerMicron]
+proc place_at {inst place} {
+  global db_units
+  $inst setLocation [expr {round([lindex $place 0] * $db_units)}] [expr {round([lindex $place 1] * $db_units)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Nets of the tree by the cells between them and the port, and by polarity.
+proc tree_levels {root} {
+  set levels [dict create $root {0 0}]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lassign [dict get $levels $net] depth inverted
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![clock_cell $inst]} {
+        continue
+      }
+      set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $levels $next]} {
+          dict set levels $next [list [expr {$depth + 1}] [expr {$inverted ^ $flip}]]
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return $levels
+}
+
+# Each SRAM takes the net of the tree's levels 2 to 4 where the clock, by the
+# placement's estimate, arrives soonest once its branch's wire is counted
+# (0.3 ns a millimetre), at most two SRAMs a net. The cell
+# at the tap is a buffer on a net of true polarity, an inverter on an inverted
+# one.
+set sram_tap_depth 4
+set sram_taps_per_net 2
+set sram_wire_ns_per_um 0.0003
+set levels [tree_levels $clock_net]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set sram_sources {}
+dict for {net level} $levels {
+  lassign $level depth inverted
+  set driver [net_driver $net]
+  if {$depth > 1 && $depth <= $sram_tap_depth && ![gated_net $net] && $driver ne "NULL"} {
+    set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set arrival [get_property $pin [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]]
+    lappend sram_sources [list $net $inverted $arrival [pin_center $driver]]
   }
 }
+if {![llength $sram_sources]} {
+  error "the clock tree has no ungated net on levels 2 to $sram_tap_depth"
+}
+set taps [dict create]
 foreach entry $sram_clocks {
   lassign $entry pin captures
   set place [pin_center $pin]
-  set candidates {}
-  foreach flop $captures {
-    lappend candidates [[$flop findITerm CLK] getNet]
-  }
-  if {[gated_net [lindex $candidates 0]]} {
-    set candidates $free_leaves
-  }
   set best {}
-  foreach net $candidates {
-    set driver [net_driver $net]
-    set loads [expr {[llength [$net getITerms]] - 1}]
-    if {$driver eq "NULL" || $loads >= 8 || [gated_net $net]} {
+  foreach source $sram_sources {
+    lassign $source net inverted arrival driver_place
+    if {[llength [$net getITerms]] - 1 >= 8 || ([dict exists $taps $net] &&
+      [dict get $taps $net] >= $sram_taps_per_net)} {
       continue
     }
-    set distance [manhattan $place [pin_center $driver]]
-    if {![llength $best] || $distance < [lindex $best 1]} {
-      set best [list $net $distance]
+    set distance [manhattan $place $driver_place]
+    set estimate [expr {$arrival + $sram_wire_ns_per_um * $distance}]
+    if {![llength $best] || $estimate < [lindex $best 4]} {
+      set best [list $net $inverted $driver_place $distance $estimate]
     }
   }
   if {![llength $best]} {
-    error "no ungated leaf near [[$pin getInst] getName] has room for its clock pin"
+    error "no upper net of the tree has room for [[$pin getInst] getName]"
   }
-  $pin connect [lindex $best 0]
-  puts [format "%-36s %-6s leaf %s, %.1f um" [[$pin getInst] getName] [[$pin getMTerm] getName] \
-    [[lindex $best 0] getName] [lindex $best 1]]
+  lassign $best net inverted driver_place distance estimate
+  dict incr taps $net
+  set wrapper [lindex [split [[$pin getInst] getName] .] 0]
+  set name ${wrapper}_[string tolower [[$pin getMTerm] getName]]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster \
+    [expr {$inverted ? "sg13g2_inv_16" : "sg13g2_buf_16"}]] ${name}_tap]
+  [$tap findITerm A] connect $net
+  set branch [odb::dbNet_create $block ${name}_branch]
+  [$tap findITerm [expr {$inverted ? "Y" : "X"}]] connect $branch
+  place_at $tap $driver_place
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_buffer]
+  [$buffer findITerm A] connect $branch
+  set output [odb::dbNet_create $block ${name}_buffer_net]
+  [$buffer findITerm X] connect $output
+  $pin connect $output
+  place_at $buffer $place
+  puts [format "%-22s %-6s tap on level %d net %s, branch %.1f um, about %.2f ns" [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] [lindex [dict get $levels $net] 0] [$net getName] $distance $estimate]
 }
+global_connect
 detailed_placement
 
 # TRUNKS
@@ -184,24 +250,33 @@ read_flow_constraints
 
 # PORTS
 # Every port that switches gets a buffer of its own. The reset is left out by
-# the buffering of ports and gets its buffer by hand.
-buffer_ports -inputs -outputs
-foreach name [unbuffered_ports] {
-  if {$name eq "clk"} {
-    continue
+# the buffering of ports and gets its buffer by hand. Setup repair at 140 MHz
+# took the reset's buffer out again and hung its loads on the port, and hold
+# repair hung delay cells on some inputs beside their buffers, so every port
+# gets its buffer back after each repair.
+proc buffer_free_ports {} {
+  foreach name [unbuffered_ports] {
+    if {$name eq "clk"} {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $name -buffer_name ${name}_port -net_name ${name}_port
   }
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $name -buffer_name ${name}_port -net_name ${name}_port
+  set missing [lsearch -all -inline -not -exact [unbuffered_ports] clk]
+  if {[llength $missing]} {
+    error "ports without a buffer: $missing"
+  }
 }
-set missing [lsearch -all -inline -not -exact [unbuffered_ports] clk]
-if {[llength $missing]} {
-  error "ports without a buffer: $missing"
-}
+buffer_ports -inputs -outputs
+buffer_free_ports
 
 # REPAIR
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+buffer_free_ports
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.03
+buffer_free_ports
 detailed_placement
 connect_supplies
 check_placement -verbose
@@ -213,28 +288,20 @@ check_macros
 check_supplies
 set missing [unbuffered_ports]
 if {[llength $missing]} {
+  foreach name $missing {
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      puts "$name: [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
   error "ports without a buffer after repair: $missing"
 }
 foreach entry $sram_clocks {
   lassign $entry pin captures
   set net [$pin getNet]
   set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-  if {[gated_net $net]} {
-    error "$name is on a gated leaf"
-  }
-  set shared 0
-  set gated 0
-  foreach flop $captures {
-    set leaf [[$flop findITerm CLK] getNet]
-    if {$leaf eq $net} {
-      incr shared
-    }
-    if {[gated_net $leaf]} {
-      incr gated
-    }
-  }
-  if {$shared == 0 && $gated < [llength $captures]} {
-    error "$name shares no leaf with its capture registers"
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match *_buffer [[$driver getInst] getName]] || [gated_net $net]} {
+    error "$name is not on its own SRAM clock buffer"
   }
 }
 estimate_parasitics -placement
