@@ -133,7 +133,7 @@ $(PART)/stitch/stitch.odb $(PART)/stitch/stitch.txt &: $(PART)/stitch.md5
 # CLOCK TREE
 # Tree, SRAM clock pins on their capture registers' leaves, double width and
 # spacing above the leaves, port buffers, setup and hold repair.
-CLOSING_FLOW := flow/closing.tcl $(FLOW_COMMON)
+CLOSING_FLOW := flow/closing.tcl flow/gate_copies.tcl $(FLOW_COMMON)
 clock_command = DESIGN=irc_part STAGE_DIR=$(PART)/clock THREADS=$(ROUTE_THREADS) \
   DB=$(PART)/stitch/stitch.odb SDC=$(PART_SDC) $(call pnr_closing,flow/clock.tcl,$(PNR_ALLOW_CLOCK))
 $(eval $(call stamp,$(PART)/clock.md5,$(PART)/stitch/stitch.odb $(PART_SDC_ALL) flow/clock.tcl $(CLOSING_FLOW),$(clock_command)))

@@ -3,15 +3,13 @@ PART_VIEW_NAMES := abstract slow typ fast
 PART_VIEW_FILES := $(PART_VIEWS)/irc_part.lef $(foreach corner,slow typ fast,$(PART_VIEWS)/irc_part_$(corner).lib)
 TOP_VIEW_FILES := $(PART_VIEWS)/irc_part.lef $(PART_VIEWS)/irc_part_slow.lib
 TOP_FLOW := flow/top/setup.tcl $(FLOW_COMMON)
-TOP_CLOSING_FLOW := flow/top/closing.tcl $(TOP_FLOW)
+TOP_CLOSING_FLOW := flow/top/closing.tcl flow/gate_copies.tcl $(TOP_FLOW)
 TOP_CORNER_VIEWS := $(PART_VIEWS)/irc_part.lef $(PART_VIEWS)/irc_part_slow.lib $(PART_VIEWS)/irc_part_fast.lib
 TOP_PLACE_DENSITY ?= $(PLACE_DENSITY)
 # Place and route of the top runs on four threads, whatever THREADS says.
 # The partition's registers' mean clock arrival behind its clock pin at the
-# slow corner: 1.212 ns in the flat timing of release 1.4's signed layouts
-# (runs/analysis.rst), and 62 ps more with the clock gates and their copies,
-# by the placement estimate of both routed partitions.
-PART_CLOCK_INSERTION := 1.274
+# slow corner, on the sign-off extraction, written with the slow view.
+PART_CLOCK_INSERTION := $(PART_VIEWS)/clock_insertion.txt
 TOP_THREADS := 4
 
 .PHONY: views-part place-top clock-top route-top gds-top signoff-top sources-top
@@ -24,7 +22,8 @@ gds-top: $(TOP)/final.gds runs/irc_top_gds.png
 # PARTITION VIEWS
 # One session a view, the abstract alone and each corner's timing model with
 # only that corner's libraries loaded, all from the routed partition
-view_output = $(if $(filter abstract,$(1)),$(PART_VIEWS)/irc_part.lef,$(PART_VIEWS)/irc_part_$(1).lib)
+view_output = $(if $(filter abstract,$(1)),$(PART_VIEWS)/irc_part.lef,$(PART_VIEWS)/irc_part_$(1).lib \
+  $(if $(filter slow,$(1)),$(PART_CLOCK_INSERTION)))
 # The timing models read the partition's parasitics from its sign-off run.
 part_signed_spef = $(if $(filter abstract,$(1)),,$(PART_SIGNED)/parasitics/$(call part_signed_corner,$(1)).spef)
 view_command = DESIGN=irc_part STAGE_DIR=$(PART_VIEWS)/$(1) THREADS=$(THREADS) VIEW=$(1) \
@@ -33,7 +32,7 @@ view_command = DESIGN=irc_part STAGE_DIR=$(PART_VIEWS)/$(1) THREADS=$(THREADS) V
 
 define part_view
 $(call stamp,$(PART_VIEWS)/$(1).md5,$(PART)/final.odb $(call part_signed_spef,$(1)) $(PART_SDC_ALL) flow/top/views.tcl $(TOP_FLOW),$(call view_command,$(1)))
-$(call view_output,$(1)): $(PART_VIEWS)/$(1).md5
+$(call view_output,$(1)) &: $(PART_VIEWS)/$(1).md5
 	rm -rf $(PART_VIEWS)/$(1) && mkdir -p $(PART_VIEWS)/$(1)
 	@$$(call run,view-$(1),$(PART_VIEWS)/$(1)/views.log,$(call view_command,$(1)))
 endef
@@ -101,9 +100,9 @@ $(TOP)/clock/clock.odb $(TOP)/clock_timing.txt &: $(TOP)/clock.md5
 # Diodes at the partitions' pins, global route, repair, antennas, detailed
 # route, fill and the final checks, then timing on the extracted wires.
 top_route_command = DESIGN=irc_top STAGE_DIR=$(TOP)/route THREADS=$(TOP_THREADS) DB=$(TOP)/clock/clock.odb \
-  SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) PART_CLOCK_INSERTION=$(PART_CLOCK_INSERTION) \
+  SDC=$(TOP_SDC) PART_VIEWS=$(PART_VIEWS) PART_CLOCK_INSERTION=$$(cat $(PART_CLOCK_INSERTION)) \
   $(call pnr_closing,flow/top/route.tcl,$(PNR_ALLOW_TOP_ROUTE))
-$(eval $(call stamp,$(TOP)/route.md5,$(TOP)/clock/clock.odb $(TOP_CORNER_VIEWS) $(TOP_SDC_ALL) flow/top/route.tcl $(TOP_CLOSING_FLOW),$(top_route_command)))
+$(eval $(call stamp,$(TOP)/route.md5,$(TOP)/clock/clock.odb $(TOP_CORNER_VIEWS) $(PART_CLOCK_INSERTION) $(TOP_SDC_ALL) flow/top/route.tcl $(TOP_CLOSING_FLOW),$(top_route_command)))
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/route_timing.txt &: $(TOP)/route.md5
 	rm -rf $(TOP)/route && mkdir -p $(TOP)/route
 	@$(call run,route,$(TOP)/route/route.log,$(top_route_command))

@@ -29,6 +29,16 @@ foreach region [$block getRegions] {
 set clocks {clk hclk tck}
 hold_port_buffers $clocks
 
+# CLOCK GATE COPIES
+# As in the partition, each of the top's own gates is copied for every 24 of
+# its flops, beside them, so that no bank's tree runs the length of a strip
+# behind its gate.
+source [file join [file dirname [info script]] .. gate_copies.tcl]
+set copies [copy_clock_gates 24]
+global_connect
+detailed_placement
+puts "clock gate copies: $copies"
+
 # TREES
 # clk enters at the middle of the north edge and reaches the four partition
 # clock pins, whose models give the tree inside each partition, and the top's

@@ -192,4 +192,27 @@ if {$view eq "abstract"} {
   write_timing_model -library_name ${design}_$view -cell_name $design $lib
   check_model $lib $view
   puts "wrote $lib"
+
+  # CLOCK INSERTION
+  # The top's trees give each partition clock pin the partition's own
+  # insertion, the mean of early and late arrival at its registers, SRAMs
+  # aside, read here on the sign-off extraction. The placement estimate gave
+  # 43 ps more than this in release 1.5, which put the top's registers late.
+  if {$view eq "slow"} {
+    set_propagated_clock [all_clocks]
+    set values {}
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+      if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend values [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+      }
+    }
+    if {![llength $values]} {
+      error "clk reaches no register"
+    }
+    set insertion [format %.3f [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    set channel [open $views/clock_insertion.txt w]
+    puts $channel $insertion
+    close $channel
+    puts "partition registers at $insertion ns behind clk, [llength $values] registers"
+  }
 }
