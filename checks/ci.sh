@@ -36,6 +36,15 @@ step signoff-top-function signoff run signoff/irc_top.toml --only lock,design,be
 step signoff-part-function signoff run signoff/irc_part.toml --only lock,design,bench,coverage,mutants -j "$cores" \
   --out "$out/part_function"
 
+# THE 140 MHz GRADE: the locked bench at 7.143 ns (tb/pending lists the one run
+# that places its reset from the 115 MHz period)
+step signoff-top-bench-140 signoff run signoff/irc_top_140.toml --only lock,design,bench -j "$cores" \
+  --out "$out/top_bench_140"
+
+# SURVIVING MUTANTS told apart by their own bench
+step survivors make survivors
+step survivors-bad make survivors-bad
+
 # SRAM MODELS against the kit's, and the bench on the kit's cores
 step sram-model make sram-model-check
 step sram-model-bad make sram-model-check-bad
