@@ -203,6 +203,58 @@ for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
 # routed again.
 repair_routed_timing -setup_margin 0.05 -hold_margin 0.08 -design_args {-slew_margin 20 -cap_margin 10}
 
+# SLOW NETS
+# At 140 MHz setup repair lays inverter chains across the die at 1 to 1.5 mm
+# a stage, and the repairs leave a few of their nets at 0.92 to 0.97 ns of
+# slew here, which sign-off read as 1.00 to 1.03 ns against the limit of 1 ns.
+# The driver of every net whose loads read over 0.85 ns takes the next size,
+# and those nets are routed again.
+set stronger {
+  sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16
+  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
+}
+extract_parasitics -for_timing
+set slow_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} {
+    continue
+  }
+  set driver {}
+  set slowest 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      set pin [get_pins [escape "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+    }
+  }
+  if {$driver eq "" || $slowest <= 0.85 || [$driver isDoNotTouch] ||
+    ![dict exists $stronger [[$driver getMaster] getName]]} {
+    continue
+  }
+  puts [format "slow net %s: %.3f ns, %s from %s to %s" [$net getName] $slowest [$driver getName] \
+    [[$driver getMaster] getName] [dict get $stronger [[$driver getMaster] getName]]]
+  replace_cell $driver [dict get $stronger [[$driver getMaster] getName]]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend slow_nets [$iterm getNet]
+    }
+  }
+}
+if {[llength $slow_nets]} {
+  detailed_placement
+  global_route -start_incremental
+  foreach net [lsort -unique $slow_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/slow_nets_drc.rpt -verbose 1
+}
+puts "drivers sized up on slow nets: [llength [lsort -unique $slow_nets]]"
+
 # FILL
 # Plain fill cells only, as decap cells break a Metal1 rule of the kit.
 filler_placement $fillers
