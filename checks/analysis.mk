@@ -21,6 +21,10 @@ SIGNED_PART_SPEF ?= $(SIGNED_PART)/parasitics
 SIGNED_TOP_SPEF ?= $(SIGNED_TOP)/parasitics
 signed_spef = $(if $(2),$(2)/$(call signed_corner,$(1)).spef)
 ANALYSIS_COMMON := flow/top/setup.tcl $(FLOW_COMMON) checks/analysis.mk
+# The speed grade's constraints of a mode: SDC_GRADE=_140 takes the 140 MHz
+# files of the functional and memory test modes; scan shift has one file.
+SDC_GRADE ?=
+grade_sdc = constraints/$(1)/$(2)$(if $(filter shift,$(2)),,$(SDC_GRADE)).sdc
 
 # $(call analysis_stamp,STAMP,INPUTS,FLOW_RESULTS,COMMAND): as stamp, with the
 # flow's own results read as they stand. As prerequisites they would let make
@@ -45,7 +49,7 @@ ir-check: $(ANALYSIS_DIR)/ir/passed
 flat_timing_command = DESIGN=irc_top STAGE_DIR=$(ANALYSIS_DIR)/flat_timing/$(1)_$(2) THREADS=$(ANALYSIS_THREADS) \
   PART_VIEWS=$(PART_VIEWS) MODE=$(1) CORNER=$(2) PART_NETLIST=$(SIGNED_PART_NETLIST) TOP_NETLIST=$(SIGNED_TOP_NETLIST) \
   PART_SPEF=$(call signed_spef,$(2),$(SIGNED_PART_SPEF)) TOP_SPEF=$(call signed_spef,$(2),$(SIGNED_TOP_SPEF)) \
-  SDC=constraints/irc_top/$(1).sdc $(call timer,checks/flat_timing.tcl)
+  SDC=$(call grade_sdc,irc_top,$(1)) $(call timer,checks/flat_timing.tcl)
 flat_timing_inputs = $(SIGNED_PART_NETLIST) $(SIGNED_TOP_NETLIST) $(call signed_spef,$(2),$(SIGNED_PART_SPEF)) \
   $(call signed_spef,$(2),$(SIGNED_TOP_SPEF)) $(TOP_SDC_ALL) checks/flat_timing.tcl $(ANALYSIS_COMMON)
 
@@ -74,7 +78,7 @@ clock_report_command = DESIGN=$(if $(filter part,$(1)),irc_part,irc_top) STAGE_D
   DEF=$(if $(filter part,$(1)),$(SIGNED_PART_DEF),$(SIGNED_TOP_DEF)) PART_ABSTRACT=$(ANALYSIS_ABSTRACT) \
   PART_NETLIST=$(SIGNED_PART_NETLIST) TOP_NETLIST=$(SIGNED_TOP_NETLIST) PART_SPEF=$(call signed_spef,$(2),$(SIGNED_PART_SPEF)) \
   SPEF=$(call signed_spef,$(2),$(if $(filter part,$(1)),$(SIGNED_PART_SPEF),$(SIGNED_TOP_SPEF))) \
-  SDC=constraints/$(if $(filter part,$(1)),irc_part,irc_top)/func.sdc $(call timer,checks/clock_report.tcl)
+  SDC=$(call grade_sdc,$(if $(filter part,$(1)),irc_part,irc_top),func) $(call timer,checks/clock_report.tcl)
 
 define clock_report_session
 $(call analysis_stamp,$(ANALYSIS_DIR)/clock_report/$(1)_$(2).md5,$(call clock_report_inputs,$(1),$(2)) checks/clock_report.tcl $(ANALYSIS_COMMON),$(if $(filter top,$(1)),$(ANALYSIS_ABSTRACT)),$(call clock_report_command,$(1),$(2)))
@@ -138,7 +142,7 @@ ir_power_command = DESIGN=$(if $(filter part,$(1)),irc_part,irc_top) STAGE_DIR=$
   THREADS=$(ANALYSIS_THREADS) PART_VIEWS=$(PART_VIEWS) LEVEL=$(1) LOAD=$(2) PART_ABSTRACT=$(ANALYSIS_ABSTRACT) \
   DEF=$(if $(filter part,$(1)),$(SIGNED_PART_DEF),$(SIGNED_TOP_DEF)) \
   SPEF=$(call signed_spef,typ,$(if $(filter part,$(1)),$(SIGNED_PART_SPEF),$(SIGNED_TOP_SPEF))) \
-  SDC=constraints/$(if $(filter part,$(1)),irc_part,irc_top)/$(call ir_load_mode,$(2)).sdc \
+  SDC=$(call grade_sdc,$(if $(filter part,$(1)),irc_part,irc_top),$(call ir_load_mode,$(2))) \
   ACTIVITY=$(IR_WORKLOAD)/$(1)_activity.txt $(call power_grid,checks/power_case.tcl)
 ir_power_inputs = $(if $(filter part,$(1)),$(SIGNED_PART_DEF) $(call signed_spef,typ,$(SIGNED_PART_SPEF)) $(PART_SDC_ALL),\
   $(SIGNED_TOP_DEF) $(call signed_spef,typ,$(SIGNED_TOP_SPEF)) $(TOP_SDC_ALL)) \

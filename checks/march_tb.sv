@@ -14,7 +14,17 @@ module march_tb;
   logic hclk = 1'b0;
   logic tck = 1'b0;
 
-  always #4.3475 clk = ~clk;
+  // clk runs at 115 MHz unless +period_ns gives the grade's period
+  realtime clk_half = 4.3475ns;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      clk_half = period * 0.5ns;
+    end
+  end
+
+  always #(clk_half) clk = ~clk;
   always #5.0 hclk = ~hclk;
   always #25.0 tck = ~tck;
 

@@ -118,21 +118,50 @@ ns, from 1.65 to 2.00 ns with one gate a bank and 1.41 to 1.70 ns with 48
 flops a copy, for 14.54 mW of workload power against 13.07 and 13.77 mW
 (dev-part-24, dev-part-1, dev-part-48 in ``runs/runs.rst``).
 
+SRAM clock branches
+~~~~~~~~~~~~~~~~~~~
+
 The SRAMs' clock pins leave the clock while the tree is built, since the tree
-builder would balance them apart from their capture registers, and each then
-joins the leaf of its own capture registers (``rdata``, ``a_rdata`` or
-``b_rdata``) nearest to the pin. The capture registers now stand behind read
-gates that stop between reads, so each SRAM takes the nearest leaf of the
-ungated tree instead, and the stage fails if an SRAM pin ends on a gated
-leaf. With the SRAM on its capture registers' gated leaf, writes stopped with
-the reads and the gate-level workload run failed. The fan-out limit of 8 binds the tree too:
-leaves take seven registers, so that an SRAM pin still fits. The tree builder
+builder would balance them with the registers, and at 140 MHz the read path
+needs them ahead (specification, Timing budget at 140 MHz). After the tree is
+built, each SRAM clock pin gets a branch of its own: a tap cell beside the
+driver of one net of the tree's levels 2 to 4, and a buffer beside the pin.
+The net is the one where the clock, by the placement's estimate, arrives
+soonest once 0.3 ns a millimetre of branch is counted, with at most two
+branches a net. The tap is a buffer on a net of true polarity and an inverter
+on an inverted one, both of size 16, so that the trunk carries one input and
+no long wire. Three forms were tried on the partition at 140 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock from
+     - Worst read path, placement estimate
+     - Register insertion, slow, most
+   * - a leaf of the ungated tree (release 1.5)
+     - -0.578 ns
+     - 1.32 ns
+   * - the tree's upper nets, buffer beside the SRAM, long wire on the trunk
+     - -0.041 ns
+     - 1.84 ns, the loaded trunks slowed half the tree
+   * - the port, one root buffer for all seven branches
+     - -0.645 ns
+     - the root buffer's 13 mm of wire was slower than the tree
+   * - the tree's upper nets, tap beside the net's driver (kept)
+     - +0.103 ns after routing
+     - 1.64 ns
+
+The stage fails if an SRAM pin is not on its own branch buffer. The fan-out
+limit of 8 binds the tree too, and leaves take seven registers. The tree builder
 places its own buffers, as a set distance between them only added levels of
 repeaters (``runs/irc_part_clock.rst``), and skew is bounded at 150 ps. Clock
 nets above the leaves are routed at twice the width and spacing. The
 constraints are then read again with ``clock_tree_built`` set, every port that
 switches gets a buffer of its own, and setup and hold are repaired, hold with
-0.03 ns in hand and 0.1 ns more at the SRAMs.
+0.03 ns in hand and 0.1 ns more at the SRAMs. At 140 MHz setup repair took
+the reset port's buffer out and hung its loads on the port, and hold repair
+hung delay cells beside some input buffers, so every port gets its buffer
+back after each repair.
 
 Routing
 -------

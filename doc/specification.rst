@@ -77,6 +77,143 @@ margin, and the whole design is about 145,000 cells.
 each period (0.261 ns for ``clk``) and hold uncertainty is 0.05 ns. The scan
 shift clock is 25 MHz with 1.2 ns of setup uncertainty.
 
+Speed grades
+~~~~~~~~~~~~
+
+The same layout is signed off at two grades of ``clk``. The 140 MHz grade
+serves a 120 Hz version of the panel. Everything else is common to both:
+``hclk``, ``tck``, scan shift, the port delays in ns, the latencies in cycles,
+the outline, the pins and the power goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` period
+     - Setup uncertainty
+     - Panel
+     - Cycles a frame
+   * - 115 MHz
+     - 8.695 ns
+     - 0.261 ns
+     - 60 Hz
+     - 1,916,667, of which 1,036,800 carry beats
+   * - 140 MHz
+     - 7.143 ns
+     - 0.214 ns
+     - 120 Hz
+     - 1,166,667, of which 1,036,800 carry beats
+
+The solve of about 205,000 cycles (Solve time) fits in the 129,867 idle
+cycles of a 120 Hz frame only together with the beats, as it does at 60 Hz:
+the solver runs beside the stream, and one frame is solved during the next.
+The layouts are built and closed against 140 MHz. Constraints by mode come in
+pairs, ``func.sdc`` and ``func_140.sdc``, ``bist.sdc`` and ``bist_140.sdc``,
+and ``shift.sdc`` serves both.
+
+Timing budget at 140 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The faster grade takes 1.505 ns from every setup path (1.552 ns of period,
+less 0.047 ns of uncertainty). Release 1.5's routed partition, timed at
+140 MHz on its sign-off extraction, had 429 setup endpoints short in 32
+groups. The table gives the main groups, and the same layout rebuilt against
+140 MHz with the changes below has none (run ``part-140``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Path
+     - Endpoints
+     - Release 1.5 at 140 MHz
+     - Cause
+     - Cure
+     - Rebuilt at 140 MHz
+   * - gain updater
+     - ``factor_a`` to ``partial_low``, ``partial_high``
+     - 14
+     - -1.044 ns
+     - 17 x 14 products, mapped for 115 MHz
+     - synthesis and repair against 140 MHz
+     - above +0.3 ns
+   * - gain updater
+     - ``product`` to ``accum``
+     - 5
+     - -0.836 ns
+     - adder mapped for 115 MHz
+     - as above
+     - above +0.3 ns
+   * - load estimator
+     - ``pix_data`` to ``stage_sq_step``, ``stage_od_step``
+     - 23
+     - -0.884 ns
+     - table select and slope product
+     - as above
+     - above +0.3 ns
+   * - SRAM wrappers
+     - ``u_macro`` to ``rdata``, ``a_rdata``, ``b_rdata``
+     - 320
+     - -0.717 ns
+     - clock to output 6.5 to 6.9 ns with derate, SRAM clocked as late as
+       its registers
+     - SRAM clock branches, below
+     - +0.121 ns (``u_red``)
+   * - solver
+     - ``omega`` to ``step``
+     - 10
+     - -0.665 ns
+     - 9 x 8 product in a lane
+     - synthesis and repair against 140 MHz
+     - +0.238 ns
+   * - SRAM wrappers
+     - ``bist_addr_q`` to the SRAM inputs
+     - 12
+     - -0.439 ns
+     - hold delay cells in front of the SRAM inputs (0.85 ns hold)
+     - SRAM clock branches remove them
+     - above +0.3 ns
+   * - partition
+     - ``rst_n`` to the registers' recovery
+     - 21
+     - -0.082 ns
+     - reset net of buf_1 and buf_2 stages
+     - repair against 140 MHz, port buffer restored after it
+     - above +0.3 ns
+
+No pipeline stage was added. Synthesis against the 7.143 ns target maps the
+products and adders of the updater, the estimator and the solver fast enough,
+so every latency in cycles, the pixel path of 6 cycles, the exchange of 3 and
+the solve budget above, stays as at 115 MHz.
+
+The SRAM read leaves about 0.1 ns at 140 MHz even with the capture register
+beside the pins: clock to output 6.9 ns with the late derate, the scan flop's
+setup of 0.3 to 0.4 ns and 0.214 ns of uncertainty. Each SRAM clock pin is
+therefore fed ahead of the tree's leaves, from one of its upper levels
+(``doc/flow.rst``, SRAM clock branches). At the slow corner the SRAMs see the
+clock 0.5 to 0.8 ns before their read registers, which sit behind read gates.
+What this costs and gains:
+
+- The read path gains the lead in full.
+- The SRAM inputs lose it on setup. Their setup times are negative (about
+  -0.7 ns), and the address, data and enable registers sit beside the
+  wrappers, so they keep more than 0.3 ns.
+- Hold into the SRAMs gains the lead. The kit asks 0.85 ns of hold at the
+  SRAM pins, which on leaves took delay cells; with the branches it needs
+  none.
+- Hold from the SRAM outputs keeps its margin of several ns, as clock to
+  output is 2.5 ns or more at the fast corner.
+- A read gate's enable is timed against its gate's clock, which stays on the
+  register tree, not against the SRAM's earlier clock.
+
+The SRAM clock pins are reported apart from the registers in the clock
+figures (``checks/clock_report.tcl``), as their lead is planned.
+
+The top keeps the 60% port budgets of the partition. Its own worst paths
+at 140 MHz are the configuration write data into the partitions, and ECO 2's
+crossing from the memory test's flags, which its spare repeaters carry
+(``eco/change2.rst``).
+
 Clocking
 --------
 
@@ -697,8 +834,10 @@ Memories and the read path
 
 The SRAM clock to output is 6.42 ns (1P) and 6.56 ns (2P) at the slow corner,
 6.62 ns at a real clock slew. That leaves about 1.2 ns of an 8.695 ns cycle
-after OCV, uncertainty and the setup of a scan flop, so every SRAM output is
-captured by a register beside its pins with no logic in front. The wrappers
+after OCV, uncertainty and the setup of a scan flop, and about 0.1 ns of a
+7.143 ns cycle, so every SRAM output is captured by a register beside its
+pins with no logic in front, and at 140 MHz the SRAMs are clocked ahead of
+those registers (Timing budget at 140 MHz). The wrappers
 ``irc_sram_sp`` and ``irc_sram_tp`` hold the macro, the capture registers, the
 port multiplexers and the BIST collar, and tie A_DLY and B_DLY high. A read
 requested in cycle ``t`` is in the capture register in cycle ``t + 2``.

@@ -168,8 +168,11 @@ foreach clock $clocks {
 # and 0.88 times at the fast one, where the flow reads the rules as they are:
 # slews are repaired with 20% in hand, and hold with 0.08 ns. With 0.03 ns,
 # and the platform's via values, a scan path came 0.01 ns short at sign-off.
+# Setup keeps 0.4 ns in hand: at 140 MHz a chain of small inverters from
+# the configuration registers to a partition read 0.55 ns worse at sign-off
+# than here.
 repair_design -case_ports -slew_margin 20 -cap_margin 10
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -setup_margin 0.4 -skip_pin_swap
 repair_timing -hold -hold_margin 0.08
 detailed_placement
 global_route -end_incremental
@@ -201,7 +204,7 @@ for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
 # nets then break the slew limit. Limits, setup and hold are repaired once
 # more on the extracted wires with the same margins, and the changed nets are
 # routed again.
-repair_routed_timing -setup_margin 0.05 -hold_margin 0.08 -design_args {-slew_margin 20 -cap_margin 10}
+repair_routed_timing -setup_margin 0.4 -hold_margin 0.08 -design_args {-slew_margin 20 -cap_margin 10}
 
 # SLOW NETS
 # At 140 MHz setup repair lays inverter chains across the die at 1 to 1.5 mm
@@ -243,7 +246,21 @@ foreach net [$block getNets] {
   }
 }
 if {[llength $slow_nets]} {
+  # The larger cells push neighbours aside, whose nets are routed again too.
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
   detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $places [$inst getName]] && [dict get $places [$inst getName]] ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          lappend slow_nets [$iterm getNet]
+        }
+      }
+    }
+  }
   global_route -start_incremental
   foreach net [lsort -unique $slow_nets] {
     if {[$net getWire] ne "NULL"} {
@@ -253,7 +270,7 @@ if {[llength $slow_nets]} {
   global_route -end_incremental
   detailed_route -output_drc $out/slow_nets_drc.rpt -verbose 1
 }
-puts "drivers sized up on slow nets: [llength [lsort -unique $slow_nets]]"
+puts "nets routed again after sizing up slow drivers: [llength [lsort -unique $slow_nets]]"
 
 # FILL
 # Plain fill cells only, as decap cells break a Metal1 rule of the kit.
