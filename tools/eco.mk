@@ -8,3 +8,9 @@ eco_reference = $(SYNTHESIS) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) $(a
 # $(call eco_equivalence_job,TOP,CLOCKS,CONSTANTS): the job of a top with
 # several clocks, which leaves glitches and crossings to the other checks
 eco_equivalence_job = { $(call equivalence_job,$(1),$(2),$(3)); printf '%s\n' "control_rule: off"; }
+# The routed repair of the 140 MHz top moves a few nets onto faster layers
+# after their global routes, whose detailed wires are right. The ECO's route
+# stages time the top on global routes for a report only, and the router then
+# warns that those routes are out of date (GRT-1345); the touched nets are
+# routed in full and every check after it reads the detailed wires.
+PNR_ALLOW_ECO_ROUTE := $(PNR_ALLOW_TOP_ROUTE),GRT-1345
