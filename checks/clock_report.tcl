@@ -178,6 +178,35 @@ proc crowded {pin} {
   return $crowded_nets($name)
 }
 
+# A register is gated when a clock gate stands between it and the port,
+# through the buffers and inverters of the tree.
+proc gated_sink {pin} {
+  global gated_nets
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    return 0
+  }
+  set name [get_full_name $net]
+  if {[info exists gated_nets($name)]} {
+    return $gated_nets($name)
+  }
+  set result 0
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] == 1} {
+    set cell [get_property [get_cells -of_objects $driver] ref_name]
+    if {[string match *slgcp* $cell] || [string match *lgcp* $cell]} {
+      set result 1
+    } elseif {[regexp {^sg13g2_(buf|inv)_\d+$} $cell]} {
+      set input [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/A]
+      if {[llength $input]} {
+        set result [gated_sink $input]
+      }
+    }
+  }
+  set gated_nets($name) $result
+  return $result
+}
+
 proc sink_group {pin} {
   global level parts
   if {$level ne "flat"} {
@@ -241,6 +270,7 @@ foreach clock [all_clocks] {
         continue
       }
       dict lappend sinks registers $value
+      dict lappend sinks [expr {[gated_sink $pin] ? "gated registers" : "ungated registers"}] $value
       if {$level eq "flat"} {
         dict lappend sinks [sink_group $pin] $value
       }

@@ -101,7 +101,7 @@ $(ECO)/place/place.odb $(ECO)/place/added.txt &: $(ECO)/place.md5
 # are routed again, globally in one incremental session, then in detail.
 eco_route_command = DESIGN=irc_top STAGE_DIR=$(ECO)/route THREADS=$(TOP_THREADS) DB=$(ECO)/place/place.odb \
   ADDED=$(ECO)/place/added.txt TOUCHED=$(ECO)/patch/touched.txt SDC=$(TOP_SDC) PART_VIEWS=$(ECO_VIEWS) \
-  $(call pnr_closing,flow/eco/route.tcl,$(PNR_ALLOW_TOP_ROUTE))
+  $(call pnr_closing,flow/eco/route.tcl,$(PNR_ALLOW_ECO_ROUTE))
 $(eval $(call stamp,$(ECO)/route.md5,$(ECO)/place/place.odb $(ECO)/place/added.txt $(ECO)/patch/touched.txt $(ECO_CORNER_VIEWS) $(TOP_SDC_ALL) \
   flow/eco/route.tcl $(ECO_FLOW),$(eco_route_command)))
 $(ECO)/route/route.odb: $(ECO)/route.md5

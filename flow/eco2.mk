@@ -89,7 +89,7 @@ $(ECO2)/rewire/rewire.odb $(ECO2)/rewire/touched.txt $(ECO2)/rewire/cells.txt &:
 # first range of ECO2_LAYERS that routes clean.
 eco2_route_command = DESIGN=irc_top STAGE_DIR=$(ECO2)/route THREADS=$(TOP_THREADS) DB=$(ECO2)/rewire/rewire.odb \
   TOUCHED=$(ECO2)/rewire/touched.txt SDC=$(TOP_SDC) PART_VIEWS=$(ECO2_VIEWS) \
-  LAYERS='$(ECO2_LAYERS)' $(call pnr_closing,flow/eco2/route.tcl,$(PNR_ALLOW_TOP_ROUTE))
+  LAYERS='$(ECO2_LAYERS)' $(call pnr_closing,flow/eco2/route.tcl,$(PNR_ALLOW_ECO_ROUTE))
 $(eval $(call stamp,$(ECO2)/route.md5,$(ECO2)/rewire/rewire.odb $(ECO2)/rewire/touched.txt \
   $(ECO2_CORNER_VIEWS) $(TOP_SDC_ALL) flow/eco2/route.tcl flow/eco2/held.tcl $(ECO2_FLOW),$(eco2_route_command)))
 $(ECO2)/route/route.odb $(ECO2)/route/rerouted.txt &: $(ECO2)/route.md5

@@ -210,11 +210,13 @@ repair_routed_timing -setup_margin 0.4 -hold_margin 0.08 -design_args {-slew_mar
 # At 140 MHz setup repair lays inverter chains across the die at 1 to 1.5 mm
 # a stage, and the repairs leave a few of their nets at 0.92 to 0.97 ns of
 # slew here, which sign-off read as 1.00 to 1.03 ns against the limit of 1 ns.
-# The driver of every net whose loads read over 0.85 ns takes the next size,
-# and those nets are routed again.
+# ECO 2's repair holds every pin to 0.85 ns, and a register's output net of
+# the exchange read 0.89 ns. The driver of every net whose loads read over
+# 0.8 ns takes the next size, and those nets are routed again.
 set stronger {
   sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16
   sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
+  sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
 }
 extract_parasitics -for_timing
 set slow_nets {}
@@ -232,7 +234,7 @@ foreach net [$block getNets] {
       set slowest [expr {max($slowest, [get_property $pin slew_max])}]
     }
   }
-  if {$driver eq "" || $slowest <= 0.85 || [$driver isDoNotTouch] ||
+  if {$driver eq "" || $slowest <= 0.8 || [$driver isDoNotTouch] ||
     ![dict exists $stronger [[$driver getMaster] getName]]} {
     continue
   }
