@@ -852,10 +852,18 @@ names the run that covers each row, and "open" where none does.
      - ``scan_en`` reaches every test enable untimed, and no capture mode is
        planned.
      - medium
-     - Open, as for the scan flops' own scan enable since release 1.0: the
-       flow times ``scan_en`` at the functional clock, but no capture mode
-       is signed off. Scan shift through every chain is checked.
-     - ``make scan-check`` (shift only); open for capture
+     - Partition: closed in release 1.6. Its shift mode leaves ``scan_en``
+       free as an input on the 60% port budget, so shift, capture and the
+       scan-enable transitions into every scan flop and every clock gate's
+       test enable are timed at 25 MHz, with the gating checks. Top: still
+       held at 1 in shift mode. Its scan flops are on ``clk`` and ``hclk``,
+       whose crossings are bounded by one core period in every mode, so a
+       free ``scan_en`` referred to both clocks met those bounds rather than
+       the tester's budget (-1.73 ns at 4.3 ns of input delay, g7-top); the
+       top's share of the tree, from its port to the partitions' pins and its
+       own flops, stays untimed in shift.
+     - sign-off of ``irc_part`` and ``irc_part_140`` (shift mode, g7-part);
+       ``make scan-check``; open at the top
    * - G8
      - Memory-test entry and exit pass through gated control and flag
        registers.
@@ -953,3 +961,99 @@ names the run that covers each row, and "open" where none does.
      - The IR check measures both peak cases on the gated layouts.
      - ``make ir-check`` in release 1.5's build
 
+
+The 140 MHz grade of release 1.6 changed the clock structure (SRAM clock
+branches, ``doc/flow.rst``) and the timing budget (specification, Speed
+grades and Timing budget at 140 MHz). A reader with only the requirements,
+the specification and the flow document's clock sections worked the cases
+below through them, recomputing from the kit's Liberty tables, and gave H1
+to H11. Where a figure of the plan was wrong it was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - A stage added in a solver or updater loop: would cost about 5,100
+       cycles, 17.8% of a 120 Hz frame.
+     - none
+     - No stage was needed (specification, Timing budget at 140 MHz); the
+       solve is 17.6% of a 120 Hz frame, given beside the 60 Hz share.
+     - locked bench at 7.143 ns (bench-140); sign-off of both levels at
+       140 MHz
+   * - H2
+     - The read into the capture register misses by 0.35 ns with no lead,
+       not the 0.1 ns of slack the plan gave; a 0.5 ns lead leaves the worst
+       SRAM of release 1.5 at -0.22 ns.
+     - medium
+     - Figure corrected. Each SRAM takes the soonest upper net of the tree,
+       and the routed reads close with +0.121 ns at the slow corner.
+     - ``irc_part_140`` sign-off (part-140); ``checks/endpoints.py``
+   * - H3
+     - Hold from the SRAM outputs: clock to output is 2.3 ns at the fast
+       corner, not 2.5 ns.
+     - none
+     - Figure corrected to about 1.8 ns of hold margin.
+     - ``irc_part_140`` and ``irc_part`` sign-off, hold at the fast corner
+   * - H4
+     - Hold into the SRAM inputs with a lead of 0.5 ns: -0.24 ns at the data
+       pins at the slow corner; the plan said no delay cells were needed.
+     - low
+     - Plan corrected: hold repair at the SRAM pins stays with 0.1 ns more
+       in hand; sign-off hold of the partition is +0.031 ns.
+     - ``irc_part`` and ``irc_part_140`` sign-off, hold at both corners
+   * - H5
+     - The SRAM enables have positive setup (+0.32 to +0.45 ns), not the
+       -0.7 ns of the data pins; a control path keeps 5.33 ns.
+     - low
+     - Figure corrected. The SRAM inputs keep more than 0.3 ns at sign-off
+       (no SRAM input among the 67 endpoints under +0.3 ns).
+     - ``checks/endpoints.py`` on part-140
+   * - H6
+     - A clock gate's enable against the earlier SRAM clock.
+     - none
+     - No gate's enable is launched or captured on an SRAM clock; the gating
+       checks are in every sign-off run.
+     - sign-off gating checks at both grades
+   * - H7
+     - ``rst_n`` at 140 MHz: 2.35 to 2.43 ns for the partition's reset tree,
+       2.09 ns into the gate copies' enables; the handshake's crossing bounds
+       stay at one core period.
+     - low
+     - The crossing bounds are one period of the grade (7.143 ns in the
+       140 MHz constraints). Recovery and the gating checks of the reset are
+       timed at sign-off and pass.
+     - ``irc_part_140`` and ``irc_top_140`` sign-off
+   * - H8
+     - The memory test at 140 MHz: 0.585 ms; the collars compare from the
+       capture registers.
+     - none
+     - No fault beyond H4.
+     - ``make checks-140`` (March through the TAP and over AHB-Lite with
+       stuck cells at 7.143 ns)
+   * - H9
+     - The SRAMs' BIST clock pins are not on the branches; if used, the
+       March read would have no lead.
+     - medium
+     - They are tied low in the wrappers; the test drives the functional
+       ports through the collar. Stated in the specification.
+     - ``rtl/irc_sram_sp.sv``, ``rtl/irc_sram_tp.sv``; March at 140 MHz
+   * - H10
+     - ECO 2's crossing from ``u_part3``'s flags: estimated 2.7 to 4.7 ns
+       against 3.74 ns, not shown to close.
+     - none
+     - Measured: see ECO 2's 140 MHz sign-off in the release record.
+     - ``irc_top_eco2_140`` sign-off
+   * - H11
+     - IR and current density at 140 MHz: the full-white peak draws 1.217
+       times the 115 MHz current, and the frame average rises 1.22 to 2.0
+       times.
+     - medium
+     - The IR, current-density and power checks run at the 140 MHz peak and
+       at 120 Hz as well.
+     - ``make checks-140``; ``irc_*_140`` sign-off power goals

@@ -104,9 +104,9 @@ the outline, the pins and the power goals.
      - 120 Hz
      - 1,166,667, of which 1,036,800 carry beats
 
-The solve of about 205,000 cycles (Solve time) fits in the 129,867 idle
-cycles of a 120 Hz frame only together with the beats, as it does at 60 Hz:
-the solver runs beside the stream, and one frame is solved during the next.
+The solve of about 205,000 cycles (Solve time) is 17.6% of a 120 Hz frame
+against 10.7% at 60 Hz. The solver runs beside the stream, and one frame is
+solved during the next.
 The layouts are built and closed against 140 MHz. Constraints by mode come in
 pairs, ``func.sdc`` and ``func_140.sdc``, ``bist.sdc`` and ``bist_140.sdc``,
 and ``shift.sdc`` serves both.
@@ -186,23 +186,29 @@ products and adders of the updater, the estimator and the solver fast enough,
 so every latency in cycles, the pixel path of 6 cycles, the exchange of 3 and
 the solve budget above, stays as at 115 MHz.
 
-The SRAM read leaves about 0.1 ns at 140 MHz even with the capture register
-beside the pins: clock to output 6.9 ns with the late derate, the scan flop's
-setup of 0.3 to 0.4 ns and 0.214 ns of uncertainty. Each SRAM clock pin is
+The SRAM read misses by about 0.35 ns at 140 MHz even with the capture
+register beside the pins: clock to output 6.95 ns with the late derate, the
+scan flop's setup of 0.33 ns and 0.214 ns of uncertainty, and release 1.5's
+routed layout missed by 0.717 ns. Each SRAM clock pin is
 therefore fed ahead of the tree's leaves, from one of its upper levels
 (``doc/flow.rst``, SRAM clock branches). At the slow corner the SRAMs see the
 clock 0.5 to 0.8 ns before their read registers, which sit behind read gates.
 What this costs and gains:
 
 - The read path gains the lead in full.
-- The SRAM inputs lose it on setup. Their setup times are negative (about
-  -0.7 ns), and the address, data and enable registers sit beside the
-  wrappers, so they keep more than 0.3 ns.
-- Hold into the SRAMs gains the lead. The kit asks 0.85 ns of hold at the
-  SRAM pins, which on leaves took delay cells; with the branches it needs
-  none.
-- Hold from the SRAM outputs keeps its margin of several ns, as clock to
-  output is 2.5 ns or more at the fast corner.
+- The SRAM inputs lose it on setup. The setup times of address, data and
+  byte mask are negative (about -0.7 ns), those of the enables +0.3 to
+  +0.45 ns. The registers in front sit beside the wrappers, and every input
+  keeps more than 0.3 ns at sign-off.
+- Hold into the SRAMs gains the lead. The kit asks 0.85 to 1.02 ns of hold
+  at the slow corner, so a lead under about 0.87 ns still takes delay cells,
+  fewer than on leaves. Hold repair at the SRAM pins stays, with 0.1 ns more
+  in hand.
+- Hold from the SRAM outputs keeps about 1.8 ns, as clock to output is 2.3 ns
+  or more at the fast corner.
+- The BIST clock pins (``A_BIST_CLK``, ``B_BIST_CLK``) are tied low in the
+  wrappers. The memory test drives the functional ports through the collar,
+  so its reads have the same lead.
 - A read gate's enable is timed against its gate's clock, which stays on the
   register tree, not against the SRAM's earlier clock.
 

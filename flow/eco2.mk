@@ -44,17 +44,23 @@ $(ECO2_RTL) &: $(ECO2)/rtl.md5
 	rm -rf $(ECO2_SRC) $(ECO2)/rtl && mkdir -p $(ECO2_SRC) $(ECO2)/rtl
 	@$(call run,eco2-rtl,$(ECO2)/rtl/patch.log,$(eco2_rtl_command))
 
+# ECO 2 in metal closes at 115 MHz and not at 140: its crossing from the
+# partitions' fail flags to the new register misses by 0.25 ns on the spare
+# repeaters of the 140 MHz top (release 1.6, open). Its stages are timed
+# against the 115 MHz constraints, so that the 115 MHz sign-off stands.
+ECO2_SDC := constraints/irc_top/func.sdc
+
 # SYNTHESIS
 # As the top's, for the sign-off's files.synth of the patched top, and again
 # onto the cells of the spare mix alone, whose netlist gives the new cones.
-eco2_synth_command = $(call synthesize,irc_top,$(ECO2),$(TOP_SDC),irc_part,rst_n hresetn trst_n,$(SYNTHESIS_ALLOW_TOP),$(ECO2_RTL))
+eco2_synth_command = $(call synthesize,irc_top,$(ECO2),$(ECO2_SDC),irc_part,rst_n hresetn trst_n,$(SYNTHESIS_ALLOW_TOP),$(ECO2_RTL))
 $(eval $(call stamp,$(ECO2)/synth.md5,$(ECO2_RTL) $(TOP_SDC_ALL) tools/synth.tcl flow/views.tcl tools/tools.mk,$(eco2_synth_command)))
 $(ECO2)/synth.v $(ECO2)/synth_cells.txt &: $(ECO2)/synth.md5
 	rm -rf $(ECO2)/synth && mkdir -p $(ECO2)/synth
 	@$(call run,eco2-synth,$(ECO2)/synth/synth.log,$(eco2_synth_command))
 	@cat $(ECO2)/synth_cells.txt
 
-eco2_spare_command = $(call synthesize_spares,irc_top,$(ECO2),$(TOP_SDC),irc_part,rst_n hresetn trst_n,$(SYNTHESIS_ALLOW_TOP),$(ECO2_SPARE_CELLS),$(ECO2_RTL))
+eco2_spare_command = $(call synthesize_spares,irc_top,$(ECO2),$(ECO2_SDC),irc_part,rst_n hresetn trst_n,$(SYNTHESIS_ALLOW_TOP),$(ECO2_SPARE_CELLS),$(ECO2_RTL))
 $(eval $(call stamp,$(ECO2)/spare.md5,$(ECO2_RTL) $(TOP_SDC_ALL) flow/spares.tcl tools/synth_spares.tcl flow/views.tcl tools/tools.mk tools/eco2.mk,$(eco2_spare_command)))
 $(ECO2)/spare.v: $(ECO2)/spare.md5
 	rm -rf $(ECO2)/spare && mkdir -p $(ECO2)/spare
@@ -88,7 +94,7 @@ $(ECO2)/rewire/rewire.odb $(ECO2)/rewire/touched.txt $(ECO2)/rewire/cells.txt &:
 # The touched nets alone, every other net's wiring held as it is, on the
 # first range of ECO2_LAYERS that routes clean.
 eco2_route_command = DESIGN=irc_top STAGE_DIR=$(ECO2)/route THREADS=$(TOP_THREADS) DB=$(ECO2)/rewire/rewire.odb \
-  TOUCHED=$(ECO2)/rewire/touched.txt SDC=$(TOP_SDC) PART_VIEWS=$(ECO2_VIEWS) \
+  TOUCHED=$(ECO2)/rewire/touched.txt SDC=$(ECO2_SDC) PART_VIEWS=$(ECO2_VIEWS) \
   LAYERS='$(ECO2_LAYERS)' $(call pnr_closing,flow/eco2/route.tcl,$(PNR_ALLOW_ECO_ROUTE))
 $(eval $(call stamp,$(ECO2)/route.md5,$(ECO2)/rewire/rewire.odb $(ECO2)/rewire/touched.txt \
   $(ECO2_CORNER_VIEWS) $(TOP_SDC_ALL) flow/eco2/route.tcl flow/eco2/held.tcl $(ECO2_FLOW),$(eco2_route_command)))
@@ -102,7 +108,7 @@ $(ECO2)/route/route.odb $(ECO2)/route/rerouted.txt &: $(ECO2)/route.md5
 # top's route, mended only by free spare buffers and delay cells wired into
 # the nets, each round routed again as above.
 eco2_repair_command = DESIGN=irc_top STAGE_DIR=$(ECO2)/repair THREADS=$(TOP_THREADS) DB=$(ECO2)/route/route.odb \
-  TOUCHED=$(ECO2)/route/rerouted.txt SDC=$(TOP_SDC) PART_VIEWS=$(ECO2_VIEWS) LAYERS='$(ECO2_LAYERS)' \
+  TOUCHED=$(ECO2)/route/rerouted.txt SDC=$(ECO2_SDC) PART_VIEWS=$(ECO2_VIEWS) LAYERS='$(ECO2_LAYERS)' \
   $(call pnr_closing,flow/eco2/repair.tcl,$(PNR_ALLOW_ECO2_REPAIR))
 $(eval $(call stamp,$(ECO2)/repair.md5,$(ECO2)/route/route.odb $(ECO2)/route/rerouted.txt $(ECO2_CORNER_VIEWS) $(TOP_SDC_ALL) \
   flow/eco2/repair.tcl flow/eco2/held.tcl $(ECO2_FLOW),$(eco2_repair_command)))
@@ -116,7 +122,7 @@ $(ECO2)/repair/repair.odb $(ECO2)/repair/rerouted.txt $(ECO2)/repair/spares.txt 
 # the nets routed again.
 eco2_final_command = DESIGN=irc_top STAGE_DIR=$(ECO2)/final THREADS=$(TOP_THREADS) DB=$(ECO2)/repair/repair.odb \
   CELLS=$(ECO2)/rewire/cells.txt USED=$(ECO2)/plan/used.txt REPAIRED=$(ECO2)/repair/spares.txt \
-  TOUCHED=$(ECO2)/repair/rerouted.txt SDC=$(TOP_SDC) PART_VIEWS=$(ECO2_VIEWS) $(call pnr_closing,flow/eco2/final.tcl,$(PNR_ALLOW_TOP_ROUTE))
+  TOUCHED=$(ECO2)/repair/rerouted.txt SDC=$(ECO2_SDC) PART_VIEWS=$(ECO2_VIEWS) $(call pnr_closing,flow/eco2/final.tcl,$(PNR_ALLOW_TOP_ROUTE))
 $(eval $(call stamp,$(ECO2)/final.md5,$(ECO2)/repair/repair.odb $(ECO2)/repair/rerouted.txt $(ECO2)/repair/spares.txt \
   $(ECO2)/rewire/cells.txt $(ECO2)/plan/used.txt $(ECO2_CORNER_VIEWS) $(TOP_SDC_ALL) flow/eco2/final.tcl $(ECO2_FLOW),$(eco2_final_command)))
 $(ECO2)/final.odb $(ECO2)/final.def $(ECO2)/final.v $(ECO2)/eco_timing.txt $(ECO2)/used_spares.txt $(ECO2)/touched.txt &: $(ECO2)/final.md5

@@ -23,9 +23,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The plan routes 260 nets again: those of the spares' inputs and outputs,
+# The plan routes 220 nets again: those of the spares' inputs and outputs,
 # their tie nets and the nets whose loads change. The detailed router may move
 # as many neighbours again.
 [[goal]]
 figure = "nets_rerouted"
-max = 520
+max = 440
