@@ -223,6 +223,7 @@ include checks/power.mk
 include checks/lockstep.mk
 include checks/survivors.mk
 include flow/grade140.mk
+include checks/endpoints.mk
 
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command's whole run at
@@ -234,4 +235,4 @@ signoff: signoff-part views-part signoff-top sim-checks floorplan-check flat-tim
   xchg-latency xchg-latency-bad spares-check spares-check-bad eco signoff-eco eco-checks \
   eco2 signoff-eco2 eco2-checks masks-eco2 reset-handshake reset-handshake-bad \
   reset-handshake-gates reset-handshake-gates-bad power-table power-table-bad frame-power \
-  gating-lockstep gating-lockstep-bad survivors survivors-bad signoff-140
+  gating-lockstep gating-lockstep-bad survivors survivors-bad endpoints-bad signoff-140

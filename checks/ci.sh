@@ -44,6 +44,7 @@ step signoff-top-bench-140 signoff run signoff/irc_top_140.toml --only lock,desi
 # SURVIVING MUTANTS told apart by their own bench
 step survivors make survivors
 step survivors-bad make survivors-bad
+step endpoints-bad make endpoints-bad
 
 # SRAM MODELS against the kit's, and the bench on the kit's cores
 step sram-model make sram-model-check

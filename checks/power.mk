@@ -4,7 +4,7 @@
 # runs, the load cases and the layouts are read as they stand, as the
 # analysis checks read theirs, and a missing one fails the stamp. A table
 # whose sum strays from its report's own total fails the check.
-POWER_DIR := $(BUILD)/checks/power
+POWER_DIR := $(ANALYSIS_DIR)/power
 POWER_LIB := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_CLOCK_PORTS := clk hclk tck
 POWER_SIGNED_TOPS ?= $(SIGNED_TOP) $(ECO_SIGNED) $(ECO2_SIGNED)
@@ -87,10 +87,11 @@ POWER_SETTLE := 16
 POWER_LEAST_ANNOTATED := 0.99
 
 # The product's frame: 60 Hz at 2,250 lines, the CTA-861 timing of 3840 x
-# 2160, with 2,160 active lines of 480 beats on each stripe. The longest solve
+# 2160, with 2,160 active lines of 480 beats on each stripe. The 140 MHz grade
+# serves the 120 Hz panel (make checks-140 sets FRAME_RATE). The longest solve
 # is 4 x 128 sweeps of about 300 cycles and eight walks of about 49,000 cycles
 # together.
-FRAME_RATE := 60
+FRAME_RATE ?= 60
 FRAME_LINES := 2250
 FRAME_ACTIVE_LINES := 2160
 LINE_BEATS := 480
@@ -184,7 +185,7 @@ power_session_command = DESIGN=$(if $(filter part,$(2)),irc_part,irc_top) STAGE_
   THREADS=$(ANALYSIS_THREADS) PART_VIEWS=$(PART_VIEWS) LEVEL=$(2) PART_ABSTRACT=$(ANALYSIS_ABSTRACT) \
   DEF=$(if $(filter part,$(2)),$(SIGNED_PART_DEF),$(SIGNED_TOP_DEF)) \
   SPEF=$(call signed_spef,typ,$(if $(filter part,$(2)),$(SIGNED_PART_SPEF),$(SIGNED_TOP_SPEF))) \
-  SDC=constraints/$(if $(filter part,$(2)),irc_part,irc_top)/func.sdc LEAST_ANNOTATED=$(POWER_LEAST_ANNOTATED) \
+  SDC=$(call grade_sdc,$(if $(filter part,$(2)),irc_part,irc_top),func) LEAST_ANNOTATED=$(POWER_LEAST_ANNOTATED) \
   TABLES='$(call power_tables,$(1),$(2))' $(call power_grid,checks/power_window.tcl)
 power_session_inputs = $(if $(filter part,$(1)),$(SIGNED_PART_DEF) $(call signed_spef,typ,$(SIGNED_PART_SPEF)) $(PART_SDC_ALL),\
   $(SIGNED_TOP_DEF) $(call signed_spef,typ,$(SIGNED_TOP_SPEF)) $(TOP_SDC_ALL) $(ANALYSIS_ABSTRACT))

@@ -1,10 +1,10 @@
 # THE 140 MHz GRADE
 # The same layouts and netlists signed off at 140 MHz, and our own checks at
-# the grade: flat timing, clock figures, power and IR at 7.143 ns, and the
-# March test with its stuck-cell runs at 140 MHz through the TAP and over
-# AHB-Lite, on ECO 2's top, which is handed off. The grade's sign-off runs
-# take a lock of their own, so that with make -j 2 they go beside the
-# 115 MHz ones.
+# the grade on ECO 2's top, which is handed off: the March test with its
+# stuck-cell runs through the TAP and over AHB-Lite, flat timing, clock
+# figures, IR, power by unit and kind, and the frame average at 120 Hz. The
+# grade's sign-off runs take a lock of their own, so that with make -j 2 they
+# go beside the 115 MHz ones.
 SIGNOFF_LOCK_140 ?= $(BUILD)/signoff_140.lock
 signoff_run_140 = mkdir -p $(dir $(SIGNOFF_LOCK_140)) && flock $(SIGNOFF_LOCK_140) $(SIGNOFF) run $(1) --out $(2) $(SIGNOFF_ARGS)
 PART_SIGNED_140 := $(BUILD)/signoff/irc_part_140
@@ -38,12 +38,13 @@ signoff-eco2-140: $(PART_SIGNED_140)/report.json $(ECO2)/synth.v $(ECO2)/final.d
 	@tail -n 3 $(BUILD)/signoff/irc_top_eco2_140.log
 
 # OWN CHECKS AT 140 MHz, on ECO 2's top and the partition's runs at the grade
-checks-140: signoff-part-140 signoff-eco2-140 $(ECO2)/final.def $(ECO)/chains.txt $(ECO2_RTL)
+checks-140: signoff-part-140 signoff-top-140 signoff-eco-140 signoff-eco2-140 $(ECO2)/final.def $(ECO)/chains.txt $(ECO2_RTL)
 	$(MAKE) --no-print-directory march-check SIM_CHECKS=$(CHECKS_140)/march_tap SIM_TOP_DEF=$(ECO2)/final.def \
 	  SIM_RTL='$(ECO2_SIM_RTL)' MARCH_CHECK_ARGS=+period_ns=$(PERIOD_140)
 	$(MAKE) --no-print-directory march-check SIM_CHECKS=$(CHECKS_140)/march_ahb SIM_TOP_DEF=$(ECO2)/final.def \
 	  SIM_RTL='$(ECO2_SIM_RTL)' MARCH_CHECK_ARGS='+start=ahb +period_ns=$(PERIOD_140)' \
 	  MARCH_START='started and read over AHB-Lite'
-	$(MAKE) --no-print-directory flat-timing clock-report ir-check ANALYSIS_DIR=$(CHECKS_140) SDC_GRADE=_140 \
-	  IR_CLOCK_NS=$(PERIOD_140) SIGNED_PART=$(PART_SIGNED_140) SIGNED_TOP=$(ECO2_SIGNED_140) \
+	$(MAKE) --no-print-directory flat-timing clock-report ir-check power-table frame-power ANALYSIS_DIR=$(CHECKS_140) \
+	  SDC_GRADE=_140 IR_CLOCK_NS=$(PERIOD_140) FRAME_RATE=120 SIGNED_PART=$(PART_SIGNED_140) \
+	  SIGNED_TOP=$(ECO2_SIGNED_140) POWER_SIGNED_TOPS='$(TOP_SIGNED_140) $(ECO_SIGNED_140) $(ECO2_SIGNED_140)' \
 	  IR_RUN_PICTURES=$(CHECKS_140)/pictures

@@ -996,3 +996,93 @@ Runs
      -
      -
      - PASS 12 of 12 runs, 4,800,012 cycles, 0 mismatches; bad input 162,071 mismatches; 3 min 18 s
+   * - trial-15-140
+     - 13cb8a9 (release 1.5's partition, rebuilt)
+     - sign-off slack at 140 MHz and ``checks/endpoints.py``
+     - -1.044
+     - -161.1
+     - +0.048
+     -
+     -
+     -
+     - 429 setup endpoints short in 32 groups, worst ``u_gain_upd.factor_a`` to ``partial_low``; SRAM reads -0.717 ns, ``rst_n`` recovery -0.082 ns
+   * - part-140
+     - fc2caa5
+     - partition built at 140 MHz, sign-off slack, clocks, electrical at both grades
+     - +0.121
+     - 0
+     - +0.031
+     -
+     -
+     -
+     - 140 MHz: no endpoint short, 67 under +0.3 ns (``u_red`` reads +0.121 ns); 115 MHz: +0.955 ns
+   * - sram-clock-1 to -4
+     - working tree before fc2caa5
+     - partition clock stage, SRAM clock forms
+     - -0.645 to +0.103
+     -
+     -
+     -
+     -
+     -
+     - leaf -0.578 ns; upper nets with long trunk wires -0.041 ns and insertion up to 1.84 ns; one root branch -0.645 ns; taps beside the drivers +0.103 ns after routing (``doc/flow.rst``)
+   * - bench-140
+     - 764955f
+     - sign-off lock, design, bench of ``irc_top_140``
+     -
+     -
+     -
+     -
+     -
+     -
+     - 13 of 14 runs pass at 7.143 ns; ``rst_core`` listed in ``tb/pending``
+   * - g7-part
+     - 852d1cf
+     - ``irc_part`` sign-off slack, sdc, constrained, exceptions, electrical with ``scan_en`` timed in shift
+     - +0.955
+     - 0
+     - +0.031
+     -
+     -
+     -
+     - all pass; 60,706 endpoints timed against 54,642
+   * - g7-top
+     - 852d1cf's top shift constraints with ``scan_en`` free (not kept)
+     - ``irc_top`` sign-off slack, sdc
+     - -1.729
+     - -231.2
+     -
+     -
+     -
+     -
+     - 318 of 3,308 shift endpoints short against the one-period crossing bounds; ``scan_en`` input at 4.3 ns below the 40% tester budget
+   * - top-140-1 to -3
+     - dfa7f3d and before
+     - top at 140 MHz, sign-off slack, clocks, electrical
+     - -0.259 to +0.588
+     -
+     - +0.043
+     -
+     -
+     -
+     - slew 1.021 to 1.026 ns on inverter chains, then ``cfg_wdata`` -0.259 ns with no setup margin; with 0.4 ns in hand +0.588 ns
+   * - eco2-140
+     - 3d53c58
+     - ``make eco2`` against 140 MHz
+     - -0.250
+     - -0.250
+     - +0.281
+     -
+     -
+     -
+     - repair stops: ``u_part2/bist_fail[1]`` to ``spare_1_13/D`` (the new register) misses by 0.25 ns after one spare repeater; earlier try -0.460 ns with 7 pins over 0.85 ns
+   * - survivors-1
+     - 2528a0d
+     - ``make survivors survivors-bad``
+     -
+     -
+     -
+     -
+     -
+     -
+     - PASS: RTL passes, top mutant 102 fails ``lines``; bad input fails as it should
