@@ -1,51 +1,187 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``irc_top`` on the die. They
-give what the block needs from the chip and what it gives, each figure with
-the run that measured it. The function, ports and registers are specified in
-``doc/specification.rst`` and ``doc/interface.rst``, and the back end in
-``doc/flow.rst``.
+``irc_top`` goes to the chip team as release 1.5, commit 168266b. It was
+built as release-15 from a clean clone with an empty ``build/``, by one
+``make signoff SIGNOFF_ARGS=--record`` and then ``make views``
+(``runs/runs.rst``). The hand-off is ECO 2's routed top over the four
+hardened partitions. Every figure below is release 1.5's and names the run
+that made it. The function, ports and registers are specified in
+``doc/specification.rst`` and ``doc/interface.rst``, the back end in
+``doc/flow.rst``, and what earlier releases had is in ``doc/releases.rst``.
 
-The figures come from closing-1 unless another run is named. closing-1 is
-``make signoff SIGNOFF_ARGS=--record`` and then ``make views`` on a clean
-checkout of commit 57bf02d. It builds both levels from the RTL to the merged
-GDS, runs the whole sign-off of each level and the project's own checks, and
-writes the hand-off views. ``make signoff`` ended with exit 0 after 3,338 s
-and ``make views`` with exit 0. An earlier trial of the same flow,
-make-signoff-trial on commit bee80a5 with sign-off reduced to its extraction
-(``runs/runs.rst``), built the same routed DEF at both levels, byte for byte.
-Its own checks gave the same results as closing-1's but for the functional
-workload's power, 179.20 mW against 181.03 mW, and the IR figures that follow
-from it. No figure below is taken from it.
+In release-15 the partition, the top, ECO 1's top and ECO 2's top read
+SIGNOFF PASS with 28, 30, 31 and 31 checks, and with 29, 31, 32 and 32
+checks under the release bars (release-15-part, release-15-top,
+release-15-eco, release-15-eco2). Every target of ``README.rst`` (Targets)
+is met but the die's ``clk`` skew (Open items).
 
-Releases 1.1 and 1.2 (``README.rst``, Releases) change these notes in two
-places. Release 1.1 (closing-2, commit 24158d4) has closing-1's layout at both
-levels, byte for byte, and every figure below holds for it; both levels sign
-off, the top with 31 checks, ``mutants`` among them. Release 1.2 (closing-3,
-commit d7250d4) is ECO 1 on that routed top, the memory test started and read
-over AHB-Lite. The section Release 1.2 below gives what it changes for the
-chip; the partitions, the outline, the pins, the supplies and the taps are
-release 1.1's.
+.. FIGURE-1.6: release, commit, build run and sign-off results of each configuration
 
-In closing-1 the partition signed off, SIGNOFF PASS with 28 checks passed and
-lock, frozen, rebuilt, levels, faults and record not applicable. The top is
-not signed off. Its whole run reads SIGNOFF OPEN, with 29 checks passed,
-``mutants`` open, and lock, frozen, rebuilt and record not applicable
-(``build/signoff/irc_top/report.json``). With ``--record`` the record check
-writes each level's figures and compares none. The project's own checks of
-closing-1, the four-state reset, scan shift, March test, floorplan, flat
-timing, clock report and IR checks, all pass, and so do the checks of all 25
-hand-off views.
+Release 1.5 is signed off at 115 MHz alone. The 140 MHz grade of the
+specification (Speed grades) needs the layouts built against it, as release
+1.5's partition falls short of it on setup (specification, Timing budget at
+140 MHz). The grade's entries in the tables below are left empty.
+
+.. FIGURE-1.6: grades signed off and the runs that sign off the 140 MHz grade
+
+Hand-off
+--------
+
+``make signoff`` builds the base top, makes ECO 1 on it and ECO 2 in metal
+on ECO 1's top, and signs off each. ``make views`` then writes and checks the
+views of each top. The chip takes ECO 2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Files
+     - Written by
+   * - partition layout
+     - ``build/irc_part/final.gds``
+     - ``make signoff``
+   * - ECO 2's routed top
+     - ``build/eco2/final.odb``, ``final.def``, ``final.v``
+     - ``make signoff``
+   * - ECO 2's top with the four partitions merged
+     - ``build/eco2/final.gds``
+     - ``make signoff``
+   * - views of the partition
+     - ``build/views/eco2/irc_part/``
+     - ``make views``
+   * - views of ECO 2's top
+     - ``build/views/eco2/irc_top/``
+     - ``make views``
+   * - file list with size, md5, check and verdict
+     - ``build/views/eco2/manifest.txt``
+     - ``make views``
+
+The base top's views (``build/views/irc_part``, ``build/views/irc_top``) and
+ECO 1's (``build/views/eco``) are written the same way. They are the frozen
+starts of the two ECOs and no hand-off. Each view is checked against the
+layout or the timing it stands for (``runs/views.rst``), and in views-15 all
+25 pass for the base, ECO 1 and ECO 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Check
+   * - GDS
+     - ``irc_part.gds``, ``irc_top.gds`` with the four partitions merged
+     - instances by master against each DEF, every master a cell with
+       front-end layers
+   * - LEF
+     - ``irc_part.lef``, ``irc_top.lef``
+     - signal pins against the DEF by name, direction, layer and box, the
+       partition's VDD and VSS shapes against its DEF, the top's six VDD and
+       six VSS squares on its taps, obstructions over the outline, the L of
+       six corners at the top
+   * - Liberty
+     - ``irc_part_{slow,typ,fast}.lib``, ``irc_top_{slow,typ,fast}.lib``
+     - each model alone against its level's timing with the sign-off's
+       parasitics, the top's against flat timing of the die, every port arc
+       within 20 ps or pessimistic by 174 ps at most
+   * - Verilog
+     - ``irc_part.v``, ``irc_top.v``, ``irc_top_flat.v``
+     - every instance, master and net's pins against the DEF, the flat
+       netlist's cells each under its own or its partition instance's name
+   * - SPEF
+     - ``irc_part_{slow,typ,fast}.spef``, ``irc_top_{slow,typ,fast}.spef``
+     - an entry for each net that joins two pins or more, at each corner
+   * - SDC
+     - ``irc_part_{func,shift,bist}.sdc``, ``irc_top_{func,shift,bist}.sdc``
+     - each mode's file needs no other file, and the timer's copy of the
+       constraints from it equals that from the committed files
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAMs
+     - Extraction
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - ``slow_1p08V_125C``
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - ``typ_1p20V_25C``
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C, the kit's fastest
+     - ``fast_1p32V_m40C``
+
+The kit's extraction rules are nominal only, and sign-off takes the maximum
+and minimum RC as 1.12 and 0.88 times the capacitance. Each timing model is
+written in a session that loads only its own corner's libraries, from the
+sign-off's parasitics of that corner, and without ``set_driving_cell``,
+which would count the port's driver into every arc. The models are of the
+functional mode. No model of scan shift or of the memory test is written.
+
+The checks leave out the values of the parasitics, of which only each net's
+entry is checked, the flat netlist's connections, which are checked by cells
+and names, the abstracts' antenna figures and the models' slew and load
+limits.
+
+Instantiating the top
+---------------------
+
+``irc_top`` is placed as one hard block from its LEF and GDS. Its ports are
+specified in ``doc/interface.rst`` (Top ports).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Connect to
+     - Note
+   * - ``clk``
+     - the core clock
+     - Clocks
+   * - ``rst_n``
+     - the core reset, asynchronous
+     - at least 30 ns low (Resets)
+   * - ``hclk``, ``hresetn``, ``ahb_*``
+     - the AHB-Lite system, as a slave
+     - word accesses only
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - the JTAG chain
+     - with no probe attached ``trst_n`` is held low by a pull-down
+   * - ``frame_sync``
+     - the timing controller's vertical blanking marker
+     - gaps of frame_sync below
+   * - ``sinN_*``, ``soutN_*``, N = 0 to 3
+     - the formatter, stripe N
+     - ``soutN`` takes no back-pressure
+   * - ``scan_en``, ``test_mode``
+     - the tester
+     - both 0 in functional use
+   * - ``scan_in[68:0]``, ``scan_out[68:0]``
+     - the tester
+     - Scan
+   * - VDD, VSS
+     - the TopMetal2 straps at the taps
+     - Supply
+
+ECO 2's top reads ``ID`` 0x49524302. Firmware checks ``ID[31:8]`` for
+0x495243 and takes ``ID[7:0]`` as the register map's revision, 2 or more
+meaning that ``FLAGS[1]`` exists (interface, Memory-test failure flag and
+ID). The TAP's IDCODE is 0x1001C001.
 
 Outline
 -------
 
 The die is an L-shaped polygon of six corners, with the notch for the
-formatter and its source-driver PHYs in the south-west. The outline is frozen
-with the RTL. The sign-off limits hold its bounding box to 17,277,000 um2
-(``signoff/irc_top.limits.toml``). The figures are those of the floorplan
-stage of closing-1.
+formatter and its source-driver PHYs in the south-west. The outline is
+frozen with the RTL, and the sign-off limits hold its bounding box to
+17,277,000 um2 (``signoff/irc_top.limits.toml``). The figures are those of
+the floorplan of closing-1. Every later release keeps them, and release-15
+keeps release 1.4's outline and pin places (``README.rst``, Targets).
 
 .. list-table::
    :header-rows: 1
@@ -63,6 +199,30 @@ stage of closing-1.
      - 11.66 mm2
    * - partition, each
      - 1745.28 x 1455.30 um, R0
+
+The areas, cells and use of the core in release-15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+     - Run
+   * - die area
+     - 2,539,906 um2
+     - 17,277,000 um2, bounding box
+     - release-15
+   * - cells at synthesis
+     - 36,339, with 27 clock gates
+     - 2,626 of its own, with 9 clock gates
+     - release-15
+   * - cells and macros over the core, routed, with and without spares
+     - 60.0% and 59.4%
+     - 89.5% and 89.3%
+     - release-15, ``make clock-report``, ``make spares-check``
+
+.. FIGURE-1.6: cells at synthesis and utilization with and without spares, partition and top
 
 All four partitions stand R0, with their lower left corners at these places.
 
@@ -121,7 +281,8 @@ Pins on the west edge and on the notch's west-facing edge are on Metal3. Each
 is the least rectangle of its layer, on a track. A north or west pin ends on
 the die edge. A pin on a notch edge stands the layer's spacing inside it, as
 the top's router takes the notch for an obstruction. Positions are pin
-centres along the edge, from the floorplan stage of closing-1.
+centres along the edge, from the floorplan of closing-1, which release-15
+keeps.
 
 .. list-table::
    :header-rows: 1
@@ -207,9 +368,9 @@ centres along the edge, from the floorplan stage of closing-1.
      - 69, 69
      - y 1476.72 to 3038.28, 1475.88 to 2482.20
 
-The stripe pins follow the partition's own pin positions, so they move with
-the partition's pin plan. The west pins are placed for wire length by the
-floorplan stage and may move when it runs again.
+The stripe pins follow the partition's own pin places, which the flow holds
+in ``flow/irc_part_pins.txt``. The west pins are placed for wire length by
+the floorplan stage and may move when it runs again.
 
 Layers over the block
 ---------------------
@@ -222,32 +383,33 @@ meet it.
 - The partitions keep Metal1 to Metal5 for themselves over their whole
   outline and carry their supply on TopMetal1 straps of 2.2 um, 23 of each
   net at a 75.6 um pitch.
-- The top routes its signals on Metal2 to TopMetal1, and in closing-1 has
-  17.0 mm of signal wire on TopMetal1. These wires may cross a partition
-  between its straps.
+- The top routes its signals on Metal2 to TopMetal1. Its TopMetal1 wires may
+  cross a partition between the partition's straps.
 - The top's supply has TopMetal1 straps of 4 um, each net every 16 um, in the
   control column, the channels and the strips, and none over a partition.
 - The top's TopMetal2 straps are 5.5 um wide, each net every 16 um and the
   two nets 8 um apart from centre to centre, and run east to west over the
   whole die. The 195 straps of the arm reach from the west edge to the east
   edge, and the 184 of the leg from 2 um east of the notch's west-facing edge
-  to the east edge. They cover 11 um of every 16 um (DEF of closing-1).
+  to the east edge. They cover 11 um of every 16 um.
 
-TopMetal2 is the kit's top metal, so no layer is left above the block. The
-notch lies outside the die and is free for the chip.
+The straps are those of the grid of closing-1, which every later release
+keeps with its supplies and taps. TopMetal2 is the kit's top metal, so no
+layer is left above the block. The notch lies outside the die and is free
+for the chip.
 
 Supply
 ------
 
 The block has one supply, VDD and VSS at 1.20 V typical (1.08 V at the slow
-corner, 1.32 V at the fast one). Its supply pins are the TopMetal2 straps. The
-analyses feed it at six VDD and six VSS taps on TopMetal2, placed by the grid
-stage and listed in ``signoff/irc_top.sources.toml``. The grid stage of
-closing-1 wrote the same list byte for byte, as the flow checks before
-sign-off. The north taps stand at the north ends of the TopMetal1 columns of
-the control column and of the two channels of the arm, on the northmost strap
-of each net. The east taps stand at the east ends of the straps nearest the
-middles of ``u_part2``, of the channel above ``u_part3`` and of ``u_part3``.
+corner, 1.32 V at the fast one). Its supply pins are the TopMetal2 straps.
+The analyses feed it at six VDD and six VSS taps on TopMetal2, listed in
+``signoff/irc_top.sources.toml``, and the flow checks before sign-off that
+the grid stage wrote the same list. The north taps stand at the north ends
+of the TopMetal1 columns of the control column and of the two channels of
+the arm, on the northmost strap of each net. The east taps stand at the east
+ends of the straps nearest the middles of ``u_part2``, of the channel above
+``u_part3`` and of ``u_part3``.
 
 .. list-table::
    :header-rows: 1
@@ -279,55 +441,112 @@ edge the VSS strap runs between the VDD strap and the die edge, so a
 TopMetal2 feed from the north to a north VDD tap would cross it. How the chip
 reaches the north VDD taps is not settled (Open items).
 
-The load cases of the project's IR check are computed at the typical corner
-on the extracted layout (``runs/analysis.rst``). The functional workload,
-full white on four stripes with the solver sweeping, is the die's peak and
-sets the IR and current limits. The currents are the power over 1.20 V. The
-IR check does not report the split of the current among the taps, so the
-last two columns give only the mean over the six taps of a net, which a
-single tap can exceed.
+Power
+-----
+
+We give the block's power for the chip's supply and thermal budgets by load
+case and as the average over a frame of the product. The figures are at the
+typical corner, 1.20 V and 25 C, from release-15's build, and the supply
+current of a case is its power over 1.20 V.
 
 .. list-table::
    :header-rows: 1
 
    * - Load case
-     - Die power
-     - Current
-     - At 1.25 x
-     - Per tap, mean
-     - Per tap at 1.25 x
-   * - functional workload (peak)
-     - 181.03 mW
-     - 150.9 mA
-     - 188.6 mA
-     - 25.1 mA
-     - 31.4 mA
-   * - memory test, ``u_part0`` under test
-     - 157.44 mW
-     - 131.2 mA
-     - 164.0 mA
-     - 21.9 mA
-     - 27.3 mA
-   * - scan shift at 25 MHz
-     - 134.16 mW
-     - 111.8 mA
-     - 139.8 mA
-     - 18.6 mA
-     - 23.3 mA
+     - Partition
+     - Die
+     - Run
+   * - bench workload, average of the whole run
+     - 14.04 mW
+     - 62.16 mW on ECO 2's top, 62.13 mW on the base
+     - release-15, sign-off's power check
+   * - average over a frame, 3840 x 2160 at 60 Hz
+     - 13.76 mW
+     - 63.00 mW
+     - frame-15, ``make frame-power``
+   * - full white with the solver busy, the workload's sweeps
+     - 24.65 mW
+     - 104.71 mW
+     - release-15, ``make ir-check``
+   * - scan shift, random fill, at 25 MHz
+     - 32.09 mW
+     - 132.94 mW
+     - release-15, ``make ir-check``
+   * - memory test on ``u_part0``, others idle
+     - 46.79 mW under test, 8.69 mW idle
+     - 78.50 mW
+     - release-15, ``make ir-check``
 
-The powers are those of the IR check of closing-1
-(``build/checks/ir_check.txt``). Sign-off's own power check of closing-1 reads
-144.74 mW for the die, averaged over the whole workload run, streaming before
-and after the sweeps included, with each partition at its own run's 34.48 mW.
+.. FIGURE-1.6: power of every load case at both grades, partition and die, with its run
+
+Scan shift is the peak of the die, since it opens every clock gate, and the
+memory test that of a partition. Leakage is 11.0 uW a partition and 46.8 uW
+for the die in the workload (release-15, ``runs/power.rst``).
+
+.. FIGURE-1.6: leakage of a partition and of the die
+
+The supply and thermal budgets are set from the average over a frame
+(specification, Power over a frame). ``make frame-power`` weighs three
+windows of the workload on the routed netlists by the phases of a frame.
+In frame-15 they give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Share of a frame
+     - Partition
+     - Top's own cells
+     - Die
+   * - beats, solve running
+     - 5.96%
+     - 17.56 mW
+     - 6.09 mW
+     - 76.54 mW
+   * - beats
+     - 48.13%
+     - 12.62 mW
+     - 6.11 mW
+     - 56.60 mW
+   * - horizontal blanking, solve running
+     - 4.61%
+     - 18.90 mW
+     - 9.96 mW
+     - 85.89 mW
+   * - horizontal blanking
+     - 37.30%
+     - 13.96 mW
+     - 9.98 mW
+     - 65.96 mW
+   * - vertical blanking
+     - 4.00%
+     - 13.96 mW
+     - 9.98 mW
+     - 65.96 mW
+   * - frame average
+     - 100%
+     - 13.76 mW
+     - 7.88 mW
+     - 63.00 mW
+
+.. FIGURE-1.6: frame phases and averages at 60 Hz and, for the 140 MHz grade, at 120 Hz
+
+The average leaves out glitch power and real video, and its idle window lies
+before the first beat (Open items). ``runs/power.rst`` gives each window and
+the power by unit and kind.
+
+IR drop
+-------
 
 The specification holds the static drop from the TopMetal2 taps to the cells
-to 2.0% per rail at 1.25 times the peak, summed over both levels. Each level's
-share is applied once, at 1.25 times its peak as 0.75% inside a partition and
-1.25% in the top, or at the workload's power as it stands as 0.6% and 1.0%
-(``doc/specification.rst``, Power). The project's IR check judges each level
-at 1.25 times its own peak, the memory test for the partition and the
-functional workload for the die, then the two figures added, then the whole
-die in one analysis with each load case at 1.25 times its own power.
+to 2.0% per rail at 1.25 times the peak, summed over both levels. Each
+level's share is applied once, at 1.25 times its peak as 0.75% inside a
+partition and 1.25% in the top, or at the workload's power as it stands as
+0.6% and 1.0% (``doc/specification.rst``, Power). The project's IR check
+judges each level at 1.25 times its own peak, the memory test for the
+partition and scan shift for the top, then the two figures added, then the
+whole die in one analysis with each load case at 1.25 times its own power.
+Current density is held to 60% of the LEF's DC limit.
 
 .. list-table::
    :header-rows: 1
@@ -336,41 +555,28 @@ die in one analysis with each load case at 1.25 times its own power.
      - VDD
      - VSS
      - Limit
-   * - static drop, partition, memory test (81.0 mW)
-     - 0.059%
-     - 0.053%
+   * - static drop, partition
+     - 0.048%
+     - 0.051%
      - 0.75%
-   * - static drop, top, functional workload (226 mW)
-     - 1.167%
-     - 1.092%
+   * - static drop, top
+     - 0.759%
+     - 0.705%
      - 1.25%
    * - both levels added
-     - 1.226%
-     - 1.145%
+     - 0.807%
+     - 0.757%
      - 2.0%
-   * - flat die, worst of the three cases
-     - 1.175%, functional workload
-     - 1.108%, memory test on ``u_part0``
+   * - whole die from the taps, worst load case
+     - 0.783%, scan shift
+     - 0.724%, scan shift
      - 2.0%
-   * - worst current density, top, TopMetal2 beside the east tap of
-       ``u_part2``
-     - 0.754
-     - 0.765
-     - 1.0 of 60% of the LEF's DC limit
-   * - worst current density, partition, Metal1 rails
-     - 0.200
-     - 0.158
-     - 1.0 of 60% of the LEF's DC limit
 
-Every row passes in closing-1. In the flat die the worst cells are the top's
-own, 14.06 mV down on VDD in the functional workload, and the partitions'
-worst cells lie 2.05 to 2.72 mV better in that case.
+The figures are those of ``make ir-check`` in release-15. The worst current
+density at 1.25 times the peak is 0.562 of its limit, on TopMetal2 beside an
+east tap of the top.
 
-Sign-off's own IR check of closing-1 applies the shares at its own power as it
-stands, with ideal supplies at the six taps of each net or at the partition's
-TopMetal1 pins. It reads 0.78% (9.35 mV) on VDD and 0.73% (8.74 mV) on VSS at
-the top, against 1.0%, and 0.053% (0.64 mV) on VDD and 0.047% on VSS at the
-partition, against 0.6%.
+.. FIGURE-1.6: static drop of each level, both added and of the whole die, and worst current density
 
 No dynamic drop has been analysed. The block holds no decap cells, as the
 kit's decap cells break a Metal1 rule.
@@ -383,125 +589,102 @@ Clocks
 
    * - Clock
      - Port
-     - Period
      - Modes
+     - Grade
+     - Period
      - Setup uncertainty
+     - Constraints
    * - core
      - ``clk``
-     - 8.695 ns, 40 ns in scan shift
-     - all
-     - 0.261 ns, 1.2 ns in scan shift
+     - func, bist
+     - 115 MHz
+     - 8.695 ns
+     - 0.261 ns
+     - ``func.sdc``, ``bist.sdc``
+   * - core
+     - ``clk``
+     - func, bist
+     - 140 MHz
+     -
+     -
+     -
+   * - core and AHB-Lite
+     - ``clk``, ``hclk``
+     - shift
+     - every grade
+     - 40 ns
+     - 1.2 ns
+     - ``shift.sdc``
    * - AHB-Lite
      - ``hclk``
-     - 10 ns, 40 ns in scan shift
-     - all
-     - 0.3 ns, 1.2 ns in scan shift
+     - func, bist
+     - every grade
+     - 10 ns
+     - 0.3 ns
+     - ``func.sdc``, ``bist.sdc``
    * - JTAG
      - ``tck``
-     - 50 ns
      - all
+     - every grade
+     - 50 ns
      - 1.5 ns
+     - every mode's file
 
-Hold uncertainty is 0.05 ns for every clock. ``hclk`` and ``tck`` are
-asynchronous to ``clk``. In scan shift ``clk`` and ``hclk`` run together
-at 25 MHz.
+.. FIGURE-1.6: period, setup uncertainty and constraint files of clk in func and bist at 140 MHz
 
-Each clock port drives a tree of its own. Above the leaves every net of a tree
-is routed at twice the width and spacing. How the trees were built is in
-``runs/irc_top_clock.rst``.
+The constraints are in ``constraints/irc_top/``, and each mode's file reads
+``common.sdc``. Hold uncertainty is 0.05 ns for every clock. ``hclk`` and
+``tck`` are asynchronous to ``clk``. In scan shift ``clk`` and ``hclk`` run
+together at 25 MHz.
 
-The insertion delay below is the middle of the early and the late arrival at
-each sink, from the clock report of closing-1 on the sign-off's netlists and
-parasitics (``build/checks/clock_report.txt``). The top's own view ends at
-the partitions' clock pins, and the flat view links the partition's netlist
-and parasitics under each instance. The report covers the slow and the fast
-corner.
+Each clock port drives a tree of its own. Above the leaves every net of a
+tree is routed at twice the width and spacing. A partition has 27 clock gates
+and the top 9 (specification, Clocking). The flow copies each partition gate
+for every 24 of its flops, so that the gated registers arrive with the
+ungated ones. The top's own gates are not copied in release 1.5. The
+partition's timing models hold the gated clock paths. Arrivals below are the
+middle of the early and the late arrival at each sink, from the clock report
+on the sign-off's netlists and parasitics, and ``runs/irc_top_clock.rst``
+gives how the top's trees are built.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Clock, sinks
-     - Slow: mean (least to most)
-     - Slow skew
-     - Fast: mean (least to most)
-     - Fast skew
-   * - ``clk``, the top's 776 registers
-     - 2.754 ns (2.680 to 2.814)
-     - 0.134 ns
-     - 1.264 ns (1.181 to 1.305)
-     - 0.124 ns
-   * - ``clk``, the four partitions' clock pins
-     - 1.306 ns (1.260 to 1.379)
-     - 0.119 ns
-     - 0.667 ns (0.638 to 0.715)
-     - 0.077 ns
-   * - ``clk``, all 23,856 registers of the die, flat
-     - 2.699 ns (2.593 to 2.814)
-     - 0.221 ns
-     - 1.265 ns (1.181 to 1.332)
-     - 0.151 ns
-   * - ``clk``, a partition's 5,770 registers from its pin
-     - 1.476 ns (1.408 to 1.519)
-     - 0.111 ns
-     - 0.622 ns (0.594 to 0.643)
-     - 0.049 ns
-   * - ``hclk``, 49 registers
-     - 0.242 ns (0.240 to 0.244)
-     - 0.004 ns
-     - 0.101 ns (0.099 to 0.103)
-     - 0.003 ns
-   * - ``tck``, 52 registers
-     - 0.794 ns (0.789 to 0.801)
-     - 0.012 ns
-     - 0.360 ns (0.356 to 0.366)
-     - 0.009 ns
-
-At the slow corner the partitions' registers average 2.661 ns (``u_part3``)
-to 2.763 ns (``u_part0``) in the flat view, against 2.754 ns for the top's
-own, so the die's ``clk`` registers span 0.221 ns. The port registers of the
-top lie within 0.060 ns (slow) and 0.066 ns (fast) of their clock's mean,
-against sign-off's bound of 0.5 ns. No sink hangs on a net of more than 8
-loads, and every register and SRAM clock pin is reached.
-
-Sign-off's clocks check of closing-1 gives the mean arrival at the top's
-registers at all three corners, with the partitions as their timing models.
+.. FIGURE-1.6: clock gates and gate copies of each level
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Sinks
      - Slow
-     - Typical
      - Fast
-   * - ``clk``, the top's registers
-     - 2.753 ns
-     - 1.808 ns
-     - 1.264 ns
-   * - ``clk``, a partition's registers from its pin
-     - 1.477 ns
-     - 0.933 ns
-     - 0.622 ns
-   * - ``hclk``
-     - 0.242 ns
-     - 0.154 ns
-     - 0.101 ns
-   * - ``tck``
-     - 0.794 ns
-     - 0.515 ns
-     - 0.360 ns
+     - Run
+   * - ``clk``, every register of the die, flat
+     - 2.477 to 2.845 ns, skew 0.367 ns
+     -
+     - release-15, ``make clock-report``
+   * - ``clk``, a partition's registers, gated and ungated, behind its clock
+       pin
+     - 1.160 to 1.346 ns, mean 1.231 ns
+     - 0.511 to 0.604 ns
+     - release-15, the partition's sign-off extraction
+   * - ``clk``, the top's own registers
+     - spread over 0.232 ns, 0.15 ns after the partitions' on average
+     -
+     - release-15, sign-off's extraction
 
-The partition's figures are those of its own sign-off run in closing-1, whose
-``clk`` skew is 0.111 ns. The top's ``clk`` skew in sign-off is 0.134 ns at
-the slow corner.
+.. FIGURE-1.6: clk insertion and skew at the die, a partition and the top's own registers, slow and fast, with the SRAM clock pins apart
+
+These notes hold no release 1.5 figure of the ``hclk`` and ``tck`` trees.
+
+.. FIGURE-1.6: insertion and skew of hclk and tck
 
 Port budgets
 ------------
 
-The constraints in ``constraints/irc_top/`` give each port a budget outside
-the block. Input and output delays count from the mean arrival of the port's
-clock at the block's registers, not from the clock port, so the chip sees the
-block's clock insertion in front of every budget. The minimum delays are 0,
-so an input may change from that mean edge on, and an output does not change
+The constraints give each port a budget outside the block. Input and output
+delays count from the mean arrival of the port's clock at the block's
+registers, not from the clock port, so the chip sees the block's clock
+insertion in front of every budget. Sign-off holds the top's port registers
+within 0.5 ns of their clock's mean arrival. The minimum delays are 0, so an
+input may change from that mean edge on, and an output does not change
 before it.
 
 .. list-table::
@@ -510,97 +693,115 @@ before it.
    * - Ports
      - Clock
      - Modes
-     - Outside the block, most
+     - Outside the block, most, 115 MHz
+     - 140 MHz
    * - ``sinN_tdata``, ``sinN_tvalid``, ``sinN_tuser``, ``sinN_tlast``
      - ``clk``
      - all
      - 4.3 ns input delay
+     -
    * - ``sinN_tready``
      - ``clk``
      - all
      - 4.3 ns output delay
+     -
    * - ``soutN_*``
      - ``clk``
      - all
      - 3.5 ns output delay
+     -
    * - ``ahb_*`` inputs, ``hresetn``
      - ``hclk``
      - all
      - 4.5 ns input delay (``hresetn`` as recovery and removal)
+     -
    * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
      - ``hclk``
      - all
      - 4.5 ns output delay
+     -
    * - ``tms``, ``tdi``
      - ``tck``
      - all
      - 20 ns input delay
+     -
    * - ``tdo``
      - ``tck``, falling edge inside
      - all
      - 20 ns output delay
+     -
    * - ``scan_in[67:0]``, ``scan_out[67:0]``
      - ``clk``
      - shift
      - 16 ns each way (40% of 40 ns), untimed in func and bist
+     -
    * - ``scan_in[68]``, ``scan_out[68]``
      - ``hclk``
      - shift
      - 16 ns each way, untimed in func and bist
+     -
    * - ``rst_n``, ``frame_sync``
      - none
      - all
      - 8.695 ns from the port to its registers, no hold check
+     -
    * - ``trst_n``
      - none
      - all
      - 10 ns from the port, no hold check
+     -
    * - ``scan_en``, ``test_mode``
      - none
      - all
      - held by case analysis, 0 in func and bist, 1 in shift
+     -
+
+.. FIGURE-1.6: port budgets of the 140 MHz grade, the rst_n and frame_sync bound among them
 
 Every input is assumed driven by ``sg13g2_buf_4`` and every output loaded
 with 20 fF. The limits are a transition of 1.0 ns and a fan-out of 8, with 5%
 early and late derates on cells and nets.
 
-Sign-off times the top with the partitions as their timing models. In
-closing-1 its worst setup slack is +2.561 ns (func and bist, slow), +3.168 ns
-(typical) and +3.312 ns (fast), and +3.055 ns in scan shift at the slow
-corner, with no negative slack anywhere. Its worst hold slack is +0.291 ns
-(slow), +0.161 ns (typical) and +0.087 ns (fast) in every mode. Flat timing of
-the top with the four partition netlists and their parasitics, each mode and
-corner in a session of its own, passes in closing-1
-(``build/checks/flat_timing.txt``).
+Sign-off times each top with the partitions as their timing models. Flat
+timing times the top with the four partition netlists and their parasitics,
+each mode and corner in a session of its own. The worst slack over every
+mode and corner, setup at the slow corner and hold at the fast one:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
-     - Corner
-     - Setup WNS
-     - Hold WNS
-   * - func, bist
-     - slow
-     - +0.523 ns
-     - +0.291 ns
-   * - func, bist
-     - fast
-     - +3.298 ns
-     - +0.087 ns
-   * - shift
-     - slow
-     - +2.031 ns
-     - +0.291 ns
-   * - shift
-     - fast
-     - +3.298 ns
-     - +0.087 ns
+   * - Timing
+     - Setup, 115 MHz
+     - Hold, 115 MHz
+     - Setup and hold, 140 MHz
+     - Run
+   * - partition
+     - +0.461 ns
+     - +0.048 ns
+     -
+     - release-15-part
+   * - base top
+     - +2.312 ns
+     - +0.066 ns
+     -
+     - release-15-top
+   * - ECO 1's top
+     - +1.935 ns
+     - +0.068 ns
+     -
+     - release-15-eco
+   * - ECO 2's top, the hand-off
+     - +1.277 ns
+     - +0.068 ns
+     -
+     - release-15-eco2
+   * - flat timing of the die
+     - +0.460 ns
+     - +0.064 ns
+     -
+     - release-15, ``make flat-timing``
 
-Setup binds inside the partitions, at the gain updater's products. Hold binds
-at the TAP's acknowledge synchronizer on ``tck``. In scan shift ``rst_n``
-reaches the block SRAM capture registers of ``u_part0`` with 2.031 ns to spare
-within its bound of one core period.
+.. FIGURE-1.6: worst setup and hold slack of each configuration and of flat timing, at 115 and 140 MHz
 
 Resets
 ------
@@ -627,11 +828,11 @@ Resets
      - not specified
 
 The specification asks no order of the three. Each is defined alone
-(``doc/specification.rst``, Resets). A board with no JTAG probe attached holds
-``trst_n`` low, with a pull-down, so that the TAP stays in Test-Logic-Reset
-and its memory test start request stays cleared whatever ``tck`` and ``tms``
-do. ``test_mode`` must be 0 in functional
-use, since it passes the raw ``rst_n`` around the synchronizer.
+(``doc/specification.rst``, Resets). A board with no JTAG probe attached
+holds ``trst_n`` low, with a pull-down, so that the TAP stays in
+Test-Logic-Reset and its memory test start request stays cleared whatever
+``tck`` and ``tms`` do. ``test_mode`` must be 0 in functional use, since it
+passes the raw ``rst_n`` around the synchronizer.
 
 Let ``R1`` be the first ``clk`` rising edge after ``rst_n`` rises. The core
 leaves reset on ``R2 = R1 + 1`` and its registers load first on ``R3``.
@@ -645,13 +846,14 @@ first beat taken on ``R4`` or later leaves, after ``R9`` at the earliest.
 ``ahb_hrdata``, the TAP or the SRAM contents.
 
 The 30 ns pulse lets a core-domain access that waits in the AHB-Lite half end
-with ERROR before the core leaves reset. The AHB-Lite half ends it on the
-third ``hclk`` edge after the assertion at the latest, and a pulse shorter
-than 12.61 ns can let the waiting write reach the core after the release. The
-rest of the 30 ns covers the two crossings on that path in the netlist. The
-bench's ``rst_core`` run holds four waiting writes across pulses of 30 ns,
-placed where they are hardest, and each ends with ERROR and is not replayed
-(``tb/README.rst``).
+before the core leaves reset. The AHB-Lite half ends it on the third
+``hclk`` edge after the assertion at the latest, and a pulse shorter than
+12.61 ns can let the waiting write reach the core after the release. The
+rest of the 30 ns covers the two crossings on that path in the netlist. How
+such an access ends, with ERROR or with its word, is given in the interface
+(Requests that meet).
+
+.. FIGURE-1.6: least pulse that keeps a waiting write out of the core with clk at 140 MHz
 
 An access to a core-domain register ends with ERROR while ``rst_n`` is low,
 and while its first data-phase edge ``H1`` comes no later than ``Q2``, the
@@ -660,19 +862,22 @@ the release. ID answers throughout. A core-domain access sampled on the first
 ``hclk`` edge after the release of ``hresetn`` alone takes one wait state
 more than usual.
 
-The four-state reset check holds the three resets low for 16 ``clk``
-cycles with all three clocks running, releases them apart, and then watches
-every output for 512 ``clk`` cycles. No output of the RTL or of the routed
-netlist of the top stays unknown (closing-1, ``build/checks/reset_check.txt``).
+.. FIGURE-1.6: latest Q2 after the release with clk at 140 MHz
+
+The four-state reset check holds the three resets low with all three clocks
+running, releases them apart, and then watches every output. No output of
+the RTL or of the routed netlists stays unknown in release-15 (``make
+sim-checks``, ``make eco-checks``).
 
 frame_sync
 ----------
 
 ``frame_sync`` is the vertical blanking marker of the timing controller,
-asynchronous to ``clk``. A two-stage synchronizer on ``clk`` takes it, and the
-roles of the block SRAMs rotate at the frame command that follows its
+asynchronous to ``clk``. A two-stage synchronizer on ``clk`` takes it, and
+the roles of the block SRAMs rotate at the frame command that follows its
 synchronized rising edge. The timing controller keeps the gaps below, or the
-gains of the frames around a short gap are undefined.
+gains of the frames around a short gap are undefined. The bench's ``gaps``
+run holds exactly these figures.
 
 .. list-table::
    :header-rows: 1
@@ -686,24 +891,19 @@ gains of the frames around a short gap are undefined.
    * - rising edge to the first beat of the next frame
      - 64
 
-The bench's ``gaps`` run holds exactly these figures. It passes in closing-1
-on the RTL and on the synthesized and final netlists. A solve of 4 x 128
-sweeps takes about 205,000 cycles, 11% of a 3840 x 2160 frame
-(``doc/specification.rst``, Solve time). A ``frame_sync`` that arrives while a
-solve runs aborts it, sets ``FLAGS[0]`` and keeps the gains already shown.
+A solve of 4 x 128 sweeps takes about 205,000 cycles (specification, Solve
+time). A ``frame_sync`` that arrives while a solve runs aborts it, sets
+``FLAGS[0]`` and keeps the gains already shown.
 
 Register programming
 --------------------
 
-Registers are reached over AHB-Lite with word accesses only
-(``doc/interface.rst``, AHB-Lite registers). ``ID`` answers with no wait
-state. Every other register lives in the core domain and is reached through
-a request and acknowledge handshake, which at the nominal clocks takes 5 or 6
-wait states for a register access and for a configuration write, and 10 for
-a configuration read. A core-domain access that directly follows another can
-take one wait state more. The reset values give a 3840 x 2160 frame, the
-identity and square tables, ``omega`` 1.875, 128 sweeps, 4 passes and solving
-enabled, so a chip that keeps them needs no write.
+Registers are reached over AHB-Lite with word accesses only. ``ID`` answers
+with no wait state, and every other register lives in the core domain behind
+a request and acknowledge handshake (interface, AHB-Lite registers). The
+reset values give a 3840 x 2160 frame, the identity and square tables,
+``omega`` 1.875, 128 sweeps, 4 passes and solving enabled, so a chip that
+keeps them needs no write.
 
 At start-up:
 
@@ -711,82 +911,71 @@ At start-up:
    30 ns, then release them.
 #. Wait at least four ``hclk`` cycles after ``rst_n`` is released, so that
    the first data-phase edge of the first core-domain access comes after
-   ``Q2``. ``ID`` can be read at once. It reads 0x49524301 in releases 1.0
-   to 1.3 and 0x49524302 once ECO 2 is made (section Release 1.3).
-#. Write the tables, ``CFG[0x00]`` to ``CFG[0x5F]``, and ``omega``, ``rscale``
-   and ``thresh`` (``CFG[0x60]`` to ``CFG[0x62]``). Each write reaches all
-   four partitions. A word reads back from the partition that ``CTRL[5:4]``
-   selects.
-#. Write ``LIMITS`` and ``FRAME_SIZE`` if they differ from their reset values.
-   Leave ``CTRL[0]`` at 1 to solve.
+   ``Q2``. ``ID`` can be read at once.
+#. Write the tables, ``CFG[0x00]`` to ``CFG[0x5F]``, and ``omega``,
+   ``rscale`` and ``thresh`` (``CFG[0x60]`` to ``CFG[0x62]``). Each write
+   reaches all four partitions. A word reads back from the partition that
+   ``CTRL[5:4]`` selects.
+#. Write ``LIMITS`` and ``FRAME_SIZE`` if they differ from their reset
+   values. Leave ``CTRL[0]`` at 1 to solve.
 #. Start the frames. The first ``frame_sync`` commits the size, which
    ``ACTIVE_SIZE`` then shows. Frame N is accumulated, solved while frame
    N + 1 streams, and its gains apply to frame N + 2. The output equals the
    input until then.
 
-On a change of frame size:
-
-#. Write width and height together in one ``FRAME_SIZE`` write, at any time
-   in the frame before the change. The last write before the next
-   ``frame_sync`` wins. A width that is not a multiple of 256 from 256 to
-   3840, or a height outside 64 to 2176, ends with ERROR and changes nothing.
-#. Write table words for the new mode in blanking, between the last beat of a
-   frame and the first beat of the next. A table word written during a frame
-   mixes both tables into that frame's moments.
-#. At the next ``frame_sync`` the size is committed and every valid and
-   accumulated flag clears. The first frame of the new size is accumulated,
-   the second streams at unity gain while the first is solved, and the third
-   is the first with gains.
-#. Read ``ACTIVE_SIZE`` to confirm the size. ``omega``, ``rscale``,
-   ``thresh`` and ``LIMITS`` written during a solve take effect at the next
-   solve.
+A change of frame size is one ``FRAME_SIZE`` write of width and height, at
+any time in the frame before the change, with the table words for the new
+mode written in blanking (interface, AHB-Lite registers). The next
+``frame_sync`` commits the size and clears every valid and accumulated flag,
+so the third frame of the new size is the first with gains. ``ACTIVE_SIZE``
+shows the committed size.
 
 ``STATUS`` shows the flags and roles, ``FLAGS[0]`` an overrun (write 1 to
-clear it) and ``LAST_SWEEPS`` the sweeps of the last completed solve.
+clear it), ``FLAGS[1]`` a failed memory test since it was last cleared, and
+``LAST_SWEEPS`` the sweeps of the last completed solve.
 
 Scan
 ----
 
 The block has 69 scan chains, stitched by place after placement and at most
 500 flops long. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The
-TAP's 52 flops are on no chain.
+TAP's flops and the spare flops are on no chain.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops each
-   * - ``16p + i`` in partition ``p``, i = 0 and 10 to 14
+     - Domain
+   * - ``16p`` to ``16p + 15``
      - ``clk``
-     - 360
-   * - ``16p + i`` in partition ``p``, i = 1 to 9 and 15
+     - partition ``p``
+   * - 64 to 67
      - ``clk``
-     - 361
-   * - 64 to 67, the top's core domain
-     - ``clk``
-     - 194
-   * - 68, the top's AHB-Lite domain
+     - the top's core domain
+   * - 68
      - ``hclk``
-     - 49
+     - the top's AHB-Lite domain
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1, hold the TAP in reset with
 ``trst_n`` low, and clock ``clk`` and ``hclk`` together at 25 MHz or slower.
-The clock gates open on ``scan_en``, and ``test_mode`` passes ``rst_n`` around
-the reset synchronizer, so the chip holds ``rst_n`` high while it shifts. The
-scan check shifted 1,200 cycles at 40 ns through every chain of the routed
-netlists of the partition and of the top. Each chain returned its pattern at
-the length above, and the chains hold all 23,905 scan flops of the top
-(closing-1, ``build/checks/scan_check.txt``). No test patterns come with the
-block. Only the shift has been simulated, and no capture.
+The clock gates open on ``scan_en``, and ``test_mode`` passes ``rst_n``
+around the reset synchronizer, so the chip holds ``rst_n`` high while it
+shifts. In release-15 the scan check shifts a pattern through every chain of
+the routed netlists, 16 in the partition and 69 in the top (``make
+sim-checks``, ``make eco-checks``). No test patterns come with the block.
+Only the shift has been simulated, and no capture.
 
-Test access port and memory test
---------------------------------
+Memory test
+-----------
 
-The TAP is for the memory test alone and has no boundary register. The
-instruction register is 4 bits long and captures 0101. Test-Logic-Reset
-selects IDCODE. ``tdo`` changes on the falling edge of ``tck`` and is low
-outside Shift-IR and Shift-DR.
+The memory test runs March C- over the 20 SRAMs, one partition at a time,
+and is started and read either through the TAP or over AHB-Lite. Its timeline
+is in the specification (Memory test) and the AHB-Lite registers in the
+interface (Memory test over AHB-Lite). The TAP is for the memory test alone
+and has no boundary register. Its instruction register is 4 bits long and
+captures 0101. Test-Logic-Reset selects IDCODE. ``tdo`` changes on the
+falling edge of ``tck`` and is low outside Shift-IR and Shift-DR.
 
 .. list-table::
    :header-rows: 1
@@ -809,478 +998,120 @@ outside Shift-IR and Shift-DR.
 
 The fail flag of SRAM ``k`` of partition ``p`` is bit 3 + 5p + k, with
 ``u_blk0``, ``u_blk1``, ``u_blk2``, ``u_red`` and ``u_black`` as k = 0 to 4.
-The test runs March C- with a solid and a checkerboard background on one
-partition at a time, from 0 to 3. A partition takes 20,480 cycles, port A
-solid, port A checkerboard, port B solid and port B checkerboard. The
-controller is busy for 81,925 ``clk`` cycles, 0.712 ms at 115 MHz. To run the
-test with ``clk`` at 115 MHz, ``scan_en`` and ``test_mode`` at 0 and the
-resets released:
+``BIST_RESULT`` over AHB-Lite has the same layout with core-domain values.
+The test takes 81,927 ``clk`` cycles from the start's ``C1`` to done
+(0.713 ms at 115 MHz), plus the handshake.
 
-#. Bring the TAP to Test-Logic-Reset and read IDCODE.
-#. Load BIST_CTRL and shift 1 into its data register. The ``tck`` rising
-   edge that leaves Update-DR, ``Tu``, starts the test.
-#. Load BIST_STATUS and capture it until done is set, or read ``STATUS``
-   over AHB-Lite until ``STATUS[15]`` is set.
-#. A good block reads BIST_STATUS 0x000002, done without any fail flag, and
-   ``STATUS[16]`` reads 0.
+.. FIGURE-1.6: memory test time with clk at 140 MHz
 
-Let ``C1`` be the first ``clk`` rising edge after ``Tu``. A two-stage
-synchronizer takes the request, its first stage on ``C1``. The edges below are
-exact in RTL simulation when ``Tu`` lies at least 1 ns away from every ``clk``
-rising edge. In the netlist the crossing may take up to one ``clk`` period, so
-the request is taken on ``C1`` or ``C1 + 1`` and every later edge moves with
-it.
+With ``scan_en`` and ``test_mode`` at 0 and the resets released, either:
 
-.. list-table::
-   :header-rows: 1
+- through the TAP, bring it to Test-Logic-Reset, load BIST_CTRL and shift 1
+  into its data register, then load BIST_STATUS and capture it until done is
+  set, or
+- over AHB-Lite, with no probe, write 1 to ``BIST_START`` after the core has
+  left reset and poll ``BIST_RESULT`` until done. Busy and done both 0 after
+  an OKAY start mean that ``rst_n`` stopped the test.
 
-   * - ``clk`` edge
-     - Event
-   * - ``C1``
-     - The first synchronizer stage takes the request.
-   * - ``C1 + 2``
-     - busy rises and done falls.
-   * - ``C1 + 3``
-     - A running solve is aborted, every valid and accumulated flag is
-       cleared and the drops are marked for clearing.
-   * - ``C1 + 4``
-     - A beat taken on this edge or later leaves at unity gain on all four
-       stripes. The test takes the SRAMs of partition 0, and its first write
-       lands on ``C1 + 5``.
-   * - ``C1 + 4 + 20,480 p``
-     - The test moves from partition ``p - 1`` to partition ``p``, for ``p``
-       from 1 to 3.
-   * - ``C1 + 81,924``
-     - The test releases the SRAMs of partition 3.
-   * - ``D = C1 + 81,927``
-     - busy falls, done rises and the fail flags are latched.
+A good block reads 0x000002, done without any fail flag, and ``STATUS[16]``
+reads 0. A start whose ``C1`` comes on or before ``D - 2`` of a running test
+is acknowledged and ignored. ``trst_n`` withdraws a start only before its
+``C1``, and ``rst_n`` stops a running test and loses its result.
 
-The status reaches the two interfaces with these latencies
-(``doc/specification.rst``, Memory test, Status):
+The test overwrites every SRAM, aborts any solve and clears every flag, so
+the engine restarts from unity gain. Every beat taken from ``C1 + 4`` on
+leaves at unity gain on all four stripes, and the stripes stay at unity gain
+to the end of the frame after the test. The specification gives the frames
+around the test edge by edge (frame_sync during the test).
 
-- ``STATUS`` bits 14 to 16 are read in the core domain through the register
-  handshake. With ``H1`` the first data-phase edge of the read, ``E1`` the
-  first ``clk`` rising edge after ``H1`` and ``E2 = E1 + 1``, the read
-  returns the values as they stand after ``E2``. ``STATUS[14]`` reads 1 when
-  ``C1 + 2 <= E2 <= D - 1``, and ``STATUS[15]`` from ``E2 = D`` until the
-  next start's ``C1 + 2``. ``STATUS[16]`` reads the OR of the fail flags
-  latched on ``D``, keeps the result of the last completed test while a new
-  test runs, and reads 0 after ``rst_n``.
-- In BIST_STATUS, busy and done pass two-stage synchronizers on ``tck``. A
-  Capture-DR on ``tck`` rising edge ``K`` shows them as they stood at edge
-  ``K - 2``. busy reads 1 when that edge comes after ``C1 + 2`` and not after
-  ``D``, and done when it comes after ``D``. The first capture after a start
-  comes at least eleven ``tck`` edges after ``Tu`` and shows busy. The fail
-  flags show only while the synchronized done is set, so a capture that shows
-  done shows the final flags.
+In release-15 the March check passes through the TAP and over AHB-Lite on
+the ECO tops, fault-free and with one stuck cell planted in an SRAM of each
+kind, each flagging exactly that SRAM (``make eco-checks``).
 
-A start whose ``C1`` comes on or before ``D - 2`` of a running test is
-acknowledged and ignored. A start whose ``C1`` comes on ``D - 1`` or later
-begins a new test. ``trst_n`` withdraws a start only when it is asserted
-before ``C1``, and otherwise leaves the test to run. ``rst_n`` stops a
-running test and its result is lost. A start that the TAP still holds when
-``rst_n`` is asserted is taken once the core is out of reset, with
-``C1 = R3``.
+Changes in metal
+----------------
 
-The test overwrites every SRAM, aborts any solve and clears every flag, so the
-engine restarts from unity gain. Beats taken before ``C1 + 4`` keep the gains
-of the apply SRAM, and every beat from ``C1 + 4`` on leaves at unity gain on
-all four stripes, so one line of the frame in which the test starts may be
-split between the two. A frame whose ``frame_sync`` is first sampled from
-``C1 + 1`` to ``D - 2`` is not solved, nor is the frame after it. Let frame
-``m`` be the first whose ``frame_sync`` is sampled on ``D - 1`` or later.
-Every stripe runs at unity gain to the end of frame ``m + 1``. Frame ``m + 2``
-shows the gains solved from frame ``m`` when frame ``m`` is complete, solving
-is enabled and the solve ends before the frame command of frame ``m + 2``.
-
-The March check ran the test through the TAP on the routed netlist of the
-top, at ``clk`` 8.695 ns, ``hclk`` 10 ns and ``tck`` 50 ns, once fault-free
-and once with each of three stuck cells planted at a macro's pins
-(closing-1, ``build/checks/march_check.txt``).
+ECO 2 is made in metal alone on ECO 1's routed top, and a later change by
+the chip team can be made the same way on the spare cells. Sign-off's frozen
+check holds ECO 2's top against ECO 1's.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Stuck cell
-     - BIST_STATUS
-   * - ``netlist``
-     - none
-     - 0x000002
-   * - ``stuck_1p``
-     - ``u_blk2`` of ``u_part0``, port A, word 300, bit 45 at 1
-     - 0x000026, flag 2 alone
-   * - ``stuck_2p_a``
-     - ``u_red`` of ``u_part2``, port A, word 77, bit 12 at 0
-     - 0x010006, flag 13 alone
-   * - ``stuck_2p_b``
-     - ``u_black`` of ``u_part3``, port B, word 511, bit 31 at 1
-     - 0x400006, flag 19 alone
-
-Each run counts 82,325 ``clk`` cycles from the end of the BIST_CTRL scan to
-the BIST_STATUS capture that showed done. That count includes the crossings
-and the polling of BIST_STATUS, so it bounds the 81,927 cycles from ``C1`` to
-``D`` and does not measure them. The bench's ``bist`` run checks the timeline
-to the ``clk`` edge at the ports. It reads ``STATUS`` on ``C1 + 2``,
-``C1 + 3``, ``D - 1`` and ``D``, captures BIST_STATUS 2 ns before ``D``,
-starts again on ``D - 2``, which is ignored, and on ``D - 1``, which begins a
-new test, and compares the frames around ``frame_sync`` edges on ``C1 + 1``,
-``D - 2`` and ``D - 1`` with the model, line by line in the frame in which the
-test starts. It passes in closing-1 on the RTL and on the synthesized and
-final netlists.
-
-Views
------
-
-``make views`` writes the hand-off views of each level into
-``build/views/irc_part`` and ``build/views/irc_top``. It reads the flow's
-layouts and the sign-off's netlists and parasitics as they stand, checks each
-view against the layout or the timing it stands for, and lists every file
-with its size, md5, check and verdict in ``build/views/manifest.txt``
-(``runs/views.rst``).
-
-In closing-1 ``make views`` passed, and all 25 views passed their checks.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Files
-     - Check
-     - Verdict
-   * - GDS
-     - ``irc_part.gds``, ``irc_top.gds`` with the four partitions merged
-     - instances by master against each DEF, 133,334 in the partition and
-       95,819 in the top, every master a cell with front-end layers
-     - PASS
-   * - LEF
-     - ``irc_part.lef``, ``irc_top.lef``
-     - 354 and 751 signal pins against the DEF by name, direction, layer and
-       box, the partition's 23 VDD and 23 VSS shapes against its DEF, the
-       top's six VDD and six VSS squares on its taps, obstructions over the
-       outline, the L of six corners at the top
-     - PASS
-   * - Liberty
-     - ``irc_part_{slow,typ,fast}.lib``, ``irc_top_{slow,typ,fast}.lib``
-     - each model alone against the level's timing with the sign-off's
-       parasitics, the top's against flat timing of the die, every port arc
-       within 20 ps or pessimistic by 174 ps at most. The partition's 702 arcs
-       a corner differ by 2.3 ps at most, and the top's 1,197 by 20.1 ps at
-       most, two of them pessimistic beyond 20 ps at the slow corner
-     - PASS
-   * - Verilog
-     - ``irc_part.v``, ``irc_top.v``, ``irc_top_flat.v``
-     - every instance, master and net's pins against the DEF, 43,088 and
-       9,097 nets. The flat netlist holds 179,777 cells, 9,497 of the top and
-       4 x 42,570, each under its own or its partition instance's name
-     - PASS
-   * - SPEF
-     - ``irc_part_{slow,typ,fast}.spef``, ``irc_top_{slow,typ,fast}.spef``
-     - an entry for each of the 43,087 and 9,043 nets that join two pins or
-       more, at each corner
-     - PASS
-   * - SDC
-     - ``irc_part_{func,shift,bist}.sdc``, ``irc_top_{func,shift,bist}.sdc``
-     - each mode's file needs no other file, and the timer's copy of the
-       constraints from it equals that from the committed files
-     - PASS
-   * - manifest
-     - ``build/views/manifest.txt``
-     - each file's size, md5, check and verdict
-     -
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
+   * - ECO
+     - Against
      - Cells
-     - SRAMs
-     - Extraction
-   * - slow
-     - 1.08 V, 125 C
-     - 1.08 V, 125 C
-     - ``slow_1p08V_125C``
-   * - typical
-     - 1.20 V, 25 C
-     - 1.20 V, 25 C
-     - ``typ_1p20V_25C``
-   * - fast
-     - 1.32 V, -40 C
-     - 1.32 V, -55 C, the kit's fastest
-     - ``fast_1p32V_m40C``
+     - Nets rerouted
+     - Masks
+     - Run
+   * - ECO 1
+     - the base top
+     - 454 added, 307 removed
+     - 1,323
+     -
+     - release-15
+   * - ECO 2, the hand-off
+     - ECO 1's top
+     - 0 added, removed, resized or moved
+     - 264, against at most 520
+     - Metal1 to Metal5 and Via1 to Via4
+     - release-15-eco2
 
-The kit's extraction rules are nominal only, and sign-off takes the maximum
-and minimum RC as 1.12 and 0.88 times the capacitance. Each timing model is
-written in a session that loads only its own corner's libraries, from the
-sign-off's parasitics of that corner, and without ``set_driving_cell``, which
-would count the port's driver into every arc. The models are of the
-functional mode. No model of scan shift or of the memory test is written.
+.. FIGURE-1.6: frozen figures of ECO 1 and ECO 2 (cells added and removed, nets rerouted against their bounds)
 
-The checks leave out the values of the parasitics, of which only each net's
-entry is checked, the flat netlist's connections, which are checked by cells
-and names, the abstracts' antenna figures and the models' slew and load
-limits.
+Every 200 um square of a level that holds a register has a group of 14
+gates: two each of ``nand2``, ``nor2``, ``inv_2`` and ``a22oi``, one each of
+``a21oi``, ``mux2``, ``xor2``, ``buf_4``, ``dlygate4sd3`` and a scan flop
+with asynchronous reset, ``sdfrbp_1``. The top also has groups beside the
+units that a change is likely to touch, and repeater sites of eight
+``sg13g2_buf_4`` along every corridor between the partitions
+(``doc/flow.rst``, Spare cells). In release-15 the top holds 118 groups
+with 1,262 spare gates, and the longest corridor stretch without a spare
+buffer is 337 um, in the north strip (``make spares-check``, which lists
+every spare with its place).
 
-Release 1.2
------------
+.. FIGURE-1.6: spare groups and gates of the top and the longest corridor stretch
 
-ECO 1 adds two AHB-Lite registers in the core domain (interface, Memory test
-over AHB-Lite): ``BIST_START`` at 0x020, a write of 1 starts the memory test
-that ``BIST_CTRL`` starts, and ``BIST_RESULT`` at 0x024, the 23 bits of
-``BIST_STATUS`` with core-domain values. Firmware with no JTAG probe runs the
-test at power-up or on demand: write 1 to ``BIST_START`` after the core has
-left reset, poll ``BIST_RESULT`` until done (81,927 ``clk`` cycles from the
-start, 0.713 ms at 115 MHz, plus the handshake), and read the flags while done
-is set. Busy and done both 0 after an OKAY start mean that ``rst_n`` stopped
-the test. The stripes are at unity gain from the start to the end of the
-frame after the test. A board with no probe holds ``trst_n`` low.
-
-What changes for the chip, from closing-3 and release-eco-1:
-
-- Ports, pins, pin order, outline, the partitions and the place of every
-  released cell are unchanged; sign-off's frozen check holds them against
-  release 1.1's routed top. 479 cells were added, 321 removed and none moved;
-  1,511 nets carry other wiring.
-- Timing: worst setup +0.989 ns at the slow corner (release 1.1: +2.561 ns),
-  on the new read multiplexer from a partition's ``cfg_rdata`` to the core
-  half's read register; hold +0.085 ns at the fast corner. Flat timing of the
-  die +0.523 ns and +0.086 ns. The port budgets above are unchanged.
-- Clock: the two new flops hang on one new leaf buffer. ``clk`` at every
-  register of the die spans 2.595 to 2.837 ns (0.242 ns) at the slow corner,
-  the top's registers 0.141 ns.
-- Power and IR: 144.78 mW in sign-off's workload (144.74 before); the own IR
-  and current figures of the section Supply are unchanged to their digits.
-- Views: the patched top's GDS, LEF, Liberty at three corners, netlists,
-  SPEF and SDC per mode are in ``build/views/eco`` after ``make views``, each
-  checked as release 1.1's; its models lie within 20.0, 12.7 and 8.3 ps of
-  flat timing.
-
-Release 1.3
------------
-
-Release 1.3 carries spare cells at both levels, with ECO 1 made again on the
-new top. ECO 2 (``eco/change2.rst``), to be made in metal on those spares, is
-specified and its RTL and bench patch stand, but its layout did not close
-(``runs/irc_top_eco2.rst``). The hand-off database of release 1.3 is
-therefore ECO 1's routed top over the partition with spares:
-``build/eco/final.odb`` with its DEF, netlist and merged GDS, and
-``build/irc_part/final.gds``; ``make views`` writes its views to
-``build/views/eco``. The sections above give release 1.1's figures where
-this section names none; the outline, pins, pin order, supplies and taps are
-unchanged.
-
-Spare cells. Every 200 um square of a level that holds a register has a group
-of 14 gates: two each of ``nand2``, ``nor2``, ``inv_2`` and ``a22oi``, one
-each of ``a21oi``, ``mux2``, ``xor2``, ``buf_4``, ``dlygate4sd3`` and a scan
-flop with asynchronous reset, ``sdfrbp_1``. Each input is tied low by a tie
-cell of its own, on the net ``spare_G_K_low``, and outputs are open. Each
-partition holds 45 groups (630 gates), the top 44 (616), in its control
-column, beside the exchange registers in the channels and among the stripe
-inputs (``doc/flow.rst``, Spare cells; ``make spares-check`` lists each
-spare's place). The spare flops hang on ungated leaves of ``clk``, held in
-reset and on no scan chain. A change made by the chip team takes a spare by
-name, moves its inputs off the tie net onto the nets it needs in metal, and
-routes its output; a used flop keeps its clock and takes its reset from the
-nearest leaf of the core reset tree that drives fewer than eight loads, the
-kit's fan-out limit. A
-spare flop that becomes a register is not scan-tested. The top's spares lie
-only in the top's own area; a change inside a partition uses the partition's
-spares and a new partition GDS.
-
-What changes for the chip, from release-13 (``runs/runs.rst``):
-
-- Timing of ECO 1's top: worst setup +0.934 ns at the slow corner, hold
-  +0.082 ns at the fast one; flat timing of the base die +0.390 ns and
-  +0.082 ns. The port budgets above are unchanged.
-- Clock: ``clk`` at every register of the base die 2.893 to 3.134 ns
-  (0.241 ns) at the slow corner; on ECO 1's top 2.896 to 3.212 ns
-  (0.317 ns), over the 0.25 ns that the layout aims at, as the new flops'
-  leaf arrives late.
-- Power and IR: 147.48 mW in sign-off's workload (release 1.1: 144.74). The
-  top's own share of the static VDD drop is 1.254%, over its 1.25%; both
-  levels added read 1.311% and the flat die 1.210%, within 2.0%.
-- Views of ECO 1's top: 25 of 25 pass in ``build/views/eco``.
-
-``ID`` by release: 0x49524301 in releases 1.0, 1.1 and 1.2, and in release
-1.3's hand-off, which holds ECO 1 alone; 0x49524302 once ECO 2 is made. Firmware checks ``ID[31:8]`` for 0x495243 and takes ``ID[7:0]``
-as the register map's revision, 2 or more meaning ``FLAGS[1]`` exists
-(interface, Memory-test failure flag and ID). The TAP's IDCODE is unchanged.
-
-Release 1.4
------------
-
-Release 1.4 (release-14, ``runs/runs.rst``) keeps release 1.3's partition,
-outline, pins, pin order, supplies and taps, and changes the top's base
-layout in three ways: repeater sites along the corridors and groups beside
-the units, two more supply stacks at each clock trunk buffer of drive 8 or 16,
-and ECO 1's new registers placed among the sinks of their clock leaf. ECO 1
-is made on that top, and ECO 2 in metal on ECO 1's.
-
-The hand-off database is ECO 2's routed top over the partition with spares:
-``build/eco2/final.odb`` with its DEF, netlist and merged GDS, and
-``build/irc_part/final.gds``. ``make views`` writes its views to
-``build/views/eco2`` beside the base's and ECO 1's. ECO 1's top stays the
-start of ECO 2's frozen check and is no hand-off of its own.
-
-Spare cells by corridor. Besides its register and unit groups, the top has
-65 repeater sites of eight ``sg13g2_buf_4``, each with its own tie cell, at
-most 360 um apart on the centre line of each corridor (``doc/flow.rst``,
-Spare cells, gives the reach that sets the 400 um pitch and the longest
-stretch of each corridor):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corridor
-     - Spare buffers
-     - Longest stretch without one
-   * - control column
-     - 64
-     - 310 um
-   * - north strip
-     - 145
-     - 337 um
-   * - east strip
-     - 77
-     - 325 um
-   * - notch strip, south
-     - 87
-     - 333 um
-   * - notch strip, west
-     - 40
-     - 302 um
-   * - strip under ``u_part3``
-     - 43
-     - 330 um
-   * - channel ``u_part0``, ``u_part1``
-     - 48
-     - 284 um
-   * - channel ``u_part1``, ``u_part2``
-     - 43
-     - 284 um
-   * - channel ``u_part2``, ``u_part3``
-     - 40
-     - 332 um
-
-A change in metal builds each new cone where its inputs arise, from the
-groups there, and carries a net that must cross the die from buffer to
-buffer, each hop at most 700 um, measured round the partitions
-(``flow/eco2/plan.py`` does so). Take the buffers of the sites nearest the
-route first and leave the group buffers to the cones. The spare flops hang on
-ungated ``clk`` leaves; one that becomes a register takes its reset from the
-nearest core-reset leaf with fewer than eight loads and is not scan-tested.
-A reset pin that a change holds high takes a spare inverter, whose input is
-already low. ECO 2 used 96 spares of the top's 1,346, 12 of the corridor
-repeaters among them (``runs/irc_top_eco2.rst``); ``make spares-check`` lists
-every spare with its place.
-
-What changes for the chip, from release-14:
-
-- Timing of ECO 2's top: worst setup +0.248 ns (slow) at the slow corner, hold +0.063 ns (fast) at
-  the fast one; flat timing +0.248 ns and +0.064 ns. The port budgets above are unchanged.
-- Clock: ``clk`` at every register of the base die 2.419 to 2.675 ns (0.256
-  ns) at the slow corner; ECO 1's top 2.420 to 2.675 ns, 0.256 ns and ECO 2's 2.419 to 2.677 ns, 0.258 ns.
-- Power and IR: 147.82 mW in sign-off's workload. The top's own share of the
-  static VDD drop is 1.070% (release 1.3: 1.254%), both levels added 1.128%,
-  the flat die 1.075%; current density 0.772 of its limit.
-- A core-domain read that ``rst_n`` meets after the core half has answered it
-  returns its word on ECO 2's top; releases 1.1 to 1.3 return 0 (interface,
-  Requests that meet).
-- Views of ECO 2's top: 25 of 25 pass in ``build/views/eco2``.
-
-``ID`` by release: 0x49524301 in releases 1.0 to 1.3, whose hand-offs hold no
-ECO 2, and 0x49524302 in release 1.4. Firmware checks ``ID[31:8]`` for
-0x495243 and takes ``ID[7:0]`` as the register map's revision, 2 or more
-meaning ``FLAGS[1]`` exists (interface, Memory-test failure flag and ID). The
-TAP's IDCODE is unchanged.
-
-Release 1.5
------------
-
-Release 1.5 (release-15, ``runs/runs.rst``) keeps release 1.4's function,
-outline, pins, pin order, supplies and taps, and puts clock gates on the
-registers that idle (``doc/specification.rst``, Clocking). The hand-off is
-again ECO 2's routed top over the partition, ``build/eco2/final.odb`` with
-its DEF, netlist and merged GDS, and ``build/irc_part/final.gds``, with the
-views in ``build/views/eco2``.
-
-Power for the chip's thermal and supply budgets, at the typical corner and
-1.20 V, each from release-15:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Load
-     - Partition
-     - Die
-     - Release 1.4's die
-     - From
-   * - bench workload, average of the whole run
-     - 14.04 mW
-     - 62.13 mW
-     - 147.83 mW
-     - sign-off's power check
-   * - average over a frame of the product, 3,840 x 2,160 at 60 Hz
-     - 13.76 mW
-     - 63.00 mW
-     - 157.76 mW
-     - ``make frame-power`` (specification, Power over a frame)
-   * - full white with the solver busy, the workload's sweeps
-     - 24.65 mW
-     - 104.71 mW
-     - 182.77 mW
-     - ``make ir-check``
-   * - scan shift, random fill, at 25 MHz
-     - 32.09 mW
-     - 132.94 mW
-     - 134.91 mW
-     - ``make ir-check``
-   * - memory test on ``u_part0``, others idle
-     - 46.79 mW under test, 8.69 mW idle
-     - 78.50 mW
-     - 160.44 mW
-     - ``make ir-check``
-
-Scan shift is the peak of the top, since it opens every gate, and the memory
-test that of a partition. At 1.25 times these the static drop is 0.807%
-(VDD, both levels added) and 0.783% over the flat die from the taps, and the
-worst current density 0.562 of 60% of the LEF's limit (``make ir-check``).
-Leakage is 11 uW a partition. The frame average leaves out glitch power and
-real video; ``runs/power.rst`` lists its windows and what they stand for.
-
-The partition's timing views hold the gated clock paths. Its registers,
-gated and ungated, arrive 1.160 to 1.346 ns behind its clock pin at the slow
-corner (mean 1.231 ns), and 0.511 to 0.604 ns at the fast one, in
-sign-off's extraction. ``hresetn`` now has a least width of 30 ns where it
-meets a waiting core-domain access (interface, Core and AHB resets
-together).
+Each spare input is tied low by a tie cell of its own, and outputs are open.
+A change takes a spare by name, moves its inputs off the tie net onto the
+nets it needs, and routes its output. A change builds each new cone where its
+inputs arise and carries a net that crosses the die from spare buffer to
+spare buffer, each hop at most 700 um measured round the partitions. It
+takes the buffers of the sites nearest the route first and leaves the group
+buffers to the cones. The spare flops hang on ungated ``clk`` leaves, held
+in reset and on no scan chain. One that becomes a register takes its reset from the nearest
+core-reset leaf with fewer than eight loads, the kit's fan-out limit, and is
+not scan-tested. A reset pin that a change holds high takes a spare
+inverter, whose input is already low. The top's spares lie only in the top's
+own area, so a change inside a partition uses the partition's spares and a
+new partition GDS.
 
 Open items
 ----------
 
-- Release 1.5: the die's ``clk`` skew is 0.367 ns at the slow corner
-  (2.477 to 2.845 ns) against about 0.25 ns (release 1.4: 0.256 ns). In
-  sign-off's extraction the top's own registers arrive 0.15 ns after the
-  partitions' on average: the top's tree balanced the partition pins with an
-  insertion of 1.274 ns, taken from the placement estimate, where the
-  partition's sign-off reads 1.231 ns, and the top's nine gates, which the
-  flow does not copy, spread the top's registers over 0.232 ns. The cure is
-  the partition insertion from sign-off's extraction and copies of the
-  top's gates; it changes the top's layout and both ECOs and is not made
-  here.
+- The die's ``clk`` skew is 0.367 ns at the slow corner (2.477 to 2.845 ns)
+  against about 0.25 ns (release-15). In sign-off's extraction the top's own
+  registers arrive 0.15 ns after the partitions' on average. The top's tree
+  balanced the partition pins with an insertion of 1.274 ns, taken from the
+  placement estimate, where the partition's sign-off reads 1.231 ns, and the
+  top's nine gates, which the flow does not copy, spread the top's registers
+  over 0.232 ns. The cure is the partition insertion from sign-off's
+  extraction and copies of the top's gates. It changes the top's layout and
+  both ECOs, so it is not in release 1.5.
+
+.. FIGURE-1.6: die clk skew and range at the slow corner, and whether the item closes
+
 - The clock-gating review leaves G7 (no capture mode times ``scan_en`` to
   the test enables) and G18 (the frame average's idle window lies before the
-  first beat) open, and G11 has no proof: the gated partition matches
-  release 1.4's RTL in ``make gating-lockstep`` under random traffic, but
-  eqcheck against release 1.4's RTL found no proof (eqgate-1).
-
-- Release 1.0's top was not signed off (``mutants`` 25 of 30). Releases 1.1
-  and 1.2 sign off at every level; their open points are those below.
-- How the chip reaches the three north VDD taps is not settled, since the VSS
-  strap lies between them and the die edge.
-- ``trst_n`` has no least width in the specification. ``hresetn`` has 30
-  ns from release 1.5, derived for the netlist's wider window but placed in
-  the bench at the RTL's timing only.
+  first beat) open, and G11 has no proof. The gated partition matches
+  release 1.4's RTL in ``make gating-lockstep`` under random traffic
+  (lockstep-15), but the equivalence check against release 1.4's RTL found
+  no proof (eqgate-1).
+- How the chip reaches the three north VDD taps is not settled, since the
+  VSS strap lies between them and the die edge.
+- ``trst_n`` has no least width in the specification. ``hresetn`` has 30 ns,
+  derived for the netlist's wider window but placed in the bench at the
+  RTL's timing only.
 - The IR check does not report how the supply current divides among the six
   taps of a net. The drop is static only, no dynamic drop has been analysed,
   and the package and bond wires beyond the taps are not modelled. Only a
@@ -1288,13 +1119,12 @@ Open items
   ``u_part0``'s activity of the functional workload.
 - The powers rest on activity from simulation without cell delays, so glitch
   power is left out, and on the typical corner alone.
-- Sign-off's DRC of closing-1 ran the kit's deck of 862 KLayout rules at each
-  level, with ``irc_part`` a black box at the top, taken as checked by its
-  own run. Density was not checked at either level, and the SRAMs are black
-  boxes to DRC and LVS. The kit's antenna deck, with the diode credit taken
-  out, found nothing on a GDS streamed from the same routed DEF as
-  closing-1's (antenna-2, ``runs/antenna.rst``). It was not run on the
-  partition's GDS alone.
+- Sign-off's DRC runs the kit's KLayout deck at each level, with ``irc_part``
+  a black box at the top, taken as checked by its own run. Density is not
+  checked at either level, and the SRAMs are black boxes to DRC and LVS. The
+  kit's antenna deck with the diode credit taken out finds nothing on ECO 1's
+  or ECO 2's merged GDS (antenna-eco1-15, antenna-eco2-15). It has not been
+  run on the partition's GDS alone.
 - The March check plants one stuck cell in one SRAM of each kind. A stuck
   cell of a two-port SRAM is seen through one port only, and coupling and
   address decoder faults are not modelled.

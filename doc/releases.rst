@@ -11,10 +11,10 @@ Release 1.5
 Release 1.5 is commit 168266b, built as release-15 from a clean clone with
 an empty ``build/`` by one ``make signoff SIGNOFF_ARGS=--record``, started
 at 08:05 on 23 December 2026, and then ``make views``. It recovers power at
-the same function, outline and pins: 27 clock gates in each partition and 9
-in the top (``doc/specification.rst``, Clocking), each gate copied by the
-flow for every 24 of its flops, and both ECO patches rebased onto the gated
-RTL and made again on the new base.
+the same function, outline, pins, supplies and taps: 27 clock gates in each
+partition and 9 in the top (``doc/specification.rst``, Clocking), each gate
+copied by the flow for every 24 of its flops, and both ECO patches rebased
+onto the gated RTL and made again on the new base.
 
 ``make signoff`` ended with exit 0 after 10,291 s in one pass, and ``make
 views`` with exit 0, 25 of 25 views passing for the base, ECO 1's and ECO 2's
@@ -50,6 +50,8 @@ What the release changed besides the RTL:
   the interface, and ``reset_handshake`` runs on ECO 2's routed netlist.
 - The strict antenna targets write their report under an absolute
   ``BUILD``.
+- ``hresetn`` takes a least width of 30 ns where it meets a waiting
+  core-domain access (interface, Core and AHB resets together).
 
 Figures against release 1.4 stand in ``README.rst``, Targets, and power by
 unit and kind in ``runs/power.rst``. The die's ``clk`` skew, 0.367 ns
@@ -65,7 +67,10 @@ release 1.3's two misses at their cause, and makes ECO 2 (``eco/change2.rst``)
 in metal alone on those spares (``runs/irc_top_eco2.rst``): the register-map
 revision in ``ID``, the sticky ``FLAGS[1]`` and the word of a read that
 ``rst_n`` meets after the core half has answered it. The hand-off is ECO 2's
-routed top over the partition (``doc/integration.rst``, Release 1.4). The RTL
+routed top over the partition, ``build/eco2/final.odb`` with its DEF,
+netlist and merged GDS and ``build/irc_part/final.gds``. Its views are in
+``build/views/eco2``. ECO 1's top is the start of ECO 2's frozen check and
+no hand-off of its own. The RTL
 in ``rtl/``, the outlines, pins and constraints and the partition's layout
 are release 1.3's; the top's grid gains supply stacks at its clock trunk
 buffers.
@@ -244,8 +249,54 @@ ECO 2's worst setup path, +0.248 ns at the slow corner, runs from
 ``u_part2``'s fail flag across the die to the new register in the control
 column (``runs/irc_top_eco2.rst``).
 
-Earlier releases
-----------------
+For the chip, release-14 changed these besides the table above:
+
+- ``ID`` reads 0x49524302 on ECO 2's top and 0x49524301 in releases 1.0 to
+  1.3. Releases 1.1 to 1.3 return 0 for the read that ``rst_n`` meets after
+  the core half has answered it (interface, Requests that meet).
+- Sign-off's power check read 147.82 mW for the top over the workload run.
+- ECO 2 used 96 of the top's 1,346 spares, 12 of the corridor repeaters
+  among them (``runs/irc_top_eco2.rst``).
+
+The top's 65 repeater sites of eight ``sg13g2_buf_4``, each with its own tie
+cell, stood at most 360 um apart on the centre line of each corridor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corridor
+     - Spare buffers
+     - Longest stretch without one
+   * - control column
+     - 64
+     - 310 um
+   * - north strip
+     - 145
+     - 337 um
+   * - east strip
+     - 77
+     - 325 um
+   * - notch strip, south
+     - 87
+     - 333 um
+   * - notch strip, west
+     - 40
+     - 302 um
+   * - strip under ``u_part3``
+     - 43
+     - 330 um
+   * - channel ``u_part0``, ``u_part1``
+     - 48
+     - 284 um
+   * - channel ``u_part1``, ``u_part2``
+     - 43
+     - 284 um
+   * - channel ``u_part2``, ``u_part3``
+     - 40
+     - 332 um
+
+Release 1.3
+-----------
 
 Release 1.3 (commit af53af4, release-13) put spare cells into both levels
 and made ECO 1 again on the new top; the partition, the top and ECO 1's top
@@ -254,16 +305,25 @@ top's own share of the VDD drop, 1.254% against 1.25%, and ECO 1's die
 ``clk`` skew, 0.317 ns. ECO 2 stopped in its repair with 16 pins over the
 slew limit and had no layout.
 
-Release 1.1 is the design at commit 24158d4, built from a clean checkout with
-an empty ``build/`` by ``make signoff`` and ``make views`` (closing-2) and
-held to the release bars by ``signoff run --release`` on both levels
-(release-part-2, release-top-2, ``runs/runs.rst``). Both levels read SIGNOFF
-PASS: the partition with 29 checks, the top with 31, ``mutants`` among them
-(the top 28 of 30 and 15 of 20, the partition 30 of 30 and 17 of 20). Every
-own check passes. The design is signed off. Against release 1.0 the layout is
-unchanged; the bench's SRAM models can hold a stuck cell and the run
-``bist_fail`` shows the memory test's fail reporting, which caught the three
-mutants that left the top open.
+Its hand-off was therefore ECO 1's routed top over the partition with
+spares, ``build/eco/final.odb`` with its DEF, netlist and merged GDS, and
+``build/irc_part/final.gds``, with the views in ``build/views/eco``. Each
+partition held 45 spare groups (630 gates) and the top 44 (616), all beside
+registers. The outline, pins, pin order, supplies and taps were release
+1.1's, and ``ID`` read 0x49524301. In release-13:
+
+- ECO 1's top had its worst setup slack at +0.934 ns at the slow corner and
+  hold at +0.082 ns at the fast one. Flat timing of the base die read
+  +0.390 ns and +0.082 ns.
+- ``clk`` reached every register of the base die in 2.893 to 3.134 ns
+  (0.241 ns) at the slow corner, and on ECO 1's top in 2.896 to 3.212 ns
+  (0.317 ns), as the new flops' leaf arrived late.
+- Sign-off's power check read 147.48 mW over the workload run. Both levels'
+  static VDD drop added read 1.311% and the flat die 1.210%, within 2.0%.
+- ECO 1's 25 views passed in ``build/views/eco``.
+
+Release 1.2
+-----------
 
 Release 1.2 is ECO 1 on release 1.1's routed top (``eco/change.rst``): the
 memory test started and read over AHB-Lite (``BIST_START``, ``BIST_RESULT``),
@@ -282,11 +342,243 @@ patched RTL) among them. Its worst setup slack is +0.989 ns at the slow corner
 (+2.561 ns before), hold +0.085 ns at the fast one; flat timing, clock, IR,
 current density, reset, scan and the March test started over AHB-Lite and
 through the TAP pass on it, and its 25 hand-off views pass their checks
-(``build/views/eco``). The ECO stage took 166 s. Each release is named by
-its commit, since a clone carries no tags: release 1.1 is commit 24158d4 and
-release 1.2 commit d7250d4, both on ``main``.
+(``build/views/eco``). The ECO stage took 166 s.
+
+For the chip, closing-3 and release-eco-1 kept the ports, pins, pin order,
+outline, the partitions and the place of every released cell. The worst
+setup path ran on the new read multiplexer from a partition's ``cfg_rdata``
+to the core half's read register. Flat timing of the die read +0.523 ns and
++0.086 ns. The two new flops hung on one new leaf buffer, and ``clk``
+reached every register of the die in 2.595 to 2.837 ns (0.242 ns) at the
+slow corner, the top's own registers within 0.141 ns. Sign-off's power check
+read 144.78 mW over the workload run (144.74 mW before), and the own IR and
+current figures were release 1.1's to their digits. The patched top's
+models lay within 20.0, 12.7 and 8.3 ps of flat timing.
+
+Release 1.1
+-----------
+
+Release 1.1 is the design at commit 24158d4, built from a clean checkout with
+an empty ``build/`` by ``make signoff`` and ``make views`` (closing-2) and
+held to the release bars by ``signoff run --release`` on both levels
+(release-part-2, release-top-2, ``runs/runs.rst``). Both levels read SIGNOFF
+PASS: the partition with 29 checks, the top with 31, ``mutants`` among them
+(the top 28 of 30 and 15 of 20, the partition 30 of 30 and 17 of 20). Every
+own check passes. The design is signed off. Against release 1.0 the layout is
+unchanged, byte for byte at both levels, so every figure of release 1.0 below
+holds for it; the bench's SRAM models can hold a stuck cell and the run
+``bist_fail`` shows the memory test's fail reporting, which caught the three
+mutants that left the top open.
+
+Release 1.0
+-----------
 
 Release 1.0 (commit 57bf02d, closing-1) signed off the partition; its top
 read SIGNOFF OPEN on ``mutants`` alone (25 of 30 against 26). The RTL was
 frozen at commit a91c606 and changed once since, in ``irc_sequencer`` (commit
 6414f51), for a failing bench run (``doc/specification.rst``, RTL freeze).
+
+closing-1 is ``make signoff SIGNOFF_ARGS=--record`` and then ``make views``
+on a clean checkout of 57bf02d. ``make signoff`` ended with exit 0 after
+3,338 s and ``make views`` with exit 0. The partition read SIGNOFF PASS with
+28 checks, the top SIGNOFF OPEN with 29 checks passed and ``mutants`` open
+(``build/signoff/irc_top/report.json``). With ``--record`` the record check
+wrote each level's figures and compared none. The own checks, the
+four-state reset, scan shift, March test, floorplan, flat timing, clock
+report and IR checks, all passed, and so did the checks of all 25 views. An
+earlier trial of the same flow, make-signoff-trial on commit bee80a5 with
+sign-off reduced to its extraction, built the same routed DEF at both
+levels, byte for byte. Its own checks gave closing-1's results but for the
+functional workload's power, 179.20 mW against 181.03 mW, and the IR figures
+that follow from it.
+
+The integration notes of release 1.0 gave these figures, all from closing-1.
+The functional workload, full white on four stripes with the solver
+sweeping, was the die's peak. The currents are the power over 1.20 V, and the
+last two columns the mean over the six taps of a net, which a single tap can
+exceed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load case
+     - Die power
+     - Current
+     - At 1.25 x
+     - Per tap, mean
+     - Per tap at 1.25 x
+   * - functional workload (peak)
+     - 181.03 mW
+     - 150.9 mA
+     - 188.6 mA
+     - 25.1 mA
+     - 31.4 mA
+   * - memory test, ``u_part0`` under test
+     - 157.44 mW
+     - 131.2 mA
+     - 164.0 mA
+     - 21.9 mA
+     - 27.3 mA
+   * - scan shift at 25 MHz
+     - 134.16 mW
+     - 111.8 mA
+     - 139.8 mA
+     - 18.6 mA
+     - 23.3 mA
+
+Sign-off's own power check read 144.74 mW for the die over the whole
+workload run, with each partition at 34.48 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, at 1.25 times the peak
+     - VDD
+     - VSS
+     - Limit
+   * - static drop, partition, memory test (81.0 mW)
+     - 0.059%
+     - 0.053%
+     - 0.75%
+   * - static drop, top, functional workload (226 mW)
+     - 1.167%
+     - 1.092%
+     - 1.25%
+   * - both levels added
+     - 1.226%
+     - 1.145%
+     - 2.0%
+   * - flat die, worst of the three cases
+     - 1.175%, functional workload
+     - 1.108%, memory test on ``u_part0``
+     - 2.0%
+   * - worst current density, top, TopMetal2 beside the east tap of
+       ``u_part2``
+     - 0.754
+     - 0.765
+     - 1.0 of 60% of the LEF's DC limit
+   * - worst current density, partition, Metal1 rails
+     - 0.200
+     - 0.158
+     - 1.0 of 60% of the LEF's DC limit
+
+In the flat die the worst cells were the top's own, 14.06 mV down on VDD in
+the functional workload, and the partitions' worst cells lay 2.05 to 2.72 mV
+better. Sign-off's own IR check read 0.78% (9.35 mV) on VDD and 0.73%
+(8.74 mV) on VSS at the top, against 1.0%, and 0.053% (0.64 mV) on VDD and
+0.047% on VSS at the partition, against 0.6%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` sinks
+     - Slow: mean (least to most)
+     - Slow skew
+     - Fast: mean (least to most)
+     - Fast skew
+   * - the top's 776 registers
+     - 2.754 ns (2.680 to 2.814)
+     - 0.134 ns
+     - 1.264 ns (1.181 to 1.305)
+     - 0.124 ns
+   * - the four partitions' clock pins
+     - 1.306 ns (1.260 to 1.379)
+     - 0.119 ns
+     - 0.667 ns (0.638 to 0.715)
+     - 0.077 ns
+   * - all 23,856 registers of the die, flat
+     - 2.699 ns (2.593 to 2.814)
+     - 0.221 ns
+     - 1.265 ns (1.181 to 1.332)
+     - 0.151 ns
+   * - a partition's 5,770 registers from its pin
+     - 1.476 ns (1.408 to 1.519)
+     - 0.111 ns
+     - 0.622 ns (0.594 to 0.643)
+     - 0.049 ns
+
+``hclk`` reached its 49 registers in 0.242 ns (0.240 to 0.244) at the slow
+corner and 0.101 ns at the fast one, and ``tck`` its 52 in 0.794 ns (0.789
+to 0.801) and 0.360 ns. At the slow corner the partitions' registers
+averaged 2.661 ns (``u_part3``) to 2.763 ns (``u_part0``) in the flat view.
+The top's port registers lay within 0.060 ns (slow) and 0.066 ns (fast) of
+their clock's mean. Sign-off's clocks check gave the top's ``clk`` registers
+2.753, 1.808 and 1.264 ns at the slow, typical and fast corners, a
+partition's 1.477, 0.933 and 0.622 ns, ``hclk`` 0.242, 0.154 and 0.101 ns
+and ``tck`` 0.794, 0.515 and 0.360 ns.
+
+The top's worst setup slack at sign-off was +2.561 ns (func and bist, slow),
++3.168 ns (typical) and +3.312 ns (fast), and +3.055 ns in scan shift at the
+slow corner. Its worst hold slack was +0.291 ns (slow), +0.161 ns (typical)
+and +0.087 ns (fast) in every mode. Flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - func, bist
+     - slow
+     - +0.523 ns
+     - +0.291 ns
+   * - func, bist
+     - fast
+     - +3.298 ns
+     - +0.087 ns
+   * - shift
+     - slow
+     - +2.031 ns
+     - +0.291 ns
+   * - shift
+     - fast
+     - +3.298 ns
+     - +0.087 ns
+
+Setup bound inside the partitions, at the gain updater's products, and hold
+at the TAP's acknowledge synchronizer on ``tck``. In scan shift ``rst_n``
+reached the block SRAM capture registers of ``u_part0`` with 2.031 ns to
+spare within its bound of one core period.
+
+The top had 17.0 mm of signal wire on TopMetal1. Its scan chains held 360 or
+361 flops in the partitions, 194 in each core chain of the top and 49 in the
+AHB chain, all 23,905 scan flops of the top, and each returned its pattern
+over 1,200 shift cycles at 40 ns. The four-state reset check held the resets
+low for 16 ``clk`` cycles and watched every output for 512. The March check
+ran through the TAP on the routed netlist of the top at ``clk`` 8.695 ns,
+``hclk`` 10 ns and ``tck`` 50 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stuck cell
+     - BIST_STATUS
+   * - ``netlist``
+     - none
+     - 0x000002
+   * - ``stuck_1p``
+     - ``u_blk2`` of ``u_part0``, port A, word 300, bit 45 at 1
+     - 0x000026, flag 2 alone
+   * - ``stuck_2p_a``
+     - ``u_red`` of ``u_part2``, port A, word 77, bit 12 at 0
+     - 0x010006, flag 13 alone
+   * - ``stuck_2p_b``
+     - ``u_black`` of ``u_part3``, port B, word 511, bit 31 at 1
+     - 0x400006, flag 19 alone
+
+Each run counted 82,325 ``clk`` cycles from the end of the BIST_CTRL scan to
+the BIST_STATUS capture that showed done, crossings and polling included.
+The bench's ``gaps`` and ``bist`` runs passed on the RTL and on the
+synthesized and final netlists.
+
+The views' checks counted 133,334 instances in the partition's GDS and
+95,819 in the top's, 354 and 751 signal pins, 43,088 and 9,097 nets in the
+netlists and 43,087 and 9,043 in the SPEF, and 179,777 cells in the flat
+netlist, 9,497 of the top and 4 x 42,570. The partition's 702 model arcs a
+corner differed by 2.3 ps at most, and the top's 1,197 by 20.1 ps, two of
+them pessimistic beyond 20 ps at the slow corner. Sign-off's DRC ran the
+kit's deck of 862 KLayout rules at each level, and the kit's antenna deck
+without the diode credit found nothing on a GDS streamed from the same
+routed DEF (antenna-2, ``runs/antenna.rst``).

@@ -2,18 +2,33 @@ name,figure,value
 irc_part,bench_pixels_per_cycle,8
 irc_part,bench_sweep_end_ns,831866
 irc_part,bench_sweep_start_ns,544936
-irc_part,cell_area_um2,742260
+irc_part,cell_area_um2,746413
 irc_part,core_area_um2,2.4914e+06
 irc_part,die_area_um2,2.53991e+06
 irc_part,excepted_endpoints,0
-irc_part,exceptions,6
-irc_part,hold_slack_ns,0.047506
+irc_part,exceptions,5
+irc_part,hold_slack_ns,0.031301
 irc_part,period_ns,8.695
-irc_part,power_mw,14.0357
-irc_part,setup_slack_ns,0.460596
-irc_part,synth_cells,36339
-irc_part,timed_endpoints,54642
-irc_part,wire_length_um,2.77361e+06
+irc_part,power_mw,14.5788
+irc_part,setup_slack_ns,0.95513
+irc_part,synth_cells,36137
+irc_part,timed_endpoints,60706
+irc_part,wire_length_um,2.81388e+06
+irc_part_140,bench_pixels_per_cycle,8
+irc_part_140,bench_sweep_end_ns,683516
+irc_part_140,bench_sweep_start_ns,447836
+irc_part_140,cell_area_um2,746413
+irc_part_140,core_area_um2,2.4914e+06
+irc_part_140,die_area_um2,2.53991e+06
+irc_part_140,excepted_endpoints,0
+irc_part_140,exceptions,5
+irc_part_140,hold_slack_ns,0.031301
+irc_part_140,period_ns,7.143
+irc_part_140,power_mw,17.7441
+irc_part_140,setup_slack_ns,0.121359
+irc_part_140,synth_cells,36137
+irc_part_140,timed_endpoints,60706
+irc_part_140,wire_length_um,2.81388e+06
 irc_top,bench_pixels_per_cycle,8
 irc_top,bench_sweep_end_ns,831866
 irc_top,bench_sweep_start_ns,544936
