@@ -28,6 +28,9 @@ module irc_ahb_regs (
   input  logic [31:0] status,
   input  logic [31:0] active_size,
   input  logic [15:0] last_sweeps,
+  output logic        bist_start,        // one-cycle pulse
+  input  logic [22:0] bist_result,
+  input  logic        bist_fail_set,     // one-cycle pulse on a failing test's done
 
   output logic        cfg_wr,
   output logic        cfg_rd,
@@ -37,7 +40,7 @@ module irc_ahb_regs (
 );
 
   // REGISTER WORDS
-  // The word address haddr[9:2] goes to the core. Words 0 to 7 are the
+  // The word address haddr[9:2] goes to the core. Words 0 to 9 are the
   // registers below, words 0x40 to 0xA2 the configuration words.
   localparam logic [2:0]  WORD_ID          = 3'd0;
   localparam logic [2:0]  WORD_CTRL        = 3'd1;
@@ -47,7 +50,9 @@ module irc_ahb_regs (
   localparam logic [2:0]  WORD_STATUS      = 3'd5;
   localparam logic [2:0]  WORD_FLAGS       = 3'd6;
   localparam logic [2:0]  WORD_LAST_SWEEPS = 3'd7;
-  localparam logic [31:0] ID_VALUE         = 32'h4952_4301;
+  localparam logic [7:0]  WORD_BIST_START  = 8'h08;
+  localparam logic [7:0]  WORD_BIST_RESULT = 8'h09;
+  localparam logic [31:0] ID_VALUE         = 32'h4952_4302;
 
   // HCLK HALF
 
@@ -90,6 +95,7 @@ module irc_ahb_regs (
   // ADDRESS PHASE DECODE
   logic addr_phase;
   logic low_word;
+  logic bist_word;
   logic cfg_word;
   logic read_only;
   logic id_read;
@@ -97,24 +103,29 @@ module irc_ahb_regs (
 
   assign addr_phase = ahb_hsel && ahb_hready && ahb_htrans[1];
   assign low_word = (ahb_haddr[11:5] == 7'd0);
+  assign bist_word = (ahb_haddr[11:3] == 9'd4);
   assign cfg_word = (ahb_haddr[11:8] == 4'h1) || ((ahb_haddr[11:8] == 4'h2) && (ahb_haddr[7:2] <= 6'h22));
   assign read_only = low_word && ((ahb_haddr[4:2] == WORD_ID) || (ahb_haddr[4:2] == WORD_ACTIVE_SIZE) ||
-                                  (ahb_haddr[4:2] == WORD_STATUS) || (ahb_haddr[4:2] == WORD_LAST_SWEEPS));
+                                  (ahb_haddr[4:2] == WORD_STATUS) || (ahb_haddr[4:2] == WORD_LAST_SWEEPS)) ||
+                     (bist_word && ahb_haddr[2]);
   assign id_read = low_word && (ahb_haddr[4:2] == WORD_ID) && !ahb_hwrite;
-  assign addr_bad = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'd0) || !(low_word || cfg_word) ||
+  assign addr_bad = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'd0) || !(low_word || bist_word || cfg_word) ||
                     (ahb_hwrite && read_only);
 
   // WRITE RANGE CHECK
   logic size_bad;
   logic limits_bad;
+  logic start_bad;
   logic value_bad;
 
   assign size_bad = (ahb_hwdata[7:0] != 8'd0) || (ahb_hwdata[11:8] == 4'd0) ||
                     (ahb_hwdata[27:16] < 12'd64) || (ahb_hwdata[27:16] > 12'd2176);
   assign limits_bad = (ahb_hwdata[7:0] == 8'd0) || (ahb_hwdata[7:0] > 8'd128) ||
                       (ahb_hwdata[10:8] == 3'd0) || (ahb_hwdata[10:8] > 3'd4);
+  assign start_bad = (ahb_hwdata[31:1] != 31'd0);
   assign value_bad = host_write && (((host_addr == {5'd0, WORD_FRAME_SIZE}) && size_bad) ||
-                                    ((host_addr == {5'd0, WORD_LIMITS}) && limits_bad));
+                                    ((host_addr == {5'd0, WORD_LIMITS}) && limits_bad) ||
+                                    ((host_addr == WORD_BIST_START) && start_bad));
 
   // TRANSFER CONTROL
   always_ff @(posedge hclk or negedge hresetn) begin
@@ -230,6 +241,7 @@ module irc_ahb_regs (
   logic [6:0] core_cfg_addr;
   logic [1:0] read_part;
   logic [3:0] width_blocks;
+  logic       bist_failed;               // FLAGS[1]
 
   irc_sync u_req_sync (
     .clk   (clk),
@@ -248,12 +260,12 @@ module irc_ahb_regs (
 
   always_comb begin
     case (host_addr[2:0])
-      WORD_CTRL:        reg_rdata = {22'd0, read_part, 3'd0, solve_en};
+      WORD_CTRL:        reg_rdata = host_addr[3] ? {5'd0, bist_result} : {22'd0, read_part, 3'd0, solve_en};
       WORD_FRAME_SIZE:  reg_rdata = {frame_height, 4'd0, width_blocks, 8'd0};
       WORD_ACTIVE_SIZE: reg_rdata = active_size[27:0];
       WORD_LIMITS:      reg_rdata = {17'd0, pass_limit, sweep_limit};
       WORD_STATUS:      reg_rdata = {11'd0, status[16:0]};
-      WORD_FLAGS:       reg_rdata = {27'd0, status[7]};
+      WORD_FLAGS:       reg_rdata = {26'd0, bist_failed, status[7]};
       WORD_LAST_SWEEPS: reg_rdata = {12'd0, last_sweeps};
       default:          reg_rdata = '0;
     endcase
@@ -265,7 +277,6 @@ module irc_ahb_regs (
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_ack <= 1'b0;
-      core_rdata <= '0;
       read_wait <= '0;
       read_dropped <= 1'b0;
       solve_en <= 1'b1;
@@ -273,6 +284,8 @@ module irc_ahb_regs (
       sweep_limit <= 8'd128;
       pass_limit <= 3'd4;
       clear_overrun <= 1'b0;
+      bist_start <= 1'b0;
+      bist_failed <= 1'b0;
       cfg_wr <= 1'b0;
       cfg_rd <= 1'b0;
       cfg_addr <= '0;
@@ -280,6 +293,7 @@ module irc_ahb_regs (
       cfg_wr <= 1'b0;
       cfg_rd <= 1'b0;
       clear_overrun <= 1'b0;
+      bist_start <= 1'b0;
 
       if (read_wait != 3'd0) begin
         read_wait <= read_wait - 3'd1;
@@ -288,7 +302,6 @@ module irc_ahb_regs (
           read_dropped <= 1'b1;
         end
         if (read_wait == 3'd1) begin
-          core_rdata <= {12'd0, cfg_rdata[16*read_part +: 16]};
           core_ack <= core_req && !read_dropped;
           read_dropped <= 1'b0;
         end
@@ -304,7 +317,9 @@ module irc_ahb_regs (
           end
         end else begin
           core_ack <= 1'b1;
-          if (host_write) begin
+          if (host_write && host_addr[3]) begin
+            bist_start <= host_data[0];
+          end else if (host_write) begin
             case (host_addr[2:0])
               WORD_CTRL: begin
                 solve_en <= host_data[0];
@@ -316,17 +331,35 @@ module irc_ahb_regs (
               end
               WORD_FLAGS: begin
                 clear_overrun <= host_data[0];
+                if (host_data[1]) begin
+                  bist_failed <= 1'b0;
+                end
               end
               default: begin
               end
             endcase
-          end else begin
-            core_rdata <= reg_rdata;
           end
         end
       end else if (!core_req) begin
         core_ack <= 1'b0;
       end
+
+      // A failure wins over a clear on the same edge, since no read has shown it yet.
+      if (bist_fail_set) begin
+        bist_failed <= 1'b1;
+      end
+    end
+  end
+
+  // READ DATA
+  // No reset, so that a read that the core half answered before an rst_n
+  // assertion still returns its word. The AHB half takes it only with the
+  // acknowledge of a read, which this register loads with.
+  always_ff @(posedge clk) begin
+    if (read_wait == 3'd1) begin
+      core_rdata <= {12'd0, cfg_rdata[16*read_part +: 16]};
+    end else if (take && !core_cfg && !host_write) begin
+      core_rdata <= reg_rdata;
     end
   end
 

@@ -6,6 +6,7 @@ module irc_mbist (
 
   input  logic        start_req,         // synchronized request level from the TAP
   output logic        start_ack,
+  input  logic        host_start,        // one-cycle pulse from the AHB-Lite registers
   output logic        start,             // one-cycle pulse on a new request
 
   output logic        bist_active,
@@ -20,7 +21,8 @@ module irc_mbist (
 
   output logic        busy,
   output logic        done,
-  output logic [19:0] fail_flags
+  output logic [19:0] fail_flags,
+  output logic        fail_set           // one-cycle pulse, flags latched with a failure
 );
 
   import irc_pkg::*;
@@ -38,17 +40,22 @@ module irc_mbist (
   logic [1:0] drain_count;
 
   // START HANDSHAKE
+  // The register write's pulse waits one cycle, so that a start over AHB-Lite
+  // follows the same timeline from its C1 as one through the TAP.
   logic launch;
+  logic host_start_q;
 
-  assign launch = start_req && !start_ack && !busy;
+  assign launch = ((start_req && !start_ack) || host_start_q) && !busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_ack <= 1'b0;
       start <= 1'b0;
+      host_start_q <= 1'b0;
     end else begin
       start_ack <= start_req;
       start <= launch;
+      host_start_q <= host_start;
     end
   end
 
@@ -119,6 +126,9 @@ module irc_mbist (
   // Elements 1 to 4 read then write the opposite value, 2 and 4 starting from ones.
   assign write_next = (element_next == 3'd0) || (step_next && element_next != 3'd5);
   assign val_next = step_next ^ ((element_next == 3'd2) || (element_next == 3'd4));
+
+  // FAILURE PULSE
+  assign fail_set = (state == DRAIN) && (drain_count == 2'd3) && (|bist_fail);
 
   // CONTROL
   // The counters wrap to zero after the last operation, ready for the next run.

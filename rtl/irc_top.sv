@@ -202,6 +202,9 @@ module irc_top
   logic [6:0]  cfg_addr;
   logic [15:0] cfg_wdata;
   logic [63:0] cfg_rdata;
+  logic        host_bist_start;
+  logic [22:0] bist_result;
+  logic        bist_fail_set;
 
   irc_ahb_regs u_ahb_regs (
     .hclk          (hclk),
@@ -230,6 +233,9 @@ module irc_top
     .status        (status),
     .active_size   (active_size),
     .last_sweeps   (last_sweeps),
+    .bist_start    (host_bist_start),
+    .bist_result   (bist_result),
+    .bist_fail_set (bist_fail_set),
     .cfg_wr        (cfg_wr),
     .cfg_rd        (cfg_rd),
     .cfg_addr      (cfg_addr),
@@ -254,6 +260,9 @@ module irc_top
   logic        bist_busy;
   logic        bist_done;
   logic [19:0] bist_flags;
+
+  // The result reads as BIST_STATUS captures it, the flags only while done is set.
+  assign bist_result = {bist_done ? bist_flags : 20'd0, bist_done && |bist_flags, bist_done, bist_busy};
 
   irc_tap u_tap (
     .tck       (tck),
@@ -282,6 +291,7 @@ module irc_top
     .rst_n       (core_rst_n),
     .start_req   (bist_req),
     .start_ack   (bist_ack),
+    .host_start  (host_bist_start),
     .start       (bist_start),
     .bist_active (bist_active),
     .bist_part   (bist_part),
@@ -294,7 +304,8 @@ module irc_top
     .bist_fail   (bist_fail),
     .busy        (bist_busy),
     .done        (bist_done),
-    .fail_flags  (bist_flags)
+    .fail_flags  (bist_flags),
+    .fail_set    (bist_fail_set)
   );
 
   // SEQUENCER
