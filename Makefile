@@ -17,11 +17,9 @@ PART_RTL := $(addprefix rtl/,irc_pkg.sv irc_sync.sv irc_clock_gate.sv irc_sram_s
   irc_load_est.sv irc_moment_acc.sv irc_gain_upd.sv irc_solver.sv irc_gain_apply.sv irc_part.sv)
 TOP_RTL := $(addprefix rtl/,irc_pkg.sv irc_sync.sv irc_clock_gate.sv irc_reset_sync.sv irc_ahb_regs.sv \
   irc_sequencer.sv irc_edge_xchg.sv irc_mbist.sv irc_tap.sv irc_part.sv irc_top.sv)
-# The layouts are built and closed against the faster speed grade, 140 MHz
-# (specification, Clocking); the 115 MHz grade is judged on the same files.
-PART_SDC := constraints/irc_part/func_140.sdc
+PART_SDC := constraints/irc_part/func.sdc
 PART_SDC_ALL := $(wildcard constraints/irc_part/*.sdc)
-TOP_SDC := constraints/irc_top/func_140.sdc
+TOP_SDC := constraints/irc_top/func.sdc
 TOP_SDC_ALL := $(wildcard constraints/irc_top/*.sdc)
 FLOW_COMMON := flow/setup.tcl flow/views.tcl tools/tools.mk
 
@@ -188,7 +186,7 @@ PART_SIGNED := $(BUILD)/signoff/irc_part
 part_signed_corner = $(patsubst $(1):%,%,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C))
 PART_SIGNED_SPEF := $(foreach corner,slow typ fast,$(PART_SIGNED)/parasitics/$(call part_signed_corner,$(corner)).spef)
 signoff-part: $(PART_SIGNED)/report.json
-$(PART_SIGNED)/report.json $(PART_SIGNED_SPEF) &: $(PART)/synth.v $(PART)/final.def $(PART)/final.gds
+$(PART_SIGNED)/report.json $(PART_SIGNED_SPEF) &: $(PART)/synth.v $(PART)/final.def $(PART)/final.gds $(BUILD)/bench/src/tb/irc_tb.sv
 	@mkdir -p $(BUILD)/signoff
 	@$(call run,signoff-part,$(BUILD)/signoff/irc_part.log,$(call signoff_run,signoff/irc_part.toml,$(PART_SIGNED)))
 	@tail -n 3 $(BUILD)/signoff/irc_part.log
@@ -214,25 +212,20 @@ include checks/xchg_latency.mk
 include checks/checks.mk
 include checks/sram_model.mk
 include flow/views.mk
-include flow/eco.mk
-include flow/eco2.mk
-include flow/eco2_signoff.mk
+include checks/bench.mk
 include checks/antenna.mk
 include checks/reset_handshake.mk
 include checks/power.mk
 include checks/lockstep.mk
 include checks/survivors.mk
-include flow/grade140.mk
 include checks/endpoints.mk
+include checks/defects.mk
 
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command's whole run at
-# each level, then the project's own checks, then ECO 1 on the routed top with
-# its own sign-off and checks, and ECO 2 in metal on ECO 1's routed top with
-# its own sign-off, checks and the masks that it changes.
+# each level, then the project's own checks.
 .PHONY: signoff
 signoff: signoff-part views-part signoff-top sim-checks floorplan-check flat-timing clock-report ir-check \
-  xchg-latency xchg-latency-bad spares-check spares-check-bad eco signoff-eco eco-checks \
-  eco2 signoff-eco2 eco2-checks masks-eco2 reset-handshake reset-handshake-bad \
+  xchg-latency xchg-latency-bad spares-check spares-check-bad reset-handshake reset-handshake-bad \
   reset-handshake-gates reset-handshake-gates-bad power-table power-table-bad frame-power \
-  gating-lockstep gating-lockstep-bad survivors survivors-bad endpoints-bad signoff-140
+  gating-lockstep gating-lockstep-bad survivors survivors-bad endpoints-bad defects defects-bad

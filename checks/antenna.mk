@@ -1,23 +1,20 @@
-# STRICT ANTENNA READING OF THE PATCHED TOPS
+# STRICT ANTENNA READING OF THE TOP
 # The kit's antenna deck, copied at run time with the diode credit taken away
 # where only a higher metal joins the diode (runs/antenna.rst), on the merged
-# GDS of each ECO. A cumulative metal ratio up to ANTENNA_ALLOWANCE, against
+# GDS of the top. A cumulative metal ratio up to ANTENNA_ALLOWANCE, against
 # the kit's 200, stands and is listed; any other item fails, as does a run
 # that ends early. The GDS files are read as they stand, so the check never
-# runs an ECO again behind it. A run takes 20 to 30 minutes and over 3 GB.
-ECO2 ?= $(BUILD)/eco2
+# runs the layout again behind it. A run takes 20 to 30 minutes and over 3 GB.
 ANTENNA_DIR := $(BUILD)/checks/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DECK := $(ANTENNA_DIR)/strict.drc
 ANTENNA_ALLOWANCE := 220
 ANTENNA_THREADS ?= 2
 ANTENNA_NICE ?= nice -n 10
-ANTENNA_ECO1_GDS ?= $(ECO)/final.gds
-ANTENNA_ECO2_GDS ?= $(ECO2)/final.gds
+ANTENNA_TOP_GDS ?= $(TOP)/final.gds
 
-.PHONY: antenna-eco1 antenna-eco2 antenna-bad
-antenna-eco1: $(ANTENNA_DIR)/eco1.passed
-antenna-eco2: $(ANTENNA_DIR)/eco2.passed
+.PHONY: antenna-top antenna-bad
+antenna-top: $(ANTENNA_DIR)/top.passed
 
 # STRICT DECK
 # Each of the four edits must take, or the copy would read as the kit's.
@@ -47,8 +44,7 @@ $(ANTENNA_DIR)/$(1).passed: $(ANTENNA_DIR)/$(1).lyrdb checks/antenna.py
 	  --name "$(2), md5 $$$$(awk '$$$$2 == "$(2)" { print $$$$1 }' $(ANTENNA_DIR)/$(1).md5)"
 	@touch $$@
 endef
-$(eval $(call antenna_check,eco1,$(ANTENNA_ECO1_GDS),irc_top))
-$(eval $(call antenna_check,eco2,$(ANTENNA_ECO2_GDS),irc_top))
+$(eval $(call antenna_check,top,$(ANTENNA_TOP_GDS),irc_top))
 
 # BAD INPUT
 # Two inverters of the kit whose inputs hang on long Metal1 wires, at ratios

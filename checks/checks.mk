@@ -126,20 +126,21 @@ floorplan-check: $(SIM_PART_DEF) $(SIM_TOP_DEF)
 	  | tee $(SIM_CHECKS)/floorplan_check.txt
 
 # BENCH ON THE KIT'S SRAM CORES
-# The bench's runs through tb/irc_tb.f, which names the kit's behavioral SRAM
-# cores, in the simulator at the nominal clk period. bist_fail needs the
+# The design's bench through its copy of tb/irc_tb.f, which names the kit's
+# behavioral SRAM cores, in the simulator at the nominal clk period. bist_fail needs the
 # project's cores, which can hold a stuck cell, and is left out. A run passes
 # only when its last line is BENCH PASS.
 BENCH_KIT := $(BUILD)/checks/bench_kit
 BENCH_KIT_RUNS := workload image partial edges overrun sizes gaps rst_core rst_ahb bist
 
 .PHONY: bench-kit
-bench-kit:
+bench-kit: $(BENCH_SRC)/tb/irc_tb.sv
 	@mkdir -p $(BENCH_KIT)
+	@$(call handshake_list,$(BENCH_SRC),$(BENCH_KIT)/bench.f,)
 	@failed=0; for run in $(BENCH_KIT_RUNS); do \
 	  log=$(BENCH_KIT)/$$run.log; \
-	  if timeout $(SIM_SECONDS) $(call simulate,tb/irc_tb.f,irc_tb,1) $(addprefix -v ,$(CELL_MODELS)) \
-	       --threads $(SIM_THREADS) +test=$$run +period_ns=8.695 > $$log 2>&1 && \
+	  if timeout $(SIM_SECONDS) $(call simulate,$(BENCH_KIT)/bench.f,irc_tb,1) $(addprefix -v ,$(CELL_MODELS)) \
+	       --threads $(SIM_THREADS) +test=$$run +period_ns=8.695 +cases=$(BENCH_SRC)/tests/cases/ > $$log 2>&1 && \
 	     [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "PASS $$run"; \
 	  else echo "FAIL $$run, see $$log"; tail -n 5 $$log; failed=$$((failed + 1)); fi; \
 	done; \

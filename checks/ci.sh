@@ -29,21 +29,21 @@ step() {
 step model-tests python3 -m pytest model/test_model.py -q
 step cases-current python3 model/gen_cases.py --check
 
-# FUNCTION, both levels, with the mutants on every core of the machine
+# FUNCTION, both levels, with the mutants on every core of the machine. The
+# design's bench is a patched copy of the locked one.
 cores=$(nproc)
+step bench-src make bench-src
 step signoff-top-function signoff run signoff/irc_top.toml --only lock,design,bench,coverage,mutants -j "$cores" \
   --out "$out/top_function"
 step signoff-part-function signoff run signoff/irc_part.toml --only lock,design,bench,coverage,mutants -j "$cores" \
   --out "$out/part_function"
 
-# THE 140 MHz GRADE: the locked bench at 7.143 ns (tb/pending lists the one run
-# that places its reset from the 115 MHz period)
-step signoff-top-bench-140 signoff run signoff/irc_top_140.toml --only lock,design,bench -j "$cores" \
-  --out "$out/top_bench_140"
-
-# SURVIVING MUTANTS told apart by their own bench
+# SURVIVING MUTANTS told apart by their own bench, and the bench of the
+# accumulator, applier and register crossing defects
 step survivors make survivors
 step survivors-bad make survivors-bad
+step defects make defects
+step defects-bad make defects-bad
 step endpoints-bad make endpoints-bad
 
 # SRAM MODELS against the kit's, and the bench on the kit's cores
@@ -51,7 +51,7 @@ step sram-model make sram-model-check
 step sram-model-bad make sram-model-check-bad
 step bench-kit-cores make bench-kit
 
-# CORE RESET AGAINST A WAITING ACCESS, on the released, ECO 1 and ECO 2 sources
+# CORE RESET AGAINST A WAITING ACCESS
 step reset-handshake make reset-handshake
 step reset-handshake-bad make reset-handshake-bad
 

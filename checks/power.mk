@@ -7,7 +7,7 @@
 POWER_DIR := $(ANALYSIS_DIR)/power
 POWER_LIB := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_CLOCK_PORTS := clk hclk tck
-POWER_SIGNED_TOPS ?= $(SIGNED_TOP) $(ECO_SIGNED) $(ECO2_SIGNED)
+POWER_SIGNED_TOPS ?= $(SIGNED_TOP)
 # Largest difference between the sum of a table and its report's total
 POWER_TOLERANCE := 0.005
 power_python = python3 checks/power_table.py $(1)
@@ -87,8 +87,7 @@ POWER_SETTLE := 16
 POWER_LEAST_ANNOTATED := 0.99
 
 # The product's frame: 60 Hz at 2,250 lines, the CTA-861 timing of 3840 x
-# 2160, with 2,160 active lines of 480 beats on each stripe. The 140 MHz grade
-# serves the 120 Hz panel (make checks-140 sets FRAME_RATE). The longest solve
+# 2160, with 2,160 active lines of 480 beats on each stripe. The longest solve
 # is 4 x 128 sweeps of about 300 cycles and eight walks of about 49,000 cycles
 # together.
 FRAME_RATE ?= 60

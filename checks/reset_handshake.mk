@@ -1,24 +1,15 @@
 # CORE RESET AGAINST A WAITING ACCESS
-# The bench's run reset_handshake on the release 1.1 RTL and on the patched
-# sources of ECO 1 and ECO 2, each with its own bench and cases, as the
-# bench-kit check runs the bench. The release 1.1 RTL and ECO 1 return 0 for the
-# 20 reads that rst_n meets in P4 or P5 (interface, Requests that meet), and
-# ECO 2 fixes them. A run reads MISS when exactly those reads fail, PASS when
-# every placed case passes and FAIL otherwise, and the check passes with a
-# MISS for the first two and a PASS for ECO 2.
-#
-# ECO 2's bench places more: reads of FRAME_SIZE, FLAGS, STATUS and
-# BIST_RESULT and writes of FLAGS and BIST_START in P1 to P6, and the cases
-# M1 to M5 of hresetn with rst_n and of the hresetn low time. Its failing
-# memory tests need the project's SRAM cores in place of the kit's.
+# The bench's run reset_handshake on the RTL with the design's bench and
+# cases, as the bench-kit check runs the bench. It places reads and writes of
+# every core-domain register kind in P1 to P6 of rst_n (interface, Requests
+# that meet) and the cases M1 to M5 of hresetn with rst_n and of the hresetn
+# low time. A run passes when every placed case passes. Its failing memory
+# tests need the project's SRAM cores in place of the kit's.
 RESET_HANDSHAKE := $(BUILD)/checks/reset_handshake
-RESET_HANDSHAKE_PLACED := 92
-RESET_HANDSHAKE_MISSES := 20
-RESET_HANDSHAKE_ECO2_PLACED := 166
-RESET_HANDSHAKE_ECO2_MEETS := 17
-# Reads met in P4 or P5 in ECO 2's bench, and those of them whose word has a
-# bit of 27:16 set
-RESET_HANDSHAKE_ECO2_READS := 42
+RESET_HANDSHAKE_PLACED := 166
+RESET_HANDSHAKE_MEETS := 17
+# Reads met in P4 or P5, and those of them whose word has a bit of 27:16 set
+RESET_HANDSHAKE_READS := 42
 RESET_HANDSHAKE_HIGH_READS := 18
 RESET_HANDSHAKE_SECONDS := 300
 
@@ -75,36 +66,29 @@ END {
   clean = finished && placed == placed_due && meets == meets_due && other == 0 && stray == 0
   if (!finished || bench == "") print "FAIL reset_handshake on " what ": the run did not finish, see " file
   else if (expected == "pass" && clean && reads == 0 && bench == "PASS") print "PASS reset_handshake on " what ": " counts
-  else if (expected == "miss" && clean && reads == misses_due && zeros == reads && bench == "FAIL") \
-    print "MISS reset_handshake on " what ": " counts ", known and fixed by ECO 2"
   else print "FAIL reset_handshake on " what ": " counts ", see " file
 }
 endef
 export handshake_awk
 
 # $(call handshake_verdict,NAME,WHAT,EXPECTED,PLACED,MEETS): one line from
-# NAME.log into NAME.txt, EXPECTED being miss or pass, with the placed cases
+# NAME.log into NAME.txt, EXPECTED being pass, with the placed cases
 # and the cases of hresetn with rst_n that the run's bench is due to print
 handshake_verdict = awk -v what='$(2)' -v expected=$(3) -v file=$(RESET_HANDSHAKE)/$(1).log \
-  -v placed_due=$(4) -v meets_due=$(5) -v misses_due=$(RESET_HANDSHAKE_MISSES) "$$handshake_awk" \
+  -v placed_due=$(4) -v meets_due=$(5) "$$handshake_awk" \
   $(RESET_HANDSHAKE)/$(1).log | tee $(RESET_HANDSHAKE)/$(1).txt
 
 # RUNS
-reset-handshake: $(ECO_RTL) $(ECO2_RTL)
-	@mkdir -p $(RESET_HANDSHAKE) && rm -f $(foreach name,release eco eco2,$(RESET_HANDSHAKE)/$(name).*)
-	@$(call handshake_run,release,.,)
-	@$(call handshake_run,eco,$(ECO_SRC),)
-	@$(call handshake_run,eco2,$(ECO2_SRC),$(ECO2_SRC)/tb/sram)
-	@$(call handshake_verdict,release,the release 1.1 RTL,miss,$(RESET_HANDSHAKE_PLACED),0)
-	@$(call handshake_verdict,eco,ECO 1,miss,$(RESET_HANDSHAKE_PLACED),0)
-	@$(call handshake_verdict,eco2,ECO 2,pass,$(RESET_HANDSHAKE_ECO2_PLACED),$(RESET_HANDSHAKE_ECO2_MEETS))
-	@if grep -q '^MISS ' $(RESET_HANDSHAKE)/release.txt && grep -q '^MISS ' $(RESET_HANDSHAKE)/eco.txt && \
-	    grep -q '^PASS ' $(RESET_HANDSHAKE)/eco2.txt; then \
-	  echo "PASS reset-handshake: ECO 2 passes, the release 1.1 RTL and ECO 1 miss the $(RESET_HANDSHAKE_MISSES) known reads"; \
-	else echo "FAIL reset-handshake"; exit 1; fi
+# The sources are the bench's copy, which holds no RTL, so the list takes the
+# repository's.
+reset-handshake: $(BENCH_SRC)/tb/irc_tb.sv
+	@mkdir -p $(RESET_HANDSHAKE) && rm -f $(RESET_HANDSHAKE)/rtl.*
+	@$(call handshake_run,rtl,$(BENCH_SRC),$(BENCH_SRC)/tb/sram)
+	@$(call handshake_verdict,rtl,the RTL,pass,$(RESET_HANDSHAKE_PLACED),$(RESET_HANDSHAKE_MEETS))
+	@grep -q '^PASS ' $(RESET_HANDSHAKE)/rtl.txt
 
 # BAD INPUTS
-# Two copies of ECO 2's sources, one with the reset of the core half's read
+# Two copies of the sources, one with the reset of the core half's read
 # data put back and one with it on bits 27:16 alone, each in one line. The
 # target passes only when the check fails on each copy through the reads met
 # in P4 or P5 and nothing else: all 42 with 0 on the first, and on the second
@@ -112,34 +96,33 @@ reset-handshake: $(ECO_RTL) $(ECO2_RTL)
 RESET_HANDSHAKE_BAD := $(RESET_HANDSHAKE)/bad
 RESET_HANDSHAKE_HIGH := $(RESET_HANDSHAKE)/bad_high
 
-# $(call handshake_bad,FOLDER,RESET): a copy of ECO 2's sources with RESET, the
+# $(call handshake_bad,FOLDER,RESET): a copy of the sources with RESET, the
 # statement of a reset branch, in front of the process of the read data
-handshake_bad = rm -rf $(1) && cp -r $(ECO2_SRC) $(1) && \
+handshake_bad = rm -rf $(1) && cp -r $(BENCH_SRC) $(1) && cp -r rtl $(1)/ && \
   sed -i "s/^  always_ff @(posedge clk) begin/  always_ff @(posedge clk or negedge core_rst_n) if (!core_rst_n) $(2) else begin/" \
     $(1)/rtl/irc_ahb_regs.sv && \
   { [ "$$(grep -c -F "if (!core_rst_n) $(2) else begin" $(1)/rtl/irc_ahb_regs.sv)" = 1 ] || \
     { echo "reset-handshake-bad: the reset of core_rdata was not put back in $(1)"; exit 1; }; }
 
-reset-handshake-bad: $(ECO2_RTL)
+reset-handshake-bad: $(BENCH_SRC)/tb/irc_tb.sv
 	@mkdir -p $(RESET_HANDSHAKE)
 	@$(call handshake_bad,$(RESET_HANDSHAKE_BAD),core_rdata <= '0;)
 	@$(call handshake_bad,$(RESET_HANDSHAKE_HIGH),core_rdata[27:16] <= '0;)
 	@$(call handshake_run,bad,$(RESET_HANDSHAKE_BAD),$(RESET_HANDSHAKE_BAD)/tb/sram)
 	@$(call handshake_run,bad_high,$(RESET_HANDSHAKE_HIGH),$(RESET_HANDSHAKE_HIGH)/tb/sram)
-	@$(call handshake_verdict,bad,ECO 2 with the read data reset,pass,$(RESET_HANDSHAKE_ECO2_PLACED),$(RESET_HANDSHAKE_ECO2_MEETS))
-	@$(call handshake_verdict,bad_high,ECO 2 with bits 27:16 of the read data reset,pass,$(RESET_HANDSHAKE_ECO2_PLACED),$(RESET_HANDSHAKE_ECO2_MEETS))
-	@grep -q "^FAIL .* $(RESET_HANDSHAKE_ECO2_READS) reads met in P4 or P5 fail, $(RESET_HANDSHAKE_ECO2_READS) of them with 0, 0 other cases fail, 0 errors outside the cases" \
+	@$(call handshake_verdict,bad,the RTL with the read data reset,pass,$(RESET_HANDSHAKE_PLACED),$(RESET_HANDSHAKE_MEETS))
+	@$(call handshake_verdict,bad_high,the RTL with bits 27:16 of the read data reset,pass,$(RESET_HANDSHAKE_PLACED),$(RESET_HANDSHAKE_MEETS))
+	@grep -q "^FAIL .* $(RESET_HANDSHAKE_READS) reads met in P4 or P5 fail, $(RESET_HANDSHAKE_READS) of them with 0, 0 other cases fail, 0 errors outside the cases" \
 	  $(RESET_HANDSHAKE)/bad.txt && \
 	grep -q "^FAIL .* $(RESET_HANDSHAKE_HIGH_READS) reads met in P4 or P5 fail, 0 of them with 0, 0 other cases fail, 0 errors outside the cases" \
 	  $(RESET_HANDSHAKE)/bad_high.txt && \
-	echo "reset-handshake fails on ECO 2 with the read data reset put back, on all bits and on bits 27:16: pass"
+	echo "reset-handshake fails on the RTL with the read data reset put back, on all bits and on bits 27:16: pass"
 
-# ON ECO 2'S ROUTED NETLIST
-# ECO 2's bench on the netlist of its routed top and the partition's netlist
-# of the simulation checks, with the kit's cell models and the project's SRAM
-# cores, from X and without timing. The target makes no layout: it fails when
-# a netlist is missing. Its verdict reads as ECO 2's on the RTL.
-RESET_HANDSHAKE_TOP_NETLIST ?= $(ECO2)/final.v
+# ON THE ROUTED NETLISTS
+# The run on the netlists of the routed top and partition of the simulation
+# checks, with the kit's cell models and the project's SRAM cores, from X and
+# without timing. Its verdict reads as on the RTL.
+RESET_HANDSHAKE_TOP_NETLIST ?= $(SIM_TOP_NETLIST)
 RESET_HANDSHAKE_PART_NETLIST ?= $(SIM_PART_NETLIST)
 
 # $(call handshake_gates_run,NAME,TOP_NETLIST): the netlists, then the bench's
@@ -148,35 +131,35 @@ handshake_gates_run = { printf '%s\n' $(2) $(RESET_HANDSHAKE_PART_NETLIST); \
   while read -r line; do \
     case "$$line" in \
       rtl/*) ;; \
-      tb/*) echo $(ECO2_SRC)/$$line ;; \
-      +incdir+tb) echo +incdir+$(ECO2_SRC)/tb ;; \
-      *RM_IHPSG13_1P_core_behavioral_bm_bist.v) echo $(ECO2_SRC)/tb/sram/irc_sram_1p_core.sv ;; \
-      *RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) echo $(ECO2_SRC)/tb/sram/irc_sram_2p_core.sv ;; \
+      tb/*) echo $(BENCH_SRC)/$$line ;; \
+      +incdir+tb) echo +incdir+$(BENCH_SRC)/tb ;; \
+      *RM_IHPSG13_1P_core_behavioral_bm_bist.v) echo $(BENCH_SRC)/tb/sram/irc_sram_1p_core.sv ;; \
+      *RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) echo $(BENCH_SRC)/tb/sram/irc_sram_2p_core.sv ;; \
       *) echo "$$line" ;; \
     esac; \
-  done < $(ECO2_SRC)/tb/irc_tb.f; } > $(RESET_HANDSHAKE)/$(1).f && \
+  done < $(BENCH_SRC)/tb/irc_tb.f; } > $(RESET_HANDSHAKE)/$(1).f && \
   ( $(call run,$(1),$(RESET_HANDSHAKE)/$(1).log,$(call simulate_check,$(RESET_HANDSHAKE)/$(1).f,irc_tb,$(addprefix -v ,$(CELL_MODELS)) \
-      +test=reset_handshake +period_ns=8.695 +cases=$(ECO2_SRC)/tests/cases/)) ) || true
+      +test=reset_handshake +period_ns=8.695 +cases=$(BENCH_SRC)/tests/cases/)) ) || true
 
 handshake_netlists = for netlist in $(1) $(RESET_HANDSHAKE_PART_NETLIST); do \
-    [ -s $$netlist ] || { echo "FAIL reset_handshake on the routed netlist of ECO 2: no $$netlist"; exit 1; }; \
+    [ -s $$netlist ] || { echo "FAIL reset_handshake on the routed netlists: no $$netlist"; exit 1; }; \
   done
 
-reset-handshake-gates: $(ECO2_RTL) $(RESET_HANDSHAKE_TOP_NETLIST) $(RESET_HANDSHAKE_PART_NETLIST)
+reset-handshake-gates: $(BENCH_SRC)/tb/irc_tb.sv $(RESET_HANDSHAKE_TOP_NETLIST) $(RESET_HANDSHAKE_PART_NETLIST)
 	@$(call handshake_netlists,$(RESET_HANDSHAKE_TOP_NETLIST))
 	@mkdir -p $(RESET_HANDSHAKE) && rm -f $(RESET_HANDSHAKE)/gates.*
 	@$(call handshake_gates_run,gates,$(RESET_HANDSHAKE_TOP_NETLIST))
-	@$(call handshake_verdict,gates,the routed netlist of ECO 2,pass,$(RESET_HANDSHAKE_ECO2_PLACED),$(RESET_HANDSHAKE_ECO2_MEETS))
+	@$(call handshake_verdict,gates,the routed netlists,pass,$(RESET_HANDSHAKE_PLACED),$(RESET_HANDSHAKE_MEETS))
 	@grep -q '^PASS ' $(RESET_HANDSHAKE)/gates.txt
 
 # A copy of the top's netlist whose 28 flops of the read data take their reset
 # pins from the net of the core half's acknowledge flop, the synchronized core
-# reset, in place of the spare inverters that hold them high. The target
+# reset, in place of the tie cells that hold them high. The target
 # passes only when the check fails there through the 42 reads met in P4 or P5
 # and nothing else.
 RESET_HANDSHAKE_GATES_BAD := $(RESET_HANDSHAKE)/gates_bad.v
 
-reset-handshake-gates-bad: $(ECO2_RTL) $(RESET_HANDSHAKE_TOP_NETLIST) $(RESET_HANDSHAKE_PART_NETLIST)
+reset-handshake-gates-bad: $(BENCH_SRC)/tb/irc_tb.sv $(RESET_HANDSHAKE_TOP_NETLIST) $(RESET_HANDSHAKE_PART_NETLIST)
 	@$(call handshake_netlists,$(RESET_HANDSHAKE_TOP_NETLIST))
 	@mkdir -p $(RESET_HANDSHAKE) && rm -f $(RESET_HANDSHAKE)/gates_bad.*
 	@net=$$(awk '/^ sg13g2_[a-z0-9_]+ \\u_ahb_regs\.core_ack\$$/ { flop = 1 } \
@@ -186,7 +169,7 @@ reset-handshake-gates-bad: $(ECO2_RTL) $(RESET_HANDSHAKE_TOP_NETLIST) $(RESET_HA
 	    END { if (moved != 28 || net == "") exit 1 }' $(RESET_HANDSHAKE_TOP_NETLIST) > $(RESET_HANDSHAKE_GATES_BAD) || \
 	  { echo "reset-handshake-gates-bad: the reset pins of core_rdata were not moved to the core reset"; exit 1; }
 	@$(call handshake_gates_run,gates_bad,$(RESET_HANDSHAKE_GATES_BAD))
-	@$(call handshake_verdict,gates_bad,the routed netlist of ECO 2 with the read data reset,pass,$(RESET_HANDSHAKE_ECO2_PLACED),$(RESET_HANDSHAKE_ECO2_MEETS))
-	@grep -q "^FAIL .* $(RESET_HANDSHAKE_ECO2_READS) reads met in P4 or P5 fail, $(RESET_HANDSHAKE_ECO2_READS) of them with 0, 0 other cases fail, 0 errors outside the cases" \
+	@$(call handshake_verdict,gates_bad,the routed netlists with the read data reset,pass,$(RESET_HANDSHAKE_PLACED),$(RESET_HANDSHAKE_MEETS))
+	@grep -q "^FAIL .* $(RESET_HANDSHAKE_READS) reads met in P4 or P5 fail, $(RESET_HANDSHAKE_READS) of them with 0, 0 other cases fail, 0 errors outside the cases" \
 	  $(RESET_HANDSHAKE)/gates_bad.txt && \
-	echo "reset-handshake-gates fails on ECO 2's routed netlist with the read data reset put back: pass"
+	echo "reset-handshake-gates fails on the routed netlist with the read data reset put back: pass"

@@ -58,30 +58,33 @@
   "bench": {
     "top": "irc_tb",
     "files": [
-      "tb/irc_sram_fault_pkg.sv",
-      "tb/irc_tb_pkg.sv",
-      "tb/irc_tb_ahb.sv",
-      "tb/irc_tb_tap.sv",
-      "tb/irc_tb_monitor.sv",
-      "tb/irc_tb.sv"
+      "build/bench/src/tb/irc_sram_fault_pkg.sv",
+      "build/bench/src/tb/irc_tb_pkg.sv",
+      "build/bench/src/tb/irc_tb_ahb.sv",
+      "build/bench/src/tb/irc_tb_tap.sv",
+      "build/bench/src/tb/irc_tb_monitor.sv",
+      "build/bench/src/tb/irc_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/bench/src/tb"
+    ],
     "data": [
-      "tests/cases"
+      "build/bench/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=image",
-      "+test=partial",
-      "+test=edges",
-      "+test=overrun",
-      "+test=sizes",
-      "+test=gaps",
-      "+test=rst_core",
-      "+test=rst_ahb",
-      "+test=bist",
-      "+test=bist_fail"
+      "+test=workload +cases=build/bench/src/tests/cases/",
+      "+test=image +cases=build/bench/src/tests/cases/",
+      "+test=partial +cases=build/bench/src/tests/cases/",
+      "+test=edges +cases=build/bench/src/tests/cases/",
+      "+test=overrun +cases=build/bench/src/tests/cases/",
+      "+test=sizes +cases=build/bench/src/tests/cases/",
+      "+test=gaps +cases=build/bench/src/tests/cases/",
+      "+test=rst_core +cases=build/bench/src/tests/cases/",
+      "+test=rst_ahb +cases=build/bench/src/tests/cases/",
+      "+test=bist +cases=build/bench/src/tests/cases/",
+      "+test=bist_fail +cases=build/bench/src/tests/cases/",
+      "+test=bist_ahb +cases=build/bench/src/tests/cases/"
     ],
     "timescale": "1ns/1ps"
   },

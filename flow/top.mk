@@ -146,7 +146,7 @@ runs/irc_top_gds.png: $(TOP)/gds_image/final_gds.png flow/shrink.py
 # SIGN-OFF
 # The whole run, one at a time on this machine. It reads the partition's own
 # run from build/signoff/irc_part for the check of the levels.
-signoff-top: $(TOP)/synth.v $(TOP)/final.def $(TOP)/final.gds $(TOP)/sources.checked
+signoff-top: $(TOP)/synth.v $(TOP)/final.def $(TOP)/final.gds $(TOP)/sources.checked $(BUILD)/bench/src/tb/irc_tb.sv
 	@mkdir -p $(BUILD)/signoff
 	@$(call run,signoff-top,$(BUILD)/signoff/irc_top.log,$(call signoff_run,signoff/irc_top.toml,$(BUILD)/signoff/irc_top))
 	@tail -n 3 $(BUILD)/signoff/irc_top.log
