@@ -87,9 +87,12 @@ read_constraints $::env(SDC)
 # REPAIR
 # Limits on all nets, those of the held test ports too, setup at the slow
 # corner and hold at the fast one with a little in hand for the extracted
-# wires, then the cells are legalized.
+# wires, then the cells are legalized. Setup repair changes only the cells of
+# failing paths: with setup met it otherwise took out and laid again every
+# buffer of the die (1,602 out, 1,377 in at 115 MHz), and the new repeaters
+# stood where rows were free, some 900 um up the channels from their loads.
 repair_design -case_ports
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.05 -few_cells
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 connect_supplies

@@ -77,7 +77,13 @@ detailed_placement
 check_placement -verbose
 
 # GLOBAL ROUTE
-global_route -congestion_report_file $out/congestion.rpt -verbose
+# The channels between u_part0, u_part1 and u_part2 carry 177 to 181 nets on
+# their 176 vertical tracks past the exchange pins, and the global route
+# leaves about one track short on 160 gcell edges there, many of them on
+# gcells over the partitions' edges. Detailed routing finds room for them
+# (2,167 markers after its first round, none at its end), so the global route
+# may end with that overflow.
+global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 write_closing_figures $out/global_route_timing.txt {slow fast} $clocks
 show $out/global_route_timing.txt
