@@ -67,6 +67,7 @@ module irc_ahb_regs (
   logic [7:0]  host_addr;                // word address
   logic        host_write;
   logic [31:0] host_data;                // write data to the core, read data back
+  logic        host_data_valid;          // host_data loaded since hresetn
   logic        host_req;
   logic        host_ack;                 // synchronized acknowledge
   logic        core_ready;               // core out of reset, synchronized
@@ -177,12 +178,14 @@ module irc_ahb_regs (
   end
 
   assign ahb_hreadyout = (host_state == IDLE);
-  assign ahb_hrdata = host_data;
+  assign ahb_hrdata = host_data_valid ? host_data : '0;
 
   // TRANSFER REGISTERS
-  // Each gate also opens while its reset is low. A reset that is already low at
-  // time zero has no falling edge, and a simulator then applies it to a
-  // register only on a clock edge.
+  // The address, write flag and data have no reset. The core half may still
+  // take an access on the second clk edge after an hresetn assertion, so these
+  // registers hold it as written until then, and they load only with a new
+  // transfer while hresetn is high. The read data port shows host_data only
+  // once it has been loaded after hresetn.
   logic addr_take;
   logic addr_load;
   logic data_load;
@@ -190,10 +193,10 @@ module irc_ahb_regs (
   logic data_clk;
 
   assign addr_take = (host_state == IDLE) && addr_phase;
-  assign addr_load = !hresetn || addr_take;
-  assign data_load = !hresetn || (addr_take && !addr_bad && id_read) ||
-                     ((host_state == CHECK) && host_write) ||
-                     ((host_state == WAIT) && core_ready && host_req && host_ack && !host_write);
+  assign addr_load = hresetn && addr_take;
+  assign data_load = hresetn && ((addr_take && !addr_bad && id_read) ||
+                                 ((host_state == CHECK) && host_write) ||
+                                 ((host_state == WAIT) && core_ready && host_req && host_ack && !host_write));
 
   irc_clock_gate u_addr_gate (
     .clk     (hclk),
@@ -209,25 +212,24 @@ module irc_ahb_regs (
     .gclk    (data_clk)
   );
 
-  always_ff @(posedge addr_clk or negedge hresetn) begin
-    if (!hresetn) begin
-      host_addr <= '0;
-      host_write <= 1'b0;
-    end else begin
-      host_addr <= ahb_haddr[9:2];
-      host_write <= ahb_hwrite;
-    end
+  always_ff @(posedge addr_clk) begin
+    host_addr <= ahb_haddr[9:2];
+    host_write <= ahb_hwrite;
   end
 
-  always_ff @(posedge data_clk or negedge hresetn) begin
+  always_ff @(posedge data_clk) begin
+    case (host_state)
+      IDLE:    host_data <= ID_VALUE;
+      CHECK:   host_data <= ahb_hwdata;
+      default: host_data <= {4'd0, core_rdata};
+    endcase
+  end
+
+  always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      host_data <= '0;
-    end else begin
-      case (host_state)
-        IDLE:    host_data <= ID_VALUE;
-        CHECK:   host_data <= ahb_hwdata;
-        default: host_data <= {4'd0, core_rdata};
-      endcase
+      host_data_valid <= 1'b0;
+    end else if (data_load) begin
+      host_data_valid <= 1'b1;
     end
   end
 
@@ -250,7 +252,8 @@ module irc_ahb_regs (
     .q     (core_req)
   );
 
-  // The address, write flag and data are hclk registers, held while the request is high.
+  // The address, write flag and data are hclk registers, held while the request
+  // is high and through an hresetn assertion.
   assign take = core_req && !core_ack && (read_wait == 3'd0);
   assign core_cfg = host_addr[7] || host_addr[6];
   assign core_cfg_addr = {host_addr[7], host_addr[5:0]};

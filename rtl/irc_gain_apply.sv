@@ -108,9 +108,12 @@ module irc_gain_apply (
       base_a <= 9'({row_a, 4'd0} - {4'd0, row_a});
       base_b <= 9'({row_b, 4'd0} - {4'd0, row_b});
     end else begin
-      // Line complete, the one other case that opens the gate
+      // Line complete, the one other case that opens the gate. The count stops
+      // at row 63, beyond every nrows, so that any later line keeps the clamped rows.
       fill <= ~fill;
-      {line_row, line_offset} <= {line_row, line_offset} + 12'd1;
+      if ({line_row, line_offset} != 12'hfff) begin
+        {line_row, line_offset} <= {line_row, line_offset} + 12'd1;
+      end
     end
   end
 

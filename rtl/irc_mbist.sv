@@ -21,7 +21,8 @@ module irc_mbist (
 
   output logic        busy,
   output logic        done,
-  output logic [19:0] fail_flags,
+  output logic [19:0] fail_flags,        // no reset, valid while done is set
+  output logic        fail_any,          // OR of the latched flags
   output logic        fail_set           // one-cycle pulse, flags latched with a failure
 );
 
@@ -128,7 +129,10 @@ module irc_mbist (
   assign val_next = step_next ^ ((element_next == 3'd2) || (element_next == 3'd4));
 
   // FAILURE PULSE
-  assign fail_set = (state == DRAIN) && (drain_count == 2'd3) && (|bist_fail);
+  logic flags_take;
+
+  assign flags_take = (state == DRAIN) && (drain_count == 2'd3);
+  assign fail_set = flags_take && (|bist_fail);
 
   // CONTROL
   // The counters wrap to zero after the last operation, ready for the next run.
@@ -148,7 +152,7 @@ module irc_mbist (
       bist_clear <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
-      fail_flags <= '0;
+      fail_any <= 1'b0;
     end else begin
       bist_clear <= launch;
       case (state)
@@ -188,12 +192,21 @@ module irc_mbist (
             state <= IDLE;
             busy <= 1'b0;
             done <= 1'b1;
-            // The TAP samples the flags without a synchronizer while done is set, so
-            // they change only here.
-            fail_flags <= bist_fail;
+            fail_any <= |bist_fail;
           end
         end
       endcase
+    end
+  end
+
+  // FAIL FLAGS
+  // The TAP samples the flags without a synchronizer while its copy of done is
+  // set, so they change only as done rises. They have no reset, because that
+  // copy lags an rst_n assertion by two tck edges, and a capture in between
+  // must still see the flags of the test that it shows as done.
+  always_ff @(posedge test_clk) begin
+    if (flags_take) begin
+      fail_flags <= bist_fail;
     end
   end
 

@@ -142,9 +142,9 @@ module irc_moment_acc (
   assign segment_x_next = segment_x + {5'd0, beat_x_q};
   assign segment_q_next = segment_q + {5'd0, beat_q_q};
 
-  // A kept segment holds its sums in pending_* until its write three cycles later.
-  // Lines of 32 ncols beats end kept segments 32 beats apart, and only a line that
-  // ends one to three beats into a kept column could overlap two updates.
+  // SEGMENT REGISTER, a kept segment in the cycle after its end
+  logic        pending_valid;
+  logic        pending_first;
   logic [17:0] pending_x;
   logic [19:0] pending_q;
   logic [8:0]  pending_addr;
@@ -164,12 +164,16 @@ module irc_moment_acc (
     if (!rst_n) begin
       segment_x <= '0;
       segment_q <= '0;
-    end else if (frame_start || beat_end) begin
-      segment_x <= '0;
-      segment_q <= '0;
-    end else if (beat_keep) begin
-      segment_x <= segment_x_next;
-      segment_q <= segment_q_next;
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= pending_load;
+      if (frame_start || beat_end) begin
+        segment_x <= '0;
+        segment_q <= '0;
+      end else if (beat_keep) begin
+        segment_x <= segment_x_next;
+        segment_q <= segment_q_next;
+      end
     end
   end
 
@@ -178,50 +182,153 @@ module irc_moment_acc (
       pending_x <= '0;
       pending_q <= '0;
       pending_addr <= '0;
+      pending_first <= 1'b0;
     end else begin
       pending_x <= segment_x_next;
       pending_q <= segment_q_next;
       pending_addr <= beat_addr;
+      pending_first <= beat_first;
     end
   end
 
-  // RECORD UPDATE, read two cycles ahead of the merge
-  logic [2:0]  update_write;             // stages 2 to 4 of a kept segment
-  logic [2:0]  update_first;
-  logic [2:0]  update_frame_end;
-  logic        write_frame_end;
-  logic [23:0] merged_s1;
-  logic [25:0] merged_s2;
-  logic        record_read;
-  logic        port_load;
-  logic        port_clk;
+  // UPDATE SLOTS
+  // Segment ends can come on every cycle, while an update takes a read and a
+  // write of the one SRAM port. A segment is therefore added into the slot that
+  // holds its record until that slot forms its write, and takes a new slot
+  // otherwise. At most four records are touched within 32 cycles and a slot
+  // lives at most ten cycles, so four slots never run out, and a slot sums at
+  // most 43 beats. Slots issue and write in order, each write three cycles
+  // after its issue, and a read issues only when no write is formed.
+  localparam int SLOTS = 4;
 
-  assign record_read = beat_end && beat_keep && !beat_first;
-  assign port_load = update_write[2] || record_read || mem_req;
+  logic [SLOTS-1:0] slot_valid;
+  logic [8:0]       slot_addr  [SLOTS];
+  logic [SLOTS-1:0] slot_first;
+  logic [18:0]      slot_s1    [SLOTS];
+  logic [20:0]      slot_s2    [SLOTS];
+  logic [1:0]       slot_tail;           // next slot to take a record
+  logic [1:0]       slot_issue;          // next slot to read
+  logic [1:0]       slot_head;           // oldest slot, the next to write
+  logic [2:0]       issued;              // bit k: a slot issued k + 1 cycles ago
 
+  logic             forming;             // head slot forms its write
+  logic [SLOTS-1:0] slot_match;
+  logic [SLOTS-1:0] slot_load;
+  logic [18:0]      added_s1   [SLOTS];
+  logic [20:0]      added_s2   [SLOTS];
+  logic             issue;
+  logic             record_read;
+  logic             slot_clk;
+
+  assign forming = issued[2];
+
+  // Each slot has its own adder, so that the address compare only selects.
   always_comb begin
-    if (update_first[2]) begin
-      merged_s1 = {6'd0, pending_x};
-      merged_s2 = {6'd0, pending_q};
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_match[slot] = slot_valid[slot] && (slot_addr[slot] == pending_addr)
+                         && !(forming && slot_head == 2'(slot));
+      added_s1[slot] = slot_s1[slot] + {1'b0, pending_x};
+      added_s2[slot] = slot_s2[slot] + {1'b0, pending_q};
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_load[slot] = pending_valid && (slot_match[slot] || (slot_match == '0 && slot_tail == 2'(slot)));
+    end
+  end
+
+  // A write-only slot of a block row's first line needs no free port to issue.
+  assign issue = slot_valid[slot_issue] && (slot_first[slot_issue] || !forming);
+  assign record_read = issue && !slot_first[slot_issue];
+
+  irc_clock_gate u_slot_gate (
+    .clk     (clk),
+    .enable  (pending_valid || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        slot_addr[slot] <= '0;
+        slot_first[slot] <= 1'b0;
+        slot_s1[slot] <= '0;
+        slot_s2[slot] <= '0;
+      end
     end else begin
-      merged_s1 = mem_rdata[23:0] + {6'd0, pending_x};
-      merged_s2 = mem_rdata[49:24] + {6'd0, pending_q};
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot_load[slot]) begin
+          if (slot_match[slot]) begin
+            slot_s1[slot] <= added_s1[slot];
+            slot_s2[slot] <= added_s2[slot];
+          end else begin
+            slot_addr[slot] <= pending_addr;
+            slot_first[slot] <= pending_first;
+            slot_s1[slot] <= {1'b0, pending_x};
+            slot_s2[slot] <= {1'b0, pending_q};
+          end
+        end
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      update_write <= '0;
-      update_first <= '0;
-      update_frame_end <= '0;
-      write_frame_end <= 1'b0;
+      slot_valid <= '0;
+      slot_tail <= '0;
+      slot_issue <= '0;
+      slot_head <= '0;
+      issued <= '0;
+    end else begin
+      issued <= {issued[1:0], issue};
+      if (issue) begin
+        slot_issue <= slot_issue + 2'd1;
+      end
+      if (forming) begin
+        slot_valid[slot_head] <= 1'b0;
+        slot_head <= slot_head + 2'd1;
+      end
+      if (pending_valid && slot_match == '0) begin
+        slot_valid[slot_tail] <= 1'b1;
+        slot_tail <= slot_tail + 2'd1;
+      end
+    end
+  end
+
+  // RECORD WRITE, from the read data of three cycles before
+  logic [18:0] head_s1;
+  logic [20:0] head_s2;
+  logic [23:0] merged_s1;
+  logic [25:0] merged_s2;
+  logic        frame_pending;            // last line of the frame taken, writes outstanding
+  logic        port_load;
+  logic        port_clk;
+
+  assign head_s1 = slot_s1[slot_head];
+  assign head_s2 = slot_s2[slot_head];
+  assign port_load = forming || record_read || mem_req;
+
+  always_comb begin
+    if (slot_first[slot_head]) begin
+      merged_s1 = {5'd0, head_s1};
+      merged_s2 = {5'd0, head_s2};
+    end else begin
+      merged_s1 = mem_rdata[23:0] + {5'd0, head_s1};
+      merged_s2 = mem_rdata[49:24] + {5'd0, head_s2};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_pending <= 1'b0;
       frame_done <= 1'b0;
     end else begin
-      update_write <= {update_write[1:0], beat_end && beat_keep};
-      update_first <= {update_first[1:0], beat_first};
-      update_frame_end <= {update_frame_end[1:0], beat_frame_end};
-      write_frame_end <= update_frame_end[2];
-      frame_done <= write_frame_end;
+      frame_done <= 1'b0;
+      if (beat_frame_end) begin
+        frame_pending <= 1'b1;
+      end else if (frame_pending && !pending_valid && slot_valid == '0) begin
+        frame_pending <= 1'b0;
+        frame_done <= 1'b1;
+      end
     end
   end
 
@@ -246,14 +353,14 @@ module irc_moment_acc (
       mem_we <= 1'b0;
       mem_addr <= '0;
       mem_wdata <= '0;
-      if (update_write[2]) begin
+      if (forming) begin
         mem_req <= 1'b1;
         mem_we <= 1'b1;
-        mem_addr <= pending_addr;
+        mem_addr <= slot_addr[slot_head];
         mem_wdata <= {2'd0, 12'(irc_pkg::UNITY), merged_s2, merged_s1};
       end else if (record_read) begin
         mem_req <= 1'b1;
-        mem_addr <= beat_addr;
+        mem_addr <= slot_addr[slot_issue];
       end
     end
   end

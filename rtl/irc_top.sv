@@ -260,6 +260,7 @@ module irc_top
   logic        bist_busy;
   logic        bist_done;
   logic [19:0] bist_flags;
+  logic        bist_fail_any;
 
   // The result reads as BIST_STATUS captures it, the flags only while done is set.
   assign bist_result = {bist_done ? bist_flags : 20'd0, bist_done && |bist_flags, bist_done, bist_busy};
@@ -305,6 +306,7 @@ module irc_top
     .busy        (bist_busy),
     .done        (bist_done),
     .fail_flags  (bist_flags),
+    .fail_any    (bist_fail_any),
     .fail_set    (bist_fail_set)
   );
 
@@ -366,7 +368,7 @@ module irc_top
     .last_sweeps     (last_sweeps)
   );
 
-  assign status = {15'd0, |bist_flags, bist_done, bist_busy, app_sel, slv_sel, acc_sel,
+  assign status = {15'd0, bist_fail_any, bist_done, bist_busy, app_sel, slv_sel, acc_sel,
                    overrun, solving, accum_flags, valid_flags};
   assign active_size = {4'd0, active_height, 4'd0, active_width};
 

@@ -83,7 +83,7 @@ reason = "the core half's acknowledge back to the AHB half; its synchronizer res
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.host_addr", "u_ahb_regs.host_write", "u_ahb_regs.host_data"]
-reason = "address, write flag and write data of an access are hclk registers held while the request is high; the core half takes them only with the synchronized request"
+reason = "address, write flag and write data of an access are hclk registers without reset, loaded only at the start of a new access while hresetn is high, so they hold while the request is high and through an hresetn assertion until the core half has dropped the request (interface, Requests that meet); the core half takes them only with the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

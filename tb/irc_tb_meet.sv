@@ -358,10 +358,10 @@
 
   // Outside the interface. hresetn falls 1 ns after E1 of a waiting LIMITS read
   // at a lead of 6.6 ns and rises after the next hclk edge G0. The core half
-  // takes the dropped request on V, after hresetn has cleared the AHB half's
-  // address, as a read of word 0, and its acknowledge is low on G1 and high on
+  // takes the dropped request on V as the LIMITS read, since hresetn leaves the
+  // access's address as it stands, and its acknowledge is low on G1 and high on
   // G2. A FRAME_SIZE read whose address is sampled on G2, the first that the
-  // master can drive, ends on that acknowledge with the word read on V, 0.
+  // master can drive, ends on that acknowledge with the word read on V, LIMITS.
   task automatic meet_short_pulse();
     ahb_result_t abandoned;
     realtime     h1;
@@ -392,13 +392,13 @@
         hresetn = 1'b0;
         release_ahb_at(g0, {"hresetn release for ", what});
       end
-      meet_read(g0 + 3 * HCLK_PERIOD, REG_FRAME_SIZE, 1'b1, 32'h0, g0 + 5 * HCLK_PERIOD, what);
+      meet_read(g0 + 3 * HCLK_PERIOD, REG_FRAME_SIZE, 1'b1, 32'h0000_0210, g0 + 5 * HCLK_PERIOD, what);
     join
     if (!abandoned.aborted) fail("the LIMITS read that hresetn met was not dropped");
     #1us;
     check_registers(32'h0001_FFFF, {"1 us after ", what});
-    meet_line(5, errors, {what, ", outside the interface, ends with OKAY on G5 and 0x00000000, the word of the",
-                          " dropped request taken after hresetn. 1 us later every register reads its own value"});
+    meet_line(5, errors, {what, ", outside the interface, ends with OKAY on G5 and 0x00000210, the LIMITS word of",
+                          " the dropped request taken after hresetn. 1 us later every register reads its own value"});
   endtask
 
   task automatic meet_both_resets();
