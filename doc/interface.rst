@@ -94,6 +94,21 @@ of a frame on any stripe and the rising edge of ``frame_sync``, and at least
 high for at least three ``clk`` cycles. A shorter gap gives undefined gains
 for the frames around it.
 
+A line may end before ``W / 8`` beats. The applier forms the column values of
+a line while the line before it streams, in a fetch that takes ``4 ncols +
+10`` cycles (``ncols = W / 256``). Lines 0 and 1 are fetched after the frame
+command. For a later line ``y``, let ``L`` be the ``clk`` edge that takes the
+last beat of line ``y - 2``. The fetch of line ``y`` starts on ``L + 1``, or
+when the fetch of line ``y - 1`` ends if that is later, and the values that
+the first beat of line ``y`` needs are written 12 edges after the fetch
+starts. The gains of line ``y`` are therefore exact when its first beat is
+taken on ``L + 14`` or later and the edges that take the last beats of
+successive lines are at least ``4 ncols + 10`` apart, so that each fetch
+starts on ``L + 1``. Lines of ``W / 8`` beats meet both. The gains of a line
+that comes sooner are free, and its beats still leave in order with
+``tuser`` and ``tlast``. The moments of every beat are added whatever the line
+lengths.
+
 AHB-Lite registers
 ------------------
 
@@ -102,7 +117,10 @@ IDLE and BUSY transfers get a zero-wait OKAY. Any other access to an address
 below gets the two-cycle ERROR response and changes nothing, as does an access
 to an address that is not listed, a write of a value outside a register's range
 and a write to a read-only register. ``ahb_hburst`` and ``ahb_hprot`` are not
-used.
+used. The ERROR response starts at once for a wrong size, alignment or
+address and for a write to a read-only register. It follows one wait state
+for a write value out of range and for a core-domain access while the core is
+in reset.
 
 ``ID`` is held in the ``hclk`` domain and answers with no wait state. Every
 other register lives in the core domain and is reached through a request and
@@ -119,7 +137,7 @@ that many wait states more.
 
 The Reset column gives each register's value after ``rst_n``, which resets
 every register below except ``ID``, a constant. ``hresetn`` and ``trst_n``
-change none of them. Timing of the memory test bits of ``STATUS`` is in the
+change none of them. Bits outside the fields read 0 and are ignored on write. Timing of the memory test bits of ``STATUS`` is in the
 specification, section Memory test.
 
 .. list-table::
@@ -190,7 +208,8 @@ specification, section Memory test.
 
 Writes to ``CFG[a]`` are broadcast to all four partitions. Reads return the
 word of the partition selected in ``CTRL[5:4]``. Only the bits of each field
-are stored, and reads return them zero-extended.
+are stored, and reads return them zero-extended. Bits above a field's width
+read 0 and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -288,6 +307,21 @@ Requests that meet
        rises. A later one starts a new test.
    * - ``FLAGS`` cleared in the cycle that an overrun sets it
      - the flag stays set
+
+Register writes meet a frame command as listed below, with ``W`` the ``clk``
+edge on which the core half takes the write (Core reset during a core-domain
+access) and ``S`` the first ``clk`` edge that samples ``frame_sync`` high
+(specification, frame_sync during the test).
+
+- An overrun sets ``FLAGS[0]`` on ``S + 2``, with its frame command, so a
+  clear whose ``W`` is ``S + 1`` leaves it set.
+- A ``FRAME_SIZE`` write with ``W`` on or before ``S + 1`` is committed by
+  that ``frame_sync``, a later one by the next.
+- A ``CTRL[0]`` write with ``W`` on or before ``S + 1`` decides the solve of
+  that frame command.
+- A ``LIMITS``, ``omega``, ``rscale`` or ``thresh`` write with ``W`` on or
+  before ``S + 2`` is used by the solve that starts at that frame command, a
+  later one by the next solve.
 
 Core reset during a core-domain access
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -583,7 +617,12 @@ The least low time of ``hresetn`` follows from the two synchronizers. The
 AHB half drops its request at the assertion, but the core half's request
 synchronizer holds it for two more ``clk`` edges. The core half may still
 take the access on the second ``clk`` edge after the assertion and raise its
-acknowledge, and it lowers the acknowledge on the third edge at the latest,
+acknowledge. An access whose request has reached that synchronizer when
+``hresetn`` is asserted is taken whole, as the master wrote it, because
+``hresetn`` leaves the access's address, write flag and data as they stand:
+a write takes effect, and a read changes nothing. An access whose request
+has not reached it is not taken. The core half lowers the acknowledge on the
+third edge at the latest,
 ``3T`` = 26.1 ns after the assertion with ``T`` = 8.695 ns. An access
 sampled on ``G1`` raises its request on ``G3`` only when the acknowledge was
 low on ``G1``, and then ends as soon as the acknowledge synchronizer shows
@@ -604,11 +643,9 @@ assertion comes after the ``clk`` edge two before the dropped access's ``V``
 and ``G0`` less than ``3T - 2Th`` = 6.1 ns after that edge. In the netlist
 the window widens by up to two ``clk`` periods. The next access then ends
 with OKAY on that acknowledge before the core half has taken it, a read with
-the word in the core half's read data register. For a register access that
-word is 0, because the core half takes the dropped access on ``V`` with the
-address and write flag that ``hresetn`` has cleared, as a read of word 0
-that changes nothing. For a configuration read it is the partition's word of
-the dropped read. The core half then takes the new access after the AHB half
+the word in the core half's read data register, which holds the word that
+the dropped access read, or for a dropped write the word of the read before
+it. The core half then takes the new access after the AHB half
 has ended it, so a write can still take effect after its OKAY, and
 acknowledges it once more. An access that follows at once may end on that
 acknowledge too, a read with the word of the access before.
@@ -617,7 +654,7 @@ The bench places the first case for a LIMITS read at a lead of 6.6 ns, with
 ``hresetn`` falling 1 ns after ``E1`` and ``G0`` the next ``hclk`` edge,
 about 3.5 ns later. The FRAME_SIZE read whose address is sampled on ``G2``,
 the first that its master can drive, ends with OKAY on ``G5`` and returns
-0, and a read 1 us later returns its own word. The write after a short
+the LIMITS word, and a read 1 us later returns its own word. The write after a short
 pulse and the access that follows at once are not placed.
 
 Memory test over AHB-Lite (release 1.2)
@@ -987,6 +1024,12 @@ after the ``tck`` edge that leaves Update-DR. A ``trst_n`` asserted before
 ``C1`` withdraws it, because the request register is reset with the TAP, and
 one asserted later leaves the test to run. A start whose ``C1`` comes on or
 before the second ``clk`` edge before done rises is acknowledged and ignored.
+At the rated clocks the core acknowledges on ``C1 + 2``, before the next
+rising edge of ``tck``, and the TAP drops the request on the third rising edge
+of ``tck`` after the edge that leaves Update-DR, once the acknowledge has
+passed its two-flop synchronizer. ``tck`` must therefore run for at least
+these three rising edges after the Update-DR of a start. A start still held at an ``rst_n`` assertion is taken
+again once the core leaves reset, also one that has already run.
 The timeline of the test, the sampling of busy and done and their exact
 conditions are in the specification, section Memory test.
 

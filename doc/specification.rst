@@ -80,8 +80,9 @@ shift clock is 25 MHz with 1.2 ns of setup uncertainty.
 Speed grades
 ~~~~~~~~~~~~
 
-The same layout is signed off at two grades of ``clk``. The 140 MHz grade
-serves a 120 Hz version of the panel. Everything else is common to both:
+Two grades of ``clk`` are specified. The layout is built, closed and signed
+off at 115 MHz. The 140 MHz grade, for a 120 Hz version of the panel, is not
+signed off. Everything else is common to both:
 ``hclk``, ``tck``, scan shift, the port delays in ns, the latencies in cycles,
 the outline, the pins and the power goals.
 
@@ -107,9 +108,10 @@ the outline, the pins and the power goals.
 The solve of about 205,000 cycles (Solve time) is 17.6% of a 120 Hz frame
 against 10.7% at 60 Hz. The solver runs beside the stream, and one frame is
 solved during the next.
-The layouts are built and closed against 140 MHz. Constraints by mode come in
-pairs, ``func.sdc`` and ``func_140.sdc``, ``bist.sdc`` and ``bist_140.sdc``,
-and ``shift.sdc`` serves both.
+Constraints by mode come in pairs, ``func.sdc`` and ``func_140.sdc``,
+``bist.sdc`` and ``bist_140.sdc``, and ``shift.sdc`` serves both. The
+sign-off configurations of the 140 MHz grade (``signoff/*_140.toml``) stay
+outside ``make signoff``.
 
 Timing budget at 140 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -117,8 +119,10 @@ Timing budget at 140 MHz
 The faster grade takes 1.505 ns from every setup path (1.552 ns of period,
 less 0.047 ns of uncertainty). Release 1.5's routed partition, timed at
 140 MHz on its sign-off extraction, had 429 setup endpoints short in 32
-groups. The table gives the main groups, and the same layout rebuilt against
-140 MHz with the changes below has none (run ``part-140``).
+groups. The table gives the main groups. A partition built against 140 MHz
+with the changes below had none (run ``part-140``). The SRAM clock branches
+stay in the flow at both grades, and synthesis and repair run against
+115 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -216,9 +220,7 @@ The SRAM clock pins are reported apart from the registers in the clock
 figures (``checks/clock_report.tcl``), as their lead is planned.
 
 The top keeps the 60% port budgets of the partition. Its own worst paths
-at 140 MHz are the configuration write data into the partitions, and ECO 2's
-crossing from the memory test's flags, which its spare repeaters carry
-(``eco/change2.rst``).
+at 140 MHz were the configuration write data into the partitions.
 
 Clocking
 --------
@@ -323,8 +325,8 @@ flag registers (``u_sequencer.u_solve_gate``, ``u_frame_gate``,
 test (``u_mbist.u_test_gate``, 48) and the TAP's data shift register outside
 Capture-DR and Shift-DR (``u_tap.u_dr_gate``, 32 on ``tck``).
 
-Left ungated are the pixel path of the applier (``sout_tdata`` carries
-``sin_tdata`` with or without ``tvalid``), the edge exchange (its registers
+Left ungated are the pixel path of the applier (its registers load on every
+cycle, with or without ``tvalid``), the edge exchange (its registers
 form the fixed three-cycle forward path), the top's stripe inputs, the reset
 synchronizers, and banks under eight flops or loading on most cycles.
 
@@ -567,7 +569,9 @@ subpixel is ``min(1023, (c * g + 1024) >> 11)``.
 While the apply SRAM's valid flag is clear, ``g`` is 2048 and the output equals
 the input. The column values of the next line are formed during the present
 line from two record reads a column, and those of line 0 after the frame
-command, so the gain of a beat is ready when the beat arrives.
+command, so the gain of a beat is ready when the beat arrives. Outside the
+window after ``rst_n`` that Resets gives, ``soutN_tdata``, ``tuser`` and
+``tlast`` are free while ``soutN_tvalid`` is low.
 
 Fixed-point loop and sequencing
 -------------------------------
@@ -625,7 +629,11 @@ thus leaves nothing to solve.
 If a solve is still running at ``frame_sync`` (an overrun), the sequencer
 aborts it, only the accumulate and solve roles swap, the apply SRAM keeps its
 gains and its flag, the sticky overrun flag is set and the drops are cleared
-before the next solve.
+before the next solve. The overrun's own frame command then starts a solve on
+the new solve SRAM by the rule above, from cleared drops.
+
+Solving is enabled by ``CTRL[0]``, which the sequencer reads only at a frame
+command. Clearing it lets a running solve complete.
 
 A frame size written over AHB-Lite takes effect at the next ``frame_sync``,
 width and height together. When the committed size changes, all valid and
