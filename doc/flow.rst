@@ -112,7 +112,9 @@ Clock tree
 Each clock gate of the RTL is first copied for every cluster of at most 24
 of its flops, cut by halving the bank along its longer side, and each copy
 stands at its cluster's centre on the gate's clock, enable and test enable
-(specification, Clocking). The partition's 27 gates become 287. The copies
+(specification, Clocking). The partition's 27 gates became 287 in release 1.5,
+and the gate of the accumulator's update slots adds 15 copies for its 200
+flops (dev-16-part in ``runs/runs.rst``). The copies
 bring the partition's clock latency at the slow corner back to 1.04 to 1.31
 ns, from 1.65 to 2.00 ns with one gate a bank and 1.41 to 1.70 ns with 48
 flops a copy, for 14.54 mW of workload power against 13.07 and 13.77 mW
@@ -800,6 +802,17 @@ registers arrive in 2.680 to 2.814 ns (slow, 0.134 ns of skew) and all
 registers of the die, the partitions' too, in 2.593 to 2.814 ns (0.221 ns),
 against 0.544 ns before the tree was rebuilt (``runs/irc_top_clock.rst``,
 ``make clock-report``). The merged GDS holds 85 masters and one block.
+
+ECO flows
+---------
+
+The ECO flows of releases 1.2 to 1.5 stay in the tree: the change notes and
+patches in ``eco/``, the scripts in ``flow/eco/``, ``flow/eco2/`` and
+``flow/eco*.mk``, the tool steps in ``tools/eco*.mk`` and the sign-off
+configurations ``signoff/irc_top_eco*.toml``. They run at commit 168266b
+(release 1.5) and are outside ``make signoff``, which builds one layout of
+the whole RTL. The spare cells stay in both layouts for later changes in
+metal, and the figures below that name ECO 1 or ECO 2 come from those flows.
 
 Spare cells
 -----------

@@ -152,8 +152,8 @@ specification, section Memory test.
      - ID
      - RO
      - constant
-     - [31:8] 0x495243, [7:0] register-map revision, 0x01 in releases 1.0 to
-       1.2 and 0x02 with ECO 2
+     - 0x49524302, with 0x495243 in [31:8] and the register-map revision,
+       0x02, in [7:0]
    * - 0x004
      - CTRL
      - RW
@@ -190,7 +190,7 @@ specification, section Memory test.
      - FLAGS
      - W1C
      - 0
-     - [0] overrun, [1] memory test failed (ECO 2), both sticky.
+     - [0] overrun, [1] memory test failed, both sticky.
        Writing 1 to a bit clears it. Bits 31 to 2 read 0 and are ignored on
        write, so no value is out of range. Firmware writes only the bits of
        the events it has handled, 0x1 after an overrun and 0x2 once it has
@@ -268,9 +268,8 @@ Requests that meet
        nothing is replayed.
    * - ``rst_n`` asserted while a core-domain access waits, on ``A1`` or
        later
-     - OKAY on ``A1 + 3``, a read with the word of ``V`` (ECO 2; releases
-       1.1 to 1.3 may return 0, see below). The register holds its reset
-       value after the reset.
+     - OKAY on ``A1 + 3``, a read with the word of ``V``. The register holds
+       its reset value after the reset.
    * - ``hresetn`` asserted while a core-domain access waits
      - the AHB half forgets the access; the core half completes a write that it
        has already taken. The first access after the release waits until the
@@ -387,8 +386,8 @@ For a configuration read it is the partition's word, taken on
 every phase, and nothing of the access is replayed when the core leaves
 reset.
 
-These outcomes hold for every core-domain register, and with ECO 2 an OKAY
-read carries all 28 bits of the word of ``V``, bits 27:16 among them. For
+These outcomes hold for every core-domain register, and an OKAY read
+carries all 28 bits of the word of ``V``, bits 27:16 among them. For
 the registers whose word a frame size or a memory test sets:
 
 .. list-table::
@@ -421,17 +420,11 @@ reset ``FLAGS`` reads 0 in every phase. BIST_RESULT reads 0 in every phase
 too, since the reset stops the test that a BIST_START write met from its
 ``V`` on has started, and no test runs after it.
 
-A read met in P6 returns its word in every release, since ``rst_n`` does
-not touch ``ahb_hrdata``. With ECO 2 an assertion within 1 ns of ``A1 + 2``
-gives the same outcome whether it falls in P5 or in P6. On releases 1.1 to
-1.3 a read met there may return 0 or its word.
-
-Releases 1.1 to 1.3 miss one of these outcomes. A read met in P4 or P5 ends
-with OKAY on ``A1 + 3`` as above, but returns 0, since the core reset clears
-the core half's copy of the word before the AHB half takes it on ``A1 + 2``.
-Writes, and reads met in P1 to P3, end as the table says. ECO 2 keeps that
-copy out of the core reset (``eco/change2.rst``), so a read met in P4 or P5
-returns the word of ``V``.
+A read met in P4 or P5 returns the word of ``V`` because the core half's
+read data register, from which the AHB half takes the word on ``A1 + 2``, is
+outside the core reset. A read met in P6 returns it because ``rst_n`` does
+not touch ``ahb_hrdata``. An assertion within 1 ns of ``A1 + 2`` therefore
+gives the same outcome whether it falls in P5 or in P6.
 
 These outcomes follow from the rule that no port accepts a transfer while the
 logic behind it is in reset (specification, Resets). From ``A1`` on, the core
@@ -486,10 +479,11 @@ neither P1 nor P3 can be placed, and these cases are not checked. Nor is a
 configuration read's P3 at a lead above 7.135 ns.
 
 The bench's run ``reset_handshake`` places P1 to P5 by their ids for a
-LIMITS write, a LIMITS read, a CFG write and a CFG read at five leads, and
-fails on releases 1.1 to 1.3 in exactly the reads met in P4 or P5
-(``tb/README.rst``). ECO 2's bench places the registers of the table above
-as well, in P1 to P6.
+LIMITS write, a LIMITS read, a CFG write and a CFG read at five leads. On
+the RTL of releases 1.1 to 1.3, whose core reset cleared the read data
+register, it fails in exactly the reads met in P4 or P5 (``tb/README.rst``). The design's bench,
+the locked bench with ``tb/bench.patch`` applied (``checks/bench.mk``),
+places the registers of the table above as well, in P1 to P6.
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +506,7 @@ The eight not placed are P1 of all four accesses at 1.3 ns, P3 of the
 LIMITS write, the LIMITS read and the CFG write at 1.3 ns, and P3 of the CFG
 read at 7.5 ns. These accesses are not placed in P6.
 
-ECO 2's bench adds 84 cases in P1 to P6: FRAME_SIZE reads at the five
+The design's bench adds 84 cases in P1 to P6: FRAME_SIZE reads at the five
 leads, with a size for each lead that sets and clears every bit of 27:16
 between them, reads of ``FLAGS``, ``STATUS`` and BIST_RESULT and BIST_START
 writes at 1.3 and 6.6 ns, and ``FLAGS`` writes of 0x2 at 6.6 ns. Each access
@@ -546,12 +540,9 @@ registers.
 
 Whatever the response, every register holds its reset value after the
 reset. A write met in P4 to P6 ends with OKAY, and the reset then undoes it.
-With ECO 2 a met read looks like any other. No register records an
-``rst_n`` and the block has no interrupt, so firmware learns of an ``rst_n``
-from the system that drives it and programs the registers again after each
-one. On releases 1.1 to 1.3 an OKAY read that ends within three ``hclk``
-cycles after an ``rst_n`` assertion may return 0 in place of its word, so
-there firmware takes no value from a read that an ``rst_n`` may have met.
+A met read looks like any other. No register records an ``rst_n`` and the
+block has no interrupt, so firmware learns of an ``rst_n`` from the system
+that drives it and programs the registers again after each one.
 
 Core and AHB resets together
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -563,7 +554,7 @@ and the synchronizer of the core reset to "in reset", and both take their
 inputs again from ``G1``, the first ``hclk`` edge after ``G0``, the edge on
 which ``hresetn`` is released. ``R2`` and ``Q2`` are the edges of the
 specification, Core reset. The bench's run ``reset_handshake`` checks each
-row by its id in ECO 2's bench (``tb/README.rst``).
+row by its id in the design's bench (``tb/README.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -657,13 +648,11 @@ the first that its master can drive, ends with OKAY on ``G5`` and returns
 the LIMITS word, and a read 1 us later returns its own word. The write after a short
 pulse and the access that follows at once are not placed.
 
-Memory test over AHB-Lite (release 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Memory test over AHB-Lite
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 adds two core-domain registers by an ECO on the routed top of
-release 1.1 (``eco/change.rst``). Release 1.1 answers both offsets with ERROR.
-Ports, TAP instructions and captures, every other register and the
-partitions are unchanged.
+Two core-domain registers start the memory test and read its result over
+AHB-Lite, beside ``BIST_CTRL`` and ``BIST_STATUS`` of the TAP.
 
 .. list-table::
    :header-rows: 1
@@ -732,64 +721,16 @@ done from ``E2 = D`` until the next start's ``C1 + 2``.
    * - How long the result stays readable
      - from ``D`` until the next start's ``C1 + 2`` or ``rst_n``
 
-Memory-test failure flag and ID (ECO 2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Memory-test failure flag and ID
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-ECO 2 adds ``FLAGS[1]`` and the second register-map revision in ``ID`` on
-the routed top of ECO 1 (``eco/change2.rst``). Its layout is not made in
-release 1.3, whose hand-off holds ECO 1 alone (``runs/irc_top_eco2.rst``),
-and is made in metal in eco2-2.
-Earlier releases read 0 in ``FLAGS[1]`` and ignore a write to it. ECO 2
-also returns the word of a core-domain read that ``rst_n`` meets on its
-``A1`` or later, which releases 1.1 to 1.3 return as 0 when the assertion
-comes before ``A1 + 2`` (Core reset during a core-domain access).
-Ports, TAP instructions and captures, every other register and the
-partitions are unchanged, and no output is added. ``IDCODE`` still captures
-0x1001C001, because it names the part to a tester and not the register map.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Release
-     - ``ID``
-     - ``FLAGS[1]``
-     - ``BIST_START``, ``BIST_RESULT``
-   * - 1.0, 1.1
-     - 0x49524301
-     - reads 0, writes ignored
-     - ERROR
-   * - 1.2
-     - 0x49524301
-     - reads 0, writes ignored
-     - present
-   * - ECO 2
-     - 0x49524302
-     - memory test failed
-     - present
-
-``ID[7:0]`` only increases from one register map to the next. Firmware uses
-``FLAGS[1]`` when ``ID[31:8]`` reads 0x495243 and ``ID[7:0]`` reads 2 or
-more, so an ``ID`` of 0x49524302 or above means ECO 2 or later.
-Firmware that reads ``ID[7:0]`` of 2 or more skips the probe below.
-
-Releases 1.0 to 1.2 share one ``ID``. Firmware tells release 1.2 from the
-two before by a read of ``BIST_RESULT``, which ends with ERROR before release
-1.2. ``BIST_RESULT`` also ends with ERROR while ``rst_n`` is low and while
-its ``H1`` comes no later than ``Q2`` (specification, Resets). An OKAY read
-of ``STATUS`` shows only that the core was out of reset on that read's
-``V``, since a read that ``rst_n`` meets from its ``A1`` on ends with OKAY
-while ``rst_n`` is low. On releases 1.1 to 1.3 a read met in P4 or P5
-returns 0, and ``STATUS`` never reads 0 otherwise, because bits 13:8 always
-name three different SRAMs for the three roles. The probe therefore runs
-twice at most, with a bus-fault handler for the ERROR:
-
-#. Read ``STATUS`` until a read ends with OKAY and a value other than 0.
-#. Read ``BIST_RESULT``. OKAY means release 1.2 or later.
-#. After an ERROR, repeat both steps once. A second ERROR means a release
-   before 1.2.
-
-Each probe that an ``rst_n`` spoils needs an assertion of its own, so one
-pulse cannot make firmware take a later release for 1.0 or 1.1.
+``FLAGS[1]`` holds a failed memory test until firmware clears it, and ``ID``
+reads 0x49524302, register-map revision 2. ``ID[7:0]`` only increases from
+one register map to the next. Firmware uses ``FLAGS[1]`` when ``ID[31:8]``
+reads 0x495243 and ``ID[7:0]`` reads 2 or more. ``IDCODE`` captures
+0x1001C001 whatever the register map, because it names the part to a tester.
+Parts of revision 1 have no ``FLAGS[1]``, and some of them no ``BIST_START``
+and ``BIST_RESULT`` either (``doc/releases.rst``).
 
 Setting and clearing
 ^^^^^^^^^^^^^^^^^^^^
@@ -844,11 +785,11 @@ flag at 0 or at 1, and the gate-level runs accept both.
 Firmware
 ^^^^^^^^
 
-The write rule of the ``FLAGS`` row matters with ECO 2, since a
-write of the value read, or of all ones, clears an event that firmware has
-not handled. Firmware of release 1.2 that clears ``FLAGS[0]`` by writing all
-ones clears ``FLAGS[1]`` with it once ECO 2 is made. This is a known hazard of
-running that firmware on the new release.
+The write rule of the ``FLAGS`` row matters because a write of the value
+read, or of all ones, clears an event that firmware has not handled.
+Firmware written for revision 1 that clears ``FLAGS[0]`` by writing all ones
+clears ``FLAGS[1]`` with it. This is a known hazard of running such firmware
+on this part.
 
 The set wins over a clear on the same edge because no read before the write
 can have shown a failure whose ``D`` is the clear's ``W``. A failure whose
@@ -867,8 +808,8 @@ Cases
 
 The bench checks every row by the id in its first column, in the runs that
 ``tb/README.rst`` lists for it, and prints the id with its verdict. C16 is
-checked from its ``A1`` on by ECO 2's ``reset_handshake`` alone, which
-meets ``FLAGS`` writes in P1 to P6.
+checked from its ``A1`` on by ``reset_handshake`` alone, which meets
+``FLAGS`` writes in P1 to P6.
 
 .. list-table::
    :header-rows: 1
@@ -930,8 +871,8 @@ meets ``FLAGS`` writes in P1 to P6.
      - Writes of 0x0, 0x1 and 0x3
      - each bit written 1 clears its own flag and a bit written 0 leaves it.
        ``FLAGS[1]`` acts as for 0x2, and ``FLAGS[0]`` reads 0 from
-       ``E2 = W + 1`` unless an overrun sets it on ``W + 1`` or later, as in
-       release 1.1. 0x0 changes nothing.
+       ``E2 = W + 1`` unless an overrun sets it on ``W + 1`` or later. 0x0
+       changes nothing.
    * - C12
      - A write with any of bits 31 to 2 set
      - OKAY. Bits 31 to 2 are ignored and bits 1 and 0 act as written, so
@@ -1010,7 +951,9 @@ not yet taken. ``tdo`` is low outside Shift-IR and Shift-DR.
      - busy and done as they stood two ``tck`` edges before the capture, the
        fail bits of the last completed test while done is set and zero
        otherwise, also while a test runs. 0x000000 after ``rst_n`` until a
-       test starts. One failing SRAM reads 0x000006 with its flag.
+       test starts. A capture within two ``tck`` edges of the ``rst_n``
+       assertion, while the TAP's copy of done is still set, shows the last
+       completed test. One failing SRAM reads 0x000006 with its flag.
    * - BYPASS
      - 1111 and every other code
      - 1 bit

@@ -582,3 +582,30 @@ them pessimistic beyond 20 ps at the slow corner. Sign-off's DRC ran the
 kit's deck of 862 KLayout rules at each level, and the kit's antenna deck
 without the diode credit found nothing on a GDS streamed from the same
 routed DEF (antenna-2, ``runs/antenna.rst``).
+
+Telling releases apart in firmware
+----------------------------------
+
+``ID[7:0]`` only increases from one register map to the next. Firmware uses
+``FLAGS[1]`` when ``ID[31:8]`` reads 0x495243 and ``ID[7:0]`` reads 2 or
+more, so an ``ID`` of 0x49524302 or above means release 1.4 or later.
+Firmware that reads ``ID[7:0]`` of 2 or more skips the probe below.
+
+Releases 1.0 to 1.2 share one ``ID``. Firmware tells release 1.2 from the
+two before by a read of ``BIST_RESULT``, which ends with ERROR before release
+1.2. ``BIST_RESULT`` also ends with ERROR while ``rst_n`` is low and while
+its ``H1`` comes no later than ``Q2`` (specification, Resets). An OKAY read
+of ``STATUS`` shows only that the core was out of reset on that read's
+``V``, since a read that ``rst_n`` meets from its ``A1`` on ends with OKAY
+while ``rst_n`` is low. On releases 1.1 to 1.3 a read met in P4 or P5
+returns 0, and ``STATUS`` never reads 0 otherwise, because bits 13:8 always
+name three different SRAMs for the three roles. The probe therefore runs
+twice at most, with a bus-fault handler for the ERROR:
+
+#. Read ``STATUS`` until a read ends with OKAY and a value other than 0.
+#. Read ``BIST_RESULT``. OKAY means release 1.2 or later.
+#. After an ERROR, repeat both steps once. A second ERROR means a release
+   before 1.2.
+
+Each probe that an ``rst_n`` spoils needs an assertion of its own, so one
+pulse cannot make firmware take a later release for 1.0 or 1.1.

@@ -233,15 +233,17 @@ the wrapper ``irc_clock_gate`` around the kit's latch-based
 ``sg13g2_slgcp_1``, so that its clock pins and the tree behind the gate stop
 between loads. The enable is latched while ``clk`` is low and must settle
 before the rising edge at the gate. Each gate's test enable is ``scan_en``,
-so every gate is open in scan shift and every flop shifts. Each gate also
-opens while the reset of its own domain is low, the partition's ``rst_n``,
-the top's synchronized core reset for ``clk`` or ``hresetn`` for ``hclk``,
-so that a register behind a closed gate still sees clock edges during a
-reset. A four-state simulation whose reset starts low gives an asynchronous
-reset no falling edge, and the gate's latch then starts known. The reset's
-release is timed into the gating check like any enable. The SRAM read gates
-and the TAP's gate leave that term out: the flag that opens a read gate
-resets high, and Capture-DR loads the TAP's register before it shifts.
+so every gate is open in scan shift and every flop shifts. Each gate on
+``clk`` also opens while the reset of its domain is low, the partition's
+``rst_n`` or the top's synchronized core reset, so that a register behind a
+closed gate still sees clock edges during a reset. A four-state simulation
+whose reset starts low gives an asynchronous reset no falling edge, and the
+gate's latch then starts known. The reset's release is timed into the gating
+check like any enable. The SRAM read gates and the TAP's gate leave that term
+out: the flag that opens a read gate resets high, and Capture-DR loads the
+TAP's register before it shifts. The AHB half's address and data gates stay
+shut while ``hresetn`` is low, since their registers have no reset and must
+hold an access that the core half may still take (Resets).
 
 The gate takes over a bank's common load condition, and the bank loads on
 every edge of its gated clock. What selects one entry stays: each table word
@@ -305,6 +307,11 @@ also take the cycles between beats or reads, whose values nothing reads.
      - 75, 47, 22
      - a port access, a kept beat, a frame start or last beat
      - 12.2%, 3.1%, 0.2%
+   * - ``u_moment_acc.u_slot_gate``
+     - the accumulator's four update slots
+     - 200
+     - a kept segment in the segment register
+     - not measured
    * - ``u_gain_apply.u_record_gate``, ``u_interp_gate``, ``u_fetch_gate``, ``u_request_gate``
      - the applier's records, interpolation, fetch and request registers
      - 72, 61, 49, 10
@@ -328,7 +335,8 @@ Capture-DR and Shift-DR (``u_tap.u_dr_gate``, 32 on ``tck``).
 Left ungated are the pixel path of the applier (its registers load on every
 cycle, with or without ``tvalid``), the edge exchange (its registers
 form the fixed three-cycle forward path), the top's stripe inputs, the reset
-synchronizers, and banks under eight flops or loading on most cycles.
+synchronizers, the core half's read data register and control flops, and
+banks under eight flops or loading on most cycles.
 
 Each gate stands where its bank is. Before the tree is built the flow copies
 a gate for every cluster of at most 24 of its flops, cut by place, and puts
@@ -405,8 +413,12 @@ over the 32 beats of a 64-pixel line segment. Segment ``col`` of line ``y``
 the segment ends, with one read and one write of the accumulate SRAM. The
 first line of a block row writes the segment instead of adding it, so no clear
 pass is needed. A segment is added when its 32nd beat arrives or when the
-line ends, whichever comes first. Beats of a column at or beyond ``ncols`` and
-lines at or beyond ``H`` are dropped. After reset the accumulator ignores beats
+line ends, whichever comes first. Short lines can end segments on successive
+cycles, faster than the one SRAM port can read and write. An ended segment
+therefore waits in one of four update slots, and a segment whose record
+already has a slot that has not yet formed its write is added into that slot,
+so every segment is added whatever the spacing of segment ends. Beats of a
+column at or beyond ``ncols`` and lines at or beyond ``H`` are dropped. After reset the accumulator ignores beats
 until the first frame command.
 
 The record in the accumulate and solve formats is:
@@ -551,7 +563,8 @@ Gain nodes sit at the block centres, ``x = 64 col + 32`` and ``y = 64 row +
 32``, also in a partial last row. For line ``y`` let ``r = y >> 6`` and ``o =
 y & 63``. When ``o < 32`` the rows are ``r - 1`` and ``r`` with ``t = o +
 32``, else ``r`` and ``r + 1`` with ``t = o - 32``; a row index outside 0 to
-``nrows - 1`` is clamped. The column value of the line is
+``nrows - 1`` is clamped. The line count stops at 4,095, so every line at
+or beyond ``H`` keeps the clamped rows. The column value of the line is
 
 ``G(col) = A + floor((B - A) * t / 64)``
 
@@ -657,20 +670,24 @@ Resets
      - ``clk``
      - Asserted asynchronously, released through ``irc_reset_sync``. Resets
        the partitions, sequencer, memory test controller, edge exchange and
-       the core half of the registers, with ECO 2 except its read data
-       register, which keeps its value and is unknown from power-up until
-       the first read. Flags clear, so unity gain follows. A
-       memory test that is running stops and its result is lost.
-       ``sin*_tready`` is low while it is asserted. A core-domain AHB access
+       the core half of the registers. Flags clear, so unity gain follows. A
+       memory test that is running stops and its result is lost. The core
+       half's read data register and the memory test's latched fail flags
+       are not reset. The register keeps its value and is unknown from
+       power-up until the first read, and the fail flags are read only while
+       done is set. ``sin*_tready`` is low while it is asserted. A core-domain AHB access
        during it ends with ERROR, and no request reaches the core. One that
        already waits at the assertion ends as Core reset gives.
    * - ``hresetn``
      - ``hclk``
      - Already released on an ``hclk`` edge by the AHB system, so it is used
-       directly and timed as a recovery path. Resets the AHB half of the
-       registers. A core-domain operation already handed over completes in
-       the core, and its acknowledge is discarded. The AHB half takes no new
-       request until the core half has dropped the old one.
+       directly and timed as a recovery path. Resets the transfer state and
+       the synchronizers of the AHB half of the registers. Its address,
+       write flag and data registers are not reset, so an access whose
+       request has reached the core half's synchronizer is taken whole. A
+       core-domain operation already handed over completes in the core, and
+       its acknowledge is discarded. The AHB half takes no new request
+       until the core half has dropped the old one.
    * - ``trst_n``
      - ``tck``
      - Resets the TAP asynchronously, as IEEE 1149.1 expects. A memory test
@@ -707,11 +724,9 @@ the 30 ns covers the two crossings on that path in the netlist, the core
 reset into ``hclk`` and the request into ``clk``, each held within one
 ``clk`` period.
 
-Releases 1.1 to 1.3 return 0 for a read that the reset meets from its ``A1``
-to its ``A1 + 2``, because the core reset clears the core half's copy of the
-word before the AHB half takes it. ECO 2 takes that copy out of the core
-reset, like ``ahb_hrdata``, which ``rst_n`` does not touch, and returns the
-word.
+A read that the reset meets from its ``A1`` to its ``A1 + 2`` still returns
+the word, because the core half's read data register, from which the AHB half
+takes it, is outside the core reset, as ``ahb_hrdata`` is.
 
 .. list-table::
    :header-rows: 1
@@ -874,7 +889,7 @@ port B checkerboard. The partitions follow each other from 0 to 3. The
 controller is busy for 81,925 cycles (0.712 ms), one cycle to clear the fail
 flags, 81,920 operations and four cycles for the last read to reach its flag.
 
-From release 1.2 the test also starts with a write of 1 to the AHB-Lite
+The test also starts with a write of 1 to the AHB-Lite
 register ``BIST_START`` and reports in ``BIST_RESULT`` (interface, Memory test
 over AHB-Lite). Its ``C1`` is the ``clk`` edge on which the core half takes the
 write, ``E1 + 2`` after the write's ``H1``, and everything below counts from
@@ -940,9 +955,8 @@ edges it is compared with.
   test runs, until that test's ``D``, and reads 0 after ``rst_n``.
 - ``STATUS[5:0]`` reads zero from ``E2 = C1 + 3``.
 
-With ECO 2, ``FLAGS[1]`` keeps a failure that ``STATUS[16]`` loses to
-a later passing test. Its rules are in the interface, Memory-test failure
-flag and ID (ECO 2).
+``FLAGS[1]`` keeps a failure that ``STATUS[16]`` loses to a later passing
+test. Its rules are in the interface, Memory-test failure flag and ID.
 
 In BIST_STATUS, busy and done pass two-stage synchronizers on ``tck``. A
 Capture-DR on ``tck`` rising edge ``K`` shows them as they stood at ``tck``
@@ -999,7 +1013,8 @@ on ``S + 2``. Frame ``n`` is the stretch of pixels that follows the ``n``-th
      - Inside the test. The roles rotate, nothing is solved, and the frame
        that follows is not solved either. With ``S = C1 + 1`` the frame
        command falls in the cycle in which the start pulse is seen, and the
-       start keeps it from starting a solve.
+       start keeps it from starting a solve. The bench's ``bist`` run places
+       this case.
    * - ``S >= D - 1``
      - Outside the test. The frame that follows is accumulated and solved as
        any other.
@@ -1171,36 +1186,10 @@ passes the raw ``rst_n`` around the reset synchronizer.
 RTL freeze
 ----------
 
-The RTL is frozen at commit a91c606, the last change to ``rtl/`` (the apply
-SRAM's valid flag falls when a memory test starts). Coverage of lines and
-branches was above 90% then, and the partition had signed off on it. From here
-an RTL change needs a reason from a report, a review or a failing test, named
-in its commit, and the outline of each level joins the limits.
-
-One change followed, in ``irc_sequencer`` alone. The bench's ``bist`` run
-places a ``frame_sync`` with ``S = C1 + 1``, whose frame command meets the
-start pulse before the flags clear, and found a solve running during the
-memory test. The start now keeps that frame command from starting a solve.
-The partition's RTL is unchanged.
-
-Release 1.2 changes the top's RTL by ECO 1 (``eco/change.rst``), for the
-memory test started and read over AHB-Lite, in ``irc_ahb_regs``,
-``irc_mbist`` and ``irc_top``. The change is the patch ``eco/irc_top.patch``,
-which make applies to a copy of the sources. ``rtl/`` holds the base that
-make builds the layout from, on which the ECO is made.
-
-ECO 2 (``eco/change2.rst``) changes the top's RTL for the register-map
-revision in ``ID``, the sticky memory-test failure in ``FLAGS[1]`` and the
-word of a read that ``rst_n`` meets after the core half has answered it. The
-change is the patch ``eco/irc_top_eco2.patch``, which make applies after
-``eco/irc_top.patch``. Release 1.4 holds it, made in metal alone on the
-top's spare cells, with the corridor repeaters that release 1.4 adds to the
-top's base layout (``runs/irc_top_eco2.rst``, eco2-2). Release 1.3's attempt
-on its top, whose spares stood only where its registers are, did not close.
-
-Release 1.5 changes the RTL of both levels for power alone, with the clock
-gates of Clocking, on sign-off's power report of release 1.4 and the power
-goals of the limits. The function is unchanged: the locked bench and its
-expected files pass as they stand, and the routed netlists are proved equal
-to the RTL. Both patches were rebased onto the gated RTL with the same
-edits, and the registers that they add stay on the ungated clock.
+The RTL in ``rtl/`` holds the whole function of both levels, the memory test
+over AHB-Lite, ``FLAGS[1]``, the register-map revision in ``ID`` and the core
+half's read data register outside the core reset among it. ``make signoff``
+makes one layout of it. The patches in ``eco/`` stay in the tree for commit
+168266b and are not applied. The RTL is frozen. A change to it needs a
+reason from a report, a review or a failing test, named in its commit, and
+the outline of each level is held by the limits.
