@@ -1,7 +1,8 @@
 # DEFECT RUNS
 # The bench irc_defects_tb, one run for each of its tests, on the RTL, where
 # every run must pass, and on a copy of the RTL with each patch
-# tests/cases/defect_NAME.patch applied, where run NAME must fail. Each
+# tests/cases/defect_NAME.patch or defect_NAME_mNUMBER.patch applied, where
+# run NAME must fail. Each
 # report.txt holds PASS or FAIL on its first line, then one line for each run.
 # A run passes only with a BENCH PASS and a run line of its own. Stale
 # expected files, a run without a verdict, a patch that does not apply or
@@ -50,30 +51,33 @@ defects:
 	cat $(DEFECTS)/report.txt; [ $$status = PASS ]
 
 # BAD INPUT
-# Each patch takes one mend out of the RTL, and the run that it names must
-# fail on that copy.
+# Each patch takes one mend out of the RTL, or puts in a mutant that the
+# sign-off bench lets survive (defect_RUN_mNUMBER), and run RUN must fail on
+# that copy.
 defects-bad:
 	@rm -rf $(DEFECTS_BAD) && mkdir -p $(DEFECTS_BAD) && status=PASS && : > $(DEFECTS_BAD)/lines.txt; \
 	if [ -z "$(DEFECT_PATCHES)" ]; then echo "no patch tests/cases/defect_*.patch" >> $(DEFECTS_BAD)/lines.txt; status=FAIL; fi; \
 	for patch in $(DEFECT_PATCHES); do \
-	  test=$$(basename $$patch .patch | sed s/^defect_//); \
+	  name=$$(basename $$patch .patch); \
+	  test=$$(echo $$name | sed -e s/^defect_// -e 's/_m[0-9]*$$//'); \
+	  folder=$(DEFECTS_BAD)/$$name; \
 	  if ! echo " $(DEFECT_TESTS) " | grep -q " $$test "; then \
 	    echo "$$test: $$patch names no run of the bench" >> $(DEFECTS_BAD)/lines.txt; status=FAIL; continue; \
 	  fi; \
-	  mkdir -p $(DEFECTS_BAD)/$$test && cp -r rtl $(DEFECTS_BAD)/$$test/; \
-	  if ! patch -s -p1 -d $(DEFECTS_BAD)/$$test < $$patch > $(DEFECTS_BAD)/$$test.patch.log 2>&1; then \
-	    echo "$$test: the patch does not apply, see $(DEFECTS_BAD)/$$test.patch.log" >> $(DEFECTS_BAD)/lines.txt; \
+	  mkdir -p $$folder && cp -r rtl $$folder/; \
+	  if ! patch -s -p1 -d $$folder < $$patch > $$folder/patch.log 2>&1; then \
+	    echo "$$test: the patch does not apply, see $$folder/patch.log" >> $(DEFECTS_BAD)/lines.txt; \
 	    status=FAIL; continue; \
 	  fi; \
-	  if diff -rq rtl $(DEFECTS_BAD)/$$test/rtl > /dev/null; then \
+	  if diff -rq rtl $$folder/rtl > /dev/null; then \
 	    echo "$$test: the patch changes nothing" >> $(DEFECTS_BAD)/lines.txt; status=FAIL; continue; \
 	  fi; \
-	  $(call defect_run,$$test,$(DEFECTS_BAD)/$$test/rtl,$(DEFECTS_BAD)); \
-	  verdict=$(call defect_verdict,$$test,$(DEFECTS_BAD)/$$test.log); \
+	  $(call defect_run,$$test,$$folder/rtl,$$folder); \
+	  verdict=$(call defect_verdict,$$test,$$folder/$$test.log); \
 	  case $$verdict in \
-	    FAIL) echo "$$test: BENCH FAIL with $$(basename $$patch), caught in $$(cat $(DEFECTS_BAD)/$$test.time)" ;; \
+	    FAIL) echo "$$test: BENCH FAIL with $$(basename $$patch), caught in $$(cat $$folder/$$test.time)" ;; \
 	    PASS) echo "$$test: BENCH PASS with $$(basename $$patch), the defect survives"; status=FAIL ;; \
-	    *) echo "$$test: no verdict with $$(basename $$patch), see $(DEFECTS_BAD)/$$test.log"; status=FAIL ;; \
+	    *) echo "$$test: no verdict with $$(basename $$patch), see $$folder/$$test.log"; status=FAIL ;; \
 	  esac >> $(DEFECTS_BAD)/lines.txt; \
 	done; \
 	{ echo $$status; cat $(DEFECTS_BAD)/lines.txt; } > $(DEFECTS_BAD)/report.txt; \
