@@ -962,12 +962,15 @@ names the run that covers each row, and "open" where none does.
      - ``make ir-check`` in release 1.5's build
 
 
-The 140 MHz grade of release 1.6 changed the clock structure (SRAM clock
+The plan of a 140 MHz grade changed the clock structure (SRAM clock
 branches, ``doc/flow.rst``) and the timing budget (specification, Speed
 grades and Timing budget at 140 MHz). A reader with only the requirements,
 the specification and the flow document's clock sections worked the cases
 below through them, recomputing from the kit's Liberty tables, and gave H1
-to H11. Where a figure of the plan was wrong it was corrected.
+to H11. Where a figure of the plan was wrong it was corrected. The grade is
+not signed off: release 1.6 is built and signed off at 115 MHz, so a row
+covered by a sign-off or a check at 140 MHz stays open for that grade, and
+H8 and H10 are open.
 
 .. list-table::
    :header-rows: 1
@@ -1034,7 +1037,7 @@ to H11. Where a figure of the plan was wrong it was corrected.
        capture registers.
      - none
      - No fault beyond H4.
-     - ``make checks-140`` (March through the TAP and over AHB-Lite with
+     - open for release 1.6; ``make checks-140`` at commit c1b4185 (March through the TAP and over AHB-Lite with
        stuck cells at 7.143 ns)
    * - H9
      - The SRAMs' BIST clock pins are not on the branches; if used, the
@@ -1048,7 +1051,8 @@ to H11. Where a figure of the plan was wrong it was corrected.
        against 3.74 ns, not shown to close.
      - none
      - Measured: see ECO 2's 140 MHz sign-off in the release record.
-     - ``irc_top_eco2_140`` sign-off
+     - open; ECO 2's flag crossing is now synthesized and placed with the
+       top, and the 140 MHz grade is not signed off
    * - H11
      - IR and current density at 140 MHz: the full-white peak draws 1.217
        times the 115 MHz current, and the frame average rises 1.22 to 2.0
@@ -1057,3 +1061,93 @@ to H11. Where a figure of the plan was wrong it was corrected.
      - The IR, current-density and power checks run at the 140 MHz peak and
        at 120 Hz as well.
      - ``make checks-140``; ``irc_*_140`` sign-off power goals
+
+Defects of release 1.5
+----------------------
+
+Three defects of release 1.5's RTL, and one more of the same class found by
+going through every crossing, are mended in release 1.6. Each of D1 to D3
+has a run of the bench ``irc_defects_tb`` that fails on the RTL before the
+mend, which ``make defects-bad`` puts back one at a time. The update slots of
+D1 were then reviewed by a reader who had no part in them (rows A1 and on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Lines of 1 to 3 beats right after a 64-beat line at 512 x 128, and
+       lines of 33 to 35 beats, end two segments one to three cycles apart.
+       The second reloads the one pending update before its write, its record
+       read loses to that write at the SRAM port, and a read of a record whose
+       update is in flight returns the old sums. The solve of that frame gives
+       other gains than the model's.
+     - high
+     - An ended segment goes into one of four update slots. A segment of a
+       record that a slot holds adds into it, reads and writes issue in
+       order, and a read issues only in a cycle without a write.
+     - ``make defects`` (``short_lines``), ``make defects-bad``
+   * - D2
+     - A frame of 4,160 lines at 256 x 128: the 12-bit line count of the
+       applier wraps, and lines 4,096 to 4,159 take the gains of rows 0 and 1.
+     - medium
+     - The count stops at 4,095, above every row, so every later line keeps
+       the clamped rows.
+     - ``make defects`` (``tall_frame``), ``make defects-bad``
+   * - D3
+     - ``hresetn`` asserted while a write's request is in the core half's
+       synchronizer clears ``host_addr``, ``host_write`` and ``host_data``,
+       which the core half can still take for two ``clk`` edges, so it takes a
+       mix of the access and zeros.
+     - high
+     - The three registers have no reset and load only with a new access
+       while ``hresetn`` is high. ``ahb_hrdata`` is qualified by a flag that
+       ``hresetn`` clears, so the port reads 0 from the assertion as before.
+     - ``make defects`` (``hreset_hold``, an assertion on the three
+       registers), ``make reset-handshake`` (M1 to M5)
+   * - D4
+     - ``rst_n`` clears ``u_mbist.fail_flags`` while the TAP, whose copy of
+       done lags by two ``tck`` edges, may still capture them, so BIST_STATUS
+       can show a failed test as done and passed.
+     - low
+     - The flags have no reset and load only as done rises. ``STATUS[16]``
+       comes from a reset-cleared OR of them.
+     - open: found by reading the RTL; no run places a capture in the two
+       ``tck`` edges after an ``rst_n`` assertion
+   * - A1
+     - 512 x 128 with line 64, the first of block row 1, one beat long and
+       line 65 64 beats: line 64 writes only block ``(1, 0)``, so line 65's
+       column 1 segment is added to what block ``(1, 1)`` held from an
+       earlier frame. The model does the same, so the bench cannot see it.
+     - medium
+     - None in release 1.6. The specification's rule (the first line of a
+       block row writes the segment) leaves a block that this line does not
+       reach uncleared. A cure is a mask of the columns written in the block
+       row, cleared at its first line, with the same change in the model.
+     - open; found by a simulation of the accumulator alone
+   * - A2
+     - The specification gave one read and one write for each segment, and
+       its clock-gate table lacked the slots' gate.
+     - low
+     - Both stated.
+     - specification, Moment accumulator and Clocking
+   * - A3
+     - ``frame_sync`` a few cycles after a frame's last beat, against the
+       16-cycle rule, lets the slots' last writes land in the new accumulate
+       SRAM and the late ``frame_done`` count for the next frame.
+     - none
+     - Outside the interface, which leaves the gains of such frames
+       undefined. The release 1.5 RTL had the same exposure.
+     - interface, Stripe streams
+   * - A4
+     - Each slot has an adder of its own, about 1,800 cells a partition;
+       one shared adder behind the match select met 3.9 ns in a unit
+       synthesis.
+     - none
+     - Kept: the partition stays under its 40,000 cells at synthesis.
+     - ``build/irc_part/synth_cells.txt`` of release-16

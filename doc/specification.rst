@@ -304,7 +304,7 @@ also take the cycles between beats or reads, whose values nothing reads.
      - 1.0% to 8.9%
    * - ``u_moment_acc.u_port_gate``, ``u_pending_gate``, ``u_line_gate``
      - the accumulator's port, pending and line registers
-     - 75, 47, 22
+     - 75, 48, 22
      - a port access, a kept beat, a frame start or last beat
      - 12.2%, 3.1%, 0.2%
    * - ``u_moment_acc.u_slot_gate``
@@ -410,7 +410,8 @@ Moment accumulator
 The accumulator sums ``x`` and ``q`` over the six subpixels of each beat and
 over the 32 beats of a 64-pixel line segment. Segment ``col`` of line ``y``
 (``col = beat / 32`` within the line) is added to block ``(y / 64, col)`` once
-the segment ends, with one read and one write of the accumulate SRAM. The
+the segment ends, with one read and one write of the accumulate SRAM, which
+segments of one record that end close together share. The
 first line of a block row writes the segment instead of adding it, so no clear
 pass is needed. A segment is added when its 32nd beat arrives or when the
 line ends, whichever comes first. Short lines can end segments on successive
