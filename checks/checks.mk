@@ -22,8 +22,8 @@ SIM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
   $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
 
-.PHONY: reset-check scan-check march-check sim-checks
-sim-checks: reset-check scan-check march-check
+.PHONY: reset-check scan-check march-check march-check-ahb sim-checks
+sim-checks: reset-check scan-check march-check march-check-ahb
 
 # $(call file_list,LIST,FILES)
 file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
@@ -115,6 +115,12 @@ march-check: $(SIM_TOP_NETLIST) $(SIM_PART_NETLIST)
 	@$(call march_run,stuck_2p_a,$(MARCH_STUCK_2P_A) +expect_flag=$(MARCH_EXPECT_2P_A))
 	@$(call march_run,stuck_2p_b,$(MARCH_STUCK_2P_B) +expect_flag=$(MARCH_EXPECT_2P_B))
 	@$(call verdict,$(SIM_CHECKS)/march_check.txt,march check: fault-free and three stuck-cell runs $(MARCH_START) on the netlist of irc_top,$(foreach name,$(MARCH_RUNS),$(SIM_CHECKS)/march/$(name).txt))
+
+# The same runs with the test started by a write of 1 to BIST_START and read
+# back over AHB-Lite, on netlists of their own.
+march-check-ahb:
+	@$(MAKE) --no-print-directory march-check SIM_CHECKS=$(BUILD)/checks_ahb MARCH_CHECK_ARGS=+start=ahb \
+	  MARCH_START='started and read over AHB-Lite'
 
 # FLOORPLAN TARGETS
 # The routed layouts of both levels against the plan's outline, macro, pin and
