@@ -52,14 +52,14 @@ defects:
 
 # BAD INPUT
 # Each patch takes one mend out of the RTL, or puts in a mutant that the
-# sign-off bench lets survive (defect_RUN_mNUMBER), and run RUN must fail on
-# that copy.
+# sign-off bench lets survive (defect_RUN_mNUMBER, or mtopNUMBER from the
+# top's draw), and run RUN must fail on that copy.
 defects-bad:
 	@rm -rf $(DEFECTS_BAD) && mkdir -p $(DEFECTS_BAD) && status=PASS && : > $(DEFECTS_BAD)/lines.txt; \
 	if [ -z "$(DEFECT_PATCHES)" ]; then echo "no patch tests/cases/defect_*.patch" >> $(DEFECTS_BAD)/lines.txt; status=FAIL; fi; \
 	for patch in $(DEFECT_PATCHES); do \
 	  name=$$(basename $$patch .patch); \
-	  test=$$(echo $$name | sed -e s/^defect_// -e 's/_m[0-9]*$$//'); \
+	  test=$$(echo $$name | sed -e s/^defect_// -e 's/_m[a-z]*[0-9]*$$//'); \
 	  folder=$(DEFECTS_BAD)/$$name; \
 	  if ! echo " $(DEFECT_TESTS) " | grep -q " $$test "; then \
 	    echo "$$test: $$patch names no run of the bench" >> $(DEFECTS_BAD)/lines.txt; status=FAIL; continue; \

@@ -6,6 +6,7 @@ module irc_defects_tb;
   localparam realtime HCLK_PERIOD = 10ns;
   localparam int LINE_GAP = 8;
   localparam int TALL_LINE_GAP = 2;
+  localparam int FETCH_GAP = 20;            // more than the applier's fetch of 4 ncols + 10 cycles
   localparam int GAP_BEFORE = 24;
   localparam int GAP_AFTER = 96;
   localparam int SYNC_WIDTH = 4;
@@ -285,20 +286,132 @@ module irc_defects_tb;
     if (samples_read == 0) fail($sformatf("no sample beats read from %s", path));
   endtask
 
+  // BLOCK RECORDS
+  // S1 and S2 of the accumulate SRAM of every partition, read from the macro
+  // models once the frame is accumulated and compared with the model's sums.
+  typedef struct {
+    int          frame;
+    int          part;
+    int          row;
+    int          col;
+    logic [23:0] s1;
+    logic [25:0] s2;
+  } record_t;
+
+  record_t record_expected [$];
+  int      records_checked = 0;
+
+  task automatic load_records(input string name);
+    string   path;
+    int      file;
+    string   text;
+    record_t entry;
+    path = {cases, "defects_", name, ".sums"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(text, file) > 0) begin
+      if (text.len() < 2 || text.substr(0, 1) == "//") continue;
+      if ($sscanf(text, "%d %d %d %d %h %h", entry.frame, entry.part, entry.row, entry.col, entry.s1, entry.s2) != 6)
+      begin
+        fail($sformatf("%s: unparsed line %s", path, text));
+        break;
+      end
+      record_expected.push_back(entry);
+    end
+    $fclose(file);
+    if (record_expected.size() == 0) fail($sformatf("no block records read from %s", path));
+  endtask
+
+  function automatic logic [63:0] block_record(int part, int blk, int addr);
+    logic [8:0] word;
+    word = 9'(addr);
+    case (part * 3 + blk)
+      0:       return dut.u_part0.u_blk0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word];
+      1:       return dut.u_part0.u_blk1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word];
+      2:       return dut.u_part0.u_blk2.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word];
+      3:       return dut.u_part1.u_blk0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word];
+      4:       return dut.u_part1.u_blk1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word];
+      5:       return dut.u_part1.u_blk2.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word];
+      6:       return dut.u_part2.u_blk0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word];
+      7:       return dut.u_part2.u_blk1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word];
+      8:       return dut.u_part2.u_blk2.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word];
+      9:       return dut.u_part3.u_blk0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word];
+      10:      return dut.u_part3.u_blk1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word];
+      default: return dut.u_part3.u_blk2.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word];
+    endcase
+  endfunction
+
+  function automatic logic [1:0] part_acc_sel(int part);
+    case (part)
+      0:       return dut.u_part0.acc_sel;
+      1:       return dut.u_part1.acc_sel;
+      2:       return dut.u_part2.acc_sel;
+      default: return dut.u_part3.acc_sel;
+    endcase
+  endfunction
+
+  // Called before the next frame_sync, while the SRAM still holds the
+  // accumulate role. The solver works on another SRAM meanwhile, and the
+  // accumulated flag shows that the last record write is done.
+  task automatic check_records(input int frame);
+    logic [31:0] status;
+    logic [1:0]  acc;
+    logic [63:0] word;
+    record_t     later [$];
+    if (record_expected.find_first_index(entry) with (entry.frame == frame).size() == 0) return;
+    u_ahb.read(REG_STATUS, status);
+    acc = status[9:8];
+    if (acc > 2'd2 || status[3 + int'(acc)] !== 1'b1) begin
+      fail($sformatf("frame %0d: STATUS 0x%08x shows no accumulated SRAM in the accumulate role", frame, status));
+      return;
+    end
+    for (int p = 0; p < 4; p++)
+      if (part_acc_sel(p) !== acc)
+        fail($sformatf("frame %0d: partition %0d accumulates in u_blk%0d, STATUS[9:8] shows %0d", frame, p,
+                       part_acc_sel(p), acc));
+    foreach (record_expected[i]) begin
+      record_t entry;
+      entry = record_expected[i];
+      if (entry.frame != frame) begin
+        later.push_back(entry);
+        continue;
+      end
+      word = block_record(entry.part, int'(acc), 15 * entry.row + entry.col);
+      records_checked++;
+      if (word[49:0] !== {entry.s2, entry.s1})
+        fail({$sformatf("frame %0d partition %0d block row %0d column %0d: S1 0x%06x S2 0x%07x, ", frame, entry.part,
+                        entry.row, entry.col, word[23:0], word[49:24]),
+              $sformatf("model S1 0x%06x S2 0x%07x", entry.s1, entry.s2)});
+    end
+    record_expected = later;
+  endtask
+
   // STRIPE SOURCE
   // Every stripe streams the same line plan in step. In every cycle without
   // tvalid the sources drive noise on tdata, tuser and tlast.
   typedef enum int {
     LINES_FULL,                            // every line as wide as the stripe
     LINES_PACKED,                          // lines 0 and 64 full, the others 1 to 3 beats, no idle cycle
-    LINES_SPACED                           // 33 to 35 beats, 1 to 3 idle cycles after each line
+    LINES_SPACED,                          // 33 to 35 beats, 1 to 3 idle cycles after each line
+    LINES_MIXED                            // lines 0 and 64 full, the others 33 to 35 or 1 to 3 beats
   } plan_t;
+
+  function automatic int mixed_beats(logic [31:0] seed, int y, int stripe_beats);
+    logic [31:0] value;
+    if (y % 64 == 0) return stripe_beats;
+    value = hash32(seed, 32'h54, 32'(y), 0, 0);
+    return (value[0] ? 33 : 1) + int'((value >> 1) % 3);
+  endfunction
 
   // The same plans as model/gen_defects.py
   function automatic int line_beats(plan_t plan, logic [31:0] seed, int y, int stripe_beats);
     case (plan)
       LINES_PACKED: return y % 64 == 0 ? stripe_beats : 1 + int'(hash32(seed, 32'h51, 32'(y), 0, 0) % 3);
       LINES_SPACED: return 33 + int'(hash32(seed, 32'h52, 32'(y), 0, 0) % 3);
+      LINES_MIXED:  return mixed_beats(seed, y, stripe_beats);
       default:      return stripe_beats;
     endcase
   endfunction
@@ -307,6 +420,7 @@ module irc_defects_tb;
     case (plan)
       LINES_PACKED: return "packed";
       LINES_SPACED: return "spaced";
+      LINES_MIXED:  return "mixed";
       default:      return "full";
     endcase
   endfunction
@@ -424,6 +538,7 @@ module irc_defects_tb;
       if (frame_lines[p] != lines)
         fail($sformatf("stripe %0d frame %0d: %0d of %0d lines checked", p, frame_count, frame_lines[p], lines));
     wait_solve_end($sformatf("during frame %0d", frame_count));
+    check_records(frame_count);
     frame_count++;
     step_index++;
   endtask
@@ -445,8 +560,14 @@ module irc_defects_tb;
 
   // Short lines with tvalid high on every cycle, then lines of 33 to 35 beats.
   // Both frames stream at unity gain, and their gains show two frames later.
+  // The last frame mixes lines of one and two segments, so that first-column
+  // segments also take odd update slots, with the second column's segment one
+  // to three cycles behind. Its gains never show, so its sums are checked in
+  // the block records alone. Its idle gap keeps the gains of its short lines
+  // exact (interface, Stripe streams).
   task automatic test_short_lines();
     load_expected("short_lines");
+    load_records("short_lines");
     write_step(REG_FRAME_SIZE, 32'h0080_0200);
     write_step(REG_CFG + 12'(4 * CFG_RSCALE), 32'd30000);
     write_step(REG_LIMITS, 32'h0000_0440);
@@ -460,6 +581,7 @@ module irc_defects_tb;
     step_frame(LINES_SPACED, PATTERN_HASH, 44, 128, LINE_GAP, CHECK_UNITY);
     step_frame(LINES_FULL, PATTERN_HASH, 45, 128, LINE_GAP, CHECK_MODEL);
     step_frame(LINES_FULL, PATTERN_HASH, 46, 128, LINE_GAP, CHECK_MODEL);
+    step_frame(LINES_MIXED, PATTERN_HASH, 47, 128, FETCH_GAP, CHECK_MODEL);
   endtask
 
   // A frame of 4160 lines at a height of 128, with the gains of a solved frame
@@ -606,9 +728,12 @@ module irc_defects_tb;
                        sig_next));
       if (samples_checked != samples_read)
         fail($sformatf("%0d of the %0d sample beats checked", samples_checked, samples_read));
+      if (record_expected.size() != 0)
+        fail($sformatf("%0d block records not checked, the first of frame %0d", record_expected.size(),
+                       record_expected[0].frame));
     end
-    $display("run %s: %0d clk cycles, %0d lines and %0d sample beats checked, %0d AHB transfers%s", test, cycle,
-             lines_checked, samples_checked, u_ahb.transfers,
+    $display("run %s: %0d clk cycles, %0d lines, %0d sample beats and %0d block records checked, %0d AHB transfers%s",
+             test, cycle, lines_checked, samples_checked, records_checked, u_ahb.transfers,
              hold_errors == 0 ? "" : $sformatf(", %0d changes of a held access", hold_errors));
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
