@@ -788,6 +788,13 @@ foreach counts [list $unit_counts $repeater_counts] {
 set spare_sites [concat $register_sites $unit_sites $repeater_sites]
 join_fences
 
+# TIE CELLS
+# Synthesis drives the held-high reset pins of the registers without a reset
+# (the AHB half's access registers, the read data, the memory test's flags)
+# from one tie cell, and the repair below made it a tree of 1.9 ns slews
+# across the control column. Each load gets a tie cell of its own beside it.
+repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+
 # DESIGN RULES AND SETUP
 # The nets of ports under case analysis, scan_en and test_mode, get buffer
 # trees too. Left whole, scan_en loads every scan flop and test_mode runs
