@@ -791,8 +791,50 @@ join_fences
 # TIE CELLS
 # Synthesis drives the held-high reset pins of the registers without a reset
 # (the AHB half's access registers, the read data, the memory test's flags)
-# from one tie cell, and the repair below made it a tree of 1.9 ns slews
-# across the control column. Each load gets a tie cell of its own beside it.
+# from one tie cell, and timing-driven placement buffered it into a tree whose
+# last pins read 1.9 ns of slew at sign-off. The buffers behind each tie-high
+# go, and each load gets a tie cell of its own beside it.
+set tie_buffers 0
+foreach tie [$block getInsts] {
+  if {[[$tie getMaster] getName] ne "sg13g2_tiehi" || [$tie isDoNotTouch]} {
+    continue
+  }
+  set high [[$tie findITerm L_HI] getNet]
+  if {$high eq "NULL"} {
+    continue
+  }
+  set found 1
+  while {$found} {
+    set found 0
+    foreach load [$high getITerms] {
+      set buffer [$load getInst]
+      if {$buffer eq $tie || [$buffer isDoNotTouch] ||
+        ![regexp {^sg13g2_buf_\d+$} [[$buffer getMaster] getName]]} {
+        continue
+      }
+      set out [[$buffer findITerm X] getNet]
+      if {$out ne "NULL" && [llength [$out getBTerms]] > 0} {
+        continue
+      }
+      if {$out ne "NULL"} {
+        foreach iterm [$out getITerms] {
+          if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $high
+          }
+        }
+      }
+      odb::dbInst_destroy $buffer
+      if {$out ne "NULL"} {
+        odb::dbNet_destroy $out
+      }
+      incr tie_buffers
+      set found 1
+      break
+    }
+  }
+}
+puts "buffers taken off tie-high nets: $tie_buffers"
 repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
 
 # DESIGN RULES AND SETUP
