@@ -795,10 +795,13 @@ join_fences
 # last pins read 1.9 ns of slew at sign-off. The buffers behind each tie-high
 # go, and each load gets a tie cell of its own beside it.
 set tie_buffers 0
-foreach tie [$block getInsts] {
-  if {[[$tie getMaster] getName] ne "sg13g2_tiehi" || [$tie isDoNotTouch]} {
-    continue
+set ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_tiehi" && ![$inst isDoNotTouch]} {
+    lappend ties $inst
   }
+}
+foreach tie $ties {
   set high [[$tie findITerm L_HI] getNet]
   if {$high eq "NULL"} {
     continue
