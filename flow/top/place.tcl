@@ -815,12 +815,12 @@ foreach tie $ties {
         ![regexp {^sg13g2_buf_\d+$} [[$buffer getMaster] getName]]} {
         continue
       }
-      set out [[$buffer findITerm X] getNet]
-      if {$out ne "NULL" && [llength [$out getBTerms]] > 0} {
+      set behind [[$buffer findITerm X] getNet]
+      if {$behind ne "NULL" && [llength [$behind getBTerms]] > 0} {
         continue
       }
-      if {$out ne "NULL"} {
-        foreach iterm [$out getITerms] {
+      if {$behind ne "NULL"} {
+        foreach iterm [$behind getITerms] {
           if {[$iterm getInst] ne $buffer} {
             $iterm disconnect
             $iterm connect $high
@@ -828,8 +828,8 @@ foreach tie $ties {
         }
       }
       odb::dbInst_destroy $buffer
-      if {$out ne "NULL"} {
-        odb::dbNet_destroy $out
+      if {$behind ne "NULL"} {
+        odb::dbNet_destroy $behind
       }
       incr tie_buffers
       set found 1
