@@ -2,9 +2,9 @@ Surviving mutants
 =================
 
 The sign-off command's mutant check draws single changes of the RTL at each
-level, 30 from all logic and 20 from control, and runs the locked bench on
-each. On the current RTL, with the clock gates of release 1.5, 5 mutants of
-the partition's draw and 8 of the top's pass every run. We compared each with
+level, 30 from all logic and 20 from control, and runs the design's bench
+on each. On the RTL of release 1.6, 8 mutants of the partition's draw and 9 of
+the top's pass every run (fn-16 in ``runs/runs.rst``). We compared each with
 the rows of ``tb/README.rst`` (Known survivors). Where no row explains it, we
 either wrote a test that tells it apart at the ports or worked out from the
 RTL and the specification why no test within the interface can.
@@ -92,7 +92,7 @@ Survivors
      - "The upper limit of the applier's count of free column buffers
        removed"
      - explained there
-   * - top 3
+   * - top 4
      - ``u_part3.u_solver.ghost_west`` never reset
      - new since the clock gates
      - No test can tell it apart. In reset the ghost gate is open, but the
@@ -120,20 +120,44 @@ Survivors
      - "A lost reset on a partition's ... west send valid ..."
      - explained there. The register is ungated and loads the OR of two send
        valids that the reset clears.
-   * - top 93
+   * - top 94
      - ``bist_part == part_id_q`` stuck at 1 in ``u_part1.bist_en``
      - "A partition that takes part in the memory test of every partition"
      - explained there
-   * - top 100
+   * - top 102
      - ``a_bist_read`` stuck at 1 in the port A read of ``u_part2.u_black``
      - "The read enable of a two-port SRAM's port A held high during its
        memory test"
      - explained there
-   * - top 102
+   * - top 104
      - ``u_part2.u_moment_acc.active`` stuck at 1
      - no row
      - Caught by run ``lines`` of ``irc_survivor_tb`` (``make survivors``).
        The mutant adds the lines beyond ``H`` to the records of the last
        block row, and frame 3 differs from frame 2 on all four stripes.
+
+   * - partition 10
+     - the line count's stop in ``u_gain_apply`` stuck at 1
+     - no row
+     - Caught by run ``tall_frame`` of ``irc_defects_tb`` (``make
+       defects-bad``, ``defect_tall_frame_m10.patch``): lines 4,096 on take
+       rows 0 and 1 again.
+   * - partition 21
+     - the update slots' address compare stuck at 0 in ``u_moment_acc``
+     - no row
+     - Caught by run ``short_lines`` (``defect_short_lines_m21.patch``):
+       no segment merges, so short lines overrun the four slots.
+   * - partition 109
+     - slot 3's match ignored where it loads
+     - no row
+     - Caught by run ``short_lines`` (``defect_short_lines_m109.patch``).
+   * - top 109
+     - slot 3's S1 loaded whenever another slot loads, in
+       ``u_part2.u_moment_acc``
+     - no row
+     - Caught by the record check of run ``short_lines``
+       (``defect_short_lines_mtop109.patch``) in its frame of mixed lines,
+       where slot 3 holds a first-column record. The locked bench streams
+       lines of ``W / 8`` beats, whose segments never share the slots.
 
 The four reset mutants without a test stay in the draw as survivors.

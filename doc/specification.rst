@@ -111,7 +111,11 @@ solved during the next.
 Constraints by mode come in pairs, ``func.sdc`` and ``func_140.sdc``,
 ``bist.sdc`` and ``bist_140.sdc``, and ``shift.sdc`` serves both. The
 sign-off configurations of the 140 MHz grade (``signoff/*_140.toml``) stay
-outside ``make signoff``.
+outside ``make signoff``. The release 1.6 partition, timed at 140 MHz on its
+sign-off extraction, misses setup by 0.946 ns on 89 of 12,715 endpoints (the
+gain updater's products, as in the table below) and recovery from ``rst_n``
+by 0.179 ns on 646 flops, and meets hold (part-140-16 in ``runs/runs.rst``).
+A layout for 140 MHz has to be built against ``func_140.sdc``.
 
 Timing budget at 140 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~

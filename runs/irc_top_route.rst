@@ -184,3 +184,62 @@ has a check of its own). The routed skew of ``clk``, 0.54 ns, is left open
 (``irc_top_clock.rst``).
 
 .. image:: irc_top_route.png
+
+Release 1.6: the folded RTL in the exchange channels
+----------------------------------------------------
+
+The first route of the top with ECO 1's and ECO 2's logic in its RTL, at
+115 MHz, stopped in the first global route (fold-top-1)::
+
+  [WARNING GRT-9012] 1% of the die asks for more than detailed routing can fill,
+    up to 204% near (2016.0, 1540.8) um ... 252 gcell edges short of free tracks
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflow sat in the two channels between ``u_part0``, ``u_part1`` and
+``u_part2``, past the exchange pins, half of it in gcells over the
+partitions' edges. These channels carry 177 to 181 nets on 176 vertical
+tracks at their busiest cut in every placement since release 1.4, so a small
+change of the placement tips them. The same flow on the RTL before the fold
+placed with no crowded edge (fold-top-a). Of the 181 nets at the folded
+placement's worst cut, 106 were repair buffers' nets and 42 the exchange's
+own. Behind the clock trees the setup repair, with setup met, took out 1,602
+buffers and laid 1,377 anew, and some of the new repeaters stood 900 um up a
+channel from their loads, such as ``rebuffer6748`` at (3870, 2396) between
+two loads at y = 1,466 and 1,527 um.
+
+Two changes, each with its reason in the scripts:
+
+- the setup repair behind the trees changes only the cells of failing paths,
+- the first global route may end with its overflow, which detailed routing
+  then clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Short gcell edges, first global route
+     - Detailed route markers
+     - Setup, hold (flow, slow)
+   * - fold-top-1
+     - 252
+     - not reached
+     -
+   * - fold-top-2 (failing paths only)
+     - 163
+     - not reached
+     -
+   * - fold-top-3 (100 rounds)
+     - 163
+     - not reached
+     -
+   * - fold-top-4 (overflow allowed)
+     - 163
+     - 2,167 after round 1, 0 at the end
+     - +1.502 ns, +0.080 ns
+
+More rounds of the global route gained nothing (fold-top-3): it stalls at
+about 315 short edges until twelve clock nets give up their double width.
+Not tried: moving the exchange registers or the control buses, which would
+change the floorplan of release 1.4. The sign-off of the routed top reads the
+detailed routes, so a global overflow that detailed routing clears costs
+nothing at sign-off.

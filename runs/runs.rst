@@ -1086,3 +1086,103 @@ Runs
      -
      -
      - PASS: RTL passes, top mutant 102 fails ``lines``; bad input fails as it should
+   * - fold-top-1
+     - cf6b96d, RTL with ECO 1 and ECO 2 folded in, 115 MHz
+     - top route, first global route
+     -
+     -
+     -
+     - 252 gcell edges short, 204% near (2016.0, 1540.8)
+     -
+     -
+     - placement already 43 crowded edges (158%) in the exchange channels where c1b4185's RTL at 115 MHz had none (fold-top-a); the clock stage's setup repair took out 1,602 buffers and laid 1,377, some 900 um up the channels from their loads (``irc_top_route.rst``)
+   * - fold-top-a
+     - c1b4185's RTL, 115 MHz constraints
+     - top route
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - control: the RTL before the fold places with no crowded edge (177 nets on 176 tracks across channel u_part0, u_part1) and routes
+   * - fold-top-2
+     - fold-top-1 with setup repair behind the trees on failing paths only
+     - top route, first global route
+     -
+     -
+     -
+     - 163 edges short
+     -
+     -
+     - the global route stalls at about 315 short edges until 12 nets give up their rules
+   * - fold-top-3
+     - fold-top-2 with 100 rounds of congestion repair
+     - top route, first global route
+     -
+     -
+     -
+     - 163 edges short
+     -
+     -
+     - no gain: the extra rounds end where fold-top-2 ended
+   * - fold-top-4
+     - 5cdbf09 (fold-top-2, the global route may end with overflow)
+     - top routed
+     - +1.502
+     - 0.000
+     - +0.080
+     - 163 edges short before detailed routing
+     - 0
+     -
+     - detailed routing 2,167 markers after its first round, 0 at its end; clk skew at the top's registers 0.162 ns (flow)
+   * - dev-16-part
+     - 0e203e1 (mended RTL)
+     - partition routed
+     - +0.474
+     - 0.000
+     - +0.120
+     -
+     - 0
+     - 37,840 cells at synthesis
+     - update slots' gate 200 flops in 15 copies
+   * - dev-16-top
+     - 0e203e1
+     - top routed
+     - +1.695
+     - 0.000
+     - +0.265
+     -
+     - 0
+     -
+     - clk skew at the top's registers 0.205 ns (flow)
+   * - defects-1
+     - 0e203e1 and dc22b3f
+     - ``make defects defects-bad reset-handshake reset-handshake-bad survivors``
+     -
+     -
+     -
+     -
+     -
+     -
+     - all PASS; the defect runs fail on the RTL before the mend and on the three surviving mutants of the new logic (``tests/cases/defect_*.patch``); reset_handshake 166 of 166 placed cases and 17 of 17 with ``hresetn``
+   * - fn-16
+     - eedfd07
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on both levels
+     -
+     -
+     -
+     -
+     -
+     -
+     - partition: bench 15 of 15, coverage, mutants 27 of 30 and 15 of 20 (survivors 10, 21 and 109 in the new logic, caught by the defect bench); top: bench 17 of 17, coverage, mutants 27 of 30 and 14 of 20 (survivor 109 in the new logic, caught by the defect bench since edef817)
+   * - part-140-16
+     - a79196d, release-16's partition
+     - ``signoff run signoff/irc_part_140.toml --only slack``
+     - -0.946
+     - -27.52
+     - +0.030
+     -
+     -
+     -
+     - 89 of 12,715 setup endpoints short (``u_gain_upd.factor_a`` to ``partial_high``), recovery -0.179 ns on 646 of 5,983 flops; the 140 MHz grade is not signed off
