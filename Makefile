@@ -206,13 +206,13 @@ $(PART)/equivalence/passed: $(PART)/equivalence.md5
 	@cd $$(realpath $(@D)) && $(call run,equivalence,check.out,$(call equivalence,job.yaml))
 	@$(call equivalence_verdict,$(@D)/check.out) | tee $@
 include flow/top.mk
+include checks/bench.mk
 include checks/analysis.mk
 include checks/spares.mk
 include checks/xchg_latency.mk
 include checks/checks.mk
 include checks/sram_model.mk
 include flow/views.mk
-include checks/bench.mk
 include checks/antenna.mk
 include checks/reset_handshake.mk
 include checks/power.mk

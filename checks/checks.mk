@@ -133,11 +133,12 @@ floorplan-check: $(SIM_PART_DEF) $(SIM_TOP_DEF)
 
 # BENCH ON THE KIT'S SRAM CORES
 # The design's bench through its copy of tb/irc_tb.f, which names the kit's
-# behavioral SRAM cores, in the simulator at the nominal clk period. bist_fail needs the
-# project's cores, which can hold a stuck cell, and is left out. A run passes
-# only when its last line is BENCH PASS.
+# behavioral SRAM cores, in the simulator at the nominal clk period. The runs
+# that plant a stuck cell need the project's cores: bist_fail, bist_ahb, and
+# overrun, rst_core and rst_ahb, whose cases of FLAGS[1] plant one, are left
+# out. A run passes only when its last line is BENCH PASS.
 BENCH_KIT := $(BUILD)/checks/bench_kit
-BENCH_KIT_RUNS := workload image partial edges overrun sizes gaps rst_core rst_ahb bist
+BENCH_KIT_RUNS := workload image partial edges sizes gaps bist
 
 .PHONY: bench-kit
 bench-kit: $(BENCH_SRC)/tb/irc_tb.sv
