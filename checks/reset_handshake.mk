@@ -154,7 +154,8 @@ reset-handshake-gates: $(BENCH_SRC)/tb/irc_tb.sv $(RESET_HANDSHAKE_TOP_NETLIST) 
 
 # A copy of the top's netlist whose 28 flops of the read data take their reset
 # pins from the net of the core half's acknowledge flop, the synchronized core
-# reset, in place of the tie cells that hold them high. The target
+# reset, in place of the tie cells that hold them high (each its own, named
+# after its flop, which the pattern leaves out). The target
 # passes only when the check fails there through the 42 reads met in P4 or P5
 # and nothing else.
 RESET_HANDSHAKE_GATES_BAD := $(RESET_HANDSHAKE)/gates_bad.v
@@ -164,7 +165,7 @@ reset-handshake-gates-bad: $(BENCH_SRC)/tb/irc_tb.sv $(RESET_HANDSHAKE_TOP_NETLI
 	@mkdir -p $(RESET_HANDSHAKE) && rm -f $(RESET_HANDSHAKE)/gates_bad.*
 	@net=$$(awk '/^ sg13g2_[a-z0-9_]+ \\u_ahb_regs\.core_ack\$$/ { flop = 1 } \
 	    flop && /\.RESET_B\(/ { sub(/.*\.RESET_B\(/, ""); sub(/\).*/, ""); print; exit }' $(RESET_HANDSHAKE_TOP_NETLIST)); \
-	  awk -v net="$$net" '/^ sg13g2_[a-z0-9_]+ \\u_ahb_regs\.core_rdata\[/ { flop = 1 } \
+	  awk -v net="$$net" '/^ sg13g2_s?df[a-z0-9_]+ \\u_ahb_regs\.core_rdata\[/ { flop = 1 } \
 	    flop && /\.RESET_B\(/ { sub(/\.RESET_B\([^)]*\)/, ".RESET_B(" net ")"); flop = 0; moved++ } { print } \
 	    END { if (moved != 28 || net == "") exit 1 }' $(RESET_HANDSHAKE_TOP_NETLIST) > $(RESET_HANDSHAKE_GATES_BAD) || \
 	  { echo "reset-handshake-gates-bad: the reset pins of core_rdata were not moved to the core reset"; exit 1; }
