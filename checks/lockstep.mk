@@ -9,6 +9,11 @@
 # mismatch and a stimulus that reached each unit that the bench lists, and one
 # that ends without its report fails. The check writes one file whose first
 # line is PASS or FAIL with the cycles compared and the mismatches.
+# From release 1.6 the accumulator's update slots signal frame_done up to
+# five cycles later and add the segments of short lines that release 1.4
+# lost, so the partition no longer runs in lockstep with release 1.4 (FAIL
+# with every run, lockstep-16 in runs/runs.rst). The target stays for the RTL
+# of release 1.5 (commit 168266b) and is not part of make signoff.
 LOCKSTEP := $(BUILD)/checks/lockstep
 LOCKSTEP_REPORT := $(LOCKSTEP)/report.txt
 LOCKSTEP_RELEASE := 4266817
