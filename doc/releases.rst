@@ -5,6 +5,74 @@ Each release is named by its commit on ``main``, since a clone carries no
 tags, and by the run that built it (``runs/runs.rst``). The newest comes
 first.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit a79196d, built as release-16 from a clean clone with an
+empty ``build/`` by one ``make signoff SIGNOFF_ARGS=--record``, then signed
+off again with ``--release`` at each level and its views written by ``make
+views``. It is one new layout of the whole RTL at 115 MHz. The registers that
+ECO 1 and ECO 2 added (``BIST_START``, ``BIST_RESULT``, ``ID`` 0x49524302,
+``FLAGS[1]``) and the read data register without reset are part of the RTL,
+and three defects of release 1.5 are mended:
+
+- the moment accumulator lost a segment when two segment ends came less than
+  four cycles apart (lines of 1 to 3 beats after a long line, or of 33 to 35
+  beats at 512 wide); ended segments now wait in four update slots that
+  merge segments of one record,
+- the gain applier's line count wrapped after 4,096 lines; it now stops at
+  4,095, so every later line keeps the clamped rows,
+- ``hresetn`` cleared the AHB half's address, write flag and data while the
+  core half could still take them; they now have no reset, and ``ahb_hrdata``
+  is qualified by a flag that ``hresetn`` clears. The memory test's fail
+  flags, which the TAP captures behind a copy of done, lost their reset for
+  the same reason.
+
+Each defect has a run of ``tb/irc_defects_tb.sv`` that fails on the RTL
+before the mend (``make defects-bad``). The ECO flows of releases 1.2 to 1.5
+stay in the tree outside the build and run at commit 168266b. The 140 MHz
+grade is specified but not signed off.
+
+How release-16 ran. A clean clone of a79196d with an empty ``build/`` ran
+``make -k signoff SIGNOFF_ARGS=--record``. The partition read SIGNOFF PASS
+with 29 checks. The top's first sign-off failed slew on 6 pins, worst
+1.855 ns against 1 ns, at the buffer tree that placement had grown behind the
+one tie-high cell of the registers without reset. The top flow was fixed
+(8439a43: the buffers come off each tie-high net and every load gets its own
+tie cell), the clone fast-forwarded and the top rebuilt from placement, and
+``make -k signoff`` resumed with the partition's sign-off held as it stood.
+A restart of make in between had emptied the partition's sign-off folder,
+whose place the release-bar run of the same partition took
+(release-16-part, SIGNOFF PASS with 30 checks). The rebuilt top read SIGNOFF
+PASS with 31 checks (release-16). So release 1.6 is not one unbroken pass of
+``make signoff``: the partition's layout and sign-off are of a79196d, the
+top's layout of 8439a43, whose later changes touch the top's placement
+script alone. ``make -k signoff`` then ended with two failures:
+``reset-handshake-gates-bad``, whose pattern took the new tie cells for the
+read data's flops (mended at f1716f2, then PASS on the same netlists), and
+``gating-lockstep``, which compares the partition with release 1.4's RTL and
+now mismatches on purpose (lockstep-16; the target left ``make signoff`` at
+0332715). A later make call with another ``THREADS`` redid both
+syntheses, whose netlists came out equal to the signed ones (same sha256),
+and the partition's floorplan, scan and grid stages before it was stopped.
+The final layouts, their sign-off and the views stand as release-16 made
+them.
+
+
+What the release changed besides the RTL:
+
+- Both levels are synthesized and closed against 115 MHz (``func.sdc``).
+  The SRAM clock branches of the 140 MHz plan stay in the flow.
+- The design's bench is the locked bench with ``tb/bench.patch`` applied,
+  which carries the ECO benches' changes of the locked files.
+- Behind the top's clock trees, setup repair changes only the cells of
+  failing paths, and the top's first global route may end one track short in
+  the exchange channels, which detailed routing clears
+  (``runs/irc_top_route.rst``).
+- ``make signoff`` also runs the March test started and read over AHB-Lite,
+  ``reset_handshake`` on the RTL and the routed netlists, and the defect bench
+  with its bad inputs.
+
 Release 1.5
 -----------
 
