@@ -1186,3 +1186,83 @@ Runs
      -
      -
      - 89 of 12,715 setup endpoints short (``u_gain_upd.factor_a`` to ``partial_high``), recovery -0.179 ns on 646 of 5,983 flops; the 140 MHz grade is not signed off
+   * - release-16
+     - a79196d clean clone, empty build; top rebuilt at 8439a43
+     - ``make -k signoff SIGNOFF_ARGS=--record`` (``doc/releases.rst``, Release 1.6)
+     - +0.394 (partition), +1.002 (top)
+     - 0.000
+     - +0.030, +0.072
+     -
+     - 0
+     - partition 61.2%, top 89.6%
+     - SIGNOFF PASS partition 29 checks, top 31; 15.12 and 66.62 mW; the top's first sign-off failed slew on 6 pins (1.855 ns) at a tie-high buffer tree, mended at 8439a43; flat timing +0.557 / +0.080 ns; die clk at registers 3.380 to 3.767 ns (0.387 ns); IR VDD 0.063% / 0.786% / 0.849%, flat 0.809%; current density 0.582; ``make -k signoff`` ended rc 2 after 4,786 s: every target passed but reset-handshake-gates-bad (its pattern took the new tie cells, mended at f1716f2, then PASS) and gating-lockstep (every run mismatched release 1.4's RTL, lockstep-16; out of make signoff since 0332715); frame power 67.07 mW
+   * - release-16-part
+     - release-16's build
+     - ``signoff run signoff/irc_part.toml --release``
+     - +0.394
+     - 0.000
+     - +0.030
+     -
+     - 0
+     -
+     - SIGNOFF PASS, 30 checks, mutants 27 of 30 and 15 of 20, 1,985 s
+   * - release-16-top
+     - release-16's build
+     - ``signoff run signoff/irc_top.toml --release``
+     - +1.002
+     - 0.000
+     - +0.072
+     -
+     - 0
+     -
+     - SIGNOFF PASS, 32 checks, mutants 27 of 30 and 14 of 20, 2,139 s
+   * - views-16
+     - release-16's build
+     - ``make -j 2 views``
+     -
+     -
+     -
+     -
+     -
+     -
+     - 25 views passed their checks, 100 s
+   * - antenna-top-16
+     - release-16's build
+     - ``make antenna-top``
+     -
+     -
+     -
+     -
+     -
+     -
+     - PASS, 0 items on the top's merged GDS (md5 db828c21), 32 min 42 s
+   * - ci-dry-16
+     - 2b1ec86, clean clone, empty HOME
+     - ``.ci/run`` (niced, beside the release build)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 20 passed, 1 failed: bench-kit found no bench copy, as checks/bench.mk was included after checks/checks.mk; 51 min 47 s
+   * - ci-dry-16b
+     - 25c8197, clean clone, empty HOME
+     - ``.ci/run`` (niced, beside the release build)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 21 passed, 0 failed, 48 min 37 s (signoff-top-function 1,402 s, signoff-part-function 1,062 s)
+   * - lockstep-16
+     - release-16's build
+     - ``make gating-lockstep``
+     -
+     -
+     -
+     -
+     -
+     -
+     - FAIL, 0 of 12 runs, 451,947 mismatches in 4,800,012 cycles: seq_frame_done later than release 1.4's, then sout_tdata and the exchange data, as the accumulator's slots and the short-line mend change the partition's function on purpose
