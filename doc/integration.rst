@@ -1,36 +1,45 @@
 Integration notes
 =================
 
-``irc_top`` goes to the chip team as release 1.5, commit 168266b. It was
-built as release-15 from a clean clone with an empty ``build/``, by one
-``make signoff SIGNOFF_ARGS=--record`` and then ``make views``
-(``runs/runs.rst``). The hand-off is ECO 2's routed top over the four
-hardened partitions. Every figure below is release 1.5's and names the run
+``irc_top`` goes to the chip team as release 1.6, commit a79196d with the
+top rebuilt from placement at d4afba8. It is one layout of the whole RTL.
+The partition ``irc_part`` is hardened once and placed four times under the
+top, and both levels are built and closed at 115 MHz against ``func.sdc``,
+``bist.sdc`` and ``shift.sdc``. Release-16
+builds it from a clean clone with an empty ``build/`` by ``make -k signoff
+SIGNOFF_ARGS=--record``, not in one unbroken pass (``doc/releases.rst``), signs off each level again with ``--release``
+(release-16-part, release-16-top) and writes the views by ``make views``
+(views-16), as ``runs/runs.rst`` lists. Every figure below names the run
 that made it. The function, ports and registers are specified in
 ``doc/specification.rst`` and ``doc/interface.rst``, the back end in
-``doc/flow.rst``, and what earlier releases had is in ``doc/releases.rst``.
+``doc/flow.rst``, and earlier releases are in ``doc/releases.rst``.
 
-In release-15 the partition, the top, ECO 1's top and ECO 2's top read
-SIGNOFF PASS with 28, 30, 31 and 31 checks, and with 29, 31, 32 and 32
-checks under the release bars (release-15-part, release-15-top,
-release-15-eco, release-15-eco2). Every target of ``README.rst`` (Targets)
+The top's first sign-off in release-16 failed on slew at the end of a
+buffer tree that placement had built on the one tie-high of the registers
+without reset. Commits 2b1ec86 to d4afba8 change ``flow/top/place.tcl``
+alone, so that every load of a tie-high gets its own tie cell, and release-16
+rebuilt the top from placement with them. The partition is that of a79196d.
+
+In release-16 the partition and the top read SIGNOFF PASS with 29 and 31
+checks, and with 30 and 32 checks under the release bars
+(release-16-part, release-16-top). Every target of ``README.rst`` (Targets)
 is met but the die's ``clk`` skew (Open items).
 
-.. FIGURE-1.6: release, commit, build run and sign-off results of each configuration
-
-Release 1.5 is signed off at 115 MHz alone. The 140 MHz grade of the
-specification (Speed grades) needs the layouts built against it, as release
-1.5's partition falls short of it on setup (specification, Timing budget at
-140 MHz). The grade's entries in the tables below are left empty.
-
-.. FIGURE-1.6: grades signed off and the runs that sign off the 140 MHz grade
+Release 1.6 is signed off at 115 MHz alone, and every figure below is at
+115 MHz. The 140 MHz grade of the specification (Speed grades) is not signed
+off on this layout. Its constraints (``func_140.sdc``, ``bist_140.sdc``) and
+sign-off configurations (``signoff/*_140.toml``) stay in the tree, outside
+``make signoff``. Timed at 140 MHz, release-16's partition misses setup by
+0.946 ns on 89 of 12,715 endpoints and recovery by 0.179 ns on 646 flops,
+and meets hold (part-140-16).
 
 Hand-off
 --------
 
-``make signoff`` builds the base top, makes ECO 1 on it and ECO 2 in metal
-on ECO 1's top, and signs off each. ``make views`` then writes and checks the
-views of each top. The chip takes ECO 2's.
+``make signoff`` builds the partition and the top to GDS from the committed
+files and signs off both. ``make views`` then writes the views of both
+levels and checks each. The chip takes the top's routed database and its
+merged GDS over the partition's layout.
 
 .. list-table::
    :header-rows: 1
@@ -38,30 +47,31 @@ views of each top. The chip takes ECO 2's.
    * - Item
      - Files
      - Written by
-   * - partition layout
-     - ``build/irc_part/final.gds``
+   * - partition, routed database, DEF and GDS
+     - ``build/irc_part/final.odb``, ``final.def``, ``final.gds``
      - ``make signoff``
-   * - ECO 2's routed top
-     - ``build/eco2/final.odb``, ``final.def``, ``final.v``
+   * - top, routed database and DEF
+     - ``build/irc_top/final.odb``, ``final.def``
      - ``make signoff``
-   * - ECO 2's top with the four partitions merged
-     - ``build/eco2/final.gds``
+   * - routed netlists of both levels
+     - ``build/irc_part/route/final.v``, ``build/irc_top/route/final.v``
+     - ``make signoff``
+   * - top with the four partitions merged
+     - ``build/irc_top/final.gds``
      - ``make signoff``
    * - views of the partition
-     - ``build/views/eco2/irc_part/``
+     - ``build/views/irc_part/``
      - ``make views``
-   * - views of ECO 2's top
-     - ``build/views/eco2/irc_top/``
+   * - views of the top
+     - ``build/views/irc_top/``
      - ``make views``
    * - file list with size, md5, check and verdict
-     - ``build/views/eco2/manifest.txt``
+     - ``build/views/manifest.txt``
      - ``make views``
 
-The base top's views (``build/views/irc_part``, ``build/views/irc_top``) and
-ECO 1's (``build/views/eco``) are written the same way. They are the frozen
-starts of the two ECOs and no hand-off. Each view is checked against the
-layout or the timing it stands for (``runs/views.rst``), and in views-15 all
-25 pass for the base, ECO 1 and ECO 2.
+Each view is checked against the layout or the timing it stands for
+(``runs/views.rst``), and ``make views`` fails when any check fails. In
+views-16 all 25 views pass.
 
 .. list-table::
    :header-rows: 1
@@ -95,6 +105,9 @@ layout or the timing it stands for (``runs/views.rst``), and in views-15 all
      - ``irc_part_{func,shift,bist}.sdc``, ``irc_top_{func,shift,bist}.sdc``
      - each mode's file needs no other file, and the timer's copy of the
        constraints from it equals that from the committed files
+
+The netlists ``irc_part.v`` and ``irc_top.v`` are those that sign-off writes
+from each level's DEF.
 
 .. list-table::
    :header-rows: 1
@@ -168,10 +181,10 @@ specified in ``doc/interface.rst`` (Top ports).
      - the TopMetal2 straps at the taps
      - Supply
 
-ECO 2's top reads ``ID`` 0x49524302. Firmware checks ``ID[31:8]`` for
-0x495243 and takes ``ID[7:0]`` as the register map's revision, 2 or more
-meaning that ``FLAGS[1]`` exists (interface, Memory-test failure flag and
-ID). The TAP's IDCODE is 0x1001C001.
+The top reads ``ID`` 0x49524302. Firmware checks ``ID[31:8]`` for 0x495243
+and takes ``ID[7:0]`` as the register map's revision, 2 or more meaning that
+``FLAGS[1]`` exists (interface, Memory-test failure flag and ID). The TAP's
+IDCODE is 0x1001C001.
 
 Outline
 -------
@@ -179,9 +192,10 @@ Outline
 The die is an L-shaped polygon of six corners, with the notch for the
 formatter and its source-driver PHYs in the south-west. The outline is
 frozen with the RTL, and the sign-off limits hold its bounding box to
-17,277,000 um2 (``signoff/irc_top.limits.toml``). The figures are those of
-the floorplan of closing-1. Every later release keeps them, and release-15
-keeps release 1.4's outline and pin places (``README.rst``, Targets).
+17,277,000 um2 (``signoff/irc_top.limits.toml``). The floorplan script
+derives every corner from the partition's size and the widths of
+``doc/flow.rst`` (Top level), and the figures are those of the floorplan of
+closing-1.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +214,7 @@ keeps release 1.4's outline and pin places (``README.rst``, Targets).
    * - partition, each
      - 1745.28 x 1455.30 um, R0
 
-The areas, cells and use of the core in release-15:
+The areas, cells and use of the core:
 
 .. list-table::
    :header-rows: 1
@@ -212,17 +226,19 @@ The areas, cells and use of the core in release-15:
    * - die area
      - 2,539,906 um2
      - 17,277,000 um2, bounding box
-     - release-15
+     - closing-1, the floorplan
    * - cells at synthesis
-     - 36,339, with 27 clock gates
-     - 2,626 of its own, with 9 clock gates
-     - release-15
+     - 37,840, with 28 clock gates
+     - 2,765 of its own, with 9 clock gates
+     - release-16
    * - cells and macros over the core, routed, with and without spares
-     - 60.0% and 59.4%
-     - 89.5% and 89.3%
-     - release-15, ``make clock-report``, ``make spares-check``
+     - 61.2% and 60.6%
+     - 89.6% and 89.3%
+     - release-16, ``make clock-report``, ``make spares-check``
 
-.. FIGURE-1.6: cells at synthesis and utilization with and without spares, partition and top
+The figures without spares take the spares' area with their tie cells
+(14,189 um2 in the partition, 26,127 um2 in the top) off the cells of the
+clock report.
 
 All four partitions stand R0, with their lower left corners at these places.
 
@@ -270,6 +286,9 @@ carry no signal pin::
                                             +------------------+ y 0
               x 0                       x 3810.24          x 5670.72
 
+The picture is release-16's routed top as the top's flow draws it
+(``runs/irc_top_route.png``).
+
 .. image:: ../runs/irc_top_route.png
    :width: 600
 
@@ -281,8 +300,7 @@ Pins on the west edge and on the notch's west-facing edge are on Metal3. Each
 is the least rectangle of its layer, on a track. A north or west pin ends on
 the die edge. A pin on a notch edge stands the layer's spacing inside it, as
 the top's router takes the notch for an obstruction. Positions are pin
-centres along the edge, from the floorplan of closing-1, which release-15
-keeps.
+centres along the edge, from the floorplan of release-16.
 
 .. list-table::
    :header-rows: 1
@@ -341,27 +359,27 @@ keeps.
      - west
      - Metal3
      - 93
-     - y 1740.48 to 3045.00
+     - y 1569.96 to 3045.00
    * - ``hclk``, ``hresetn``
      - west
      - Metal3
      - 2
-     - y 1772.40, 1771.56
+     - y 1623.72, 1624.56
    * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
      - west
      - Metal3
      - 5
-     - y 1508.64, 1505.28, 1506.12, 1506.96, 1509.48
+     - y 1506.96, 1510.32, 1506.12, 1508.64, 1505.28
    * - ``frame_sync``
      - west
      - Metal3
      - 1
-     - y 1701.84
+     - y 1531.32
    * - ``scan_en``, ``test_mode``
      - west
      - Metal3
      - 2
-     - y 2069.76, 2143.68
+     - y 1713.60, 2136.96
    * - ``scan_in``, ``scan_out``
      - west
      - Metal3
@@ -369,8 +387,13 @@ keeps.
      - y 1476.72 to 3038.28, 1475.88 to 2482.20
 
 The stripe pins follow the partition's own pin places, which the flow holds
-in ``flow/irc_part_pins.txt``. The west pins are placed for wire length by
-the floorplan stage and may move when it runs again.
+in ``flow/irc_part_pins.txt``, and ``clk`` and ``rst_n`` stand at the middle
+of the north edge. The west pins are placed for wire length by the floorplan
+stage, so a new floorplan run may move them along the west edge.
+Against closing-1, release-16's floorplan moved ``scan_en`` 356 um south and
+the AHB-Lite, JTAG, ``frame_sync`` and ``test_mode`` pins by 171 um or less.
+The ranges of the scan data pins and every north and notch pin are
+unchanged.
 
 Layers over the block
 ---------------------
@@ -393,10 +416,9 @@ meet it.
   edge, and the 184 of the leg from 2 um east of the notch's west-facing edge
   to the east edge. They cover 11 um of every 16 um.
 
-The straps are those of the grid of closing-1, which every later release
-keeps with its supplies and taps. TopMetal2 is the kit's top metal, so no
-layer is left above the block. The notch lies outside the die and is free
-for the chip.
+The straps, supplies and taps are those of the grid of closing-1. TopMetal2
+is the kit's top metal, so no layer is left above the block. The notch lies
+outside the die and is free for the chip.
 
 Supply
 ------
@@ -446,7 +468,7 @@ Power
 
 We give the block's power for the chip's supply and thermal budgets by load
 case and as the average over a frame of the product. The figures are at the
-typical corner, 1.20 V and 25 C, from release-15's build, and the supply
+typical corner, 1.20 V and 25 C, from release-16's build, and the supply
 current of a case is its power over 1.20 V.
 
 .. list-table::
@@ -457,38 +479,36 @@ current of a case is its power over 1.20 V.
      - Die
      - Run
    * - bench workload, average of the whole run
-     - 14.04 mW
-     - 62.16 mW on ECO 2's top, 62.13 mW on the base
-     - release-15, sign-off's power check
+     - 15.12 mW
+     - 66.62 mW
+     - release-16, sign-off's power check
    * - average over a frame, 3840 x 2160 at 60 Hz
-     - 13.76 mW
-     - 63.00 mW
-     - frame-15, ``make frame-power``
+     - 14.71 mW
+     - 67.07 mW
+     - release-16, ``make frame-power``
    * - full white with the solver busy, the workload's sweeps
-     - 24.65 mW
-     - 104.71 mW
-     - release-15, ``make ir-check``
+     - 25.94 mW
+     - 110.05 mW
+     - release-16, ``make ir-check``
    * - scan shift, random fill, at 25 MHz
-     - 32.09 mW
-     - 132.94 mW
-     - release-15, ``make ir-check``
+     - 33.21 mW
+     - 137.53 mW
+     - release-16, ``make ir-check``
    * - memory test on ``u_part0``, others idle
-     - 46.79 mW under test, 8.69 mW idle
-     - 78.50 mW
-     - release-15, ``make ir-check``
+     - 47.77 mW under test, 9.48 mW idle
+     - 82.00 mW
+     - release-16, ``make ir-check``
 
-.. FIGURE-1.6: power of every load case at both grades, partition and die, with its run
-
-Scan shift is the peak of the die, since it opens every clock gate, and the
-memory test that of a partition. Leakage is 11.0 uW a partition and 46.8 uW
-for the die in the workload (release-15, ``runs/power.rst``).
-
-.. FIGURE-1.6: leakage of a partition and of the die
+Scan shift opens every clock gate, and the memory test runs the SRAMs of one
+partition at a time. The IR check takes the largest load case of each level
+as its peak, the memory test for the partition and scan shift for the top.
+Leakage is 11.5 uW a partition and 48.6 uW for the die in the workload
+(release-16, ``make power-table``).
 
 The supply and thermal budgets are set from the average over a frame
 (specification, Power over a frame). ``make frame-power`` weighs three
 windows of the workload on the routed netlists by the phases of a frame.
-In frame-15 they give:
+In release-16 they give:
 
 .. list-table::
    :header-rows: 1
@@ -500,40 +520,43 @@ In frame-15 they give:
      - Die
    * - beats, solve running
      - 5.96%
-     - 17.56 mW
-     - 6.09 mW
-     - 76.54 mW
+     - 18.74 mW
+     - 6.25 mW
+     - 81.42 mW
    * - beats
      - 48.13%
-     - 12.62 mW
-     - 6.11 mW
-     - 56.60 mW
+     - 13.66 mW
+     - 6.24 mW
+     - 60.87 mW
    * - horizontal blanking, solve running
      - 4.61%
-     - 18.90 mW
-     - 9.96 mW
-     - 85.89 mW
+     - 19.85 mW
+     - 10.47 mW
+     - 90.21 mW
    * - horizontal blanking
      - 37.30%
-     - 13.96 mW
-     - 9.98 mW
-     - 65.96 mW
+     - 14.77 mW
+     - 10.46 mW
+     - 69.66 mW
    * - vertical blanking
      - 4.00%
-     - 13.96 mW
-     - 9.98 mW
-     - 65.96 mW
+     - 14.77 mW
+     - 10.46 mW
+     - 69.66 mW
    * - frame average
      - 100%
-     - 13.76 mW
-     - 7.88 mW
-     - 63.00 mW
+     - 14.71 mW
+     - 8.18 mW
+     - 67.07 mW
 
-.. FIGURE-1.6: frame phases and averages at 60 Hz and, for the 140 MHz grade, at 120 Hz
+The bench drives random data without ``tvalid`` while no line streams, so
+the blanking phases hold the input registers and the load estimator taking
+that noise. With the blanking at the stream window's power instead, as for a
+source that holds its data still, the die averages 63.18 mW.
 
 The average leaves out glitch power and real video, and its idle window lies
-before the first beat (Open items). ``runs/power.rst`` gives each window and
-the power by unit and kind.
+before the first beat (Open items). ``make power-table`` gives the power of
+each sign-off run and load case by unit and kind of cell.
 
 IR drop
 -------
@@ -543,10 +566,9 @@ to 2.0% per rail at 1.25 times the peak, summed over both levels. Each
 level's share is applied once, at 1.25 times its peak as 0.75% inside a
 partition and 1.25% in the top, or at the workload's power as it stands as
 0.6% and 1.0% (``doc/specification.rst``, Power). The project's IR check
-judges each level at 1.25 times its own peak, the memory test for the
-partition and scan shift for the top, then the two figures added, then the
-whole die in one analysis with each load case at 1.25 times its own power.
-Current density is held to 60% of the LEF's DC limit.
+judges each level at 1.25 times its own peak, then the two figures added,
+then the whole die in one analysis with each load case at 1.25 times its own
+power. Current density is held to 60% of the LEF's DC limit.
 
 .. list-table::
    :header-rows: 1
@@ -555,28 +577,27 @@ Current density is held to 60% of the LEF's DC limit.
      - VDD
      - VSS
      - Limit
-   * - static drop, partition
-     - 0.048%
-     - 0.051%
+   * - static drop, partition, memory test
+     - 0.063%
+     - 0.054%
      - 0.75%
-   * - static drop, top
-     - 0.759%
-     - 0.705%
+   * - static drop, top, scan shift
+     - 0.786%
+     - 0.730%
      - 1.25%
    * - both levels added
-     - 0.807%
-     - 0.757%
+     - 0.849%
+     - 0.784%
      - 2.0%
    * - whole die from the taps, worst load case
-     - 0.783%, scan shift
-     - 0.724%, scan shift
+     - 0.809%, scan shift
+     - 0.745%, scan shift
      - 2.0%
 
-The figures are those of ``make ir-check`` in release-15. The worst current
-density at 1.25 times the peak is 0.562 of its limit, on TopMetal2 beside an
-east tap of the top.
-
-.. FIGURE-1.6: static drop of each level, both added and of the whole die, and worst current density
+The figures are those of ``make ir-check`` in release-16. The worst current
+density at 1.25 times the peak is 0.582 of its limit, on the top's VSS
+TopMetal2 at (5660.00, 2265.56) um, beside the east tap at the middle of
+``u_part2``.
 
 No dynamic drop has been analysed. The block holds no decap cells, as the
 kit's decap cells break a Metal1 rule.
@@ -590,47 +611,33 @@ Clocks
    * - Clock
      - Port
      - Modes
-     - Grade
      - Period
      - Setup uncertainty
      - Constraints
    * - core
      - ``clk``
      - func, bist
-     - 115 MHz
-     - 8.695 ns
+     - 8.695 ns (115 MHz)
      - 0.261 ns
      - ``func.sdc``, ``bist.sdc``
-   * - core
-     - ``clk``
-     - func, bist
-     - 140 MHz
-     -
-     -
-     -
    * - core and AHB-Lite
      - ``clk``, ``hclk``
      - shift
-     - every grade
      - 40 ns
      - 1.2 ns
      - ``shift.sdc``
    * - AHB-Lite
      - ``hclk``
      - func, bist
-     - every grade
      - 10 ns
      - 0.3 ns
      - ``func.sdc``, ``bist.sdc``
    * - JTAG
      - ``tck``
      - all
-     - every grade
      - 50 ns
      - 1.5 ns
      - every mode's file
-
-.. FIGURE-1.6: period, setup uncertainty and constraint files of clk in func and bist at 140 MHz
 
 The constraints are in ``constraints/irc_top/``, and each mode's file reads
 ``common.sdc``. Hold uncertainty is 0.05 ns for every clock. ``hclk`` and
@@ -638,16 +645,19 @@ The constraints are in ``constraints/irc_top/``, and each mode's file reads
 together at 25 MHz.
 
 Each clock port drives a tree of its own. Above the leaves every net of a
-tree is routed at twice the width and spacing. A partition has 27 clock gates
-and the top 9 (specification, Clocking). The flow copies each partition gate
-for every 24 of its flops, so that the gated registers arrive with the
-ungated ones. The top's own gates are not copied in release 1.5. The
-partition's timing models hold the gated clock paths. Arrivals below are the
-middle of the early and the late arrival at each sink, from the clock report
-on the sign-off's netlists and parasitics, and ``runs/irc_top_clock.rst``
-gives how the top's trees are built.
+tree is routed at twice the width and spacing. A partition has 28 clock gates
+and the top 9 (specification, Clocking). At both levels the flow copies each
+gate for every 24 of its flops, so that the gated registers arrive with the
+ungated ones. Each SRAM clock pin is fed from an upper level of the tree,
+ahead of its read registers (``doc/flow.rst``, SRAM clock branches). The
+partition's timing models hold the gated clock paths and are written from
+its sign-off extraction, and the top's tree balances the partition pins
+against the top's own registers by them (``doc/flow.rst``, Clock trees).
+In release-16 the flow made 275 copies of 24 of the partition's 28 gates and
+6 copies of 5 of the top's 9 gates. The others drive 24 flops or fewer.
 
-.. FIGURE-1.6: clock gates and gate copies of each level
+Arrivals below are the middle of the early and the late arrival at each
+sink, from ``make clock-report`` on the sign-off's netlists and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -657,24 +667,36 @@ gives how the top's trees are built.
      - Fast
      - Run
    * - ``clk``, every register of the die, flat
-     - 2.477 to 2.845 ns, skew 0.367 ns
-     -
-     - release-15, ``make clock-report``
+     - 3.380 to 3.767 ns, skew 0.386 ns
+     - 1.349 to 1.622 ns, skew 0.273 ns
+     - release-16
    * - ``clk``, a partition's registers, gated and ungated, behind its clock
        pin
-     - 1.160 to 1.346 ns, mean 1.231 ns
-     - 0.511 to 0.604 ns
-     - release-15, the partition's sign-off extraction
+     - 1.613 to 1.751 ns, mean 1.680 ns
+     - 0.673 to 0.742 ns, mean 0.709 ns
+     - release-16, the partition's sign-off extraction
+   * - ``clk``, a partition's SRAM clock pins
+     - 0.863 to 1.115 ns
+     - 0.364 to 0.471 ns
+     - release-16, the partition's sign-off extraction
    * - ``clk``, the top's own registers
-     - spread over 0.232 ns, 0.15 ns after the partitions' on average
-     -
-     - release-15, sign-off's extraction
+     - 3.380 to 3.591 ns, mean 3.500 ns
+     - 1.349 to 1.564 ns, mean 1.484 ns
+     - release-16, the top's sign-off extraction
+   * - ``hclk``, every register
+     - 0.401 to 0.431 ns, skew 0.029 ns
+     - 0.159 to 0.178 ns, skew 0.018 ns
+     - release-16
+   * - ``tck``, every register
+     - 0.429 to 0.447 ns, skew 0.017 ns
+     - 0.170 to 0.183 ns, skew 0.013 ns
+     - release-16
 
-.. FIGURE-1.6: clk insertion and skew at the die, a partition and the top's own registers, slow and fast, with the SRAM clock pins apart
-
-These notes hold no release 1.5 figure of the ``hclk`` and ``tck`` trees.
-
-.. FIGURE-1.6: insertion and skew of hclk and tck
+The SRAM clock pins are left out of every register range, as their clock
+leads on purpose. In the flat view the top's own registers arrive 0.118 ns
+before the partitions' on average, and the partitions' registers span
+3.439 ns (``u_part3``) to 3.767 ns (``u_part0``) at the slow corner. The
+die's SRAM clock pins see ``clk`` from 2.689 to 3.131 ns there.
 
 Port budgets
 ------------
@@ -693,76 +715,64 @@ before it.
    * - Ports
      - Clock
      - Modes
-     - Outside the block, most, 115 MHz
-     - 140 MHz
+     - Outside the block, most
    * - ``sinN_tdata``, ``sinN_tvalid``, ``sinN_tuser``, ``sinN_tlast``
      - ``clk``
      - all
      - 4.3 ns input delay
-     -
    * - ``sinN_tready``
      - ``clk``
      - all
      - 4.3 ns output delay
-     -
    * - ``soutN_*``
      - ``clk``
      - all
      - 3.5 ns output delay
-     -
    * - ``ahb_*`` inputs, ``hresetn``
      - ``hclk``
      - all
      - 4.5 ns input delay (``hresetn`` as recovery and removal)
-     -
    * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
      - ``hclk``
      - all
      - 4.5 ns output delay
-     -
    * - ``tms``, ``tdi``
      - ``tck``
      - all
      - 20 ns input delay
-     -
    * - ``tdo``
      - ``tck``, falling edge inside
      - all
      - 20 ns output delay
-     -
    * - ``scan_in[67:0]``, ``scan_out[67:0]``
      - ``clk``
      - shift
      - 16 ns each way (40% of 40 ns), untimed in func and bist
-     -
    * - ``scan_in[68]``, ``scan_out[68]``
      - ``hclk``
      - shift
      - 16 ns each way, untimed in func and bist
-     -
    * - ``rst_n``, ``frame_sync``
      - none
      - all
      - 8.695 ns from the port to its registers, no hold check
-     -
    * - ``trst_n``
      - none
      - all
      - 10 ns from the port, no hold check
-     -
    * - ``scan_en``, ``test_mode``
      - none
      - all
      - held by case analysis, 0 in func and bist, 1 in shift
-     -
-
-.. FIGURE-1.6: port budgets of the 140 MHz grade, the rst_n and frame_sync bound among them
 
 Every input is assumed driven by ``sg13g2_buf_4`` and every output loaded
 with 20 fF. The limits are a transition of 1.0 ns and a fan-out of 8, with 5%
 early and late derates on cells and nets.
 
-Sign-off times each top with the partitions as their timing models. Flat
+Timing
+------
+
+Sign-off times the top with the partitions as their timing models. Flat
 timing times the top with the four partition netlists and their parasitics,
 each mode and corner in a session of its own. The worst slack over every
 mode and corner, setup at the slow corner and hold at the fast one:
@@ -771,37 +781,21 @@ mode and corner, setup at the slow corner and hold at the fast one:
    :header-rows: 1
 
    * - Timing
-     - Setup, 115 MHz
-     - Hold, 115 MHz
-     - Setup and hold, 140 MHz
+     - Setup
+     - Hold
      - Run
    * - partition
-     - +0.461 ns
-     - +0.048 ns
-     -
-     - release-15-part
-   * - base top
-     - +2.312 ns
-     - +0.066 ns
-     -
-     - release-15-top
-   * - ECO 1's top
-     - +1.935 ns
-     - +0.068 ns
-     -
-     - release-15-eco
-   * - ECO 2's top, the hand-off
-     - +1.277 ns
-     - +0.068 ns
-     -
-     - release-15-eco2
+     - +0.394 ns
+     - +0.030 ns
+     - release-16-part
+   * - top
+     - +1.002 ns
+     - +0.072 ns
+     - release-16-top
    * - flat timing of the die
-     - +0.460 ns
-     - +0.064 ns
-     -
-     - release-15, ``make flat-timing``
-
-.. FIGURE-1.6: worst setup and hold slack of each configuration and of flat timing, at 115 and 140 MHz
+     - +0.557 ns
+     - +0.080 ns
+     - release-16, ``make flat-timing``
 
 Resets
 ------
@@ -853,21 +847,20 @@ rest of the 30 ns covers the two crossings on that path in the netlist. How
 such an access ends, with ERROR or with its word, is given in the interface
 (Requests that meet).
 
-.. FIGURE-1.6: least pulse that keeps a waiting write out of the core with clk at 140 MHz
-
 An access to a core-domain register ends with ERROR while ``rst_n`` is low,
 and while its first data-phase edge ``H1`` comes no later than ``Q2``, the
 second ``hclk`` rising edge after ``R2``. ``Q2`` lies at most 37.4 ns after
 the release. ID answers throughout. A core-domain access sampled on the first
 ``hclk`` edge after the release of ``hresetn`` alone takes one wait state
-more than usual.
-
-.. FIGURE-1.6: latest Q2 after the release with clk at 140 MHz
+more than usual. ``hresetn`` leaves the address, write flag and data of a
+waiting access as they stand, so an access that the core half takes after
+the assertion is taken whole.
 
 The four-state reset check holds the three resets low with all three clocks
-running, releases them apart, and then watches every output. No output of
-the RTL or of the routed netlists stays unknown in release-15 (``make
-sim-checks``, ``make eco-checks``).
+running, releases them apart, and then watches every output of the RTL and
+of the routed top with its four partitions (``make sim-checks``). In
+release-16 it passes on both, with no output unknown in the 512 ``clk``
+cycles after the resets.
 
 frame_sync
 ----------
@@ -932,7 +925,10 @@ shows the committed size.
 
 ``STATUS`` shows the flags and roles, ``FLAGS[0]`` an overrun (write 1 to
 clear it), ``FLAGS[1]`` a failed memory test since it was last cleared, and
-``LAST_SWEEPS`` the sweeps of the last completed solve.
+``LAST_SWEEPS`` the sweeps of the last completed solve. Firmware clears a
+flag by writing 1 to that bit alone, because a write of all ones clears both
+flags, and the interface (Firmware) gives the sequence that loses no memory
+test failure.
 
 Scan
 ----
@@ -961,10 +957,12 @@ To shift, hold ``test_mode`` and ``scan_en`` at 1, hold the TAP in reset with
 ``trst_n`` low, and clock ``clk`` and ``hclk`` together at 25 MHz or slower.
 The clock gates open on ``scan_en``, and ``test_mode`` passes ``rst_n``
 around the reset synchronizer, so the chip holds ``rst_n`` high while it
-shifts. In release-15 the scan check shifts a pattern through every chain of
-the routed netlists, 16 in the partition and 69 in the top (``make
-sim-checks``, ``make eco-checks``). No test patterns come with the block.
-Only the shift has been simulated, and no capture.
+shifts. The scan check shifts a pattern through every chain of the routed
+netlists, 16 in the partition and 69 in the top, against the lengths of the
+stitching reports (``make sim-checks``). In release-16 every chain shifts,
+16 of 16 in the partition with its 5,983 flops and 69 of 69 in the top with
+24,762. No test patterns come with the block. Only the shift has been
+simulated, and no capture.
 
 Memory test
 -----------
@@ -1002,8 +1000,6 @@ The fail flag of SRAM ``k`` of partition ``p`` is bit 3 + 5p + k, with
 The test takes 81,927 ``clk`` cycles from the start's ``C1`` to done
 (0.713 ms at 115 MHz), plus the handshake.
 
-.. FIGURE-1.6: memory test time with clk at 140 MHz
-
 With ``scan_en`` and ``test_mode`` at 0 and the resets released, either:
 
 - through the TAP, bring it to Test-Logic-Reset, load BIST_CTRL and shift 1
@@ -1024,53 +1020,37 @@ leaves at unity gain on all four stripes, and the stripes stay at unity gain
 to the end of the frame after the test. The specification gives the frames
 around the test edge by edge (frame_sync during the test).
 
-In release-15 the March check passes through the TAP and over AHB-Lite on
-the ECO tops, fault-free and with one stuck cell planted in an SRAM of each
-kind, each flagging exactly that SRAM (``make eco-checks``).
+The March check runs on the routed top's netlist with its four partitions
+at the real clock periods, started and read through the TAP, once
+fault-free and once each with one stuck cell in a single-port SRAM and
+behind port A and port B of a two-port SRAM. A stuck-cell run passes only
+when exactly that SRAM is flagged. ``make sim-checks`` runs the four
+through the TAP and again started and read over AHB-Lite (``make
+march-check-ahb``). In release-16 all eight runs pass, and each stuck cell
+flags exactly its SRAM (``u_blk2`` of ``u_part0``, ``u_red`` of ``u_part2``,
+``u_black`` of ``u_part3``).
 
-Changes in metal
-----------------
+Spare cells
+-----------
 
-ECO 2 is made in metal alone on ECO 1's routed top, and a later change by
-the chip team can be made the same way on the spare cells. Sign-off's frozen
-check holds ECO 2's top against ECO 1's.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ECO
-     - Against
-     - Cells
-     - Nets rerouted
-     - Masks
-     - Run
-   * - ECO 1
-     - the base top
-     - 454 added, 307 removed
-     - 1,323
-     -
-     - release-15
-   * - ECO 2, the hand-off
-     - ECO 1's top
-     - 0 added, removed, resized or moved
-     - 264, against at most 520
-     - Metal1 to Metal5 and Via1 to Via4
-     - release-15-eco2
-
-.. FIGURE-1.6: frozen figures of ECO 1 and ECO 2 (cells added and removed, nets rerouted against their bounds)
+Both levels carry spare cells, so that a later change can be made in the
+metal and via masks alone. A change inside a partition uses the partition's
+spares and needs a new partition GDS, and the top's spares lie only in the
+top's own area.
 
 Every 200 um square of a level that holds a register has a group of 14
 gates: two each of ``nand2``, ``nor2``, ``inv_2`` and ``a22oi``, one each of
 ``a21oi``, ``mux2``, ``xor2``, ``buf_4``, ``dlygate4sd3`` and a scan flop
 with asynchronous reset, ``sdfrbp_1``. The top also has groups beside the
-units that a change is likely to touch, and repeater sites of eight
+units that a change is likely to touch (``u_mbist``, ``u_tap``,
+``u_sequencer`` and ``u_ahb_regs``), and repeater sites of eight
 ``sg13g2_buf_4`` along every corridor between the partitions
-(``doc/flow.rst``, Spare cells). In release-15 the top holds 118 groups
-with 1,262 spare gates, and the longest corridor stretch without a spare
-buffer is 337 um, in the north strip (``make spares-check``, which lists
-every spare with its place).
-
-.. FIGURE-1.6: spare groups and gates of the top and the longest corridor stretch
+(``doc/flow.rst``, Spare cells). In release-16 the top holds 113 groups, 48
+of 14 gates and 65 repeater sites, with 1,192 spare gates, and the longest
+corridor stretch without a spare buffer is 336.5 um, in the north strip from
+x 3031.20 to 3367.68 um, against the 400 um pitch (``make spares-check``,
+which lists every spare with its place). The partition holds 644 spare gates
+in 46 groups.
 
 Each spare input is tied low by a tie cell of its own, and outputs are open.
 A change takes a spare by name, moves its inputs off the tie net onto the
@@ -1079,34 +1059,48 @@ inputs arise and carries a net that crosses the die from spare buffer to
 spare buffer, each hop at most 700 um measured round the partitions. It
 takes the buffers of the sites nearest the route first and leaves the group
 buffers to the cones. The spare flops hang on ungated ``clk`` leaves, held
-in reset and on no scan chain. One that becomes a register takes its reset from the nearest
-core-reset leaf with fewer than eight loads, the kit's fan-out limit, and is
-not scan-tested. A reset pin that a change holds high takes a spare
-inverter, whose input is already low. The top's spares lie only in the top's
-own area, so a change inside a partition uses the partition's spares and a
-new partition GDS.
+in reset and on no scan chain. One that becomes a register takes its reset
+from the nearest core-reset leaf with fewer than eight loads, the kit's
+fan-out limit, and is not scan-tested. A reset pin that a change holds high
+takes a spare inverter, whose input is already low.
 
 Open items
 ----------
 
-- The die's ``clk`` skew is 0.367 ns at the slow corner (2.477 to 2.845 ns)
-  against about 0.25 ns (release-15). In sign-off's extraction the top's own
-  registers arrive 0.15 ns after the partitions' on average. The top's tree
-  balanced the partition pins with an insertion of 1.274 ns, taken from the
-  placement estimate, where the partition's sign-off reads 1.231 ns, and the
-  top's nine gates, which the flow does not copy, spread the top's registers
-  over 0.232 ns. The cure is the partition insertion from sign-off's
-  extraction and copies of the top's gates. It changes the top's layout and
-  both ECOs, so it is not in release 1.5.
+- The die's ``clk`` skew is 0.386 ns at the slow corner (3.380 to 3.767 ns
+  over every register, ungated 3.380 to 3.724 ns, gated 3.430 to 3.767 ns)
+  against about 0.25 ns (``README.rst``, Targets), so the item stays open
+  (release-16, ``make clock-report``). The SRAM clock pins lead on purpose
+  and are not counted.
 
-.. FIGURE-1.6: die clk skew and range at the slow corner, and whether the item closes
-
-- The clock-gating review leaves G7 (no capture mode times ``scan_en`` to
-  the test enables) and G18 (the frame average's idle window lies before the
-  first beat) open, and G11 has no proof. The gated partition matches
-  release 1.4's RTL in ``make gating-lockstep`` under random traffic
-  (lockstep-15), but the equivalence check against release 1.4's RTL found
-  no proof (eqgate-1).
+- A1 of ``doc/design_review.rst`` (Defects of release 1.5) is open. When the
+  first line of a block row does not reach every block of the row (at
+  512 x 128, a first line of one beat), a later line of the row adds its
+  segment to what a block that the first line missed held from an earlier
+  frame. The model does the same, so the bench cannot see it.
+- D4 of the same table has no run. The memory test's fail flags have no
+  reset and load only as done rises, so that ``rst_n`` cannot clear them
+  while the TAP may still capture them. No run places a capture in the two
+  ``tck`` edges after an ``rst_n`` assertion.
+- The 140 MHz grade (specification, Speed grades) is not signed off on this
+  layout. The design review's rows that only a sign-off at 140 MHz covers
+  stay open.
+- The defect bench ``irc_defects_tb`` runs on the RTL alone (``make
+  defects``, ``make defects-bad``). No gate-level run of it on the routed
+  netlists has been made.
+- The clock-gating review leaves G7 open at the top, whose shift mode holds
+  ``scan_en`` at 1, so the top's share of the ``scan_en`` tree, from its port
+  to the partitions' pins and its own flops, is untimed in shift. G18 (the
+  frame average's idle window lies before the first beat) is open, and G11
+  has no proof. ``make gating-lockstep`` runs the gated partition beside
+  release 1.4's RTL under random traffic. In release-16 it fails, with 0 of
+  12 runs in step and 451,947 mismatches in 4,800,012 cycles compared,
+  because release 1.6's accumulator signals ``frame_done`` later and adds the
+  short-line segments that release 1.4 lost (``seq_frame_done`` mismatches
+  first). The target is therefore outside ``make signoff`` and stays for
+  commit 168266b, so the gated partition of release 1.6 has no lockstep
+  reference. The equivalence check against release 1.4's RTL found no proof
+  (eqgate-1).
 - How the chip reaches the three north VDD taps is not settled, since the
   VSS strap lies between them and the die edge.
 - ``trst_n`` has no least width in the specification. ``hresetn`` has 30 ns,
@@ -1122,9 +1116,14 @@ Open items
 - Sign-off's DRC runs the kit's KLayout deck at each level, with ``irc_part``
   a black box at the top, taken as checked by its own run. Density is not
   checked at either level, and the SRAMs are black boxes to DRC and LVS. The
-  kit's antenna deck with the diode credit taken out finds nothing on ECO 1's
-  or ECO 2's merged GDS (antenna-eco1-15, antenna-eco2-15). It has not been
-  run on the partition's GDS alone.
+  kit's antenna deck with the diode credit taken out runs on the top's
+  merged GDS apart from ``make signoff`` (``make antenna-top``) and finds
+  nothing there, 0 items (release-16). It has not been
+  run on the partition's GDS alone. In release-16 DRC leaves 0 markers and
+  LVS is clean at both levels. Under the release bars the sign-off command
+  leaves out the kit's extra DRC rules at both levels, as each is a release
+  of over 10,000 cells (release-16-part, release-16-top).
+
 - The March check plants one stuck cell in one SRAM of each kind. A stuck
   cell of a two-port SRAM is seen through one port only, and coupling and
   address decoder faults are not modelled.

@@ -38,16 +38,17 @@ How release-16 ran. A clean clone of a79196d with an empty ``build/`` ran
 with 29 checks. The top's first sign-off failed slew on 6 pins, worst
 1.855 ns against 1 ns, at the buffer tree that placement had grown behind the
 one tie-high cell of the registers without reset. The top flow was fixed
-(8439a43: the buffers come off each tie-high net and every load gets its own
-tie cell), the clone fast-forwarded and the top rebuilt from placement, and
+(2b1ec86 to d4afba8: the buffers come off each tie-high net and every load
+gets its own tie cell), the clone fast-forwarded and the top rebuilt from placement, and
 ``make -k signoff`` resumed with the partition's sign-off held as it stood.
 A restart of make in between had emptied the partition's sign-off folder,
 whose place the release-bar run of the same partition took
 (release-16-part, SIGNOFF PASS with 30 checks). The rebuilt top read SIGNOFF
 PASS with 31 checks (release-16). So release 1.6 is not one unbroken pass of
 ``make signoff``: the partition's layout and sign-off are of a79196d, the
-top's layout of 8439a43, whose later changes touch the top's placement
-script alone. ``make -k signoff`` then ended with two failures:
+top's layout of d4afba8. The commits between them change the top's
+placement script and the defect bench, and no file of the partition's
+flow. ``make -k signoff`` then ended with two failures:
 ``reset-handshake-gates-bad``, whose pattern took the new tie cells for the
 read data's flops (mended at f1716f2, then PASS on the same netlists), and
 ``gating-lockstep``, which compares the partition with release 1.4's RTL and

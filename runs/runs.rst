@@ -1187,7 +1187,7 @@ Runs
      -
      - 89 of 12,715 setup endpoints short (``u_gain_upd.factor_a`` to ``partial_high``), recovery -0.179 ns on 646 of 5,983 flops; the 140 MHz grade is not signed off
    * - release-16
-     - a79196d clean clone, empty build; top rebuilt at 8439a43
+     - a79196d clean clone, empty build; top rebuilt at d4afba8
      - ``make -k signoff SIGNOFF_ARGS=--record`` (``doc/releases.rst``, Release 1.6)
      - +0.394 (partition), +1.002 (top)
      - 0.000
@@ -1195,7 +1195,7 @@ Runs
      -
      - 0
      - partition 61.2%, top 89.6%
-     - SIGNOFF PASS partition 29 checks, top 31; 15.12 and 66.62 mW; the top's first sign-off failed slew on 6 pins (1.855 ns) at a tie-high buffer tree, mended at 8439a43; flat timing +0.557 / +0.080 ns; die clk at registers 3.380 to 3.767 ns (0.387 ns); IR VDD 0.063% / 0.786% / 0.849%, flat 0.809%; current density 0.582; ``make -k signoff`` ended rc 2 after 4,786 s: every target passed but reset-handshake-gates-bad (its pattern took the new tie cells, mended at f1716f2, then PASS) and gating-lockstep (every run mismatched release 1.4's RTL, lockstep-16; out of make signoff since 0332715); frame power 67.07 mW
+     - SIGNOFF PASS partition 29 checks, top 31; 15.12 and 66.62 mW; the top's first sign-off failed slew on 6 pins (1.855 ns) at a tie-high buffer tree, mended at 8439a43; flat timing +0.557 / +0.080 ns; die clk at registers 3.380 to 3.767 ns (0.386 ns by the clock report); IR VDD 0.063% / 0.786% / 0.849%, flat 0.809%; current density 0.582; ``make -k signoff`` ended rc 2 after 4,786 s: every target passed but reset-handshake-gates-bad (its pattern took the new tie cells, mended at f1716f2, then PASS) and gating-lockstep (every run mismatched release 1.4's RTL, lockstep-16; out of make signoff since 0332715); frame power 67.07 mW
    * - release-16-part
      - release-16's build
      - ``signoff run signoff/irc_part.toml --release``
