@@ -415,9 +415,12 @@ The accumulator sums ``x`` and ``q`` over the six subpixels of each beat and
 over the 32 beats of a 64-pixel line segment. Segment ``col`` of line ``y``
 (``col = beat / 32`` within the line) is added to block ``(y / 64, col)`` once
 the segment ends, with one read and one write of the accumulate SRAM, which
-segments of one record that end close together share. The
-first line of a block row writes the segment instead of adding it, so no clear
-pass is needed. A segment is added when its 32nd beat arrives or when the
+segments of one record that end close together share. After the frame command
+the accumulator writes zero sums to every record of the frame's size, those of
+block rows 0 and 1 at once and those of row ``r + 1`` while row ``r`` streams,
+in cycles in which no update uses the port. Every segment is therefore added to
+its record, whatever the line lengths, and a block that no beat of the frame
+reaches holds 0 once the frame is complete. A segment is added when its 32nd beat arrives or when the
 line ends, whichever comes first. Short lines can end segments on successive
 cycles, faster than the one SRAM port can read and write. An ended segment
 therefore waits in one of four update slots, and a segment whose record

@@ -240,23 +240,27 @@ def segment_sums(codes, luts, ncols):
     return sums
 
 
+def clear_records(sram, geometry):
+    # The frame command writes zero sums to every record of the frame's size,
+    # so a block that no beat of the frame reaches holds 0.
+    for row, col in geometry.blocks():
+        sram[address(row, col)] = pack_moments(0, 0, UNITY)
+
+
 def accumulate_line(sram, geometry, y, sums):
     if y >= geometry.height:
         return
     row = y >> 6
-    first_line = (y & 63) == 0
     for col, (s1, s2) in enumerate(sums):
         addr = address(row, col)
-        if first_line:
-            sram[addr] = pack_moments(s1, s2, UNITY)
-        else:
-            old_s1, old_s2, gain = unpack_moments(read_word(sram, addr))
-            sram[addr] = pack_moments(old_s1 + s1, old_s2 + s2, gain)
+        old_s1, old_s2, gain = unpack_moments(read_word(sram, addr))
+        sram[addr] = pack_moments(old_s1 + s1, old_s2 + s2, gain)
 
 
 def accumulate_frame(srams, geometry, stimulus, tables):
     luts = estimator_luts(tables)
     for part in range(PARTS):
+        clear_records(srams[part], geometry)
         cache = {}
         for y in range(geometry.height):
             key = stimulus.key(part, y)
@@ -754,6 +758,8 @@ class Engine:
         self.valid[self.acc] = False
         self.accumulated[self.acc] = False
         self.frame_started = True
+        for part in range(PARTS):
+            clear_records(self.blocks[part][self.acc], self.geometry)
 
         if self.accumulated[self.slv] and self.solve_enable:
             if self.drops_dirty:

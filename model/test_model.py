@@ -81,7 +81,7 @@ def test_partial_last_row_moments():
     assert m.unpack_moments(sram[m.address(1, 1)]) == (9216 * 512, 9216 * 1024, 2048)
 
 
-def test_first_line_of_block_row_writes():
+def test_frame_clears_its_records_first():
     geometry = m.Geometry(512, 128)
     srams = [[m.pack_moments(123, 456, 7)] * m.BLOCK_WORDS for _ in range(m.PARTS)]
     m.accumulate_frame(srams, geometry, m.Stimulus("white"), m.Tables())
@@ -89,6 +89,25 @@ def test_first_line_of_block_row_writes():
         for row, col in geometry.blocks():
             assert m.unpack_moments(srams[part][m.address(row, col)]) == (WHITE_S1, WHITE_S2, 2048)
         assert srams[part][m.address(0, 2)] == m.pack_moments(123, 456, 7)
+
+
+def test_short_first_line_and_unreached_column_leave_no_old_sums():
+    luts = m.estimator_luts(m.Tables())
+    geometry = m.Geometry(512, 128)
+    sram = [m.pack_moments(123, 456, 7)] * m.BLOCK_WORDS
+    m.clear_records(sram, geometry)
+    short = ([100] * 40, [100] * 40, [100] * 40)
+    full = ([100] * 128, [100] * 128, [100] * 128)
+    m.accumulate_line(sram, geometry, 0, m.segment_sums(short, luts, 2))
+    for y in range(1, 64):
+        m.accumulate_line(sram, geometry, y, m.segment_sums(full, luts, 2))
+    for y in range(64, 128):
+        m.accumulate_line(sram, geometry, y, m.segment_sums(short, luts, 2))
+    assert m.unpack_moments(sram[m.address(0, 0)]) == (12000 + 63 * 19200, 6000 + 63 * 9600, 2048)
+    assert m.unpack_moments(sram[m.address(0, 1)]) == (63 * 19200, 63 * 9600, 2048)
+    assert m.unpack_moments(sram[m.address(1, 0)]) == (64 * 12000, 64 * 6000, 2048)
+    assert m.unpack_moments(sram[m.address(1, 1)]) == (0, 0, 2048)
+    assert sram[m.address(0, 2)] == m.pack_moments(123, 456, 7)
 
 
 def test_segment_ends_at_line_end_and_columns_beyond_ncols_drop():
@@ -99,11 +118,12 @@ def test_segment_ends_at_line_end_and_columns_beyond_ncols_drop():
     assert len(m.segment_sums(long, luts, 2)) == 2
     geometry = m.Geometry(512, 64)
     sram = [None] * m.BLOCK_WORDS
+    m.clear_records(sram, geometry)
     m.accumulate_line(sram, geometry, 0, m.segment_sums(short, luts, 2))
     m.accumulate_line(sram, geometry, 1, m.segment_sums(short, luts, 2))
     m.accumulate_line(sram, geometry, 64, m.segment_sums(short, luts, 2))
     assert m.unpack_moments(sram[0]) == (24000, 12000, 2048)
-    assert sram[1] is None and sram[15] is None
+    assert m.unpack_moments(sram[1]) == (0, 0, 2048) and sram[2] is None and sram[15] is None
 
 
 # GAIN UPDATER

@@ -107,7 +107,6 @@ module irc_moment_acc (
   // STAGE 1
   logic        beat_keep;                // beat of a column below ncols
   logic        beat_end;
-  logic        beat_first;               // first line of a block row
   logic        beat_frame_end;
   logic [8:0]  beat_addr;
   logic [12:0] beat_x_q;
@@ -117,7 +116,6 @@ module irc_moment_acc (
     if (!rst_n) begin
       beat_keep <= 1'b0;
       beat_end <= 1'b0;
-      beat_first <= 1'b0;
       beat_frame_end <= 1'b0;
       beat_addr <= '0;
       beat_x_q <= '0;
@@ -125,7 +123,6 @@ module irc_moment_acc (
     end else begin
       beat_keep <= beat && (column < ncols);
       beat_end <= segment_end;
-      beat_first <= (block_line == 6'd0);
       beat_frame_end <= beat && est_last && last_line;
       beat_addr <= row_base + {5'd0, column};
       beat_x_q <= beat_x;
@@ -144,7 +141,6 @@ module irc_moment_acc (
 
   // SEGMENT REGISTER, a kept segment in the cycle after its end
   logic        pending_valid;
-  logic        pending_first;
   logic [17:0] pending_x;
   logic [19:0] pending_q;
   logic [8:0]  pending_addr;
@@ -182,12 +178,10 @@ module irc_moment_acc (
       pending_x <= '0;
       pending_q <= '0;
       pending_addr <= '0;
-      pending_first <= 1'b0;
     end else begin
       pending_x <= segment_x_next;
       pending_q <= segment_q_next;
       pending_addr <= beat_addr;
-      pending_first <= beat_first;
     end
   end
 
@@ -203,7 +197,6 @@ module irc_moment_acc (
 
   logic [SLOTS-1:0] slot_valid;
   logic [8:0]       slot_addr  [SLOTS];
-  logic [SLOTS-1:0] slot_first;
   logic [18:0]      slot_s1    [SLOTS];
   logic [20:0]      slot_s2    [SLOTS];
   logic [1:0]       slot_tail;           // next slot to take a record
@@ -235,9 +228,8 @@ module irc_moment_acc (
     end
   end
 
-  // A write-only slot of a block row's first line needs no free port to issue.
-  assign issue = slot_valid[slot_issue] && (slot_first[slot_issue] || !forming);
-  assign record_read = issue && !slot_first[slot_issue];
+  assign issue = slot_valid[slot_issue] && !forming;
+  assign record_read = issue;
 
   irc_clock_gate u_slot_gate (
     .clk     (clk),
@@ -250,7 +242,6 @@ module irc_moment_acc (
     if (!rst_n) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         slot_addr[slot] <= '0;
-        slot_first[slot] <= 1'b0;
         slot_s1[slot] <= '0;
         slot_s2[slot] <= '0;
       end
@@ -262,7 +253,6 @@ module irc_moment_acc (
             slot_s2[slot] <= added_s2[slot];
           end else begin
             slot_addr[slot] <= pending_addr;
-            slot_first[slot] <= pending_first;
             slot_s1[slot] <= {1'b0, pending_x};
             slot_s2[slot] <= {1'b0, pending_q};
           end
@@ -294,6 +284,51 @@ module irc_moment_acc (
     end
   end
 
+  // ZERO FILL
+  // Every record of the frame's size is written with zero sums before its
+  // block row starts: rows 0 and 1 after the frame command, which the
+  // interface places at least 64 cycles ahead of the first beat, and row
+  // r + 1 while row r streams. Every segment is then added to its record, and
+  // a record that no beat of the frame reaches holds zero sums. A fill write
+  // takes a cycle in which the port neither reads nor writes for a slot, so the
+  // slots keep their timing. A slot takes two port cycles and every segment of
+  // its record until its write forms, so a record takes a new slot at most
+  // once in four cycles, and a record beyond column 0 at most once a line of
+  // 33 beats or more. The 64 or more cycles of a block row's 64 lines thus
+  // leave over 20 free port cycles for the 15 or fewer fill writes.
+  logic       fill_active;
+  logic [5:0] fill_row;
+  logic [3:0] fill_col;
+  logic [8:0] fill_base;                 // fill_row * 15
+  logic       fill_go;
+
+  assign fill_go = fill_active && ({1'b0, fill_row} <= {1'b0, row} + 7'd1) && !forming && !record_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_active <= 1'b0;
+      fill_row <= '0;
+      fill_col <= '0;
+      fill_base <= '0;
+    end else if (frame_start) begin
+      fill_active <= 1'b1;
+      fill_row <= '0;
+      fill_col <= '0;
+      fill_base <= '0;
+    end else if (fill_go) begin
+      if (fill_col == ncols - 4'd1) begin
+        fill_col <= '0;
+        fill_row <= fill_row + 6'd1;
+        fill_base <= fill_base + 9'd15;
+        if (fill_row == nrows - 6'd1) begin
+          fill_active <= 1'b0;
+        end
+      end else begin
+        fill_col <= fill_col + 4'd1;
+      end
+    end
+  end
+
   // RECORD WRITE, from the read data of three cycles before
   logic [18:0] head_s1;
   logic [20:0] head_s2;
@@ -305,17 +340,10 @@ module irc_moment_acc (
 
   assign head_s1 = slot_s1[slot_head];
   assign head_s2 = slot_s2[slot_head];
-  assign port_load = forming || record_read || mem_req;
+  assign port_load = forming || record_read || fill_go || mem_req;
 
-  always_comb begin
-    if (slot_first[slot_head]) begin
-      merged_s1 = {5'd0, head_s1};
-      merged_s2 = {5'd0, head_s2};
-    end else begin
-      merged_s1 = mem_rdata[23:0] + {5'd0, head_s1};
-      merged_s2 = mem_rdata[49:24] + {5'd0, head_s2};
-    end
-  end
+  assign merged_s1 = mem_rdata[23:0] + {5'd0, head_s1};
+  assign merged_s2 = mem_rdata[49:24] + {5'd0, head_s2};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -325,7 +353,7 @@ module irc_moment_acc (
       frame_done <= 1'b0;
       if (beat_frame_end) begin
         frame_pending <= 1'b1;
-      end else if (frame_pending && !pending_valid && slot_valid == '0) begin
+      end else if (frame_pending && !pending_valid && slot_valid == '0 && !fill_active) begin
         frame_pending <= 1'b0;
         frame_done <= 1'b1;
       end
@@ -361,6 +389,11 @@ module irc_moment_acc (
       end else if (record_read) begin
         mem_req <= 1'b1;
         mem_addr <= slot_addr[slot_issue];
+      end else if (fill_go) begin
+        mem_req <= 1'b1;
+        mem_we <= 1'b1;
+        mem_addr <= fill_base + {5'd0, fill_col};
+        mem_wdata <= {2'd0, 12'(irc_pkg::UNITY), 50'd0};
       end
     end
   end
