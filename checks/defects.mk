@@ -10,7 +10,7 @@
 # all fail the check.
 DEFECTS := $(BUILD)/checks/defects
 DEFECTS_BAD := $(BUILD)/checks/defects_bad
-DEFECT_TESTS := short_lines tall_frame hreset_hold
+DEFECT_TESTS := short_lines unreached_blocks tall_frame hreset_hold
 DEFECT_PATCHES := $(sort $(wildcard tests/cases/defect_*.patch))
 DEFECT_THREADS := 2
 DEFECT_SECONDS := 300

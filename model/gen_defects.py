@@ -14,6 +14,8 @@ FULL = "full"                              # every line as wide as the stripe
 PACKED = "packed"                          # lines 0 and 64 full, the others 1 to 3 beats, no idle cycle
 SPACED = "spaced"                          # 33 to 35 beats, 1 to 3 idle cycles after each line
 MIXED = "mixed"                            # lines 0 and 64 full, the others 33 to 35 or 1 to 3 beats
+SHORT_START = "short_start"                # line 0 20 beats, lines 1 to 63 full, lines 64 on 10 beats
+SINGLE = "single"                          # one beat a line, no idle cycle
 
 
 # LINE PLANS
@@ -28,6 +30,10 @@ def line_beats(kind, seed, y, stripe_beats):
             return stripe_beats
         value = model.hash32(seed, 0x54, y, 0, 0)
         return (33 if value & 1 else 1) + (value >> 1) % 3
+    if kind == SHORT_START:
+        return 20 if y == 0 else stripe_beats if y < 64 else 10
+    if kind == SINGLE:
+        return 1
     return stripe_beats
 
 
@@ -55,6 +61,28 @@ RUNS = {
             ("frame", FULL, "hash", 45, 128, "model"),
             ("frame", FULL, "hash", 46, 128, "model"),
             ("frame", MIXED, "hash", 47, 128, "model"),
+        ],
+        "samples": SAMPLE_LINES,
+        "records": True,
+    },
+    "unreached_blocks": {
+        "steps": [
+            ("write", "FRAME_SIZE", 0x00800200, None),
+            ("write", "CFG", 30000, model.CFG_RSCALE),
+            ("write", "LIMITS", 0x440, None),
+            ("sync",),
+            ("frame", FULL, "hash", 81, 128, "unity"),
+            ("frame", FULL, "hash", 82, 128, "unity"),
+            ("frame", FULL, "hash", 83, 128, "model"),
+            ("frame", SHORT_START, "hash", 84, 128, "model"),
+            ("frame", FULL, "hash", 85, 128, "model"),
+            ("frame", FULL, "hash", 86, 128, "model"),
+            ("write", "CTRL", 0, None),
+            ("frame", FULL, "hash", 87, 128, "model"),
+            ("write", "CTRL", 1, None),
+            ("frame", SINGLE, "hash", 88, 128, "unity"),
+            ("frame", FULL, "hash", 89, 128, "model"),
+            ("frame", FULL, "hash", 90, 128, "model"),
         ],
         "samples": SAMPLE_LINES,
         "records": True,
@@ -131,9 +159,6 @@ def stream_frame(engine, kind, pattern, seed, lines, check):
 
 # BLOCK RECORDS
 # S1 and S2 of every record of the accumulate SRAM once a frame is accumulated.
-# A block that the first line of its block row does not reach keeps the sums of
-# an earlier frame, and the model's SRAMs go through the same frames and solves
-# as the RTL's, so such a record is given as the model holds it.
 
 def frame_records(engine, frame):
     geometry = engine.geometry

@@ -7,6 +7,7 @@ module irc_defects_tb;
   localparam int LINE_GAP = 8;
   localparam int TALL_LINE_GAP = 2;
   localparam int FETCH_GAP = 20;            // more than the applier's fetch of 4 ncols + 10 cycles
+  localparam int SHORT_START_GAP = 30;
   localparam int GAP_BEFORE = 24;
   localparam int GAP_AFTER = 96;
   localparam int SYNC_WIDTH = 4;
@@ -396,7 +397,9 @@ module irc_defects_tb;
     LINES_FULL,                            // every line as wide as the stripe
     LINES_PACKED,                          // lines 0 and 64 full, the others 1 to 3 beats, no idle cycle
     LINES_SPACED,                          // 33 to 35 beats, 1 to 3 idle cycles after each line
-    LINES_MIXED                            // lines 0 and 64 full, the others 33 to 35 or 1 to 3 beats
+    LINES_MIXED,                           // lines 0 and 64 full, the others 33 to 35 or 1 to 3 beats
+    LINES_SHORT_START,                     // line 0 20 beats, lines 1 to 63 full, lines 64 on 10 beats
+    LINES_SINGLE                           // one beat a line, no idle cycle
   } plan_t;
 
   function automatic int mixed_beats(logic [31:0] seed, int y, int stripe_beats);
@@ -412,6 +415,8 @@ module irc_defects_tb;
       LINES_PACKED: return y % 64 == 0 ? stripe_beats : 1 + int'(hash32(seed, 32'h51, 32'(y), 0, 0) % 3);
       LINES_SPACED: return 33 + int'(hash32(seed, 32'h52, 32'(y), 0, 0) % 3);
       LINES_MIXED:  return mixed_beats(seed, y, stripe_beats);
+      LINES_SHORT_START: return y == 0 ? 20 : y < 64 ? stripe_beats : 10;
+      LINES_SINGLE: return 1;
       default:      return stripe_beats;
     endcase
   endfunction
@@ -421,6 +426,8 @@ module irc_defects_tb;
       LINES_PACKED: return "packed";
       LINES_SPACED: return "spaced";
       LINES_MIXED:  return "mixed";
+      LINES_SHORT_START: return "short_start";
+      LINES_SINGLE: return "single";
       default:      return "full";
     endcase
   endfunction
@@ -428,6 +435,7 @@ module irc_defects_tb;
   function automatic int line_idle(plan_t plan, logic [31:0] seed, int y, int gap);
     case (plan)
       LINES_PACKED: return 0;
+      LINES_SINGLE: return 0;
       LINES_SPACED: return 1 + int'(hash32(seed, 32'h53, 32'(y), 0, 0) % 3);
       default:      return gap;
     endcase
@@ -584,6 +592,35 @@ module irc_defects_tb;
     step_frame(LINES_MIXED, PATTERN_HASH, 47, 128, FETCH_GAP, CHECK_MODEL);
   endtask
 
+  // After three frames of full lines, so that every block SRAM has held a
+  // frame's records, frame 3's first line of block row 0 ends in column 0 and
+  // no line of block row 1 reaches column 1. Its records and the gains of
+  // frame 5 hold its own sums alone, and 0 for block (1, 1). Frame 8 has one
+  // beat a line with no idle cycle, so that each block row lasts 64 cycles and
+  // no line reaches column 1; its gains show in frame 10. Each line of frame 3
+  // has 30 idle cycles after it, more than the fetch's 4 ncols + 10.
+  task automatic test_unreached_blocks();
+    load_expected("unreached_blocks");
+    load_records("unreached_blocks");
+    write_step(REG_FRAME_SIZE, 32'h0080_0200);
+    write_step(REG_CFG + 12'(4 * CFG_RSCALE), 32'd30000);
+    write_step(REG_LIMITS, 32'h0000_0440);
+    sync_step();
+    step_frame(LINES_FULL, PATTERN_HASH, 81, 128, LINE_GAP, CHECK_UNITY);
+    step_frame(LINES_FULL, PATTERN_HASH, 82, 128, LINE_GAP, CHECK_UNITY);
+    step_frame(LINES_FULL, PATTERN_HASH, 83, 128, LINE_GAP, CHECK_MODEL);
+    step_frame(LINES_SHORT_START, PATTERN_HASH, 84, 128, SHORT_START_GAP, CHECK_MODEL);
+    step_frame(LINES_FULL, PATTERN_HASH, 85, 128, LINE_GAP, CHECK_MODEL);
+    step_frame(LINES_FULL, PATTERN_HASH, 86, 128, LINE_GAP, CHECK_MODEL);
+    // No solve of frame 86, so that the apply SRAM is not valid in frame 88
+    write_step(REG_CTRL, 32'h0);
+    step_frame(LINES_FULL, PATTERN_HASH, 87, 128, LINE_GAP, CHECK_MODEL);
+    write_step(REG_CTRL, 32'h1);
+    step_frame(LINES_SINGLE, PATTERN_HASH, 88, 128, LINE_GAP, CHECK_UNITY);
+    step_frame(LINES_FULL, PATTERN_HASH, 89, 128, LINE_GAP, CHECK_MODEL);
+    step_frame(LINES_FULL, PATTERN_HASH, 90, 128, LINE_GAP, CHECK_MODEL);
+  endtask
+
   // A frame of 4160 lines at a height of 128, with the gains of a solved frame
   task automatic test_tall_frame();
     load_expected("tall_frame");
@@ -715,6 +752,7 @@ module irc_defects_tb;
 
     case (test)
       "short_lines": test_short_lines();
+      "unreached_blocks": test_unreached_blocks();
       "tall_frame":  test_tall_frame();
       "hreset_hold": test_hreset_hold();
       default:       fail($sformatf("unknown test %s", test));
