@@ -479,9 +479,8 @@ neither P1 nor P3 can be placed, and these cases are not checked. Nor is a
 configuration read's P3 at a lead above 7.135 ns.
 
 The bench's run ``reset_handshake`` places P1 to P5 by their ids for a
-LIMITS write, a LIMITS read, a CFG write and a CFG read at five leads. On
-the RTL of releases 1.1 to 1.3, whose core reset cleared the read data
-register, it fails in exactly the reads met in P4 or P5 (``tb/README.rst``). The design's bench,
+LIMITS write, a LIMITS read, a CFG write and a CFG read at five leads, and
+checks each outcome of the table above (``tb/README.rst``). The design's bench,
 the locked bench with ``tb/bench.patch`` applied (``checks/bench.mk``),
 places the registers of the table above as well, in P1 to P6.
 

@@ -322,7 +322,9 @@ For the chip, release-14 changed these besides the table above:
 
 - ``ID`` reads 0x49524302 on ECO 2's top and 0x49524301 in releases 1.0 to
   1.3. Releases 1.1 to 1.3 return 0 for the read that ``rst_n`` meets after
-  the core half has answered it (interface, Requests that meet).
+  the core half has answered it (interface, Requests that meet): their core
+  reset cleared the read data register, and the run ``reset_handshake`` of
+  the bench fails on their RTL in exactly the reads met in P4 or P5.
 - Sign-off's power check read 147.82 mW for the top over the workload run.
 - ECO 2 used 96 of the top's 1,346 spares, 12 of the corridor repeaters
   among them (``runs/irc_top_eco2.rst``).

@@ -749,13 +749,13 @@ takes it, is outside the core reset, as ``ahb_hrdata`` is.
      - Low from the assertion until the first beat taken on ``R4`` or later
        leaves, after ``R9`` at the earliest.
    * - ``soutN_tuser``, ``soutN_tlast``
-     - Low from the assertion through ``R7``. From ``R8`` on they carry the
-       ``sinN_tuser`` and ``sinN_tlast`` sampled five edges before, with or
-       without ``tvalid``.
+     - Low from the assertion through ``R7``. From ``R8`` until the first
+       frame command, they carry the ``sinN_tuser`` and ``sinN_tlast`` sampled
+       five edges before, with or without ``tvalid``.
    * - ``soutN_tdata``
-     - Zero from the assertion through ``R7``. From ``R8`` on it carries the
-       ``sinN_tdata`` sampled five edges before at unity gain, with or without
-       ``tvalid``.
+     - Zero from the assertion through ``R7``. From ``R8`` until the first
+       frame command, it carries the ``sinN_tdata`` sampled five edges before
+       at unity gain, with or without ``tvalid``.
    * - ``scan_out``
      - Zero in the RTL. The chains are stitched after placement.
    * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
