@@ -1069,7 +1069,8 @@ Three defects of release 1.5's RTL, and one more of the same class found by
 going through every crossing, are mended in release 1.6. Each of D1 to D3
 has a run of the bench ``irc_defects_tb`` that fails on the RTL before the
 mend, which ``make defects-bad`` puts back one at a time. The update slots of
-D1 were then reviewed by a reader who had no part in them (rows A1 and on).
+D1 were then reviewed by a reader who had no part in them (rows A1 and on);
+A1 is mended in release 1.7 and has a run of its own.
 
 .. list-table::
    :header-rows: 1
@@ -1123,13 +1124,20 @@ D1 were then reviewed by a reader who had no part in them (rows A1 and on).
      - 512 x 128 with line 64, the first of block row 1, one beat long and
        line 65 64 beats: line 64 writes only block ``(1, 0)``, so line 65's
        column 1 segment is added to what block ``(1, 1)`` held from an
-       earlier frame. The model does the same, so the bench cannot see it.
+       earlier frame, and a block that no line of its row reaches keeps its
+       old record whole. The model did the same, so the bench could not see
+       it.
      - medium
-     - None in release 1.6. The specification's rule (the first line of a
-       block row writes the segment) leaves a block that this line does not
-       reach uncleared. A cure is a mask of the columns written in the block
-       row, cleared at its first line, with the same change in the model.
-     - open; found by a simulation of the accumulator alone
+     - The accumulator writes zero sums to every record of the frame's size
+       ahead of its block row (rows 0 and 1 after the frame command, row
+       ``r + 1`` while row ``r`` streams) in cycles without a slot access,
+       and every segment adds. The model clears the frame's records at the
+       frame command. A mask of the columns written in a row would leave a
+       column that the row never reaches.
+     - ``make defects`` (``unreached_blocks``: every accumulate record and
+       the gains two frames later after a short first line of block row 0,
+       a block row 1 that never reaches column 1, and one-beat lines),
+       ``make defects-bad`` (the accumulator before the mend)
    * - A2
      - The specification gave one read and one write for each segment, and
        its clock-gate table lacked the slots' gate.

@@ -1073,11 +1073,6 @@ Open items
   (release-16, ``make clock-report``). The SRAM clock pins lead on purpose
   and are not counted.
 
-- A1 of ``doc/design_review.rst`` (Defects of release 1.5) is open. When the
-  first line of a block row does not reach every block of the row (at
-  512 x 128, a first line of one beat), a later line of the row adds its
-  segment to what a block that the first line missed held from an earlier
-  frame. The model does the same, so the bench cannot see it.
 - D4 of the same table has no run. The memory test's fail flags have no
   reset and load only as done rises, so that ``rst_n`` cannot clear them
   while the TAP may still capture them. No run places a capture in the two
