@@ -138,7 +138,7 @@ proc stitch_scan_chains {chains limit {hop_limit 300.0}} {
       if {$index == $count - 1} {
         set to [expr {$total - 1}]
       }
-      set chain [lrange $order $from $to]
+      set chain [end_on_reset [lrange $order $from $to] [dict keys $followers] $seconds]
       set from [expr {$to + 1}]
       set port [expr {$first + $index}]
       set previous [input_net scan_in\[$port\]]
@@ -197,6 +197,54 @@ proc stitch_scan_chains {chains limit {hop_limit 300.0}} {
   }
   check_scan_chains $report $limit [dict keys $followers]
   return $report
+}
+
+# A register without reset has its reset pin held high, and after reset shows
+# an unknown value until its first load, which at the end of a chain would
+# reach scan_out in functional mode. The last flop of the chain with a reset,
+# neither stage of a synchronizer, moves to its end.
+proc end_on_reset {chain firsts seconds} {
+  set block [ord::get_db_block]
+  if {[has_reset [$block findInst [lindex $chain end]]]} {
+    return $chain
+  }
+  for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -1} {
+    set name [lindex $chain $index]
+    if {$name ni $firsts && $name ni $seconds && [has_reset [$block findInst $name]]} {
+      return [concat [lreplace $chain $index $index] [list $name]]
+    }
+  }
+  error "no flop of the chain from [lindex $chain 0] has a reset to end it"
+}
+
+# A register has a reset unless its reset pin is held high by a tie cell,
+# directly or through buffers.
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$pin getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 0
+    }
+    if {![regexp {^sg13g2_buf_\d+$} $master] || [[$driver findITerm A] getNet] eq "NULL"} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
 }
 
 proc center_of {inst} {
@@ -306,8 +354,9 @@ proc hold_buffer {net} {
 
 # Every scan flop lies in one chain of at most the limit, shifting from the
 # flop before it or its chain's input, and its last flop reaches scan_out. A
-# synchronizer's first stage is followed by its second and ends no chain, and
-# no scan data pin is left open or on a constant.
+# synchronizer's first stage is followed by its second and ends no chain, no
+# chain ends on a register without reset, and no scan data pin is left open or
+# on a constant.
 proc check_scan_chains {report limit first_stages} {
   set block [ord::get_db_block]
   set faults {}
@@ -341,6 +390,9 @@ proc check_scan_chains {report limit first_stages} {
     }
     if {$previous in $first_stages} {
       lappend faults "chain $port ends on the synchronizer stage $previous"
+    }
+    if {$previous ne "" && ![has_reset [$block findInst $previous]]} {
+      lappend faults "chain $port ends on $previous, which has no reset"
     }
     set buffer [port_buffer scan_out\[$port\]]
     foreach iterm [$buffer getITerms] {
