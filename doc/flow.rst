@@ -637,7 +637,10 @@ of the die's width, and ``rst_n`` runs from its pin along the north strip and
 down the channel between ``u_part0`` and ``u_part1`` to it, with repeaters.
 The scan flops are stitched by place into four chains on ``clk`` from
 ``scan_in[64]`` and one on ``hclk`` on ``scan_in[68]``, at most 500 flops a
-chain. Each chain's head and each of the 64 partition scan inputs gets a
+chain. No chain ends on a synchronizer's first stage, nor on a register
+without reset (its reset pin held high by a tie cell), whose unknown value
+after reset would reach ``scan_out``: the chain's last flop with a reset
+moves to its end. Each chain's head and each of the 64 partition scan inputs gets a
 delay cell, for hold in scan shift. A partition output with more than eight
 loads gets a buffer for each group of eight. Design rules and setup are then
 repaired, the ports under case analysis included, and the cells legalized.
@@ -645,7 +648,8 @@ repaired, the ports under case analysis included, and the cells legalized.
 The stage stops on a constraint that matches nothing, a partition that is
 unfixed, overlapping, turned or outside the die, an illegal placement, a
 supply pin without a net, a supply net with a part cut off, a fenced register
-outside its fence, a chain over 500 flops or a flop in no chain, and an
+outside its fence, a chain over 500 flops, a flop in no chain and a chain
+ending on a register without reset, and an
 unconstrained endpoint. An input or endpoint that only a delay limit bounds
 counts as constrained. An output port that a partition pin without an arc in
 its model drives is listed apart in ``place_timing.txt`` and not failed.
