@@ -288,8 +288,10 @@ module irc_defects_tb;
   endtask
 
   // BLOCK RECORDS
-  // S1 and S2 of the accumulate SRAM of every partition, read from the macro
-  // models once the frame is accumulated and compared with the model's sums.
+  // The records of the accumulate SRAM of every partition, read from the macro
+  // models once the frame is accumulated: S1 and S2 against the model's sums,
+  // the gain field 2048 and bits 63:62 zero (specification, Moment
+  // accumulator).
   typedef struct {
     int          frame;
     int          part;
@@ -382,10 +384,10 @@ module irc_defects_tb;
       end
       word = block_record(entry.part, int'(acc), 15 * entry.row + entry.col);
       records_checked++;
-      if (word[49:0] !== {entry.s2, entry.s1})
-        fail({$sformatf("frame %0d partition %0d block row %0d column %0d: S1 0x%06x S2 0x%07x, ", frame, entry.part,
-                        entry.row, entry.col, word[23:0], word[49:24]),
-              $sformatf("model S1 0x%06x S2 0x%07x", entry.s1, entry.s2)});
+      if (word !== {2'd0, 12'd2048, entry.s2, entry.s1})
+        fail({$sformatf("frame %0d partition %0d block row %0d column %0d: S1 0x%06x S2 0x%07x gain 0x%03x top %b, ",
+                        frame, entry.part, entry.row, entry.col, word[23:0], word[49:24], word[61:50], word[63:62]),
+              $sformatf("model S1 0x%06x S2 0x%07x gain 0x800 top 00", entry.s1, entry.s2)});
     end
     record_expected = later;
   endtask
