@@ -1159,3 +1159,26 @@ A1 is mended in release 1.7 and has a run of its own.
      - none
      - Kept: the partition stays under its 40,000 cells at synthesis.
      - ``build/irc_part/synth_cells.txt`` of release-16
+   * - A5
+     - The zero fill of block row ``r + 1`` has to end within the 64 or
+       more cycles of row ``r``, in cycles that the slots leave free. The
+       bound rests on an argument in ``rtl/irc_moment_acc.sv``, not on a
+       proof. Row 0's fill also needs the interface's 64 cycles between
+       ``frame_sync`` and the first beat.
+     - low
+     - None needed if the argument holds: the slots take at most half of
+       the port, and a row's fill takes 15 cycles at most.
+     - ``make defects`` (``unreached_blocks``, frame 8: one beat a line, no
+       idle cycle, so each block row lasts 64 cycles, every record checked)
+   * - A6
+     - The fill's 20 registers (``fill_active``, ``fill_row``, ``fill_col``,
+       ``fill_base``) load on a frame command and on each fill write, yet
+       sit on the free-running ``clk``, against the specification's rule
+       that banks of eight flops or more that load rarely are gated. They
+       take 0.10 mW a partition in each window of the workload.
+     - low
+     - None in release 1.7; a clock gate opened by the frame command, a fill
+       write or reset would remove most of it. The specification lists the
+       bank among the ungated ones.
+     - open; release-17, ``make frame-power`` (instance power of
+       ``u_part0``)

@@ -339,8 +339,9 @@ Capture-DR and Shift-DR (``u_tap.u_dr_gate``, 32 on ``tck``).
 Left ungated are the pixel path of the applier (its registers load on every
 cycle, with or without ``tvalid``), the edge exchange (its registers
 form the fixed three-cycle forward path), the top's stripe inputs, the reset
-synchronizers, the core half's read data register and control flops, and
-banks under eight flops or loading on most cycles.
+synchronizers, the core half's read data register and control flops, the
+accumulator's 20 fill registers (design review A6), and banks under eight
+flops or loading on most cycles.
 
 Each gate stands where its bank is. Before the tree is built the flow copies
 a gate for every cluster of at most 24 of its flops, cut by place, and puts
