@@ -3,8 +3,10 @@ Surviving mutants
 
 The sign-off command's mutant check draws single changes of the RTL at each
 level, 30 from all logic and 20 from control, and runs the design's bench
-on each. On the RTL of release 1.6, 8 mutants of the partition's draw and 9 of
-the top's pass every run (fn-16 in ``runs/runs.rst``). We compared each with
+on each. On the RTL of release 1.7, 9 mutants of the partition's draw and 9 of
+the top's pass every run (release-17 in ``runs/runs.rst``). The draw follows
+the RTL, so the partition's numbers differ from release 1.6's, whose patches
+keep their numbers in their names. We compared each with
 the rows of ``tb/README.rst`` (Known survivors). Where no row explains it, we
 either wrote a test that tells it apart at the ports or worked out from the
 RTL and the specification why no test within the interface can.
@@ -66,7 +68,7 @@ Survivors
        configuration word on ``CMD_START``, which the sequencer issues before
        the first sweep of every solve. The reset value is never used, in the
        design or in the mutant.
-   * - partition 91
+   * - partition 92
      - ``u_gain_upd.black_b_req`` never reset
      - new since the clock gates
      - No test can tell it apart. It loads 0 on ``R1``. Before that, a request
@@ -74,7 +76,7 @@ Survivors
        cleared, so ``u_black`` reads word 0 through port B on ``R1``. The
        read changes no word, and the captured word is replaced by the next
        read of that port before the solver or the collar compare uses it.
-   * - partition 92
+   * - partition 93
      - ``u_solver.tx_e_valid`` never reset
      - "A lost reset on ... the solver's east send valid"
      - The row still holds. The register is on the ungated ``clk``, and its
@@ -83,11 +85,11 @@ Survivors
        reset through ``R2``. Without an edge in reset it would send row 0
        with data 0, which writes the neighbour's ghost row 0 with its reset
        value.
-   * - partition 93
+   * - partition 94
      - BIST read decode of ``u_blk0`` inverted
      - "The BIST read decode of a single-port SRAM's collar inverted"
      - explained there
-   * - partition 99
+   * - partition 101
      - ``free_buffers != 2'd2`` stuck at 1 in ``u_gain_apply``
      - "The upper limit of the applier's count of free column buffers
        removed"
@@ -142,15 +144,27 @@ Survivors
      - Caught by run ``tall_frame`` of ``irc_defects_tb`` (``make
        defects-bad``, ``defect_tall_frame_m10.patch``): lines 4,096 on take
        rows 0 and 1 again.
-   * - partition 21
+   * - partition 19
+     - ``fill_go`` stuck at 0 where it sets the port's write data in
+       ``u_moment_acc``
+     - no row
+     - Caught by the record check of run ``unreached_blocks``
+       (``defect_unreached_blocks_m19.patch``): a fill writes the gain field
+       0, which block ``(1, 1)`` of frame 3 keeps, where the specification
+       gives 2048. The ports cannot show it, as a record with zero sums gives
+       the same current whatever its gain, and the gain walk rewrites the
+       field.
+   * - partition 22
      - the update slots' address compare stuck at 0 in ``u_moment_acc``
      - no row
-     - Caught by run ``short_lines`` (``defect_short_lines_m21.patch``):
-       no segment merges, so short lines overrun the four slots.
-   * - partition 109
+     - Caught by run ``short_lines`` (``defect_short_lines_m21.patch``, the
+       same change as number 21 of release 1.6's draw): no segment merges,
+       so short lines overrun the four slots.
+   * - partition 111
      - slot 3's match ignored where it loads
      - no row
-     - Caught by run ``short_lines`` (``defect_short_lines_m109.patch``).
+     - Caught by run ``short_lines`` (``defect_short_lines_m109.patch``,
+       number 109 of release 1.6's draw).
    * - top 109
      - slot 3's S1 loaded whenever another slot loads, in
        ``u_part2.u_moment_acc``
