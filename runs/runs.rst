@@ -1266,3 +1266,113 @@ Runs
      -
      -
      - FAIL, 0 of 12 runs, 451,947 mismatches in 4,800,012 cycles: seq_frame_done later than release 1.4's, then sout_tdata and the exchange data, as the accumulator's slots and the short-line mend change the partition's function on purpose
+   * - defects-17
+     - 64d0fff, 6ed18ad
+     - ``make defects defects-bad survivors survivors-bad reset-handshake reset-handshake-bad endpoints-bad``; ``signoff run --only lock,design,bench`` on both levels
+     -
+     -
+     -
+     -
+     -
+     -
+     - all PASS; run ``unreached_blocks`` fails on the accumulator of a09058a (blocks (0, 1) and (1, 1) of frame 3) and, from 6ed18ad on, on the partition's survivor 19 (gain field 0); the locked bench 15 of 15 and 17 of 17
+   * - fn-17
+     - 64d0fff
+     - ``signoff run signoff/irc_top.toml --only lock,design,bench,coverage,mutants``
+     -
+     -
+     -
+     -
+     -
+     -
+     - top: bench 17 of 17, coverage, mutants 27 of 30 and 14 of 20, the same nine survivors as release 1.6's draw
+   * - release-17a
+     - 64d0fff clean clone, empty build
+     - ``make -k signoff SIGNOFF_ARGS=--record THREADS=8``, 2 h 10 min
+     - +0.481 (partition), +1.422 (top)
+     - 0.000
+     - +0.001, +0.049
+     -
+     - 0
+     - partition 61.4%
+     - SIGNOFF PASS partition 29 checks, top 31; exit 2 on one target: the four-state reset check of the routed top found ``scan_out[68]`` unknown for 11 cycles after reset, as the ``hclk`` chain ended on ``u_ahb_regs.host_data[28]``, a register without reset; every other target passed (frame power 69.61 mW); partition mutants 26 of 30 and 15 of 20, survivor 19 new (a fill's gain field), caught by the defect bench from 6ed18ad
+   * - dev-17-place
+     - a4506f4 on release-17a's build
+     - top placement with the chain end rule
+     - +1.243
+     - 0.000
+     - +0.239
+     -
+     -
+     -
+     - ``scan_out[68]`` now ends on ``u_ahb_regs.ahb_hresp``, a register with ``hresetn`` reset; five chains of 195, 195, 195, 195 and 50 flops
+   * - release-17b
+     - 6ed18ad clean clone, empty build
+     - ``make -k signoff SIGNOFF_ARGS=--record THREADS=8``, stopped after the partition's sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - SIGNOFF FAIL irc_part, 28 passed, failed: lock (``tests/cases/README.rst``, a locked file, had been edited); every other check of the partition passed, partition layout equal to release-17a's; stopped, the file restored at 6af1a73
+   * - release-17
+     - 6af1a73 clean clone, empty build
+     - ``make -k signoff SIGNOFF_ARGS=--record THREADS=8``, started 00:05, exit 0 after 8,019 s, one pass
+     - +0.481 (partition), +1.123 (top)
+     - 0.000
+     - +0.001, +0.036
+     -
+     - 0
+     - partition 61.4%, top 89.6%
+     - SIGNOFF PASS partition 29 checks, top 31 (``runs/release_17.rst``); 15.62 and 68.56 mW; every target of ``make signoff`` passed; partition DEF equal to release-17a's; flat timing +0.480 / +0.048 ns; die clk at registers 3.274 to 3.576 ns (0.302 ns); IR VDD 0.058% / 0.797% / 0.855%, flat 0.809%; current density 0.590; frame power 69.86 mW; scan shift 33.71 and 139.46 mW (3.5% and 3.4% over release 1.4's); mutants partition 26 of 30 and 15 of 20, top 27 of 30 and 14 of 20; 271 gate copies in the partition
+   * - release-17-part
+     - release-17's build
+     - ``signoff run signoff/irc_part.toml --release`` (niced, beside the top's run)
+     - +0.481
+     - 0.000
+     - +0.001
+     -
+     - 0
+     -
+     - SIGNOFF PASS, 30 checks
+   * - release-17-top
+     - release-17's build
+     - ``signoff run signoff/irc_top.toml --release`` (niced, beside the checks)
+     - +1.123
+     - 0.000
+     - +0.036
+     -
+     - 0
+     -
+     - SIGNOFF PASS, 32 checks
+   * - views-17
+     - release-17's build
+     - ``make -j 2 views THREADS=8``
+     -
+     -
+     -
+     -
+     -
+     -
+     - 25 views passed their checks, 70 s
+   * - antenna-top-17
+     - release-17's build
+     - ``make antenna-top``
+     -
+     -
+     -
+     -
+     -
+     -
+     - PASS, 0 items on the top's merged GDS (md5 4e166897), 25 min 16 s
+   * - ci-dry-17
+     - 6af1a73, clean clone, empty HOME
+     - ``.ci/run`` (niced, beside the release build)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 21 passed, 0 failed, 48 min 39 s (signoff-top-function 1,392 s, signoff-part-function 1,081 s)

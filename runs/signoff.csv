@@ -2,18 +2,18 @@ name,figure,value
 irc_part,bench_pixels_per_cycle,8
 irc_part,bench_sweep_end_ns,831866
 irc_part,bench_sweep_start_ns,544936
-irc_part,cell_area_um2,772118
+irc_part,cell_area_um2,777200
 irc_part,core_area_um2,2.4914e+06
 irc_part,die_area_um2,2.53991e+06
 irc_part,excepted_endpoints,0
 irc_part,exceptions,5
-irc_part,hold_slack_ns,0.030177
+irc_part,hold_slack_ns,0.001069
 irc_part,period_ns,8.695
-irc_part,power_mw,15.1178
-irc_part,setup_slack_ns,0.39431
-irc_part,synth_cells,37840
-irc_part,timed_endpoints,62830
-irc_part,wire_length_um,2.90497e+06
+irc_part,power_mw,15.6176
+irc_part,setup_slack_ns,0.481384
+irc_part,synth_cells,37986
+irc_part,timed_endpoints,62954
+irc_part,wire_length_um,2.88923e+06
 irc_part_140,bench_pixels_per_cycle,8
 irc_part_140,bench_sweep_end_ns,683516
 irc_part_140,bench_sweep_start_ns,447836
@@ -32,19 +32,19 @@ irc_part_140,wire_length_um,2.81388e+06
 irc_top,bench_pixels_per_cycle,8
 irc_top,bench_sweep_end_ns,831866
 irc_top,bench_sweep_start_ns,544936
-irc_top,cell_area_um2,172889
+irc_top,cell_area_um2,171713
 irc_top,core_area_um2,1.71446e+07
 irc_top,die_area_um2,1.72769e+07
 irc_top,excepted_endpoints,2988
 irc_top,exceptions,22
-irc_top,hold_slack_ns,0.07198
+irc_top,hold_slack_ns,0.036336
 irc_top,max_delays_ns,18.695
 irc_top,period_ns,8.695
-irc_top,power_mw,66.6239
-irc_top,setup_slack_ns,1.00226
+irc_top,power_mw,68.5597
+irc_top,setup_slack_ns,1.12247
 irc_top,synth_cells,2765
 irc_top,timed_endpoints,10617
-irc_top,wire_length_um,2.06819e+06
+irc_top,wire_length_um,2.06463e+06
 irc_top_eco,bench_pixels_per_cycle,8
 irc_top_eco,bench_sweep_end_ns,831866
 irc_top_eco,bench_sweep_start_ns,544936
