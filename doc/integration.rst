@@ -1,37 +1,29 @@
 Integration notes
 =================
 
-``irc_top`` goes to the chip team as release 1.6, commit a79196d with the
-top rebuilt from placement at d4afba8. It is one layout of the whole RTL.
-The partition ``irc_part`` is hardened once and placed four times under the
-top, and both levels are built and closed at 115 MHz against ``func.sdc``,
-``bist.sdc`` and ``shift.sdc``. Release-16
-builds it from a clean clone with an empty ``build/`` by ``make -k signoff
-SIGNOFF_ARGS=--record``, not in one unbroken pass (``doc/releases.rst``), signs off each level again with ``--release``
-(release-16-part, release-16-top) and writes the views by ``make views``
-(views-16), as ``runs/runs.rst`` lists. Every figure below names the run
-that made it. The function, ports and registers are specified in
-``doc/specification.rst`` and ``doc/interface.rst``, the back end in
-``doc/flow.rst``, and earlier releases are in ``doc/releases.rst``.
+``irc_top`` goes to the chip team as release 1.7, commit 6af1a73. It is one
+layout of the whole RTL. The partition ``irc_part`` is hardened once and
+placed four times under the top, and both levels are built and closed at
+115 MHz against ``func.sdc``, ``bist.sdc`` and ``shift.sdc``. Release-17
+builds it from a clean clone with an empty ``build/`` by one ``make -k
+signoff SIGNOFF_ARGS=--record``, in which both levels read SIGNOFF PASS, with
+29 and 31 checks, and every own check passes, and 30 and 32 checks under the release bars (release-17-part, release-17-top). It writes
+the views by ``make views`` (views-17), as ``runs/runs.rst`` lists. Every
+figure below names the run that made it. The function, ports and registers
+are specified in ``doc/specification.rst`` and ``doc/interface.rst``, the
+back end in ``doc/flow.rst``, and earlier releases are in
+``doc/releases.rst``.
 
-The top's first sign-off in release-16 failed on slew at the end of a
-buffer tree that placement had built on the one tie-high of the registers
-without reset. Commits 2b1ec86 to d4afba8 change ``flow/top/place.tcl``
-alone, so that every load of a tie-high gets its own tie cell, and release-16
-rebuilt the top from placement with them. The partition is that of a79196d.
+Every target of ``README.rst`` (Targets) is met but two: the die's ``clk``
+skew and the scan-shift peak's rise over release 1.4 (Open items).
 
-In release-16 the partition and the top read SIGNOFF PASS with 29 and 31
-checks, and with 30 and 32 checks under the release bars
-(release-16-part, release-16-top). Every target of ``README.rst`` (Targets)
-is met but the die's ``clk`` skew (Open items).
-
-Release 1.6 is signed off at 115 MHz alone, and every figure below is at
+Release 1.7 is signed off at 115 MHz alone, and every figure below is at
 115 MHz. The 140 MHz grade of the specification (Speed grades) is not signed
 off on this layout. Its constraints (``func_140.sdc``, ``bist_140.sdc``) and
 sign-off configurations (``signoff/*_140.toml``) stay in the tree, outside
-``make signoff``. Timed at 140 MHz, release-16's partition misses setup by
-0.946 ns on 89 of 12,715 endpoints and recovery by 0.179 ns on 646 flops,
-and meets hold (part-140-16).
+``make signoff``. Release 1.6's partition, timed at 140 MHz, missed setup by
+0.946 ns on 89 of 12,715 endpoints and recovery by 0.179 ns on 646 flops
+(part-140-16); release 1.7's has not been timed there.
 
 Hand-off
 --------
@@ -71,7 +63,7 @@ merged GDS over the partition's layout.
 
 Each view is checked against the layout or the timing it stands for
 (``runs/views.rst``), and ``make views`` fails when any check fails. In
-views-16 all 25 views pass.
+views-17 all 25 views pass.
 
 .. list-table::
    :header-rows: 1
@@ -228,17 +220,17 @@ The areas, cells and use of the core:
      - 17,277,000 um2, bounding box
      - closing-1, the floorplan
    * - cells at synthesis
-     - 37,840, with 28 clock gates
+     - 37,986, with 28 clock gates
      - 2,765 of its own, with 9 clock gates
-     - release-16
+     - release-17
    * - cells and macros over the core, routed, with and without spares
-     - 61.2% and 60.6%
+     - 61.4% and 60.8%
      - 89.6% and 89.3%
-     - release-16, ``make clock-report``, ``make spares-check``
+     - release-17, ``make clock-report``, ``make spares-check``
 
 The figures without spares take the spares' area with their tie cells
-(14,189 um2 in the partition, 26,127 um2 in the top) off the cells of the
-clock report.
+(14,497 um2 in the partition, 26,127 um2 in the top) off the cells of
+the clock report.
 
 All four partitions stand R0, with their lower left corners at these places.
 
@@ -286,7 +278,7 @@ carry no signal pin::
                                             +------------------+ y 0
               x 0                       x 3810.24          x 5670.72
 
-The picture is release-16's routed top as the top's flow draws it
+The picture is release-17's routed top as the top's flow draws it
 (``runs/irc_top_route.png``).
 
 .. image:: ../runs/irc_top_route.png
@@ -300,7 +292,8 @@ Pins on the west edge and on the notch's west-facing edge are on Metal3. Each
 is the least rectangle of its layer, on a track. A north or west pin ends on
 the die edge. A pin on a notch edge stands the layer's spacing inside it, as
 the top's router takes the notch for an obstruction. Positions are pin
-centres along the edge, from the floorplan of release-16.
+centres along the edge, from the floorplan of release-17, whose pins stand
+where release-16's stood.
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +383,7 @@ The stripe pins follow the partition's own pin places, which the flow holds
 in ``flow/irc_part_pins.txt``, and ``clk`` and ``rst_n`` stand at the middle
 of the north edge. The west pins are placed for wire length by the floorplan
 stage, so a new floorplan run may move them along the west edge.
-Against closing-1, release-16's floorplan moved ``scan_en`` 356 um south and
+Against closing-1, the floorplan of releases 1.6 and 1.7 moved ``scan_en`` 356 um south and
 the AHB-Lite, JTAG, ``frame_sync`` and ``test_mode`` pins by 171 um or less.
 The ranges of the scan data pins and every north and notch pin are
 unchanged.
@@ -468,7 +461,7 @@ Power
 
 We give the block's power for the chip's supply and thermal budgets by load
 case and as the average over a frame of the product. The figures are at the
-typical corner, 1.20 V and 25 C, from release-16's build, and the supply
+typical corner, 1.20 V and 25 C, from release-17's build, and the supply
 current of a case is its power over 1.20 V.
 
 .. list-table::
@@ -479,36 +472,36 @@ current of a case is its power over 1.20 V.
      - Die
      - Run
    * - bench workload, average of the whole run
-     - 15.12 mW
-     - 66.62 mW
-     - release-16, sign-off's power check
+     - 15.62 mW
+     - 68.56 mW
+     - release-17, sign-off's power check
    * - average over a frame, 3840 x 2160 at 60 Hz
-     - 14.71 mW
-     - 67.07 mW
-     - release-16, ``make frame-power``
+     - 15.40 mW
+     - 69.86 mW
+     - release-17, ``make frame-power``
    * - full white with the solver busy, the workload's sweeps
-     - 25.94 mW
-     - 110.05 mW
-     - release-16, ``make ir-check``
+     - 26.77 mW
+     - 113.32 mW
+     - release-17, ``make ir-check``
    * - scan shift, random fill, at 25 MHz
-     - 33.21 mW
-     - 137.53 mW
-     - release-16, ``make ir-check``
+     - 33.71 mW
+     - 139.46 mW
+     - release-17, ``make ir-check``
    * - memory test on ``u_part0``, others idle
-     - 47.77 mW under test, 9.48 mW idle
-     - 82.00 mW
-     - release-16, ``make ir-check``
+     - 47.99 mW under test, 9.66 mW idle
+     - 82.71 mW
+     - release-17, ``make ir-check``
 
 Scan shift opens every clock gate, and the memory test runs the SRAMs of one
 partition at a time. The IR check takes the largest load case of each level
 as its peak, the memory test for the partition and scan shift for the top.
-Leakage is 11.5 uW a partition and 48.6 uW for the die in the workload
-(release-16, ``make power-table``).
+Leakage is 11.6 uW a partition and 49.3 uW for the die in the workload
+(release-17, ``make power-table``).
 
 The supply and thermal budgets are set from the average over a frame
 (specification, Power over a frame). ``make frame-power`` weighs three
 windows of the workload on the routed netlists by the phases of a frame.
-In release-16 they give:
+In release-17 they give:
 
 .. list-table::
    :header-rows: 1
@@ -520,39 +513,44 @@ In release-16 they give:
      - Die
    * - beats, solve running
      - 5.96%
-     - 18.74 mW
-     - 6.25 mW
-     - 81.42 mW
+     - 19.37 mW
+     - 6.20 mW
+     - 83.91 mW
    * - beats
      - 48.13%
-     - 13.66 mW
-     - 6.24 mW
-     - 60.87 mW
+     - 14.09 mW
+     - 6.20 mW
+     - 62.55 mW
    * - horizontal blanking, solve running
      - 4.61%
-     - 19.85 mW
-     - 10.47 mW
-     - 90.21 mW
+     - 21.01 mW
+     - 10.51 mW
+     - 94.92 mW
    * - horizontal blanking
      - 37.30%
-     - 14.77 mW
-     - 10.46 mW
-     - 69.66 mW
+     - 15.73 mW
+     - 10.50 mW
+     - 73.56 mW
    * - vertical blanking
      - 4.00%
-     - 14.77 mW
-     - 10.46 mW
-     - 69.66 mW
+     - 15.73 mW
+     - 10.50 mW
+     - 73.56 mW
    * - frame average
      - 100%
-     - 14.71 mW
-     - 8.18 mW
-     - 67.07 mW
+     - 15.40 mW
+     - 8.17 mW
+     - 69.86 mW
 
 The bench drives random data without ``tvalid`` while no line streams, so
 the blanking phases hold the input registers and the load estimator taking
 that noise. With the blanking at the stream window's power instead, as for a
-source that holds its data still, the die averages 63.18 mW.
+source that holds its data still, the die averages 64.99 mW. The idle
+window, 80 cycles, also holds part of the zero fill that follows a frame
+command (``fill_active`` high in 23% of it), 0.56 mW of SRAM power a
+partition where release 1.6's window held none, and the method spreads that
+over every blanking cycle; in a frame of the product the fill writes 510
+records a partition in 1,916,810 cycles.
 
 The average leaves out glitch power and real video, and its idle window lies
 before the first beat (Open items). ``make power-table`` gives the power of
@@ -578,24 +576,24 @@ power. Current density is held to 60% of the LEF's DC limit.
      - VSS
      - Limit
    * - static drop, partition, memory test
-     - 0.063%
-     - 0.054%
+     - 0.058%
+     - 0.082%
      - 0.75%
    * - static drop, top, scan shift
-     - 0.786%
-     - 0.730%
+     - 0.797%
+     - 0.740%
      - 1.25%
    * - both levels added
-     - 0.849%
-     - 0.784%
+     - 0.855%
+     - 0.822%
      - 2.0%
    * - whole die from the taps, worst load case
      - 0.809%, scan shift
-     - 0.745%, scan shift
+     - 0.755%, scan shift
      - 2.0%
 
-The figures are those of ``make ir-check`` in release-16. The worst current
-density at 1.25 times the peak is 0.582 of its limit, on the top's VSS
+The figures are those of ``make ir-check`` in release-17. The worst current
+density at 1.25 times the peak is 0.590 of its limit, on the top's VSS
 TopMetal2 at (5660.00, 2265.56) um, beside the east tap at the middle of
 ``u_part2``.
 
@@ -653,7 +651,7 @@ ahead of its read registers (``doc/flow.rst``, SRAM clock branches). The
 partition's timing models hold the gated clock paths and are written from
 its sign-off extraction, and the top's tree balances the partition pins
 against the top's own registers by them (``doc/flow.rst``, Clock trees).
-In release-16 the flow made 275 copies of 24 of the partition's 28 gates and
+In release-17 the flow made 271 copies of 24 of the partition's 28 gates and
 6 copies of 5 of the top's 9 gates. The others drive 24 flops or fewer.
 
 Arrivals below are the middle of the early and the late arrival at each
@@ -667,36 +665,36 @@ sink, from ``make clock-report`` on the sign-off's netlists and parasitics.
      - Fast
      - Run
    * - ``clk``, every register of the die, flat
-     - 3.380 to 3.767 ns, skew 0.386 ns
-     - 1.349 to 1.622 ns, skew 0.273 ns
-     - release-16
+     - 3.274 to 3.576 ns, skew 0.302 ns
+     - 1.407 to 1.586 ns, skew 0.179 ns
+     - release-17
    * - ``clk``, a partition's registers, gated and ungated, behind its clock
        pin
-     - 1.613 to 1.751 ns, mean 1.680 ns
-     - 0.673 to 0.742 ns, mean 0.709 ns
-     - release-16, the partition's sign-off extraction
+     - 1.678 to 1.844 ns, mean 1.768 ns
+     - 0.726 to 0.819 ns, mean 0.780 ns
+     - release-17, the partition's sign-off extraction
    * - ``clk``, a partition's SRAM clock pins
-     - 0.863 to 1.115 ns
-     - 0.364 to 0.471 ns
-     - release-16, the partition's sign-off extraction
+     - 0.682 to 1.206 ns
+     - 0.282 to 0.543 ns
+     - release-17, the partition's sign-off extraction
    * - ``clk``, the top's own registers
-     - 3.380 to 3.591 ns, mean 3.500 ns
-     - 1.349 to 1.564 ns, mean 1.484 ns
-     - release-16, the top's sign-off extraction
+     - 3.274 to 3.576 ns, mean 3.439 ns
+     - 1.407 to 1.538 ns, mean 1.475 ns
+     - release-17, the top's sign-off extraction
    * - ``hclk``, every register
-     - 0.401 to 0.431 ns, skew 0.029 ns
-     - 0.159 to 0.178 ns, skew 0.018 ns
-     - release-16
+     - 0.393 to 0.412 ns, skew 0.020 ns
+     - 0.156 to 0.171 ns, skew 0.015 ns
+     - release-17
    * - ``tck``, every register
-     - 0.429 to 0.447 ns, skew 0.017 ns
-     - 0.170 to 0.183 ns, skew 0.013 ns
-     - release-16
+     - 0.455 to 0.487 ns, skew 0.032 ns
+     - 0.181 to 0.196 ns, skew 0.015 ns
+     - release-17
 
 The SRAM clock pins are left out of every register range, as their clock
-leads on purpose. In the flat view the top's own registers arrive 0.118 ns
-before the partitions' on average, and the partitions' registers span
-3.439 ns (``u_part3``) to 3.767 ns (``u_part0``) at the slow corner. The
-die's SRAM clock pins see ``clk`` from 2.689 to 3.131 ns there.
+leads on purpose. In the flat view the top's own registers arrive 0.028 ns
+after the partitions' on average, and the partitions' registers span
+3.290 ns (``u_part2``) to 3.519 ns (``u_part3``) at the slow corner. The
+die's SRAM clock pins see ``clk`` from 2.294 to 2.881 ns there.
 
 Port budgets
 ------------
@@ -785,17 +783,22 @@ mode and corner, setup at the slow corner and hold at the fast one:
      - Hold
      - Run
    * - partition
-     - +0.394 ns
-     - +0.030 ns
-     - release-16-part
+     - +0.481 ns
+     - +0.001 ns
+     - release-17, release-17-part
    * - top
-     - +1.002 ns
-     - +0.072 ns
-     - release-16-top
+     - +1.123 ns
+     - +0.036 ns
+     - release-17
    * - flat timing of the die
-     - +0.557 ns
-     - +0.080 ns
-     - release-16, ``make flat-timing``
+     - +0.480 ns
+     - +0.048 ns
+     - release-17, ``make flat-timing``
+
+The partition's worst hold is the removal check of ``rst_n`` from its port
+budget, which counts from the partition's mean clock arrival, at the fast
+corner. In the die that pin is driven by the top's reset tree, and flat
+timing, which times it there, finds no hold path below +0.048 ns.
 
 Resets
 ------
@@ -859,8 +862,9 @@ the assertion is taken whole.
 The four-state reset check holds the three resets low with all three clocks
 running, releases them apart, and then watches every output of the RTL and
 of the routed top with its four partitions (``make sim-checks``). In
-release-16 it passes on both, with no output unknown in the 512 ``clk``
-cycles after the resets.
+release-17 it passes on both, with no output unknown in the 512 ``clk``
+cycles after the resets. Every scan chain of the top ends on a register
+with a reset, so ``scan_out`` is known after reset too.
 
 frame_sync
 ----------
@@ -959,9 +963,9 @@ The clock gates open on ``scan_en``, and ``test_mode`` passes ``rst_n``
 around the reset synchronizer, so the chip holds ``rst_n`` high while it
 shifts. The scan check shifts a pattern through every chain of the routed
 netlists, 16 in the partition and 69 in the top, against the lengths of the
-stitching reports (``make sim-checks``). In release-16 every chain shifts,
-16 of 16 in the partition with its 5,983 flops and 69 of 69 in the top with
-24,762. No test patterns come with the block. Only the shift has been
+stitching reports (``make sim-checks``). In release-17 every chain shifts,
+16 of 16 in the partition with its 5,997 flops and 69 of 69 in the top with
+24,818. No test patterns come with the block. Only the shift has been
 simulated, and no capture.
 
 Memory test
@@ -1026,7 +1030,7 @@ fault-free and once each with one stuck cell in a single-port SRAM and
 behind port A and port B of a two-port SRAM. A stuck-cell run passes only
 when exactly that SRAM is flagged. ``make sim-checks`` runs the four
 through the TAP and again started and read over AHB-Lite (``make
-march-check-ahb``). In release-16 all eight runs pass, and each stuck cell
+march-check-ahb``). In release-17 all eight runs pass, and each stuck cell
 flags exactly its SRAM (``u_blk2`` of ``u_part0``, ``u_red`` of ``u_part2``,
 ``u_black`` of ``u_part3``).
 
@@ -1045,12 +1049,12 @@ with asynchronous reset, ``sdfrbp_1``. The top also has groups beside the
 units that a change is likely to touch (``u_mbist``, ``u_tap``,
 ``u_sequencer`` and ``u_ahb_regs``), and repeater sites of eight
 ``sg13g2_buf_4`` along every corridor between the partitions
-(``doc/flow.rst``, Spare cells). In release-16 the top holds 113 groups, 48
+(``doc/flow.rst``, Spare cells). In release-17 the top holds 113 groups, 48
 of 14 gates and 65 repeater sites, with 1,192 spare gates, and the longest
 corridor stretch without a spare buffer is 336.5 um, in the north strip from
 x 3031.20 to 3367.68 um, against the 400 um pitch (``make spares-check``,
-which lists every spare with its place). The partition holds 644 spare gates
-in 46 groups.
+which lists every spare with its place). The partition holds 658 spare gates
+in 47 groups.
 
 Each spare input is tied low by a tie cell of its own, and outputs are open.
 A change takes a spare by name, moves its inputs off the tie net onto the
@@ -1067,13 +1071,22 @@ takes a spare inverter, whose input is already low.
 Open items
 ----------
 
-- The die's ``clk`` skew is 0.386 ns at the slow corner (3.380 to 3.767 ns
-  over every register, ungated 3.380 to 3.724 ns, gated 3.430 to 3.767 ns)
+- The die's ``clk`` skew is 0.302 ns at the slow corner (3.274 to 3.576 ns
+  over every register, ungated 3.290 to 3.576 ns, gated 3.274 to 3.575 ns)
   against about 0.25 ns (``README.rst``, Targets), so the item stays open
-  (release-16, ``make clock-report``). The SRAM clock pins lead on purpose
-  and are not counted.
-
-- D4 of the same table has no run. The memory test's fail flags have no
+  (release-17, ``make clock-report``). The top's own registers span 0.302 ns
+  alone. The SRAM clock pins lead on purpose and are not counted.
+- Scan shift, the peak load of the partition's and the top's grid, is
+  33.71 mW a partition and 139.46 mW at the top, 3.5% and 3.4% over release
+  1.4's 32.56 and 134.91 mW, against the specification's 2% (Power budget;
+  release-17, ``make ir-check``). Release 1.6 stood at 2.0% and 1.9%. The
+  partition has 14 more registers than release 1.6's, 20 fill registers on
+  the free-running ``clk`` among them (design review A6), and a clock tree
+  0.09 ns deeper on average. Of its 0.50 mW more in scan shift, the clock
+  tree takes 0.29 mW, the registers 0.07, the SRAMs 0.06, logic 0.05 and the
+  gates 0.02 (``make power-table``, release-16 and release-17). The IR drop
+  and current density at that peak pass.
+- D4 of ``doc/design_review.rst`` (Defects of release 1.5) has no run. The memory test's fail flags have no
   reset and load only as done rises, so that ``rst_n`` cannot clear them
   while the TAP may still capture them. No run places a capture in the two
   ``tck`` edges after an ``rst_n`` assertion.
@@ -1088,13 +1101,12 @@ Open items
   to the partitions' pins and its own flops, is untimed in shift. G18 (the
   frame average's idle window lies before the first beat) is open, and G11
   has no proof. ``make gating-lockstep`` runs the gated partition beside
-  release 1.4's RTL under random traffic. In release-16 it fails, with 0 of
-  12 runs in step and 451,947 mismatches in 4,800,012 cycles compared,
-  because release 1.6's accumulator signals ``frame_done`` later and adds the
-  short-line segments that release 1.4 lost (``seq_frame_done`` mismatches
-  first). The target is therefore outside ``make signoff`` and stays for
-  commit 168266b, so the gated partition of release 1.6 has no lockstep
-  reference. The equivalence check against release 1.4's RTL found no proof
+  release 1.4's RTL under random traffic, whose accumulator the accumulator
+  of releases 1.6 and 1.7 departs from on purpose (it signals ``frame_done``
+  later, adds the short-line segments that release 1.4 lost and clears the
+  frame's records), so the target is outside ``make signoff`` and stays for
+  commit 168266b, and the gated partition has no lockstep reference. In
+  release-16 it failed, with 451,947 mismatches in 4,800,012 cycles. The equivalence check against release 1.4's RTL found no proof
   (eqgate-1).
 - How the chip reaches the three north VDD taps is not settled, since the
   VSS strap lies between them and the die edge.
@@ -1113,11 +1125,14 @@ Open items
   checked at either level, and the SRAMs are black boxes to DRC and LVS. The
   kit's antenna deck with the diode credit taken out runs on the top's
   merged GDS apart from ``make signoff`` (``make antenna-top``) and finds
-  nothing there, 0 items (release-16). It has not been
-  run on the partition's GDS alone. In release-16 DRC leaves 0 markers and
+  nothing there, 0 items (antenna-top-17). It has not been
+  run on the partition's GDS alone. In release-17 DRC leaves 0 markers and
   LVS is clean at both levels. Under the release bars the sign-off command
   leaves out the kit's extra DRC rules at both levels, as each is a release
-  of over 10,000 cells (release-16-part, release-16-top).
+  of over 10,000 cells (release-17-part, release-17-top).
+- The zero fill's bound on free port cycles (design review A5) rests on an
+  argument, with the defect bench's one-beat lines as its test, not on a
+  proof.
 
 - The March check plants one stuck cell in one SRAM of each kind. A stuck
   cell of a two-port SRAM is seen through one port only, and coupling and

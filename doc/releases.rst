@@ -5,6 +5,52 @@ Each release is named by its commit on ``main``, since a clone carries no
 tags, and by the run that built it (``runs/runs.rst``). The newest comes
 first.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit 6af1a73, built as release-17 from a clean clone with an
+empty ``build/`` by one ``make -k signoff SIGNOFF_ARGS=--record THREADS=8``,
+started at 00:05 on 25 December 2026, which ended with exit 0 after
+8,019 s. In it the partition and the top read SIGNOFF PASS with 29 and
+31 checks (``runs/release_17.rst``), and every target of ``make signoff``
+passed. The release bars (``--release``) gave SIGNOFF PASS with 30 and 32
+checks (release-17-part, release-17-top), ``make views`` passed 25 of 25
+views (views-17) and the strict antenna deck found nothing on the top's
+merged GDS (antenna-top-17). It is one new layout
+of the whole RTL at 115 MHz, with one defect of release 1.6 mended (design
+review A1): a block that the first line of its block row missed kept an
+older frame's sums, and a block that no line of its row reached kept its
+record whole. The accumulator now writes zero sums to every record of the
+frame's size ahead of its block row, and every segment adds. The run
+``unreached_blocks`` of ``tb/irc_defects_tb.sv`` fails on the accumulator
+before the mend, and the model clears the frame's records at the frame
+command.
+
+How release-17 came about. A first clean build of 64d0fff (release-17a)
+signed off both levels, and every target passed but the four-state reset
+check of the routed top: the ``hclk`` scan chain ended on
+``u_ahb_regs.host_data[28]``, which has no reset since release 1.6, so
+``scan_out[68]`` was unknown for 11 cycles after reset. The top's stitcher
+now ends every chain on a register with a reset (a4506f4). A second build
+(6ed18ad) was stopped when the partition's sign-off failed its lock check,
+as ``tests/cases/README.rst``, a locked file, had been edited; it is the
+locked file again at 6af1a73. Release-17 is the third, from a clean clone
+of 6af1a73. Later commits change documents and records only.
+
+What the release changed besides the RTL:
+
+- The defect bench checks whole accumulate records, the gain field
+  included, and its run ``unreached_blocks`` streams a short first line, a
+  block row that never reaches a column and rows of one-beat lines.
+- The top's scan chains end on registers with a reset.
+
+Figures against release 1.6 stand in ``README.rst``, Targets. Two targets
+are missed: the die's ``clk`` skew, 0.302 ns against about 0.25 ns (release
+1.6: 0.386 ns), and the scan-shift peak, 3.5% a partition and 3.4% at the
+top over release 1.4's against 2% (release 1.6: 2.0% and 1.9%). The
+accumulator's 20 fill registers run on the free-running clock (design
+review A6).
+
 Release 1.6
 -----------
 
