@@ -565,10 +565,14 @@ Power grid
   and on the tracks, which leaves Metal2 to Metal5 to the buses. At the
   strap's width the stack would close about five tracks of each layer at
   every strap.
-- TopMetal2 straps of 5.5 um, each net every 16 um and the two nets 2.5 um
+- TopMetal2 straps of 5.0 um, each net every 16 um and the two nets 3.0 um
   apart, running east to west across the whole die and out to its edge. They
   are the top's supply pins, cross the TopMetal1 straps and the partitions'
-  TopMetal1 supply pins, and drop onto both through vias.
+  TopMetal1 supply pins, and drop onto both through vias. They are no wider
+  than 5.0 um, since the kit's rule TM2.bR asks for 5.0 um beside a TopMetal2
+  line wider than that over a parallel run of more than 50 um. The sign-off
+  command's DRC does not run that rule; ``make topmetal2-top`` runs it on the
+  top's merged GDS (``checks/topmetal2.drc``).
 - While the grid is built a TopMetal1 blockage covers each partition, since
   the top's own TopMetal1 straps would otherwise run across it and onto its
   pins of the other net. Over a partition the top has TopMetal2 alone.

@@ -403,11 +403,13 @@ meet it.
   cross a partition between the partition's straps.
 - The top's supply has TopMetal1 straps of 4 um, each net every 16 um, in the
   control column, the channels and the strips, and none over a partition.
-- The top's TopMetal2 straps are 5.5 um wide, each net every 16 um and the
-  two nets 8 um apart from centre to centre, and run east to west over the
-  whole die. The 195 straps of the arm reach from the west edge to the east
-  edge, and the 184 of the leg from 2 um east of the notch's west-facing edge
-  to the east edge. They cover 11 um of every 16 um.
+- The top's TopMetal2 straps are 5.0 um wide, each net every 16 um and the
+  two nets 8 um apart from centre to centre (3.0 um between them), and run
+  east to west over the whole die. The 195 straps of the arm reach from the
+  west edge to the east edge, and the 184 of the leg from 2 um east of the
+  notch's west-facing edge to the east edge. They cover 10 um of every 16 um.
+  A chip-level TopMetal2 line wider than 5.0 um beside them needs 5.0 um
+  from them over a parallel run of more than 50 um (the kit's rule TM2.bR).
 
 The straps, supplies and taps are those of the grid of closing-1. TopMetal2
 is the kit's top metal, so no layer is left above the block. The notch lies

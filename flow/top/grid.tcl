@@ -20,12 +20,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # strips feed from the taps: over a partition the top has no TopMetal1, and
 # the partition's own straps are 2.2 um every 75.6 um. With 2.2 um TopMetal1
 # every 30 um and 4 um TopMetal2 the drop reached 2.8%; 4 um TopMetal1 every
-# 16 um, two or three straps of each net in a channel, and TopMetal2 5.5 um
-# wide with 2.5 um between the nets bring it under 1%.
+# 16 um, two or three straps of each net in a channel, and TopMetal2 5.0 um
+# wide with 3.0 um between the nets bring it under 1%.
+# The TopMetal2 straps are 5.0 um wide and no wider: the kit's rule TM2.bR
+# asks for 5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel
+# run of more than 50 um, and the two nets of a 16 um pitch stand 3.0 um
+# apart. checks/topmetal2.mk holds the top's GDS to that rule.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 16.0 -offset 4.0
-add_pdn_stripe -grid core -layer TopMetal2 -width 5.5 -pitch 16.0 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 16.0 -offset 2.0 -extend_to_boundary
 
 # A stack of vias from a rail to a TopMetal1 strap is one cut wide and on the
 # tracks. At the strap's width it would close five tracks of each of Metal2 to
