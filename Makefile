@@ -214,6 +214,7 @@ include checks/checks.mk
 include checks/sram_model.mk
 include flow/views.mk
 include checks/antenna.mk
+include checks/topmetal2.mk
 include checks/reset_handshake.mk
 include checks/power.mk
 include checks/lockstep.mk
@@ -230,4 +231,4 @@ include checks/defects.mk
 signoff: signoff-part views-part signoff-top sim-checks floorplan-check flat-timing clock-report ir-check \
   xchg-latency xchg-latency-bad spares-check spares-check-bad reset-handshake reset-handshake-bad \
   reset-handshake-gates reset-handshake-gates-bad power-table power-table-bad frame-power \
-  survivors survivors-bad endpoints-bad defects defects-bad
+  survivors survivors-bad endpoints-bad defects defects-bad topmetal2-top topmetal2-bad

@@ -55,6 +55,9 @@ step bench-kit-cores make bench-kit
 step reset-handshake make reset-handshake
 step reset-handshake-bad make reset-handshake-bad
 
+# THE TOPMETAL2 SPACING CHECK on its bad input
+step topmetal2-bad make topmetal2-bad
+
 # FLOW THROUGH PLACEMENT OF THE PARTITION, and its equivalence with the RTL
 step flow-part make THREADS=4 synth-part place-part equivalence-part
 step synth-top make THREADS=4 synth-top
