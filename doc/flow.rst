@@ -788,7 +788,8 @@ timing (``PART_CLOCK_INSERTION``, 1.212 ns at the slow corner for the
 partition with spare cells, 1.372 ns before), gets a buffer
 in front of it, sized on the global routes (``route/clock_trims.txt``). Design
 rules are repaired with 20% of each slew limit in hand, setup, and hold with
-0.08 ns. Antenna diodes follow, then the detailed route, repeated up to three
+0.16 ns at the fast corner, as sign-off reads the stripe ports' registers,
+late in the tree, up to 0.08 ns tighter than the flow does. Antenna diodes follow, then the detailed route, repeated up to three
 times with new diodes while antenna faults remain. Plain fill cells go in,
 without decap cells, and the stage writes the database and DEF before it
 extracts the wires for its timing report. It stops on a routing rule marker,

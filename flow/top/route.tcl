@@ -172,14 +172,18 @@ foreach clock $clocks {
 
 # Sign-off extracts with 1.12 times the rules' capacitance at the slow corner
 # and 0.88 times at the fast one, where the flow reads the rules as they are:
-# slews are repaired with 20% in hand, and hold with 0.08 ns. With 0.03 ns,
+# slews are repaired with 20% in hand, and hold with 0.16 ns. With 0.03 ns,
 # and the platform's via values, a scan path came 0.01 ns short at sign-off.
+# Sign-off counts the stripe ports' hold budget from the register nearest the
+# fast corner's mean clock arrival on its own extraction, and the registers
+# of those ports sit late in the tree: a port path held to 0.08 ns here read
+# 0.08 ns less there.
 # Setup keeps 0.4 ns in hand: at 140 MHz a chain of small inverters from
 # the configuration registers to a partition read 0.55 ns worse at sign-off
 # than here.
 repair_design -case_ports -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.4 -skip_pin_swap
-repair_timing -hold -hold_margin 0.08
+repair_timing -hold -hold_margin 0.16
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -210,7 +214,7 @@ for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
 # nets then break the slew limit. Limits, setup and hold are repaired once
 # more on the extracted wires with the same margins, and the changed nets are
 # routed again.
-repair_routed_timing -setup_margin 0.4 -hold_margin 0.08 -design_args {-slew_margin 20 -cap_margin 10}
+repair_routed_timing -setup_margin 0.4 -hold_margin 0.16 -design_args {-slew_margin 20 -cap_margin 10}
 
 # SLOW NETS
 # At 140 MHz setup repair lays inverter chains across the die at 1 to 1.5 mm
