@@ -1376,3 +1376,113 @@ Runs
      -
      -
      - 21 passed, 0 failed, 48 min 39 s (signoff-top-function 1,392 s, signoff-part-function 1,081 s)
+   * - dev-18-top
+     - 405c6b6 on a development build (partition equal to release-17's)
+     - top from the floorplan to GDS with 5.0 um TopMetal2 straps; ``make topmetal2-top``
+     - +1.621 (route, slow)
+     - 0.000
+     - +0.082 (route, fast)
+     -
+     - 0
+     -
+     - the east taps move 0.25 um east with the straps' ends, centre lines unchanged; ``PASS TopMetal2 spacing beside lines wider than 5.0 um (TM2.bR)``, 0 edge pairs on the top's merged GDS, 6.9 s
+   * - topmetal2-bad-18
+     - 405c6b6
+     - ``make topmetal2-bad``
+     -
+     -
+     -
+     -
+     -
+     -
+     - PASS: the check fails the pairs at x = 0, 100 and 500 um of ``checks/topmetal2_case.py`` (5 edge pairs) and no other; the kit's TopMetal2 table on the same input finds only the pair at x = 100 um (a wide line beside a narrow one)
+   * - release-18a
+     - 405c6b6 clean clone, empty build
+     - ``make -k signoff SIGNOFF_ARGS=--record THREADS=8``, stopped in ``make ir-check``
+     - +0.481 (partition)
+     - 0.000
+     - +0.001 (partition), -0.001 (top)
+     -
+     - 0
+     - partition 61.4%
+     - SIGNOFF PASS partition 29 checks, partition DEF equal to release-17's; SIGNOFF FAIL irc_top, 30 passed, failed: slack, hold at the fast corner -0.001256 ns from ``sin2_tuser`` to ``top_user[2]`` and -0.0001 ns to ``top_data[2][44]`` in every mode (the route's own timing +0.082 ns); flat timing FAIL on the same hold (-0.002 ns); reset, scan, March, floorplan and clock report PASS; stopped to mend the top's hold margin (67709cf)
+   * - dev-18-route
+     - 67709cf on dev-18-top's build
+     - top route with 0.16 ns of hold in hand; ``signoff run signoff/irc_top.toml --only slack``
+     - +1.615 (route), +1.367 (sign-off)
+     - 0.000
+     - +0.161 (route, fast), +0.100 (sign-off, fast)
+     -
+     - 0
+     -
+     - 748 hold cells against release-18a's 576; sign-off's slack check PASS, 72 of 72 items
+   * - ci-dry-18
+     - 405c6b6, clean clone, empty HOME
+     - ``.ci/run`` (niced, beside release-18a)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 22 passed, 0 failed, 48 min 32 s (topmetal2-bad 5 s); 67709cf after it changes the top's route script and documents, which CI does not run
+   * - release-18a-top
+     - release-18a's clone fast-forwarded to 67709cf
+     - ``make -k signoff SIGNOFF_ARGS=--record THREADS=8`` from the top's route on, exit 0 (6,546 s with release-18a's part)
+     - +1.367 (top)
+     - 0.000
+     - +0.100 (top)
+     -
+     - 0
+     - top 89.6%
+     - SIGNOFF PASS irc_top, 31 checks; every target of ``make signoff`` passed; 68.77 mW; flat timing +0.480 / +0.085 ns; die clk at registers 3.038 to 3.380 ns (0.342 ns), the top's own 3.063 to 3.380 ns; IR VDD 0.058% / 0.820% / 0.879%, VSS 0.082% / 0.762% / 0.844%, flat 0.834% and 0.778%; current density 0.642 (top, VSS TopMetal2 at 5660.00, 2265.56 um); frame power 70.15 mW; scan shift 33.71 and 139.50 mW; spares 114 groups, 1,206 gates, longest stretch 336.5 um; TM2.bR 0 edge pairs; top DEF equal to release-18's
+   * - views-18
+     - release-18a-top's build (67709cf, layouts equal to release-18's)
+     - ``make -j 2 views THREADS=8``
+     -
+     -
+     -
+     -
+     -
+     -
+     - 25 views passed their checks
+   * - antenna-top-18
+     - release-18a-top's build (67709cf, layouts equal to release-18's)
+     - ``make antenna-top``
+     -
+     -
+     -
+     -
+     -
+     -
+     - PASS, 0 items on the top's merged GDS (md5 d43f93b6), 32 min 25 s beside release-18 and the release bars
+   * - release-18
+     - 67709cf clean clone, empty build
+     - ``make -k signoff SIGNOFF_ARGS=--record THREADS=8``, started 01:59, exit 0 after 8,935 s, one pass (beside release-18a-top)
+     - +0.481 (partition), +1.367 (top)
+     - 0.000
+     - +0.001, +0.100
+     -
+     - 0
+     - partition 61.4%, top 89.6%
+     - SIGNOFF PASS partition 29 checks, top 31 (``runs/release_18.rst``); 15.62 and 68.77 mW; every target of ``make signoff`` passed, ``make topmetal2-top`` 0 edge pairs among them; partition DEF equal to release-17's, top DEF equal to release-18a-top's (the GDS files differ in their structures' dates alone); figures as release-18a-top
+   * - release-18-part
+     - release-18a-top's build (partition equal to release-18's)
+     - ``signoff run signoff/irc_part.toml --release`` (niced, beside release-18)
+     - +0.481
+     - 0.000
+     - +0.001
+     -
+     - 0
+     -
+     - SIGNOFF PASS, 30 checks
+   * - release-18-top
+     - release-18a-top's build (top DEF equal to release-18's)
+     - ``signoff run signoff/irc_top.toml --release`` (niced, beside release-18)
+     - +1.367
+     - 0.000
+     - +0.100
+     -
+     - 0
+     -
+     - SIGNOFF PASS, 32 checks

@@ -32,19 +32,19 @@ irc_part_140,wire_length_um,2.81388e+06
 irc_top,bench_pixels_per_cycle,8
 irc_top,bench_sweep_end_ns,831866
 irc_top,bench_sweep_start_ns,544936
-irc_top,cell_area_um2,171713
+irc_top,cell_area_um2,175222
 irc_top,core_area_um2,1.71446e+07
 irc_top,die_area_um2,1.72769e+07
 irc_top,excepted_endpoints,2988
 irc_top,exceptions,22
-irc_top,hold_slack_ns,0.036336
+irc_top,hold_slack_ns,0.099857
 irc_top,max_delays_ns,18.695
 irc_top,period_ns,8.695
-irc_top,power_mw,68.5597
-irc_top,setup_slack_ns,1.12247
+irc_top,power_mw,68.7654
+irc_top,setup_slack_ns,1.36671
 irc_top,synth_cells,2765
 irc_top,timed_endpoints,10617
-irc_top,wire_length_um,2.06463e+06
+irc_top,wire_length_um,2.09911e+06
 irc_top_eco,bench_pixels_per_cycle,8
 irc_top_eco,bench_sweep_end_ns,831866
 irc_top_eco,bench_sweep_start_ns,544936

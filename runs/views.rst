@@ -230,7 +230,8 @@ Top abstract
 
 The abstract is written from the routed top as the partition's is, with every
 layer in use blocked over the die. Its supply pins stand on the taps of
-``power_sources.toml``, a square of the strap's width (5.5 um) on each, as
+``power_sources.toml``, a square of the strap's width (5.0 um since release
+1.8, 5.5 um before) on each, as
 the IR analysis feeds the top, and the rest of TopMetal2 is obstruction. The
 writer blocks every layer over the notch too, which would keep the formatter
 out of it, so the script writes each routing layer's obstruction anew as the
