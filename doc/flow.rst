@@ -780,22 +780,23 @@ Routing and GDS
 Signals route on Metal2 to TopMetal1. The partition's abstract states no gate
 or diffusion area, so a diode stands beside each of its input pins, just
 outside its edge, and beside each gate that one of its outputs drives. After
-the global route the trees are evened out on the routed lengths, new nets above
-the leaves take the trunk rule. The builder balances each partition's clock
-pin by the partition's model, so each pin whose registers come early against
-the top's, counting the partition's own insertion behind its pin in the flat
-timing (``PART_CLOCK_INSERTION``, 1.212 ns at the slow corner for the
-partition with spare cells, 1.372 ns before), gets a buffer
-in front of it, sized on the global routes (``route/clock_trims.txt``). Design
-rules are repaired with 20% of each slew limit in hand, setup, and hold with
-0.16 ns at the fast corner, as sign-off reads the stripe ports' registers,
-late in the tree, up to 0.08 ns tighter than the flow does. Antenna diodes follow, then the detailed route, repeated up to three
-times with new diodes while antenna faults remain. Plain fill cells go in,
-without decap cells, and the stage writes the database and DEF before it
-extracts the wires for its timing report. It stops on a routing rule marker,
-an antenna fault, a wiring fault, a port without its buffer, a clock port that
-drives clock pins without a tree, a trunk net without its rule, an illegal
-placement and a supply net cut off from its straps.
+the global route the trees are evened out on the routed lengths, new nets
+above the leaves take the trunk rule. The builder balances each partition's
+clock pin by the partition's model, so each pin whose registers come early
+against the top's, counting the partition's own insertion behind its pin in
+the flat timing (``PART_CLOCK_INSERTION``, 1.212 ns at the slow corner for the
+partition with spare cells, 1.372 ns before), gets a buffer in front of it,
+sized on the global routes (``route/clock_trims.txt``). Design rules are
+repaired with 20% of each slew limit in hand, setup, and hold with 0.16 ns at
+the fast corner, as sign-off reads the stripe ports' registers, late in the
+tree, up to 0.08 ns tighter than the flow does. Antenna diodes follow, then
+the detailed route, repeated up to three times with new diodes while antenna
+faults remain. Plain fill cells go in, without decap cells, and the stage
+writes the database and DEF before it extracts the wires for its timing
+report. It stops on a routing rule marker, an antenna fault, a wiring fault, a
+port without its buffer, a clock port that drives clock pins without a tree, a
+trunk net without its rule, an illegal placement and a supply net cut off from
+its straps.
 
 The GDS is the routed DEF streamed by KLayout with each cell's layout from the
 kit and the partition's own GDS in place of its abstract, every file named by

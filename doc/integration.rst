@@ -1,14 +1,15 @@
 Integration notes
 =================
 
-``irc_top`` goes to the chip team as release 1.7, commit 6af1a73. It is one
-layout of the whole RTL. The partition ``irc_part`` is hardened once and
+``irc_top`` goes to the chip team as release 1.8, commit 67709cf. It is one
+layout of the whole RTL: release 1.7's RTL and partition under a top laid
+anew with TopMetal2 straps that meet the kit's rule TM2.bR. The partition ``irc_part`` is hardened once and
 placed four times under the top, and both levels are built and closed at
-115 MHz against ``func.sdc``, ``bist.sdc`` and ``shift.sdc``. Release-17
+115 MHz against ``func.sdc``, ``bist.sdc`` and ``shift.sdc``. Release-18
 builds it from a clean clone with an empty ``build/`` by one ``make -k
 signoff SIGNOFF_ARGS=--record``, in which both levels read SIGNOFF PASS, with
-29 and 31 checks, and every own check passes, and 30 and 32 checks under the release bars (release-17-part, release-17-top). It writes
-the views by ``make views`` (views-17), as ``runs/runs.rst`` lists. Every
+29 and 31 checks, and every own check passes, and 30 and 32 checks under the release bars (release-18-part, release-18-top). It writes
+the views by ``make views`` (views-18), as ``runs/runs.rst`` lists. Every
 figure below names the run that made it. The function, ports and registers
 are specified in ``doc/specification.rst`` and ``doc/interface.rst``, the
 back end in ``doc/flow.rst``, and earlier releases are in
@@ -17,13 +18,14 @@ back end in ``doc/flow.rst``, and earlier releases are in
 Every target of ``README.rst`` (Targets) is met but two: the die's ``clk``
 skew and the scan-shift peak's rise over release 1.4 (Open items).
 
-Release 1.7 is signed off at 115 MHz alone, and every figure below is at
+Release 1.8 is signed off at 115 MHz alone, and every figure below is at
 115 MHz. The 140 MHz grade of the specification (Speed grades) is not signed
 off on this layout. Its constraints (``func_140.sdc``, ``bist_140.sdc``) and
 sign-off configurations (``signoff/*_140.toml``) stay in the tree, outside
 ``make signoff``. Release 1.6's partition, timed at 140 MHz, missed setup by
 0.946 ns on 89 of 12,715 endpoints and recovery by 0.179 ns on 646 flops
-(part-140-16); release 1.7's has not been timed there.
+(part-140-16); release 1.7's, which release 1.8 keeps, has not been timed
+there.
 
 Hand-off
 --------
@@ -222,14 +224,14 @@ The areas, cells and use of the core:
    * - cells at synthesis
      - 37,986, with 28 clock gates
      - 2,765 of its own, with 9 clock gates
-     - release-17
+     - release-18
    * - cells and macros over the core, routed, with and without spares
      - 61.4% and 60.8%
-     - 89.6% and 89.3%
-     - release-17, ``make clock-report``, ``make spares-check``
+     - 89.6% and 89.4%
+     - release-18, ``make clock-report``, ``make spares-check``
 
 The figures without spares take the spares' area with their tie cells
-(14,497 um2 in the partition, 26,127 um2 in the top) off the cells of
+(14,497 um2 in the partition, 26,436 um2 in the top) off the cells of
 the clock report.
 
 All four partitions stand R0, with their lower left corners at these places.
@@ -278,7 +280,7 @@ carry no signal pin::
                                             +------------------+ y 0
               x 0                       x 3810.24          x 5670.72
 
-The picture is release-17's routed top as the top's flow draws it
+The picture is release-18's routed top as the top's flow draws it
 (``runs/irc_top_route.png``).
 
 .. image:: ../runs/irc_top_route.png
@@ -292,7 +294,7 @@ Pins on the west edge and on the notch's west-facing edge are on Metal3. Each
 is the least rectangle of its layer, on a track. A north or west pin ends on
 the die edge. A pin on a notch edge stands the layer's spacing inside it, as
 the top's router takes the notch for an obstruction. Positions are pin
-centres along the edge, from the floorplan of release-17, whose pins stand
+centres along the edge, from the floorplan of release-18, whose pins stand
 where release-16's stood.
 
 .. list-table::
@@ -463,7 +465,7 @@ Power
 
 We give the block's power for the chip's supply and thermal budgets by load
 case and as the average over a frame of the product. The figures are at the
-typical corner, 1.20 V and 25 C, from release-17's build, and the supply
+typical corner, 1.20 V and 25 C, from release-18's build, and the supply
 current of a case is its power over 1.20 V.
 
 .. list-table::
@@ -475,35 +477,35 @@ current of a case is its power over 1.20 V.
      - Run
    * - bench workload, average of the whole run
      - 15.62 mW
-     - 68.56 mW
-     - release-17, sign-off's power check
+     - 68.77 mW
+     - release-18, sign-off's power check
    * - average over a frame, 3840 x 2160 at 60 Hz
      - 15.40 mW
-     - 69.86 mW
-     - release-17, ``make frame-power``
+     - 70.15 mW
+     - release-18, ``make frame-power``
    * - full white with the solver busy, the workload's sweeps
      - 26.77 mW
-     - 113.32 mW
-     - release-17, ``make ir-check``
+     - 113.51 mW
+     - release-18, ``make ir-check``
    * - scan shift, random fill, at 25 MHz
      - 33.71 mW
-     - 139.46 mW
-     - release-17, ``make ir-check``
+     - 139.50 mW
+     - release-18, ``make ir-check``
    * - memory test on ``u_part0``, others idle
      - 47.99 mW under test, 9.66 mW idle
-     - 82.71 mW
-     - release-17, ``make ir-check``
+     - 82.91 mW
+     - release-18, ``make ir-check``
 
 Scan shift opens every clock gate, and the memory test runs the SRAMs of one
 partition at a time. The IR check takes the largest load case of each level
 as its peak, the memory test for the partition and scan shift for the top.
-Leakage is 11.6 uW a partition and 49.3 uW for the die in the workload
-(release-17, ``make power-table``).
+Leakage is 11.6 uW a partition and 49.4 uW for the die in the workload
+(release-18, ``make power-table``).
 
 The supply and thermal budgets are set from the average over a frame
 (specification, Power over a frame). ``make frame-power`` weighs three
 windows of the workload on the routed netlists by the phases of a frame.
-In release-17 they give:
+In release-18 they give:
 
 .. list-table::
    :header-rows: 1
@@ -516,38 +518,39 @@ In release-17 they give:
    * - beats, solve running
      - 5.96%
      - 19.37 mW
-     - 6.20 mW
-     - 83.91 mW
+     - 6.40 mW
+     - 84.11 mW
    * - beats
      - 48.13%
      - 14.09 mW
-     - 6.20 mW
-     - 62.55 mW
+     - 6.40 mW
+     - 62.75 mW
    * - horizontal blanking, solve running
      - 4.61%
      - 21.01 mW
-     - 10.51 mW
-     - 94.92 mW
+     - 10.90 mW
+     - 95.31 mW
    * - horizontal blanking
      - 37.30%
      - 15.73 mW
-     - 10.50 mW
-     - 73.56 mW
+     - 10.90 mW
+     - 73.95 mW
    * - vertical blanking
      - 4.00%
      - 15.73 mW
-     - 10.50 mW
-     - 73.56 mW
+     - 10.90 mW
+     - 73.95 mW
    * - frame average
      - 100%
      - 15.40 mW
-     - 8.17 mW
-     - 69.86 mW
+     - 8.46 mW
+     - 70.15 mW
 
 The bench drives random data without ``tvalid`` while no line streams, so
 the blanking phases hold the input registers and the load estimator taking
 that noise. With the blanking at the stream window's power instead, as for a
-source that holds its data still, the die averages 64.99 mW. The idle
+source that holds its data still, the die averaged 64.99 mW in release-17;
+that figure was not made again for release-18. The idle
 window, 80 cycles, also holds part of the zero fill that follows a frame
 command (``fill_active`` high in 23% of it), 0.56 mW of SRAM power a
 partition where release 1.6's window held none, and the method spreads that
@@ -582,20 +585,20 @@ power. Current density is held to 60% of the LEF's DC limit.
      - 0.082%
      - 0.75%
    * - static drop, top, scan shift
-     - 0.797%
-     - 0.740%
+     - 0.820%
+     - 0.762%
      - 1.25%
    * - both levels added
-     - 0.855%
-     - 0.822%
+     - 0.879%
+     - 0.844%
      - 2.0%
    * - whole die from the taps, worst load case
-     - 0.809%, scan shift
-     - 0.755%, scan shift
+     - 0.834%, scan shift
+     - 0.778%, scan shift
      - 2.0%
 
-The figures are those of ``make ir-check`` in release-17. The worst current
-density at 1.25 times the peak is 0.590 of its limit, on the top's VSS
+The figures are those of ``make ir-check`` in release-18. The worst current
+density at 1.25 times the peak is 0.642 of its limit, on the top's VSS
 TopMetal2 at (5660.00, 2265.56) um, beside the east tap at the middle of
 ``u_part2``.
 
@@ -653,7 +656,7 @@ ahead of its read registers (``doc/flow.rst``, SRAM clock branches). The
 partition's timing models hold the gated clock paths and are written from
 its sign-off extraction, and the top's tree balances the partition pins
 against the top's own registers by them (``doc/flow.rst``, Clock trees).
-In release-17 the flow made 271 copies of 24 of the partition's 28 gates and
+In release-18 the flow made 271 copies of 24 of the partition's 28 gates and
 6 copies of 5 of the top's 9 gates. The others drive 24 flops or fewer.
 
 Arrivals below are the middle of the early and the late arrival at each
@@ -667,36 +670,36 @@ sink, from ``make clock-report`` on the sign-off's netlists and parasitics.
      - Fast
      - Run
    * - ``clk``, every register of the die, flat
-     - 3.274 to 3.576 ns, skew 0.302 ns
-     - 1.407 to 1.586 ns, skew 0.179 ns
-     - release-17
+     - 3.038 to 3.380 ns, skew 0.342 ns
+     - 1.361 to 1.604 ns, skew 0.242 ns
+     - release-18
    * - ``clk``, a partition's registers, gated and ungated, behind its clock
        pin
      - 1.678 to 1.844 ns, mean 1.768 ns
      - 0.726 to 0.819 ns, mean 0.780 ns
-     - release-17, the partition's sign-off extraction
+     - release-18, the partition's sign-off extraction
    * - ``clk``, a partition's SRAM clock pins
      - 0.682 to 1.206 ns
      - 0.282 to 0.543 ns
-     - release-17, the partition's sign-off extraction
+     - release-18, the partition's sign-off extraction
    * - ``clk``, the top's own registers
-     - 3.274 to 3.576 ns, mean 3.439 ns
-     - 1.407 to 1.538 ns, mean 1.475 ns
-     - release-17, the top's sign-off extraction
+     - 3.063 to 3.380 ns, mean 3.196 ns
+     - 1.361 to 1.604 ns, mean 1.468 ns
+     - release-18, the top's sign-off extraction
    * - ``hclk``, every register
-     - 0.393 to 0.412 ns, skew 0.020 ns
-     - 0.156 to 0.171 ns, skew 0.015 ns
-     - release-17
+     - 0.399 to 0.416 ns, skew 0.017 ns
+     - 0.158 to 0.173 ns, skew 0.015 ns
+     - release-18
    * - ``tck``, every register
-     - 0.455 to 0.487 ns, skew 0.032 ns
-     - 0.181 to 0.196 ns, skew 0.015 ns
-     - release-17
+     - 0.466 to 0.492 ns, skew 0.027 ns
+     - 0.183 to 0.200 ns, skew 0.016 ns
+     - release-18
 
 The SRAM clock pins are left out of every register range, as their clock
-leads on purpose. In the flat view the top's own registers arrive 0.028 ns
+leads on purpose. In the flat view the top's own registers arrive 0.034 ns
 after the partitions' on average, and the partitions' registers span
-3.290 ns (``u_part2``) to 3.519 ns (``u_part3``) at the slow corner. The
-die's SRAM clock pins see ``clk`` from 2.294 to 2.881 ns there.
+3.038 ns (``u_part2``) to 3.268 ns (``u_part3``) at the slow corner. The
+die's SRAM clock pins see ``clk`` from 2.042 to 2.630 ns there.
 
 Port budgets
 ------------
@@ -787,20 +790,20 @@ mode and corner, setup at the slow corner and hold at the fast one:
    * - partition
      - +0.481 ns
      - +0.001 ns
-     - release-17, release-17-part
+     - release-18, release-18-part
    * - top
-     - +1.123 ns
-     - +0.036 ns
-     - release-17
+     - +1.367 ns
+     - +0.100 ns
+     - release-18, release-18-top
    * - flat timing of the die
      - +0.480 ns
-     - +0.048 ns
-     - release-17, ``make flat-timing``
+     - +0.085 ns
+     - release-18, ``make flat-timing``
 
 The partition's worst hold is the removal check of ``rst_n`` from its port
 budget, which counts from the partition's mean clock arrival, at the fast
 corner. In the die that pin is driven by the top's reset tree, and flat
-timing, which times it there, finds no hold path below +0.048 ns.
+timing, which times it there, finds no hold path below +0.085 ns.
 
 Resets
 ------
@@ -864,7 +867,7 @@ the assertion is taken whole.
 The four-state reset check holds the three resets low with all three clocks
 running, releases them apart, and then watches every output of the RTL and
 of the routed top with its four partitions (``make sim-checks``). In
-release-17 it passes on both, with no output unknown in the 512 ``clk``
+release-18 it passes on both, with no output unknown in the 512 ``clk``
 cycles after the resets. Every scan chain of the top ends on a register
 with a reset, so ``scan_out`` is known after reset too.
 
@@ -965,7 +968,7 @@ The clock gates open on ``scan_en``, and ``test_mode`` passes ``rst_n``
 around the reset synchronizer, so the chip holds ``rst_n`` high while it
 shifts. The scan check shifts a pattern through every chain of the routed
 netlists, 16 in the partition and 69 in the top, against the lengths of the
-stitching reports (``make sim-checks``). In release-17 every chain shifts,
+stitching reports (``make sim-checks``). In release-18 every chain shifts,
 16 of 16 in the partition with its 5,997 flops and 69 of 69 in the top with
 24,818. No test patterns come with the block. Only the shift has been
 simulated, and no capture.
@@ -1032,7 +1035,7 @@ fault-free and once each with one stuck cell in a single-port SRAM and
 behind port A and port B of a two-port SRAM. A stuck-cell run passes only
 when exactly that SRAM is flagged. ``make sim-checks`` runs the four
 through the TAP and again started and read over AHB-Lite (``make
-march-check-ahb``). In release-17 all eight runs pass, and each stuck cell
+march-check-ahb``). In release-18 all eight runs pass, and each stuck cell
 flags exactly its SRAM (``u_blk2`` of ``u_part0``, ``u_red`` of ``u_part2``,
 ``u_black`` of ``u_part3``).
 
@@ -1051,8 +1054,8 @@ with asynchronous reset, ``sdfrbp_1``. The top also has groups beside the
 units that a change is likely to touch (``u_mbist``, ``u_tap``,
 ``u_sequencer`` and ``u_ahb_regs``), and repeater sites of eight
 ``sg13g2_buf_4`` along every corridor between the partitions
-(``doc/flow.rst``, Spare cells). In release-17 the top holds 113 groups, 48
-of 14 gates and 65 repeater sites, with 1,192 spare gates, and the longest
+(``doc/flow.rst``, Spare cells). In release-18 the top holds 114 groups, 49
+of 14 gates and 65 repeater sites, with 1,206 spare gates, and the longest
 corridor stretch without a spare buffer is 336.5 um, in the north strip from
 x 3031.20 to 3367.68 um, against the 400 um pitch (``make spares-check``,
 which lists every spare with its place). The partition holds 658 spare gates
@@ -1073,15 +1076,19 @@ takes a spare inverter, whose input is already low.
 Open items
 ----------
 
-- The die's ``clk`` skew is 0.302 ns at the slow corner (3.274 to 3.576 ns
-  over every register, ungated 3.290 to 3.576 ns, gated 3.274 to 3.575 ns)
+- The die's ``clk`` skew is 0.342 ns at the slow corner (3.038 to 3.380 ns
+  over every register, ungated 3.038 to 3.380 ns, gated 3.041 to 3.268 ns)
   against about 0.25 ns (``README.rst``, Targets), so the item stays open
-  (release-17, ``make clock-report``). The top's own registers span 0.302 ns
-  alone. The SRAM clock pins lead on purpose and are not counted.
+  (release-18, ``make clock-report``); release 1.7 stood at 0.302 ns. The
+  top's own registers span 0.317 ns alone. Against release 1.7 the
+  partitions' registers come 0.25 ns earlier and the top's 0.20 to 0.21 ns
+  earlier; no run has sought why the tree comes earlier on the top with
+  5.0 um TopMetal2 straps. The SRAM clock pins lead on purpose and are not
+  counted.
 - Scan shift, the peak load of the partition's and the top's grid, is
-  33.71 mW a partition and 139.46 mW at the top, 3.5% and 3.4% over release
+  33.71 mW a partition and 139.50 mW at the top, 3.5% and 3.4% over release
   1.4's 32.56 and 134.91 mW, against the specification's 2% (Power budget;
-  release-17, ``make ir-check``). Release 1.6 stood at 2.0% and 1.9%. The
+  release-18, ``make ir-check``). Release 1.6 stood at 2.0% and 1.9%. The
   partition has 14 more registers than release 1.6's, 20 fill registers on
   the free-running ``clk`` among them (design review A6), and a clock tree
   0.09 ns deeper on average. Of its 0.50 mW more in scan shift, the clock
@@ -1127,11 +1134,22 @@ Open items
   checked at either level, and the SRAMs are black boxes to DRC and LVS. The
   kit's antenna deck with the diode credit taken out runs on the top's
   merged GDS apart from ``make signoff`` (``make antenna-top``) and finds
-  nothing there, 0 items (antenna-top-17). It has not been
-  run on the partition's GDS alone. In release-17 DRC leaves 0 markers and
+  nothing there, 0 items (antenna-top-18). It has not been
+  run on the partition's GDS alone. In release-18 DRC leaves 0 markers and
   LVS is clean at both levels. Under the release bars the sign-off command
   leaves out the kit's extra DRC rules at both levels, as each is a release
-  of over 10,000 cells (release-17-part, release-17-top).
+  of over 10,000 cells (release-18-part, release-18-top).
+- Sign-off's DRC leaves out the kit's recommended rules. Of them only TM2.bR
+  (5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel run of
+  more than 50 um) bears on this block, whose only wide lines are the top's
+  TopMetal2 straps; the others concern pads and bipolar devices, of which it
+  has none. ``make topmetal2-top`` runs TM2.bR on the top's merged GDS in
+  ``make signoff`` and finds no pair (release-18); no line is wider than
+  5.0 um. The check states the rule in a deck of its own, transparent to the
+  line itself: the kit's deck, run on the bad input of ``make
+  topmetal2-bad`` with KLayout 0.30.8, finds a wide line beside a narrow one
+  but no pair of two wide lines, so it is not the check here. The partition
+  has no TopMetal2.
 - The zero fill's bound on free port cycles (design review A5) rests on an
   argument, with the defect bench's one-beat lines as its test, not on a
   proof.

@@ -5,6 +5,50 @@ Each release is named by its commit on ``main``, since a clone carries no
 tags, and by the run that built it (``runs/runs.rst``). The newest comes
 first.
 
+Release 1.8
+-----------
+
+Release 1.8 is commit 67709cf, built as release-18 from a clean clone with an
+empty ``build/`` by one ``make -k signoff SIGNOFF_ARGS=--record THREADS=8``,
+started at 01:59 on 26 December 2026, which ended with exit 0 after 8,935 s
+(``runs/runs.rst``). In it the partition and the top read SIGNOFF PASS with
+29 and 31 checks (``runs/release_18.rst``), and every target of ``make
+signoff`` passed. The release bars (``--release``) gave SIGNOFF PASS with 30
+and 32 checks
+(release-18-part, release-18-top), ``make views`` passed 25 of 25 views
+(views-18) and the strict antenna deck found nothing on the top's merged
+GDS (antenna-top-18). It is release 1.7's RTL and partition, whose DEF is
+equal to release-17's, under a new layout of the top:
+
+- The top's TopMetal2 straps are 5.0 um wide, 3.0 um apart, where release
+  1.7's were 5.5 um wide and 2.5 um apart. The kit's rule TM2.bR asks for
+  5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel run of
+  more than 50 um, and release 1.7's top broke it along every pair of
+  straps (378 markers from a run of the rule outside this project). The
+  sign-off command's DRC does not run the rule. ``make topmetal2-top``, part
+  of ``make signoff``, now runs it on the top's merged GDS and finds no pair
+  (``checks/topmetal2.drc``); ``make topmetal2-bad`` shows it failing 5.5 um
+  straps 2.5 um apart. The straps' centre lines are unchanged, and the three
+  east taps of each net move 0.25 um east with the straps' ends.
+- The top's hold repair at the route keeps 0.16 ns in hand, where it kept
+  0.08 ns: on the top with the new straps, sign-off read hold at the fast
+  corner 0.08 ns tighter than the route did on the stripe ports' registers.
+
+How release-18 came about. A first clean build of 405c6b6 (release-18a)
+signed off the partition, and the top's sign-off failed slack alone: hold at
+the fast corner, -0.001 ns from ``sin2_tuser`` to ``top_user[2]`` and
+-0.0001 ns to ``top_data[2][44]``, which the route's own timing held at
+0.082 ns. The hold margin of the top's route went to 0.16 ns (67709cf).
+Release-18a's clone, fast-forwarded to 67709cf, rebuilt the top from its
+route and passed every target (release-18a-top); release-18 is the clean
+build of 67709cf, with the same partition and top DEFs. Later commits change
+documents and records only.
+
+Figures against release 1.7 stand in ``README.rst``, Targets. Two targets
+are missed, as in release 1.7: the die's ``clk`` skew, now 0.342 ns against
+about 0.25 ns (release 1.7: 0.302 ns), and the scan-shift peak, 3.5% a
+partition and 3.4% at the top over release 1.4's against 2%.
+
 Release 1.7
 -----------
 
